@@ -1,0 +1,24 @@
+// ------------------------------------------------------------------
+// kce_sram_tag.sv
+// Wrapper of the fakeram7_64x28 macro
+// ------------------------------------------------------------------
+
+module kce_sram_tag (
+  input  logic                clk,
+  input  logic                ce,
+  input  logic                we,
+  input  logic [5:0]          addr,
+  input  logic [27:0]         wdata,
+  output logic [27:0]         rdata
+);
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,34 @@
+# ------------------------------------------------------------------
+# kce_pipe.limits.toml
+# Specification targets of the pipeline partition
+# ------------------------------------------------------------------
+
+kind = "block"
+kit = "asap7"
+cells = 42000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[power]
+macro_mw.fakeram7_64x28 = 1.5
+macro_mw.fakeram_256x128 = 1.5
+macro_mw.fakeregfile_128x64 = 1.5
