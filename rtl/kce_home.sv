@@ -49,4 +49,294 @@ module kce_home
   input  logic [HOST_ID_WIDTH-1:0]              host_rsp_id
 );
 
+  localparam int ENTRY_WIDTH = HOST_ID_WIDTH - HOST_GEN_WIDTH;
+
+  logic                         core_clk;
+  logic                         core_enable;
+  logic                         reset_previous;
+  logic [HOST_GEN_WIDTH-1:0]    generation;
+  logic                         sweeping;
+  logic                         credit_available;
+  logic [PIPES-1:0]             credit_take;
+  logic [PIPES-1:0]             fetch_head_valid;
+  logic [PIPES*KEY_WIDTH-1:0]   fetch_head_key;
+  logic [PIPES-1:0]             fetch_pop;
+  logic                         free_valid;
+  logic                         reserve;
+  logic [KEY_WIDTH-1:0]         reserve_key;
+  logic                         lookup_hit;
+  logic                         invalidate;
+  logic [KEY_WIDTH-1:0]         invalidate_key;
+  logic                         request_valid;
+  logic [ENTRY_WIDTH-1:0]       request_entry;
+  logic [KEY_WIDTH-1:0]         request_key;
+  logic                         request_take;
+  logic                         response_valid;
+  logic [ENTRY_WIDTH-1:0]       response_entry;
+  logic                         response_current;
+  logic                         response_waiting;
+  logic                         response_sticky;
+  logic                         response_present;
+  logic [KEY_WIDTH-1:0]         response_key;
+  logic [CONTEXT_WIDTH-1:0]     response_context;
+  logic                         response_done;
+  logic                         response_retry;
+  logic                         response_consume;
+  logic                         op_lookup;
+  logic                         op_install;
+  logic                         op_absent;
+  logic                         op_invalidate;
+  logic [KEY_WIDTH-1:0]         op_key;
+  logic                         tag_ce;
+  logic                         tag_we;
+  logic [7:0]                   tag_addr;
+  logic [2*34-1:0]              tag_rdata;
+  logic [2*34-1:0]              tag_wdata;
+  logic [3:0]                   context_ce;
+  logic [3:0]                   context_we;
+  logic [3:0]                   context_write;
+  logic [7:0]                   context_addr;
+  logic [4*CONTEXT_WIDTH-1:0]   context_rdata;
+  logic [CONTEXT_WIDTH-1:0]     context_wdata;
+  logic                         version_ce;
+  logic                         version_we;
+  logic [7:0]                   version_addr;
+  logic [63:0]                  version_rdata;
+  logic [63:0]                  version_wdata;
+  logic                         issue_busy;
+  logic                         miss_busy;
+  logic                         host_busy;
+  logic                         update_busy;
+  logic                         unused_scan;
+
+  // Scan chains are stitched after synthesis
+  assign scan_out    = '0;
+  assign unused_scan = ^scan_in;
+
+  // Reset generation
+  // The generation has no reset and counts the resets, so host data
+  // read before a reset carries an old identifier and is dropped.
+  always_ff @(posedge clk) begin
+    reset_previous <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_previous && !rst_n) begin
+      generation <= generation + 1'b1;
+    end
+  end
+
+  // Root clock gate
+  // The enable takes the fetch, command and host data handshakes straight
+  // from the pins, because their registers sit behind the gate.
+  assign core_enable = !rst_n
+                     | (|fetch_valid)
+                     | (cmd_valid & cmd_ready)
+                     | (host_rsp_valid & host_rsp_ready)
+                     | (|fetch_head_valid)
+                     | issue_busy
+                     | miss_busy
+                     | host_busy
+                     | update_busy;
+
+  kce_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (core_enable),
+    .test_enable (scan_en),
+    .gated_clk   (core_clk)
+  );
+
+  // Clear credits
+  kce_home_credit u_credit (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .take       (credit_take),
+    .clear_done (clear_done),
+    .available  (credit_available)
+  );
+
+  // Fetch queues
+  for (genvar p = 0; p < PIPES; p++) begin : g_fetch
+    kce_home_fetch_queue u_queue (
+      .clk        (core_clk),
+      .rst_n      (rst_n),
+      .push       (fetch_valid[p]),
+      .push_key   (fetch_key[p*KEY_WIDTH +: KEY_WIDTH]),
+      .pop        (fetch_pop[p]),
+      .head_valid (fetch_head_valid[p]),
+      .head_key   (fetch_head_key[p*KEY_WIDTH +: KEY_WIDTH])
+    );
+  end
+
+  // Slot arbitration
+  kce_home_issue u_issue (
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .home_ready       (home_ready),
+    .sweeping         (sweeping),
+    .fetch_head_valid (fetch_head_valid),
+    .fetch_head_key   (fetch_head_key),
+    .fetch_pop        (fetch_pop),
+    .cmd_valid        (cmd_valid),
+    .cmd_ready        (cmd_ready),
+    .cmd_key          (cmd_key),
+    .credit_available (credit_available),
+    .credit_take      (credit_take),
+    .free_valid       (free_valid),
+    .reserve          (reserve),
+    .reserve_key      (reserve_key),
+    .invalidate       (invalidate),
+    .invalidate_key   (invalidate_key),
+    .response_valid   (response_valid),
+    .response_current (response_current),
+    .response_waiting (response_waiting),
+    .response_sticky  (response_sticky),
+    .response_present (response_present),
+    .response_key     (response_key),
+    .response_done    (response_done),
+    .response_retry   (response_retry),
+    .response_consume (response_consume),
+    .op_lookup        (op_lookup),
+    .op_install       (op_install),
+    .op_absent        (op_absent),
+    .op_invalidate    (op_invalidate),
+    .op_key           (op_key),
+    .context_write    (context_write),
+    .tag_ce           (tag_ce),
+    .tag_we           (tag_we),
+    .tag_addr         (tag_addr),
+    .context_ce       (context_ce),
+    .context_we       (context_we),
+    .context_addr     (context_addr),
+    .version_ce       (version_ce),
+    .version_we       (version_we),
+    .version_addr     (version_addr),
+    .busy             (issue_busy)
+  );
+
+  // Miss entries
+  kce_home_miss u_miss (
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .reserve          (reserve),
+    .reserve_key      (reserve_key),
+    .free_valid       (free_valid),
+    .lookup_hit       (lookup_hit),
+    .invalidate       (invalidate),
+    .invalidate_key   (invalidate_key),
+    .request_valid    (request_valid),
+    .request_entry    (request_entry),
+    .request_key      (request_key),
+    .request_take     (request_take),
+    .response_entry   (response_entry),
+    .response_waiting (response_waiting),
+    .response_sticky  (response_sticky),
+    .response_key     (response_key),
+    .response_done    (response_done),
+    .response_retry   (response_retry),
+    .busy             (miss_busy)
+  );
+
+  // Host ports
+  kce_home_host u_host (
+    .clk              (clk),
+    .core_clk         (core_clk),
+    .rst_n            (rst_n),
+    .home_ready       (home_ready),
+    .generation       (generation),
+    .table_base       (table_base),
+    .request_valid    (request_valid),
+    .request_entry    (request_entry),
+    .request_key      (request_key),
+    .request_take     (request_take),
+    .response_valid   (response_valid),
+    .response_entry   (response_entry),
+    .response_current (response_current),
+    .response_present (response_present),
+    .response_context (response_context),
+    .response_consume (response_consume),
+    .host_req_valid   (host_req_valid),
+    .host_req_ready   (host_req_ready),
+    .host_req_addr    (host_req_addr),
+    .host_req_id      (host_req_id),
+    .host_rsp_valid   (host_rsp_valid),
+    .host_rsp_ready   (host_rsp_ready),
+    .host_rsp_data    (host_rsp_data),
+    .host_rsp_id      (host_rsp_id),
+    .busy             (host_busy)
+  );
+
+  // Updates, fills and broadcasts
+  kce_home_update u_update (
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .sweeping         (sweeping),
+    .op_lookup        (op_lookup),
+    .op_install       (op_install),
+    .op_absent        (op_absent),
+    .op_invalidate    (op_invalidate),
+    .op_key           (op_key),
+    .lookup_hit       (lookup_hit),
+    .tag_rdata        (tag_rdata),
+    .tag_wdata        (tag_wdata),
+    .context_rdata    (context_rdata),
+    .context_write    (context_write),
+    .context_wdata    (context_wdata),
+    .version_rdata    (version_rdata),
+    .version_wdata    (version_wdata),
+    .response_context (response_context),
+    .fill_valid       (fill_valid),
+    .fill_key         (fill_key),
+    .fill_context     (fill_context),
+    .fill_version     (fill_version),
+    .fill_absent      (fill_absent),
+    .bcast_valid      (bcast_valid),
+    .bcast_clear      (bcast_clear),
+    .bcast_key        (bcast_key),
+    .bcast_bucket     (bcast_bucket),
+    .bcast_version    (bcast_version),
+    .busy             (update_busy)
+  );
+
+  // Backing tags, ways 0-1 low and 2-3 high
+  kce_sram_home_tag u_tag_low (
+    .clk   (core_clk),
+    .ce    (tag_ce),
+    .we    (tag_we),
+    .addr  (tag_addr),
+    .wdata (tag_wdata[33:0]),
+    .rdata (tag_rdata[33:0])
+  );
+
+  kce_sram_home_tag u_tag_high (
+    .clk   (core_clk),
+    .ce    (tag_ce),
+    .we    (tag_we),
+    .addr  (tag_addr),
+    .wdata (tag_wdata[67:34]),
+    .rdata (tag_rdata[67:34])
+  );
+
+  // Backing contexts, one macro a way
+  for (genvar w = 0; w < 4; w++) begin : g_context
+    kce_sram_context u_context (
+      .clk   (core_clk),
+      .ce    (context_ce[w]),
+      .we    (context_we[w]),
+      .addr  (context_addr),
+      .wdata (context_wdata),
+      .rdata (context_rdata[w*CONTEXT_WIDTH +: CONTEXT_WIDTH])
+    );
+  end
+
+  // Master versions
+  kce_sram_version u_version (
+    .clk   (core_clk),
+    .ce    (version_ce),
+    .we    (version_we),
+    .addr  (version_addr),
+    .wdata (version_wdata),
+    .rdata (version_rdata)
+  );
+
 endmodule

@@ -1,0 +1,122 @@
+// ------------------------------------------------------------------
+// kce_home_host.sv
+// Host read and data registers at the north edge
+// ------------------------------------------------------------------
+
+module kce_home_host
+  import kce_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    core_clk,
+  input  logic                                    rst_n,
+  input  logic                                    home_ready,
+  input  logic [HOST_GEN_WIDTH-1:0]               generation,
+  input  logic [63:0]                             table_base,
+
+  // Requests of the miss entries
+  input  logic                                    request_valid,
+  input  logic [HOST_ID_WIDTH-HOST_GEN_WIDTH-1:0] request_entry,
+  input  logic [KEY_WIDTH-1:0]                    request_key,
+  output logic                                    request_take,
+
+  // Host data to the slot arbitration
+  output logic                                    response_valid,
+  output logic [HOST_ID_WIDTH-HOST_GEN_WIDTH-1:0] response_entry,
+  output logic                                    response_current,
+  output logic                                    response_present,
+  output logic [CONTEXT_WIDTH-1:0]                response_context,
+  input  logic                                    response_consume,
+
+  // Host interface
+  output logic                                    host_req_valid,
+  input  logic                                    host_req_ready,
+  output logic [63:0]                             host_req_addr,
+  output logic [HOST_ID_WIDTH-1:0]                host_req_id,
+  input  logic                                    host_rsp_valid,
+  output logic                                    host_rsp_ready,
+  input  logic [HOST_DATA_WIDTH-1:0]              host_rsp_data,
+  input  logic [HOST_ID_WIDTH-1:0]                host_rsp_id,
+
+  output logic                                    busy
+);
+
+  localparam int ENTRY_WIDTH = HOST_ID_WIDTH - HOST_GEN_WIDTH;
+  localparam int ENTRY_BYTES = 5;
+
+  logic                         stage_valid;
+  logic [ENTRY_WIDTH-1:0]       stage_entry;
+  logic [KEY_WIDTH-1:0]         stage_key;
+  logic                         stage_move;
+  logic [HOST_ID_WIDTH-1:0]     response_id;
+  logic [HOST_PRESENT_BIT:0]    response_data;
+  logic                         unused_input_bits;
+
+  // Request stage
+  // An entry is taken only into an empty stage, so host_req_ready reaches
+  // no miss entry state within the cycle.
+  assign request_take = request_valid & !stage_valid;
+  assign stage_move   = stage_valid & (!host_req_valid | host_req_ready);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= request_take | (stage_valid & !stage_move);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (request_take) begin
+      stage_entry <= request_entry;
+      stage_key   <= request_key;
+    end
+  end
+
+  // Host read register
+  // The valid bit runs on the free clock, so a request waiting for the host
+  // keeps the core clock stopped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_req_valid <= 1'b0;
+    end else begin
+      host_req_valid <= stage_move | (host_req_valid & !host_req_ready);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (stage_move) begin
+      host_req_addr <= {table_base[63:ENTRY_BYTES] + (64 - ENTRY_BYTES)'(stage_key), ENTRY_BYTES'(0)};
+      host_req_id   <= {generation, stage_entry};
+    end
+  end
+
+  // Host data register
+  // The register loads whenever it is empty, so the late host_rsp_valid
+  // only sets the valid bit.
+  assign host_rsp_ready = rst_n & home_ready & !response_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= (host_rsp_valid & host_rsp_ready) | (response_valid & !response_consume);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (host_rsp_ready) begin
+      response_id   <= host_rsp_id;
+      response_data <= host_rsp_data[HOST_PRESENT_BIT:0];
+    end
+  end
+
+  assign response_entry   = response_id[ENTRY_WIDTH-1:0];
+  assign response_current = response_id[HOST_ID_WIDTH-1:ENTRY_WIDTH] == generation;
+  assign response_present = response_data[HOST_PRESENT_BIT];
+  assign response_context = response_data[CONTEXT_WIDTH-1:0];
+
+  assign unused_input_bits = ^{table_base[ENTRY_BYTES-1:0], host_rsp_data[HOST_DATA_WIDTH-1:HOST_PRESENT_BIT+1]};
+
+  assign busy = stage_valid | response_valid;
+
+endmodule

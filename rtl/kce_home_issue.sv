@@ -1,0 +1,262 @@
+// ------------------------------------------------------------------
+// kce_home_issue.sv
+// Slot arbitration, command register and sweep
+// ------------------------------------------------------------------
+
+module kce_home_issue
+  import kce_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  output logic                          home_ready,
+  output logic                          sweeping,
+
+  // Fetch queue heads
+  input  logic [PIPES-1:0]              fetch_head_valid,
+  input  logic [PIPES*KEY_WIDTH-1:0]    fetch_head_key,
+  output logic [PIPES-1:0]              fetch_pop,
+
+  // Invalidate commands
+  input  logic                          cmd_valid,
+  output logic                          cmd_ready,
+  input  logic [KEY_WIDTH-1:0]          cmd_key,
+  input  logic                          credit_available,
+  output logic [PIPES-1:0]              credit_take,
+
+  // Miss entries
+  input  logic                          free_valid,
+  output logic                          reserve,
+  output logic [KEY_WIDTH-1:0]          reserve_key,
+  output logic                          invalidate,
+  output logic [KEY_WIDTH-1:0]          invalidate_key,
+
+  // Host data
+  input  logic                          response_valid,
+  input  logic                          response_current,
+  input  logic                          response_waiting,
+  input  logic                          response_sticky,
+  input  logic                          response_present,
+  input  logic [KEY_WIDTH-1:0]          response_key,
+  output logic                          response_done,
+  output logic                          response_retry,
+  output logic                          response_consume,
+
+  // Operation in its data cycle
+  output logic                          op_lookup,
+  output logic                          op_install,
+  output logic                          op_absent,
+  output logic                          op_invalidate,
+  output logic [KEY_WIDTH-1:0]          op_key,
+  input  logic [3:0]                    context_write,
+
+  // Memory control
+  output logic                          tag_ce,
+  output logic                          tag_we,
+  output logic [7:0]                    tag_addr,
+  output logic [3:0]                    context_ce,
+  output logic [3:0]                    context_we,
+  output logic [7:0]                    context_addr,
+  output logic                          version_ce,
+  output logic                          version_we,
+  output logic [7:0]                    version_addr,
+
+  output logic                          busy
+);
+
+  localparam int PIPE_WIDTH = $clog2(PIPES);
+
+  logic                         command_valid;
+  logic [KEY_WIDTH-1:0]         command_key;
+  logic [7:0]                   command_hash;
+  logic                         command_last;
+  logic [PIPE_WIDTH-1:0]        last_pipe;
+  logic [PIPE_WIDTH-1:0]        grant_pipe;
+  logic [KEY_WIDTH-1:0]         fetch_key;
+  logic                         fetch_request;
+  logic                         response_open;
+  logic                         response_known;
+  logic                         response_request;
+  logic                         response_drop;
+  logic                         select_command;
+  logic                         select_response;
+  logic                         select_fetch;
+  logic                         slot_free;
+  logic                         issue_lookup;
+  logic                         issue_install;
+  logic                         issue_absent;
+  logic                         issue_invalidate;
+  logic                         issue_any;
+  logic [KEY_WIDTH-1:0]         issue_key;
+  logic [7:0]                   issue_set;
+  logic [BUCKET_WIDTH-1:0]      issue_bucket;
+  logic [7:0]                   op_set;
+  logic [BUCKET_WIDTH-1:0]      op_bucket;
+  logic                         op_write;
+  logic [7:0]                   sweep_row;
+  logic                         unused_hash_bits;
+
+  // Sweep of tags and versions
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweeping   <= 1'b1;
+      sweep_row  <= '0;
+      home_ready <= 1'b0;
+    end else if (sweeping) begin
+      sweep_row <= sweep_row + 1'b1;
+      if (sweep_row == 8'(SWEEP_CYCLES - 1)) begin
+        sweeping   <= 1'b0;
+        home_ready <= 1'b1;
+      end
+    end
+  end
+
+  // Command register
+  // The command is taken only while every pipeline holds a clear credit,
+  // so it never waits here for one and cmd_ready comes from registers.
+  assign cmd_ready = rst_n & home_ready & !command_valid & credit_available;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= (cmd_valid & cmd_ready) | (command_valid & !issue_invalidate);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      command_key <= cmd_key;
+    end
+  end
+
+  assign command_hash = key_hash(command_key);
+
+  // Round-robin over the fetch queues
+  always_comb begin
+    grant_pipe = last_pipe;
+    for (int step = PIPES - 1; step >= 1; step--) begin
+      if (fetch_head_valid[last_pipe + PIPE_WIDTH'(step)]) begin
+        grant_pipe = last_pipe + PIPE_WIDTH'(step);
+      end
+    end
+  end
+
+  assign fetch_key     = fetch_head_key[grant_pipe*KEY_WIDTH +: KEY_WIDTH];
+  assign fetch_request = |fetch_head_valid & free_valid;
+
+  // Host data decision
+  // Data held for an install or absent fill stays in the host register
+  // until its data cycle, and must not be issued a second time.
+  assign response_open    = response_valid & !(op_install | op_absent);
+  assign response_known   = response_current & response_waiting;
+  assign response_request = response_open & response_known & !response_sticky;
+  assign response_retry   = response_open & response_known & response_sticky;
+  assign response_drop    = response_open & !response_known;
+
+  // Slot arbitration
+  // Commands go first unless the previous slot went to a command and other
+  // work waits, so a stream of invalidates cannot starve the fetches.
+  assign select_command  = command_valid & (!command_last | !(response_request | fetch_request));
+  assign select_response = !select_command & response_request;
+  assign select_fetch    = !select_command & !response_request & fetch_request;
+
+  assign slot_free        = home_ready & !(op_install | op_invalidate);
+  assign issue_invalidate = slot_free & select_command;
+  assign issue_install    = slot_free & select_response & response_present;
+  assign issue_absent     = slot_free & select_response & !response_present;
+  assign issue_lookup     = slot_free & select_fetch;
+  assign issue_any        = issue_invalidate | issue_install | issue_absent | issue_lookup;
+
+  always_comb begin
+    if (select_command) begin
+      issue_key = command_key;
+    end else if (select_response) begin
+      issue_key = response_key;
+    end else begin
+      issue_key = fetch_key;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_last <= 1'b0;
+      last_pipe    <= '0;
+    end else begin
+      if (issue_any) begin
+        command_last <= issue_invalidate;
+      end
+      if (issue_lookup) begin
+        last_pipe <= grant_pipe;
+      end
+    end
+  end
+
+  // Side effects of an issue
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      fetch_pop[p]   = issue_lookup && grant_pipe == PIPE_WIDTH'(p);
+      credit_take[p] = issue_invalidate && command_hash[PIPE_WIDTH-1:0] == PIPE_WIDTH'(p);
+    end
+  end
+
+  assign reserve          = issue_lookup;
+  assign reserve_key      = fetch_key;
+  assign invalidate       = issue_invalidate;
+  assign invalidate_key   = command_key;
+  assign response_done    = issue_install | issue_absent;
+  assign response_consume = response_retry | response_drop | op_install | op_absent;
+
+  // Operation register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_lookup     <= 1'b0;
+      op_install    <= 1'b0;
+      op_absent     <= 1'b0;
+      op_invalidate <= 1'b0;
+    end else begin
+      op_lookup     <= issue_lookup;
+      op_install    <= issue_install;
+      op_absent     <= issue_absent;
+      op_invalidate <= issue_invalidate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_any) begin
+      op_key <= issue_key;
+    end
+  end
+
+  // Memory control
+  // Installs and invalidates write the tag word in the slot right after
+  // their read, and that slot is closed to every other issue.
+  assign issue_set    = key_hash(issue_key);
+  assign issue_bucket = key_bucket(issue_key);
+  assign op_set       = key_hash(op_key);
+  assign op_bucket    = key_bucket(op_key);
+  assign op_write     = op_install | op_invalidate;
+
+  assign tag_ce       = sweeping | op_write | issue_lookup | issue_install | issue_invalidate;
+  assign tag_we       = sweeping | op_write;
+  assign version_ce   = sweeping | op_invalidate | issue_any;
+  assign version_we   = sweeping | op_invalidate;
+  assign context_ce   = {4{issue_lookup}} | context_write;
+  assign context_we   = context_write;
+
+  always_comb begin
+    if (sweeping) begin
+      tag_addr     = sweep_row;
+      version_addr = sweep_row;
+    end else begin
+      tag_addr     = op_write ? op_set : issue_set;
+      version_addr = op_invalidate ? op_bucket[BUCKET_WIDTH-1:3] : issue_bucket[BUCKET_WIDTH-1:3];
+    end
+  end
+
+  assign context_addr = op_install ? op_set : issue_set;
+
+  assign unused_hash_bits = ^{command_hash[7:PIPE_WIDTH], issue_bucket[2:0], op_bucket[2:0]};
+
+  assign busy = sweeping | command_valid | op_lookup | op_install | op_absent | op_invalidate;
+
+endmodule
