@@ -1,0 +1,132 @@
+// ------------------------------------------------------------------
+// kce_top_order.sv
+// Order queue and in-order retirement of one port
+// ------------------------------------------------------------------
+
+module kce_top_order
+  import kce_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // Accepted requests, lane 0 first
+  input  logic [LANES-1:0]                      entry_valid,
+  input  logic [LANES-1:0][1:0]                 entry_pipe,
+  input  logic [LANES-1:0][23:0]                entry_tag,
+
+  // Two oldest completions of the port in every pipeline
+  input  logic [PIPES-1:0][1:0]                 cpl_valid,
+  input  logic [PIPES-1:0][1:0][7:0]            cpl_status,
+  input  logic [PIPES-1:0][1:0][ADDR_WIDTH-1:0] cpl_haddr,
+  output logic [PIPES-1:0][1:0]                 cpl_retire,
+
+  // Retired responses, oldest first (E1)
+  input  logic                                  room,
+  output logic [1:0]                            retire_valid,
+  output logic [1:0][RSP_HADDR_LSB+ADDR_WIDTH-1:0] retire_data
+);
+
+  localparam int POINTER_WIDTH = 5;
+  localparam int COUNT_WIDTH   = 6;
+
+  logic [ORDER_DEPTH-1:0][1:0]                  queue_pipe;
+  logic [ORDER_DEPTH-1:0][23:0]                 queue_tag;
+  logic [POINTER_WIDTH-1:0]                     write_pointer;
+  logic [POINTER_WIDTH-1:0]                     second_pointer;
+  logic [ORDER_DEPTH-1:0]                       read_select;
+  logic [ORDER_DEPTH-1:0]                       second_select;
+  logic [COUNT_WIDTH-1:0]                       count;
+  logic [1:0]                                   head_valid;
+  logic [1:0][1:0]                              head_pipe;
+  logic [1:0][23:0]                             head_tag;
+  logic [1:0][PIPES-1:0]                        head_onehot;
+  logic                                         same_pipe;
+  logic [1:0]                                   completed;
+  logic [1:0][7:0]                              status;
+  logic [1:0][ADDR_WIDTH-1:0]                   haddr;
+
+  // Queue write
+  assign second_pointer = write_pointer + POINTER_WIDTH'(entry_valid[0]);
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ORDER_DEPTH; index++) begin
+      if (entry_valid[1] && second_pointer == POINTER_WIDTH'(index)) begin
+        queue_pipe[index] <= entry_pipe[1];
+        queue_tag[index]  <= entry_tag[1];
+      end else if (entry_valid[0] && write_pointer == POINTER_WIDTH'(index)) begin
+        queue_pipe[index] <= entry_pipe[0];
+        queue_tag[index]  <= entry_tag[0];
+      end
+    end
+  end
+
+  // Two oldest entries
+  // The read pointer is one-hot, to keep the head read short ahead of the completion valids.
+  assign second_select = {read_select[ORDER_DEPTH-2:0], read_select[ORDER_DEPTH-1]};
+  assign head_valid[0] = count != '0;
+  assign head_valid[1] = count > COUNT_WIDTH'(1);
+
+  always_comb begin
+    head_pipe = '0;
+    head_tag  = '0;
+    for (int index = 0; index < ORDER_DEPTH; index++) begin
+      head_pipe[0] = head_pipe[0] | ({2{read_select[index]}} & queue_pipe[index]);
+      head_pipe[1] = head_pipe[1] | ({2{second_select[index]}} & queue_pipe[index]);
+      head_tag[0]  = head_tag[0] | ({24{read_select[index]}} & queue_tag[index]);
+      head_tag[1]  = head_tag[1] | ({24{second_select[index]}} & queue_tag[index]);
+    end
+  end
+
+  // Retirement (E1)
+  // The second entry takes its pipeline's second completion when both entries share one pipeline.
+  assign same_pipe = head_pipe[0] == head_pipe[1];
+
+  always_comb begin
+    completed = '0;
+    status    = '0;
+    haddr     = '0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      head_onehot[0][pipe] = head_pipe[0] == 2'(pipe);
+      head_onehot[1][pipe] = head_pipe[1] == 2'(pipe);
+      completed[0]         = completed[0] | (head_onehot[0][pipe] & cpl_valid[pipe][0]);
+      completed[1]         = completed[1] | (head_onehot[1][pipe] & cpl_valid[pipe][same_pipe]);
+      status[0]            = status[0] | ({8{head_onehot[0][pipe]}} & cpl_status[pipe][0]);
+      status[1]            = status[1] | ({8{head_onehot[1][pipe]}} & cpl_status[pipe][same_pipe]);
+      haddr[0]             = haddr[0] | ({ADDR_WIDTH{head_onehot[0][pipe]}} & cpl_haddr[pipe][0]);
+      haddr[1]             = haddr[1] | ({ADDR_WIDTH{head_onehot[1][pipe]}} & cpl_haddr[pipe][same_pipe]);
+    end
+  end
+
+  assign retire_valid[0] = room && head_valid[0] && completed[0];
+  assign retire_valid[1] = retire_valid[0] && head_valid[1] && completed[1];
+
+  always_comb begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      cpl_retire[pipe][0] = (retire_valid[0] && head_onehot[0][pipe])
+                         || (retire_valid[1] && !same_pipe && head_onehot[1][pipe]);
+      cpl_retire[pipe][1] = retire_valid[1] && same_pipe && head_onehot[0][pipe];
+    end
+    for (int entry = 0; entry < 2; entry++) begin
+      retire_data[entry] = {haddr[entry], head_tag[entry], status[entry]};
+    end
+  end
+
+  // Pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_select   <= ORDER_DEPTH'(1);
+      count         <= '0;
+    end else begin
+      write_pointer <= second_pointer + POINTER_WIDTH'(entry_valid[1]);
+      count         <= count + COUNT_WIDTH'(entry_valid[0]) + COUNT_WIDTH'(entry_valid[1])
+                     - COUNT_WIDTH'(retire_valid[0]) - COUNT_WIDTH'(retire_valid[1]);
+      if (retire_valid[1]) begin
+        read_select <= {second_select[ORDER_DEPTH-2:0], second_select[ORDER_DEPTH-1]};
+      end else if (retire_valid[0]) begin
+        read_select <= second_select;
+      end
+    end
+  end
+
+endmodule
