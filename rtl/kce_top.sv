@@ -122,6 +122,7 @@ module kce_top
   // Dispatch
   logic [PIPES-1:0][LANE_COUNT-1:0]             pipe_request;
   logic [PIPES-1:0][LANE_COUNT-1:0]             pipe_grant;
+  logic [LANE_COUNT-1:0][PIPES-1:0]             lane_grant;
   logic [PIPES-1:0]                             dispatch_valid;
   logic [PIPES-1:0]                             dispatch_port;
   logic [PIPES-1:0][SLOT_WIDTH-1:0]             dispatch_slot;
@@ -238,14 +239,12 @@ module kce_top
   assign rx_rsp1_data   = lane_out_data[3];
 
   // Completions of each port from every pipeline
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      for (int pipe = 0; pipe < PIPES; pipe++) begin
-        port_cpl_valid[port][pipe]           = pipe_cpl_valid[pipe][port*2 +: 2];
-        port_cpl_status[port][pipe]          = pipe_cpl_status[pipe][port*2*8 +: 2*8];
-        port_cpl_haddr[port][pipe]           = pipe_cpl_haddr[pipe][port*2*ADDR_WIDTH +: 2*ADDR_WIDTH];
-        pipe_cpl_retire[pipe][port*2 +: 2]   = port_cpl_retire[port][pipe];
-      end
+  for (genvar port = 0; port < PORTS; port++) begin : g_completion
+    for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
+      assign port_cpl_valid[port][pipe]         = pipe_cpl_valid[pipe][port*2 +: 2];
+      assign port_cpl_status[port][pipe]        = pipe_cpl_status[pipe][port*2*8 +: 2*8];
+      assign port_cpl_haddr[port][pipe]         = pipe_cpl_haddr[pipe][port*2*ADDR_WIDTH +: 2*ADDR_WIDTH];
+      assign pipe_cpl_retire[pipe][port*2 +: 2] = port_cpl_retire[port][pipe];
     end
   end
 
@@ -312,14 +311,12 @@ module kce_top
   // Dispatch
   // ----------------------------------------------------------------
 
-  always_comb begin
-    head_taken = '0;
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      for (int lane = 0; lane < LANE_COUNT; lane++) begin
-        pipe_request[pipe][lane] = head_target[lane][pipe];
-      end
-      head_taken = head_taken | pipe_grant[pipe];
+  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
+    for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
+      assign pipe_request[pipe][lane] = head_target[lane][pipe];
+      assign lane_grant[lane][pipe]   = pipe_grant[pipe][lane];
     end
+    assign head_taken[lane] = |lane_grant[lane];
   end
 
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe

@@ -103,12 +103,24 @@ module kce_top_dispatch
   assign credit_pending_next = credit_next != CREDIT_WIDTH'(INPUT_DEPTH);
 
   // Completion slots per port
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      dispatched[port]      = |lane_grant[port*LANES +: LANES];
-      slot_count_next[port] = slot_count[port] + COUNT_WIDTH'(dispatched[port])
-                            - COUNT_WIDTH'(retired[port][0]) - COUNT_WIDTH'(retired[port][1]);
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+
+    assign dispatched[port]      = |lane_grant[port*LANES +: LANES];
+    assign slot_count_next[port] = slot_count[port] + COUNT_WIDTH'(dispatched[port])
+                                 - COUNT_WIDTH'(retired[port][0]) - COUNT_WIDTH'(retired[port][1]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot[port]       <= '0;
+        slot_count[port] <= '0;
+        slot_ok[port]    <= 1'b1;
+      end else begin
+        slot[port]       <= slot[port] + SLOT_WIDTH'(dispatched[port]);
+        slot_count[port] <= slot_count_next[port];
+        slot_ok[port]    <= slot_count_next[port] < COUNT_WIDTH'(SLOTS);
+      end
     end
+
   end
 
   always_ff @(posedge clk) begin
@@ -117,19 +129,11 @@ module kce_top_dispatch
       credit_taken  <= 1'b0;
       credit        <= CREDIT_WIDTH'(INPUT_DEPTH);
       credit_ok     <= 1'b1;
-      slot          <= '0;
-      slot_count    <= '0;
-      slot_ok       <= '1;
     end else begin
       priority_lane <= priority_next;
       credit_taken  <= req_credit;
       credit        <= credit_next;
       credit_ok     <= credit_next != '0;
-      for (int port = 0; port < PORTS; port++) begin
-        slot[port]       <= slot[port] + SLOT_WIDTH'(dispatched[port]);
-        slot_count[port] <= slot_count_next[port];
-        slot_ok[port]    <= slot_count_next[port] < COUNT_WIDTH'(SLOTS);
-      end
     end
   end
 

@@ -38,14 +38,12 @@ module kce_top_egress
   // Lanes
   // A new pair, or a single response in lane 0, loads only when both lanes are
   // empty or being emptied, so lane 0 always holds the older response.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      out_valid[lane]       = lane_valid[lane] && open;
-      out_data[lane]        = {{(RSP_WIDTH-STORED_WIDTH){1'b0}}, lane_data[lane]};
-      lane_error[lane]      = lane_data[lane][RSP_STATUS_LSB +: 8] != ST_OK;
-      responded[lane]       = out_valid[lane] && out_ready[lane];
-      responded_error[lane] = responded[lane] && lane_error[lane];
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign out_valid[lane]       = lane_valid[lane] && open;
+    assign out_data[lane]        = {{(RSP_WIDTH-STORED_WIDTH){1'b0}}, lane_data[lane]};
+    assign lane_error[lane]      = lane_data[lane][RSP_STATUS_LSB +: 8] != ST_OK;
+    assign responded[lane]       = out_valid[lane] && out_ready[lane];
+    assign responded_error[lane] = responded[lane] && lane_error[lane];
   end
 
   assign load = &(~out_valid | out_ready);

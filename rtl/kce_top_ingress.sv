@@ -80,34 +80,35 @@ module kce_top_ingress
   logic   [SERIAL_WIDTH-1:0]                  serial;
   logic   [COUNT_WIDTH-1:0]                     outstanding;
   logic   [COUNT_WIDTH-1:0]                     outstanding_next;
-  logic   [7:0]                                 hash;
 
   assign accepted = in_valid & in_ready;
 
-  // Hash ahead of the register
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      hash                        = key_hash(in_data[lane][REQ_KEY_LSB +: KEY_WIDTH]);
-      incoming[lane].serial     = serial + SERIAL_WIDTH'(lane == 1 && accepted[0]);
-      incoming[lane].pipe         = hash[1:0];
-      incoming[lane].key          = in_data[lane][REQ_KEY_LSB +: KEY_WIDTH];
-      incoming[lane].set          = hash[7:2];
-      incoming[lane].bucket       = key_bucket(in_data[lane][REQ_KEY_LSB +: KEY_WIDTH]);
-      incoming[lane].variant      = in_data[lane][REQ_VARIANT_LSB +: 8];
-      incoming[lane].vaddr        = in_data[lane][REQ_VADDR_LSB +: ADDR_WIDTH];
-      incoming[lane].addr_error   = |in_data[lane][REQ_VADDR_LSB + ADDR_WIDTH +: 16];
-      incoming[lane].length       = in_data[lane][REQ_LENGTH_LSB +: 16];
-      incoming[lane].access       = in_data[lane][REQ_ACCESS_LSB +: 8];
-      incoming[lane].domain       = in_data[lane][REQ_DOMAIN_LSB +: 24];
-    end
-  end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
-  // Skid buffer next state
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      head_free[lane]       = !head_valid[lane] || head_taken[lane];
-      head_valid_next[lane] = head_free[lane] ? (skid_valid[lane] || accepted[lane]) : 1'b1;
-      skid_valid_next[lane] = !head_free[lane] && (skid_valid[lane] || accepted[lane]);
+    localparam int OTHER = LANES - 1 - lane;
+
+    logic [7:0]                                 hash;
+
+    // Hash ahead of the register
+    assign hash                       = key_hash(in_data[lane][REQ_KEY_LSB +: KEY_WIDTH]);
+    assign incoming[lane].serial      = serial + SERIAL_WIDTH'(lane == 1 && accepted[0]);
+    assign incoming[lane].pipe        = hash[1:0];
+    assign incoming[lane].key         = in_data[lane][REQ_KEY_LSB +: KEY_WIDTH];
+    assign incoming[lane].set         = hash[7:2];
+    assign incoming[lane].bucket      = key_bucket(in_data[lane][REQ_KEY_LSB +: KEY_WIDTH]);
+    assign incoming[lane].variant     = in_data[lane][REQ_VARIANT_LSB +: 8];
+    assign incoming[lane].vaddr       = in_data[lane][REQ_VADDR_LSB +: ADDR_WIDTH];
+    assign incoming[lane].addr_error  = |in_data[lane][REQ_VADDR_LSB + ADDR_WIDTH +: 16];
+    assign incoming[lane].length      = in_data[lane][REQ_LENGTH_LSB +: 16];
+    assign incoming[lane].access      = in_data[lane][REQ_ACCESS_LSB +: 8];
+    assign incoming[lane].domain      = in_data[lane][REQ_DOMAIN_LSB +: 24];
+
+    // Skid buffer next state
+    assign head_free[lane]       = !head_valid[lane] || head_taken[lane];
+    assign head_valid_next[lane] = head_free[lane] ? (skid_valid[lane] || accepted[lane]) : 1'b1;
+    assign skid_valid_next[lane] = !head_free[lane] && (skid_valid[lane] || accepted[lane]);
+
+    always_comb begin
       if (head_free[lane] && skid_valid[lane]) begin
         head_next[lane] = skid_entry[lane];
       end else if (head_free[lane] && accepted[lane]) begin
@@ -115,28 +116,42 @@ module kce_top_ingress
       end else begin
         head_next[lane] = head_entry[lane];
       end
-      if (!head_free[lane] && accepted[lane]) begin
-        skid_next[lane] = incoming[lane];
-      end else begin
-        skid_next[lane] = skid_entry[lane];
-      end
     end
-  end
 
-  // Dispatch order within the port
-  // A head waits while the other lane holds an older request to the same pipeline.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      blocked[lane] = (head_valid_next[1-lane]
-                       && head_next[1-lane].pipe == head_next[lane].pipe
-                       && older(head_next[1-lane].serial, head_next[lane].serial))
-                   || (skid_valid_next[1-lane]
-                       && skid_next[1-lane].pipe == head_next[lane].pipe
-                       && older(skid_next[1-lane].serial, head_next[lane].serial));
-      for (int pipe = 0; pipe < PIPES; pipe++) begin
-        target_next[lane][pipe] = head_valid_next[lane] && !blocked[lane] && head_next[lane].pipe == 2'(pipe);
+    assign skid_next[lane] = (!head_free[lane] && accepted[lane]) ? incoming[lane] : skid_entry[lane];
+
+    // Dispatch order within the port
+    // A head waits while the other lane holds an older request to the same pipeline.
+    assign blocked[lane] = (head_valid_next[OTHER]
+                            && head_next[OTHER].pipe == head_next[lane].pipe
+                            && older(head_next[OTHER].serial, head_next[lane].serial))
+                        || (skid_valid_next[OTHER]
+                            && skid_next[OTHER].pipe == head_next[lane].pipe
+                            && older(skid_next[OTHER].serial, head_next[lane].serial));
+
+    for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
+      assign target_next[lane][pipe] = head_valid_next[lane] && !blocked[lane] && head_next[lane].pipe == 2'(pipe);
+    end
+
+    // Order queue entry
+    always_ff @(posedge clk) begin
+      if (accepted[lane]) begin
+        order_pipe[lane] <= hash[1:0];
+        order_tag[lane]  <= in_data[lane][REQ_TAG_LSB +: 24];
       end
     end
+
+    // Head fields
+    assign head_key[lane]        = head_entry[lane].key;
+    assign head_set[lane]        = head_entry[lane].set;
+    assign head_bucket[lane]     = head_entry[lane].bucket;
+    assign head_variant[lane]    = head_entry[lane].variant;
+    assign head_vaddr[lane]      = head_entry[lane].vaddr;
+    assign head_addr_error[lane] = head_entry[lane].addr_error;
+    assign head_length[lane]     = head_entry[lane].length;
+    assign head_access[lane]     = head_entry[lane].access;
+    assign head_domain[lane]     = head_entry[lane].domain;
+
   end
 
   // Outstanding requests of the port, up to ORDER_DEPTH
@@ -151,14 +166,14 @@ module kce_top_ingress
       head_valid  <= '0;
       skid_valid  <= '0;
       head_target <= '0;
-      serial    <= '0;
+      serial      <= '0;
       outstanding <= '0;
       order_valid <= '0;
     end else begin
       head_valid  <= head_valid_next;
       skid_valid  <= skid_valid_next;
       head_target <= target_next;
-      serial    <= serial + SERIAL_WIDTH'(accepted[0]) + SERIAL_WIDTH'(accepted[1]);
+      serial      <= serial + SERIAL_WIDTH'(accepted[0]) + SERIAL_WIDTH'(accepted[1]);
       outstanding <= outstanding_next;
       order_valid <= accepted;
     end
@@ -175,26 +190,6 @@ module kce_top_ingress
   always_ff @(posedge clk) begin
     head_entry <= head_next;
     skid_entry <= skid_next;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (accepted[lane]) begin
-        order_pipe[lane] <= incoming[lane].pipe;
-        order_tag[lane]  <= in_data[lane][REQ_TAG_LSB +: 24];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      head_key[lane]        = head_entry[lane].key;
-      head_set[lane]        = head_entry[lane].set;
-      head_bucket[lane]     = head_entry[lane].bucket;
-      head_variant[lane]    = head_entry[lane].variant;
-      head_vaddr[lane]      = head_entry[lane].vaddr;
-      head_addr_error[lane] = head_entry[lane].addr_error;
-      head_length[lane]     = head_entry[lane].length;
-      head_access[lane]     = head_entry[lane].access;
-      head_domain[lane]     = head_entry[lane].domain;
-    end
   end
 
 endmodule

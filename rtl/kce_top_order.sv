@@ -34,14 +34,20 @@ module kce_top_order
   logic [POINTER_WIDTH-1:0]                     write_pointer;
   logic [POINTER_WIDTH-1:0]                     second_pointer;
   logic [ORDER_DEPTH-1:0]                       read_select;
-  logic [ORDER_DEPTH-1:0]                       second_select;
+  logic [ORDER_DEPTH-1:0]                       read_select_next;
   logic [COUNT_WIDTH-1:0]                       count;
   logic [1:0]                                   head_valid;
   logic [1:0][1:0]                              head_pipe;
   logic [1:0][23:0]                             head_tag;
-  logic [1:0][PIPES-1:0]                        head_onehot;
   logic                                         same_pipe;
-  logic [1:0]                                   completed;
+  logic [PIPES-1:0]                             first_pipe;
+  logic [PIPES-1:0]                             second_pipe;
+  logic [PIPES-1:0]                             first_valid;
+  logic [PIPES-1:0]                             second_valid;
+  logic [PIPES-1:0][7:0]                        first_status;
+  logic [PIPES-1:0][7:0]                        second_status;
+  logic [PIPES-1:0][ADDR_WIDTH-1:0]             first_haddr;
+  logic [PIPES-1:0][ADDR_WIDTH-1:0]             second_haddr;
   logic [1:0][7:0]                              status;
   logic [1:0][ADDR_WIDTH-1:0]                   haddr;
 
@@ -62,7 +68,7 @@ module kce_top_order
 
   // Two oldest entries
   // The read pointer is one-hot, to keep the head read short ahead of the completion valids.
-  assign second_select = {read_select[ORDER_DEPTH-2:0], read_select[ORDER_DEPTH-1]};
+  assign read_select_next = {read_select[ORDER_DEPTH-2:0], read_select[ORDER_DEPTH-1]};
   assign head_valid[0] = count != '0;
   assign head_valid[1] = count > COUNT_WIDTH'(1);
 
@@ -71,9 +77,9 @@ module kce_top_order
     head_tag  = '0;
     for (int index = 0; index < ORDER_DEPTH; index++) begin
       head_pipe[0] = head_pipe[0] | ({2{read_select[index]}} & queue_pipe[index]);
-      head_pipe[1] = head_pipe[1] | ({2{second_select[index]}} & queue_pipe[index]);
+      head_pipe[1] = head_pipe[1] | ({2{read_select_next[index]}} & queue_pipe[index]);
       head_tag[0]  = head_tag[0] | ({24{read_select[index]}} & queue_tag[index]);
-      head_tag[1]  = head_tag[1] | ({24{second_select[index]}} & queue_tag[index]);
+      head_tag[1]  = head_tag[1] | ({24{read_select_next[index]}} & queue_tag[index]);
     end
   end
 
@@ -81,35 +87,35 @@ module kce_top_order
   // The second entry takes its pipeline's second completion when both entries share one pipeline.
   assign same_pipe = head_pipe[0] == head_pipe[1];
 
+  for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
+    assign first_pipe[pipe]    = head_pipe[0] == 2'(pipe);
+    assign second_pipe[pipe]   = head_pipe[1] == 2'(pipe);
+    assign first_valid[pipe]   = first_pipe[pipe] && cpl_valid[pipe][0];
+    assign second_valid[pipe]  = second_pipe[pipe] && cpl_valid[pipe][same_pipe];
+    assign first_status[pipe]  = {8{first_pipe[pipe]}} & cpl_status[pipe][0];
+    assign second_status[pipe] = {8{second_pipe[pipe]}} & cpl_status[pipe][same_pipe];
+    assign first_haddr[pipe]   = {ADDR_WIDTH{first_pipe[pipe]}} & cpl_haddr[pipe][0];
+    assign second_haddr[pipe]  = {ADDR_WIDTH{second_pipe[pipe]}} & cpl_haddr[pipe][same_pipe];
+    assign cpl_retire[pipe][0] = (retire_valid[0] && first_pipe[pipe])
+                              || (retire_valid[1] && !same_pipe && second_pipe[pipe]);
+    assign cpl_retire[pipe][1] = retire_valid[1] && same_pipe && first_pipe[pipe];
+  end
+
   always_comb begin
-    completed = '0;
-    status    = '0;
-    haddr     = '0;
+    status = '0;
+    haddr  = '0;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      head_onehot[0][pipe] = head_pipe[0] == 2'(pipe);
-      head_onehot[1][pipe] = head_pipe[1] == 2'(pipe);
-      completed[0]         = completed[0] | (head_onehot[0][pipe] & cpl_valid[pipe][0]);
-      completed[1]         = completed[1] | (head_onehot[1][pipe] & cpl_valid[pipe][same_pipe]);
-      status[0]            = status[0] | ({8{head_onehot[0][pipe]}} & cpl_status[pipe][0]);
-      status[1]            = status[1] | ({8{head_onehot[1][pipe]}} & cpl_status[pipe][same_pipe]);
-      haddr[0]             = haddr[0] | ({ADDR_WIDTH{head_onehot[0][pipe]}} & cpl_haddr[pipe][0]);
-      haddr[1]             = haddr[1] | ({ADDR_WIDTH{head_onehot[1][pipe]}} & cpl_haddr[pipe][same_pipe]);
+      status[0] = status[0] | first_status[pipe];
+      status[1] = status[1] | second_status[pipe];
+      haddr[0]  = haddr[0] | first_haddr[pipe];
+      haddr[1]  = haddr[1] | second_haddr[pipe];
     end
   end
 
-  assign retire_valid[0] = room && head_valid[0] && completed[0];
-  assign retire_valid[1] = retire_valid[0] && head_valid[1] && completed[1];
-
-  always_comb begin
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      cpl_retire[pipe][0] = (retire_valid[0] && head_onehot[0][pipe])
-                         || (retire_valid[1] && !same_pipe && head_onehot[1][pipe]);
-      cpl_retire[pipe][1] = retire_valid[1] && same_pipe && head_onehot[0][pipe];
-    end
-    for (int entry = 0; entry < 2; entry++) begin
-      retire_data[entry] = {haddr[entry], head_tag[entry], status[entry]};
-    end
-  end
+  assign retire_valid[0] = room && head_valid[0] && (|first_valid);
+  assign retire_valid[1] = retire_valid[0] && head_valid[1] && (|second_valid);
+  assign retire_data[0]  = {haddr[0], head_tag[0], status[0]};
+  assign retire_data[1]  = {haddr[1], head_tag[1], status[1]};
 
   // Pointers
   always_ff @(posedge clk) begin
@@ -122,9 +128,9 @@ module kce_top_order
       count         <= count + COUNT_WIDTH'(entry_valid[0]) + COUNT_WIDTH'(entry_valid[1])
                      - COUNT_WIDTH'(retire_valid[0]) - COUNT_WIDTH'(retire_valid[1]);
       if (retire_valid[1]) begin
-        read_select <= {second_select[ORDER_DEPTH-2:0], second_select[ORDER_DEPTH-1]};
+        read_select <= {read_select_next[ORDER_DEPTH-2:0], read_select_next[ORDER_DEPTH-1]};
       end else if (retire_valid[0]) begin
-        read_select <= second_select;
+        read_select <= read_select_next;
       end
     end
   end
