@@ -1,0 +1,314 @@
+..
+   ------------------------------------------------------------------
+   design_review.rst
+   Review findings of the design and their cover
+   ------------------------------------------------------------------
+
+=============================
+KCE Design Review
+=============================
+
+.. sectnum::
+
+Method
+======
+
+The design was reviewed before any design work, with the requirements and the
+architecture plan as the only input. Concrete cases were worked through the
+plan step by step: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Its budgets were recomputed. Only faults that could be shown with a
+failing case were kept, and the plan was fixed before the RTL was written. The
+fixed plan is the KCE Design Specification.
+
+A second review of the fixed plan added five cases. Further cases were then
+found by working the specification itself through the same kinds of cases. Each finding is covered by a testbench run (``test=NAME``), a model, or
+a physical check, as its row states. Severities are serious (wrong responses,
+a lost access or a missed target), moderate (a budget or check at risk) and
+note.
+
+Plan Review
+===========
+
+The findings of the plan review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 30 13
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Egress rate
+     - E1 retired only the head of each order queue, so a port returned one
+       response a cycle and the engine 2.1 G checks/s.
+     - serious
+     - E1 retires the two oldest entries of each port, and each pipeline
+       presents its two oldest completions per port.
+     - ``test=workload``, rate at 4.08 or more
+   * - Random-key rate
+     - With four independently hashed keys a cycle the lanes block at their
+       heads. A 4x4 dispatch saturates near 2.75 accesses a cycle, and a cycle
+       model of the plan reached 3.58 even with deep queues.
+     - serious
+     - None. The requirement counts four keys a cycle spread evenly, so the
+       target is held on that workload and the random rate is reported beside
+       it.
+     - ``test=random``
+   * - Old context after completion
+     - An access in P1 at the replica write edge read the old version, hit,
+       and left after the invalidate was complete.
+     - serious
+     - At each replica write, operations of the bucket in P1 to P5 become
+       mismatches. The specification states when an earlier response may
+       still leave.
+     - ``test=invalidate``, an access in each cycle 0 to 9 after the command
+   * - Backing tag write-back
+     - Two misses in one home set each wrote back the tag word read at
+       lookup, and the second restored the first key's old tag over its new
+       context.
+     - serious
+     - An install or clear is a read-modify-write in two consecutive home
+       slots, with no other access to the set between.
+     - ``test=home``, two misses to one set in flight, and the message model
+   * - Version wrap
+     - A tag at version v stayed valid after its key was invalidated, and 255
+       further invalidates of its bucket brought v back. The home's version
+       compare on host return had the same hole.
+     - serious
+     - The broadcast carries the key. The owning pipeline clears its tag and
+       drops a fill under way, and home miss entries keep a sticky
+       invalidated mark.
+     - ``test=wrap``, and both models with 2-bit versions
+   * - Root gate shut
+     - A fill to an idle pipeline, the reset and the sweep had no clock, so a
+       parked access never replayed and completions survived a reset.
+     - serious
+     - The enable is the OR of reset, sweep, input queue, occupied stages,
+       fill, replay buffer and pending clear. Fills are received on the
+       free-running branch, and the home wakes on a fetch, host data and a
+       command.
+     - ``test=replay``, ``test=reset`` with a response port stalled, and the
+       gate-level bench
+   * - Host data across a reset
+     - A read held across a reset returned without an identifier and was
+       installed as the next miss's key.
+     - serious
+     - Reads carry an identifier of entry and reset generation. Data that
+       matches no entry in flight is dropped.
+     - ``test=reset``
+   * - Completion order
+     - A hit behind a parked miss in the same pipeline and port was written
+       first and left first.
+     - serious
+     - The credit number is the completion slot, carried through the pipeline
+       and the replay buffer, and the top retires in slot order.
+     - ``test=order``
+   * - Replay admission and duplicate fetch
+     - With two free entries and accesses in P1 and P2 a third was admitted
+       and lost. Two accesses to a missing key one cycle apart both fetched
+       it, and the key could take two ways.
+     - serious
+     - Admission keeps an entry for every operation in flight. P2's park
+       decision is forwarded to the P1 match, and a fill installs into the
+       way that already holds the key.
+     - pipeline model, ``test=replay``
+   * - Host staging room
+     - The top had 2 um north of the home for more than 320 host wires.
+     - serious
+     - The home registers the host ports at its own north edge, which lies on
+       the die edge.
+     - floorplan check of pin sides
+   * - Context width
+     - 64-bit virtual and host bases alone took the 128 bits of the context.
+     - serious
+     - Addresses are 48 bits and regions are counted in 4 KiB pages. Address
+       bits 63:48 of a request must be zero.
+     - ``test=address``
+   * - Lane wire length
+     - The far pipeline lies about 300 um from the mid-edge lane pins and 370
+       um from its tag macros, and the T1 to P1 path came to about 770 ps of
+       922 with LVT.
+     - moderate
+     - The hash moves ahead of the ingress register, and the pipeline's
+       request pins get an arrival budget of 600 ps.
+     - placement timing at the slow corner
+   * - Die shape and home macros
+     - The die was 1.78:1, and four 84 um context macros with halos did not
+       fit the home's height.
+     - moderate
+     - The die starts at about 225 x 450 um, partitions are 100 um high, and
+       the home's context macros stand in two columns.
+     - floorplan check
+   * - Cell estimates
+     - The home's storage implies 6,000 to 8,000 cells, not 19,000, and the
+       top about 14,000.
+     - note
+     - The estimates are corrected at the first synthesis, without padding or
+       cutting function.
+     - cell counts of the first synthesis
+
+Second Review
+=============
+
+The five cases of the second review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 30 13
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Invalidate overflowing the replay buffer
+     - With a nearly full replay buffer and P1 to P5 full of hits to one hot
+       key, an invalidate of its bucket turned every one into a mismatch, and
+       admission had kept entries only for P1 and P2.
+     - serious
+     - A new request is admitted only when the free entries outnumber the
+       operations in P1 to P5.
+     - ``test=replay``
+   * - Fills and clears without flow control
+     - Three parked misses in different buckets, all in the backing cache,
+       drew fills back to back with a tag clear between them, and nothing
+       held the fills that P0 could not take.
+     - serious
+     - The fill queue has ``FETCH_LIMIT`` entries, one per outstanding fetch,
+       and the home starts an invalidate only against a clear credit of the
+       owning pipeline.
+     - ``test=home``
+   * - Replica read at the write edge
+     - An access whose replica read address was captured at the edge of a
+       replica write read old or undefined data from the 1R1W macro.
+     - serious
+     - The operation entering P1 at the write edge is also made a mismatch.
+       The macro model returns inverted data when one row is read and
+       written at the same edge.
+     - ``test=invalidate``, an access in each cycle around the write
+   * - Response lanes with independent ready
+     - With ``rsp1_ready`` held low while lane 0 was accepted, a newer
+       response could be loaded into lane 0 and leave ahead of the older one
+       in lane 1.
+     - serious
+     - A new pair, or a single response in lane 0, is loaded only when both
+       lanes are empty or being emptied.
+     - ``test=stalls``
+   * - Two resets and old host data
+     - With a one-bit generation, two resets returned the identifier to its
+       old value, and data from before them was installed for a new miss on
+       the same entry.
+     - serious
+     - The generation has 5 bits, resets are at least 300 cycles apart, and
+       the host answers every read within 9,000 cycles.
+     - ``test=reset``, two resets with a read outstanding
+
+Specification Cases
+===================
+
+The cases found by working the specification are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 30 13
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Replay depth under six
+     - At a replay depth of 4 or 5, which the requirements accept, admission
+       needs more free entries than the 5 operations in P1 to P5. An empty
+       buffer then admits 4 or 5 requests in 6 cycles, and the engine gives
+       2.8 or 3.5 G checks/s against 4.08.
+     - serious
+     - ``REPLAY_DEPTH`` is set within 6 to 12 only.
+     - ``test=workload`` at the synthesized depth, ``test=replay``
+   * - Fill queued past its clear
+     - The home hits key K for its pipeline and sends a fill at version v,
+       and an invalidate of K takes the next home slot. The fill reaches the
+       fill queue a cycle before the broadcast, so no fetch of K is
+       outstanding. If the clear enters P0 first, the fill then writes K at
+       v, 255 invalidates of other keys of the bucket return the replica to
+       v, and K hits with its revoked context.
+     - serious
+     - The broadcast marks stale every fill of the key that has not written
+       its tag, whether in flight, in the fill queue or in P0 to P2. Fills
+       and clears enter P0 in arrival order.
+     - ``test=wrap``, fill and broadcast one cycle apart, and the pipeline
+       model
+   * - Install checked before a clear
+     - Host data for key K is checked against its miss entry. An invalidate
+       of K then marks the entry and clears the set before the install's tag
+       write, which installs the old entry. A request accepted after
+       completion mismatches, refetches, hits the stale backing entry and
+       returns the old context at the new version.
+     - serious
+     - The miss entry is held until the install's write slot, where the mark
+       is checked. An invalidate after that slot clears the installed entry.
+     - ``test=home``, ``test=invalidate`` with host data in each cycle
+       around the command, and the message model
+   * - No park path after P2
+     - The edge rule turns operations in P3 to P5 into mismatches, but the
+       replay buffer was written only from P2's park decision. An access
+       converted in P4 had no entry to go to, and would have written its
+       slot or been lost.
+     - serious
+     - Every parked operation is written as it leaves P5, in pipeline order,
+       and the P1 bucket match also sees operations marked to park in P2 to
+       P5.
+     - ``test=invalidate``, ``test=replay``, and the pipeline model
+   * - Top scan chains
+     - The top's own registers come to about 4,400 flops (ingress skid
+       buffers 1,500, order queues 1,660, egress 390, home channel 320,
+       register block 340), over the 4,000 that 16 chains of 250 hold.
+     - moderate
+     - Chain counts are set from the flop counts of the first synthesis. The
+       top needs at least 18 chains, and the width of the scan ports follows.
+     - scan shift simulation through every chain, scan check of chain
+       lengths
+   * - Reset count unknown in four-state simulation
+     - The generation register has no reset, so in four-state simulation it
+       stays unknown through every reset. ``host_req_id`` carries it, and
+       the first host return compares it against its entry and makes the
+       install and the response valid unknown.
+     - moderate
+     - The four-state run deposits zero into the generation register at time
+       zero and says so, the only register treated that way. Silicon may
+       start from any value, because no read is in flight at power-up.
+     - four-state reset simulation, ``test=reset``
+   * - Throughput measured over a short window
+     - The margin of 4.20 over 4.08 G checks/s is 2.9%. A window of 1,000
+       checks that includes the 8-cycle fill of the pipeline measures 4.07
+       and fails.
+     - moderate
+     - The workload measures a steady window of at least 20,000 checks,
+       after the sweep and a warm-up.
+     - ``test=workload``
+   * - Idle clocks outside the root gates
+     - The top's own logic has no root gate, and each pipeline keeps its
+       queues on the free-running branch, so about 14,000 of 29,400 flops
+       are clocked while idle. If flop clock pins take a third of full-load
+       standard-cell power, idle power is already about 16% against 15%.
+     - serious
+     - Every register bank outside the root gates is loaded through a bank
+       clock gate enabled by its write or valid, so an idle engine clocks
+       only valid bits, pointers and the gates.
+     - power analysis of the workload and its idle stretch
+       (``test=workload``)
+   * - Gate enable on the first access
+     - With the enable taken only from the pipeline's own registers, a
+       request reaching an idle pipeline bypasses the empty input queue and
+       needs the gated clock at the end of the same cycle, before any
+       pipeline register knows of it, so its tag read was lost.
+     - serious
+     - The arriving request (``req_valid``) is an enable term. Its 600 ps
+       arrival must meet the gate's setup less the insertion delay of the
+       gated branch.
+     - ``test=latency`` with a hit to an idle pipeline, placement timing of
+       the enable path

@@ -1,0 +1,618 @@
+..
+   ------------------------------------------------------------------
+   spec.rst
+   Design specification of the key-cache engine
+   ------------------------------------------------------------------
+
+=============================
+KCE Design Specification
+=============================
+
+.. sectnum::
+
+Design
+======
+
+The key-cache engine (KCE) checks every memory-key access of a 1.6 Tb/s RDMA
+NIC against a cached key context and returns the host address of the access.
+It is built in ASAP7 for a 1.05 GHz clock. The behaviour at the ports and
+registers is given in the KCE Interface Specification. This document gives the
+design behind it.
+
+The engine is built from three levels, whose names are used by every script
+and constraint. The levels are listed in the following table. Cell counts are
+estimates until the first synthesis.
+
+=============  =======================  ================  ======  ====================================================
+Level          Instances                Cells (estimate)  Macros  Contents
+=============  =======================  ================  ======  ====================================================
+``kce_top``    1                        12,000 own        0       lane ingress and egress, steering, port order,
+                                                                  command staging, registers, reset, home channel
+``kce_pipe``   4 (``u_pipe0`` to        21,000 each       7 each  key cache, replica version check, replay buffer,
+               ``u_pipe3``)                                       completion slots
+``kce_home``   1 (``u_home``)           19,000            7       backing cache, master versions, host reads,
+                                                                  invalidates
+=============  =======================  ================  ======  ====================================================
+
+The engine holds about 115,000 cells and 35 SRAM macros. Each pipeline
+partition is hardened once and placed four times. The replay depth
+``REPLAY_DEPTH`` of ``kce_pipe`` is its sizing parameter. It is 8 and is set
+after the first synthesis within 6 to 12 (section 5.2 gives the lower bound).
+
+Clocking
+========
+
+The engine has one clock, ``clk``, and no asynchronous clock. The constraints
+name it ``clk`` in both modes, which are given in the following table.
+
+===========  =========  ===========  ===========  ==================
+Mode         Name       Period       ``scan_en``  Port delays
+===========  =========  ===========  ===========  ==================
+functional   ``func``   0.952 ns     0            section 12
+scan shift   ``shift``  10 ns        1            2 ns on scan ports
+===========  =========  ===========  ===========  ==================
+
+Clock uncertainty is 30 ps for setup and 8 ps for hold in both modes. Timing
+derates are 5% early and late on cells and nets and 10% on the SRAM macros,
+whose timing models are typical-only. Every timing figure that rests on those
+models is an estimate. Setup is signed off at the slow corner (SS, 0.63 V,
+100 C) and hold at the slow and fast corners.
+
+Reset
+=====
+
+``rst_n`` is active low and asynchronous at the pin. It passes a two-flop
+synchronizer in ``kce_top`` and then a reset tree with one register stage for
+each partition, so every register with a reset is reset synchronously. No
+register has an asynchronous reset, because ASAP7 has no scan flop with one.
+The root clock gates are held open during reset and the sweep, so every gated
+register sees the reset.
+
+The path from the pin to the last register is given in the following table.
+
+==========================================  ======
+Step                                        Cycles
+==========================================  ======
+synchronizer                                2
+reset tree stage                            1
+root gate enable register                   1
+capture in a register behind a root gate    1
+total, pin to last register                 5
+==========================================  ======
+
+The minimum reset length is 8 cycles. A reset of ``L`` cycles at the pin keeps
+the tree outputs low for ``L`` cycles, a free-running register captures it at
+``L`` edges and a gated register at ``L - 1``, because its gate opens one cycle
+later. The synchronizer may lose one cycle to the sampling of the pin. At the
+minimum length every register is therefore in reset for at least 6 edges, all
+of them together, and the pin is still low when the reset reaches the last
+register.
+
+The ports close from the synchronizer output, one stage ahead of the tree, so
+every ready and valid output of ``kce_top`` is low 3 cycles after ``rst_n``
+falls. A transfer accepted in those cycles is lost with the reset, as the KCE
+Interface Specification, section 3 (Reset) states.
+
+After reset each level runs an initialization sweep. The pipelines clear the
+valid bits of the four tag macros (64 rows, all macros at once) and both
+replica macros (128 rows). The home clears its backing tags and master
+versions (256 rows). The ports open when every level reports ready. The
+opening time is derived in the following table.
+
+=============================================  ======
+Step after ``rst_n`` rises                     Cycles
+=============================================  ======
+synchronizer and tree                          3
+root gate enable                               1
+home sweep, one row a cycle                    256
+ready of the last level to the open register   2
+total, against the limit of 300                262
+=============================================  ======
+
+Host reads in flight at a reset are not cancelled. Each read identifier holds
+a 3-bit miss entry and a 5-bit reset generation. The generation register has
+no reset and advances once on each synchronized reset, so data returned for a
+read from before a reset matches no entry in flight and is accepted and
+dropped. The generation repeats after 32 resets. With resets at least 300
+cycles apart (start to start), 31 further resets take at least 9,300 cycles,
+so a host that answers every read within 9,000 cycles (8.5 us) never returns
+data into a later generation of the same value.
+
+Data Flow
+=========
+
+The top computes the hash of the key index ahead of its ingress register.
+
+* ``h = key[7:0] ^ key[15:8] ^ key[23:16]``
+* pipeline ``h[1:0]``, pipeline set ``h[7:2]``, home set ``h[7:0]``
+* tag ``key[23:8]``, so the hash is invertible and no two keys alias
+* bucket ``key[10:0] ^ key[21:11] ^ key[23:22]`` (11 bits), the same at every
+  level
+
+Each port accepts up to two requests a cycle, lane 0 older, and records the
+pipeline and tag of each request in its order queue (32 entries). A port's
+requests to one pipeline are dispatched in acceptance order. The top checks
+address bits 63:48 and marks a request that fails. Such a request is answered
+``ADDRESS`` by its pipeline, in its own slot and without a lookup.
+
+A request is dispatched only against an input-queue credit of its pipeline and
+a free completion slot. For each pipeline and port the top hands out slots 0
+to 7 in acceptance order. The slot number travels with the access through the
+pipeline and the replay buffer, and P5 writes the result into that slot. Each
+pipeline presents its two oldest valid slots per port, and the top retires
+them in slot order, so the responses of a port leave in acceptance order
+whatever order the pipelines finish in. Each port has two egress registers,
+lane 0 older, and a new pair (or a single response in lane 0) is loaded only
+when both are empty or being emptied in that cycle.
+
+Pipeline Stages
+---------------
+
+The stages of a hit are listed in the following table, for a request accepted
+at a top port in cycle ``a``.
+
+=====  =========  =======  ========================================================================
+Stage  Cycle      Level    Work
+=====  =========  =======  ========================================================================
+T1     a          top      acceptance, hash, ingress skid register at the west edge
+P0     a + 1      pipe     dispatch, input queue bypass, arbitration, tag and replica read address
+P1     a + 2      pipe     tag and replica data, replay buffer match on the bucket
+P2     a + 3      pipe     tag compare, way select, cached against replica version, context address
+P3     a + 4      pipe     context data, fill and clear writes
+P4     a + 5      pipe     variant, domain, access and bounds checks
+P5     a + 6      pipe     translation, completion slot written
+E1     a + 7      top      retire of the two oldest entries of each port, egress registers
+       a + 8      top      response valid at the port
+=====  =========  =======  ========================================================================
+
+The hit latency is 8 cycles, against the limit of 9. The access's version
+check uses the replica as it stands at the end of cycle ``a + 6`` (section
+6.2).
+
+P0 arbitrates, in falling priority, a fill or tag clear, a replayed access and
+a new request. A fill or clear is an operation that enters at P0 like an
+access. P1 reads the four tag words, P2 chooses the way and P3 writes the tag
+word (and for a fill the context). Because that write at P3 meets the tag read
+of the operation two stages behind, P0 issues nothing in the second cycle
+after a fill or clear enters.
+
+Throughput
+----------
+
+Four accesses a cycle are reached when the four lanes carry keys of four
+different pipelines, all hits. Each pipeline takes one operation a cycle. With
+independently hashed keys a lane waits at its head while its pipeline is
+busy. That rate is measured and reported beside the target, and is not held
+to it. Section 11.1 derives the margin.
+
+Pipeline Tables
+===============
+
+Each pipeline holds the tables given in the following table.
+
+=================  ================  =======================================================
+Table              Entries           Held per entry
+=================  ================  =======================================================
+input queue        4                 the dispatched request, bypassed when empty
+replay buffer      ``REPLAY_DEPTH``  the whole access and its state, ordered per bucket
+completion slots   8 per port        status, host address, valid
+fill queue         8                 key, context, version, absent
+clear queue        4                 key of a tag clear
+fetch table        8                 key of an outstanding fetch, stale mark
+=================  ================  =======================================================
+
+Input Queue
+-----------
+
+The input queue and its credit logic run on the free-running clock branch.
+``req_credit`` pulses when P0 takes an entry from the queue or the bypass. The
+credit returns to the top 2 cycles after dispatch, so two of the four entries
+cover the loop and two absorb P0 cycles taken by replays, fills and clears.
+
+Replay Buffer
+-------------
+
+An access parks when its tag misses, when the cached version differs from the
+replica, when the entry is absent with a stale version, or when its bucket
+already has parked accesses. The first access to a missing key sends one fetch
+to the home. P2's park decision is forwarded to P1's bucket match, so a second
+access to a key that has just missed parks behind it and sends no second
+fetch. At most one fetch per key and ``FETCH_LIMIT`` (8) fetches per pipeline
+are outstanding. A parked miss whose fetch cannot be sent yet sends it later.
+
+A new request is admitted at P0 only when the free replay entries outnumber
+the operations in P1 to P5. An invalidate can turn every operation in P0 to P5
+into a mismatch at one edge (section 6.2), and the rule keeps an entry for
+each of them. In steady state P1 to P5 hold 5 operations, so one request a
+cycle needs at least 6 free entries. ``REPLAY_DEPTH`` must therefore be 6 or
+more. With the planned 8, two parked accesses can wait before new requests
+are slowed. A depth of 5 would admit 5 requests in 6 cycles, and a depth of
+4 only 4.
+
+Operations turned into mismatches in P3 to P5 have passed P2, where parking is
+decided. Every parked operation is therefore written into the replay buffer
+as it leaves P5, in pipeline order, and the P1 bucket match also looks at
+operations marked to park in P2 to P5. This keeps the per-bucket order and
+needs one buffer write a cycle.
+
+When a fill of a bucket has written its tag at P3, the parked accesses of that
+bucket replay in order through P0, ahead of new requests.
+
+Completion Slots
+----------------
+
+A slot is held from dispatch (P0) to retirement in E1, 7 cycles at full rate,
+so the 8 slots of a pipeline and port sustain one access a cycle. The
+completion outputs come from registers, and the top's retire signal clears the
+slots and advances the pipeline's head for that port in the same cycle.
+
+Fill and Clear Queues
+---------------------
+
+Fills arrive from the home into a free-running receive register and the fill
+queue, which has ``FETCH_LIMIT`` entries and cannot overflow. A fill installs
+into the way that already holds the key, else into an invalid way, else into
+a victim chosen by a round-robin pointer.
+
+A broadcast with ``bcast_clear`` set queues a tag clear. The home holds 4
+clear credits for each pipeline and starts an invalidate only against a credit
+of the owning pipeline. ``clear_done`` returns the credit when the clear's
+write is done. Fills and clears enter P0 in the order in which they arrived.
+The broadcast also marks stale every fill of the key that has not yet written
+its tag, whether its fetch is still outstanding, its fill is waiting in the
+fill queue, or it is in P0 to P2. A stale fill writes nothing, and the key is
+fetched again.
+
+Invalidates
+===========
+
+Invalidate Path
+---------------
+
+An invalidate command names a key. The home reads the master version row,
+increments the byte of the key's bucket and writes it back. It clears the
+key's backing entry, marks any miss entry of the key, and broadcasts the key,
+bucket, new version and the owning pipeline to every replica through the home
+channel. Each pipeline writes the byte with the replica's bit mask on its
+free-running branch. The owning pipeline also queues a tag clear. A second
+invalidate to the same row takes its data from the write stage.
+
+The cycles of an invalidate accepted at the command port in cycle ``c`` are
+given in the following table.
+
+=========  =======  ==============================================================
+Cycle      Level    Work
+=========  =======  ==============================================================
+c          top      acceptance, command ingress register at the south edge
+c + 1      home     command register, clear credit of the owning pipeline taken
+c + 2      home     master version row address
+c + 3      home     row data, bucket byte incremented, write-back, broadcast register
+c + 4      top      home channel register
+c + 5      pipe     broadcast receive register
+c + 6      pipe     replica byte written at the end of the cycle, edge rule applied
+=========  =======  ==============================================================
+
+Accepted to all replicas written takes 7 cycles, against the limit of 9. The
+backing entry is cleared in the home's tag slots of cycles ``c + 2`` to
+``c + 4``, long before any refetch caused by the new version reaches the home.
+
+Edge Rule and Completion
+------------------------
+
+At the edge ``W`` at which a replica write of bucket ``B`` is captured, every
+operation of bucket ``B`` in P1 to P5 becomes a mismatch, and so does the
+operation entering P1 at ``W``, whose read address is captured at the same
+edge. The 1R1W macro may return old or undefined data for that read, and its
+model returns the old data inverted. No version check after the write
+therefore uses the old version.
+
+An invalidate is complete at the end of cycle ``c + 6``, when every replica
+holds the new version. The old tag can still be present in the owning
+pipeline until its clear is done, but it no longer matches. A request
+accepted in cycle ``a`` is checked against the replica at the end of
+``a + 6``, so without contention every request accepted at or after ``c``
+sees the new version. A response computed from the old entry belongs to a
+request accepted before ``c``. It can leave until cycle ``c + 7`` without
+contention, and later when its response lane is not ready, because its
+result waits in its slot and egress register.
+
+Versions are 8 bits and wrap. A revoked key is never left valid, because the
+owning pipeline clears its tag, a fill of the key that was under way is marked
+stale, and the home drops host data for a miss entry that an invalidate has
+marked.
+
+Home
+====
+
+Fetches from the four pipelines enter one queue per pipeline (``FETCH_LIMIT``
+entries each) through the home channel. The home takes them round-robin, one a
+cycle when it can. A lookup reads both backing tag macros (ways 0 and 1, ways
+2 and 3), all four context macros and the master version row in one cycle. A
+hit sends a fill with the context and the bucket's version as read in that
+cycle.
+
+A miss allocates one of 8 miss entries and reads the 32-byte entry at
+``TABLE_BASE + key * 32`` with identifier ``{generation, entry}``. Returned
+data whose entry has been marked by an invalidate is dropped and read again.
+Otherwise a present entry is installed in the backing cache and the fill is
+sent with the current master version. A missing entry is not installed and
+its fill carries ``absent``.
+
+The backing tag macros have no write mask. An install or a clear is therefore
+a read-modify-write of the tag word in two consecutive home slots, with no
+other access to that set in between. The miss entry stays allocated until the
+install's write slot, and the mark of an invalidate is checked in that slot.
+An invalidate that arrives before it drops the data, and one that arrives
+after it clears the installed entry.
+
+The host ports are registered at the home's north edge, which lies on the die
+edge. The home's root clock gate also opens on a fetch, host data and a
+command.
+
+Memories
+========
+
+Every macro sits behind a wrapper (``kce_sram_*``) with a behavioural model
+for simulation. Read data appears in the cycle after the address is captured
+and holds until the next access. The 35 macros are listed in the following
+table, in which ``b`` is the bucket.
+
+======================  ============  =====  ============================  ===============================================
+Macro                   Size (um)     Count  Use                           Bit mapping
+======================  ============  =====  ============================  ===============================================
+``fakeram7_64x28``      14.6 x 6.0    16     pipeline tags, one a way,     row = set, [0] valid, [1] absent,
+                                             4 a pipeline                  [17:2] key[23:8], [25:18] version, [27:26] zero
+``fakeram_256x128``     16.7 x 84.0   4      pipeline contexts,            row = {set, way}, context bits 127:0
+                                             1 a pipeline
+``fakeregfile_128x64``  8.4 x 33.6    8      version replica, 1R1W,        macro = b[10], row = b[9:3], byte = b[2:0],
+                                             2 a pipeline                  write mask all ones on that byte
+``fakeram_256x128``     16.7 x 84.0   4      backing contexts, one a way   row = home set, context bits 127:0
+``fakeram7_256x34``     8.9 x 42.0    2      backing tags, two ways a      row = home set, 17 bits a way, valid and
+                                             word                          key[23:8]
+``fakeram_256x64``      16.7 x 42.0   1      master versions               row = b[10:3], byte = b[2:0]
+======================  ============  =====  ============================  ===============================================
+
+The context layout is the one of the table entry in the KCE Interface
+Specification, section 6 (Key Context and Table Entry). Each macro is taken
+at 1.5 mW for power and IR drop.
+
+Clock Gating and Scan
+=====================
+
+Each partition has one root clock gate (``kce_clock_gate``, an ASAP7 ICG),
+whose test enable is ``scan_en``. The gated branch clocks the pipeline core.
+A free-running branch clocks the input queue, the credit and handshake logic,
+the fill and broadcast receive registers and queues, and the replica write
+port, so broadcasts reach idle replicas. The enable of a pipeline's gate is
+the OR of the following terms:
+
+* reset and the sweep
+* a non-empty input queue or an arriving request
+* any occupied stage
+* a non-empty fill queue, replay buffer or clear queue
+
+Every term except the arriving request comes from free-running registers, and
+is known one cycle before the operation that needs the clock. The arriving
+request is ``req_valid`` from the top's ingress register, and section 11.3
+gives its budget. The home's gate also opens on a fetch, host data and a
+command. Synthesis adds register-bank clock gates with the same test enable.
+Every bank on a free-running branch, the top's own registers included, is
+loaded through such a gate, so that an idle engine clocks only valid bits,
+pointers and the gates themselves. The tree is balanced across the gated and
+free-running branches, and hold between them is repaired.
+
+Full scan uses multiplexed scan flops (``SDFH``), swapped and stitched by the
+project's own script. Every chain holds at most 250 flops. The chain counts
+follow the first synthesis and are set in ``kce_pkg``. They are given
+in the following table with the flop counts that they allow.
+
+==================  ======  =================  ======================
+Level               Chains  Flops, at most     ``scan_in`` bits
+==================  ======  =================  ======================
+``u_pipe0``         24      6,000              127:104
+``u_pipe1``         24      6,000              103:80
+``u_pipe2``         24      6,000              79:56
+``u_pipe3``         24      6,000              55:32
+``u_home``          16      4,000              31:16
+``kce_top`` own     16      4,000              15:0
+==================  ======  =================  ======================
+
+``scan_out`` uses the same bits. Section 11.4 compares the counts with the
+flop estimates.
+
+Floorplan
+=========
+
+Die and Partitions
+------------------
+
+The die is a rectangle of about 2:1, tall, first estimated at 225 x 450 um,
+with the long west edge for the lanes. Each partition outline is sized from
+its first synthesis at 52% starting utilization, and the die follows.
+Channels between partitions are at most 12 um. The regions are given in the
+following table (first estimate).
+
+=======================  ===============  ===================  ===============================================
+Region                   x (um)           y (um)               Contents
+=======================  ===============  ===================  ===============================================
+lane strip               0 to 36          full height          ingress, steering, order queues, egress
+pipelines                38 to 150        100 high each        ``u_pipe0`` to ``u_pipe3``, south to north, 10 um apart
+home channel             150 to 160       full height          fetch, fill, broadcast and clear registers
+``u_home``               160 to 222       110 to north edge    home, context macros in two columns
+south-east               160 to 222       0 to 100             command ingress, registers, reset, scan
+=======================  ===============  ===================  ===============================================
+
+All four pipelines are placed unrotated (R0), so one pin assignment serves
+them all.
+
+Pins
+----
+
+The pin sides are given in the following table.
+
+====================================  ==========================  ================================================
+Interface                             Side                        Placement
+====================================  ==========================  ================================================
+request and response lanes            die west                    middle half of the edge, interleaved by bit
+``clk``, ``rst_n``                    die west                    centre
+host interface                        die north                   on the home's north edge, registered there
+command, registers, scan              die south                   beside the south-east region
+pipeline requests and completions     pipeline west               facing the lane strip
+pipeline fetch, fill, broadcast       pipeline east               facing the home channel
+home fetch, fill, broadcast, clears   home west                   facing the home channel
+====================================  ==========================  ================================================
+
+Macros
+------
+
+Each pipeline's macros stand along its east side with their pins facing the
+logic. The context macro (84 um) fits the 100 um height in one column. The
+tag and replica macros (91 um stacked, without halos) take two further
+columns. The home's four context macros stand in two columns along the east
+die edge, with the tag and version macros beside them, and its logic faces
+the pipelines.
+
+Routing and Power
+-----------------
+
+Partitions route on M1 to M6 and bring their supply pins out on M6. The top
+routes on M1 to M7 and carries the supply on M8 and M9, joined to each
+partition's M6. The static IR-drop limit of 2% per rail is shared because the
+drops of the two levels add. The shares are given in the following table, at
+0.63 V.
+
+=====================  =====  ==========
+Level                  Share  Drop
+=====================  =====  ==========
+each partition         0.5%   3.15 mV
+top                    1.5%   9.45 mV
+total                  2.0%   12.6 mV
+=====================  =====  ==========
+
+Budgets
+=======
+
+Throughput
+----------
+
+The required check rate follows from the smallest key-carrying RoCEv2 packet,
+98 byte-times, at 1.6 Tb/s in each direction.
+
+* 1.6 Tb/s is 200 bytes/ns, and 200 / 98 = 2.041 packets/ns in each direction
+* both directions need 2 x 2.041 = 4.08 G checks/s
+* the engine gives 4 accesses x 1.0504 GHz = 4.20 G checks/s
+* each port gives 2 x 1.0504 = 2.10 G checks/s against 2.04 needed
+
+The margin is 2.9%. The bench's rate must be measured over a steady window,
+because the 8-cycle fill and drain of the pipeline alone would bring a window
+of 1,000 checks to 4.07 G checks/s. A window of at least 20,000 checks keeps
+that error under 0.2%.
+
+Latency and Table Sizes
+-----------------------
+
+The main latencies and table sizes are derived in the following table.
+
+==============================  ===========  ========  =============================================
+Item                            Needed       Given     Reason
+==============================  ===========  ========  =============================================
+hit latency                     8 cycles     9 limit   section 4.1
+invalidate latency              7 cycles     9 limit   section 6.1
+ports open after reset          262 cycles   300       section 3
+reset path                      5 cycles     8         reset reaches the last register, section 3
+order queue per port            16           32        2 a cycle for 8 cycles, acceptance to E1
+completion slots                7            8         per pipeline and port, held from P0 to E1
+input queue                     2            4         credit loop of 2 cycles
+replay entries                  6            8         one request a cycle, operations in P0 to P5
+fill queue                      8            8         one entry per outstanding fetch
+==============================  ===========  ========  =============================================
+
+Cross-Boundary Paths
+--------------------
+
+The lane pins sit in the middle of the west edge, so a lane bit runs up to
+about 300 um to the far pipeline's pins and 370 um to its tag macros. The path
+from T1 to the capture of the tag and replica read address at the end of P0
+is the first timing risk. Its budget is given in the following table, for
+the slow corner.
+
+===================================================  =======  ==========
+Segment                                              Level    Budget
+===================================================  =======  ==========
+period less setup uncertainty                                 922 ps
+T1 clock to output, grant, 4:1 select, wire          top      600 ps
+input queue bypass and P0 arbitration                pipe     150 ps
+wire to the tag and replica macros                   pipe     80 ps
+SRAM address setup (50 ps, derated 10%)              pipe     55 ps
+margin                                                        37 ps
+===================================================  =======  ==========
+
+The top therefore gives each pipeline's request pins an input arrival of
+600 ps. The same arrival reaches the root gate's enable through the arriving
+request term. That path must meet the gate's setup time less the insertion
+delay of the gated branch, which is known only after clock tree synthesis.
+
+The retire loop of E1 also crosses the boundary twice. The completion
+outputs leave pipeline registers, the top selects the two oldest entries of
+each port near the lane pins, and the retire signals return to the
+pipeline's head registers in the same cycle. Every path between the home
+channel and a partition runs from register to register.
+
+Cells and Flops
+---------------
+
+The estimates per level are given in the following table. They are corrected
+at the first synthesis, without padding or cutting function. The flop counts
+are estimated from the tables above.
+
+=====================  ================  =================  ===============================================
+Level                  Cells (estimate)  Flops (estimate)   Main registers
+=====================  ================  =================  ===============================================
+``kce_pipe``, each     21,000            5,700              replay buffer, fill queue, completion slots,
+                                                            input queue, stage registers
+``kce_home``           19,000            2,200              fetch queues, host registers, miss entries
+``kce_top`` own        12,000            4,400              ingress skid buffers, order queues, egress,
+                                                            home channel, registers
+total                  115,000           29,400
+=====================  ================  =================  ===============================================
+
+The home's storage implies 6,000 to 8,000 cells and the top's about 14,000.
+The top's estimate of 4,400 flops exceeds the 4,000 that its 16 chains allow,
+so the top is expected to need at least 18 chains, and the scan port width
+changes with it. About 14,000 flops, half of the engine's, lie outside the
+root gates, so the idle power target depends on the bank gates of section 9.
+In each pipeline the input queue, fill queue, receive registers and clear
+queue alone hold about 2,200 flops.
+
+Targets
+=======
+
+The targets and the way each is measured are given in the following table.
+Corners are SS, 0.63 V, 100 C, with hold also at FF.
+
+=====================================  ===============================  =================================================
+Target                                 Value                            Measured by
+=====================================  ===============================  =================================================
+core clock                             1.05 GHz (952 ps)                setup and hold in ``func``, extracted parasitics,
+                                                                        flat across both levels
+scan shift                             100 MHz                          timing in ``shift``, scan shift simulation
+clock uncertainty                      30 ps setup, 8 ps hold           constraints of both modes
+lane port delay                        380 ps                           port budgets in ``func``
+command port delay                     430 ps                           port budgets in ``func``
+register port delay                    475 ps                           port budgets in ``func``
+host interface delay                   520 ps                           port budgets in ``func``
+throughput                             4.08 G checks/s                  bench workload, ``checks_per_ns``
+hit latency                            at most 9 cycles                 bench, ``hit_latency_cycles``
+invalidate latency                     at most 9 cycles                 bench, ``invalidate_latency_cycles``
+idle standard-cell power               at most 15% of full load         power analysis of the workload and of its idle
+                                                                        stretch
+SLVT share                             at most 28% of cells             cell count of the final netlist
+starting utilization                   52% in each partition            floorplan check
+static IR drop                         2% per rail, shared 0.5%/1.5%    IR-drop analysis, each SRAM at 1.5 mW
+scan chains                            at most 250 flops, every gate    scan shift simulation through every chain
+                                       transparent in shift
+=====================================  ===============================  =================================================
+
+No target has been measured yet. Figures in this document that are not
+derived from a stated rule are estimates, and they are replaced by measured
+ones as the runs are recorded.
