@@ -1,0 +1,1818 @@
+// ------------------------------------------------------------------
+// kce_tb.sv
+// Self-checking top-level testbench of kce_top
+// ------------------------------------------------------------------
+
+module kce_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import kce_tb_pkg::*;
+  import kce_host_table_pkg::*;
+  import kce_ref_model_pkg::*;
+
+  typedef struct packed {
+    request_t req;
+    int       at_cycle;
+    int       serial;
+  } lane_item_t;
+
+  typedef struct packed {
+    request_t req;
+    int       accepted;
+    int       serial;
+    int       lane;
+  } outstanding_t;
+
+  typedef struct packed {
+    command_t cmd;
+    int       at_cycle;
+  } command_item_t;
+
+  localparam int INTENT_OK      = 0;
+  localparam int INTENT_VARIANT = 1;
+  localparam int INTENT_DOMAIN  = 2;
+  localparam int INTENT_ACCESS  = 3;
+  localparam int INTENT_BOUNDS  = 4;
+  localparam int INTENT_ADDRESS = 5;
+  localparam int INTENT_RANDOM  = 6;
+
+  // ================================================================
+  // Ports of the engine
+  // ================================================================
+
+  logic                    clk;
+  logic                    rst_n;
+  logic [LANES-1:0]        req_valid;
+  wire  [LANES-1:0]        req_ready;
+  logic [LANES-1:0][167:0] req_data;
+  wire  [LANES-1:0]        rsp_valid;
+  logic [LANES-1:0]        rsp_ready;
+  wire  [LANES-1:0][95:0]  rsp_data;
+  wire                     host_req_valid;
+  wire                     host_req_ready;
+  wire  [63:0]             host_req_addr;
+  wire  [7:0]              host_req_id;
+  wire                     host_rsp_valid;
+  wire                     host_rsp_ready;
+  wire  [255:0]            host_rsp_data;
+  wire  [7:0]              host_rsp_id;
+  logic                    cmd_valid;
+  wire                     cmd_ready;
+  logic [63:0]             cmd_data;
+  logic                    reg_req;
+  wire                     reg_ack;
+  logic                    reg_write;
+  logic [15:0]             reg_addr;
+  logic [31:0]             reg_wdata;
+  wire  [31:0]             reg_rdata;
+  logic                    scan_en;
+  logic [127:0]            scan_in;
+  wire  [127:0]            scan_out;
+
+  kce_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .tx_req0_valid  (req_valid[0]),
+    .tx_req0_ready  (req_ready[0]),
+    .tx_req0_data   (req_data[0]),
+    .tx_req1_valid  (req_valid[1]),
+    .tx_req1_ready  (req_ready[1]),
+    .tx_req1_data   (req_data[1]),
+    .rx_req0_valid  (req_valid[2]),
+    .rx_req0_ready  (req_ready[2]),
+    .rx_req0_data   (req_data[2]),
+    .rx_req1_valid  (req_valid[3]),
+    .rx_req1_ready  (req_ready[3]),
+    .rx_req1_data   (req_data[3]),
+    .tx_rsp0_valid  (rsp_valid[0]),
+    .tx_rsp0_ready  (rsp_ready[0]),
+    .tx_rsp0_data   (rsp_data[0]),
+    .tx_rsp1_valid  (rsp_valid[1]),
+    .tx_rsp1_ready  (rsp_ready[1]),
+    .tx_rsp1_data   (rsp_data[1]),
+    .rx_rsp0_valid  (rsp_valid[2]),
+    .rx_rsp0_ready  (rsp_ready[2]),
+    .rx_rsp0_data   (rsp_data[2]),
+    .rx_rsp1_valid  (rsp_valid[3]),
+    .rx_rsp1_ready  (rsp_ready[3]),
+    .rx_rsp1_data   (rsp_data[3]),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_addr  (host_req_addr),
+    .host_req_id    (host_req_id),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_data  (host_rsp_data),
+    .host_rsp_id    (host_rsp_id),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .reg_req        (reg_req),
+    .reg_ack        (reg_ack),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata)
+  );
+
+  kce_host_model u_host (
+    .clk            (clk),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_addr  (host_req_addr),
+    .host_req_id    (host_req_id),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_data  (host_rsp_data),
+    .host_rsp_id    (host_rsp_id)
+  );
+
+  // ================================================================
+  // Bench state
+  // ================================================================
+
+  real           period_ns;
+  string         test_name;
+  int            seed;
+  int            cycle;
+  int            cycle_limit;
+  int            errors;
+  bit            ending;
+  logic [63:0]   random_state;
+  kce_host_table table_h;
+  kce_ref_model  ref_model;
+
+  // Request lanes
+  lane_item_t    lane_queue[LANES][$];
+  lane_item_t    lane_current[LANES];
+  bit            lane_presenting[LANES];
+  int            lane_gap_percent;
+  bit            lane_keep_valid;
+  int            lane_first_ready[LANES];
+  int            next_serial;
+  outstanding_t  scoreboard[2][$];
+
+  // Response lanes
+  int               rsp_ready_percent[LANES];
+  bit [LANES-1:0]   rsp_waiting;
+  logic [95:0]      rsp_waiting_data[LANES];
+
+  // Commands
+  command_item_t command_queue[$];
+  command_item_t command_current;
+  bit            command_presenting;
+  int            command_gap_percent;
+  int            last_command_cycle;
+
+  // Reset tracking
+  bit            in_reset;
+  bit            ports_open;
+  int            resets_seen;
+  int            reset_fall;
+  int            reset_rise;
+  int            open_cycle;
+  bit [5:0]      ready_seen;
+  bit            open_reported;
+
+  // Register port
+  bit            reg_busy;
+  bit            reg_done;
+  bit            reg_ack_last;
+  int            reg_start;
+  logic [31:0]   reg_result;
+
+  // Counts since the last reset, as the engine's counters keep them
+  int            count_tx;
+  int            count_rx;
+  int            count_invalidates;
+  int            count_bad;
+  int            count_errors;
+
+  // Run statistics
+  int            accepted_total;
+  int            transfers_total;
+  int            responses_checked;
+  int            stale_answers;
+  int            request_stalls[LANES];
+  int            command_stalls;
+  int            host_rsp_stalls;
+  int            max_outstanding[2];
+
+  // Per-request results, by serial
+  int            result_accepted[int];
+  int            result_latency[int];
+  logic [7:0]    result_status[int];
+
+  bit            key_used[int];
+
+  // ================================================================
+  // Utilities
+  // ================================================================
+
+  function void end_run();
+    int total;
+    if (ending)
+      return;
+    ending = 1'b1;
+    total  = errors + u_host.errors;
+    $display("SUMMARY test %s seed %0d: %0d requests, %0d responses checked (%0d from a stale window), %0d host reads, %0d cycles",
+             test_name, seed, accepted_total, responses_checked, stale_answers, u_host.reads_total, cycle);
+    $display("SUMMARY stalls: request lanes %0d %0d %0d %0d, commands %0d, host data %0d; most waiting per port %0d %0d; most host reads in flight %0d",
+             request_stalls[0], request_stalls[1], request_stalls[2], request_stalls[3],
+             command_stalls, host_rsp_stalls, max_outstanding[0], max_outstanding[1], u_host.max_in_flight);
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function void error(string text);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function logic [63:0] random64();
+    random_state = random_state + 64'h9E37_79B9_7F4A_7C15;
+    return mix64(random_state);
+  endfunction
+
+  function int random_below(int limit);
+    logic [63:0] value;
+    value = random64();
+    return (limit <= 1) ? 0 : int'(value % 64'(limit));
+  endfunction
+
+  function real edge_ns(int at_cycle);
+    return (real'(at_cycle) - 0.5) * period_ns;
+  endfunction
+
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // ================================================================
+  // Port process: every handshake is sampled here, at the rising edge
+  // ================================================================
+
+  function void reset_flush();
+    scoreboard[0].delete();
+    scoreboard[1].delete();
+    rsp_waiting       = '0;
+    count_tx          = 0;
+    count_rx          = 0;
+    count_invalidates = 0;
+    count_bad         = 0;
+    count_errors      = 0;
+  endfunction
+
+  function void step_reset();
+    bit any_ready;
+    bit any_valid;
+    bit quiet;
+    any_ready = (|req_ready) || cmd_ready || host_rsp_ready;
+    any_valid = (|rsp_valid) || host_req_valid || reg_ack;
+    if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset      = 1'b1;
+        reset_fall    = cycle;
+        resets_seen++;
+        ports_open    = 1'b0;
+        open_reported = 1'b0;
+        ready_seen    = '0;
+        table_h.note_reset(cycle);
+        reset_flush();
+      end
+    end else if (in_reset) begin
+      in_reset   = 1'b0;
+      reset_rise = cycle;
+    end
+    if (resets_seen == 0)
+      return;
+    if (ports_open) begin
+      if (cycle <= reset_rise + OPEN_CYCLES_MAX) begin
+        ready_seen |= {cmd_ready, host_rsp_ready, req_ready};
+        if (cycle == reset_rise + OPEN_CYCLES_MAX && ready_seen != 6'h3F)
+          error($sformatf("ready outputs %b (cmd, host data, lanes) not all high within %0d cycles of reset",
+                          ready_seen, OPEN_CYCLES_MAX));
+      end
+      return;
+    end
+    quiet = cycle >= reset_fall + RESET_QUIET_CYCLES;
+    if (quiet && any_valid)
+      error($sformatf("valid output or reg_ack high during reset or sweep (responses %b, host read %b, reg_ack %b)",
+                      rsp_valid, host_req_valid, reg_ack));
+    if (!in_reset && any_ready) begin
+      ports_open = 1'b1;
+      open_cycle = cycle;
+      ready_seen = {cmd_ready, host_rsp_ready, req_ready};
+    end else if (quiet && any_ready)
+      error($sformatf("ready output high during reset (lanes %b, cmd %b, host data %b)",
+                      req_ready, cmd_ready, host_rsp_ready));
+    if (!in_reset && !ports_open && !open_reported && cycle > reset_rise + OPEN_CYCLES_MAX) begin
+      open_reported = 1'b1;
+      error($sformatf("ports still closed %0d cycles after reset", OPEN_CYCLES_MAX));
+    end
+  endfunction
+
+  function bit discarding();
+    return resets_seen == 0 || in_reset || !ports_open || cycle < reset_fall + RESET_QUIET_CYCLES;
+  endfunction
+
+  function void accept_request(int lane);
+    outstanding_t o;
+    int           port;
+    int           waiting;
+    port       = lane / 2;
+    o.req      = lane_current[lane].req;
+    o.accepted = cycle;
+    o.serial   = lane_current[lane].serial;
+    o.lane     = lane;
+    scoreboard[port].push_back(o);
+    result_accepted[o.serial] = cycle;
+    accepted_total++;
+    if (port == 0)
+      count_tx++;
+    else
+      count_rx++;
+    if (o.req.address[63:48] == 16'd0)
+      table_h.requested[int'(o.req.key)] = 1'b1;
+    waiting = scoreboard[port].size();
+    if (waiting > max_outstanding[port])
+      max_outstanding[port] = waiting;
+  endfunction
+
+  task step_requests();
+    bit drop;
+    bit may_present;
+    drop = discarding();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (req_ready[lane] && ports_open && !in_reset && lane_first_ready[lane] < reset_rise)
+        lane_first_ready[lane] = cycle;
+      if (req_valid[lane] && req_ready[lane]) begin
+        if (!drop)
+          accept_request(lane);
+        lane_presenting[lane] = 1'b0;
+      end else if (req_valid[lane] && ports_open && !in_reset)
+        request_stalls[lane]++;
+      if (lane_presenting[lane] && in_reset && !lane_keep_valid)
+        lane_presenting[lane] = 1'b0;
+      may_present = !in_reset || (lane_keep_valid && cycle >= reset_fall + RESET_QUIET_CYCLES);
+      if (!lane_presenting[lane] && may_present && lane_queue[lane].size() > 0 &&
+          lane_queue[lane][0].at_cycle <= cycle + 1 && random_below(100) >= lane_gap_percent) begin
+        lane_current[lane]    = lane_queue[lane].pop_front();
+        lane_presenting[lane] = 1'b1;
+      end
+      req_valid[lane] <= lane_presenting[lane];
+      req_data[lane]  <= lane_current[lane].req;
+    end
+  endtask
+
+  function void match_response(int port, int lane);
+    outstanding_t o;
+    response_t    got;
+    string        reason;
+    int           which;
+    got = rsp_data[lane];
+    if (scoreboard[port].size() == 0) begin
+      error($sformatf("response on lane %0d (tag %06h, %s) without a request", lane, got.tag,
+                      status_name(got.status)));
+      return;
+    end
+    o = scoreboard[port].pop_front();
+    result_latency[o.serial] = cycle - o.accepted;
+    result_status[o.serial]  = got.status;
+    responses_checked++;
+    if (got.status != STATUS_OK)
+      count_errors++;
+    if (got.tag != o.req.tag) begin
+      error($sformatf("port %0d order: lane %0d returned tag %06h, the oldest request has tag %06h (key %06h, accepted cycle %0d)",
+                      port, lane, got.tag, o.req.tag, o.req.key, o.accepted));
+      return;
+    end
+    if (!ref_model.check(o.req, o.accepted, cycle, got, reason, which))
+      error($sformatf("key %06h tag %06h accepted cycle %0d on lane %0d: %s",
+                      o.req.key, o.req.tag, o.accepted, o.lane, reason));
+    else if (ref_model.may_be_stale(int'(o.req.key), o.accepted, cycle))
+      stale_answers++;
+  endfunction
+
+  task step_responses();
+    bit fresh0;
+    bit fresh1;
+    int l0;
+    int l1;
+    if (discarding()) begin
+      rsp_waiting = '0;
+    end else begin
+      for (int port = 0; port < 2; port++) begin
+        l0 = 2 * port;
+        l1 = 2 * port + 1;
+        for (int lane = l0; lane <= l1; lane++)
+          if (rsp_waiting[lane] && (!rsp_valid[lane] || rsp_data[lane] != rsp_waiting_data[lane]))
+            error($sformatf("response lane %0d dropped or changed before it was transferred", lane));
+        fresh0 = rsp_valid[l0] && !rsp_waiting[l0];
+        fresh1 = rsp_valid[l1] && !rsp_waiting[l1];
+        if (fresh0 || fresh1) begin
+          if (rsp_waiting[l0] || rsp_waiting[l1])
+            error($sformatf("port %0d presented a new response while an older one waits", port));
+          else if (fresh1 && !rsp_valid[l0])
+            error($sformatf("port %0d presented a single response on lane 1", port));
+          if (fresh0)
+            match_response(port, l0);
+          if (fresh1)
+            match_response(port, l1);
+        end
+        for (int lane = l0; lane <= l1; lane++) begin
+          if (rsp_valid[lane] && rsp_ready[lane])
+            transfers_total++;
+          rsp_waiting[lane]      = rsp_valid[lane] && !rsp_ready[lane];
+          rsp_waiting_data[lane] = rsp_data[lane];
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      rsp_ready[lane] <= random_below(100) < rsp_ready_percent[lane];
+  endtask
+
+  function void accept_command(command_t c);
+    last_command_cycle = cycle;
+    if (c.opcode == OPCODE_INVALIDATE) begin
+      table_h.note_invalidate(int'(c.key), cycle);
+      count_invalidates++;
+    end else
+      count_bad++;
+  endfunction
+
+  task step_commands();
+    bit may_present;
+    if (cmd_valid && cmd_ready) begin
+      if (!discarding())
+        accept_command(command_current.cmd);
+      command_presenting = 1'b0;
+    end else if (cmd_valid && ports_open && !in_reset)
+      command_stalls++;
+    if (command_presenting && in_reset && !lane_keep_valid)
+      command_presenting = 1'b0;
+    may_present = !in_reset || (lane_keep_valid && cycle >= reset_fall + RESET_QUIET_CYCLES);
+    if (!command_presenting && may_present && command_queue.size() > 0 &&
+        command_queue[0].at_cycle <= cycle + 1 && random_below(100) >= command_gap_percent) begin
+      command_current    = command_queue.pop_front();
+      command_presenting = 1'b1;
+    end
+    cmd_valid <= command_presenting;
+    cmd_data  <= command_current.cmd;
+  endtask
+
+  function void step_register();
+    int delay;
+    if (reg_req && !reg_busy) begin
+      reg_busy  = 1'b1;
+      reg_start = cycle;
+    end
+    if (reg_ack && resets_seen > 0 && ports_open) begin
+      if (reg_ack_last)
+        error("reg_ack high for more than one cycle");
+      else if (!reg_busy || !reg_req)
+        error("reg_ack without a register access");
+      else begin
+        delay = cycle - reg_start;
+        if (delay < REG_ACK_MIN || delay > REG_ACK_MAX)
+          error($sformatf("reg_ack %0d cycles after reg_req rose, address %04h", delay, reg_addr));
+        reg_result = reg_rdata;
+        reg_done   = 1'b1;
+      end
+    end
+    reg_ack_last = reg_ack;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    step_reset();
+    step_requests();
+    step_responses();
+    step_commands();
+    step_register();
+    if (host_rsp_valid && !host_rsp_ready && ports_open)
+      host_rsp_stalls++;
+  end
+
+  always @(negedge clk) begin
+    if (errors + u_host.errors >= 10) begin
+      $display("stopping after %0d errors", errors + u_host.errors);
+      end_run();
+    end
+    if (cycle > cycle_limit) begin
+      error($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+      end_run();
+    end
+  end
+
+  // ================================================================
+  // Test helpers
+  // ================================================================
+
+  function int send(int lane, request_t r, int at_cycle = 0);
+    lane_item_t item;
+    next_serial++;
+    r.tag         = next_serial[23:0];
+    item.req      = r;
+    item.at_cycle = at_cycle;
+    item.serial   = next_serial;
+    lane_queue[lane].push_back(item);
+    return next_serial;
+  endfunction
+
+  function void send_command(logic [7:0] opcode, logic [23:0] key, int at_cycle = 0,
+                             logic [31:0] reserved = 32'd0);
+    command_item_t item;
+    item.cmd.opcode   = opcode;
+    item.cmd.key      = key;
+    item.cmd.reserved = reserved;
+    item.at_cycle     = at_cycle;
+    command_queue.push_back(item);
+  endfunction
+
+  // Host memory changes take effect from the next rising edge
+  function void change_entry(logic [23:0] key, entry_t e);
+    table_h.write(int'(key), e, cycle + 1);
+  endfunction
+
+  function entry_t fresh_entry(logic [23:0] key, bit present);
+    entry_t e;
+    e = seeded_entry(random64(), key);
+    e.present = present;
+    return e;
+  endfunction
+
+  // Unused key of a pipe, with its table entry present or absent
+  function logic [23:0] new_key(int pipe, int present = 1);
+    logic [23:0] key;
+    entry_t      e;
+    for (int tries = 0; tries < 10000; tries++) begin
+      key      = 24'(random_below(1 << 24));
+      key[1:0] = key[1:0] ^ 2'(key_pipe(key) ^ pipe);
+      e        = table_h.current(int'(key));
+      if (!key_used.exists(int'(key)) && (present < 0 || e.present == present[0])) begin
+        key_used[int'(key)] = 1'b1;
+        return key;
+      end
+    end
+    error("no unused key found");
+    return 24'd0;
+  endfunction
+
+  function void claim_key(logic [23:0] key, entry_t e);
+    key_used[int'(key)] = 1'b1;
+    change_entry(key, e);
+  endfunction
+
+  function logic [15:0] random_length();
+    return (random_below(4) == 0) ? 16'(random_below(65536)) : 16'(random_below(256));
+  endfunction
+
+  // Request to a key, built from its current table entry
+  function request_t make_request(logic [23:0] key, int intent);
+    request_t    r;
+    entry_t      e;
+    logic [65:0] base;
+    logic [65:0] limit;
+    logic [65:0] top;
+    logic [65:0] room;
+    logic [65:0] address;
+    logic [7:0]  missing;
+    int          bit_index;
+    e         = table_h.current(int'(key));
+    r         = '0;
+    r.key     = key;
+    r.variant = e.variant;
+    r.domain  = e.domain;
+    r.access  = e.rights & 8'(random_below(256));
+    base      = {18'd0, e.vpage, 12'd0};
+    limit     = base + {38'd0, e.pages, 12'd0};
+    top       = (limit > 66'h1_0000_0000_0000) ? 66'h1_0000_0000_0000 : limit;
+    if (top > base) begin
+      address   = base + ({2'd0, random64()} % (top - base));
+      room      = limit - address;
+      r.address = address[63:0];
+      r.length  = random_length();
+      if ({50'd0, r.length} > room)
+        r.length = room[15:0];
+    end else begin
+      r.address = base[63:0];
+      r.length  = 16'd0;
+    end
+    case (intent)
+      INTENT_VARIANT: r.variant = r.variant ^ 8'(1 + random_below(255));
+      INTENT_DOMAIN:  r.domain  = r.domain ^ 24'(1 + random_below((1 << 24) - 1));
+      INTENT_ACCESS: begin
+        missing = ~e.rights;
+        if (missing != 8'd0) begin
+          bit_index = random_below(8);
+          while (!missing[bit_index])
+            bit_index = (bit_index + 1) % 8;
+          r.access[bit_index] = 1'b1;
+        end
+      end
+      INTENT_BOUNDS: begin
+        r.length = 16'(1 + random_below(4096));
+        if (random_below(2) == 0 && base > 0)
+          r.address = base[63:0] - 64'(1 + random_below(4096));
+        else
+          r.address = limit[63:0] - 64'(r.length) + 64'(1 + random_below(64));
+      end
+      INTENT_ADDRESS: r.address[63:48] = 16'(1 + random_below(65535));
+      INTENT_RANDOM: begin
+        r.variant = 8'(random_below(256));
+        r.domain  = 24'(random_below(1 << 24));
+        r.access  = 8'(random_below(256));
+        r.address = random64() >> 16;
+        r.length  = 16'(random_below(65536));
+      end
+      default: ;
+    endcase
+    return r;
+  endfunction
+
+  function int random_intent();
+    int pick;
+    pick = random_below(100);
+    if (pick < 60) return INTENT_OK;
+    if (pick < 68) return INTENT_VARIANT;
+    if (pick < 76) return INTENT_DOMAIN;
+    if (pick < 84) return INTENT_ACCESS;
+    if (pick < 92) return INTENT_BOUNDS;
+    if (pick < 96) return INTENT_ADDRESS;
+    return INTENT_RANDOM;
+  endfunction
+
+  function bit engine_idle();
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_queue[lane].size() > 0 || lane_presenting[lane])
+        return 1'b0;
+    return scoreboard[0].size() == 0 && scoreboard[1].size() == 0 && rsp_waiting == '0 &&
+           command_queue.size() == 0 && !command_presenting;
+  endfunction
+
+  function int queued_requests();
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      count += lane_queue[lane].size();
+    return count;
+  endfunction
+
+  task automatic wait_idle(int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!engine_idle() && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+    if (!engine_idle()) begin
+      error($sformatf("requests still without a response %0d cycles later: port waits %0d %0d, queued %0d, commands %0d",
+                      limit, scoreboard[0].size(), scoreboard[1].size(), queued_requests(),
+                      command_queue.size() + int'(command_presenting)));
+      end_run();
+    end
+  endtask
+
+  task automatic wait_commands(int limit = 2000);
+    int waited;
+    waited = 0;
+    while ((command_queue.size() > 0 || command_presenting) && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+    if (command_queue.size() > 0 || command_presenting) begin
+      error($sformatf("%0d commands not accepted after %0d cycles", command_queue.size() + 1, limit));
+      end_run();
+    end
+  endtask
+
+  function int host_reads_of(logic [23:0] key);
+    return u_host.reads_of_key.exists(int'(key)) ? u_host.reads_of_key[int'(key)] : 0;
+  endfunction
+
+  function void set_host(int latency_min, int latency_max, int ready_percent, int answer_percent);
+    u_host.latency_min    = latency_min;
+    u_host.latency_max    = latency_max;
+    u_host.ready_percent  = ready_percent;
+    u_host.answer_percent = answer_percent;
+  endfunction
+
+  function void set_pressure(int response_percent, int gap_percent);
+    for (int lane = 0; lane < LANES; lane++)
+      rsp_ready_percent[lane] = response_percent;
+    lane_gap_percent    = gap_percent;
+    command_gap_percent = gap_percent;
+  endfunction
+
+  // Register port
+  task automatic reg_access(bit write, logic [15:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    int waited;
+    reg_done  = 1'b0;
+    reg_write = write;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    reg_req   = 1'b1;
+    waited    = 0;
+    while (!reg_done && waited < 20) begin
+      tick(1);
+      waited++;
+    end
+    if (!reg_done)
+      error($sformatf("no reg_ack for %s of %04h", write ? "write" : "read", addr));
+    rdata     = reg_result;
+    reg_req   = 1'b0;
+    reg_write = 1'b0;
+    reg_busy  = 1'b0;
+    tick(1);
+  endtask
+
+  task automatic reg_write_word(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_expect(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_access(1'b0, addr, 32'd0, data);
+    if ((data & mask) != (expected & mask))
+      error($sformatf("register %04h reads %08h, expected %08h", addr, data, expected & mask));
+  endtask
+
+  task automatic set_table_base(logic [63:0] base);
+    reg_write_word(REG_TABLE_BASE_LO, base[31:0]);
+    reg_write_word(REG_TABLE_BASE_HI, base[63:32]);
+    table_h.base = {base[63:5], 5'd0};
+  endtask
+
+  task automatic check_counters();
+    wait_idle();
+    tick(4);
+    reg_expect(REG_TX_REQUESTS, 32'(count_tx));
+    reg_expect(REG_RX_REQUESTS, 32'(count_rx));
+    reg_expect(REG_INVALIDATES, 32'(count_invalidates));
+    reg_expect(REG_BAD_COMMANDS, 32'(count_bad));
+    reg_expect(REG_HOST_READS, 32'(u_host.reads));
+    reg_expect(REG_ERRORS, 32'(count_errors));
+  endtask
+
+  task automatic apply_reset(int length, bit keep_valid = 1'b0);
+    int waited;
+    while (resets_seen > 0 && cycle + 1 < reset_fall + RESET_SPACING)
+      tick(1);
+    u_host.checking = 1'b0;
+    lane_keep_valid = keep_valid;
+    if (!keep_valid) begin
+      for (int lane = 0; lane < LANES; lane++)
+        lane_queue[lane].delete();
+      command_queue.delete();
+    end
+    rst_n = 1'b0;
+    tick(length);
+    rst_n = 1'b1;
+    waited = 0;
+    while (!ports_open && waited < OPEN_CYCLES_MAX + 20) begin
+      tick(1);
+      waited++;
+    end
+    if (!ports_open) begin
+      error("ports did not open after reset");
+      end_run();
+    end
+    table_h.base    = 64'd0;
+    u_host.epoch    = u_host.epoch + 1;
+    u_host.reads    = 0;
+    u_host.checking = 1'b1;
+    lane_keep_valid = 1'b0;
+  endtask
+
+  // Start of every run: ID and status, then a table base above 4 GiB
+  task automatic open_checks();
+    logic [63:0] base;
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+    base = {24'h0, 8'(1 + random_below(255)), 32'(random64()) & 32'hFFF0_0000};
+    set_table_base(base);
+  endtask
+
+  // Keys of one pipe each, warmed into the caches
+  task automatic warm_keys(ref logic [23:0] keys[4][$], input int per_pipe);
+    for (int pipe = 0; pipe < 4; pipe++)
+      for (int i = 0; i < per_pipe; i++)
+        keys[pipe].push_back(new_key(pipe, 1));
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < per_pipe; i++)
+        for (int pipe = 0; pipe < 4; pipe++)
+          void'(send(pipe, make_request(keys[pipe][i], INTENT_OK)));
+      wait_idle();
+    end
+  endtask
+
+  task automatic access_all(logic [23:0] keys[$], int rounds = 1);
+    for (int round = 0; round < rounds; round++) begin
+      foreach (keys[i])
+        void'(send(random_below(LANES), make_request(keys[i], INTENT_OK)));
+      wait_idle();
+    end
+  endtask
+
+  // ================================================================
+  // Sustained workload and random keys
+  // ================================================================
+
+  task automatic measure_load(string figure, int load_cycles, ref logic [23:0] keys[4][$], input bit spread);
+    int    order[4];
+    int    swap;
+    int    first_cycle;
+    int    last_cycle;
+    int    first_count;
+    int    last_count;
+    int    start_accepted;
+    real   rate;
+    for (int i = 0; i < load_cycles; i++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        order[lane] = spread ? lane : random_below(4);
+      if (spread)
+        for (int lane = LANES - 1; lane > 0; lane--) begin
+          swap               = random_below(lane + 1);
+          {order[lane], order[swap]} = {order[swap], order[lane]};
+        end
+      for (int lane = 0; lane < LANES; lane++)
+        void'(send(lane, make_request(keys[order[lane]][random_below(keys[order[lane]].size())], INTENT_OK)));
+    end
+    start_accepted = accepted_total;
+    while (accepted_total < start_accepted + 200)
+      tick(1);
+    first_cycle = cycle;
+    first_count = transfers_total;
+    while (queued_requests() > 0)
+      tick(1);
+    last_cycle = cycle;
+    last_count = transfers_total;
+    rate = real'(last_count - first_count) / (real'(last_cycle - first_cycle) * period_ns);
+    $display("%s: %0d responses in %0d cycles (%0.3f a cycle)", figure, last_count - first_count,
+             last_cycle - first_cycle, real'(last_count - first_count) / real'(last_cycle - first_cycle));
+    $display("FIGURE %s %0.4f", figure, rate);
+    if (spread) begin
+      $display("FIGURE load_start_ns %0.3f", edge_ns(first_cycle));
+      $display("FIGURE load_end_ns %0.3f", edge_ns(last_cycle));
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_workload();
+    logic [23:0] keys[4][$];
+    int          start;
+    warm_keys(keys, 16);
+    measure_load("checks_per_ns", 1200, keys, 1'b1);
+    start = cycle;
+    $display("FIGURE idle_start_ns %0.3f", edge_ns(start));
+    tick(1100);
+    $display("FIGURE idle_end_ns %0.3f", edge_ns(cycle));
+    check_counters();
+  endtask
+
+  // Mixed traffic with misses, changes, invalidates and back-pressure
+  task automatic stress(int count, bit heavy);
+    logic [23:0] pool[$];
+    logic [23:0] key;
+    logic [4:0]  generation;
+    int          sent;
+    int          pick;
+    for (int i = 0; i < 24; i++)
+      pool.push_back(new_key(i % 4, (i % 8 == 7) ? 0 : 1));
+    for (int i = 0; i < 6; i++) begin
+      key = pool[i] ^ bucket_step(1 + i % 3);
+      if (!key_used.exists(int'(key))) begin
+        key_used[int'(key)] = 1'b1;
+        pool.push_back(key);
+      end
+      key = pool[i] ^ 24'h010100;
+      if (!key_used.exists(int'(key))) begin
+        key_used[int'(key)] = 1'b1;
+        pool.push_back(key);
+      end
+    end
+    for (int i = 0; i < 12; i++)
+      pool.push_back(new_key(random_below(4), -1));
+    if (heavy) begin
+      set_host(2, 120, 50, 50);
+      set_pressure(55, 25);
+    end else begin
+      set_host(3, 60, 80, 80);
+      set_pressure(85, 10);
+    end
+    sent = 0;
+    while (sent < count) begin
+      while (queued_requests() < 8 && sent < count) begin
+        pick = (random_below(10) < 7) ? random_below(12) : random_below(pool.size());
+        void'(send(random_below(LANES), make_request(pool[pick], random_intent())));
+        sent++;
+      end
+      if (random_below(30) == 0) begin
+        key = pool[random_below(pool.size())];
+        case (random_below(10))
+          0, 1, 2, 3: begin
+            change_entry(key, fresh_entry(key, random_below(8) != 0));
+            send_command(OPCODE_INVALIDATE, key, cycle + 1 + random_below(3), 32'(random64()));
+          end
+          4, 5: send_command(OPCODE_INVALIDATE, key);
+          6:    send_command(8'(2 + random_below(254)), key);
+          7:    send_command(OPCODE_INVALIDATE, 24'(random_below(1 << 24)));
+          8:    if (u_host.generation_known(generation))
+                  u_host.answer_unknown({generation ^ 5'h10, 3'(random_below(8))});
+          default: send_command(OPCODE_INVALIDATE, key ^ bucket_step(random_below(4)));
+        endcase
+      end
+      tick(1);
+    end
+    wait_idle(6000);
+    set_host(4, 4, 100, 100);
+    set_pressure(100, 0);
+  endtask
+
+  task automatic test_random();
+    logic [23:0] keys[4][$];
+    warm_keys(keys, 16);
+    measure_load("random_checks_per_ns", 900, keys, 1'b0);
+    stress(1200, 1'b0);
+    check_counters();
+  endtask
+
+  task automatic test_stress();
+    stress(1600, 1'b1);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Latency: hit, invalidate (offset sweep), miss to an idle pipeline
+  // ================================================================
+
+  task automatic test_latency();
+    logic [23:0] keys[4];
+    int          serial[4];
+    bit          refetch[4][10];
+    bit          seen[4][10];
+    int          first[4];
+    int          hit_latency;
+    int          invalidate_latency;
+    int          command_at;
+    int          offset;
+    int          latency;
+    string       row;
+    logic [23:0] key;
+
+    // Four keys of one bucket, one on each pipeline, lane = pipeline
+    keys[0] = new_key(0, 1);
+    for (int j = 1; j < 4; j++)
+      claim_key(keys[0] ^ bucket_step(j), fresh_entry(keys[0] ^ bucket_step(j), 1'b1));
+    for (int j = 1; j < 4; j++)
+      keys[j] = keys[0] ^ bucket_step(j);
+    hit_latency = 0;
+    for (int j = 0; j < 4; j++)
+      for (int d = 0; d < 10; d++) begin
+        refetch[j][d] = 1'b0;
+        seen[j][d]    = 1'b0;
+      end
+
+    for (int d = 0; d < 10; d++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int j = 0; j < 4; j++)
+          serial[j] = send(j, make_request(keys[j], INTENT_OK));
+        wait_idle();
+      end
+      for (int j = 0; j < 4; j++)
+        if (result_latency[serial[j]] > hit_latency)
+          hit_latency = result_latency[serial[j]];
+      tick((d % 2 == 0) ? 40 : 4);
+      change_entry(keys[0], fresh_entry(keys[0], 1'b1));
+      command_at = cycle + 2;
+      send_command(OPCODE_INVALIDATE, keys[0], command_at);
+      for (int j = 0; j < 4; j++)
+        serial[j] = send(j, make_request(keys[j], INTENT_OK), command_at + d);
+      wait_idle();
+      for (int j = 0; j < 4; j++) begin
+        offset  = result_accepted[serial[j]] - last_command_cycle;
+        latency = result_latency[serial[j]];
+        if (offset != d)
+          $display("note: lane %0d request at offset %0d, planned %0d", j, offset, d);
+        if (offset >= 0 && offset < 10) begin
+          seen[j][offset]    = 1'b1;
+          refetch[j][offset] = latency > HIT_LATENCY + 2;
+        end
+      end
+    end
+
+    // Offset from which every request of a pipeline was refetched
+    invalidate_latency = 0;
+    for (int j = 0; j < 4; j++) begin
+      row = "";
+      for (int d = 0; d < 10; d++)
+        row = {row, !seen[j][d] ? " ?" : refetch[j][d] ? " R" : " H"};
+      $display("invalidate sweep, pipeline %0d (offsets 0..9, R refetch, H hit):%s", key_pipe(keys[j]), row);
+      first[j] = 10;
+      for (int d = 9; d >= 0; d--) begin
+        if (!seen[j][d] || !refetch[j][d])
+          break;
+        first[j] = d;
+      end
+      if (first[j] == 10)
+        error($sformatf("pipeline %0d: a request 9 cycles after the invalidate still hit the old version",
+                        key_pipe(keys[j])));
+      if (j > 0)
+        for (int d = 0; d + 1 < first[j]; d++)
+          if (seen[j][d] && refetch[j][d])
+            error($sformatf("pipeline %0d: hit at offset %0d after the version change was seen at offset %0d",
+                            key_pipe(keys[j]), first[j] - 1, d));
+      if (first[j] + VERSION_CHECK_AT > invalidate_latency)
+        invalidate_latency = first[j] + VERSION_CHECK_AT;
+    end
+    $display("FIGURE hit_latency_cycles %0d", hit_latency);
+    $display("FIGURE invalidate_latency_cycles %0d", invalidate_latency);
+
+    // Invalidate broadcast to idle replicas
+    tick(200);
+    change_entry(keys[1], fresh_entry(keys[1], 1'b1));
+    send_command(OPCODE_INVALIDATE, keys[1], 0);
+    wait_commands();
+    tick(INVALIDATE_CYCLES);
+    for (int j = 0; j < 4; j++)
+      void'(send(j, make_request(keys[j], INTENT_OK)));
+    wait_idle();
+
+    // Miss to an otherwise idle pipeline, answered after a long wait
+    tick(200);
+    set_host(150, 150, 100, 100);
+    key = new_key(2, 1);
+    serial[0] = send(2, make_request(key, INTENT_OK));
+    wait_idle(1000);
+    if (result_latency[serial[0]] < 150)
+      error($sformatf("miss answered after %0d cycles, before the host read returned", result_latency[serial[0]]));
+    set_host(4, 4, 100, 100);
+    key = new_key(3, 1);
+    tick(100);
+    void'(send(1, make_request(key, INTENT_OK)));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Invalidates
+  // ================================================================
+
+  // Nearly full replay buffer, a hot key in flight, then its bucket is invalidated
+  task automatic replay_overflow(int misses, bit same_key);
+    logic [23:0] hot;
+    logic [23:0] key;
+    hot = new_key(2, 1);
+    access_all('{hot}, 2);
+    u_host.hold = 1'b1;
+    for (int i = 0; i < misses; i++) begin
+      key = new_key(2, 1);
+      void'(send(i % LANES, make_request(key, INTENT_OK)));
+    end
+    tick(10);
+    for (int t = 0; t < 24; t++)
+      for (int lane = 0; lane < LANES; lane++)
+        void'(send(lane, make_request(hot, INTENT_OK)));
+    tick(8);
+    if (same_key) begin
+      change_entry(hot, fresh_entry(hot, 1'b1));
+      send_command(OPCODE_INVALIDATE, hot, cycle + 2);
+    end else
+      send_command(OPCODE_INVALIDATE, hot ^ bucket_step(1), cycle + 2);
+    tick(40);
+    u_host.hold = 1'b0;
+    wait_idle();
+    access_all('{hot});
+  endtask
+
+  // Three parked misses answered from the backing cache, a tag clear among their fills
+  task automatic fills_with_clear(int clear_offset);
+    logic [23:0] keys[$];
+    logic [23:0] victim;
+    int          start;
+    for (int i = 0; i < 3; i++)
+      keys.push_back(new_key(1, 1));
+    victim = new_key(1, 1);
+    access_all({keys, victim}, 2);
+    for (int i = 0; i < 3; i++)
+      send_command(OPCODE_INVALIDATE, keys[i] ^ bucket_step(1 + i));
+    wait_commands();
+    tick(INVALIDATE_CYCLES + 2);
+    change_entry(victim, fresh_entry(victim, 1'b1));
+    start = cycle + 3;
+    void'(send(0, make_request(keys[0], INTENT_OK), start));
+    void'(send(2, make_request(keys[1], INTENT_OK), start + 1));
+    void'(send(1, make_request(keys[2], INTENT_OK), start + 2));
+    send_command(OPCODE_INVALIDATE, victim, start + clear_offset);
+    wait_idle();
+    tick(INVALIDATE_CYCLES);
+    access_all({keys, victim});
+  endtask
+
+  task automatic test_invalidate();
+    logic [23:0] keys[$];
+    logic [23:0] key;
+    logic [23:0] mate;
+    logic [23:0] revoked;
+    logic [23:0] others[4];
+    int          command_at;
+    int          reads;
+
+    for (int i = 0; i < 8; i++)
+      keys.push_back(new_key(i % 4, 1));
+    access_all(keys, 2);
+
+    // Changed entries, requests around and after completion
+    for (int it = 0; it < 16; it++) begin
+      key = keys[it % 8];
+      change_entry(key, fresh_entry(key, random_below(6) != 0));
+      command_at = cycle + 2;
+      send_command(OPCODE_INVALIDATE, key, command_at, (it % 2 == 1) ? 32'(random64()) : 32'd0);
+      for (int m = 0; m < 4; m++)
+        void'(send(random_below(LANES), make_request(key, INTENT_OK), command_at + random_below(16)));
+      void'(send(random_below(LANES), make_request(keys[(it + 1) % 8], INTENT_OK), command_at + random_below(12)));
+      wait_idle();
+    end
+
+    // Two invalidates of one key, then of one bucket, back to back
+    key = keys[2];
+    change_entry(key, fresh_entry(key, 1'b1));
+    send_command(OPCODE_INVALIDATE, key, cycle + 2);
+    tick(2);
+    change_entry(key, fresh_entry(key, 1'b1));
+    send_command(OPCODE_INVALIDATE, key, cycle + 2);
+    void'(send(0, make_request(key, INTENT_OK), cycle + 3));
+    void'(send(2, make_request(key, INTENT_OK), cycle + 14));
+    wait_idle();
+    mate = keys[3] ^ bucket_step(2);
+    claim_key(mate, fresh_entry(mate, 1'b1));
+    access_all('{keys[3], mate}, 2);
+    change_entry(keys[3], fresh_entry(keys[3], 1'b1));
+    change_entry(mate, fresh_entry(mate, 1'b1));
+    command_at = cycle + 2;
+    send_command(OPCODE_INVALIDATE, keys[3], command_at);
+    send_command(OPCODE_INVALIDATE, mate, command_at + 1);
+    void'(send(1, make_request(keys[3], INTENT_OK), command_at + 14));
+    void'(send(3, make_request(mate, INTENT_OK), command_at + 14));
+    wait_idle();
+
+    // 256 invalidates to one bucket, then the revoked key
+    revoked = new_key(1, 1);
+    for (int j = 0; j < 4; j++) begin
+      others[j] = revoked ^ bucket_step(j);
+      claim_key(others[j], fresh_entry(others[j], 1'b1));
+    end
+    access_all('{revoked, others[0], others[1], others[2], others[3]}, 2);
+    change_entry(revoked, fresh_entry(revoked, 1'b1));
+    send_command(OPCODE_INVALIDATE, revoked);
+    for (int i = 1; i < 256; i++)
+      send_command(OPCODE_INVALIDATE, others[i % 4], 0, 32'(i));
+    wait_commands(3000);
+    tick(INVALIDATE_CYCLES + 1);
+    void'(send(0, make_request(revoked, INTENT_OK)));
+    void'(send(2, make_request(revoked, INTENT_OK)));
+    wait_idle();
+    access_all('{revoked, others[0], others[1], others[2], others[3]});
+
+    // Invalidate with the key's host read in flight: two reads of one address
+    u_host.hold = 1'b1;
+    key = new_key(3, 1);
+    void'(send(0, make_request(key, INTENT_OK)));
+    tick(20);
+    change_entry(key, fresh_entry(key, 1'b1));
+    send_command(OPCODE_INVALIDATE, key, cycle + 2);
+    tick(INVALIDATE_CYCLES + 4);
+    void'(send(2, make_request(key, INTENT_OK)));
+    void'(send(1, make_request(key, INTENT_OK), cycle + 3));
+    tick(10);
+    u_host.in_order = 1'b1;
+    u_host.hold     = 1'b0;
+    wait_idle();
+    u_host.in_order = 1'b0;
+    reads = host_reads_of(key);
+    if (reads != 2)
+      error($sformatf("key %06h invalidated with its host read in flight was read %0d times, expected 2", key, reads));
+
+    // Dropped commands, and an invalidate of a key that no cache holds
+    foreach (keys[i])
+      send_command(8'(i * 37 + 2), keys[i], 0, 32'(random64()));
+    send_command(8'h00, keys[0]);
+    send_command(8'hFF, keys[1]);
+    send_command(8'h81, keys[2]);
+    send_command(OPCODE_INVALIDATE, new_key(0, -1));
+    wait_commands();
+    access_all(keys);
+
+    // Second review cases 1 and 2
+    replay_overflow(3, 1'b1);
+    replay_overflow(6, 1'b0);
+    replay_overflow(7, 1'b1);
+    for (int offset = 0; offset < 4; offset++)
+      fills_with_clear(offset);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Ordering, lanes, back-pressure and host behaviour
+  // ================================================================
+
+  task automatic test_order();
+    logic [23:0] hot[$];
+    logic [23:0] key;
+    logic [23:0] home[$];
+    logic [23:0] twice[3];
+    logic [4:0]  generation;
+    int          answered;
+    int          reads;
+
+    // Misses and hits mixed on one pipeline, both ports
+    for (int i = 0; i < 3; i++)
+      hot.push_back(new_key(0, 1));
+    hot.push_back(new_key(1, 1));
+    access_all(hot, 2);
+    set_host(10, 60, 100, 100);
+    for (int i = 0; i < 90; i++) begin
+      if (i % 3 == 0)
+        key = new_key(0, (i % 9 == 6) ? 0 : 1);
+      else if (i % 7 == 0)
+        key = hot[3];
+      else
+        key = hot[random_below(3)];
+      void'(send(random_below(LANES), make_request(key, (i % 4 == 0) ? random_intent() : INTENT_OK)));
+    end
+    wait_idle();
+
+    // Lane rule: one response lane of a port held off
+    set_host(4, 4, 100, 100);
+    for (int stage = 0; stage < 4; stage++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        rsp_ready_percent[lane] = (lane == stage) ? 0 : 100;
+      for (int i = 0; i < 40; i++)
+        void'(send(i % LANES, make_request(hot[i % 4], INTENT_OK)));
+      tick(80);
+      rsp_ready_percent[stage] = 100;
+      wait_idle();
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      rsp_ready_percent[lane] = 30 + 20 * lane;
+    for (int i = 0; i < 60; i++)
+      void'(send(i % LANES, make_request(hot[random_below(4)], INTENT_OK)));
+    wait_idle();
+
+    // Back-pressure on every port, out-of-order host answers, command credits
+    set_host(2, 40, 40, 50);
+    set_pressure(40, 30);
+    for (int i = 0; i < 24; i++)
+      hot.push_back(new_key(3, -1));
+    for (int i = 0; i < 300; i++) begin
+      key = hot[random_below(hot.size())];
+      void'(send(random_below(LANES), make_request(key, random_intent())));
+      if (i % 12 == 0) begin
+        key = hot[4 + (i / 12) % 24];
+        change_entry(key, fresh_entry(key, 1'b1));
+        send_command(OPCODE_INVALIDATE, key, 0);
+      end
+    end
+    for (int i = 0; i < 24; i++)
+      send_command(OPCODE_INVALIDATE, hot[4 + i]);
+    wait_idle(8000);
+    set_host(4, 4, 100, 100);
+    set_pressure(100, 0);
+
+    // Stalled response port: requests are held back, nothing is lost
+    rsp_ready_percent[0] = 0;
+    rsp_ready_percent[1] = 0;
+    for (int i = 0; i < 120; i++)
+      void'(send(i % 2, make_request(hot[random_below(4)], INTENT_OK)));
+    tick(150);
+    rsp_ready_percent[0] = 100;
+    rsp_ready_percent[1] = 100;
+    wait_idle();
+
+    // Two misses to one home set, with its four ways already taken
+    key = new_key(1, 1);
+    for (int i = 0; i < 6; i++) begin
+      home.push_back(key ^ (24'(i) * 24'h010100));
+      if (i > 0)
+        claim_key(home[i], fresh_entry(home[i], 1'b1));
+    end
+    for (int round = 0; round < 2; round++) begin
+      access_all(home[0:3]);
+      u_host.hold = 1'b1;
+      void'(send(0, make_request(home[4], INTENT_OK)));
+      void'(send(2, make_request(home[5], INTENT_OK)));
+      tick(20);
+      u_host.in_order = (round == 0);
+      u_host.hold     = 1'b0;
+      wait_idle();
+      u_host.in_order = 1'b0;
+      foreach (home[i])
+        send_command(OPCODE_INVALIDATE, home[i] ^ bucket_step(2));
+      wait_commands();
+      tick(INVALIDATE_CYCLES + 2);
+      access_all(home, 2);
+    end
+
+    // Full replay buffer, then two accesses to a missing key one cycle apart
+    u_host.hold = 1'b1;
+    for (int i = 0; i < 7; i++)
+      void'(send(i % LANES, make_request(new_key(2, 1), INTENT_OK)));
+    tick(6);
+    for (int i = 0; i < 3; i++)
+      twice[i] = new_key(2, 1);
+    void'(send(0, make_request(twice[0], INTENT_OK), cycle + 2));
+    void'(send(2, make_request(twice[0], INTENT_OK), cycle + 3));
+    void'(send(1, make_request(twice[1], INTENT_OK), cycle + 4));
+    void'(send(0, make_request(twice[1], INTENT_OK), cycle + 5));
+    tick(40);
+    u_host.hold = 1'b0;
+    wait_idle();
+    void'(send(1, make_request(twice[2], INTENT_OK), cycle + 2));
+    void'(send(3, make_request(twice[2], INTENT_OK), cycle + 3));
+    wait_idle();
+    for (int i = 0; i < 3; i++) begin
+      reads = host_reads_of(twice[i]);
+      if (reads != 1)
+        error($sformatf("key %06h missed twice one cycle apart and was read %0d times", twice[i], reads));
+    end
+
+    // Host data with identifiers that match no read in flight
+    u_host.ready_percent = 0;
+    tick(40);
+    answered = u_host.unknown_answers;
+    if (u_host.generation_known(generation)) begin
+      u_host.answer_unknown({generation, 3'd5});
+      u_host.answer_unknown({generation ^ 5'h10, 3'd1});
+      u_host.answer_unknown({generation + 5'd1, 3'd0});
+      tick(40);
+      if (u_host.unknown_answers != answered + 3)
+        error("host data with an unknown identifier was not accepted");
+    end else
+      error("no host read seen before the unknown-identifier check");
+    u_host.ready_percent = 100;
+    for (int i = 0; i < 8; i++)
+      void'(send(i % LANES, make_request(new_key(i % 4, 1), INTENT_OK)));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Status codes, precedence, region edges and translation
+  // ================================================================
+
+  function void edge_requests(logic [23:0] key, ref request_t list[$]);
+    request_t    r;
+    entry_t      e;
+    logic [63:0] base;
+    logic [63:0] limit;
+    logic [63:0] size;
+    e     = table_h.current(int'(key));
+    base  = {16'd0, e.vpage, 12'd0};
+    size  = {36'd0, e.pages, 12'd0};
+    limit = base + size;
+    r         = make_request(key, INTENT_OK);
+    r.access  = e.rights;
+    r.address = base;
+    r.length  = 16'd0;
+    list.push_back(r);
+    r.length  = 16'd1;
+    list.push_back(r);
+    r.length  = (size > 64'hFFFF) ? 16'hFFFF : size[15:0];
+    list.push_back(r);
+    r.address = limit - 64'(r.length);
+    list.push_back(r);
+    r.address = limit - 64'(r.length) + 64'd1;
+    list.push_back(r);
+    r.address = limit - 64'd1;
+    r.length  = 16'd1;
+    list.push_back(r);
+    r.address = limit;
+    r.length  = 16'd0;
+    list.push_back(r);
+    r.length  = 16'd1;
+    list.push_back(r);
+    r.address = base - 64'd1;
+    r.length  = 16'd0;
+    list.push_back(r);
+    r.length  = 16'd2;
+    list.push_back(r);
+    r.address = 64'h0000_FFFF_FFFF_FFFF;
+    r.length  = 16'd1;
+    list.push_back(r);
+    r.address = 64'h0000_FFFF_FFFF_F000;
+    r.length  = 16'hFFFF;
+    list.push_back(r);
+    r.address = base | 64'h0001_0000_0000_0000;
+    r.length  = 16'd0;
+    list.push_back(r);
+    r.address = base | 64'h8000_0000_0000_0000;
+    list.push_back(r);
+
+    // Precedence: each pair reports the earlier check
+    r          = make_request(key, INTENT_OK);
+    r.variant  = ~e.variant;
+    r.domain   = ~e.domain;
+    list.push_back(r);
+    r.address[63:48] = 16'h0002;
+    list.push_back(r);
+    r          = make_request(key, INTENT_OK);
+    r.domain   = ~e.domain;
+    r.access   = 8'hFF;
+    list.push_back(r);
+    r          = make_request(key, INTENT_OK);
+    r.access   = 8'hFF;
+    r.address  = limit;
+    r.length   = 16'd16;
+    list.push_back(r);
+    r          = make_request(key, INTENT_OK);
+    r.access   = 8'd0;
+    list.push_back(r);
+    for (int intent = INTENT_OK; intent <= INTENT_RANDOM; intent++)
+      list.push_back(make_request(key, intent));
+  endfunction
+
+  task automatic run_edges(logic [23:0] key);
+    request_t list[$];
+    edge_requests(key, list);
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (list[i])
+        void'(send(random_below(LANES), list[i]));
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_status();
+    entry_t      e;
+    logic [23:0] key;
+    logic [23:0] keys[$];
+
+    // Entries at the corners of the context fields
+    for (int kind = 0; kind < 9; kind++) begin
+      key = new_key(kind % 4, -1);
+      e   = fresh_entry(key, 1'b1);
+      case (kind)
+        0: e.pages = 16'd8;
+        1: begin
+          e.vpage = 36'hF_FFFF_FFFC;
+          e.pages = 16'd16;
+          e.hpage = 36'h0_0000_0010;
+        end
+        2: e.pages = 16'd0;
+        3: begin
+          e.vpage = 36'd0;
+          e.pages = 16'hFFFF;
+          e.hpage = 36'hF_FFEF_FFFF;
+        end
+        4: e.rights = 8'hFF;
+        5: e.rights = 8'h00;
+        6: begin
+          e.variant = 8'hAA;
+          e.domain  = 24'hAAAAAA;
+          e.rights  = 8'hAA;
+          e.vpage   = 36'hA_AAAA_AAAA;
+          e.hpage   = 36'h5_5555_5555;
+          e.pages   = 16'hAAAA;
+        end
+        7: begin
+          e.variant = 8'h55;
+          e.domain  = 24'h555555;
+          e.rights  = 8'h55;
+          e.vpage   = 36'h5_5555_5555;
+          e.hpage   = 36'hA_AAAA_AAAA;
+          e.pages   = 16'h5555;
+        end
+        default: e.present = 1'b0;
+      endcase
+      change_entry(key, e);
+      keys.push_back(key);
+    end
+    tick(1);
+    foreach (keys[i])
+      run_edges(keys[i]);
+
+    // A request with status ADDRESS does not look up its key
+    key = new_key(2, 1);
+    for (int i = 0; i < 4; i++)
+      void'(send(i, make_request(key, INTENT_ADDRESS)));
+    wait_idle();
+    tick(20);
+    if (host_reads_of(key) != 0)
+      error($sformatf("key %06h was read from the host for requests with status ADDRESS", key));
+
+    // Absent entries stay cached until invalidated, then become present
+    key = keys[8];
+    access_all('{key}, 2);
+    e = fresh_entry(key, 1'b1);
+    change_entry(key, e);
+    access_all('{key});
+    send_command(OPCODE_INVALIDATE, key);
+    wait_commands();
+    tick(INVALIDATE_CYCLES);
+    run_edges(key);
+    change_entry(keys[0], fresh_entry(keys[0], 1'b0));
+    send_command(OPCODE_INVALIDATE, keys[0]);
+    wait_commands();
+    tick(INVALIDATE_CYCLES);
+    run_edges(keys[0]);
+
+    // Random fields on random keys, each status many times
+    for (int i = 0; i < 300; i++)
+      void'(send(random_below(LANES), make_request(keys[random_below(keys.size())], random_intent())));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Registers
+  // ================================================================
+
+  task automatic check_listed(logic [63:0] base);
+    wait_idle();
+    tick(4);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+    reg_expect(REG_TABLE_BASE_LO, {base[31:5], 5'd0});
+    reg_expect(REG_TABLE_BASE_HI, base[63:32]);
+    reg_expect(REG_TX_REQUESTS, 32'(count_tx));
+    reg_expect(REG_RX_REQUESTS, 32'(count_rx));
+    reg_expect(REG_INVALIDATES, 32'(count_invalidates));
+    reg_expect(REG_BAD_COMMANDS, 32'(count_bad));
+    reg_expect(REG_HOST_READS, 32'(u_host.reads));
+    reg_expect(REG_ERRORS, 32'(count_errors));
+  endtask
+
+  task automatic test_registers();
+    logic [15:0] unlisted[$];
+    logic [15:0] listed[$];
+    logic [63:0] base;
+    logic [23:0] keys[$];
+
+    // The start of the run wrote TABLE_BASE; begin again from reset values
+    apply_reset(RESET_MIN_CYCLES);
+    check_listed(64'd0);
+    unlisted = '{16'h0001, 16'h0002, 16'h0003, 16'h0005, 16'h0009, 16'h000E, 16'h0028,
+                 16'h002C, 16'h0030, 16'h0040, 16'h0100, 16'h1000, 16'h8000, 16'h8008, 16'hFFFC};
+    foreach (unlisted[i])
+      reg_expect(unlisted[i], 32'd0);
+
+    // Table base: bits 4:0 read as zero
+    reg_write_word(REG_TABLE_BASE_LO, 32'hFFFF_FFFF);
+    reg_expect(REG_TABLE_BASE_LO, 32'hFFFF_FFE0);
+    reg_write_word(REG_TABLE_BASE_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_TABLE_BASE_HI, 32'hFFFF_FFFF);
+    reg_write_word(REG_TABLE_BASE_LO, 32'h1234_5678);
+    reg_write_word(REG_TABLE_BASE_HI, 32'h0000_0000);
+    reg_expect(REG_TABLE_BASE_LO, 32'h1234_5660);
+    reg_expect(REG_TABLE_BASE_HI, 32'h0000_0000);
+    base = 64'h0000_0000_1234_5660;
+
+    // Writes to read-only and unlisted addresses change nothing
+    listed = '{REG_ID, REG_STATUS, REG_TX_REQUESTS, REG_RX_REQUESTS, REG_INVALIDATES,
+               REG_BAD_COMMANDS, REG_HOST_READS, REG_ERRORS};
+    foreach (listed[i])
+      reg_write_word(listed[i], 32'hFFFF_FFFF);
+    foreach (unlisted[i])
+      reg_write_word(unlisted[i], 32'h5A5A_5A5A ^ 32'(i));
+    check_listed(base);
+    foreach (unlisted[i])
+      reg_expect(unlisted[i], 32'd0);
+
+    // Traffic at one table base, then at another
+    set_table_base(64'h0000_00A7_0000_0000 | (64'(random_below(1 << 20)) << 12));
+    base = table_h.base;
+    for (int i = 0; i < 16; i++)
+      keys.push_back(new_key(i % 4, (i % 5 == 4) ? 0 : 1));
+    for (int i = 0; i < 80; i++)
+      void'(send(random_below(LANES), make_request(keys[random_below(keys.size())], random_intent())));
+    for (int i = 0; i < 4; i++) begin
+      change_entry(keys[i], fresh_entry(keys[i], 1'b1));
+      send_command(OPCODE_INVALIDATE, keys[i], 0, 32'hFFFF_FFFF);
+    end
+    send_command(8'h7E, keys[5]);
+    send_command(8'h00, keys[6]);
+    wait_idle();
+    check_listed(base);
+    set_table_base(64'hFFFF_FF00_0000_0000 | (64'(random_below(1 << 16)) << 20));
+    base = table_h.base;
+    for (int i = 0; i < 8; i++)
+      void'(send(i % LANES, make_request(new_key(i % 4, 1), INTENT_OK)));
+    access_all(keys);
+    check_listed(base);
+  endtask
+
+  // ================================================================
+  // Resets
+  // ================================================================
+
+  task automatic test_reset();
+    logic [23:0] old_keys[4];
+    logic [23:0] new_keys[4];
+    logic [23:0] warm[$];
+    int          serial[4];
+
+    // Power-on reset at the minimum length, requests waiting at the ports
+    for (int lane = 0; lane < LANES; lane++)
+      if (!result_accepted.exists(lane + 1) || result_accepted[lane + 1] != lane_first_ready[lane])
+        error($sformatf("lane %0d request was not accepted in the first cycle its ready was high", lane));
+      else if (lane_first_ready[lane] != open_cycle)
+        $display("note: lane %0d opened %0d cycles after the first port", lane, lane_first_ready[lane] - open_cycle);
+    wait_idle();
+    open_checks();
+
+    // Reset alone, then a request in the first open cycle
+    apply_reset(RESET_MIN_CYCLES);
+    check_listed(64'd0);
+    for (int lane = 0; lane < LANES; lane++)
+      void'(send(lane, make_request(new_key(lane, 1), INTENT_OK)));
+    wait_idle();
+    open_checks();
+
+    // Reset in mid-traffic: host reads in flight, a response port stalled
+    for (int i = 0; i < 8; i++)
+      warm.push_back(new_key(i % 4, 1));
+    access_all(warm, 2);
+    u_host.hold = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      old_keys[lane] = new_key(lane, 1);
+      void'(send(lane, make_request(old_keys[lane], INTENT_OK)));
+    end
+    rsp_ready_percent[0] = 0;
+    rsp_ready_percent[1] = 0;
+    lane_gap_percent = 20;
+    for (int i = 0; i < 60; i++)
+      void'(send(random_below(LANES), make_request(warm[random_below(8)], random_intent())));
+    tick(30);
+    for (int lane = 0; lane < LANES; lane++)
+      change_entry(old_keys[lane], fresh_entry(old_keys[lane], 1'b1));
+    apply_reset(RESET_MIN_CYCLES + 3, 1'b1);
+    lane_gap_percent = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_queue[lane].delete();
+      rsp_ready_percent[lane] = 100;
+    end
+    open_checks();
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_keys[lane] = new_key(lane, 1);
+      serial[lane] = send(lane, make_request(new_keys[lane], INTENT_OK));
+    end
+    tick(30);
+    u_host.in_order = 1'b1;
+    u_host.hold     = 1'b0;
+    wait_idle();
+    u_host.in_order = 1'b0;
+    access_all('{old_keys[0], old_keys[1], old_keys[2], old_keys[3]});
+    access_all(warm);
+    check_counters();
+
+    // Two resets with a host read outstanding, stale data answered first
+    u_host.hold = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      void'(send(lane, make_request(new_key(lane, 1), INTENT_OK)));
+    tick(30);
+    apply_reset(RESET_MIN_CYCLES);
+    apply_reset(RESET_MIN_CYCLES);
+    open_checks();
+    for (int lane = 0; lane < LANES; lane++)
+      void'(send(lane, make_request(new_key(lane, 1), INTENT_OK)));
+    tick(30);
+    u_host.in_order = 1'b1;
+    u_host.hold     = 1'b0;
+    wait_idle();
+    u_host.in_order = 1'b0;
+
+    // Random traffic, a reset while it runs, and traffic again
+    set_host(2, 40, 80, 80);
+    set_pressure(80, 10);
+    for (int i = 0; i < 200; i++)
+      void'(send(random_below(LANES), make_request(warm[random_below(8)] ^ (i % 3 == 0 ? 24'h010100 : 24'd0), random_intent())));
+    tick(120);
+    apply_reset(RESET_MIN_CYCLES, 1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_queue[lane].delete();
+    set_pressure(100, 0);
+    set_host(4, 4, 100, 100);
+    wait_idle();
+    open_checks();
+    access_all(warm, 2);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Run
+  // ================================================================
+
+  initial begin
+    clk                 = 1'b0;
+    rst_n               = 1'b0;
+    req_valid           = '0;
+    req_data            = '0;
+    rsp_ready           = '0;
+    cmd_valid           = 1'b0;
+    cmd_data            = '0;
+    reg_req             = 1'b0;
+    reg_write           = 1'b0;
+    reg_addr            = '0;
+    reg_wdata           = '0;
+    scan_en             = 1'b0;
+    scan_in             = '0;
+    cycle               = 0;
+    errors              = 0;
+    ending              = 1'b0;
+    lane_gap_percent    = 0;
+    lane_keep_valid     = 1'b0;
+    next_serial         = 0;
+    rsp_waiting         = '0;
+    command_presenting  = 1'b0;
+    command_gap_percent = 0;
+    command_current     = '0;
+    last_command_cycle  = 0;
+    in_reset            = 1'b0;
+    ports_open          = 1'b0;
+    resets_seen         = 0;
+    reset_fall          = 0;
+    reset_rise          = 0;
+    open_cycle          = 0;
+    ready_seen          = '0;
+    open_reported       = 1'b0;
+    reg_busy            = 1'b0;
+    reg_done            = 1'b0;
+    reg_ack_last        = 1'b0;
+    reg_start           = 0;
+    reg_result          = '0;
+    accepted_total      = 0;
+    transfers_total     = 0;
+    responses_checked   = 0;
+    stale_answers       = 0;
+    command_stalls      = 0;
+    host_rsp_stalls     = 0;
+    max_outstanding     = '{0, 0};
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_presenting[lane]   = 1'b0;
+      lane_first_ready[lane]  = 0;
+      lane_current[lane]      = '0;
+      rsp_ready_percent[lane] = 100;
+      rsp_waiting_data[lane]  = '0;
+      request_stalls[lane]    = 0;
+    end
+    reset_flush();
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.952;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = mix64(64'(seed));
+    cycle_limit  = 30000;
+    table_h      = new(mix64(64'(seed) ^ 64'h7461_626C_65));
+    ref_model    = new(table_h);
+    u_host.table_h = table_h;
+    u_host.set_seed(64'(seed));
+    $display("kce_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+
+    // Power-on reset; the reset run keeps requests waiting through it
+    if (test_name == "reset") begin
+      lane_keep_valid = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        void'(send(lane, make_request(new_key(lane, 1), INTENT_OK)));
+      send_command(8'h02, 24'd0);
+    end
+    apply_reset(RESET_MIN_CYCLES, test_name == "reset");
+    if (test_name != "reset")
+      open_checks();
+
+    case (test_name)
+      "workload":   test_workload();
+      "random":     test_random();
+      "stress":     test_stress();
+      "latency":    test_latency();
+      "invalidate": test_invalidate();
+      "order":      test_order();
+      "status":     test_status();
+      "registers":  test_registers();
+      "reset":      test_reset();
+      default:      error($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    end_run();
+  end
+
+endmodule
