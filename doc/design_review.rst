@@ -291,14 +291,15 @@ table.
        after the sweep and a warm-up.
      - ``test=workload``
    * - Idle clocks outside the root gates
-     - The top's own logic has no root gate, and each pipeline keeps its
+     - The top's own logic had no clock gate, and each pipeline keeps its
        queues on the free-running branch, so about 14,000 of 29,400 flops
        are clocked while idle. If flop clock pins take a third of full-load
        standard-cell power, idle power is already about 16% against 15%.
      - serious
-     - Every register bank outside the root gates is loaded through a bank
-       clock gate enabled by its write or valid, so an idle engine clocks
-       only valid bits, pointers and the gates.
+     - The top's lane logic has a clock gate of its own. Every register bank
+       still outside a gate is loaded through a bank clock gate enabled by
+       its write or valid, so an idle engine clocks only valid bits, pointers
+       and the gates.
      - power analysis of the workload and its idle stretch
        (``test=workload``)
    * - Gate enable on the first access

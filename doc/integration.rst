@@ -146,12 +146,12 @@ table.
 ==================  ======  ======================
 Level               Chains  ``scan_in`` bits
 ==================  ======  ======================
-``u_pipe0``         24      127:104
-``u_pipe1``         24      103:80
-``u_pipe2``         24      79:56
-``u_pipe3``         24      55:32
-``u_home``          16      31:16
-``kce_top`` own     16      15:0
+``u_pipe0``         24      23:0
+``u_pipe1``         24      47:24
+``u_pipe2``         24      71:48
+``u_pipe3``         24      95:72
+``u_home``          16      111:96
+``kce_top`` own     16      127:112
 ==================  ======  ======================
 
 The chain counts follow the flop counts of the first synthesis, and the

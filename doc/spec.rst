@@ -395,7 +395,10 @@ Every term except the arriving request comes from free-running registers, and
 is known one cycle before the operation that needs the clock. The arriving
 request is ``req_valid`` from the top's ingress register, and section 11.3
 gives its budget. The home's gate also opens on a fetch, host data and a
-command. Synthesis adds register-bank clock gates with the same test enable.
+command. The top's lane logic (ingress, order queues and egress) has a gate of
+its own, open while a request of either port is outstanding, while a pipeline
+owes input credits, and through reset. Synthesis adds register-bank clock
+gates with the same test enable.
 Every bank on a free-running branch, the top's own registers included, is
 loaded through such a gate, so that an idle engine clocks only valid bits,
 pointers and the gates themselves. The tree is balanced across the gated and
@@ -409,12 +412,12 @@ in the following table with the flop counts that they allow.
 ==================  ======  =================  ======================
 Level               Chains  Flops, at most     ``scan_in`` bits
 ==================  ======  =================  ======================
-``u_pipe0``         24      6,000              127:104
-``u_pipe1``         24      6,000              103:80
-``u_pipe2``         24      6,000              79:56
-``u_pipe3``         24      6,000              55:32
-``u_home``          16      4,000              31:16
-``kce_top`` own     16      4,000              15:0
+``u_pipe0``         24      6,000              23:0
+``u_pipe1``         24      6,000              47:24
+``u_pipe2``         24      6,000              71:48
+``u_pipe3``         24      6,000              95:72
+``u_home``          16      4,000              111:96
+``kce_top`` own     16      4,000              127:112
 ==================  ======  =================  ======================
 
 ``scan_out`` uses the same bits. Section 11.4 compares the counts with the
@@ -579,10 +582,11 @@ total                  115,000           29,400
 The home's storage implies 6,000 to 8,000 cells and the top's about 14,000.
 The top's estimate of 4,400 flops exceeds the 4,000 that its 16 chains allow,
 so the top is expected to need at least 18 chains, and the scan port width
-changes with it. About 14,000 flops, half of the engine's, lie outside the
-root gates, so the idle power target depends on the bank gates of section 9.
-In each pipeline the input queue, fill queue, receive registers and clear
-queue alone hold about 2,200 flops.
+changes with it. Without the top's lane gate about 14,000 flops, half of the
+engine's, would be clocked while idle. With it about 10,600 remain, and each
+pipeline's input queue, fill queue, receive registers and clear queue hold
+about 2,200 of them, so the idle power target still depends on the bank gates
+of section 9.
 
 Targets
 =======
