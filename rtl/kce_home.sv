@@ -87,6 +87,8 @@ module kce_home
   logic                         op_absent;
   logic                         op_invalidate;
   logic [KEY_WIDTH-1:0]         op_key;
+  logic [7:0]                   op_set;
+  logic [BUCKET_WIDTH-1:0]      op_bucket;
   logic                         tag_ce;
   logic                         tag_we;
   logic [7:0]                   tag_addr;
@@ -133,7 +135,6 @@ module kce_home
                      | (|fetch_valid)
                      | (cmd_valid & cmd_ready)
                      | (host_rsp_valid & host_rsp_ready)
-                     | (|fetch_head_valid)
                      | issue_busy
                      | miss_busy
                      | host_busy
@@ -201,6 +202,8 @@ module kce_home
     .op_absent        (op_absent),
     .op_invalidate    (op_invalidate),
     .op_key           (op_key),
+    .op_set           (op_set),
+    .op_bucket        (op_bucket),
     .context_write    (context_write),
     .tag_ce           (tag_ce),
     .tag_we           (tag_we),
@@ -276,6 +279,8 @@ module kce_home
     .op_absent        (op_absent),
     .op_invalidate    (op_invalidate),
     .op_key           (op_key),
+    .op_set           (op_set),
+    .op_bucket        (op_bucket),
     .lookup_hit       (lookup_hit),
     .tag_rdata        (tag_rdata),
     .tag_wdata        (tag_wdata),

@@ -47,6 +47,8 @@ module kce_home_issue
   output logic                          op_absent,
   output logic                          op_invalidate,
   output logic [KEY_WIDTH-1:0]          op_key,
+  output logic [7:0]                    op_set,
+  output logic [BUCKET_WIDTH-1:0]       op_bucket,
   input  logic [3:0]                    context_write,
 
   // Memory control
@@ -67,12 +69,20 @@ module kce_home_issue
 
   logic                         command_valid;
   logic [KEY_WIDTH-1:0]         command_key;
-  logic [7:0]                   command_hash;
+  logic [7:0]                   command_set;
+  logic [BUCKET_WIDTH-1:0]      command_bucket;
   logic                         command_last;
   logic [PIPE_WIDTH-1:0]        last_pipe;
   logic [PIPE_WIDTH-1:0]        grant_pipe;
-  logic [KEY_WIDTH-1:0]         fetch_key;
+  logic [KEY_WIDTH-1:0]         grant_key;
+  logic                         candidate_valid;
+  logic                         candidate_load;
+  logic [KEY_WIDTH-1:0]         candidate_key;
+  logic [7:0]                   candidate_set;
+  logic [BUCKET_WIDTH-1:0]      candidate_bucket;
   logic                         fetch_request;
+  logic [7:0]                   response_set;
+  logic [BUCKET_WIDTH-1:0]      response_bucket;
   logic                         response_open;
   logic                         response_known;
   logic                         response_request;
@@ -89,8 +99,6 @@ module kce_home_issue
   logic [KEY_WIDTH-1:0]         issue_key;
   logic [7:0]                   issue_set;
   logic [BUCKET_WIDTH-1:0]      issue_bucket;
-  logic [7:0]                   op_set;
-  logic [BUCKET_WIDTH-1:0]      op_bucket;
   logic                         op_write;
   logic [7:0]                   sweep_row;
   logic                         unused_hash_bits;
@@ -125,11 +133,11 @@ module kce_home_issue
 
   always_ff @(posedge clk) begin
     if (cmd_valid && cmd_ready) begin
-      command_key <= cmd_key;
+      command_key    <= cmd_key;
+      command_set    <= key_hash(cmd_key);
+      command_bucket <= key_bucket(cmd_key);
     end
   end
-
-  assign command_hash = key_hash(command_key);
 
   // Round-robin over the fetch queues
   always_comb begin
@@ -141,8 +149,30 @@ module kce_home_issue
     end
   end
 
-  assign fetch_key     = fetch_head_key[grant_pipe*KEY_WIDTH +: KEY_WIDTH];
-  assign fetch_request = |fetch_head_valid & free_valid;
+  assign grant_key = fetch_head_key[grant_pipe*KEY_WIDTH +: KEY_WIDTH];
+
+  // Fetch candidate
+  // The round-robin winner waits in a register with its set and bucket, so
+  // the queue read is off the path to the memory addresses.
+  assign candidate_load = |fetch_head_valid & (!candidate_valid | issue_lookup);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= candidate_load | (candidate_valid & !issue_lookup);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_load) begin
+      candidate_key    <= grant_key;
+      candidate_set    <= key_hash(grant_key);
+      candidate_bucket <= key_bucket(grant_key);
+    end
+  end
+
+  assign fetch_request = candidate_valid & free_valid;
 
   // Host data decision
   // Data held for an install or absent fill stays in the host register
@@ -167,13 +197,22 @@ module kce_home_issue
   assign issue_lookup     = slot_free & select_fetch;
   assign issue_any        = issue_invalidate | issue_install | issue_absent | issue_lookup;
 
+  assign response_set    = key_hash(response_key);
+  assign response_bucket = key_bucket(response_key);
+
   always_comb begin
     if (select_command) begin
-      issue_key = command_key;
+      issue_key    = command_key;
+      issue_set    = command_set;
+      issue_bucket = command_bucket;
     end else if (select_response) begin
-      issue_key = response_key;
+      issue_key    = response_key;
+      issue_set    = response_set;
+      issue_bucket = response_bucket;
     end else begin
-      issue_key = fetch_key;
+      issue_key    = candidate_key;
+      issue_set    = candidate_set;
+      issue_bucket = candidate_bucket;
     end
   end
 
@@ -185,7 +224,7 @@ module kce_home_issue
       if (issue_any) begin
         command_last <= issue_invalidate;
       end
-      if (issue_lookup) begin
+      if (candidate_load) begin
         last_pipe <= grant_pipe;
       end
     end
@@ -194,13 +233,13 @@ module kce_home_issue
   // Side effects of an issue
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      fetch_pop[p]   = issue_lookup && grant_pipe == PIPE_WIDTH'(p);
-      credit_take[p] = issue_invalidate && command_hash[PIPE_WIDTH-1:0] == PIPE_WIDTH'(p);
+      fetch_pop[p]   = candidate_load && grant_pipe == PIPE_WIDTH'(p);
+      credit_take[p] = issue_invalidate && command_set[PIPE_WIDTH-1:0] == PIPE_WIDTH'(p);
     end
   end
 
   assign reserve          = issue_lookup;
-  assign reserve_key      = fetch_key;
+  assign reserve_key      = candidate_key;
   assign invalidate       = issue_invalidate;
   assign invalidate_key   = command_key;
   assign response_done    = issue_install | issue_absent;
@@ -223,17 +262,15 @@ module kce_home_issue
 
   always_ff @(posedge clk) begin
     if (issue_any) begin
-      op_key <= issue_key;
+      op_key    <= issue_key;
+      op_set    <= issue_set;
+      op_bucket <= issue_bucket;
     end
   end
 
   // Memory control
   // Installs and invalidates write the tag word in the slot right after
   // their read, and that slot is closed to every other issue.
-  assign issue_set    = key_hash(issue_key);
-  assign issue_bucket = key_bucket(issue_key);
-  assign op_set       = key_hash(op_key);
-  assign op_bucket    = key_bucket(op_key);
   assign op_write     = op_install | op_invalidate;
 
   assign tag_ce       = sweeping | op_write | issue_lookup | issue_install | issue_invalidate;
@@ -255,8 +292,10 @@ module kce_home_issue
 
   assign context_addr = op_install ? op_set : issue_set;
 
-  assign unused_hash_bits = ^{command_hash[7:PIPE_WIDTH], issue_bucket[2:0], op_bucket[2:0]};
+  assign unused_hash_bits = ^{issue_bucket[2:0], op_bucket[2:0]};
 
-  assign busy = sweeping | command_valid | op_lookup | op_install | op_absent | op_invalidate;
+  // Fetches waiting for a free miss entry leave the clock stopped until host
+  // data frees one.
+  assign busy = sweeping | command_valid | fetch_request | candidate_load | op_lookup | op_install | op_absent | op_invalidate;
 
 endmodule

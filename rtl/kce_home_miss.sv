@@ -99,7 +99,11 @@ module kce_home_miss
             end
           end
           ENTRY_LOOKUP: begin
-            state[i] <= lookup_hit ? ENTRY_FREE : ENTRY_SEND;
+            if (lookup_hit) begin
+              state[i] <= ENTRY_FREE;
+            end else begin
+              state[i] <= ENTRY_SEND;
+            end
           end
           ENTRY_SEND: begin
             if (request_take && request_entry == ENTRY_WIDTH'(i)) begin

@@ -16,6 +16,8 @@ module kce_home_update
   input  logic                          op_absent,
   input  logic                          op_invalidate,
   input  logic [KEY_WIDTH-1:0]          op_key,
+  input  logic [7:0]                    op_set,
+  input  logic [BUCKET_WIDTH-1:0]       op_bucket,
   output logic                          lookup_hit,
 
   // Memory data
@@ -61,15 +63,10 @@ module kce_home_update
   logic [WAYS-1:0]              install_way;
   logic [1:0]                   victim_pointer;
   logic [CONTEXT_WIDTH-1:0]     hit_context;
-  logic [7:0]                   op_hash;
-  logic [BUCKET_WIDTH-1:0]      op_bucket;
   logic [VERSION_WIDTH-1:0]     version_byte;
   logic [VERSION_WIDTH-1:0]     version_next;
   logic                         fill_fire;
   logic                         unused_hash_bits;
-
-  assign op_hash   = key_hash(op_key);
-  assign op_bucket = key_bucket(op_key);
 
   // Way compare
   // Ways 0 and 1 sit in the low tag macro, ways 2 and 3 in the high one,
@@ -152,13 +149,14 @@ module kce_home_update
       if (!rst_n) begin
         fill_valid[p] <= 1'b0;
       end else begin
-        fill_valid[p] <= fill_fire && op_hash[PIPE_WIDTH-1:0] == PIPE_WIDTH'(p);
+        fill_valid[p] <= fill_fire && op_set[PIPE_WIDTH-1:0] == PIPE_WIDTH'(p);
       end
     end
   end
 
+  // Fill data loads on any fill candidate, not on the late hit.
   always_ff @(posedge clk) begin
-    if (fill_fire) begin
+    if (op_lookup || op_install || op_absent) begin
       fill_key     <= op_key;
       fill_context <= op_lookup ? hit_context : response_context;
       fill_version <= version_byte;
@@ -180,7 +178,7 @@ module kce_home_update
       if (!rst_n) begin
         bcast_clear[p] <= 1'b0;
       end else begin
-        bcast_clear[p] <= op_invalidate && op_hash[PIPE_WIDTH-1:0] == PIPE_WIDTH'(p);
+        bcast_clear[p] <= op_invalidate && op_set[PIPE_WIDTH-1:0] == PIPE_WIDTH'(p);
       end
     end
   end
@@ -193,7 +191,7 @@ module kce_home_update
     end
   end
 
-  assign unused_hash_bits = ^op_hash[7:PIPE_WIDTH];
+  assign unused_hash_bits = ^op_set[7:PIPE_WIDTH];
 
   assign busy = |fill_valid | bcast_valid;
 
