@@ -1,0 +1,46 @@
+# ------------------------------------------------------------------
+# setup.tcl
+# Design, views and parasitics for kce_top sessions
+# ------------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+
+# ==================================================================
+# Design
+# ==================================================================
+
+# A stage starts from the netlist or from the previous stage's database
+if {[info exists start_db]} {
+  read_db $start_db
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(PARTITION_LEFS)] {
+    read_lef $lef
+  }
+}
+
+foreach lib [concat $::env(LIB_FILES) $::env(PARTITION_LIBS)] {
+  read_liberty $lib
+}
+
+if {![info exists start_db]} {
+  read_verilog $::env(NETLIST)
+  link_design kce_top
+}
+
+read_sdc $::env(SDC_FILE)
+
+# Scan flops and clock gates are placed by their own steps, DFFHQx4 has
+# no scan twin, and RVT serves only the clock gate wrapper's own cell
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4_* */*_ASAP7_75t_R}]
+
+# ==================================================================
+# Parasitics
+# ==================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance; these are the
+# extraction rules' figures
+set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.4e-01
+set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.4e-01
