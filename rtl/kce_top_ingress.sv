@@ -40,10 +40,10 @@ module kce_top_ingress
 );
 
   localparam int SERIAL_WIDTH = 6;
-  localparam int COUNT_WIDTH    = 6;
+  localparam int COUNT_WIDTH  = 6;
 
   typedef struct packed {
-    logic [SERIAL_WIDTH-1:0]                  serial;
+    logic [SERIAL_WIDTH-1:0]                    serial;
     logic [1:0]                                 pipe;
     logic [KEY_WIDTH-1:0]                       key;
     logic [SET_WIDTH-1:0]                       set;
@@ -56,7 +56,7 @@ module kce_top_ingress
     logic [23:0]                                domain;
   } entry_t;
 
-  // Sequence numbers order the lanes of the port. At most 32 requests of the
+  // Serial numbers order the lanes of the port. At most 32 requests of the
   // port are outstanding, so a 6-bit distance tells which of two is older.
   function automatic logic older(input logic [SERIAL_WIDTH-1:0] first,
                                  input logic [SERIAL_WIDTH-1:0] second);
@@ -77,7 +77,7 @@ module kce_top_ingress
   logic   [LANES-1:0]                           head_free;
   logic   [LANES-1:0]                           blocked;
   logic   [LANES-1:0][PIPES-1:0]                target_next;
-  logic   [SERIAL_WIDTH-1:0]                  serial;
+  logic   [SERIAL_WIDTH-1:0]                    serial;
   logic   [COUNT_WIDTH-1:0]                     outstanding;
   logic   [COUNT_WIDTH-1:0]                     outstanding_next;
 

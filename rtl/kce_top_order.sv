@@ -28,13 +28,16 @@ module kce_top_order
 
   localparam int POINTER_WIDTH = 5;
   localparam int COUNT_WIDTH   = 6;
+  localparam int ROWS          = ORDER_DEPTH / 2;
 
   logic [ORDER_DEPTH-1:0][1:0]                  queue_pipe;
   logic [ORDER_DEPTH-1:0][23:0]                 queue_tag;
   logic [POINTER_WIDTH-1:0]                     write_pointer;
   logic [POINTER_WIDTH-1:0]                     second_pointer;
-  logic [ORDER_DEPTH-1:0]                       read_select;
-  logic [ORDER_DEPTH-1:0]                       read_select_next;
+  logic [1:0][ROWS-1:0]                         row_select;
+  logic                                         head_bank;
+  logic [1:0][1:0]                              bank_pipe;
+  logic [1:0][23:0]                             bank_tag;
   logic [COUNT_WIDTH-1:0]                       count;
   logic [1:0]                                   head_valid;
   logic [1:0][1:0]                              head_pipe;
@@ -67,21 +70,37 @@ module kce_top_order
   end
 
   // Two oldest entries
-  // The read pointer is one-hot, to keep the head read short ahead of the completion valids.
-  assign read_select_next = {read_select[ORDER_DEPTH-2:0], read_select[ORDER_DEPTH-1]};
+  // Even and odd entries form two banks, so each head is read from 16 entries
+  // with a one-hot row select, ahead of the completion valids.
   assign head_valid[0] = count != '0;
   assign head_valid[1] = count > COUNT_WIDTH'(1);
 
-  always_comb begin
-    head_pipe = '0;
-    head_tag  = '0;
-    for (int index = 0; index < ORDER_DEPTH; index++) begin
-      head_pipe[0] = head_pipe[0] | ({2{read_select[index]}} & queue_pipe[index]);
-      head_pipe[1] = head_pipe[1] | ({2{read_select_next[index]}} & queue_pipe[index]);
-      head_tag[0]  = head_tag[0] | ({24{read_select[index]}} & queue_tag[index]);
-      head_tag[1]  = head_tag[1] | ({24{read_select_next[index]}} & queue_tag[index]);
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+
+    always_comb begin
+      bank_pipe[bank] = '0;
+      bank_tag[bank]  = '0;
+      for (int row = 0; row < ROWS; row++) begin
+        bank_pipe[bank] = bank_pipe[bank] | ({2{row_select[bank][row]}} & queue_pipe[2*row+bank]);
+        bank_tag[bank]  = bank_tag[bank] | ({24{row_select[bank][row]}} & queue_tag[2*row+bank]);
+      end
     end
+
+    // Retiring one entry advances the bank of the oldest, retiring two advances both.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_select[bank] <= ROWS'(1);
+      end else if (retire_valid[1] || (retire_valid[0] && head_bank == 1'(bank))) begin
+        row_select[bank] <= {row_select[bank][ROWS-2:0], row_select[bank][ROWS-1]};
+      end
+    end
+
   end
+
+  assign head_pipe[0] = bank_pipe[head_bank];
+  assign head_pipe[1] = bank_pipe[!head_bank];
+  assign head_tag[0]  = bank_tag[head_bank];
+  assign head_tag[1]  = bank_tag[!head_bank];
 
   // Retirement (E1)
   // The second entry takes its pipeline's second completion when both entries share one pipeline.
@@ -121,17 +140,13 @@ module kce_top_order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_select   <= ORDER_DEPTH'(1);
+      head_bank     <= 1'b0;
       count         <= '0;
     end else begin
       write_pointer <= second_pointer + POINTER_WIDTH'(entry_valid[1]);
       count         <= count + COUNT_WIDTH'(entry_valid[0]) + COUNT_WIDTH'(entry_valid[1])
                      - COUNT_WIDTH'(retire_valid[0]) - COUNT_WIDTH'(retire_valid[1]);
-      if (retire_valid[1]) begin
-        read_select <= {read_select_next[ORDER_DEPTH-2:0], read_select_next[ORDER_DEPTH-1]};
-      end else if (retire_valid[0]) begin
-        read_select <= read_select_next;
-      end
+      head_bank     <= head_bank ^ (retire_valid[0] && !retire_valid[1]);
     end
   end
 
