@@ -1,0 +1,145 @@
+// ------------------------------------------------------------------
+// kce_pipe_issue.sv
+// P0 arbitration and the P1 stage register
+// ------------------------------------------------------------------
+
+module kce_pipe_issue
+  import kce_pkg::*;
+  import kce_pipe_pkg::*;
+#(
+  parameter int ENTRY_WIDTH  = 3,
+  parameter int COUNT_WIDTH  = 4
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // New requests, bypass and queue head
+  input  logic                                  req_valid,
+  input  access_t                               req_access,
+  input  logic                                  req_addr_error,
+  input  logic                                  head_valid,
+  input  access_t                               head_access,
+  input  logic                                  head_addr_error,
+  output logic                                  take,
+
+  // Replay candidate and admission
+  input  logic                                  replay_valid,
+  input  logic [ENTRY_WIDTH-1:0]                replay_entry,
+  input  access_t                               replay_access,
+  input  logic [COUNT_WIDTH-1:0]                replay_free,
+  input  logic [3:0]                            later_new,
+  output logic                                  replay_issue,
+
+  // Fill and clear candidates
+  input  logic                                  fill_valid,
+  input  logic [FETCH_INDEX_WIDTH-1:0]          fill_index,
+  input  logic [KEY_WIDTH-1:0]                  fill_key,
+  input  logic [SET_WIDTH-1:0]                  fill_set,
+  output logic                                  fill_issue,
+  input  logic                                  clear_valid,
+  input  logic [KEY_WIDTH-1:0]                  clear_key,
+  input  logic [SET_WIDTH-1:0]                  clear_set,
+  output logic                                  clear_issue,
+
+  // Tag operation in P2 takes the tag port
+  input  logic                                  p2_tag_op,
+
+  // SRAM read addresses, captured at the end of P0
+  output logic                                  read_valid,
+  output logic [SET_WIDTH-1:0]                  read_set,
+  output logic [REPLICA_ROW_WIDTH-1:0]          read_row,
+
+  // P1 stage
+  output logic                                  p1_valid,
+  output logic                                  p1_fill,
+  output logic                                  p1_clear,
+  output logic                                  p1_replay,
+  output logic [ENTRY_WIDTH-1:0]                p1_entry,
+  output logic [FETCH_INDEX_WIDTH-1:0]          p1_fetch_index,
+  output logic                                  p1_addr_error,
+  output access_t                               p1_access,
+  output logic                                  p1_new
+);
+
+  logic                                         tag_slot_free;
+  logic                                         prefer_clear;
+  logic                                         admit;
+  logic                                         bypass;
+  logic                                         p0_addr_error;
+  logic [2:0]                                   p1_counted;
+  logic [COUNT_WIDTH-1:0]                       new_in_flight;
+  access_t                                      other_access;
+  access_t                                      p0_access;
+
+  // Admission: free replay entries must exceed the new accesses in P1 to P5
+  assign p1_counted    = {2'b00, p1_new};
+  assign new_in_flight = COUNT_WIDTH'(p1_counted) + COUNT_WIDTH'(later_new[0]) + COUNT_WIDTH'(later_new[1])
+                       + COUNT_WIDTH'(later_new[2]) + COUNT_WIDTH'(later_new[3]);
+  assign admit         = (replay_free > new_in_flight);
+
+  // Priority: fill or clear, replay, new request
+  // Tag operations are three cycles apart, and nothing issues while P2 writes the tags.
+  assign tag_slot_free = !p1_fill && !p1_clear && !p2_tag_op;
+  assign fill_issue    = fill_valid && tag_slot_free && !(clear_valid && prefer_clear);
+  assign clear_issue   = clear_valid && tag_slot_free && !fill_issue;
+  assign replay_issue  = replay_valid && !p2_tag_op && !fill_issue && !clear_issue;
+  assign take          = (head_valid || req_valid) && admit && !p2_tag_op && !fill_issue && !clear_issue && !replay_issue;
+
+  // Operation mux
+  // The request pins pass one mux whose select comes from registers only.
+  always_comb begin
+    other_access     = replay_issue ? replay_access : head_access;
+    if (fill_issue) begin
+      other_access.key = fill_key;
+      other_access.set = fill_set;
+    end
+    if (clear_issue) begin
+      other_access.key = clear_key;
+      other_access.set = clear_set;
+    end
+  end
+
+  assign bypass        = !head_valid && !replay_issue && !fill_issue && !clear_issue;
+  assign p0_access     = bypass ? req_access : other_access;
+  assign p0_addr_error = bypass ? req_addr_error : head_addr_error;
+
+  assign read_valid  = fill_issue || clear_issue || replay_issue || take;
+  assign read_set    = p0_access.set;
+  assign read_row    = p0_access.bucket[9:3];
+
+  // Alternate fills and clears when both wait
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_clear <= 1'b0;
+    end else if (fill_issue || clear_issue) begin
+      prefer_clear <= fill_issue;
+    end
+  end
+
+  // P1 control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_valid <= 1'b0;
+      p1_fill  <= 1'b0;
+      p1_clear <= 1'b0;
+      p1_new   <= 1'b0;
+    end else begin
+      p1_valid <= read_valid;
+      p1_fill  <= fill_issue;
+      p1_clear <= clear_issue;
+      p1_new   <= take && !p0_addr_error;
+    end
+  end
+
+  // P1 data
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      p1_replay      <= replay_issue;
+      p1_entry       <= replay_entry;
+      p1_fetch_index <= fill_index;
+      p1_addr_error  <= p0_addr_error && take;
+      p1_access      <= p0_access;
+    end
+  end
+
+endmodule

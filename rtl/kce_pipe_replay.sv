@@ -1,0 +1,183 @@
+// ------------------------------------------------------------------
+// kce_pipe_replay.sv
+// Replay buffer of parked accesses, ordered per bucket
+// ------------------------------------------------------------------
+
+module kce_pipe_replay
+  import kce_pkg::*;
+  import kce_pipe_pkg::*;
+#(
+  parameter int REPLAY_DEPTH = 8,
+  parameter int ENTRY_WIDTH  = 3,
+  parameter int COUNT_WIDTH  = 4
+) (
+  input  logic                                  core_clk,
+  input  logic                                  rst_n,
+
+  // Oldest ready entry to P0
+  output logic                                  pick_valid,
+  output logic [ENTRY_WIDTH-1:0]                pick_entry,
+  output access_t                               pick_access,
+  input  logic                                  pick_issue,
+  output logic [COUNT_WIDTH-1:0]                free_count,
+  output logic                                  occupied_any,
+
+  // Bucket match of the access in P1
+  input  logic [BUCKET_WIDTH-1:0]               p1_bucket,
+  input  logic                                  p1_replay,
+  input  logic [ENTRY_WIDTH-1:0]                p1_entry,
+  output logic                                  buffer_match,
+
+  // P5 outcome
+  input  logic                                  p5_complete,
+  input  logic                                  p5_park,
+  input  logic                                  p5_replay,
+  input  logic [ENTRY_WIDTH-1:0]                p5_entry,
+  input  access_t                               p5_access,
+  input  logic                                  p5_wait,
+  input  logic [FETCH_INDEX_WIDTH-1:0]          p5_wait_index,
+  // Used only with a replay buffer deeper than the fetch table
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                                  p5_hold,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Fill written: its waiting entries are released
+  input  logic                                  release_valid,
+  input  logic [FETCH_INDEX_WIDTH-1:0]          release_index,
+  input  logic                                  fetch_space
+);
+
+  // Entry state
+  logic [REPLAY_DEPTH-1:0]                      occupied;
+  logic [REPLAY_DEPTH-1:0]                      in_flight;
+  logic [REPLAY_DEPTH-1:0]                      waiting;
+  logic [FETCH_INDEX_WIDTH-1:0]                 wait_index [REPLAY_DEPTH];
+  logic [REPLAY_DEPTH-1:0]                      held;
+  access_t                                      entry_access [REPLAY_DEPTH];
+
+  // Older entries of the same bucket, fixed when the entry is written
+  logic [REPLAY_DEPTH-1:0]                      ahead [REPLAY_DEPTH];
+
+  logic [REPLAY_DEPTH-1:0]                      parked;
+  logic [REPLAY_DEPTH-1:0]                      same_bucket_p1;
+  logic [REPLAY_DEPTH-1:0]                      same_bucket_p5;
+  logic [REPLAY_DEPTH-1:0]                      ready;
+  logic [ENTRY_WIDTH-1:0]                       allocate_entry;
+  logic                                         allocate;
+  logic                                         repark;
+  logic                                         retire;
+
+  // Parked entries, not in the pipeline
+  assign parked = occupied & ~in_flight;
+
+  for (genvar entry = 0; entry < REPLAY_DEPTH; entry++) begin : g_match
+    assign same_bucket_p1[entry] = (entry_access[entry].bucket == p1_bucket);
+    assign same_bucket_p5[entry] = (entry_access[entry].bucket == p5_access.bucket);
+
+    // Ready: not waiting for a fill, and no older entry of its bucket is parked
+    assign ready[entry] = parked[entry] && !waiting[entry] && !(held[entry] && !fetch_space)
+                       && !(|(ahead[entry] & parked));
+  end
+
+  // A new access waits behind every parked entry of its bucket, a replayed one behind the older ones only.
+  assign buffer_match = p1_replay ? (|(ahead[p1_entry] & parked)) : (|(same_bucket_p1 & parked));
+
+  // Lowest ready entry replays
+  always_comb begin
+    pick_entry = '0;
+    for (int entry = REPLAY_DEPTH - 1; entry >= 0; entry--) begin
+      if (ready[entry]) begin
+        pick_entry = ENTRY_WIDTH'(entry);
+      end
+    end
+  end
+
+  assign pick_valid  = |ready;
+  assign pick_access = entry_access[pick_entry];
+
+  // Lowest free entry takes a new parked access
+  always_comb begin
+    allocate_entry = '0;
+    for (int entry = REPLAY_DEPTH - 1; entry >= 0; entry--) begin
+      if (!occupied[entry]) begin
+        allocate_entry = ENTRY_WIDTH'(entry);
+      end
+    end
+  end
+
+  always_comb begin
+    free_count = COUNT_WIDTH'(REPLAY_DEPTH);
+    for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
+      free_count = free_count - COUNT_WIDTH'(occupied[entry]);
+    end
+  end
+
+  assign occupied_any = |occupied;
+
+  assign allocate = p5_park && !p5_replay;
+  assign repark   = p5_park && p5_replay;
+  assign retire   = p5_complete && p5_replay;
+
+  // ================================================================
+  // Entry state
+  // ================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      occupied  <= '0;
+      in_flight <= '0;
+      waiting   <= '0;
+    end else begin
+      for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
+        if (release_valid && (wait_index[entry] == release_index)) begin
+          waiting[entry] <= 1'b0;
+        end
+      end
+      if (pick_issue) begin
+        in_flight[pick_entry] <= 1'b1;
+      end
+      if (allocate) begin
+        occupied[allocate_entry]  <= 1'b1;
+        in_flight[allocate_entry] <= 1'b0;
+        waiting[allocate_entry]   <= p5_wait;
+      end
+      if (repark) begin
+        in_flight[p5_entry] <= 1'b0;
+        waiting[p5_entry]   <= p5_wait;
+      end
+      if (retire) begin
+        occupied[p5_entry]  <= 1'b0;
+        in_flight[p5_entry] <= 1'b0;
+      end
+    end
+  end
+
+  // Entry data, fetch link and bucket order
+  always_ff @(posedge core_clk) begin
+    if (allocate) begin
+      entry_access[allocate_entry] <= p5_access;
+      ahead[allocate_entry]        <= occupied & same_bucket_p5;
+      for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
+        ahead[entry][allocate_entry] <= 1'b0;
+      end
+    end
+    if (p5_park) begin
+      wait_index[allocate ? allocate_entry : p5_entry] <= p5_wait_index;
+    end
+  end
+
+  // An access that found the fetch table full parks held, and replays when an entry is free to fetch again.
+  // With a replay buffer no deeper than the fetch table this cannot happen, since every fetch entry has a waiter.
+  if (REPLAY_DEPTH > FETCH_LIMIT) begin : g_hold
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else if (p5_park) begin
+        held[allocate ? allocate_entry : p5_entry] <= p5_hold;
+      end
+    end
+  end else begin : g_no_hold
+    assign held = '0;
+  end
+
+endmodule
