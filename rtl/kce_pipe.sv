@@ -146,6 +146,8 @@ module kce_pipe
   logic [2:0]                                   later_valid;
   logic [2:0]                                   later_park;
   logic [3*BUCKET_WIDTH-1:0]                    later_bucket;
+  logic [2:0]                                   later_replay;
+  logic [3*ENTRY_WIDTH-1:0]                     later_entry;
   logic [2:0]                                   later_new;
 
   logic                                         p5_complete;
@@ -337,6 +339,8 @@ module kce_pipe
     .later_valid     (later_valid),
     .later_park      (later_park),
     .later_bucket    (later_bucket),
+    .later_replay    (later_replay),
+    .later_entry     (later_entry),
     .later_new       (later_new),
     .p5_complete     (p5_complete),
     .p5_park         (p5_park),
@@ -368,6 +372,9 @@ module kce_pipe
     .p1_bucket     (p1_access.bucket),
     .p1_replay     (p1_replay),
     .p1_entry      (p1_entry),
+    .stage_park    ({later_park, p2_park}),
+    .stage_replay  ({later_replay, p2_replay}),
+    .stage_entry   ({later_entry, p2_entry}),
     .buffer_match  (buffer_match),
     .p5_complete   (p5_complete),
     .p5_park       (p5_park),

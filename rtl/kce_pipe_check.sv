@@ -35,6 +35,8 @@ module kce_pipe_check
   output logic [2:0]                            later_valid,
   output logic [2:0]                            later_park,
   output logic [3*BUCKET_WIDTH-1:0]             later_bucket,
+  output logic [2:0]                            later_replay,
+  output logic [3*ENTRY_WIDTH-1:0]              later_entry,
   output logic [2:0]                            later_new,
 
   // P5 outcome
@@ -92,6 +94,8 @@ module kce_pipe_check
     assign later_park[stage]  = stage_valid[stage] && stage_park[stage];
     assign later_bucket[stage*BUCKET_WIDTH +: BUCKET_WIDTH] = stage_access[stage].bucket;
     assign later_new[stage]   = stage_valid[stage] && stage_new[stage];
+    assign later_replay[stage] = stage_replay[stage];
+    assign later_entry[stage*ENTRY_WIDTH +: ENTRY_WIDTH] = stage_entry[stage];
   end
 
   assign later_valid = stage_valid;

@@ -33,7 +33,7 @@ module kce_pipe_lookup
   input  access_t                               p1_access,
   input  logic                                  p1_new,
 
-  // Parked accesses of the P1 bucket, in the replay buffer and in P3 to P5
+  // Parked accesses ahead of P1: the buffer's match, and new accesses' bucket match in P3 to P5
   input  logic                                  buffer_match,
   input  logic [2:0]                            later_park,
   input  logic [3*BUCKET_WIDTH-1:0]             later_bucket,
@@ -164,7 +164,8 @@ module kce_pipe_lookup
   assign replica_word    = replica_read_data[p1_access.bucket[10]];
   assign replica_version = replica_word[{p1_access.bucket[2:0], 3'b000} +: VERSION_WIDTH];
 
-  // Parked accesses of the bucket ahead of P1, the P2 decision forwarded
+  // Parked accesses of the bucket ahead of a new access in P1, the P2 decision forwarded
+  // Every operation ahead of a new access is older than it; the buffer sorts out a replayed one.
   assign forward_match = (p2_park && (p2_access.bucket == p1_access.bucket))
                       || (later_park[0] && (later_bucket[0*BUCKET_WIDTH +: BUCKET_WIDTH] == p1_access.bucket))
                       || (later_park[1] && (later_bucket[1*BUCKET_WIDTH +: BUCKET_WIDTH] == p1_access.bucket))
@@ -202,7 +203,7 @@ module kce_pipe_lookup
       p2_fetch_index <= p1_fetch_index;
       p2_addr_error  <= p1_addr_error;
       p2_access      <= p1_access;
-      p2_order_match <= buffer_match || forward_match;
+      p2_order_match <= buffer_match || (forward_match && !p1_replay);
       p2_convert     <= p1_convert;
       p2_retry       <= p1_force;
       p2_tags        <= tag_read_data;

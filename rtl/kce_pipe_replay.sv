@@ -22,10 +22,13 @@ module kce_pipe_replay
   output logic [COUNT_WIDTH-1:0]                free_count,
   output logic                                  occupied_any,
 
-  // Bucket match of the access in P1
+  // Bucket match of the access in P1, against parked entries and replays parking in P2 to P5
   input  logic [BUCKET_WIDTH-1:0]               p1_bucket,
   input  logic                                  p1_replay,
   input  logic [ENTRY_WIDTH-1:0]                p1_entry,
+  input  logic [3:0]                            stage_park,
+  input  logic [3:0]                            stage_replay,
+  input  logic [4*ENTRY_WIDTH-1:0]              stage_entry,
   output logic                                  buffer_match,
 
   // P5 outcome
@@ -59,6 +62,7 @@ module kce_pipe_replay
   logic [REPLAY_DEPTH-1:0]                      ahead [REPLAY_DEPTH];
 
   logic [REPLAY_DEPTH-1:0]                      parked;
+  logic [REPLAY_DEPTH-1:0]                      parking;
   logic [REPLAY_DEPTH-1:0]                      same_bucket_p1;
   logic [REPLAY_DEPTH-1:0]                      same_bucket_p5;
   logic [REPLAY_DEPTH-1:0]                      ready;
@@ -79,8 +83,20 @@ module kce_pipe_replay
                        && !(|(ahead[entry] & parked));
   end
 
-  // A new access waits behind every parked entry of its bucket, a replayed one behind the older ones only.
-  assign buffer_match = p1_replay ? (|(ahead[p1_entry] & parked)) : (|(same_bucket_p1 & parked));
+  // Replayed entries that park in P2 to P5
+  always_comb begin
+    parking = '0;
+    for (int stage = 0; stage < 4; stage++) begin
+      if (stage_park[stage] && stage_replay[stage]) begin
+        parking[stage_entry[stage*ENTRY_WIDTH +: ENTRY_WIDTH]] = 1'b1;
+      end
+    end
+  end
+
+  // A new access waits behind every parked entry of its bucket.
+  // A replayed one waits only behind older entries of its bucket, parked or parking, because younger replays may
+  // run ahead of it and would otherwise send it back for ever.
+  assign buffer_match = p1_replay ? (|(ahead[p1_entry] & (parked | parking))) : (|(same_bucket_p1 & parked));
 
   // Lowest ready entry replays
   always_comb begin
