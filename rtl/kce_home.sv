@@ -56,14 +56,13 @@ module kce_home
   logic                         reset_previous;
   logic [HOST_GEN_WIDTH-1:0]    generation;
   logic                         sweeping;
-  logic                         credit_available;
+  logic                         credit_available_next;
   logic [PIPES-1:0]             credit_take;
   logic [PIPES-1:0]             fetch_head_valid;
   logic [PIPES*KEY_WIDTH-1:0]   fetch_head_key;
   logic [PIPES-1:0]             fetch_pop;
   logic                         free_valid;
   logic                         reserve;
-  logic [KEY_WIDTH-1:0]         reserve_key;
   logic                         lookup_hit;
   logic                         invalidate;
   logic [KEY_WIDTH-1:0]         invalidate_key;
@@ -149,11 +148,11 @@ module kce_home
 
   // Clear credits
   kce_home_credit u_credit (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .take       (credit_take),
-    .clear_done (clear_done),
-    .available  (credit_available)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .take           (credit_take),
+    .clear_done     (clear_done),
+    .available_next (credit_available_next)
   );
 
   // Fetch queues
@@ -171,50 +170,50 @@ module kce_home
 
   // Slot arbitration
   kce_home_issue u_issue (
-    .clk              (core_clk),
-    .rst_n            (rst_n),
-    .home_ready       (home_ready),
-    .sweeping         (sweeping),
-    .fetch_head_valid (fetch_head_valid),
-    .fetch_head_key   (fetch_head_key),
-    .fetch_pop        (fetch_pop),
-    .cmd_valid        (cmd_valid),
-    .cmd_ready        (cmd_ready),
-    .cmd_key          (cmd_key),
-    .credit_available (credit_available),
-    .credit_take      (credit_take),
-    .free_valid       (free_valid),
-    .reserve          (reserve),
-    .reserve_key      (reserve_key),
-    .invalidate       (invalidate),
-    .invalidate_key   (invalidate_key),
-    .response_valid   (response_valid),
-    .response_current (response_current),
-    .response_waiting (response_waiting),
-    .response_sticky  (response_sticky),
-    .response_present (response_present),
-    .response_key     (response_key),
-    .response_done    (response_done),
-    .response_retry   (response_retry),
-    .response_consume (response_consume),
-    .op_lookup        (op_lookup),
-    .op_install       (op_install),
-    .op_absent        (op_absent),
-    .op_invalidate    (op_invalidate),
-    .op_key           (op_key),
-    .op_set           (op_set),
-    .op_bucket        (op_bucket),
-    .context_write    (context_write),
-    .tag_ce           (tag_ce),
-    .tag_we           (tag_we),
-    .tag_addr         (tag_addr),
-    .context_ce       (context_ce),
-    .context_we       (context_we),
-    .context_addr     (context_addr),
-    .version_ce       (version_ce),
-    .version_we       (version_we),
-    .version_addr     (version_addr),
-    .busy             (issue_busy)
+    .clk                   (core_clk),
+    .free_clk              (clk),
+    .rst_n                 (rst_n),
+    .home_ready            (home_ready),
+    .sweeping              (sweeping),
+    .fetch_head_valid      (fetch_head_valid),
+    .fetch_head_key        (fetch_head_key),
+    .fetch_pop             (fetch_pop),
+    .cmd_valid             (cmd_valid),
+    .cmd_ready             (cmd_ready),
+    .cmd_key               (cmd_key),
+    .credit_available_next (credit_available_next),
+    .credit_take           (credit_take),
+    .free_valid            (free_valid),
+    .reserve               (reserve),
+    .invalidate            (invalidate),
+    .invalidate_key        (invalidate_key),
+    .response_valid        (response_valid),
+    .response_current      (response_current),
+    .response_waiting      (response_waiting),
+    .response_sticky       (response_sticky),
+    .response_present      (response_present),
+    .response_key          (response_key),
+    .response_done         (response_done),
+    .response_retry        (response_retry),
+    .response_consume      (response_consume),
+    .op_lookup             (op_lookup),
+    .op_install            (op_install),
+    .op_absent             (op_absent),
+    .op_invalidate         (op_invalidate),
+    .op_key                (op_key),
+    .op_set                (op_set),
+    .op_bucket             (op_bucket),
+    .context_write         (context_write),
+    .tag_ce                (tag_ce),
+    .tag_we                (tag_we),
+    .tag_addr              (tag_addr),
+    .context_ce            (context_ce),
+    .context_we            (context_we),
+    .context_addr          (context_addr),
+    .version_ce            (version_ce),
+    .version_we            (version_we),
+    .version_addr          (version_addr),
+    .busy                  (issue_busy)
   );
 
   // Miss entries
@@ -222,9 +221,9 @@ module kce_home
     .clk              (core_clk),
     .rst_n            (rst_n),
     .reserve          (reserve),
-    .reserve_key      (reserve_key),
     .free_valid       (free_valid),
     .lookup_hit       (lookup_hit),
+    .lookup_key       (op_key),
     .invalidate       (invalidate),
     .invalidate_key   (invalidate_key),
     .request_valid    (request_valid),

@@ -42,11 +42,26 @@ module kce_home_host
 
   localparam int ENTRY_WIDTH = HOST_ID_WIDTH - HOST_GEN_WIDTH;
   localparam int ENTRY_BYTES = 5;
+  localparam int HALF_WIDTH  = KEY_WIDTH / 2;
+  localparam int LOW_MSB     = ENTRY_BYTES + KEY_WIDTH - 1;
+  localparam int HIGH_WIDTH  = 63 - LOW_MSB;
 
   logic                         stage_valid;
   logic [ENTRY_WIDTH-1:0]       stage_entry;
   logic [KEY_WIDTH-1:0]         stage_key;
   logic                         stage_move;
+  logic [63:ENTRY_BYTES]        base;
+  logic [HIGH_WIDTH-1:0]        base_high_next;
+  logic [HALF_WIDTH-1:0]        address_low;
+  logic                         low_carry;
+  logic [HALF_WIDTH-1:0]        middle_plain;
+  logic [HALF_WIDTH-1:0]        middle_carried;
+  logic                         middle_plain_carry;
+  logic                         middle_carried_carry;
+  logic [HALF_WIDTH-1:0]        address_middle;
+  logic                         address_carry;
+  logic [HIGH_WIDTH-1:0]        address_high;
+  logic                         response_valid_next;
   logic [HOST_ID_WIDTH-1:0]     response_id;
   logic [HOST_PRESENT_BIT:0]    response_data;
   logic                         unused_input_bits;
@@ -83,23 +98,50 @@ module kce_home_host
     end
   end
 
+  // Table base and its high increment
+  // The base is registered here and its high part incremented a cycle
+  // ahead, so the address path holds only a 12-bit add and two selects.
+  always_ff @(posedge core_clk) begin
+    base           <= table_base[63:ENTRY_BYTES];
+    base_high_next <= base[63:LOW_MSB+1] + 1'b1;
+  end
+
+  // Table entry address, carry select
+  assign {low_carry, address_low}               = {1'b0, base[ENTRY_BYTES+HALF_WIDTH-1:ENTRY_BYTES]} + {1'b0, stage_key[HALF_WIDTH-1:0]};
+  assign {middle_plain_carry, middle_plain}     = {1'b0, base[LOW_MSB:ENTRY_BYTES+HALF_WIDTH]} + {1'b0, stage_key[KEY_WIDTH-1:HALF_WIDTH]};
+  assign {middle_carried_carry, middle_carried} = {1'b0, base[LOW_MSB:ENTRY_BYTES+HALF_WIDTH]} + {1'b0, stage_key[KEY_WIDTH-1:HALF_WIDTH]} + 1'b1;
+
+  assign address_middle = (middle_carried & {HALF_WIDTH{low_carry}}) | (middle_plain & {HALF_WIDTH{!low_carry}});
+  assign address_carry  = (middle_carried_carry & low_carry) | (middle_plain_carry & !low_carry);
+  assign address_high   = (base_high_next & {HIGH_WIDTH{address_carry}}) | (base[63:LOW_MSB+1] & {HIGH_WIDTH{!address_carry}});
+
   always_ff @(posedge core_clk) begin
     if (stage_move) begin
-      host_req_addr <= {table_base[63:ENTRY_BYTES] + (64 - ENTRY_BYTES)'(stage_key), ENTRY_BYTES'(0)};
+      host_req_addr <= {address_high, address_middle, address_low, ENTRY_BYTES'(0)};
       host_req_id   <= {generation, stage_entry};
     end
   end
 
   // Host data register
   // The register loads whenever it is empty, so the late host_rsp_valid
-  // only sets the valid bit.
-  assign host_rsp_ready = rst_n & home_ready & !response_valid;
+  // only sets the valid bit. The ready is a flop of the free clock, because
+  // its pin has the host's short output budget and must follow home_ready
+  // after the gate has closed.
+  assign response_valid_next = (host_rsp_valid & host_rsp_ready) | (response_valid & !response_consume);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
     end else begin
-      response_valid <= (host_rsp_valid & host_rsp_ready) | (response_valid & !response_consume);
+      response_valid <= response_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_rsp_ready <= 1'b0;
+    end else begin
+      host_rsp_ready <= home_ready & !response_valid_next;
     end
   end
 

@@ -7,6 +7,7 @@ module kce_home_issue
   import kce_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          free_clk,
   input  logic                          rst_n,
   output logic                          home_ready,
   output logic                          sweeping,
@@ -20,13 +21,12 @@ module kce_home_issue
   input  logic                          cmd_valid,
   output logic                          cmd_ready,
   input  logic [KEY_WIDTH-1:0]          cmd_key,
-  input  logic                          credit_available,
+  input  logic                          credit_available_next,
   output logic [PIPES-1:0]              credit_take,
 
   // Miss entries
   input  logic                          free_valid,
   output logic                          reserve,
-  output logic [KEY_WIDTH-1:0]          reserve_key,
   output logic                          invalidate,
   output logic [KEY_WIDTH-1:0]          invalidate_key,
 
@@ -68,6 +68,7 @@ module kce_home_issue
   localparam int PIPE_WIDTH = $clog2(PIPES);
 
   logic                         command_valid;
+  logic                         command_valid_next;
   logic [KEY_WIDTH-1:0]         command_key;
   logic [7:0]                   command_set;
   logic [BUCKET_WIDTH-1:0]      command_bucket;
@@ -81,10 +82,13 @@ module kce_home_issue
   logic [7:0]                   candidate_set;
   logic [BUCKET_WIDTH-1:0]      candidate_bucket;
   logic                         fetch_request;
+  logic                         response_checked;
+  logic                         response_known;
+  logic                         response_invalidated;
+  logic [KEY_WIDTH-1:0]         response_entry_key;
   logic [7:0]                   response_set;
   logic [BUCKET_WIDTH-1:0]      response_bucket;
   logic                         response_open;
-  logic                         response_known;
   logic                         response_request;
   logic                         response_drop;
   logic                         select_command;
@@ -120,14 +124,23 @@ module kce_home_issue
 
   // Command register
   // The command is taken only while every pipeline holds a clear credit,
-  // so it never waits here for one and cmd_ready comes from registers.
-  assign cmd_ready = rst_n & home_ready & !command_valid & credit_available;
+  // so it never waits here for one. The ready is a flop of the free clock,
+  // so a credit returned while the gate is closed still raises it.
+  assign command_valid_next = (cmd_valid & cmd_ready) | (command_valid & !issue_invalidate);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
     end else begin
-      command_valid <= (cmd_valid & cmd_ready) | (command_valid & !issue_invalidate);
+      command_valid <= command_valid_next;
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      cmd_ready <= 1'b0;
+    end else begin
+      cmd_ready <= home_ready & !command_valid_next & credit_available_next;
     end
   end
 
@@ -174,13 +187,32 @@ module kce_home_issue
 
   assign fetch_request = candidate_valid & free_valid;
 
+  // Host data check
+  // The entry of the host data is looked up one cycle after capture and
+  // registered. An invalidate that marks the entry in between closes the
+  // next slot with its tag write, so no install issues from a stale check.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_checked <= 1'b0;
+    end else begin
+      response_checked <= response_valid & !response_consume;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_known       <= response_current & response_waiting;
+    response_invalidated <= response_sticky;
+    response_entry_key   <= response_key;
+    response_set         <= key_hash(response_key);
+    response_bucket      <= key_bucket(response_key);
+  end
+
   // Host data decision
   // Data held for an install or absent fill stays in the host register
   // until its data cycle, and must not be issued a second time.
-  assign response_open    = response_valid & !(op_install | op_absent);
-  assign response_known   = response_current & response_waiting;
-  assign response_request = response_open & response_known & !response_sticky;
-  assign response_retry   = response_open & response_known & response_sticky;
+  assign response_open    = response_checked & !(op_install | op_absent);
+  assign response_request = response_open & response_known & !response_invalidated;
+  assign response_retry   = response_open & response_known & response_invalidated;
   assign response_drop    = response_open & !response_known;
 
   // Slot arbitration
@@ -197,16 +229,13 @@ module kce_home_issue
   assign issue_lookup     = slot_free & select_fetch;
   assign issue_any        = issue_invalidate | issue_install | issue_absent | issue_lookup;
 
-  assign response_set    = key_hash(response_key);
-  assign response_bucket = key_bucket(response_key);
-
   always_comb begin
     if (select_command) begin
       issue_key    = command_key;
       issue_set    = command_set;
       issue_bucket = command_bucket;
     end else if (select_response) begin
-      issue_key    = response_key;
+      issue_key    = response_entry_key;
       issue_set    = response_set;
       issue_bucket = response_bucket;
     end else begin
@@ -239,7 +268,6 @@ module kce_home_issue
   end
 
   assign reserve          = issue_lookup;
-  assign reserve_key      = candidate_key;
   assign invalidate       = issue_invalidate;
   assign invalidate_key   = command_key;
   assign response_done    = issue_install | issue_absent;
@@ -295,7 +323,14 @@ module kce_home_issue
   assign unused_hash_bits = ^{issue_bucket[2:0], op_bucket[2:0]};
 
   // Fetches waiting for a free miss entry leave the clock stopped until host
-  // data frees one.
-  assign busy = sweeping | command_valid | fetch_request | candidate_load | op_lookup | op_install | op_absent | op_invalidate;
+  // data frees one. Every term is a flop or nearly, for the gate's enable.
+  assign busy = sweeping
+              | command_valid
+              | (|fetch_head_valid & !candidate_valid)
+              | fetch_request
+              | op_lookup
+              | op_install
+              | op_absent
+              | op_invalidate;
 
 endmodule

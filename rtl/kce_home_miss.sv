@@ -11,11 +11,11 @@ module kce_home_miss
 
   // Allocation at lookup issue
   input  logic                                    reserve,
-  input  logic [KEY_WIDTH-1:0]                    reserve_key,
   output logic                                    free_valid,
 
   // Lookup result, one cycle after issue
   input  logic                                    lookup_hit,
+  input  logic [KEY_WIDTH-1:0]                    lookup_key,
 
   // Invalidate issue
   input  logic                                    invalidate,
@@ -48,90 +48,118 @@ module kce_home_miss
   } entry_state_t;
 
   entry_state_t                 state [MISS_ENTRIES];
+  entry_state_t                 state_next [MISS_ENTRIES];
+  logic [MISS_ENTRIES-1:0]      entry_free_next;
   logic [MISS_ENTRIES-1:0]      sticky;
   logic [KEY_WIDTH-1:0]         key [MISS_ENTRIES];
-  logic [MISS_ENTRIES-1:0]      entry_free;
   logic [MISS_ENTRIES-1:0]      entry_send;
   logic [MISS_ENTRIES-1:0]      entry_lookup;
   logic [MISS_ENTRIES-1:0]      entry_match;
   logic [ENTRY_WIDTH-1:0]       free_entry;
+  logic [ENTRY_WIDTH-1:0]       free_entry_next;
 
   // State decode
   always_comb begin
     for (int i = 0; i < MISS_ENTRIES; i++) begin
-      entry_free[i]   = state[i] == ENTRY_FREE;
       entry_lookup[i] = state[i] == ENTRY_LOOKUP;
       entry_send[i]   = state[i] == ENTRY_SEND;
-      entry_match[i]  = state[i] != ENTRY_FREE && key[i] == invalidate_key;
+      entry_match[i]  = (state[i] == ENTRY_SEND || state[i] == ENTRY_WAIT) && key[i] == invalidate_key;
     end
   end
 
-  // Lowest free and lowest sending entry
+  // Lowest sending entry
   always_comb begin
-    free_entry    = '0;
     request_entry = '0;
     for (int i = MISS_ENTRIES - 1; i >= 0; i--) begin
-      if (entry_free[i]) begin
-        free_entry = ENTRY_WIDTH'(i);
-      end
       if (entry_send[i]) begin
         request_entry = ENTRY_WIDTH'(i);
       end
     end
   end
 
-  assign free_valid    = |entry_free;
   assign request_valid = |entry_send;
   assign request_key   = key[request_entry];
 
   // Entry states
   // An entry stays in ENTRY_LOOKUP for exactly one cycle, the data cycle of
   // its lookup, and at most one entry is there at a time.
+  always_comb begin
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      state_next[i] = state[i];
+      case (state[i])
+        ENTRY_FREE: begin
+          if (reserve && free_entry == ENTRY_WIDTH'(i)) begin
+            state_next[i] = ENTRY_LOOKUP;
+          end
+        end
+        ENTRY_LOOKUP: begin
+          if (lookup_hit) begin
+            state_next[i] = ENTRY_FREE;
+          end else begin
+            state_next[i] = ENTRY_SEND;
+          end
+        end
+        ENTRY_SEND: begin
+          if (request_take && request_entry == ENTRY_WIDTH'(i)) begin
+            state_next[i] = ENTRY_WAIT;
+          end
+        end
+        ENTRY_WAIT: begin
+          if (response_entry == ENTRY_WIDTH'(i)) begin
+            if (response_done) begin
+              state_next[i] = ENTRY_FREE;
+            end else if (response_retry) begin
+              state_next[i] = ENTRY_SEND;
+            end
+          end
+        end
+      endcase
+      entry_free_next[i] = state_next[i] == ENTRY_FREE;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < MISS_ENTRIES; i++) begin
       if (!rst_n) begin
         state[i] <= ENTRY_FREE;
       end else begin
-        case (state[i])
-          ENTRY_FREE: begin
-            if (reserve && free_entry == ENTRY_WIDTH'(i)) begin
-              state[i] <= ENTRY_LOOKUP;
-            end
-          end
-          ENTRY_LOOKUP: begin
-            if (lookup_hit) begin
-              state[i] <= ENTRY_FREE;
-            end else begin
-              state[i] <= ENTRY_SEND;
-            end
-          end
-          ENTRY_SEND: begin
-            if (request_take && request_entry == ENTRY_WIDTH'(i)) begin
-              state[i] <= ENTRY_WAIT;
-            end
-          end
-          ENTRY_WAIT: begin
-            if (response_entry == ENTRY_WIDTH'(i)) begin
-              if (response_done) begin
-                state[i] <= ENTRY_FREE;
-              end else if (response_retry) begin
-                state[i] <= ENTRY_SEND;
-              end
-            end
-          end
-        endcase
+        state[i] <= state_next[i];
       end
     end
   end
 
+  // Lowest free entry
+  // Registered from the next state, so the slot arbitration and the key
+  // write enables start from flops.
+  always_comb begin
+    free_entry_next = '0;
+    for (int i = MISS_ENTRIES - 1; i >= 0; i--) begin
+      if (entry_free_next[i]) begin
+        free_entry_next = ENTRY_WIDTH'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b1;
+      free_entry <= '0;
+    end else begin
+      free_valid <= |entry_free_next;
+      free_entry <= free_entry_next;
+    end
+  end
+
   // Invalidated bits
-  // An invalidate that meets a retry of the same entry wins, so the read
+  // An entry is not matched in its lookup cycle, because its key is written
+  // only then and its host read follows the invalidate anyway. An
+  // invalidate that meets a retry of the same entry wins, so the read
   // issued again is dropped once more and read a third time.
   always_ff @(posedge clk) begin
     for (int i = 0; i < MISS_ENTRIES; i++) begin
       if (invalidate && entry_match[i]) begin
         sticky[i] <= 1'b1;
-      end else if (reserve && free_entry == ENTRY_WIDTH'(i)) begin
+      end else if (entry_lookup[i]) begin
         sticky[i] <= 1'b0;
       end else if (response_retry && response_entry == ENTRY_WIDTH'(i)) begin
         sticky[i] <= 1'b0;
@@ -140,10 +168,12 @@ module kce_home_miss
   end
 
   // Keys
+  // Written from the operation register in the lookup cycle, so the write
+  // enables come from the entry state and not from the slot arbitration.
   always_ff @(posedge clk) begin
     for (int i = 0; i < MISS_ENTRIES; i++) begin
-      if (reserve && free_entry == ENTRY_WIDTH'(i)) begin
-        key[i] <= reserve_key;
+      if (entry_lookup[i]) begin
+        key[i] <= lookup_key;
       end
     end
   end
