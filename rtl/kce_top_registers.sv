@@ -49,6 +49,7 @@ module kce_top_registers
   logic                                         busy;
   logic                                         start;
   logic [31:0]                                  read_data;
+  logic [31:5]                                  written_low;
   logic [31:5]                                  base_low;
   logic [31:0]                                  base_high;
   logic [LANES-1:0]                             tx_event;
@@ -91,7 +92,7 @@ module kce_top_registers
     case (address)
       ADDR_ID:            read_data = ID_VALUE;
       ADDR_STATUS:        read_data = {31'd0, open};
-      ADDR_TABLE_BASE_LO: read_data = {base_low, 5'd0};
+      ADDR_TABLE_BASE_LO: read_data = {written_low, 5'd0};
       ADDR_TABLE_BASE_HI: read_data = base_high;
       ADDR_TX_REQUESTS:   read_data = tx_requests;
       ADDR_RX_REQUESTS:   read_data = rx_requests;
@@ -110,14 +111,18 @@ module kce_top_registers
   end
 
   // Table base
+  // A write of the low half waits in its own register and takes effect with the
+  // next write of the high half, so the home never reads from a mixed base.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      base_low  <= '0;
-      base_high <= '0;
+      written_low <= '0;
+      base_low    <= '0;
+      base_high   <= '0;
     end else if (start && write && address == ADDR_TABLE_BASE_LO) begin
-      base_low  <= write_data[31:5];
+      written_low <= write_data[31:5];
     end else if (start && write && address == ADDR_TABLE_BASE_HI) begin
-      base_high <= write_data;
+      base_low    <= written_low;
+      base_high   <= write_data;
     end
   end
 
