@@ -48,16 +48,12 @@ module kce_home_host
 
   logic                         stage_valid;
   logic [ENTRY_WIDTH-1:0]       stage_entry;
-  logic [KEY_WIDTH-1:0]         stage_key;
+  logic [KEY_WIDTH-1:HALF_WIDTH] stage_key_high;
+  logic [HALF_WIDTH-1:0]        stage_low;
+  logic                         stage_carry;
   logic                         stage_move;
   logic [63:ENTRY_BYTES]        base;
   logic [HIGH_WIDTH-1:0]        base_high_next;
-  logic [HALF_WIDTH-1:0]        address_low;
-  logic                         low_carry;
-  logic [HALF_WIDTH-1:0]        middle_plain;
-  logic [HALF_WIDTH-1:0]        middle_carried;
-  logic                         middle_plain_carry;
-  logic                         middle_carried_carry;
   logic [HALF_WIDTH-1:0]        address_middle;
   logic                         address_carry;
   logic [HIGH_WIDTH-1:0]        address_high;
@@ -80,10 +76,12 @@ module kce_home_host
     end
   end
 
+  // The low half of the table address is added on the way into the stage.
   always_ff @(posedge core_clk) begin
     if (request_take) begin
-      stage_entry <= request_entry;
-      stage_key   <= request_key;
+      stage_entry                <= request_entry;
+      stage_key_high             <= request_key[KEY_WIDTH-1:HALF_WIDTH];
+      {stage_carry, stage_low}   <= {1'b0, base[ENTRY_BYTES+HALF_WIDTH-1:ENTRY_BYTES]} + {1'b0, request_key[HALF_WIDTH-1:0]};
     end
   end
 
@@ -100,24 +98,26 @@ module kce_home_host
 
   // Table base and its high increment
   // The base is registered here and its high part incremented a cycle
-  // ahead, so the address path holds only a 12-bit add and two selects.
+  // ahead, so each address stage holds only a 12-bit add. The copy is held
+  // while a read waits or sits in the stage, so every read is built from
+  // one base even when the base is written meanwhile.
   always_ff @(posedge core_clk) begin
-    base           <= table_base[63:ENTRY_BYTES];
+    if (!request_valid && !stage_valid) begin
+      base <= table_base[63:ENTRY_BYTES];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     base_high_next <= base[63:LOW_MSB+1] + 1'b1;
   end
 
-  // Table entry address, carry select
-  assign {low_carry, address_low}               = {1'b0, base[ENTRY_BYTES+HALF_WIDTH-1:ENTRY_BYTES]} + {1'b0, stage_key[HALF_WIDTH-1:0]};
-  assign {middle_plain_carry, middle_plain}     = {1'b0, base[LOW_MSB:ENTRY_BYTES+HALF_WIDTH]} + {1'b0, stage_key[KEY_WIDTH-1:HALF_WIDTH]};
-  assign {middle_carried_carry, middle_carried} = {1'b0, base[LOW_MSB:ENTRY_BYTES+HALF_WIDTH]} + {1'b0, stage_key[KEY_WIDTH-1:HALF_WIDTH]} + 1'b1;
-
-  assign address_middle = (middle_carried & {HALF_WIDTH{low_carry}}) | (middle_plain & {HALF_WIDTH{!low_carry}});
-  assign address_carry  = (middle_carried_carry & low_carry) | (middle_plain_carry & !low_carry);
-  assign address_high   = (base_high_next & {HIGH_WIDTH{address_carry}}) | (base[63:LOW_MSB+1] & {HIGH_WIDTH{!address_carry}});
+  // Table entry address, middle half and high select
+  assign {address_carry, address_middle} = {1'b0, base[LOW_MSB:ENTRY_BYTES+HALF_WIDTH]} + {1'b0, stage_key_high} + {{HALF_WIDTH{1'b0}}, stage_carry};
+  assign address_high                    = (base_high_next & {HIGH_WIDTH{address_carry}}) | (base[63:LOW_MSB+1] & {HIGH_WIDTH{!address_carry}});
 
   always_ff @(posedge core_clk) begin
     if (stage_move) begin
-      host_req_addr <= {address_high, address_middle, address_low, ENTRY_BYTES'(0)};
+      host_req_addr <= {address_high, address_middle, stage_low, ENTRY_BYTES'(0)};
       host_req_id   <= {generation, stage_entry};
     end
   end
