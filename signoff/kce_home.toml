@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------
+# kce_home.toml
+# Sign-off configuration of kce_home
+# ------------------------------------------------------------------
+
+include = "signoff/kce_home.limits.toml"
+design  = "designs/kce_home.json"
+
+[files]
+synth = "build/kce_home/synth.v"
+odb   = "build/kce_home/final.odb"
+gds   = "build/kce_home/final.gds"
+
+# ==================================================================
+# Modes
+# ==================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kce_home.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kce_home.shift.sdc"]
+
+# ==================================================================
+# Memories
+# ==================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# ==================================================================
+# Scan
+# ==================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after placement of the power grid"

@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------
+# kce_pipe.toml
+# Sign-off configuration of kce_pipe
+# ------------------------------------------------------------------
+
+include = "signoff/kce_pipe.limits.toml"
+design  = "designs/kce_pipe.json"
+
+[files]
+synth = "build/kce_pipe/synth.v"
+odb   = "build/kce_pipe/final.odb"
+gds   = "build/kce_pipe/final.gds"
+
+# ==================================================================
+# Modes
+# ==================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kce_pipe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kce_pipe.shift.sdc"]
+
+# ==================================================================
+# Memories
+# ==================================================================
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# ==================================================================
+# Scan
+# ==================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after placement of the power grid"
