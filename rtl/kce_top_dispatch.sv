@@ -96,7 +96,8 @@ module kce_top_dispatch
   assign req_valid = |lane_grant;
   assign req_port  = |lane_grant[LANES +: LANES];
   assign req_slot  = slot[req_port];
-  assign {req_key, req_set, req_bucket, req_variant, req_vaddr, req_addr_error, req_length, req_access, req_domain} = selected;
+  assign {req_key, req_set, req_bucket, req_variant, req_vaddr,
+          req_addr_error, req_length, req_access, req_domain} = selected;
 
   // Input queue credits
   assign credit_next         = credit + CREDIT_WIDTH'(credit_taken) - CREDIT_WIDTH'(req_valid);

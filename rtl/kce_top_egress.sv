@@ -48,7 +48,8 @@ module kce_top_egress
 
   assign load = &(~out_valid | out_ready);
 
-  // Retirement only happens into an empty buffer, so the buffer and the retiring pair never both load the lanes.
+  // Retirement only happens into an empty buffer, so the buffer and the
+  // retiring pair never load the lanes in the same cycle.
   assign source_valid      = buffer_valid[0] ? buffer_valid : retire_valid;
   assign source_data       = buffer_valid[0] ? buffer_data : retire_data;
   assign buffer_valid_next = load ? 2'b00 : (buffer_valid | retire_valid);
