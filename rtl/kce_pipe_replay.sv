@@ -14,7 +14,7 @@ module kce_pipe_replay
   input  logic                                  core_clk,
   input  logic                                  rst_n,
 
-  // Oldest ready entry to P0
+  // Replay candidate to P0
   output logic                                  pick_valid,
   output logic [ENTRY_WIDTH-1:0]                pick_entry,
   output access_t                               pick_access,
@@ -62,17 +62,25 @@ module kce_pipe_replay
   logic [REPLAY_DEPTH-1:0]                      ahead [REPLAY_DEPTH];
 
   logic [REPLAY_DEPTH-1:0]                      parked;
+  logic [REPLAY_DEPTH-1:0]                      waiting_in_order;
+  logic [REPLAY_DEPTH-1:0]                      candidate;
   logic [REPLAY_DEPTH-1:0]                      parking;
   logic [REPLAY_DEPTH-1:0]                      same_bucket_p1;
   logic [REPLAY_DEPTH-1:0]                      same_bucket_p5;
   logic [REPLAY_DEPTH-1:0]                      ready;
+  logic [ENTRY_WIDTH-1:0]                       ready_entry;
+  logic                                         load;
   logic [ENTRY_WIDTH-1:0]                       allocate_entry;
   logic                                         allocate;
   logic                                         repark;
   logic                                         retire;
 
   // Parked entries, not in the pipeline
-  assign parked = occupied & ~in_flight;
+  // The candidate counts as in flight for the next choice, and as parked for accesses in P1, since it has not
+  // entered P0 yet.
+  assign parked           = occupied & ~in_flight;
+  assign candidate        = pick_valid ? (REPLAY_DEPTH'(1) << pick_entry) : '0;
+  assign waiting_in_order = parked | candidate;
 
   for (genvar entry = 0; entry < REPLAY_DEPTH; entry++) begin : g_match
     assign same_bucket_p1[entry] = (entry_access[entry].bucket == p1_bucket);
@@ -96,19 +104,35 @@ module kce_pipe_replay
   // A new access waits behind every parked entry of its bucket.
   // A replayed one waits only behind older entries of its bucket, parked or parking, because younger replays may
   // run ahead of it and would otherwise send it back for ever.
-  assign buffer_match = p1_replay ? (|(ahead[p1_entry] & (parked | parking))) : (|(same_bucket_p1 & parked));
+  assign buffer_match = p1_replay ? (|(ahead[p1_entry] & (waiting_in_order | parking))) : (|(same_bucket_p1 & waiting_in_order));
 
-  // Lowest ready entry replays
+  // Lowest ready entry becomes the candidate
+  // The candidate register keeps the choice out of the P0 address path.
   always_comb begin
-    pick_entry = '0;
+    ready_entry = '0;
     for (int entry = REPLAY_DEPTH - 1; entry >= 0; entry--) begin
       if (ready[entry]) begin
-        pick_entry = ENTRY_WIDTH'(entry);
+        ready_entry = ENTRY_WIDTH'(entry);
       end
     end
   end
 
-  assign pick_valid  = |ready;
+  assign load = (!pick_valid || pick_issue) && (|ready);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else if (!pick_valid || pick_issue) begin
+      pick_valid <= |ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (load) begin
+      pick_entry <= ready_entry;
+    end
+  end
+
   assign pick_access = entry_access[pick_entry];
 
   // Lowest free entry takes a new parked access
@@ -149,8 +173,8 @@ module kce_pipe_replay
           waiting[entry] <= 1'b0;
         end
       end
-      if (pick_issue) begin
-        in_flight[pick_entry] <= 1'b1;
+      if (load) begin
+        in_flight[ready_entry] <= 1'b1;
       end
       if (allocate) begin
         occupied[allocate_entry]  <= 1'b1;
