@@ -1,0 +1,107 @@
+# ------------------------------------------------------------------
+# Makefile
+# Build flow of the key-cache engine
+# ------------------------------------------------------------------
+
+LEVEL        ?= kce_pipe
+PARAMS       ?=
+THREADS      ?= 4
+OUT          ?= build/$(LEVEL)
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+YOSYS        ?= yosys
+OPENROAD     ?= openroad
+
+RTL_SHARED   := rtl/kce_pkg.sv rtl/kce_clock_gate.sv rtl/kce_reset_sync.sv $(wildcard rtl/kce_sram_*.sv)
+RTL_FILES    ?= $(RTL_SHARED) $(wildcard rtl/$(LEVEL)*.sv)
+OUTLINE      ?= flow/$(LEVEL)/outline.tcl
+TOP_PINS     ?= flow/kce_top/pins_$(LEVEL).tcl
+FLOW_FILES   := flow/common.tcl flow/$(LEVEL)/settings.tcl $(wildcard $(OUTLINE))
+SDC_FILES    := $(wildcard constraints/$(LEVEL).*.sdc)
+
+export LEVEL PARAMS THREADS OUT PLATFORM_DIR RTL_FILES OUTLINE TOP_PINS
+export FLOW_DIR := flow
+
+OPENROAD_RUN  = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: all synth outline floorplan power scan global place ci-place check-floorplan check-floorplan-cases clean-level
+
+all: place
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+# Lines of a stage log that fail the stage: constraints that match nothing,
+# unconstrained endpoints and ports without a delay.
+FATAL_LOG    := STA-03[0-9][0-9]\].*not found|unconstrained endpoint|missing set_(input|output)_delay|unclocked register
+
+# A stage runs again only when the content of its inputs, its settings or
+# the previous stage's stamp has changed, since build/ can be restored with
+# new dates. The stamp holds the hash of everything the stage read.
+define stage
+	@mkdir -p $(OUT)
+	@hash=$$( { sha256sum $(2); echo "$(LEVEL) $(PARAMS) $(RTL_FILES)"; cat $(3) 2>/dev/null; } | sha256sum | cut -c1-32 ); \
+	if [ -f $(OUT)/$(1).stamp ] && [ "$$(cat $(OUT)/$(1).stamp)" = "$$hash" ] && [ -f $(4) ]; then \
+	  echo "$(LEVEL) $(1): up to date"; \
+	else \
+	  rm -f $(OUT)/$(1).stamp; \
+	  echo "$(LEVEL) $(1): running, log in $(OUT)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! $(5) > $(OUT)/$(1).log 2>&1; then tail -25 $(OUT)/$(1).log; echo "$(LEVEL) $(1): FAILED"; exit 1; fi; \
+	  if grep -E -A3 '$(FATAL_LOG)' $(OUT)/$(1).log; then echo "$(LEVEL) $(1): FAILED on the lines above"; exit 1; fi; \
+	  echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(OUT)/$(1).stamp; \
+	fi
+endef
+
+synth:
+	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/$(LEVEL)/settings.tcl,,$(OUT)/synth.v,$(YOSYS) -c flow/synth.tcl)
+
+# The outline is sized once from synthesis and then committed, so the
+# top-level flow can rely on it; this target rewrites it.
+outline: synth
+	$(OPENROAD_RUN) flow/size_outline.tcl
+
+floorplan: synth
+	$(call stage,floorplan,flow/floorplan.tcl flow/pins_by_side.tcl $(FLOW_FILES) $(SDC_FILES) $(wildcard flow/$(LEVEL)/*.tcl) $(wildcard $(TOP_PINS)),$(OUT)/synth.stamp,$(OUT)/floorplan.odb,$(OPENROAD_RUN) flow/floorplan.tcl)
+
+power: floorplan
+	$(call stage,power,flow/power.tcl $(FLOW_FILES),$(OUT)/floorplan.stamp,$(OUT)/power.odb,$(OPENROAD_RUN) flow/power.tcl)
+
+scan: power
+	$(call stage,scan,flow/scan.tcl $(FLOW_FILES),$(OUT)/power.stamp,$(OUT)/scan.odb,$(OPENROAD_RUN) flow/scan.tcl)
+
+global: scan
+	$(call stage,global,flow/global.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/scan.stamp,$(OUT)/global.odb,$(OPENROAD_RUN) flow/global.tcl)
+
+place: global
+	$(call stage,place,flow/place.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/global.stamp,$(OUT)/placed.odb,$(OPENROAD_RUN) flow/place.tcl)
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+# The floorplan check holds a checkpoint to the floorplan and scan targets.
+CHECK_DB ?= $(OUT)/placed.odb
+
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+# Each case spoils a copy of the checkpoint, and the check must reject it.
+check-floorplan-cases:
+	@for case in tests/cases/check_floorplan_*.tcl; do \
+	  if CHECK_DB=$(CHECK_DB) CHECK_CASE=$$case $(OPENROAD_RUN) flow/check_floorplan.tcl > $(OUT)/$$(basename $$case .tcl).log 2>&1; then \
+	    echo "$$case: accepted, expected a rejection"; exit 1; \
+	  else \
+	    echo "$$case: rejected as expected ($$(grep -m1 'FAIL' $(OUT)/$$(basename $$case .tcl).log))"; \
+	  fi; \
+	done
+
+ci-place:
+	$(MAKE) LEVEL=kce_pipe global
+	$(MAKE) LEVEL=kce_pipe check-floorplan CHECK_DB=build/kce_pipe/global.odb
+
+clean-level:
+	rm -rf $(OUT)

@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------
+# macros.tcl
+# SRAM placement of the home partition
+# ------------------------------------------------------------------
+
+# Two columns stand along the east edge, every macro R0 with its pins on
+# its west edge. The east column holds three backing context ways over the
+# whole height. The column next to the logic stacks the fourth context way,
+# the master version array and both tag macros from the bottom, so the
+# logic gets a block of rows under the host pins as well as its strip.
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right  [ord::dbu_to_microns [$core xMax]]
+set core_top    [ord::dbu_to_microns [$core yMax]]
+
+# Macros by master
+set contexts {}
+set tags {}
+set versions {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { lappend contexts $inst }
+    fakeram7_256x34 { lappend tags $inst }
+    fakeram_256x64  { lappend versions $inst }
+  }
+}
+if {[llength $contexts] != 4 || [llength $tags] != 2 || [llength $versions] != 1} {
+  error "expected 4 context, 2 tag and 1 version macros, found [llength $contexts], [llength $tags] and [llength $versions]"
+}
+
+# Places snap down to the site and row grid.
+proc place_on_grid {inst x y} {
+  set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
+  set y [expr {floor($y / 0.270 + 1e-6) * 0.270}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus LOCKED
+}
+
+proc width_of {inst} { ord::dbu_to_microns [[$inst getMaster] getWidth] }
+proc height_of {inst} { ord::dbu_to_microns [[$inst getMaster] getHeight] }
+
+# East column from the top
+set top $core_top
+foreach macro [lrange $contexts 0 2] {
+  set top [expr {$top - [height_of $macro]}]
+  place_on_grid $macro [expr {$core_right - [width_of $macro]}] $top
+  set top [expr {$top - $macro_gap}]
+}
+
+# Inner column from the bottom, east edges aligned on the channel
+# Bottoms snap up here, so they stay clear of the macro below.
+set inner_right [expr {floor(($core_right - [width_of [lindex $contexts 0]]) / 0.054 + 1e-6) * 0.054 - $macro_channel}]
+set bottom $core_bottom
+foreach macro [concat [lindex $contexts 3] $versions [lreverse $tags]] {
+  set bottom [expr {ceil($bottom / 0.270 - 1e-6) * 0.270}]
+  place_on_grid $macro [expr {$inner_right - [width_of $macro]}] $bottom
+  set bottom [expr {$bottom + [height_of $macro] + $macro_gap}]
+}

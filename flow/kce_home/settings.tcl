@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------
+# settings.tcl
+# Settings of the home partition by stage
+# ------------------------------------------------------------------
+
+# Synthesis
+set clock_period_ps   952
+set macro_cells       {fakeram_256x128 fakeram7_256x34 fakeram_256x64}
+
+# Floorplan
+# The macro halo is also the row cut-back, and channels between macro columns are twice it.
+set utilization       0.52
+set outline_height    257.04
+set core_margin       1.08
+set macro_halo        2.16
+set macro_channel     4.32
+set macro_gap         0.54
+set tap_distance      25
+set row_min_width     1.08
+
+# Pin sides
+set pin_sides {
+  north {host_*}
+  west  {fetch_* fill_* bcast_* clear_done*}
+  south {clk rst_n scan_en scan_in* scan_out* home_ready table_base* cmd_*}
+}
+set pin_layers {north M5 west M4 south M5}
+
+# Power grid
+set stripe_pitch      5.4
+set m5_offset         0.300
+set m6_offset         0.513
+
+# Scan
+set scan_chains       16
+set scan_chain_max    250
+
+# Placement
+set place_density_margin 0.15
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6

@@ -1,0 +1,42 @@
+# ------------------------------------------------------------------
+# settings.tcl
+# Settings of the pipeline partition by stage
+# ------------------------------------------------------------------
+
+# Synthesis
+set clock_period_ps   952
+set macro_cells       {fakeram7_64x28 fakeram_256x128 fakeregfile_128x64}
+
+# Floorplan
+# The macro halo is also the row cut-back, and channels between macro columns are twice it.
+set utilization       0.52
+set outline_height    100.44
+set core_margin       1.08
+set macro_halo        2.16
+set macro_channel     4.32
+set macro_gap         0.54
+set tap_distance      25
+set row_min_width     10.0
+
+# Pin sides
+set pin_sides {
+  west  {clk rst_n scan_en scan_in* scan_out* pipe_ready req_* cpl_*}
+  east  {fetch_* fill_* bcast_* clear_done}
+}
+set pin_layers {west M4 east M6}
+
+# Power grid
+set stripe_pitch      5.4
+set m5_offset         0.300
+set m6_offset         0.513
+
+# Scan
+set scan_chains       24
+set scan_chain_max    250
+
+# Placement
+set place_density_margin 0.15
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6

@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------
+# power.tcl
+# Power grid of a partition on M1 to M6
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+load_checkpoint floorplan
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid
+# The M6 straps are the partition's supply pins, where the top-level grid lands.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $stripe_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $stripe_pitch -offset $m6_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM grid
+# The SRAM supply pins are M4 bars across each macro, reached from the M5 straps above it.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_cells -orient R0 \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# Checks
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_checkpoint power
