@@ -133,8 +133,13 @@ module kce_top_order
 
   assign retire_valid[0] = room && head_valid[0] && (|first_valid);
   assign retire_valid[1] = retire_valid[0] && head_valid[1] && (|second_valid);
-  assign retire_data[0]  = {haddr[0], head_tag[0], status[0]};
-  assign retire_data[1]  = {haddr[1], head_tag[1], status[1]};
+
+  // Response fields
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    assign retire_data[entry][RSP_STATUS_LSB +: 8]         = status[entry];
+    assign retire_data[entry][RSP_TAG_LSB +: 24]           = head_tag[entry];
+    assign retire_data[entry][RSP_HADDR_LSB +: ADDR_WIDTH] = haddr[entry];
+  end
 
   // Pointers
   always_ff @(posedge clk) begin
