@@ -51,6 +51,9 @@ module kce_home
 
   localparam int ENTRY_WIDTH = HOST_ID_WIDTH - HOST_GEN_WIDTH;
 
+  logic                         cmd_ready_held;
+  logic                         host_req_valid_held;
+  logic                         host_rsp_ready_held;
   logic                         core_clk;
   logic                         core_enable;
   logic                         reset_previous;
@@ -132,8 +135,8 @@ module kce_home
   // from the pins, because their registers sit behind the gate.
   assign core_enable = !rst_n
                      | (|fetch_valid)
-                     | (cmd_valid & cmd_ready)
-                     | (host_rsp_valid & host_rsp_ready)
+                     | (cmd_valid & cmd_ready_held)
+                     | (host_rsp_valid & host_rsp_ready_held)
                      | issue_busy
                      | miss_busy
                      | host_busy
@@ -168,6 +171,13 @@ module kce_home
     );
   end
 
+  // Port closing in reset
+  // The handshake flops clear one edge after this level's reset rises, so the
+  // reset also masks them directly and no transfer completes while it is held.
+  assign cmd_ready      = cmd_ready_held & rst_n;
+  assign host_req_valid = host_req_valid_held & rst_n;
+  assign host_rsp_ready = host_rsp_ready_held & rst_n;
+
   // Slot arbitration
   kce_home_issue u_issue (
     .clk                   (core_clk),
@@ -179,7 +189,7 @@ module kce_home
     .fetch_head_key        (fetch_head_key),
     .fetch_pop             (fetch_pop),
     .cmd_valid             (cmd_valid),
-    .cmd_ready             (cmd_ready),
+    .cmd_ready             (cmd_ready_held),
     .cmd_key               (cmd_key),
     .credit_available_next (credit_available_next),
     .credit_take           (credit_take),
@@ -257,12 +267,12 @@ module kce_home
     .response_present (response_present),
     .response_context (response_context),
     .response_consume (response_consume),
-    .host_req_valid   (host_req_valid),
+    .host_req_valid   (host_req_valid_held),
     .host_req_ready   (host_req_ready),
     .host_req_addr    (host_req_addr),
     .host_req_id      (host_req_id),
     .host_rsp_valid   (host_rsp_valid),
-    .host_rsp_ready   (host_rsp_ready),
+    .host_rsp_ready   (host_rsp_ready_held),
     .host_rsp_data    (host_rsp_data),
     .host_rsp_id      (host_rsp_id),
     .busy             (host_busy)
