@@ -258,7 +258,10 @@ A register access starts when ``reg_req`` rises, with ``reg_write``,
 cycle, 2 to 4 cycles later, with ``reg_rdata`` valid in that cycle for a read.
 ``reg_req`` stays high until ``reg_ack`` and is low for at least one cycle
 before the next access. An access to an unlisted address reads zero and writes
-nothing. Counters count up from zero after reset and wrap.
+nothing. Counters count up from zero after reset and wrap. A write of
+``TABLE_BASE_LO`` takes effect together with the next write of
+``TABLE_BASE_HI``, so no host read uses a base made of old and new halves.
+Reading ``TABLE_BASE_LO`` returns the value written.
 
 The registers are listed in the following table.
 
