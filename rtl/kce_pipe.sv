@@ -81,7 +81,7 @@ module kce_pipe
   logic [ENTRY_WIDTH-1:0]                       replay_pick_entry;
   access_t                                      replay_pick_access;
   logic                                         replay_issue;
-  logic [COUNT_WIDTH-1:0]                       replay_free;
+  logic [COUNT_WIDTH-1:0]                       replay_free_next;
   logic                                         replay_occupied;
   logic                                         buffer_match;
 
@@ -148,7 +148,7 @@ module kce_pipe
   logic [3*BUCKET_WIDTH-1:0]                    later_bucket;
   logic [2:0]                                   later_replay;
   logic [3*ENTRY_WIDTH-1:0]                     later_entry;
-  logic [2:0]                                   later_new;
+  logic [1:0]                                   later_new;
 
   logic                                         p5_complete;
   logic                                         p5_park;
@@ -231,7 +231,7 @@ module kce_pipe
     .replay_valid    (replay_pick_valid),
     .replay_entry    (replay_pick_entry),
     .replay_access   (replay_pick_access),
-    .replay_free     (replay_free),
+    .replay_free_next (replay_free_next),
     .later_new       ({later_new, p2_new}),
     .replay_issue    (replay_issue),
     .fill_valid      (fill_pick_valid),
@@ -367,7 +367,7 @@ module kce_pipe
     .pick_entry    (replay_pick_entry),
     .pick_access   (replay_pick_access),
     .pick_issue    (replay_issue),
-    .free_count    (replay_free),
+    .free_next     (replay_free_next),
     .occupied_any  (replay_occupied),
     .p1_bucket     (p1_access.bucket),
     .p1_replay     (p1_replay),

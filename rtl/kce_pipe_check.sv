@@ -31,13 +31,13 @@ module kce_pipe_check
   input  logic                                  tag_write,
   input  logic [SET_WIDTH-1:0]                  tag_write_set,
 
-  // Occupancy, parked accesses and new accesses in P3 to P5
+  // Occupancy and parked accesses in P3 to P5, new accesses in P3 and P4
   output logic [2:0]                            later_valid,
   output logic [2:0]                            later_park,
   output logic [3*BUCKET_WIDTH-1:0]             later_bucket,
   output logic [2:0]                            later_replay,
   output logic [3*ENTRY_WIDTH-1:0]              later_entry,
-  output logic [2:0]                            later_new,
+  output logic [1:0]                            later_new,
 
   // P5 outcome
   output logic                                  p5_complete,
@@ -93,12 +93,12 @@ module kce_pipe_check
     assign written_now[stage] = tag_write && (stage_access[stage].set == tag_write_set);
     assign later_park[stage]  = stage_valid[stage] && stage_park[stage];
     assign later_bucket[stage*BUCKET_WIDTH +: BUCKET_WIDTH] = stage_access[stage].bucket;
-    assign later_new[stage]   = stage_valid[stage] && stage_new[stage];
     assign later_replay[stage] = stage_replay[stage];
     assign later_entry[stage*ENTRY_WIDTH +: ENTRY_WIDTH] = stage_entry[stage];
   end
 
   assign later_valid = stage_valid;
+  assign later_new   = stage_valid[1:0] & stage_new[1:0];
 
   assign p2_convert_now = p2_access_valid && !p2_addr_error && bcast_valid && (p2_access.bucket == bcast_bucket);
 

@@ -57,8 +57,10 @@ module kce_pipe_input
   end
 
   // Storage
+  // The free entry at the write pointer takes the request pins every cycle, so no write enable depends on
+  // req_valid, which arrives late.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (count != (INPUT_INDEX_WIDTH+1)'(INPUT_DEPTH)) begin
       entry_access[write_pointer]     <= req_access;
       entry_addr_error[write_pointer] <= req_addr_error;
     end

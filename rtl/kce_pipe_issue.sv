@@ -26,8 +26,8 @@ module kce_pipe_issue
   input  logic                                  replay_valid,
   input  logic [ENTRY_WIDTH-1:0]                replay_entry,
   input  access_t                               replay_access,
-  input  logic [COUNT_WIDTH-1:0]                replay_free,
-  input  logic [3:0]                            later_new,
+  input  logic [COUNT_WIDTH-1:0]                replay_free_next,
+  input  logic [2:0]                            later_new,
   output logic                                  replay_issue,
 
   // Fill and clear candidates
@@ -62,33 +62,42 @@ module kce_pipe_issue
 );
 
   logic                                         tag_slot_free;
+  logic                                         tag_issue;
   logic                                         prefer_clear;
   logic                                         admit;
   logic                                         bypass;
   logic                                         p0_addr_error;
-  logic [2:0]                                   p1_counted;
-  logic [COUNT_WIDTH-1:0]                       new_in_flight;
+  logic [COUNT_WIDTH-1:0]                       new_in_flight_next;
   access_t                                      other_access;
   access_t                                      p0_access;
 
   // Admission: free replay entries must exceed the new accesses in P1 to P5
-  assign p1_counted    = {2'b00, p1_new};
-  assign new_in_flight = COUNT_WIDTH'(p1_counted) + COUNT_WIDTH'(later_new[0]) + COUNT_WIDTH'(later_new[1])
-                       + COUNT_WIDTH'(later_new[2]) + COUNT_WIDTH'(later_new[3]);
-  assign admit         = (replay_free > new_in_flight);
+  // It is registered from next cycle's free count and occupancy, counting a new access taken now whether or not
+  // one is, so it never admits too many and is off the req_valid path.
+  assign new_in_flight_next = COUNT_WIDTH'(1) + COUNT_WIDTH'(p1_new) + COUNT_WIDTH'(later_new[0])
+                            + COUNT_WIDTH'(later_new[1]) + COUNT_WIDTH'(later_new[2]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit <= 1'b0;
+    end else begin
+      admit <= (replay_free_next > new_in_flight_next);
+    end
+  end
 
   // Priority: fill or clear, replay, new request
   // Tag operations are three cycles apart, and nothing issues while P2 writes the tags.
   assign tag_slot_free = !p1_fill && !p1_clear && !p2_tag_op;
-  assign fill_issue    = fill_valid && tag_slot_free && !(clear_valid && prefer_clear);
-  assign clear_issue   = clear_valid && tag_slot_free && !fill_issue;
-  assign replay_issue  = replay_valid && !p2_tag_op && !fill_issue && !clear_issue;
-  assign take          = (head_valid || req_valid) && admit && !p2_tag_op && !fill_issue && !clear_issue && !replay_issue;
+  assign tag_issue     = tag_slot_free && (fill_valid || clear_valid);
+  assign fill_issue    = tag_slot_free && fill_valid && !(clear_valid && prefer_clear);
+  assign clear_issue   = tag_slot_free && clear_valid && (prefer_clear || !fill_valid);
+  assign replay_issue  = replay_valid && !p2_tag_op && !tag_issue;
+  assign take          = (head_valid || req_valid) && admit && !p2_tag_op && !tag_issue && !replay_valid;
 
   // Operation mux
   // The request pins pass one mux whose select comes from registers only.
   always_comb begin
-    other_access     = replay_issue ? replay_access : head_access;
+    other_access     = replay_valid ? replay_access : head_access;
     if (fill_issue) begin
       other_access.key = fill_key;
       other_access.set = fill_set;
@@ -99,11 +108,11 @@ module kce_pipe_issue
     end
   end
 
-  assign bypass        = !head_valid && !replay_issue && !fill_issue && !clear_issue;
+  assign bypass        = !head_valid && !replay_valid && !tag_issue;
   assign p0_access     = bypass ? req_access : other_access;
   assign p0_addr_error = bypass ? req_addr_error : head_addr_error;
 
-  assign read_valid  = fill_issue || clear_issue || replay_issue || take;
+  assign read_valid  = tag_issue || replay_issue || take;
   assign read_set    = p0_access.set;
   assign read_row    = p0_access.bucket[9:3];
 
@@ -111,7 +120,7 @@ module kce_pipe_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_clear <= 1'b0;
-    end else if (fill_issue || clear_issue) begin
+    end else if (tag_issue) begin
       prefer_clear <= fill_issue;
     end
   end
@@ -132,14 +141,13 @@ module kce_pipe_issue
   end
 
   // P1 data
+  // Loaded every cycle, because an enable would hang the whole register on the late req_valid.
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      p1_replay      <= replay_issue;
-      p1_entry       <= replay_entry;
-      p1_fetch_index <= fill_index;
-      p1_addr_error  <= p0_addr_error && take;
-      p1_access      <= p0_access;
-    end
+    p1_replay      <= replay_issue;
+    p1_entry       <= replay_entry;
+    p1_fetch_index <= fill_index;
+    p1_addr_error  <= p0_addr_error && take;
+    p1_access      <= p0_access;
   end
 
 endmodule

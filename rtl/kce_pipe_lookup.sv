@@ -261,9 +261,10 @@ module kce_pipe_lookup
   end
 
   // Tag writes
-  assign p2_tag_op      = p2_valid && (p2_fill || p2_clear);
-  assign p2_fill_write  = p2_valid && p2_fill;
-  assign p2_clear_write = p2_valid && p2_clear;
+  // P2 fill and clear flags are only set with P2 valid.
+  assign p2_tag_op      = p2_fill || p2_clear;
+  assign p2_fill_write  = p2_fill;
+  assign p2_clear_write = p2_clear;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_write
     assign tag_write[way] = (p2_fill_write && (fill_way == way[WAY_WIDTH-1:0]))

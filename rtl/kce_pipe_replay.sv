@@ -19,7 +19,7 @@ module kce_pipe_replay
   output logic [ENTRY_WIDTH-1:0]                pick_entry,
   output access_t                               pick_access,
   input  logic                                  pick_issue,
-  output logic [COUNT_WIDTH-1:0]                free_count,
+  output logic [COUNT_WIDTH-1:0]                free_next,
   output logic                                  occupied_any,
 
   // Bucket match of the access in P1, against parked entries and replays parking in P2 to P5
@@ -74,6 +74,7 @@ module kce_pipe_replay
   logic                                         allocate;
   logic                                         repark;
   logic                                         retire;
+  logic [COUNT_WIDTH-1:0]                       free_count;
 
   // Parked entries, not in the pipeline
   // The candidate counts as in flight for the next choice, and as parked for accesses in P1, since it has not
@@ -153,6 +154,9 @@ module kce_pipe_replay
   end
 
   assign occupied_any = |occupied;
+
+  // Free entries after this cycle's P5 outcome
+  assign free_next = free_count - COUNT_WIDTH'(allocate) + COUNT_WIDTH'(retire);
 
   assign allocate = p5_park && !p5_replay;
   assign repark   = p5_park && p5_replay;
