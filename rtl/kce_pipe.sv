@@ -167,7 +167,8 @@ module kce_pipe
   // ================================================================
 
   // The enable comes from registers only, so it is known a cycle ahead of the first gated capture.
-  // P0 results, the input queue and every receive register are on the free-running branch.
+  // The input queue, P1 and the receive registers are on the free-running branch. Fills and tag clears need no
+  // term of their own, because every fetch entry has a parked waiter and a clear enters through P1.
   assign gate_enable = !rst_n || sweeping || p1_valid || p2_valid || (|later_valid) || replay_occupied;
 
   kce_clock_gate u_gate (

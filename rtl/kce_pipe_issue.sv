@@ -72,8 +72,8 @@ module kce_pipe_issue
   access_t                                      p0_access;
 
   // Admission: free replay entries must exceed the new accesses in P1 to P5
-  // It is registered from next cycle's free count and occupancy, counting a new access taken now whether or not
-  // one is, so it never admits too many and is off the req_valid path.
+  // It is registered from the next cycle's free count and occupancy, assuming that a request is taken now.
+  // The rule can only err on the safe side, and it stays off the req_valid path.
   assign new_in_flight_next = COUNT_WIDTH'(1) + COUNT_WIDTH'(p1_new) + COUNT_WIDTH'(later_new[0])
                             + COUNT_WIDTH'(later_new[1]) + COUNT_WIDTH'(later_new[2]);
 

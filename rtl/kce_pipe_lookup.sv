@@ -165,7 +165,7 @@ module kce_pipe_lookup
   assign replica_version = replica_word[{p1_access.bucket[2:0], 3'b000} +: VERSION_WIDTH];
 
   // Parked accesses of the bucket ahead of a new access in P1, the P2 decision forwarded
-  // Every operation ahead of a new access is older than it; the buffer sorts out a replayed one.
+  // Every operation ahead of a new access is older than it. The buffer matches a replayed one by age.
   assign forward_match = (p2_park && (p2_access.bucket == p1_access.bucket))
                       || (later_park[0] && (later_bucket[0*BUCKET_WIDTH +: BUCKET_WIDTH] == p1_access.bucket))
                       || (later_park[1] && (later_bucket[1*BUCKET_WIDTH +: BUCKET_WIDTH] == p1_access.bucket))

@@ -14,7 +14,7 @@ module kce_pipe_sweep
   output logic                                  pipe_ready
 );
 
-  // One replica row and one tag row a cycle; the 64 tag rows are written twice.
+  // One replica row and one tag row a cycle, so the 64 tag rows are written twice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_row  <= '0;
