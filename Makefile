@@ -20,12 +20,12 @@ TOP_PINS     ?= flow/kce_top/pins_$(LEVEL).tcl
 FLOW_FILES   := flow/common.tcl flow/$(LEVEL)/settings.tcl $(wildcard $(OUTLINE))
 SDC_FILES    := $(wildcard constraints/$(LEVEL).*.sdc)
 
-export LEVEL PARAMS THREADS OUT PLATFORM_DIR RTL_FILES OUTLINE TOP_PINS
+export LEVEL PARAMS THREADS OUT PLATFORM_DIR RTL_FILES OUTLINE TOP_PINS CHECK_CASE
 export FLOW_DIR := flow
 
 OPENROAD_RUN  = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth outline floorplan power scan global place ci-place check-floorplan check-floorplan-cases clean-level
+.PHONY: all synth outline floorplan power scan global place ci-place check-design check-design-cases check-floorplan check-floorplan-cases clean-level
 
 all: place
 
@@ -83,6 +83,22 @@ place: global
 # Checks
 # ------------------------------------------------------------------
 
+# The design check fails on a constraint that matches nothing, an
+# unconstrained endpoint or an open supply pin.
+check-design:
+	@CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) flow/check_design.tcl > $(OUT)/check_design.log 2>&1 || { tail -5 $(OUT)/check_design.log; exit 1; }
+	@if grep -E -A3 '$(FATAL_LOG)' $(OUT)/check_design.log; then echo "check_design: FAILED"; exit 1; fi
+	@echo "check_design: PASS"
+
+check-design-cases:
+	@for case in tests/cases/check_design_*; do \
+	  if $(MAKE) --no-print-directory check-design CHECK_CASE=$$case > /dev/null 2>&1; then \
+	    echo "$$case: accepted, expected a rejection"; exit 1; \
+	  else \
+	    echo "$$case: rejected as expected"; \
+	  fi; \
+	done
+
 # The floorplan check holds a checkpoint to the floorplan and scan targets.
 CHECK_DB ?= $(OUT)/placed.odb
 
@@ -101,7 +117,8 @@ check-floorplan-cases:
 
 ci-place:
 	$(MAKE) LEVEL=kce_pipe global
-	$(MAKE) LEVEL=kce_pipe check-floorplan CHECK_DB=build/kce_pipe/global.odb
+	$(MAKE) LEVEL=kce_pipe check-design CHECK_DB=build/kce_pipe/global.odb
+	$(MAKE) LEVEL=kce_pipe check-floorplan CHECK_DB=build/kce_pipe/global.odb CHECK_LEGAL=0
 
 clean-level:
 	rm -rf $(OUT)

@@ -20,7 +20,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells { */fakeram7_64x28 */fak
 set_case_analysis 0 [get_ports scan_en]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 2.0 [all_outputs]
 
 # Port budgets

@@ -8,7 +8,8 @@
 # both replica macros, so the replica and tag reads face the P1 logic. The
 # east column holds tag ways 2 and 3 over the context SRAM, whose address
 # pins sit at its top beside the tag compare and whose read data pins at
-# its bottom face the logic rows under the inner column.
+# its bottom face the logic rows under the inner column. A strip free of
+# macros along the east edge lets the east pins reach the upper layers.
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -45,12 +46,13 @@ proc height_of {inst} { ord::dbu_to_microns [[$inst getMaster] getHeight] }
 
 # East column
 set context [lindex $contexts 0]
-set east_column_left [expr {floor(($core_right - [width_of $context]) / 0.054 + 1e-6) * 0.054}]
+set east_right [expr {$core_right - $east_escape}]
+set east_column_left [expr {floor(($east_right - [width_of $context]) / 0.054 + 1e-6) * 0.054}]
 place_on_grid $context $east_column_left $core_bottom
 set top $core_top
 foreach tag [lrange $tags 2 3] {
   set top [expr {$top - [height_of $tag]}]
-  place_on_grid $tag [expr {$core_right - [width_of $tag]}] $top
+  place_on_grid $tag [expr {$east_right - [width_of $tag]}] $top
   set top [expr {$top - $macro_gap}]
 }
 

@@ -9,19 +9,21 @@ set macro_cells       {fakeram7_64x28 fakeram_256x128 fakeregfile_128x64}
 
 # Floorplan
 # The macro halo is also the row cut-back, and channels between macro columns are twice it.
+# The east column stands back from the core edge, so east pins on M4 can climb over it.
 set utilization       0.52
 set outline_height    100.44
 set core_margin       1.08
 set macro_halo        2.16
 set macro_channel     4.32
 set macro_gap         0.54
+set east_escape       2.16
 set tap_distance      25
 set row_min_width     10.0
 
 # Pin sides
 set pin_sides {
-  west  {clk rst_n scan_en scan_in* scan_out* pipe_ready req_* cpl_*}
-  east  {fetch_* fill_* bcast_* clear_done}
+  west  {clk req_* cpl_*}
+  east  {fetch_* fill_* bcast_* clear_done rst_n pipe_ready scan_*}
 }
 set pin_layers {west M4 east M6}
 
