@@ -56,13 +56,18 @@ set south_margin    10.0
 set north_margin    10.0
 set east_margin      3.0
 
-set pipe_x    [snap $lane_strip]
-set home_x    [snap [expr {$pipe_x + $pipe_width + $home_channel}]]
-set die_width [snap [expr {$home_x + $home_width + $east_margin}]]
-
 set stack_height [expr {[llength $pipes] * $pipe_height + ([llength $pipes] - 1) * $pipe_channel}]
 set die_height   [expr {$south_margin + $stack_height + $north_margin}]
 set home_y       [snap [expr {$die_height - $home_height}]]
+
+# The die is held at 2:1, and the lane strip takes whatever width the
+# partitions leave
+set aspect 2.0
+set lane_strip [expr {max($lane_strip, $die_height / $aspect - $pipe_width - $home_channel - $home_width - $east_margin)}]
+
+set pipe_x    [snap $lane_strip]
+set home_x    [snap [expr {$pipe_x + $pipe_width + $home_channel}]]
+set die_width [snap [expr {$home_x + $home_width + $east_margin}]]
 
 # The home's north edge is the die's north edge, so its host pins lie
 # on the die edge

@@ -30,9 +30,9 @@ if {![info exists start_db]} {
 
 read_sdc $::env(SDC_FILE)
 
-# Scan flops and clock gates are placed by their own steps, DFFHQx4 has
-# no scan twin, and RVT serves only the clock gate wrapper's own cell
-set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4_* */*_ASAP7_75t_R}]
+# Same exclusions as the partitions: DFFHQx4 has no scan twin, and the
+# scan stage alone places SDFH and ICG cells
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* ICG* DHL* DLL*}
 
 # ==================================================================
 # Parasitics

@@ -3,18 +3,22 @@
 # Yosys synthesis of kce_top around hardened partitions
 # ------------------------------------------------------------------
 
-set build   $::env(BUILD_DIR)
-set libs    $::env(LIB_FILES)
-set stubs   $::env(PARTITION_STUBS)
-set period  $::env(CLOCK_PERIOD)
+set build    $::env(BUILD_DIR)
+set period   $::env(CLOCK_PERIOD)
+set platform $::env(PLATFORM_DIR)
 
 # ==================================================================
 # Libraries
 # ==================================================================
 
-# The clock gate wrapper names an RVT cell, so its library is read too
-foreach lib [concat $libs $::env(EXTRA_LIB_FILES)] {
-  yosys read_liberty -lib -ignore_miss_func $lib
+# Same cell rules as the partitions: logic over LVT and SLVT, flops and
+# clock gates in LVT
+set cell_libs $::env(CELL_LIB_FILES)
+set seq_lib   $::env(SEQ_LIB_FILE)
+
+# The RVT sequential library only declares the clock gate that the RTL names
+foreach lib [concat $::env(RVT_SEQ_LIB_FILE) $seq_lib $cell_libs] {
+  yosys read_liberty -lib $lib
 }
 
 # ==================================================================
@@ -22,55 +26,62 @@ foreach lib [concat $libs $::env(EXTRA_LIB_FILES)] {
 # ==================================================================
 
 # The partitions are read as their port lists only and kept as black
-# boxes, because they are hardened on their own.
-yosys read_slang -D SYNTHESIS {*}$::env(RTL_FILES) {*}$stubs --top kce_top \
+# boxes, because they are hardened on their own
+yosys read_slang {*}$::env(RTL_FILES) {*}$::env(PARTITION_STUBS) --top kce_top \
   --blackboxed-module kce_pipe --blackboxed-module kce_home
 yosys hierarchy -check -top kce_top
+
+yosys chtype -map ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L
 
 # ==================================================================
 # Generic synthesis
 # ==================================================================
 
-yosys synth -top kce_top -flatten -run :fine
+yosys synth -top kce_top -flatten -noabc -extra-map $platform/../common/lcu_kogge_stone.v
 yosys opt -purge
 
-# Registers keep their RTL names, for equivalence and scan stitching
-yosys splitnets
-yosys rename -wire {t:$_DFF*}
-yosys rename -wire {t:$_SDFF*}
-
-yosys synth -top kce_top -flatten -run fine:check
+# Register-bank clock gates
+# The test enable is tied low here and joined to scan_en by the scan stage.
+yosys clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # ==================================================================
 # Mapping
 # ==================================================================
 
-# DFFHQx4 has no scan twin, and the kit's other exclusions stand
-set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# DFFHQx4 has no scan twin, so every flop maps to DFFHQNx1
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* SDF* ICG* DHL* DLL*}
 set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
 }
-set liberty_args {}
-foreach lib $libs {
-  lappend liberty_args -liberty $lib
-}
-
-yosys dfflegalize -cell {$_DFF_P_} 01
-yosys dfflibmap {*}$liberty_args {*}$dont_use_args
+yosys dfflibmap -liberty $seq_lib {*}$dont_use_args
 yosys opt
 
-yosys abc -D $period {*}$liberty_args {*}$dont_use_args
-yosys opt_clean -purge
-
-yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+set constraints [open $build/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraints "set_load 3.898"
+close $constraints
+set liberty_args {}
+foreach lib $cell_libs {
+  lappend liberty_args -liberty $lib
+}
 yosys setundef -zero
+yosys abc {*}$liberty_args {*}$dont_use_args -constr $build/abc.constr -D $period \
+  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+
+# ==================================================================
+# Clean-up and ties
+# ==================================================================
+
+yosys splitnets
 yosys opt_clean -purge
+yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 yosys insbuf -buf BUFx2_ASAP7_75t_L A Y
+yosys opt_clean -purge
 
 # The partitions take their default parameters
 yosys setparam -unset REPLAY_DEPTH t:kce_pipe
 
-yosys check -assert -mapped -allow-tbuf
-yosys tee -o $build/synth_stat.txt stat {*}$liberty_args
-yosys write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
+yosys check -assert
+yosys tee -o $build/synth_stat.txt stat -liberty $seq_lib {*}$liberty_args
+yosys write_verilog -noexpr -noattr -nohex -nodec $build/synth.v

@@ -20,7 +20,9 @@ top_libs = $(foreach vt,$(1),$(foreach group,AO_$(vt)_$(2)_nldm_211120 INVBUF_$(
 
 TOP_CORNERS   := SS TT FF
 $(foreach corner,$(TOP_CORNERS),$(eval TOP_LIBS_$(corner) := $(call top_libs,LVT SLVT,$(corner))))
-$(foreach corner,$(TOP_CORNERS),$(eval TOP_RVT_$(corner) := $(TOP_BUILD)/lib/asap7sc7p5t_SEQ_RVT_$(corner)_nldm_220123.lib))
+
+# The RVT sequential library only declares the clock gate that the RTL names
+TOP_RVT_SS    := $(TOP_BUILD)/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 $(TOP_BUILD)/lib/%.lib:
 	@mkdir -p $(@D)
@@ -30,20 +32,22 @@ $(TOP_BUILD)/lib/%.lib:
 # Synthesis
 # ==================================================================
 
-TOP_RTL := rtl/kce_pkg.sv $(sort $(wildcard rtl/kce_top*.sv)) rtl/kce_reset_sync.sv rtl/kce_clock_gate.sv
+TOP_PKGS := rtl/kce_pkg.sv $(filter-out rtl/kce_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+TOP_RTL  := $(TOP_PKGS) $(sort $(wildcard rtl/kce_top*.sv)) rtl/kce_reset_sync.sv rtl/kce_clock_gate.sv
 
 # Port lists of the partitions, cut from their RTL headers
 $(TOP_BUILD)/ports/%.sv: rtl/%.sv
 	@mkdir -p $(@D)
 	awk '/^module/{p=1} p{print} p&&/^\);/{print "endmodule"; exit}' $< > $@
 
-$(TOP_BUILD)/ports/%.ports: $(TOP_BUILD)/ports/%.sv rtl/kce_pkg.sv
-	yosys -q -p "read_slang rtl/kce_pkg.sv $< --top $*; tee -q -o $@ portlist $*"
+$(TOP_BUILD)/ports/%.ports: $(TOP_BUILD)/ports/%.sv $(TOP_PKGS)
+	yosys -q -p "read_slang $(TOP_PKGS) $< --top $*; tee -q -o $@ portlist $*"
 
 $(TOP_BUILD)/synth.v: $(TOP_FLOW)/synth.tcl $(TOP_RTL) $(TOP_BUILD)/ports/kce_pipe.sv $(TOP_BUILD)/ports/kce_home.sv $(TOP_LIBS_SS) $(TOP_RVT_SS)
-	BUILD_DIR=$(TOP_BUILD) CLOCK_PERIOD=952 \
-	LIB_FILES="$(call top_libs,LVT,SS)" \
-	EXTRA_LIB_FILES="$(TOP_RVT_SS)" \
+	BUILD_DIR=$(TOP_BUILD) CLOCK_PERIOD=952 PLATFORM_DIR=$(TOP_PLATFORM) \
+	CELL_LIB_FILES="$(filter-out %_SEQ_LVT_SS_nldm_220123.lib %_SEQ_SLVT_SS_nldm_220123.lib,$(TOP_LIBS_SS))" \
+	SEQ_LIB_FILE=$(TOP_BUILD)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	RVT_SEQ_LIB_FILE=$(TOP_RVT_SS) \
 	PARTITION_STUBS="$(TOP_BUILD)/ports/kce_pipe.sv $(TOP_BUILD)/ports/kce_home.sv" \
 	RTL_FILES="$(TOP_RTL)" \
 	yosys -c $(TOP_FLOW)/synth.tcl -l $(TOP_BUILD)/synth.log > /dev/null
@@ -94,10 +98,10 @@ endef
 # One session a corner, or every view gets the slow clock-to-output
 define top_lib
 ifneq ($(2),)
-$(TOP_VIEWS)/$(1)_$(4).lib: $(2) $(3) $(TOP_FLOW)/abstract.tcl $(TOP_LIBS_$(4)) $(TOP_RVT_$(4))
+$(TOP_VIEWS)/$(1)_$(4).lib: $(2) $(3) $(TOP_FLOW)/abstract.tcl $(TOP_LIBS_$(4))
 	@mkdir -p $(TOP_VIEWS)
-	THREADS=$(TOP_THREADS) ODB=$(2) LEVEL=$(1) OUT=$(TOP_VIEWS) SDC_FILE=$(3) CORNER=$(4) \
-	  LIB_FILES="$(TOP_LIBS_$(4)) $(TOP_RVT_$(4))" \
+	THREADS=$(TOP_THREADS) PLATFORM_DIR=$(TOP_PLATFORM) ODB=$(2) LEVEL=$(1) OUT=$(TOP_VIEWS) SDC_FILE=$(3) CORNER=$(4) \
+	  LIB_FILES="$(TOP_LIBS_$(4))" \
 	  openroad -exit -no_init -threads $(TOP_THREADS) $(TOP_FLOW)/abstract.tcl > $(TOP_VIEWS)/$(1)_$(4).lib.log
 else
 $(TOP_VIEWS)/$(1)_$(4).lib: $(TOP_STAND_IN)/kce_pipe.lef
@@ -121,11 +125,11 @@ kce_top-views: $(TOP_PARTITION_LEFS) $(foreach corner,SS TT FF,$(TOP_VIEWS)/kce_
 # Floorplan and placement
 # ==================================================================
 
-TOP_ENV = THREADS=$(TOP_THREADS) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \
+TOP_ENV = QT_QPA_PLATFORM=offscreen THREADS=$(TOP_THREADS) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \
   TECH_LEF=$(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  CELL_LEFS="$(foreach vt,L SL R,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+  CELL_LEFS="$(foreach vt,L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
   PARTITION_LEFS="$(TOP_PARTITION_LEFS)" PARTITION_LIBS="$(TOP_PARTITION_LIB_SS)" \
-  LIB_FILES="$(TOP_LIBS_SS) $(TOP_RVT_SS)" \
+  LIB_FILES="$(TOP_LIBS_SS)" \
   PLACE_SITE=asap7sc7p5t TAP_CELL=TAPCELL_ASAP7_75t_L \
   NETLIST=$(TOP_BUILD)/synth.v SDC_FILE=constraints/kce_top.func.sdc
 
@@ -147,18 +151,22 @@ kce_top-place:     $(TOP_BUILD)/place.odb
 # Flat timing
 # ==================================================================
 
-# Needs the partitions' own netlists; both modes at the slow and fast corners
-TOP_PIPE_NETLIST ?= $(firstword $(wildcard build/kce_pipe/final.v build/kce_pipe/place.v))
-TOP_HOME_NETLIST ?= $(firstword $(wildcard build/kce_home/final.v build/kce_home/place.v))
+# Both modes at the slow and fast corners, from each level's own netlist
+# and, once extracted, its parasitics
+TOP_PIPE_NETLIST ?= $(firstword $(wildcard build/kce_pipe/final.v build/kce_pipe/synth.v))
+TOP_HOME_NETLIST ?= $(firstword $(wildcard build/kce_home/final.v build/kce_home/synth.v))
+TOP_NETLIST      ?= $(firstword $(wildcard $(TOP_BUILD)/final.v) $(TOP_BUILD)/synth.v)
 
-TOP_FLAT_ENV = TOP_NETLIST=$(TOP_BUILD)/synth.v PIPE_NETLIST=$(TOP_PIPE_NETLIST) \
-  HOME_NETLIST=$(TOP_HOME_NETLIST) OUT=$(TOP_BUILD)/flat
+TOP_FLAT_ENV = THREADS=$(TOP_THREADS) PLATFORM_DIR=$(TOP_PLATFORM) OUT=$(TOP_BUILD)/flat \
+  TOP_NETLIST=$(TOP_NETLIST) PIPE_NETLIST=$(TOP_PIPE_NETLIST) HOME_NETLIST=$(TOP_HOME_NETLIST) \
+  PARASITICS=build/signoff
 
 .PHONY: kce_top-flat-timing
-kce_top-flat-timing: $(TOP_BUILD)/synth.v $(TOP_LIBS_SS) $(TOP_LIBS_FF) $(TOP_RVT_SS) $(TOP_RVT_FF)
+kce_top-flat-timing: $(TOP_NETLIST) $(TOP_LIBS_SS) $(TOP_LIBS_FF)
 	@test -n "$(TOP_PIPE_NETLIST)" -a -n "$(TOP_HOME_NETLIST)" || { echo "flat timing needs the partitions' netlists"; exit 1; }
 	@mkdir -p $(TOP_BUILD)/flat
-	$(TOP_FLAT_ENV) CORNER=SS LIB_FILES="$(TOP_LIBS_SS) $(TOP_RVT_SS)" \
-	  sta -exit -no_init -threads $(TOP_THREADS) $(TOP_FLOW)/flat_timing.tcl
-	$(TOP_FLAT_ENV) CORNER=FF LIB_FILES="$(TOP_LIBS_FF) $(TOP_RVT_FF)" \
-	  sta -exit -no_init -threads $(TOP_THREADS) $(TOP_FLOW)/flat_timing.tcl
+	rm -f $(TOP_BUILD)/flat/*.rpt
+	$(TOP_FLAT_ENV) MODE=func  CORNER=SS LIB_FILES="$(TOP_LIBS_SS)" sta -exit -no_init $(TOP_FLOW)/flat_timing.tcl
+	$(TOP_FLAT_ENV) MODE=shift CORNER=SS LIB_FILES="$(TOP_LIBS_SS)" sta -exit -no_init $(TOP_FLOW)/flat_timing.tcl
+	$(TOP_FLAT_ENV) MODE=func  CORNER=FF LIB_FILES="$(TOP_LIBS_FF)" sta -exit -no_init $(TOP_FLOW)/flat_timing.tcl
+	$(TOP_FLAT_ENV) MODE=shift CORNER=FF LIB_FILES="$(TOP_LIBS_FF)" sta -exit -no_init $(TOP_FLOW)/flat_timing.tcl

@@ -1,0 +1,107 @@
+# ------------------------------------------------------------------
+# place.tcl
+# Placement and timing repair of kce_top
+# ------------------------------------------------------------------
+
+set start_db $::env(BUILD_DIR)/floorplan.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+set build $::env(BUILD_DIR)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+
+# ==================================================================
+# Port buffers
+# ==================================================================
+
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# Host ports abut the home's own pins, which register them at the die
+# edge. A top buffer there could only sit south of the home, so it goes.
+set host_buffers {}
+set host_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match host_* [$bterm getName]]} {
+    continue
+  }
+  incr host_ports
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+      lappend host_buffers [$inst getName]
+    }
+  }
+}
+if {[llength $host_buffers] != $host_ports} {
+  error "found [llength $host_buffers] port buffers for $host_ports host ports"
+}
+remove_buffers {*}$host_buffers
+
+# ==================================================================
+# Global placement
+# ==================================================================
+
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Repair leaves scan_en free, so that its net is buffered like any
+# other; sign-off holds it by case analysis in each mode
+unset_case_analysis [get_ports scan_en]
+
+# Synthesis leaves one tie cell for each constant, across the die
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
+
+# ==================================================================
+# Repair
+# ==================================================================
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $build/place_timing.rpt
+report_tns -digits 1 >> $build/place_timing.rpt
+
+# Worst path of each interface of the floorplan
+set interfaces {
+  lane_ingress     -from    {tx_req*_valid tx_req*_data* rx_req*_valid rx_req*_data* tx_rsp*_ready rx_rsp*_ready}
+  lane_egress      -to      {tx_req*_ready rx_req*_ready tx_rsp*_valid tx_rsp*_data* rx_rsp*_valid rx_rsp*_data*}
+  pipe_request     -to      {u_pipe*/req_*}
+  pipe_retire      -to      {u_pipe*/cpl_retire*}
+  pipe_completion  -through {u_pipe*/cpl_valid* u_pipe*/cpl_status* u_pipe*/cpl_haddr* u_pipe*/req_credit}
+  home_channel     -through {u_pipe*/fetch_* u_pipe*/fill_* u_pipe*/bcast_* u_pipe*/clear_done
+                             u_home/fetch_* u_home/fill_* u_home/bcast_* u_home/clear_done*}
+  host             -through {u_home/host_*}
+  home_command     -through {u_home/cmd_* u_home/table_base*}
+  command_inputs   -from    {cmd_valid cmd_data* reg_req reg_write reg_addr* reg_wdata*}
+  command_outputs  -to      {cmd_ready reg_ack reg_rdata*}
+}
+foreach {name option patterns} $interfaces {
+  if {![string match u_* [lindex $patterns 0]]} {
+    set objects [get_ports $patterns]
+  } elseif {$option eq "-to"} {
+    set objects [get_pins -filter "direction == input" $patterns]
+  } else {
+    set objects [get_pins $patterns]
+  }
+  group_path -name $name $option $objects
+}
+set handle [open $build/place_interfaces.rpt w]
+close $handle
+foreach {name option patterns} $interfaces {
+  report_checks -path_delay max -path_group $name -format end -digits 1 >> $build/place_interfaces.rpt
+}
+
+report_design_area
+
+write_db $build/place.odb
+save_image -width 800 $build/place.png
