@@ -41,7 +41,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Drivers and loads
 # ==================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -56,6 +56,12 @@ source constraints/kce_top.ports.sdc
 # ==================================================================
 # Scan (south)
 # ==================================================================
+
+# The scan ports keep their shift budgets, so every port is constrained
+set_input_delay  {*}$outside -max 2000 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
 
 # With scan_en held low no flop captures scan_in, but the partitions'
 # timing models keep the checks on their scan inputs, so the paths from

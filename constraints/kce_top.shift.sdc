@@ -41,7 +41,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Drivers and loads
 # ==================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -25,6 +25,7 @@ if {$corner eq "none"} {
 # ==================================================================
 
 # One corner a session, or every view gets the slow clock-to-output
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }

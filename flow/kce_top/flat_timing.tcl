@@ -7,12 +7,13 @@ set corner $::env(CORNER)
 set mode   $::env(MODE)
 set out    $::env(OUT)
 
-set_thread_count $::env(THREADS)
+sta::set_thread_count $::env(THREADS)
 
 # ==================================================================
 # Libraries
 # ==================================================================
 
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }

@@ -218,5 +218,7 @@ tapcell \
 # ==================================================================
 
 source [file join [file dirname [info script]] pdn.tcl]
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $::env(BUILD_DIR)/floorplan.odb

@@ -19,6 +19,7 @@ if {[info exists start_db]} {
   }
 }
 
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [concat $::env(LIB_FILES) $::env(PARTITION_LIBS)] {
   read_liberty $lib
 }
