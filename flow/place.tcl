@@ -14,8 +14,8 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 
 # Detailed placement
-set_placement_padding -global -left 1 -right 1
-detailed_placement
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement -max_displacement {200 40}
 optimize_mirroring
 check_placement -verbose
 global_connect

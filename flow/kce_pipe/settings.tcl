@@ -38,6 +38,7 @@ set scan_chain_max    250
 
 # Placement
 set place_density_margin 0.15
+set place_padding     1
 
 # Routing
 set min_routing_layer M2
