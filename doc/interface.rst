@@ -64,8 +64,8 @@ Port                   Width  Direction  Use
 ``reg_wdata``          32     in
 ``reg_rdata``          32     out
 ``scan_en``            1      in         scan shift enable, 0 in functional mode
-``scan_in``            128    in         one bit a scan chain
-``scan_out``           128    out
+``scan_in``            124    in         one bit a scan chain
+``scan_out``           124    out
 =====================  =====  =========  ==============================================
 
 Reset

@@ -32,8 +32,8 @@ package kce_pkg;
 
   // Scan chains per level
   localparam int PIPE_SCAN_CHAINS  = 24;
-  localparam int HOME_SCAN_CHAINS  = 16;
-  localparam int TOP_SCAN_CHAINS   = 16;
+  localparam int HOME_SCAN_CHAINS  = 8;
+  localparam int TOP_SCAN_CHAINS   = 20;
   localparam int SCAN_CHAINS       = PIPES * PIPE_SCAN_CHAINS + HOME_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Request fields
