@@ -90,21 +90,21 @@ module kce_host_model
     host_rsp_id     = 8'd0;
   end
 
-  function void set_seed(logic [63:0] seed);
+  function automatic void set_seed(logic [63:0] seed);
     random_state = mix64(seed ^ 64'h686F_7374);
   endfunction
 
-  function int random_below(int limit);
+  function automatic int random_below(int limit);
     random_state = random_state + 64'h9E37_79B9_7F4A_7C15;
     return (limit <= 1) ? 0 : int'(mix64(random_state) % 64'(limit));
   endfunction
 
-  function void error(string text);
+  function automatic void error(string text);
     errors++;
     $display("ERROR host cycle %0d: %s", cycle, text);
   endfunction
 
-  function int in_flight(int of_epoch);
+  function automatic int in_flight(int of_epoch);
     int count;
     count = (presenting && !current.unknown && current.epoch == of_epoch) ? 1 : 0;
     foreach (pending[i])
@@ -113,7 +113,7 @@ module kce_host_model
     return count;
   endfunction
 
-  function bit generation_known(output logic [4:0] generation);
+  function automatic bit generation_known(output logic [4:0] generation);
     generation = 5'd0;
     if (!generation_of.exists(epoch))
       return 1'b0;
@@ -122,7 +122,7 @@ module kce_host_model
   endfunction
 
   // Data with an identifier that the engine has not issued
-  function void answer_unknown(logic [7:0] id);
+  function automatic void answer_unknown(logic [7:0] id);
     host_read_t r;
     r         = '0;
     r.id      = id;
@@ -136,7 +136,7 @@ module kce_host_model
   endfunction
 
   // Reset generation: reads of one epoch share it, and each reset adds one
-  function void check_generation(logic [4:0] generation);
+  function automatic void check_generation(logic [4:0] generation);
     int latest;
     latest = -1;
     if (generation_of.exists(epoch)) begin
@@ -154,7 +154,7 @@ module kce_host_model
     generation_of[epoch] = int'(generation);
   endfunction
 
-  function void accept_read();
+  function automatic void accept_read();
     host_read_t r;
     int         key;
     int         count;
@@ -202,7 +202,7 @@ module kce_host_model
       error($sformatf("%0d host reads in flight", count));
   endfunction
 
-  function void choose_answer();
+  function automatic void choose_answer();
     int due[$];
     int pick;
     foreach (pending[i])

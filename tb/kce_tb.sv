@@ -214,7 +214,7 @@ module kce_tb;
   // Utilities
   // ================================================================
 
-  function void end_run();
+  function automatic void end_run();
     int total;
     if (ending)
       return;
@@ -235,24 +235,24 @@ module kce_tb;
     $finish;
   endfunction
 
-  function void error(string text);
+  function automatic void error(string text);
     errors++;
     if (errors <= 20)
       $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
-  function logic [63:0] random64();
+  function automatic logic [63:0] random64();
     random_state = random_state + 64'h9E37_79B9_7F4A_7C15;
     return mix64(random_state);
   endfunction
 
-  function int random_below(int limit);
+  function automatic int random_below(int limit);
     logic [63:0] value;
     value = random64();
     return (limit <= 1) ? 0 : int'(value % 64'(limit));
   endfunction
 
-  function real edge_ns(int at_cycle);
+  function automatic real edge_ns(int at_cycle);
     return (real'(at_cycle) - 0.5) * period_ns;
   endfunction
 
@@ -264,7 +264,7 @@ module kce_tb;
   // Port process: every handshake is sampled here, at the rising edge
   // ================================================================
 
-  function void reset_flush();
+  function automatic void reset_flush();
     scoreboard[0].delete();
     scoreboard[1].delete();
     rsp_waiting       = '0;
@@ -275,7 +275,7 @@ module kce_tb;
     count_errors      = 0;
   endfunction
 
-  function void step_reset();
+  function automatic void step_reset();
     bit any_ready;
     bit any_valid;
     bit quiet;
@@ -324,11 +324,11 @@ module kce_tb;
     end
   endfunction
 
-  function bit discarding();
+  function automatic bit discarding();
     return resets_seen == 0 || in_reset || !ports_open || cycle < reset_fall + RESET_QUIET_CYCLES;
   endfunction
 
-  function void accept_request(int lane);
+  function automatic void accept_request(int lane);
     outstanding_t o;
     int           port;
     int           waiting;
@@ -377,7 +377,7 @@ module kce_tb;
     end
   endtask
 
-  function void match_response(int port, int lane);
+  function automatic void match_response(int port, int lane);
     outstanding_t o;
     response_t    got;
     string        reason;
@@ -444,7 +444,7 @@ module kce_tb;
       rsp_ready[lane] <= random_below(100) < rsp_ready_percent[lane];
   endtask
 
-  function void accept_command(command_t c);
+  function automatic void accept_command(command_t c);
     last_command_cycle = cycle;
     if (c.opcode == OPCODE_INVALIDATE) begin
       table_h.note_invalidate(int'(c.key), cycle);
@@ -473,7 +473,7 @@ module kce_tb;
     cmd_data  <= command_current.cmd;
   endtask
 
-  function void step_register();
+  function automatic void step_register();
     int delay;
     if (reg_req && !reg_busy) begin
       reg_busy  = 1'b1;
@@ -521,7 +521,7 @@ module kce_tb;
   // Test helpers
   // ================================================================
 
-  function int send(int lane, request_t r, int at_cycle = 0);
+  function automatic int send(int lane, request_t r, int at_cycle = 0);
     lane_item_t item;
     next_serial++;
     r.tag         = next_serial[23:0];
@@ -532,7 +532,7 @@ module kce_tb;
     return next_serial;
   endfunction
 
-  function void send_command(logic [7:0] opcode, logic [23:0] key, int at_cycle = 0,
+  function automatic void send_command(logic [7:0] opcode, logic [23:0] key, int at_cycle = 0,
                              logic [31:0] reserved = 32'd0);
     command_item_t item;
     item.cmd.opcode   = opcode;
@@ -543,11 +543,11 @@ module kce_tb;
   endfunction
 
   // Host memory changes take effect from the next rising edge
-  function void change_entry(logic [23:0] key, entry_t e);
+  function automatic void change_entry(logic [23:0] key, entry_t e);
     table_h.write(int'(key), e, cycle + 1);
   endfunction
 
-  function entry_t fresh_entry(logic [23:0] key, bit present);
+  function automatic entry_t fresh_entry(logic [23:0] key, bit present);
     entry_t e;
     e = seeded_entry(random64(), key);
     e.present = present;
@@ -555,7 +555,7 @@ module kce_tb;
   endfunction
 
   // Unused key of a pipe, with its table entry present or absent
-  function logic [23:0] new_key(int pipe, int present = 1);
+  function automatic logic [23:0] new_key(int pipe, int present = 1);
     logic [23:0] key;
     entry_t      e;
     for (int tries = 0; tries < 10000; tries++) begin
@@ -571,17 +571,17 @@ module kce_tb;
     return 24'd0;
   endfunction
 
-  function void claim_key(logic [23:0] key, entry_t e);
+  function automatic void claim_key(logic [23:0] key, entry_t e);
     key_used[int'(key)] = 1'b1;
     change_entry(key, e);
   endfunction
 
-  function logic [15:0] random_length();
+  function automatic logic [15:0] random_length();
     return (random_below(4) == 0) ? 16'(random_below(65536)) : 16'(random_below(256));
   endfunction
 
   // Request to a key, built from its current table entry
-  function request_t make_request(logic [23:0] key, int intent);
+  function automatic request_t make_request(logic [23:0] key, int intent);
     request_t    r;
     entry_t      e;
     logic [65:0] base;
@@ -643,7 +643,7 @@ module kce_tb;
     return r;
   endfunction
 
-  function int random_intent();
+  function automatic int random_intent();
     int pick;
     pick = random_below(100);
     if (pick < 60) return INTENT_OK;
@@ -655,7 +655,7 @@ module kce_tb;
     return INTENT_RANDOM;
   endfunction
 
-  function bit engine_idle();
+  function automatic bit engine_idle();
     for (int lane = 0; lane < LANES; lane++)
       if (lane_queue[lane].size() > 0 || lane_presenting[lane])
         return 1'b0;
@@ -663,7 +663,7 @@ module kce_tb;
            command_queue.size() == 0 && !command_presenting;
   endfunction
 
-  function int queued_requests();
+  function automatic int queued_requests();
     int count;
     count = 0;
     for (int lane = 0; lane < LANES; lane++)
@@ -699,18 +699,18 @@ module kce_tb;
     end
   endtask
 
-  function int host_reads_of(logic [23:0] key);
+  function automatic int host_reads_of(logic [23:0] key);
     return u_host.reads_of_key.exists(int'(key)) ? u_host.reads_of_key[int'(key)] : 0;
   endfunction
 
-  function void set_host(int latency_min, int latency_max, int ready_percent, int answer_percent);
+  function automatic void set_host(int latency_min, int latency_max, int ready_percent, int answer_percent);
     u_host.latency_min    = latency_min;
     u_host.latency_max    = latency_max;
     u_host.ready_percent  = ready_percent;
     u_host.answer_percent = answer_percent;
   endfunction
 
-  function void set_pressure(int response_percent, int gap_percent);
+  function automatic void set_pressure(int response_percent, int gap_percent);
     for (int lane = 0; lane < LANES; lane++)
       rsp_ready_percent[lane] = response_percent;
     lane_gap_percent    = gap_percent;
@@ -973,13 +973,16 @@ module kce_tb;
     int          latency;
     string       row;
     logic [23:0] key;
+    logic [23:0] changed;
 
-    // Four keys of one bucket, one on each pipeline, lane = pipeline
-    keys[0] = new_key(0, 1);
-    for (int j = 1; j < 4; j++)
-      claim_key(keys[0] ^ bucket_step(j), fresh_entry(keys[0] ^ bucket_step(j), 1'b1));
-    for (int j = 1; j < 4; j++)
-      keys[j] = keys[0] ^ bucket_step(j);
+    // Four keys of one bucket, one on each pipeline, and the key that is
+    // invalidated. Each measured key is the oldest request of its port, so
+    // a refetch elsewhere cannot delay it.
+    changed = new_key(0, 1);
+    for (int j = 0; j < 4; j++) begin
+      keys[j] = changed ^ bucket_step(j);
+      claim_key(keys[j], fresh_entry(keys[j], 1'b1));
+    end
     hit_latency = 0;
     for (int j = 0; j < 4; j++)
       for (int d = 0; d < 10; d++) begin
@@ -987,33 +990,36 @@ module kce_tb;
         seen[j][d]    = 1'b0;
       end
 
-    for (int d = 0; d < 10; d++) begin
-      for (int pass = 0; pass < 2; pass++) begin
-        for (int j = 0; j < 4; j++)
-          serial[j] = send(j, make_request(keys[j], INTENT_OK));
+    for (int d = 0; d < 10; d++)
+      for (int half = 0; half < 2; half++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          serial[0] = send(0, make_request(keys[2 * half], INTENT_OK));
+          serial[1] = send(2, make_request(keys[2 * half + 1], INTENT_OK));
+          serial[2] = send(1, make_request(changed, INTENT_OK));
+          wait_idle();
+        end
+        for (int j = 0; j < 3; j++)
+          if (result_latency[serial[j]] > hit_latency)
+            hit_latency = result_latency[serial[j]];
+        tick((d % 2 == 0) ? 40 : 4);
+        change_entry(changed, fresh_entry(changed, 1'b1));
+        command_at = cycle + 2;
+        send_command(OPCODE_INVALIDATE, changed, command_at);
+        serial[0] = send(0, make_request(keys[2 * half], INTENT_OK), command_at + d);
+        serial[1] = send(2, make_request(keys[2 * half + 1], INTENT_OK), command_at + d);
+        serial[2] = send(1, make_request(changed, INTENT_OK), command_at + d);
         wait_idle();
-      end
-      for (int j = 0; j < 4; j++)
-        if (result_latency[serial[j]] > hit_latency)
-          hit_latency = result_latency[serial[j]];
-      tick((d % 2 == 0) ? 40 : 4);
-      change_entry(keys[0], fresh_entry(keys[0], 1'b1));
-      command_at = cycle + 2;
-      send_command(OPCODE_INVALIDATE, keys[0], command_at);
-      for (int j = 0; j < 4; j++)
-        serial[j] = send(j, make_request(keys[j], INTENT_OK), command_at + d);
-      wait_idle();
-      for (int j = 0; j < 4; j++) begin
-        offset  = result_accepted[serial[j]] - last_command_cycle;
-        latency = result_latency[serial[j]];
-        if (offset != d)
-          $display("note: lane %0d request at offset %0d, planned %0d", j, offset, d);
-        if (offset >= 0 && offset < 10) begin
-          seen[j][offset]    = 1'b1;
-          refetch[j][offset] = latency > HIT_LATENCY + 2;
+        for (int i = 0; i < 2; i++) begin
+          offset  = result_accepted[serial[i]] - last_command_cycle;
+          latency = result_latency[serial[i]];
+          if (offset != d)
+            $display("note: pipeline %0d request at offset %0d, planned %0d", 2 * half + i, offset, d);
+          if (offset >= 0 && offset < 10) begin
+            seen[2 * half + i][offset]    = 1'b1;
+            refetch[2 * half + i][offset] = latency > HIT_LATENCY + 2;
+          end
         end
       end
-    end
 
     // Offset from which every request of a pipeline was refetched
     invalidate_latency = 0;
@@ -1031,8 +1037,7 @@ module kce_tb;
       if (first[j] == 10)
         error($sformatf("pipeline %0d: a request 9 cycles after the invalidate still hit the old version",
                         key_pipe(keys[j])));
-      if (j > 0)
-        for (int d = 0; d + 1 < first[j]; d++)
+      for (int d = 0; d + 1 < first[j]; d++)
           if (seen[j][d] && refetch[j][d])
             error($sformatf("pipeline %0d: hit at offset %0d after the version change was seen at offset %0d",
                             key_pipe(keys[j]), first[j] - 1, d));
@@ -1374,7 +1379,7 @@ module kce_tb;
   // Status codes, precedence, region edges and translation
   // ================================================================
 
-  function void edge_requests(logic [23:0] key, ref request_t list[$]);
+  function automatic void edge_requests(logic [23:0] key, ref request_t list[$]);
     request_t    r;
     entry_t      e;
     logic [63:0] base;

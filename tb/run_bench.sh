@@ -19,7 +19,10 @@ period_ns=0.952
 if [ -f design.json ]; then
   mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
 else
-  rtl=(rtl/*_pkg.sv)
+  rtl=(rtl/kce_pkg.sv)
+  for file in rtl/*_pkg.sv; do
+    [ "$file" = rtl/kce_pkg.sv ] || rtl+=("$file")
+  done
   for file in rtl/*.sv; do
     case "$file" in *_pkg.sv) ;; *) rtl+=("$file") ;; esac
   done
