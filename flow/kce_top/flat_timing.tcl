@@ -13,7 +13,9 @@ sta::set_thread_count $::env(THREADS)
 # Libraries
 # ==================================================================
 
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+# The kit's Liberty has timing groups on output pins, which OpenSTA
+# ignores with a warning a group
+suppress_msg 1212
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }

@@ -101,6 +101,23 @@ foreach {name option patterns} $interfaces {
   report_checks -path_delay max -path_group $name -format end -digits 1 >> $build/place_interfaces.rpt
 }
 
+# Cell count and SLVT share, taps and other physical cells aside
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set handle [open $build/place_cells.rpt w]
+puts $handle [format "%-12s %d" cells $cells]
+puts $handle [format "%-12s %d (%.1f%%)" slvt_cells $slvt [expr {100.0 * $slvt / $cells}]]
+close $handle
 report_design_area
 
 write_db $build/place.odb

@@ -56,9 +56,6 @@ $(TOP_BUILD)/synth.v: $(TOP_FLOW)/synth.tcl $(TOP_RTL) $(TOP_BUILD)/ports/kce_pi
 # Partition pins, budgets and stand-ins
 # ==================================================================
 
-TOP_GENERATED := $(TOP_FLOW)/pins_kce_pipe.tcl $(TOP_FLOW)/pins_kce_home.tcl \
-                 constraints/kce_pipe.budget.sdc constraints/kce_home.budget.sdc
-
 TOP_STAND_IN  := $(TOP_BUILD)/stand_in
 
 # One run writes the committed pin scripts and budgets, and the
@@ -73,12 +70,12 @@ kce_top-pins: $(TOP_STAND_IN)/kce_pipe.lef
 # Partition views
 # ==================================================================
 
-# A partition is taken from its placed database once one exists, and
+# A partition is taken from its latest database once one is placed, and
 # from its stand-in until then
-TOP_PIPE_ODB  ?= $(lastword $(sort $(wildcard build/kce_pipe/*place*.odb)))
-TOP_HOME_ODB  ?= $(lastword $(sort $(wildcard build/kce_home/*place*.odb)))
-TOP_PIPE_SDC  ?= $(firstword $(wildcard constraints/kce_pipe.func.sdc constraints/kce_pipe_func.sdc constraints/kce_pipe.sdc))
-TOP_HOME_SDC  ?= $(firstword $(wildcard constraints/kce_home.func.sdc constraints/kce_home_func.sdc constraints/kce_home.sdc))
+TOP_PIPE_ODB  ?= $(lastword $(wildcard build/kce_pipe/placed.odb build/kce_pipe/cts.odb build/kce_pipe/final.odb))
+TOP_HOME_ODB  ?= $(lastword $(wildcard build/kce_home/placed.odb build/kce_home/cts.odb build/kce_home/final.odb))
+TOP_PIPE_SDC  ?= constraints/kce_pipe.func.sdc
+TOP_HOME_SDC  ?= constraints/kce_home.func.sdc
 
 TOP_VIEWS     := $(TOP_BUILD)/views
 
