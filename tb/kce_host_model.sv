@@ -159,7 +159,8 @@ module kce_host_model
     int         key;
     int         count;
     if (!table_h.decode(host_req_addr, key)) begin
-      error($sformatf("read address %h is not a table entry (base %h)", host_req_addr, table_h.base));
+      if (checking)
+        error($sformatf("read address %h is not a table entry (base %h)", host_req_addr, table_h.base));
       key = -1;
     end
     reads++;

@@ -18,14 +18,18 @@ package kce_host_table_pkg;
 
     logic [63:0]  seed;
     logic [63:0]  base;
+    logic [63:0]  previous_base;
+    bit           base_changing;
     table_write_t writes[int][$];
     int           invalidates[int][$];
     int           resets[$];
     bit           requested[int];
 
     function new(logic [63:0] seed_value);
-      seed = seed_value;
-      base = 64'd0;
+      seed          = seed_value;
+      base          = 64'd0;
+      previous_base = 64'd0;
+      base_changing = 1'b0;
     endfunction
 
     // Entry as held in memory from the given cycle on
@@ -50,6 +54,15 @@ package kce_host_table_pkg;
           return list[list.size() - 1].entry;
       end
       return seeded_entry(seed, key[23:0]);
+    endfunction
+
+    // Contents from the start, for a key that has no writes yet
+    function void set_initial(int key, entry_t e);
+      table_write_t w;
+      w.cycle = 0;
+      w.entry = e;
+      writes[key].delete();
+      writes[key].push_back(w);
     endfunction
 
     // A write becomes visible to host reads accepted at or after cycle
@@ -116,11 +129,16 @@ package kce_host_table_pkg;
       return list;
     endfunction
 
+    // While a base write overlaps reads in flight, either base is allowed
     function bit decode(logic [63:0] address, output int key);
       logic [63:0] offset;
       offset = address - base;
       key    = int'(offset[28:5]);
-      return address[4:0] == 5'd0 && address >= base && offset[63:29] == 35'd0;
+      if (address[4:0] == 5'd0 && address >= base && offset[63:29] == 35'd0)
+        return 1'b1;
+      offset = address - previous_base;
+      key    = int'(offset[28:5]);
+      return base_changing && address[4:0] == 5'd0 && address >= previous_base && offset[63:29] == 35'd0;
     endfunction
 
   endclass

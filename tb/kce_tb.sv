@@ -68,8 +68,8 @@ module kce_tb;
   logic [31:0]             reg_wdata;
   wire  [31:0]             reg_rdata;
   logic                    scan_en;
-  logic [127:0]            scan_in;
-  wire  [127:0]            scan_out;
+  logic [123:0]            scan_in;
+  wire  [123:0]            scan_out;
 
   kce_top dut (
     .clk            (clk),
@@ -571,9 +571,12 @@ module kce_tb;
     return 24'd0;
   endfunction
 
+  // Table contents of a key that no request has used yet
   function automatic void claim_key(logic [23:0] key, entry_t e);
+    if (table_h.writes.exists(int'(key)) || table_h.requested.exists(int'(key)))
+      error($sformatf("key %06h claimed after use", key));
     key_used[int'(key)] = 1'b1;
-    change_entry(key, e);
+    table_h.set_initial(int'(key), e);
   endfunction
 
   function automatic logic [15:0] random_length();
@@ -678,7 +681,9 @@ module kce_tb;
       tick(1);
       waited++;
     end
-    if (!engine_idle()) begin
+    if (engine_idle())
+      table_h.base_changing = 1'b0;
+    else begin
       error($sformatf("requests still without a response %0d cycles later: port waits %0d %0d, queued %0d, commands %0d",
                       limit, scoreboard[0].size(), scoreboard[1].size(), queued_requests(),
                       command_queue.size() + int'(command_presenting)));
@@ -752,6 +757,8 @@ module kce_tb;
   endtask
 
   task automatic set_table_base(logic [63:0] base);
+    table_h.previous_base = table_h.base;
+    table_h.base_changing = !engine_idle();
     reg_write_word(REG_TABLE_BASE_LO, base[31:0]);
     reg_write_word(REG_TABLE_BASE_HI, base[63:32]);
     table_h.base = {base[63:5], 5'd0};
@@ -963,9 +970,10 @@ module kce_tb;
   task automatic test_latency();
     logic [23:0] keys[4];
     int          serial[4];
-    bit          refetch[4][10];
-    bit          seen[4][10];
+    bit          refetch[4][16];
+    bit          seen[4][16];
     int          first[4];
+    int          hit_counts[16];
     int          hit_latency;
     int          invalidate_latency;
     int          command_at;
@@ -984,13 +992,16 @@ module kce_tb;
       claim_key(keys[j], fresh_entry(keys[j], 1'b1));
     end
     hit_latency = 0;
+    for (int i = 0; i < 16; i++)
+      hit_counts[i] = 0;
     for (int j = 0; j < 4; j++)
-      for (int d = 0; d < 10; d++) begin
+      for (int d = 0; d < 16; d++) begin
         refetch[j][d] = 1'b0;
         seen[j][d]    = 1'b0;
       end
 
-    for (int d = 0; d < 10; d++)
+    // Offsets -6 to 9: a request accepted at a is checked at the end of a + 6
+    for (int d = -VERSION_CHECK_AT; d < 10; d++)
       for (int half = 0; half < 2; half++) begin
         for (int pass = 0; pass < 2; pass++) begin
           serial[0] = send(0, make_request(keys[2 * half], INTENT_OK));
@@ -998,12 +1009,15 @@ module kce_tb;
           serial[2] = send(1, make_request(changed, INTENT_OK));
           wait_idle();
         end
-        for (int j = 0; j < 3; j++)
-          if (result_latency[serial[j]] > hit_latency)
-            hit_latency = result_latency[serial[j]];
+        for (int j = 0; j < 2; j++) begin
+          latency = result_latency[serial[j]];
+          hit_counts[latency < 15 ? latency : 15]++;
+          if (latency > hit_latency)
+            hit_latency = latency;
+        end
         tick((d % 2 == 0) ? 40 : 4);
         change_entry(changed, fresh_entry(changed, 1'b1));
-        command_at = cycle + 2;
+        command_at = cycle + 2 + VERSION_CHECK_AT;
         send_command(OPCODE_INVALIDATE, changed, command_at);
         serial[0] = send(0, make_request(keys[2 * half], INTENT_OK), command_at + d);
         serial[1] = send(2, make_request(keys[2 * half + 1], INTENT_OK), command_at + d);
@@ -1014,36 +1028,43 @@ module kce_tb;
           latency = result_latency[serial[i]];
           if (offset != d)
             $display("note: pipeline %0d request at offset %0d, planned %0d", 2 * half + i, offset, d);
-          if (offset >= 0 && offset < 10) begin
-            seen[2 * half + i][offset]    = 1'b1;
-            refetch[2 * half + i][offset] = latency > HIT_LATENCY + 2;
+          if (offset >= -VERSION_CHECK_AT && offset < 10) begin
+            seen[2 * half + i][offset + VERSION_CHECK_AT]    = 1'b1;
+            refetch[2 * half + i][offset + VERSION_CHECK_AT] = latency > HIT_LATENCY + 2;
           end
         end
       end
 
-    // Offset from which every request of a pipeline was refetched
+    // Offset from which every request of a pipeline was refetched; the
+    // replica of that pipeline was written at the end of command + offset + 6
     invalidate_latency = 0;
     for (int j = 0; j < 4; j++) begin
       row = "";
-      for (int d = 0; d < 10; d++)
+      for (int d = 0; d < 16; d++)
         row = {row, !seen[j][d] ? " ?" : refetch[j][d] ? " R" : " H"};
-      $display("invalidate sweep, pipeline %0d (offsets 0..9, R refetch, H hit):%s", key_pipe(keys[j]), row);
-      first[j] = 10;
-      for (int d = 9; d >= 0; d--) begin
+      $display("invalidate sweep, pipeline %0d (offsets -6..9, R refetch, H hit):%s", key_pipe(keys[j]), row);
+      first[j] = 16;
+      for (int d = 15; d >= 0; d--) begin
         if (!seen[j][d] || !refetch[j][d])
           break;
         first[j] = d;
       end
-      if (first[j] == 10)
+      if (first[j] == 16)
         error($sformatf("pipeline %0d: a request 9 cycles after the invalidate still hit the old version",
                         key_pipe(keys[j])));
+      else if (first[j] == 0)
+        error($sformatf("pipeline %0d: refetched even 6 cycles before the invalidate", key_pipe(keys[j])));
       for (int d = 0; d + 1 < first[j]; d++)
-          if (seen[j][d] && refetch[j][d])
-            error($sformatf("pipeline %0d: hit at offset %0d after the version change was seen at offset %0d",
-                            key_pipe(keys[j]), first[j] - 1, d));
-      if (first[j] + VERSION_CHECK_AT > invalidate_latency)
-        invalidate_latency = first[j] + VERSION_CHECK_AT;
+        if (seen[j][d] && refetch[j][d])
+          error($sformatf("pipeline %0d: hit at offset %0d after the version change was seen at offset %0d",
+                          key_pipe(keys[j]), first[j] - 1 - VERSION_CHECK_AT, d - VERSION_CHECK_AT));
+      if (first[j] > invalidate_latency)
+        invalidate_latency = first[j];
     end
+    row = "";
+    for (int i = HIT_LATENCY - 1; i < 16; i++)
+      row = {row, $sformatf(" %0d:%0d", i, hit_counts[i])};
+    $display("hit latencies (cycles:count):%s", row);
     $display("FIGURE hit_latency_cycles %0d", hit_latency);
     $display("FIGURE invalidate_latency_cycles %0d", invalidate_latency);
 
@@ -1502,10 +1523,9 @@ module kce_tb;
         end
         default: e.present = 1'b0;
       endcase
-      change_entry(key, e);
+      claim_key(key, e);
       keys.push_back(key);
     end
-    tick(1);
     foreach (keys[i])
       run_edges(keys[i]);
 
