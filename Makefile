@@ -122,3 +122,10 @@ ci-place:
 
 clean-level:
 	rm -rf $(OUT)
+
+# ------------------------------------------------------------------
+# Top level, bench, CI and sign-off
+# ------------------------------------------------------------------
+
+include flow/kce_top/top.mk
+include flow/project.mk

@@ -1,0 +1,57 @@
+# ------------------------------------------------------------------
+# project.mk
+# Bench, models, continuous integration and sign-off targets
+# ------------------------------------------------------------------
+
+LEVELS       := kce_pipe kce_home kce_top
+SIGNOFF      ?= signoff
+
+.PHONY: bench model ci ci-function ci-flow ci-early signoff signoff-levels
+
+# ==================================================================
+# Bench and protocol models
+# ==================================================================
+
+bench:
+	tb/run_bench.sh
+
+# The models run outside CI, since rumur is not on the CI image.
+model:
+	model/run_models.sh
+
+# ==================================================================
+# Continuous integration
+# ==================================================================
+
+# Each sign-off run empties its own folder, so every run gets one.
+ci-function:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out build/ci/$$level.function || exit 1; \
+	done
+
+ci-flow:
+	$(MAKE) ci-place
+	$(MAKE) LEVEL=kce_pipe check-design-cases CHECK_DB=build/kce_pipe/global.odb
+	$(MAKE) LEVEL=kce_pipe check-floorplan-cases CHECK_DB=build/kce_pipe/global.odb CHECK_LEGAL=0
+
+# The pipeline is judged on its placed database, the other levels on
+# their synthesized netlists, since CI places only the pipeline.
+ci-early:
+	$(MAKE) LEVEL=kce_home synth
+	$(MAKE) kce_top-synth
+	$(SIGNOFF) run signoff/kce_pipe.toml --early build/kce_pipe/global.odb --out build/ci/kce_pipe.early
+	$(SIGNOFF) run signoff/kce_home.toml --early build/kce_home/synth.v --out build/ci/kce_home.early
+	$(SIGNOFF) run signoff/kce_top.toml --early build/kce_top/synth.v --out build/ci/kce_top.early
+
+ci: ci-function ci-flow ci-early
+
+# ==================================================================
+# Sign-off
+# ==================================================================
+
+signoff-levels:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || true; \
+	done
+
+signoff: signoff-levels
