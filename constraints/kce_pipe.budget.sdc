@@ -18,8 +18,13 @@ set outside [at_mean_arrival clk]
 
 # Requests leave the T1 register, pass the dispatch select and run up to 300 um from the lane strip.
 # Inside the partition: 322 ps.
-set_input_delay {*}$outside -max 600 [get_ports {req_valid req_port {req_slot[*]} {req_key[*]} {req_set[*]} {req_bucket[*]} {req_variant[*]} {req_vaddr[*]} req_addr_error {req_length[*]} {req_access[*]} {req_domain[*]}}]
-set_input_delay {*}$outside -min 20 [get_ports {req_valid req_port {req_slot[*]} {req_key[*]} {req_set[*]} {req_bucket[*]} {req_variant[*]} {req_vaddr[*]} req_addr_error {req_length[*]} {req_access[*]} {req_domain[*]}}]
+set_input_delay {*}$outside -max 600 [get_ports {req_valid req_port {req_slot[*]} {req_set[*]} {req_bucket[*]} req_addr_error}]
+set_input_delay {*}$outside -min 20 [get_ports {req_valid req_port {req_slot[*]} {req_set[*]} {req_bucket[*]} req_addr_error}]
+
+# The request's data fields also pass the enable tree of the 4:1 select, and the pipeline only registers them.
+# Inside the partition: 162 ps.
+set_input_delay {*}$outside -max 760 [get_ports {{req_key[*]} {req_variant[*]} {req_vaddr[*]} {req_length[*]} {req_access[*]} {req_domain[*]}}]
+set_input_delay {*}$outside -min 20 [get_ports {{req_key[*]} {req_variant[*]} {req_vaddr[*]} {req_length[*]} {req_access[*]} {req_domain[*]}}]
 
 # The credit returns to a counter in the lane strip, so the pipeline drives it from a register.
 # Inside the partition: 150 ps.
@@ -27,18 +32,18 @@ set_output_delay {*}$outside -max 772 [get_ports {req_credit}]
 set_output_delay {*}$outside -min 0 [get_ports {req_credit}]
 
 # Completion valid starts the E1 retire decision in the top, which returns on cpl_retire in the same cycle.
-# Inside the partition: 180 ps.
-set_output_delay {*}$outside -max 742 [get_ports {{cpl_valid[*]}}]
+# Inside the partition: 250 ps.
+set_output_delay {*}$outside -max 672 [get_ports {{cpl_valid[*]}}]
 set_output_delay {*}$outside -min 0 [get_ports {{cpl_valid[*]}}]
 
 # Completion data reaches the egress registers through the E1 select.
-# Inside the partition: 250 ps.
-set_output_delay {*}$outside -max 672 [get_ports {{cpl_status[*]} {cpl_haddr[*]}}]
+# Inside the partition: 362 ps.
+set_output_delay {*}$outside -max 560 [get_ports {{cpl_status[*]} {cpl_haddr[*]}}]
 set_output_delay {*}$outside -min 0 [get_ports {{cpl_status[*]} {cpl_haddr[*]}}]
 
 # The E1 retire decision returns from the lane strip and must clear slots and advance the head.
-# Inside the partition: 222 ps.
-set_input_delay {*}$outside -max 700 [get_ports {{cpl_retire[*]}}]
+# Inside the partition: 202 ps.
+set_input_delay {*}$outside -max 720 [get_ports {{cpl_retire[*]}}]
 set_input_delay {*}$outside -min 20 [get_ports {{cpl_retire[*]}}]
 
 # Captured by a home channel register next to the east edge, half way to the home.

@@ -284,16 +284,17 @@ foreach level {kce_pipe kce_home} {
 # (input: arrival at the pin; output: pin to the top's capture register),
 # the hold floor in ps, and the reason
 set budget(kce_pipe) {
-  {{req_valid req_port req_slot req_key req_set req_bucket req_variant
-    req_vaddr req_addr_error req_length req_access req_domain} input 600 20
+  {{req_valid req_port req_slot req_set req_bucket req_addr_error} input 600 20
    "Requests leave the T1 register, pass the dispatch select and run up to 300 um from the lane strip."}
+  {{req_key req_variant req_vaddr req_length req_access req_domain} input 760 20
+   "The request's data fields also pass the enable tree of the 4:1 select, and the pipeline only registers them."}
   {{req_credit} output 772 0
    "The credit returns to a counter in the lane strip, so the pipeline drives it from a register."}
-  {{cpl_valid} output 742 0
+  {{cpl_valid} output 672 0
    "Completion valid starts the E1 retire decision in the top, which returns on cpl_retire in the same cycle."}
-  {{cpl_status cpl_haddr} output 672 0
+  {{cpl_status cpl_haddr} output 560 0
    "Completion data reaches the egress registers through the E1 select."}
-  {{cpl_retire} input 700 20
+  {{cpl_retire} input 720 20
    "The E1 retire decision returns from the lane strip and must clear slots and advance the head."}
   {{fetch_valid fetch_key clear_done} output 300 0
    "Captured by a home channel register next to the east edge, half way to the home."}

@@ -31,6 +31,12 @@ yosys read_slang {*}$::env(RTL_FILES) {*}$::env(PARTITION_STUBS) --top kce_top \
   --blackboxed-module kce_pipe --blackboxed-module kce_home
 yosys hierarchy -check -top kce_top
 
+# The reset tree has one register for each partition, placed at its pin;
+# without keep, synthesis merges them into one that drives the whole die
+set stages {kce_top/w:u_reset.*_stage}
+yosys techmap {kce_top/c:$driver$u_reset.*_stage}
+yosys setattr -set keep 1 $stages {%ci1:+$_DFF_P_[Q]} $stages %d
+
 yosys chtype -map ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L
 
 # ==================================================================

@@ -167,3 +167,14 @@ kce_top-flat-timing: $(TOP_NETLIST) $(TOP_LIBS_SS) $(TOP_LIBS_FF)
 	$(TOP_FLAT_ENV) MODE=shift CORNER=SS LIB_FILES="$(TOP_LIBS_SS)" sta -exit -no_init $(TOP_FLOW)/flat_timing.tcl
 	$(TOP_FLAT_ENV) MODE=func  CORNER=FF LIB_FILES="$(TOP_LIBS_FF)" sta -exit -no_init $(TOP_FLOW)/flat_timing.tcl
 	$(TOP_FLAT_ENV) MODE=shift CORNER=FF LIB_FILES="$(TOP_LIBS_FF)" sta -exit -no_init $(TOP_FLOW)/flat_timing.tcl
+
+# ==================================================================
+# Budget check
+# ==================================================================
+
+# The top placed against the stand-ins, whose Liberty times each pin
+# exactly to its budget, so its slack shows whether the top keeps to
+# its own shares
+.PHONY: kce_top-budget-place
+kce_top-budget-place:
+	$(MAKE) TOP_BUILD=$(TOP_BUILD)/budget TOP_PIPE_ODB= TOP_HOME_ODB= $(TOP_BUILD)/budget/place.odb
