@@ -45,6 +45,17 @@ foreach macro [dict keys $macros] {
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# A partition past its clock tree step is timed with propagated clocks,
+# and its budgets count from the mean arrival at its registers
+set tree_built 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+set clock_tree_built $tree_built
+
 # write_timing_model would count a driving cell into every arc, so the
 # partition's own set_driving_cell is skipped while its constraints are read
 rename set_driving_cell set_driving_cell_skipped
@@ -53,6 +64,9 @@ read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename set_driving_cell_skipped set_driving_cell
 
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 set view $out/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $view
@@ -62,13 +76,6 @@ write_timing_model -library_name ${level}_$corner $view
 # the clock tree path, which an ideal clock at the top then subtracts
 # from every output arc. The top is timed with ideal clocks until its
 # own tree is built, so the path is set to zero here.
-set tree_built 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clkbuf* [$inst getName]]} {
-    set tree_built 1
-    break
-  }
-}
 if {!$tree_built} {
   set handle [open $view]
   set text [read $handle]
