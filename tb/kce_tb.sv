@@ -198,6 +198,7 @@ module kce_tb;
   int            transfers_total;
   int            responses_checked;
   int            stale_answers;
+  int            status_seen[8];
   int            request_stalls[LANES];
   int            command_stalls;
   int            host_rsp_stalls;
@@ -225,6 +226,9 @@ module kce_tb;
     $display("SUMMARY stalls: request lanes %0d %0d %0d %0d, commands %0d, host data %0d; most waiting per port %0d %0d; most host reads in flight %0d",
              request_stalls[0], request_stalls[1], request_stalls[2], request_stalls[3],
              command_stalls, host_rsp_stalls, max_outstanding[0], max_outstanding[1], u_host.max_in_flight);
+    $display("SUMMARY statuses OK %0d, KEY_INVALID %0d, VARIANT %0d, DOMAIN %0d, ACCESS %0d, BOUNDS %0d, ADDRESS %0d, other %0d",
+             status_seen[0], status_seen[1], status_seen[2], status_seen[3], status_seen[4], status_seen[5],
+             status_seen[6], status_seen[7]);
     $display("FIGURE cycles %0d", cycle);
     if (total == 0)
       $display("BENCH PASS");
@@ -392,6 +396,7 @@ module kce_tb;
     result_latency[o.serial] = cycle - o.accepted;
     result_status[o.serial]  = got.status;
     responses_checked++;
+    status_seen[got.status < 8 ? got.status : 7]++;
     if (got.status != STATUS_OK)
       count_errors++;
     if (got.tag != o.req.tag) begin
@@ -1558,6 +1563,9 @@ module kce_tb;
     for (int i = 0; i < 300; i++)
       void'(send(random_below(LANES), make_request(keys[random_below(keys.size())], random_intent())));
     wait_idle();
+    for (int code = 0; code <= 6; code++)
+      if (status_seen[code] == 0)
+        error($sformatf("no response with status %s", status_name(8'(code))));
     check_counters();
   endtask
 
@@ -1740,7 +1748,8 @@ module kce_tb;
   // Run
   // ================================================================
 
-  initial begin
+  initial begin : run
+    logic [23:0] key;
     clk                 = 1'b0;
     rst_n               = 1'b0;
     req_valid           = '0;
@@ -1785,6 +1794,8 @@ module kce_tb;
     command_stalls      = 0;
     host_rsp_stalls     = 0;
     max_outstanding     = '{0, 0};
+    for (int code = 0; code < 8; code++)
+      status_seen[code] = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_presenting[lane]   = 1'b0;
       lane_first_ready[lane]  = 0;
@@ -1816,8 +1827,11 @@ module kce_tb;
     // Power-on reset; the reset run keeps requests waiting through it
     if (test_name == "reset") begin
       lane_keep_valid = 1'b1;
-      for (int lane = 0; lane < LANES; lane++)
-        void'(send(lane, make_request(new_key(lane, 1), INTENT_OK)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        key = new_key(lane, 1);
+        void'(send(lane, make_request(key, INTENT_OK)));
+      end
+      send_command(OPCODE_INVALIDATE, key);
       send_command(8'h02, 24'd0);
     end
     apply_reset(RESET_MIN_CYCLES, test_name == "reset");
