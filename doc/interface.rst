@@ -210,9 +210,10 @@ complete when every cache of the engine has stopped using the key's old entry,
 at most 9 cycles after the command is accepted. A request accepted in the cycle
 in which the invalidate is complete, or later, returns the entry as read from
 host memory after the command was accepted. Each invalidate also forces later
-requests to other keys that share the key's version bucket (an 11-bit hash of
-the key index) to re-check their entries with the engine's backing cache, which
-changes their latency but not their responses.
+requests to other keys that share the key's version bucket to re-check their
+entries with the engine's backing cache, which changes their latency but not
+their responses. The bucket of key ``k`` is the 11-bit value
+``k[10:0] ^ k[21:11] ^ k[23:22]``, with ``k[23:22]`` in the two low bits.
 
 Without contention, a request accepted in cycle ``a`` is checked against the
 version state of the engine as it stands at the end of cycle ``a + 6``. A
@@ -274,7 +275,7 @@ Offset   Name                Access  Contents
 0x000C   ``TABLE_BASE_HI``   RW      table base bits 63:32
 0x0010   ``TX_REQUESTS``     RO      requests accepted on the transmit port
 0x0014   ``RX_REQUESTS``     RO      requests accepted on the receive port
-0x0018   ``INVALIDATES``     RO      invalidate commands accepted
+0x0018   ``INVALIDATES``     RO      commands accepted with opcode 0x01
 0x001C   ``BAD_COMMANDS``    RO      commands dropped for their opcode
 0x0020   ``HOST_READS``      RO      host reads issued
 0x0024   ``ERRORS``          RO      responses with a status other than ``OK``

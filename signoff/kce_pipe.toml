@@ -51,6 +51,14 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
 # ==================================================================
 # Scan
 # ==================================================================
