@@ -24,6 +24,39 @@ name = "shift"
 sdc  = ["constraints/kce_top.shift.sdc"]
 
 # ==================================================================
+# Port drive and load
+# ==================================================================
+
+# The specification gives no driver or load, so the packet engines are taken as a 4x buffer with 4 fF of wire.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# The specification's port budgets are for the functional mode; in scan shift the same delays are kept.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+# ==================================================================
+# Hardened partitions
+# ==================================================================
+
+[[macro]]
+name = "kce_pipe"
+lef  = "build/kce_top/views/kce_pipe.lef"
+gds  = "build/kce_pipe/final.gds"
+lib  = { slow = "build/kce_top/views/kce_pipe_SS.lib", typical = "build/kce_top/views/kce_pipe_TT.lib", fast = "build/kce_top/views/kce_pipe_FF.lib" }
+
+[[macro]]
+name = "kce_home"
+lef  = "build/kce_top/views/kce_home.lef"
+gds  = "build/kce_home/final.gds"
+lib  = { slow = "build/kce_top/views/kce_home_SS.lib", typical = "build/kce_top/views/kce_home_TT.lib", fast = "build/kce_top/views/kce_home_FF.lib" }
+
+# ==================================================================
 # Memories
 # ==================================================================
 
