@@ -25,7 +25,7 @@ export FLOW_DIR := flow
 
 OPENROAD_RUN  = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth outline floorplan power scan global place ci-place check-design check-design-cases check-floorplan check-floorplan-cases clean-level
+.PHONY: all synth outline floorplan power scan global place cts route finish abstract ci-place check-design check-design-cases check-floorplan check-floorplan-cases clean-level
 
 all: place
 
@@ -78,6 +78,31 @@ global: scan
 
 place: global
 	$(call stage,place,flow/place.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/global.stamp,$(OUT)/placed.odb,$(OPENROAD_RUN) flow/place.tcl)
+
+cts: place
+	$(call stage,cts,flow/cts.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/place.stamp,$(OUT)/cts.odb,$(OPENROAD_RUN) flow/cts.tcl)
+
+groute: cts
+	$(call stage,groute,flow/groute.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/cts.stamp,$(OUT)/groute.odb,$(OPENROAD_RUN) flow/groute.tcl)
+
+route: groute
+	$(call stage,route,flow/route.tcl $(FLOW_FILES),$(OUT)/groute.stamp,$(OUT)/routed.odb,$(OPENROAD_RUN) flow/route.tcl)
+
+# The layout is streamed by the kit's own KLayout script; the fakeram macros
+# have no layout, so their cells are allowed to stay empty.
+KLAYOUT      ?= klayout
+STREAM        = GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz \
+  -rd design_name=$(LEVEL) -rd in_def=$(OUT)/final.def \
+  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+  -rd seal_file= -rd out_file=$(OUT)/final.gds -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= \
+  -r $(FLOW_HOME)/util/def2stream.py
+
+finish: route
+	$(call stage,finish,flow/finish.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/route.stamp,$(OUT)/final.gds,{ $(OPENROAD_RUN) flow/finish.tcl && $(STREAM); })
+
+# Each timing view is written in a session of its own.
+abstract: finish
+	$(call stage,abstract,flow/abstract.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/finish.stamp,$(OUT)/$(LEVEL)_FF.lib,{ CORNER=none $(OPENROAD_RUN) flow/abstract.tcl && CORNER=SS $(OPENROAD_RUN) flow/abstract.tcl && CORNER=TT $(OPENROAD_RUN) flow/abstract.tcl && CORNER=FF $(OPENROAD_RUN) flow/abstract.tcl; })
 
 # ------------------------------------------------------------------
 # Checks

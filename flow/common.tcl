@@ -20,25 +20,57 @@ foreach macro $macro_cells {
   read_lef $platform/lef/$macro.lef
 }
 
-# Timing views at the slow corner
+# Timing views
+# Placement is timed at the slow corner alone, later stages at the slow and
+# fast corners, so hold is repaired where it binds.
+if {![info exists flow_corners]} { set flow_corners {SS} }
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
-  read_liberty $libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+proc read_corner_views {corner corner_args} {
+  global libs macro_cells
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$corner_args $libs/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_args $libs/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_args $libs/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_args $libs/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_args $libs/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  # The SRAMs have one typical view, read at every corner.
+  foreach macro $macro_cells {
+    read_liberty {*}$corner_args $libs/$macro.lib
+  }
 }
-foreach macro $macro_cells {
-  read_liberty $libs/$macro.lib
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    read_corner_views $corner [list -corner $corner]
+  }
+} else {
+  read_corner_views $flow_corners {}
 }
 
 # Cells kept out of repair
-# DFFHQx4 has no scan twin, and the scan stage alone places SDFH and ICG cells.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* ICG* DHL* DLL*}
+# DFFHQx4 has no scan twin, and the scan stage alone places scan flops and ICG
+# cells. Repair may still size a scan flop up within SDFH, for its clock-to-output.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDFL* ICG* DHL* DLL*}
 
 # Functional constraints of the level
 set sdc_func constraints/$level.func.sdc
+
+# Once the tree is built the port budgets count from the mean clock arrival,
+# which the constraints measure as they are read, so they are read after the
+# parasitics are estimated. From the tree on, scan_en is left free, so the
+# chains' shift paths get hold repair with the functional paths.
+set ::clock_tree_built 0
+proc read_constraints {} {
+  read_sdc $::sdc_func
+  if {$::clock_tree_built} {
+    unset_case_analysis [get_ports scan_en]
+
+    # scan_en switches only in shift, whose 10 ns period the shift
+    # constraints time, so here it keeps its hold checks alone.
+    set_false_path -setup -from [get_ports scan_en]
+  }
+}
 
 proc load_checkpoint {name} {
   global out
@@ -86,7 +118,7 @@ proc report_floorplan {file} {
 }
 
 # Slack, utilization and Vt mix of a placed design
-proc report_placement {file} {
+proc report_figures {file} {
   set cells 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -99,6 +131,10 @@ proc report_placement {file} {
   set report [open $file w]
   puts $report [format "%-20s %.1f" wns_ps [sta::worst_slack -max]]
   puts $report [format "%-20s %.1f" tns_ps [sta::total_negative_slack -max]]
+  if {$::clock_tree_built} {
+    puts $report [format "%-20s %.1f" hold_wns_ps [sta::worst_slack -min]]
+    puts $report [format "%-20s %.1f" hold_tns_ps [sta::total_negative_slack -min]]
+  }
   puts $report [format "%-20s %d" cells $cells]
   puts $report [format "%-20s %.1f" cell_area_um2 $cell_area]
   puts $report [format "%-20s %.1f" utilization_pct [expr {100.0 * $cell_area / $row_area}]]

@@ -9,9 +9,16 @@ read_sdc $sdc_func
 estimate_parasitics -placement
 
 # Repair
+# The resizer leaves a net held by case analysis alone, so scan_en is freed
+# while slew and load are repaired, and its enable tree is built here.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+# Setup repair
+repair_timing -setup -repair_tns 100 -verbose
 
 # Detailed placement
 set_placement_padding -global -left $place_padding -right $place_padding
@@ -31,6 +38,6 @@ report_checks {*}$path_report -group_path_count 5 -from [all_registers] -to [all
 report_checks {*}$path_report -group_path_count 3 -from [all_inputs] > $out/place_paths_inputs.rpt
 report_checks {*}$path_report -group_path_count 3 -to [all_outputs] > $out/place_paths_outputs.rpt
 report_floorplan $out/place_floorplan.rpt
-report_placement $out/place.rpt
+report_figures $out/place.rpt
 save_checkpoint placed
 save_image -width 800 $out/placed.png

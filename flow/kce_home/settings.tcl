@@ -32,7 +32,7 @@ set m5_offset         0.300
 set m6_offset         0.513
 
 # Scan
-set scan_chains       16
+set scan_chains       8
 set scan_chain_max    250
 
 # Placement
@@ -40,5 +40,9 @@ set place_density_margin 0.15
 set place_padding     0
 
 # Routing
+# Global-route capacity is reduced most on M2, where the cell pins crowd the
+# first tracks. The logic strip beside the SRAM columns is narrow, so the
+# reductions are smaller than the pipeline's.
 set min_routing_layer M2
 set max_routing_layer M6
+set layer_adjustments {M2 0.40 M3 0.30 M4 0.20 M5 0.15 M6 0.15}

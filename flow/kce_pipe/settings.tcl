@@ -41,5 +41,8 @@ set place_density_margin 0.15
 set place_padding     1
 
 # Routing
+# Global-route capacity is reduced most on M2, where the cell pins crowd the
+# first tracks, and least on M5 and M6 beside the supply straps.
 set min_routing_layer M2
 set max_routing_layer M6
+set layer_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20}

@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------
+# groute.tcl
+# Global route, repair on its parasitics and antennas
+# ------------------------------------------------------------------
+
+set flow_corners {SS FF}
+source $::env(FLOW_DIR)/common.tcl
+load_checkpoint cts
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+
+# Layer adjustments
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route
+# Congestion is allowed here so the stage can report it; any overflow still
+# fails the stage below, before the router's output reaches detailed routing.
+pin_access
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $out/groute_congestion.rpt
+
+# Repair on global-route parasitics
+# Cells moved by repair are legalised and their nets routed again.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement -max_displacement {200 40}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out/groute_congestion_repair.rpt
+check_placement -verbose
+
+# Antennas
+# The kit's technology view carries no antenna rules, so this is a check.
+set antenna_violations [check_antennas]
+puts "antenna violations: $antenna_violations"
+
+# Overflow
+set overflow 0
+foreach file [list $out/groute_congestion.rpt $out/groute_congestion_repair.rpt] {
+  if {![file exists $file]} continue
+  set handle [open $file]
+  set overflow [expr {max($overflow, [regexp -all -line {^violation type:} [read $handle]])}]
+  close $handle
+}
+
+# Reports
+global_connect
+check_supply_pins
+estimate_parasitics -global_routing
+set path_report {-format full_clock_expanded -fields {slew cap fanout} -digits 1}
+report_checks {*}$path_report -path_delay max -group_path_count 5 > $out/groute_paths.rpt
+report_checks {*}$path_report -path_delay min -group_path_count 5 > $out/groute_paths_hold.rpt
+report_figures $out/groute.rpt
+set report [open $out/groute.rpt a]
+puts $report [format "%-20s %d" overflow $overflow]
+puts $report [format "%-20s %d" antenna_violations $antenna_violations]
+close $report
+save_checkpoint groute
+if {$overflow} { error "global route left $overflow overflowing edges, see $out/groute_congestion*.rpt" }
