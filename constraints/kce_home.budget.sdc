@@ -56,9 +56,9 @@ set_input_delay {*}$outside -min 0 [get_ports {host_req_ready host_rsp_valid {ho
 set_output_delay {*}$outside -max 550 [get_ports {host_req_valid {host_req_addr[*]} {host_req_id[*]} host_rsp_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {host_req_valid {host_req_addr[*]} {host_req_id[*]} host_rsp_ready}]
 
-# Comes from the pipelined reset register of this partition.
-# Inside the partition: 722 ps.
-set_input_delay {*}$outside -max 200 [get_ports {rst_n}]
+# Comes from this partition's reset-tree register, which the top places beside the pin.
+# Inside the partition: 842 ps.
+set_input_delay {*}$outside -max 80 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 20 [get_ports {rst_n}]
 
 # Held by case analysis at the top, so the figure only sizes the enable tree.

@@ -61,9 +61,9 @@ set_input_delay {*}$outside -min 20 [get_ports {fill_valid {fill_key[*]} {fill_c
 set_output_delay {*}$outside -max 400 [get_ports {pipe_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {pipe_ready}]
 
-# Comes from the pipelined reset register of this partition.
-# Inside the partition: 722 ps.
-set_input_delay {*}$outside -max 200 [get_ports {rst_n}]
+# Comes from this partition's reset-tree register, which the top places beside the pin.
+# Inside the partition: 842 ps.
+set_input_delay {*}$outside -max 80 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 20 [get_ports {rst_n}]
 
 # Held by case analysis at the top, so the figure only sizes the enable tree.

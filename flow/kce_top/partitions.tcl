@@ -302,7 +302,8 @@ set budget(kce_pipe) {
     bcast_clear bcast_key bcast_bucket bcast_version} input 300 20
    "Driven by home channel registers that sit half way between the home and the pipeline."}
   {{pipe_ready} output 400 0 "Read by the top's port control."}
-  {{rst_n} input 200 20 "Comes from the pipelined reset register of this partition."}
+  {{rst_n} input 80 20
+   "Comes from this partition's reset-tree register, which the top places beside the pin."}
   {{scan_en} input 400 20 "Held by case analysis at the top, so the figure only sizes the enable tree."}
   {{scan_in} input 400 20 "Scan data from the die's south edge, with the shift period to spare."}
   {{scan_out} output 400 0 "Scan data to the die's south edge, with the shift period to spare."}
@@ -323,7 +324,8 @@ set budget(kce_home) {
    "The pins abut the die's host pins, so the specification's 520 ps and a port buffer are all the top adds."}
   {{host_req_valid host_req_addr host_req_id host_rsp_ready} output 550 0
    "The pins abut the die's host pins, so the specification's 520 ps and a port buffer are all the top adds."}
-  {{rst_n} input 200 20 "Comes from the pipelined reset register of this partition."}
+  {{rst_n} input 80 20
+   "Comes from this partition's reset-tree register, which the top places beside the pin."}
   {{scan_en} input 400 20 "Held by case analysis at the top, so the figure only sizes the enable tree."}
   {{scan_in} input 400 20 "Scan data from the die's south edge, with the shift period to spare."}
   {{scan_out} output 400 0 "Scan data to the die's south edge, with the shift period to spare."}
