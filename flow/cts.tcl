@@ -153,11 +153,17 @@ branch_latencies $root_gate
 # allowance is raised above the default.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
-# The kit's HB delay cells, kept out by the xp pattern, take hold repair with
-# about half the cells of plain buffers.
-unset_dont_use [get_lib_cells HB*]
+# A level may free the kit's HB delay cells, which the xp pattern keeps out,
+# for hold repair alone. They take about half the cells of plain buffers but
+# are slow enough at SS to break setup on paths shared with hold misses.
+if {![info exists hold_delay_cells]} { set hold_delay_cells {} }
+foreach pattern $hold_delay_cells {
+  unset_dont_use [get_lib_cells $pattern]
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
-set_dont_use [get_lib_cells HB*]
+foreach pattern $hold_delay_cells {
+  set_dont_use [get_lib_cells $pattern]
+}
 
 # Detailed placement
 set_placement_padding -global -left $place_padding -right $place_padding

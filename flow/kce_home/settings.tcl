@@ -39,6 +39,11 @@ set scan_chain_max    250
 set place_density_margin 0.15
 set place_padding     0
 
+# Clock tree
+# Hold misses at the inputs fill the narrow logic strip, so hold repair may
+# use the HB delay cells.
+set hold_delay_cells  {HB*}
+
 # Routing
 # Global-route capacity is reduced most on M2, where the cell pins crowd the
 # first tracks. The logic strip beside the SRAM columns is narrow, so the

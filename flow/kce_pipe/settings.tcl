@@ -45,4 +45,4 @@ set place_padding     1
 # first tracks, and least on M5 and M6 beside the supply straps.
 set min_routing_layer M2
 set max_routing_layer M6
-set layer_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20}
+set layer_adjustments {M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15}
