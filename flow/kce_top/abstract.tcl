@@ -67,9 +67,22 @@ rename set_driving_cell_skipped set_driving_cell
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# A routed partition is timed on its extracted parasitics, an earlier
+# one on placement estimates
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set view $out/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $view
+
+# Mean clock arrival at the partition's registers, from its clock pin,
+# which the top's clock tree balances against its own registers
+set handle [open $out/${level}_$corner.latency w]
+puts $handle [format %.1f [mean_clock_arrival clk]]
+close $handle
 
 # Before its clock tree is built, a partition's root clock gate drives
 # every flop directly, and the view takes that gate's delay (1.7 ns) as

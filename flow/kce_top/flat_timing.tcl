@@ -38,12 +38,16 @@ link_design kce_top
 # Parasitics
 # ==================================================================
 
-# Each level's extracted parasitics at this corner, a partition's once
-# for every copy
-set parasitics $::env(PARASITICS)
-set spef_files [list $parasitics/kce_top/parasitics/$corner.spef \
-  $parasitics/kce_pipe/parasitics/$corner.spef $parasitics/kce_home/parasitics/$corner.spef]
-set annotated [expr {[llength [lmap file $spef_files {expr {[file exists $file] ? $file : [continue]}}]] == 3}]
+# Each level's extracted parasitics, a partition's once for every copy.
+# The kit has one set of extraction rules, so a level's SPEF serves
+# every corner.
+set spef_files [list $::env(TOP_SPEF) $::env(PIPE_SPEF) $::env(HOME_SPEF)]
+set annotated 1
+foreach file $spef_files {
+  if {![file exists $file]} {
+    set annotated 0
+  }
+}
 if {$annotated} {
   lassign $spef_files top_spef pipe_spef home_spef
   read_spef $top_spef

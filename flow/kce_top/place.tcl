@@ -50,6 +50,69 @@ unset_case_analysis [get_ports scan_en]
 # Synthesis leaves one tie cell for each constant, across the die
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+# ==================================================================
+# Reset tree registers
+# ==================================================================
+
+# Each partition's reset register, with the inverter behind its QN, is
+# moved beside the partition's rst_n pin, outside its edge, so the pin
+# sees the 80 ps of its budget. The register's own input comes from the
+# synchronizer with the whole cycle to cross the die.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reset_offset [expr {round(1.5 * $dbu)}]
+foreach partition [$block getInsts] {
+  if {![[$partition getMaster] isBlock]} {
+    continue
+  }
+  set pin [$partition findITerm rst_n]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$partition getBBox]
+  set net [$pin getNet]
+  set chain {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "[$partition getName]/rst_n has no driving cell"
+    }
+    set cell [$driver getInst]
+    lappend chain $cell
+    set master [[$cell getMaster] getName]
+    if {[string match DFF* $master]} {
+      break
+    }
+    if {![regexp {^(INV|BUF)} $master] || [llength $chain] > 4} {
+      error "[$partition getName]/rst_n is driven through $master, not a reset register"
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+
+  # Outward from the pin's edge, the driving cell first
+  set step 0
+  foreach cell $chain {
+    set width [[$cell getMaster] getWidth]
+    if {abs($pin_x - [$box xMax]) < $dbu} {
+      set x [expr {$pin_x + $reset_offset + $step}]
+      set y $pin_y
+    } elseif {abs($pin_x - [$box xMin]) < $dbu} {
+      set x [expr {$pin_x - $reset_offset - $step - $width}]
+      set y $pin_y
+    } else {
+      set x [expr {$pin_x + $step}]
+      set y [expr {$pin_y - $reset_offset - [[$cell getMaster] getHeight]}]
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set step [expr {$step + $width + round(0.5 * $dbu)}]
+  }
+  puts "reset register of [$partition getName]: [lmap cell $chain {$cell getName}]"
+}
 estimate_parasitics -placement
 
 # ==================================================================

@@ -19,9 +19,24 @@ if {[info exists start_db]} {
   }
 }
 
+# Placement is timed at the slow corner alone, later stages at the slow
+# and fast corners, so hold is repaired where it binds
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib [concat $::env(LIB_FILES) $::env(PARTITION_LIBS)] {
-  read_liberty $lib
+if {![info exists flow_corners]} {
+  set flow_corners {SS}
+}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    foreach lib [concat $::env(LIB_FILES_$corner) $::env(PARTITION_LIBS_$corner)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  set corner [lindex $flow_corners 0]
+  foreach lib [concat $::env(LIB_FILES_$corner) $::env(PARTITION_LIBS_$corner)] {
+    read_liberty $lib
+  }
 }
 
 if {![info exists start_db]} {
