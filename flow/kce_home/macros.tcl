@@ -51,10 +51,24 @@ foreach macro [lrange $contexts 0 2] {
 
 # Inner column from the bottom, east edges aligned on the channel
 # Bottoms snap up here, so they stay clear of the macro below.
-set inner_right [expr {floor(($core_right - [width_of [lindex $contexts 0]]) / 0.054 + 1e-6) * 0.054 - $macro_channel}]
+set east_left [expr {floor(($core_right - [width_of [lindex $contexts 0]]) / 0.054 + 1e-6) * 0.054}]
+set inner_right [expr {$east_left - $macro_channel - $route_channel}]
 set bottom $core_bottom
 foreach macro [concat [lindex $contexts 3] $versions [lreverse $tags]] {
   set bottom [expr {ceil($bottom / 0.270 - 1e-6) * 0.270}]
   place_on_grid $macro [expr {$inner_right - [width_of $macro]}] $bottom
   set bottom [expr {$bottom + [height_of $macro] + $macro_gap}]
+}
+
+# Route channel
+# Rows are cut around the macros here, and the pieces left in the channel
+# between the columns are removed, so the channel carries wires only.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+set channel_left  [ord::microns_to_dbu $inner_right]
+set channel_right [ord::microns_to_dbu $east_left]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right} {
+    odb::dbRow_destroy $row
+  }
 }

@@ -9,12 +9,15 @@ set macro_cells       {fakeram_256x128 fakeram7_256x34 fakeram_256x64}
 
 # Floorplan
 # The macro halo is also the row cut-back, and channels between macro columns are twice it.
+# The route channel widens the channel between the SRAM columns and holds no rows: the
+# context read data and the fetch keys overflowed global route without it.
 set utilization       0.52
 set outline_height    257.04
 set core_margin       1.08
 set macro_halo        2.16
 set macro_channel     4.32
 set macro_gap         0.54
+set route_channel     8.64
 set tap_distance      25
 set row_min_width     1.08
 
