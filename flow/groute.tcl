@@ -19,6 +19,9 @@ foreach {layer adjustment} $layer_adjustments {
 # Global route
 # Congestion is allowed here so the stage can report it; any overflow still
 # fails the stage below, before the router's output reaches detailed routing.
+# The router writes a congestion report only when it overflows, so an old
+# one is removed first.
+file delete -force $out/groute_congestion.rpt $out/groute_congestion_repair.rpt
 pin_access
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $out/groute_congestion.rpt
