@@ -49,6 +49,14 @@ while {[trial_utilization [expr {$width - 0.054}]] <= $utilization} {
   set width [expr {$width - 0.054}]
 }
 
+# A whole column of row pieces can appear with one more site, so the step
+# below may come nearer the target from above.
+set wider [trial_utilization $width]
+set narrower [trial_utilization [expr {$width - 0.054}]]
+if {abs($narrower - $utilization) < abs($wider - $utilization)} {
+  set width [expr {$width - 0.054}]
+}
+
 set file [open $::env(OUTLINE) w]
 puts $file "# ------------------------------------------------------------------"
 puts $file "# [file tail $::env(OUTLINE)]"
