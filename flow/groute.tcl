@@ -29,11 +29,12 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 # Repair on global-route parasitics
 # Cells moved by repair are legalised and their nets routed again.
 # Setup repair here is slow and the misses left after the tree are port
-# budgets, so it works on the worst tenth of the endpoints only.
+# budgets, so it works on the worst tenth of the endpoints only. Hold stays
+# as the tree stage left it: buffers added here crowd the SRAM pins, and
+# their legalisation put 450 ps slews on the context write data.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 10 -max_passes 20
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 global_route -start_incremental
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement -max_displacement {200 40}

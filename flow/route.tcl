@@ -7,11 +7,10 @@ source $::env(FLOW_DIR)/common.tcl
 load_checkpoint groute
 
 # Detailed route
-# Signal wires stay between M2 and M6, and M1 serves only pin access.
+# Signal wires stay between M2 and M6 as the routing layers were set, and M1
+# serves only pin access.
 detailed_route \
   -output_drc $out/route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -droute_end_iter 64 \
   -verbose 1
 
