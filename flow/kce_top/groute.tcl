@@ -1,0 +1,76 @@
+# ------------------------------------------------------------------
+# groute.tcl
+# Global route and repair on its parasitics for kce_top
+# ------------------------------------------------------------------
+
+set flow_corners {SS FF}
+set start_db $::env(BUILD_DIR)/cts.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+set build $::env(BUILD_DIR)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# ==================================================================
+# Global route
+# ==================================================================
+
+# M2 to M4 carry the cell pins and the lane strip's dense logic; M7 is
+# the only free layer over the partitions
+foreach {layer adjustment} {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.10} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Congestion is allowed so the stage can report it; any overflow still
+# fails the stage, before detailed routing
+pin_access
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $build/groute_congestion.rpt
+
+# ==================================================================
+# Repair on global-route parasitics
+# ==================================================================
+
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+
+global_route -start_incremental
+detailed_placement -max_displacement {200 40}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/groute_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# The kit's technology view carries no antenna rules, so this is a check
+set antenna_violations [check_antennas]
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+set overflow 0
+foreach file [list $build/groute_congestion.rpt $build/groute_congestion_repair.rpt] {
+  if {[file exists $file]} {
+    set handle [open $file]
+    set overflow [expr {max($overflow, [regexp -all -line {^violation type:} [read $handle]])}]
+    close $handle
+  }
+}
+
+estimate_parasitics -global_routing
+set path_report {-format full_clock_expanded -fields {slew cap fanout} -digits 1}
+report_checks {*}$path_report -path_delay max -group_path_count 5 > $build/groute_paths.rpt
+report_checks {*}$path_report -path_delay min -group_path_count 5 > $build/groute_paths_hold.rpt
+source [file join [file dirname [info script]] figures.tcl]
+write_figures $build/groute.rpt [list overflow $overflow antenna_violations $antenna_violations]
+
+write_db $build/groute.odb
+if {$overflow} {
+  error "global route left $overflow overflowing edges, see $build/groute_congestion*.rpt"
+}
