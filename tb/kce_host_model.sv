@@ -172,6 +172,8 @@ module kce_host_model
     if (checking) begin
       if (key >= 0 && !table_h.requested.exists(key))
         error($sformatf("read of key %06h that no request has needed", key));
+      else if (key >= 0 && !table_h.requested_since_reset(key, cycle))
+        error($sformatf("read of key %06h that no request has needed since the last reset", key));
       check_generation(host_req_id[7:3]);
       if (presenting && !current.unknown && current.epoch == epoch && current.id == host_req_id)
         error($sformatf("read id %02h issued again while in flight", host_req_id));

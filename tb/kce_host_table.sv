@@ -24,6 +24,7 @@ package kce_host_table_pkg;
     int           invalidates[int][$];
     int           resets[$];
     bit           requested[int];
+    int           requested_at[int];
 
     function new(logic [63:0] seed_value);
       seed          = seed_value;
@@ -44,6 +45,20 @@ package kce_host_table_pkg;
             e = list[i].entry;
       end
       return e;
+    endfunction
+
+    // Cycle of the latest write of the value e, up to the given cycle
+    function int written_at(int key, entry_t e, int cycle);
+      int           found;
+      table_write_t list[$];
+      found = 0;
+      if (writes.exists(key)) begin
+        list = writes[key];
+        foreach (list[i])
+          if (list[i].cycle <= cycle && list[i].entry == e)
+            found = list[i].cycle;
+      end
+      return found;
     endfunction
 
     function entry_t current(int key);
@@ -92,6 +107,17 @@ package kce_host_table_pkg;
       return 1'b0;
     endfunction
 
+    function bit invalidated_between(int key, int first, int last);
+      int list[$];
+      if (invalidates.exists(key)) begin
+        list = invalidates[key];
+        foreach (list[i])
+          if (list[i] >= first && list[i] <= last)
+            return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     function int last_reset_at_or_before(int cycle);
       int found;
       found = 0;
@@ -99,6 +125,11 @@ package kce_host_table_pkg;
         if (resets[i] <= cycle && resets[i] > found)
           found = resets[i];
       return found;
+    endfunction
+
+    // Whether a request of the key was accepted since the last reset
+    function bit requested_since_reset(int key, int cycle);
+      return requested_at.exists(key) && requested_at[key] >= last_reset_at_or_before(cycle);
     endfunction
 
     // Latest invalidate of the key that is complete by the given cycle

@@ -211,6 +211,10 @@ module kce_tb;
 
   bit            key_used[int];
 
+  // Oldest entry that fits the latest response to each key on each port
+  int            pair_written[int];
+  int            pair_accepted[int];
+
   // ================================================================
   // Utilities
   // ================================================================
@@ -277,6 +281,8 @@ module kce_tb;
     count_invalidates = 0;
     count_bad         = 0;
     count_errors      = 0;
+    pair_written.delete();
+    pair_accepted.delete();
   endfunction
 
   function automatic void step_reset();
@@ -348,8 +354,10 @@ module kce_tb;
       count_tx++;
     else
       count_rx++;
-    if (o.req.address[63:48] == 16'd0)
-      table_h.requested[int'(o.req.key)] = 1'b1;
+    if (o.req.address[63:48] == 16'd0) begin
+      table_h.requested[int'(o.req.key)]    = 1'b1;
+      table_h.requested_at[int'(o.req.key)] = cycle;
+    end
     waiting = scoreboard[port].size();
     if (waiting > max_outstanding[port])
       max_outstanding[port] = waiting;
@@ -407,8 +415,44 @@ module kce_tb;
     if (!ref_model.check(o.req, o.accepted, cycle, got, reason, which))
       error($sformatf("key %06h tag %06h accepted cycle %0d on lane %0d: %s",
                       o.req.key, o.req.tag, o.accepted, o.lane, reason));
-    else if (ref_model.may_be_stale(int'(o.req.key), o.accepted, cycle))
-      stale_answers++;
+    else begin
+      if (ref_model.may_be_stale(int'(o.req.key), o.accepted, cycle))
+        stale_answers++;
+      match_pair(port, o, got);
+    end
+  endfunction
+
+  // Of two requests to one key on one port, the later one is not answered
+  // from an older entry, unless an invalidate of the key is accepted between them
+  function automatic void match_pair(int port, outstanding_t o, response_t got);
+    entry_list_t allowed;
+    int          written;
+    int          oldest;
+    int          oldest_after;
+    int          id;
+    int          key;
+    key          = int'(o.req.key);
+    id           = port * (1 << 24) + key;
+    oldest       = -1;
+    oldest_after = -1;
+    allowed      = ref_model.allowed_entries(key, o.accepted, cycle);
+    foreach (allowed[i])
+      if (kce_ref_model::respond(allowed[i], o.req) == got) begin
+        written = table_h.written_at(key, allowed[i], cycle);
+        if (oldest < 0 || written < oldest)
+          oldest = written;
+        if (pair_written.exists(id) && written >= pair_written[id] && (oldest_after < 0 || written < oldest_after))
+          oldest_after = written;
+      end
+    if (pair_accepted.exists(id) && !table_h.invalidated_between(key, pair_accepted[id], o.accepted)) begin
+      if (oldest_after < 0)
+        error($sformatf("port %0d key %06h: request accepted at cycle %0d answered from an older entry than the one accepted at %0d",
+                        port, o.req.key, o.accepted, pair_accepted[id]));
+      else
+        oldest = oldest_after;
+    end
+    pair_written[id]  = oldest;
+    pair_accepted[id] = o.accepted;
   endfunction
 
   task step_responses();
@@ -582,6 +626,24 @@ module kce_tb;
       error($sformatf("key %06h claimed after use", key));
     key_used[int'(key)] = 1'b1;
     table_h.set_initial(int'(key), e);
+  endfunction
+
+  // Unused keys of the first key's bucket and pipeline, with present entries
+  function automatic void bucket_group(logic [23:0] first, int size, ref logic [23:0] group[$]);
+    logic [10:0] step;
+    logic [23:0] key;
+    group.push_back(first);
+    for (int tries = 0; tries < 100000 && group.size() < size; tries++) begin
+      step = 11'(1 + random_below(2047));
+      key  = first ^ {2'b00, step, step};
+      if (key_pipe(key) == key_pipe(first) && key_bucket(key) == key_bucket(first) &&
+          !key_used.exists(int'(key))) begin
+        claim_key(key, fresh_entry(key, 1'b1));
+        group.push_back(key);
+      end
+    end
+    if (group.size() < size)
+      error($sformatf("only %0d keys found in the bucket of key %06h", group.size(), first));
   endfunction
 
   function automatic logic [15:0] random_length();
@@ -880,6 +942,9 @@ module kce_tb;
     if (spread) begin
       $display("FIGURE load_start_ns %0.3f", edge_ns(first_cycle));
       $display("FIGURE load_end_ns %0.3f", edge_ns(last_cycle));
+      if (real'(last_count - first_count) < 0.99 * real'(4 * (last_cycle - first_cycle)))
+        error($sformatf("%0d responses in %0d cycles on cached keys of four pipelines, below four a cycle",
+                        last_count - first_count, last_cycle - first_cycle));
     end
     wait_idle();
   endtask
@@ -988,84 +1053,101 @@ module kce_tb;
     logic [23:0] key;
     logic [23:0] changed;
 
-    // Four keys of one bucket, one on each pipeline, and the key that is
-    // invalidated. Each measured key is the oldest request of its port, so
-    // a refetch elsewhere cannot delay it.
-    changed = new_key(0, 1);
-    for (int j = 0; j < 4; j++) begin
-      keys[j] = changed ^ bucket_step(j);
-      claim_key(keys[j], fresh_entry(keys[j], 1'b1));
-    end
-    hit_latency = 0;
+    hit_latency        = 0;
+    invalidate_latency = 0;
     for (int i = 0; i < 16; i++)
       hit_counts[i] = 0;
-    for (int j = 0; j < 4; j++)
-      for (int d = 0; d < 16; d++) begin
-        refetch[j][d] = 1'b0;
-        seen[j][d]    = 1'b0;
-      end
 
-    // Offsets -6 to 9: a request accepted at a is checked at the end of a + 6
-    for (int d = -VERSION_CHECK_AT; d < 10; d++)
-      for (int half = 0; half < 2; half++) begin
-        for (int pass = 0; pass < 2; pass++) begin
-          serial[0] = send(0, make_request(keys[2 * half], INTENT_OK));
-          serial[1] = send(2, make_request(keys[2 * half + 1], INTENT_OK));
-          serial[2] = send(1, make_request(changed, INTENT_OK));
+    // Two sweeps, the second on the complement of the first key's bucket
+    for (int round = 0; round < 2; round++) begin
+      // Four keys of one bucket, one on each pipeline, and the key that is
+      // invalidated. Each measured key is the oldest request of its port, so
+      // a refetch elsewhere cannot delay it.
+      if (round == 0)
+        changed = new_key(0, 1);
+      else begin
+        changed = changed ^ 24'h0007FF;
+        claim_key(changed, fresh_entry(changed, 1'b1));
+      end
+      for (int j = 0; j < 4; j++) begin
+        keys[j] = changed ^ bucket_step(j);
+        claim_key(keys[j], fresh_entry(keys[j], 1'b1));
+      end
+      for (int j = 0; j < 4; j++)
+        for (int d = 0; d < 16; d++) begin
+          refetch[j][d] = 1'b0;
+          seen[j][d]    = 1'b0;
+        end
+
+      // Offsets -6 to 9: a request accepted at a is checked at the end of a + 6
+      for (int d = -VERSION_CHECK_AT; d < 10; d++)
+        for (int half = 0; half < 2; half++) begin
+          for (int pass = 0; pass < 2; pass++) begin
+            serial[0] = send(0, make_request(keys[2 * half], INTENT_OK));
+            serial[1] = send(2, make_request(keys[2 * half + 1], INTENT_OK));
+            serial[2] = send(1, make_request(changed, INTENT_OK));
+            wait_idle();
+          end
+          for (int j = 0; j < 2; j++) begin
+            latency = result_latency[serial[j]];
+            hit_counts[latency < 15 ? latency : 15]++;
+            if (latency > hit_latency)
+              hit_latency = latency;
+          end
+          tick((d % 2 == 0) ? 40 : 4);
+          change_entry(changed, fresh_entry(changed, 1'b1));
+          command_at = cycle + 2 + VERSION_CHECK_AT;
+          send_command(OPCODE_INVALIDATE, changed, command_at);
+          serial[0] = send(0, make_request(keys[2 * half], INTENT_OK), command_at + d);
+          serial[1] = send(2, make_request(keys[2 * half + 1], INTENT_OK), command_at + d);
+          serial[2] = send(1, make_request(changed, INTENT_OK), command_at + d);
           wait_idle();
-        end
-        for (int j = 0; j < 2; j++) begin
-          latency = result_latency[serial[j]];
-          hit_counts[latency < 15 ? latency : 15]++;
-          if (latency > hit_latency)
-            hit_latency = latency;
-        end
-        tick((d % 2 == 0) ? 40 : 4);
-        change_entry(changed, fresh_entry(changed, 1'b1));
-        command_at = cycle + 2 + VERSION_CHECK_AT;
-        send_command(OPCODE_INVALIDATE, changed, command_at);
-        serial[0] = send(0, make_request(keys[2 * half], INTENT_OK), command_at + d);
-        serial[1] = send(2, make_request(keys[2 * half + 1], INTENT_OK), command_at + d);
-        serial[2] = send(1, make_request(changed, INTENT_OK), command_at + d);
-        wait_idle();
-        for (int i = 0; i < 2; i++) begin
-          offset  = result_accepted[serial[i]] - last_command_cycle;
-          latency = result_latency[serial[i]];
-          if (offset != d)
-            $display("note: pipeline %0d request at offset %0d, planned %0d", 2 * half + i, offset, d);
-          if (offset >= -VERSION_CHECK_AT && offset < 10) begin
-            seen[2 * half + i][offset + VERSION_CHECK_AT]    = 1'b1;
-            refetch[2 * half + i][offset + VERSION_CHECK_AT] = latency > HIT_LATENCY + 2;
+          for (int i = 0; i < 2; i++) begin
+            offset  = result_accepted[serial[i]] - last_command_cycle;
+            latency = result_latency[serial[i]];
+            if (offset != d)
+              $display("note: pipeline %0d request at offset %0d, planned %0d", 2 * half + i, offset, d);
+            if (offset >= -VERSION_CHECK_AT && offset < 10) begin
+              seen[2 * half + i][offset + VERSION_CHECK_AT]    = 1'b1;
+              refetch[2 * half + i][offset + VERSION_CHECK_AT] = latency > HIT_LATENCY + 2;
+            end
           end
         end
+
+      // Offset from which every request of a pipeline was refetched; the
+      // replica of that pipeline was written at the end of command + offset + 6
+      for (int j = 0; j < 4; j++) begin
+        row = "";
+        for (int d = 0; d < 16; d++)
+          row = {row, !seen[j][d] ? " ?" : refetch[j][d] ? " R" : " H"};
+        $display("invalidate sweep, pipeline %0d (offsets -6..9, R refetch, H hit):%s", key_pipe(keys[j]), row);
+        first[j] = 16;
+        for (int d = 15; d >= 0; d--) begin
+          if (!seen[j][d] || !refetch[j][d])
+            break;
+          first[j] = d;
+        end
+        if (first[j] == 16)
+          error($sformatf("pipeline %0d: a request 9 cycles after the invalidate still hit the old version",
+                          key_pipe(keys[j])));
+        else if (first[j] == 0)
+          error($sformatf("pipeline %0d: refetched even 6 cycles before the invalidate", key_pipe(keys[j])));
+        for (int d = 0; d + 1 < first[j]; d++)
+          if (seen[j][d] && refetch[j][d])
+            error($sformatf("pipeline %0d: hit at offset %0d after the version change was seen at offset %0d",
+                            key_pipe(keys[j]), first[j] - 1 - VERSION_CHECK_AT, d - VERSION_CHECK_AT));
+        if (first[j] > invalidate_latency)
+          invalidate_latency = first[j];
       end
 
-    // Offset from which every request of a pipeline was refetched; the
-    // replica of that pipeline was written at the end of command + offset + 6
-    invalidate_latency = 0;
-    for (int j = 0; j < 4; j++) begin
-      row = "";
-      for (int d = 0; d < 16; d++)
-        row = {row, !seen[j][d] ? " ?" : refetch[j][d] ? " R" : " H"};
-      $display("invalidate sweep, pipeline %0d (offsets -6..9, R refetch, H hit):%s", key_pipe(keys[j]), row);
-      first[j] = 16;
-      for (int d = 15; d >= 0; d--) begin
-        if (!seen[j][d] || !refetch[j][d])
-          break;
-        first[j] = d;
-      end
-      if (first[j] == 16)
-        error($sformatf("pipeline %0d: a request 9 cycles after the invalidate still hit the old version",
-                        key_pipe(keys[j])));
-      else if (first[j] == 0)
-        error($sformatf("pipeline %0d: refetched even 6 cycles before the invalidate", key_pipe(keys[j])));
-      for (int d = 0; d + 1 < first[j]; d++)
-        if (seen[j][d] && refetch[j][d])
-          error($sformatf("pipeline %0d: hit at offset %0d after the version change was seen at offset %0d",
-                          key_pipe(keys[j]), first[j] - 1 - VERSION_CHECK_AT, d - VERSION_CHECK_AT));
-      if (first[j] > invalidate_latency)
-        invalidate_latency = first[j];
+      // One version change of the engine reaches every pipeline at one offset
+      for (int j = 1; j < 4; j++)
+        if (first[j] != first[0])
+          error($sformatf("bucket %03h: pipeline %0d refetches from offset %0d, pipeline %0d from offset %0d",
+                          key_bucket(changed), key_pipe(keys[j]), first[j] - VERSION_CHECK_AT,
+                          key_pipe(keys[0]), first[0] - VERSION_CHECK_AT));
     end
+
     row = "";
     for (int i = HIT_LATENCY - 1; i < 16; i++)
       row = {row, $sformatf(" %0d:%0d", i, hit_counts[i])};
@@ -1154,6 +1236,63 @@ module kce_tb;
     access_all({keys, victim});
   endtask
 
+  // Bucket mates invalidated while fetches and host data keep the engine busy.
+  // The first request to each key afterwards re-checks its entry, so it is
+  // slower than a hit, and the engine still holds the entry, so no host read.
+  task automatic recheck_under_load(logic [23:0] keys[$]);
+    logic [23:0] mate;
+    int          serial;
+    int          reads[$];
+    bit          listed;
+    foreach (keys[i])
+      reads.push_back(host_reads_of(keys[i]));
+    for (int i = 0; i < 32; i++)
+      void'(send(i % LANES, make_request(new_key(i % 4, 1), INTENT_OK)));
+    tick(6);
+    foreach (keys[i]) begin
+      mate   = keys[i] ^ bucket_step(1 + i % 3);
+      listed = 1'b0;
+      foreach (keys[j])
+        listed |= (keys[j] == mate);
+      if (!listed) begin
+        key_used[int'(mate)] = 1'b1;
+        send_command(OPCODE_INVALIDATE, mate);
+      end
+    end
+    wait_idle();
+    tick(INVALIDATE_CYCLES);
+    foreach (keys[i]) begin
+      serial = send(random_below(LANES), make_request(keys[i], INTENT_OK));
+      wait_idle();
+      if (result_latency[serial] <= HIT_LATENCY)
+        error($sformatf("key %06h answered in %0d cycles after an invalidate of its bucket, without a re-check",
+                        keys[i], result_latency[serial]));
+      if (host_reads_of(keys[i]) != reads[i])
+        error($sformatf("key %06h read from the host again after an invalidate of another key of its bucket",
+                        keys[i]));
+    end
+  endtask
+
+  // 256 invalidates of one bucket on one pipeline, the first 32 of them to
+  // changed keys. The bucket's version comes back to its value at the fills,
+  // so only each key's own invalidate keeps its old entry from being used.
+  task automatic revoked_burst(int pipe);
+    logic [23:0] group[$];
+    bucket_group(new_key(pipe, 1), 34, group);
+    access_all(group[0:31], 2);
+    for (int i = 0; i < 32; i++)
+      change_entry(group[i], fresh_entry(group[i], 1'b1));
+    for (int i = 0; i < 256; i++)
+      if (i < 32)
+        send_command(OPCODE_INVALIDATE, group[i], 0, 32'(random64()));
+      else
+        send_command(OPCODE_INVALIDATE, group[32 + i % 2], 0, 32'(i));
+    wait_commands(4000);
+    tick(INVALIDATE_CYCLES + 1);
+    access_all(group[0:31]);
+    access_all(group);
+  endtask
+
   task automatic test_invalidate();
     logic [23:0] keys[$];
     logic [23:0] key;
@@ -1166,6 +1305,7 @@ module kce_tb;
     for (int i = 0; i < 8; i++)
       keys.push_back(new_key(i % 4, 1));
     access_all(keys, 2);
+    recheck_under_load(keys);
 
     // Changed entries, requests around and after completion
     for (int it = 0; it < 16; it++) begin
@@ -1218,6 +1358,8 @@ module kce_tb;
     void'(send(2, make_request(revoked, INTENT_OK)));
     wait_idle();
     access_all('{revoked, others[0], others[1], others[2], others[3]});
+    for (int pipe = 0; pipe < 4; pipe++)
+      revoked_burst(pipe);
 
     // Invalidate with the key's host read in flight: two reads of one address
     u_host.hold = 1'b1;
@@ -1260,6 +1402,27 @@ module kce_tb;
   // ================================================================
   // Ordering, lanes, back-pressure and host behaviour
   // ================================================================
+
+  // Seven misses of one pipeline held at the host, then the same keys changed,
+  // invalidated and missed again
+  task automatic held_misses(int pipe);
+    logic [23:0] keys[$];
+    u_host.hold = 1'b1;
+    for (int i = 0; i < 7; i++) begin
+      keys.push_back(new_key(pipe, 1));
+      void'(send(i % LANES, make_request(keys[i], INTENT_OK)));
+    end
+    tick(40);
+    u_host.hold = 1'b0;
+    wait_idle();
+    foreach (keys[i]) begin
+      change_entry(keys[i], fresh_entry(keys[i], 1'b1));
+      send_command(OPCODE_INVALIDATE, keys[i]);
+    end
+    wait_commands();
+    tick(INVALIDATE_CYCLES);
+    access_all(keys, 2);
+  endtask
 
   task automatic test_order();
     logic [23:0] hot[$];
@@ -1358,6 +1521,9 @@ module kce_tb;
       access_all(home, 2);
     end
 
+    for (int pipe = 0; pipe < 4; pipe++)
+      held_misses(pipe);
+
     // Full replay buffer, then two accesses to a missing key one cycle apart
     u_host.hold = 1'b1;
     for (int i = 0; i < 7; i++)
@@ -1385,18 +1551,29 @@ module kce_tb;
     u_host.ready_percent = 0;
     tick(40);
     answered = u_host.unknown_answers;
+    if (u_host.in_flight(u_host.epoch) != 0)
+      error("host reads still in flight before the unknown-identifier check");
     if (u_host.generation_known(generation)) begin
-      u_host.answer_unknown({generation, 3'd5});
+      for (int entry = 0; entry < HOST_READS_MAX; entry++)
+        u_host.answer_unknown({generation, 3'(entry)});
       u_host.answer_unknown({generation ^ 5'h10, 3'd1});
       u_host.answer_unknown({generation + 5'd1, 3'd0});
-      tick(40);
-      if (u_host.unknown_answers != answered + 3)
+      tick(60);
+      if (u_host.unknown_answers != answered + HOST_READS_MAX + 2)
         error("host data with an unknown identifier was not accepted");
     end else
       error("no host read seen before the unknown-identifier check");
     u_host.ready_percent = 100;
     for (int i = 0; i < 8; i++)
       void'(send(i % LANES, make_request(new_key(i % 4, 1), INTENT_OK)));
+    foreach (twice[i])
+      void'(send(i % LANES, make_request(twice[i], INTENT_OK)));
+    for (int i = 0; i < 2; i++) begin
+      key = i ? 24'hFFFFFF : 24'h000000;
+      if (!key_used.exists(int'(key)))
+        claim_key(key, fresh_entry(key, 1'b1));
+      void'(send(i, make_request(key, INTENT_OK)));
+    end
     wait_idle();
     check_counters();
   endtask
@@ -1486,10 +1663,79 @@ module kce_tb;
     end
   endtask
 
+  // Keys that differ in one bit of 23:8 and in the same bit of 7:0 share
+  // their hash, so each pair lands on one pipeline and in one hashed set
+  task automatic hash_pairs();
+    logic [23:0] first[$];
+    logic [23:0] second[$];
+    logic [23:0] key;
+    logic [23:0] mate;
+    for (int b = 8; b < 24; b++)
+      for (int value = 0; value < 2; value++) begin
+        for (int tries = 0; tries < 1000; tries++) begin
+          key    = 24'(random_below(1 << 24));
+          key[b] = value[0];
+          mate   = key ^ (24'd1 << b) ^ (24'd1 << (b % 8));
+          if (!key_used.exists(int'(key)) && !key_used.exists(int'(mate)))
+            break;
+        end
+        claim_key(key, fresh_entry(key, 1'b1));
+        claim_key(mate, fresh_entry(mate, 1'b1));
+        first.push_back(key);
+        second.push_back(mate);
+      end
+    access_all(first);
+    access_all(second);
+    access_all({first, second});
+  endtask
+
+  // Four keys on each of the hash values h to h ^ 3, re-checked with the
+  // backing cache after invalidates of their bucket mates
+  task automatic hash_groups();
+    logic [23:0] base;
+    logic [23:0] group[$];
+    logic [23:0] key;
+    bit          free;
+    for (int tries = 0; tries < 1000; tries++) begin
+      base = 24'(random_below(1 << 24));
+      free = 1'b1;
+      for (int g = 0; g < 4; g++)
+        for (int i = 0; i < 4; i++)
+          free &= !key_used.exists(int'(base ^ 24'(g) ^ (24'(i) * 24'h010100)));
+      if (free)
+        break;
+    end
+    for (int i = 0; i < 4; i++)
+      for (int g = 0; g < 4; g++) begin
+        key = base ^ 24'(g) ^ (24'(i) * 24'h010100);
+        claim_key(key, fresh_entry(key, 1'b1));
+        group.push_back(key);
+      end
+    access_all(group, 2);
+    foreach (group[i]) begin
+      key = group[i] ^ bucket_step(1 + i % 3);
+      key_used[int'(key)] = 1'b1;
+      send_command(OPCODE_INVALIDATE, key);
+    end
+    wait_commands();
+    tick(INVALIDATE_CYCLES);
+    access_all(group, 2);
+  endtask
+
   task automatic test_status();
     entry_t      e;
     logic [23:0] key;
     logic [23:0] keys[$];
+
+    // Key indices at both ends of the range, first in empty caches
+    for (int i = 0; i < 16; i++) begin
+      keys.push_back(24'(i));
+      keys.push_back(24'hFFFFFF ^ 24'(i));
+    end
+    foreach (keys[i])
+      claim_key(keys[i], fresh_entry(keys[i], 1'b1));
+    access_all(keys, 2);
+    keys.delete();
 
     // Entries at the corners of the context fields
     for (int kind = 0; kind < 9; kind++) begin
@@ -1533,6 +1779,8 @@ module kce_tb;
     end
     foreach (keys[i])
       run_edges(keys[i]);
+    hash_pairs();
+    hash_groups();
 
     // A request with status ADDRESS does not look up its key
     key = new_key(2, 1);
@@ -1652,6 +1900,7 @@ module kce_tb;
   // ================================================================
 
   task automatic test_reset();
+    logic [23:0] key;
     logic [23:0] old_keys[4];
     logic [23:0] new_keys[4];
     logic [23:0] warm[$];
@@ -1727,6 +1976,17 @@ module kce_tb;
     wait_idle();
     u_host.in_order = 1'b0;
 
+    // A reset in each cycle of a miss, from the request to its host read
+    for (int offset = 0; offset < 24; offset++) begin
+      while (cycle + 1 < reset_fall + RESET_SPACING)
+        tick(1);
+      void'(send(offset % LANES, make_request(new_key(offset % 4, 1), INTENT_OK)));
+      tick(offset);
+      apply_reset(RESET_MIN_CYCLES);
+    end
+    open_checks();
+    access_all(warm, 2);
+
     // Random traffic, a reset while it runs, and traffic again
     set_host(2, 40, 80, 80);
     set_pressure(80, 10);
@@ -1740,6 +2000,14 @@ module kce_tb;
     set_host(4, 4, 100, 100);
     wait_idle();
     open_checks();
+
+    // Keys that share bits 23:8 with a key cached before the reset
+    for (int low = 0; low < 256; low++) begin
+      key = {warm[0][23:8], 8'(low)};
+      key_used[int'(key)] = 1'b1;
+      void'(send(low % LANES, make_request(key, INTENT_OK)));
+    end
+    wait_idle();
     access_all(warm, 2);
     check_counters();
   endtask
