@@ -47,14 +47,16 @@ read_dbs="${db[kce_pipe]} ${db[kce_home]} ${db[kce_top]}"
 
 # Bench build
 # The build takes minutes, so it is kept while its sources are unchanged.
+# Synthesis names most cells and nets with a leading underscore, which
+# Verilator leaves out of a trace unless told.
 sources=("$cells" "$out/kce_pipe.v" "$out/kce_home.v" "$out/kce_top.v" rtl/models/fake*.sv rtl/kce_pkg.sv
   tb/kce_tb_pkg.sv tb/kce_host_table.sv tb/kce_ref_model.sv tb/kce_host_model.sv tb/kce_tb.sv checks/power_trace_tb.sv)
-stamp=$(cat "${sources[@]}" | sha256sum | cut -c1-32)
+stamp=$({ cat "${sources[@]}"; sed -n '/^  timeout 3000 verilator/,/^    "\${sources/p' "$0"; } | sha256sum | cut -c1-32)
 if [ ! -x "$out/obj/power_tb" ] || [ "$(cat "$out/build.stamp" 2>/dev/null)" != "$stamp" ]; then
   rm -f "$out/build.stamp"
   echo "power: building the gate-level bench, log in $out/build.log"
   timeout 3000 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module power_trace_tb --trace-saif --Mdir "$out/obj" -o power_tb -j 4 --build-jobs 4 \
+    --top-module power_trace_tb --trace-saif --trace-underscore --Mdir "$out/obj" -o power_tb -j 4 --build-jobs 4 \
     "${sources[@]}" > "$out/build.log" 2>&1 || fail_both "gate-level bench does not build, see $out/build.log"
   echo "$stamp" > "$out/build.stamp"
 fi

@@ -53,7 +53,7 @@ puts [format "FIGURE annotated_pct %.2f" [expr {100.0 * $annotated / max(1, $ann
 # Standard-cell power
 # report_power puts the SRAMs under Macro; a partition seen from the top
 # has no view here and adds nothing.
-with_output_to_variable power_report { report_power }
+with_output_to_variable power_report { report_power -digits 6 }
 puts $power_report
 if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> total]
     || ![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> macro]

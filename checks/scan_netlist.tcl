@@ -105,7 +105,36 @@ set handle [open $out/$level.gates w]
 puts $handle [join $gates \n]
 close $handle
 
+# Chain groups
+# Chains are balanced within each level, so each scan input is traced
+# through buffers to the partition or the level whose chain it feeds.
+proc chain_group {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return [$inst getName] }
+    if {[string match SDF* [$master getName]]} { return own }
+    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return [chain_group [$output getNet]] }
+      }
+    }
+  }
+  return none
+}
+set groups {}
+set group_ids {}
+for {set chain 0} {[set bterm [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+  set group [expr {[$bterm getNet] eq "NULL" ? "none" : [chain_group [$bterm getNet]]}]
+  if {$group ni $groups} { lappend groups $group }
+  lappend group_ids [lsearch $groups $group]
+}
+
 set table [open $out/$level.gates.svh w]
+puts $table "localparam int GROUPS = [llength $groups];"
+puts $table "int chain_group \[[llength $group_ids]\] = '{[join $group_ids {, }]};"
+puts $table "string group_name \[[llength $groups]\] = '{\"[join $groups {", "}]\"};"
 puts $table "localparam int GATES = [llength $paths];"
 puts $table "localparam int SCAN_FLOPS = $flops;"
 puts $table "int gate_edges \[GATES > 0 ? GATES : 1\];"

@@ -98,10 +98,21 @@ module scan_shift_tb;
       end
     end
 
-    // Balance: the shortest chain is held to 95% of the longest
-    if (longest > 0 && shortest * 100 < longest * 95) begin
-      $display("FAIL: chains range from %0d to %0d flops", shortest, longest);
-      failures++;
+    // Balance within each level's chains
+    for (int g = 0; g < GROUPS; g++) begin
+      int low;
+      int high;
+      low  = CYCLES;
+      high = 0;
+      for (int c = 0; c < CHAINS; c++) begin
+        if (chain_group[c] != g || lengths[c] < 0) continue;
+        low  = lengths[c] < low ? lengths[c] : low;
+        high = lengths[c] > high ? lengths[c] : high;
+      end
+      if (high > 0 && high - low > 1) begin
+        $display("FAIL: chains of %s range from %0d to %0d flops", group_name[g], low, high);
+        failures++;
+      end
     end
     if (total != SCAN_FLOPS) begin
       $display("FAIL: the chains hold %0d flops, the netlist has %0d scan flops", total, SCAN_FLOPS);
