@@ -83,7 +83,7 @@ arrays, every ready output (``tx_reqN_ready``, ``rx_reqN_ready``,
 Item                                    Value
 ======================================  ======================================
 Minimum reset length (``rst_n`` low)    8 cycles
-Ready and valid outputs low, at latest  3 cycles after ``rst_n`` falls
+Ready and valid outputs low, at latest  4 cycles after ``rst_n`` falls
 Ready outputs high again, at latest     300 cycles after ``rst_n`` rises
 Minimum time from one reset to the next 300 cycles, start to start
 ======================================  ======================================

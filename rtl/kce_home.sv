@@ -51,6 +51,9 @@ module kce_home
 
   localparam int ENTRY_WIDTH = HOST_ID_WIDTH - HOST_GEN_WIDTH;
 
+  logic                         reset_host_n;
+  logic                         reset_command_n;
+  logic                         reset_core_n;
   logic                         cmd_ready_held;
   logic                         host_req_valid_held;
   logic                         host_rsp_ready_held;
@@ -117,15 +120,35 @@ module kce_home
   assign scan_out    = '0;
   assign unused_scan = ^scan_in;
 
+  // Local reset
+  // The partition reset is registered once here, so the port masks and the
+  // logic behind them enter and leave reset at the same edge. One copy serves
+  // the host pins on the north edge, one the command pins and one the rest,
+  // so each can be placed by its loads. Keep stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_host_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_command_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_core_n <= rst_n;
+  end
+
   // Reset generation
   // The generation has no reset and counts the resets, so host data
   // read before a reset carries an old identifier and is dropped.
   always_ff @(posedge clk) begin
-    reset_previous <= rst_n;
+    reset_previous <= reset_core_n;
   end
 
   always_ff @(posedge clk) begin
-    if (reset_previous && !rst_n) begin
+    if (reset_previous && !reset_core_n) begin
       generation <= generation + 1'b1;
     end
   end
@@ -133,7 +156,7 @@ module kce_home
   // Root clock gate
   // The enable takes the fetch, command and host data handshakes straight
   // from the pins, because their registers sit behind the gate.
-  assign core_enable = !rst_n
+  assign core_enable = !reset_core_n
                      | (|fetch_valid)
                      | (cmd_valid & cmd_ready_held)
                      | (host_rsp_valid & host_rsp_ready_held)
@@ -152,7 +175,7 @@ module kce_home
   // Clear credits
   kce_home_credit u_credit (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_core_n),
     .take           (credit_take),
     .clear_done     (clear_done),
     .available_next (credit_available_next)
@@ -162,7 +185,7 @@ module kce_home
   for (genvar p = 0; p < PIPES; p++) begin : g_fetch
     kce_home_fetch_queue u_queue (
       .clk        (core_clk),
-      .rst_n      (rst_n),
+      .rst_n      (reset_core_n),
       .push       (fetch_valid[p]),
       .push_key   (fetch_key[p*KEY_WIDTH +: KEY_WIDTH]),
       .pop        (fetch_pop[p]),
@@ -172,17 +195,17 @@ module kce_home
   end
 
   // Port closing in reset
-  // The handshake flops clear one edge after this level's reset rises, so the
-  // reset also masks them directly and no transfer completes while it is held.
-  assign cmd_ready      = cmd_ready_held & rst_n;
-  assign host_req_valid = host_req_valid_held & rst_n;
-  assign host_rsp_ready = host_rsp_ready_held & rst_n;
+  // The handshake flops clear one edge after the local reset falls, so the
+  // local reset also masks them and no transfer completes while it is low.
+  assign cmd_ready      = cmd_ready_held & reset_command_n;
+  assign host_req_valid = host_req_valid_held & reset_host_n;
+  assign host_rsp_ready = host_rsp_ready_held & reset_host_n;
 
   // Slot arbitration
   kce_home_issue u_issue (
     .clk                   (core_clk),
     .free_clk              (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_core_n),
     .home_ready            (home_ready),
     .sweeping              (sweeping),
     .fetch_head_valid      (fetch_head_valid),
@@ -229,7 +252,7 @@ module kce_home
   // Miss entries
   kce_home_miss u_miss (
     .clk              (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_core_n),
     .reserve          (reserve),
     .free_valid       (free_valid),
     .lookup_hit       (lookup_hit),
@@ -253,7 +276,7 @@ module kce_home
   kce_home_host u_host (
     .clk              (clk),
     .core_clk         (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_core_n),
     .home_ready       (home_ready),
     .generation       (generation),
     .table_base       (table_base),
@@ -281,7 +304,7 @@ module kce_home
   // Updates, fills and broadcasts
   kce_home_update u_update (
     .clk              (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_core_n),
     .sweeping         (sweeping),
     .op_lookup        (op_lookup),
     .op_install       (op_install),
