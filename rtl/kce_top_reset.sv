@@ -41,6 +41,7 @@ module kce_top_reset
 
   // The ports close from the synchronizer output, one stage ahead of the tree,
   // so every ready and valid output of the top is low 3 cycles after the pin.
+  // The home registers its reset once more and closes the host ports a cycle later.
   assign open_next = sync_rst_n & (&pipe_ready) & home_ready;
 
   always_ff @(posedge clk) begin

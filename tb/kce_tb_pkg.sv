@@ -35,7 +35,7 @@ package kce_tb_pkg;
   localparam int VERSION_CHECK_AT   = 6;
   localparam int HOST_READS_MAX     = 8;
   localparam int RESET_MIN_CYCLES   = 8;
-  localparam int RESET_QUIET_CYCLES = 3;
+  localparam int RESET_QUIET_CYCLES = 4;
   localparam int OPEN_CYCLES_MAX    = 300;
   localparam int RESET_SPACING      = 300;
   localparam int REG_ACK_MIN        = 2;
