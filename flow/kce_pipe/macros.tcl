@@ -33,10 +33,14 @@ if {[llength $tags] != 4 || [llength $contexts] != 1 || [llength $replicas] != 2
   error "expected 4 tag, 1 context and 2 replica macros, found [llength $tags], [llength $contexts] and [llength $replicas]"
 }
 
-# Places snap down to the site and row grid.
+# Places snap down to the site grid, and bottoms to 2.16 um, a multiple of
+# both the row height and the M4 track pitch. The replica macros' M4 pins
+# then lie on tracks; off them, the detailed router found no path into nine
+# of their pins (DRT-0255).
 proc place_on_grid {inst x y} {
+  global core_bottom
   set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
-  set y [expr {floor($y / 0.270 + 1e-6) * 0.270}]
+  set y [expr {max(ceil($core_bottom / 2.160 - 1e-6), floor($y / 2.160 + 1e-6)) * 2.160}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus LOCKED
 }
