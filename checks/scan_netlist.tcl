@@ -138,6 +138,7 @@ puts $table "string group_name \[[llength $groups]\] = '{\"[join $groups {", "}]
 puts $table "localparam int GATES = [llength $paths];"
 puts $table "localparam int SCAN_FLOPS = $flops;"
 puts $table "int gate_edges \[GATES > 0 ? GATES : 1\];"
+puts $table "string gate_name \[GATES > 0 ? GATES : 1\] = '{\"[join [lmap path [expr {[llength $paths] ? $paths : {none}}] {string map {\\ {} { } {}} $path}] {", "}]\"};"
 set index 0
 foreach path $paths {
   puts $table "initial force dut.$path.ENA = 1'b0;"

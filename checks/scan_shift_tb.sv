@@ -123,7 +123,7 @@ module scan_shift_tb;
     closed = 0;
     for (int g = 0; g < GATES; g++) begin
       if (gate_edges[g] < CYCLES - 2) begin
-        if (closed < 10) $display("FAIL: clock gate %0d passed %0d of %0d clock edges", g, gate_edges[g], CYCLES);
+        if (closed < 10) $display("FAIL: clock gate %s passed %0d of %0d clock edges", gate_name[g], gate_edges[g], CYCLES);
         closed++;
       end
     end
