@@ -83,7 +83,9 @@
     "fakeram7_64x28",
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "kce_home",
+    "kce_pipe"
   ],
   "platform": "asap7",
   "flow": {
