@@ -1,0 +1,23 @@
+run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
+place-0,kce_pipe,place,76f44dc,-115.7,-17464.1,,,,3338.0,59.1,repair_design only; cpl_haddr through head decode
+place-0,kce_home,place,76f44dc,-93.0,-270.9,,,,1279.2,63.2,repair_design only; rst_n to host_rsp_ready
+place-1,kce_pipe,place,76f44dc+flow,-54.6,-7050.5,,,,3337.8,59.1,repair_timing added; SLVT 7.3%
+place-1,kce_home,place,76f44dc+flow,-60.6,-167.4,,,,1285.1,63.4,repair_timing added; SLVT 6.6%
+place-2,kce_pipe,place,76f44dc+flow,-13.8,-85.5,,,,3335.2,59.1,scan flops sized within SDFH; SLVT 5.4%
+place-2,kce_home,place,76f44dc+flow,-49.6,-138.9,,,,1281.7,63.3,scan flops sized within SDFH; 8 chains; SLVT 6.7%
+place-3,kce_pipe,place,f8820ef,-2.6,-5.4,,,,3408.6,60.4,scan enable tree built at placement; budgets of e10edc6; SLVT 2.9%
+cts-1,kce_home,cts,76f44dc+flow,-14226.7,,-95.3,,,,,scan_en free and unbuffered: a chain of 36 buffers from repair; stopped
+cts-2,kce_pipe,cts,76f44dc+flow,-152.4,-9422.6,-112.2,,,3893.1,69.0,SRAM clocks on one shared leaf 113 ps late; hold chains broke setup
+cts-2,kce_home,cts,76f44dc+flow,-128.7,-278.7,3.6,,,1574.4,77.7,2543 hold buffers; root gate enable from host_rsp_valid
+cts-3,kce_pipe,cts,76f44dc+flow,-64.1,-3834.7,-37.0,,,3856.2,68.3,own buffer per SRAM clock; req data fields 162 ps budget against hold
+cts-3,kce_home,cts,f8820ef,-170.1,-270.7,-0.1,,,1463.3,72.2,HB delay cells for hold: 793 buffers; root gate enable from fetch_valid
+cts-4,kce_pipe,cts,28db04f,-247.0,-7135.0,-85.9,,,3886.3,68.8,HB delay cells in hold repair broke setup on the SRAM write data; withdrawn for the pipeline
+groute-home-1,kce_home,groute,28db04f,,,,6739,,1463.3,72.2,44 um outline; 6739 overflowing gcells mostly vertical at 60-160 um; stopped
+place-4,kce_pipe,place,5236584,-5.7,-30.3,,,,3410.0,60.4,committed RTL and budgets of 82f8b67; SLVT 2.9%
+cts-5,kce_pipe,cts,5236584,-72.6,-5051.0,-28.2,,,3858.2,68.3,misses all on request data fields (760/20 ps budget) into the input queue
+place-5,kce_home,place,25ede58,1.1,0.0,,,,1366.6,68.0,51.894 um outline with an 8.64 um route channel; start 53.0%; SLVT 6.3%
+cts-6,kce_home,cts,25ede58,-81.9,-88.4,3.3,,,1508.5,75.1,628 HB hold cells; root gate enable from host_rsp_valid
+groute-2,kce_pipe,groute,353fa33,-24.7,-541.9,-38.9,0,,3860.3,68.4,no hold repair at global route; SLVT 5.1%
+route-1,kce_pipe,route,353fa33,,,,0,,3860.3,68.4,detailed route stopped: DRT-0255 on 9 replica SRAM pins whose M4 pins lie off the tracks
+groute-home-2,kce_home,groute,353fa33,,,,,,1508.5,75.1,51.894 um outline with route channel; no convergence after 50 extra iterations; stopped
+place-6,kce_pipe,place,5eaf3c7,0.9,0.0,,,,3442.5,61.2,SRAM bottoms on 2.16 um; SLVT 5.1%
