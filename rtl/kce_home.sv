@@ -154,12 +154,9 @@ module kce_home
   end
 
   // Root clock gate
-  // The enable takes the fetch, command and host data handshakes straight
-  // from the pins, because their registers sit behind the gate.
+  // Fetches, commands and host data land in registers of the free clock, so
+  // every enable term is a flop and the gate opens in the cycle they arrive.
   assign core_enable = !reset_core_n
-                     | (|fetch_valid)
-                     | (cmd_valid & cmd_ready_held)
-                     | (host_rsp_valid & host_rsp_ready_held)
                      | issue_busy
                      | miss_busy
                      | host_busy
@@ -184,7 +181,7 @@ module kce_home
   // Fetch queues
   for (genvar p = 0; p < PIPES; p++) begin : g_fetch
     kce_home_fetch_queue u_queue (
-      .clk        (core_clk),
+      .clk        (clk),
       .rst_n      (reset_core_n),
       .push       (fetch_valid[p]),
       .push_key   (fetch_key[p*KEY_WIDTH +: KEY_WIDTH]),

@@ -53,6 +53,7 @@ module kce_home_host
   logic                         stage_carry;
   logic                         stage_move;
   logic [63:ENTRY_BYTES]        base;
+  logic [ENTRY_BYTES-1:0]       base_low;
   logic [HIGH_WIDTH-1:0]        base_high_next;
   logic [HALF_WIDTH-1:0]        address_middle;
   logic                         address_carry;
@@ -100,10 +101,13 @@ module kce_home_host
   // The base is registered here and its high part incremented a cycle
   // ahead, so each address stage holds only a 12-bit add. The copy is held
   // while a read waits or sits in the stage, so every read is built from
-  // one base even when the base is written meanwhile.
+  // one base even when the base is written meanwhile. The low bits are
+  // carried through to the address, where the top's register holds them at
+  // zero, so every address bit leaves a register.
   always_ff @(posedge core_clk) begin
     if (!request_valid && !stage_valid) begin
-      base <= table_base[63:ENTRY_BYTES];
+      base     <= table_base[63:ENTRY_BYTES];
+      base_low <= table_base[ENTRY_BYTES-1:0];
     end
   end
 
@@ -117,7 +121,7 @@ module kce_home_host
 
   always_ff @(posedge core_clk) begin
     if (stage_move) begin
-      host_req_addr <= {address_high, address_middle, stage_low, ENTRY_BYTES'(0)};
+      host_req_addr <= {address_high, address_middle, stage_low, base_low};
       host_req_id   <= {generation, stage_entry};
     end
   end
@@ -129,7 +133,7 @@ module kce_home_host
   // after the gate has closed.
   assign response_valid_next = (host_rsp_valid & host_rsp_ready) | (response_valid & !response_consume);
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
     end else begin
@@ -145,7 +149,7 @@ module kce_home_host
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge clk) begin
     if (host_rsp_ready) begin
       response_id   <= host_rsp_id;
       response_data <= host_rsp_data[HOST_PRESENT_BIT:0];
@@ -157,7 +161,7 @@ module kce_home_host
   assign response_present = response_data[HOST_PRESENT_BIT];
   assign response_context = response_data[CONTEXT_WIDTH-1:0];
 
-  assign unused_input_bits = ^{table_base[ENTRY_BYTES-1:0], host_rsp_data[HOST_DATA_WIDTH-1:HOST_PRESENT_BIT+1]};
+  assign unused_input_bits = ^host_rsp_data[HOST_DATA_WIDTH-1:HOST_PRESENT_BIT+1];
 
   assign busy = stage_valid | response_valid;
 

@@ -128,7 +128,7 @@ module kce_home_issue
   // so a credit returned while the gate is closed still raises it.
   assign command_valid_next = (cmd_valid & cmd_ready) | (command_valid & !issue_invalidate);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
     end else begin
@@ -144,7 +144,7 @@ module kce_home_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (cmd_valid && cmd_ready) begin
       command_key    <= cmd_key;
       command_set    <= key_hash(cmd_key);
