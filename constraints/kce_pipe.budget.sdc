@@ -19,12 +19,12 @@ set outside [at_mean_arrival clk]
 # Requests leave the T1 register, pass the dispatch select and run up to 300 um from the lane strip.
 # Inside the partition: 322 ps.
 set_input_delay {*}$outside -max 600 [get_ports {req_valid req_port {req_slot[*]} {req_set[*]} {req_bucket[*]} req_addr_error}]
-set_input_delay {*}$outside -min 20 [get_ports {req_valid req_port {req_slot[*]} {req_set[*]} {req_bucket[*]} req_addr_error}]
+set_input_delay {*}$outside -min 60 [get_ports {req_valid req_port {req_slot[*]} {req_set[*]} {req_bucket[*]} req_addr_error}]
 
 # The request's data fields also pass the enable tree of the 4:1 select, and the pipeline only registers them.
 # Inside the partition: 162 ps.
 set_input_delay {*}$outside -max 760 [get_ports {{req_key[*]} {req_variant[*]} {req_vaddr[*]} {req_length[*]} {req_access[*]} {req_domain[*]}}]
-set_input_delay {*}$outside -min 20 [get_ports {{req_key[*]} {req_variant[*]} {req_vaddr[*]} {req_length[*]} {req_access[*]} {req_domain[*]}}]
+set_input_delay {*}$outside -min 60 [get_ports {{req_key[*]} {req_variant[*]} {req_vaddr[*]} {req_length[*]} {req_access[*]} {req_domain[*]}}]
 
 # The credit returns to a counter in the lane strip, so the pipeline drives it from a register.
 # Inside the partition: 150 ps.

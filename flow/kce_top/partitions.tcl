@@ -282,11 +282,14 @@ foreach level {kce_pipe kce_home} {
 
 # Each group: ports, direction, the top's share of the cycle in ps
 # (input: arrival at the pin; output: pin to the top's capture register),
-# the hold floor in ps, and the reason
+# the hold floor in ps, and the reason. The request fields get a hold floor
+# of 60 ps, since even the nearest pipeline is a T1 register, the 4:1 select
+# and the lane strip's width away; a floor of 20 ps made hold repair in the
+# pipeline break setup on the 162 ps left to those fields.
 set budget(kce_pipe) {
-  {{req_valid req_port req_slot req_set req_bucket req_addr_error} input 600 20
+  {{req_valid req_port req_slot req_set req_bucket req_addr_error} input 600 60
    "Requests leave the T1 register, pass the dispatch select and run up to 300 um from the lane strip."}
-  {{req_key req_variant req_vaddr req_length req_access req_domain} input 760 20
+  {{req_key req_variant req_vaddr req_length req_access req_domain} input 760 60
    "The request's data fields also pass the enable tree of the 4:1 select, and the pipeline only registers them."}
   {{req_credit} output 772 0
    "The credit returns to a counter in the lane strip, so the pipeline drives it from a register."}
