@@ -1,0 +1,674 @@
+-- ------------------------------------------------------------------
+-- kce_pipeline.m
+-- Cycle model of one pipeline, stages P0 to P5
+-- ------------------------------------------------------------------
+
+const
+  ACCESS_KEYS:    2;
+  WAYS:           2;
+  REPLAY_DEPTH:   3;
+  INPUT_DEPTH:    2;
+  CLEAR_DEPTH:    1;
+  FILL_DEPTH:     2;
+  PENDING:        10;
+  CHECK_LIVENESS: false;
+  CHECK_WAKE_UP:  true;
+  CHECK_ORDER:    true;
+
+  -- Design rules, true as the design has them
+  EDGE_RULE:         true;
+  EDGE_RULE_ENTERING: true;
+  ADMIT_P1_TO_P5:    true;
+  PARK_FORWARD:      true;
+  FILL_WAY_OF_KEY:   true;
+  BUBBLE_AFTER_FILL: true;
+
+  -- Rules added here, false as first written
+  ARM_AT_WRITE:      true;
+  FETCH_TO_WRITE:    true;
+  KEEP_ENTRY:        true;
+  MATCH_AHEAD:       true;
+  PARK_TAKES_OLDER:  true;
+  BUBBLE_TWO:        true;
+
+type
+  -- Keys 0 and 1 share bucket 0 and set 0. Key 2 is a key of another
+  -- bucket that holds way 1 in the second start state, so that keys 0
+  -- and 1 evict each other from way 0.
+  key_t:     0..ACCESS_KEYS;
+  akey_t:    0..ACCESS_KEYS-1;
+  way_t:     0..WAYS-1;
+  seq_t:     0..PENDING-1;
+  slot_t:    0..REPLAY_DEPTH-1;
+  stage_t:   1..5;
+
+  kind_t: enum { EMPTY, ACCESS, FILL, TAG_CLEAR };
+
+  -- current: the version read or carried equals the replica
+  -- stale: the entry is older than a completed invalidate of its key
+  -- slot: replay entry held by a replayed access
+  op_t: record
+    kind:    kind_t;
+    key:     key_t;
+    seq:     seq_t;
+    replay:  boolean;
+    slot:    slot_t;
+    way:     0..WAYS;
+    current: boolean;
+    match:   boolean;
+    forced:  boolean;
+    stale:   boolean;
+    ctx_key: key_t;
+  end;
+
+  tag_t: record
+    valid:   boolean;
+    key:     key_t;
+    current: boolean;
+  end;
+
+  context_t: record
+    key:   key_t;
+    stale: boolean;
+  end;
+
+  access_t: record
+    key: akey_t;
+    seq: seq_t;
+  end;
+
+  entry_state_t: enum { PARKED, ARMED, FLIGHT };
+
+  entry_t: record
+    key:   akey_t;
+    seq:   seq_t;
+    state: entry_state_t;
+  end;
+
+  fill_t: record
+    key:     akey_t;
+    current: boolean;
+    stale:   boolean;
+  end;
+
+  fetch_state_t: enum { IDLE, OUTSTANDING, STALE };
+
+  source_t: enum { NONE, NEW, REPLAY, FILL_QUEUE, CLEAR_QUEUE };
+
+var
+  config:      0..1;
+  stage:       array [stage_t] of op_t;
+  tags:        array [way_t] of tag_t;
+  contexts:    array [way_t] of context_t;
+  inputs:      array [0..INPUT_DEPTH-1] of access_t;
+  input_count: 0..INPUT_DEPTH;
+  buffer:      array [slot_t] of entry_t;
+  parked:      0..REPLAY_DEPTH;
+  fills:       array [0..FILL_DEPTH-1] of fill_t;
+  fill_count:  0..FILL_DEPTH;
+  clears:      array [0..CLEAR_DEPTH-1] of akey_t;
+  clear_count: 0..CLEAR_DEPTH;
+  credits:     0..CLEAR_DEPTH;
+  fetch:       array [akey_t] of fetch_state_t;
+  requested:   array [akey_t] of boolean;
+  ready:       array [source_t] of boolean;
+
+-- ------------------------------------------------------------------
+-- Helpers
+-- ------------------------------------------------------------------
+
+procedure clear_op(var o: op_t);
+begin
+  undefine o;
+  o.kind := EMPTY;
+end;
+
+function way_of(k: key_t): 0..WAYS;
+begin
+  for w: way_t do
+    if tags[w].valid then
+      if tags[w].key = k then return w; end;
+    end;
+  end;
+  return WAYS;
+end;
+
+function invalid_way(): 0..WAYS;
+begin
+  for w: way_t do
+    if !tags[w].valid then return w; end;
+  end;
+  return WAYS;
+end;
+
+function accesses_in_flight(): 0..5;
+var n: 0..5;
+begin
+  n := 0;
+  for s: stage_t do
+    if stage[s].kind = ACCESS then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function first_armed(): 0..REPLAY_DEPTH;
+begin
+  for i: slot_t do
+    if i < parked then
+      if buffer[i].state = ARMED then return i; end;
+    end;
+  end;
+  return REPLAY_DEPTH;
+end;
+
+function clear_pending(k: key_t): boolean;
+begin
+  for i: 0..CLEAR_DEPTH-1 do
+    if i < clear_count then
+      if clears[i] = k then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function fill_on_its_way(k: akey_t): boolean;
+begin
+  for i: 0..FILL_DEPTH-1 do
+    if i < fill_count then
+      if fills[i].key = k then return true; end;
+    end;
+  end;
+  for s: 1..3 do
+    if stage[s].kind = FILL then
+      if stage[s].key = k then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- Bucket match of P1. A new access counts the entries of the bucket that
+-- wait in the buffer, a replayed access only those ahead of its own. With
+-- entries removed at issue, a replayed access counts the entries not armed.
+function bucket_match(o: op_t): boolean;
+begin
+  for i: slot_t do
+    if i < parked then
+      if !o.replay then
+        if !KEEP_ENTRY | buffer[i].state != FLIGHT then return true; end;
+      elsif KEEP_ENTRY then
+        if (i < o.slot | !MATCH_AHEAD) & buffer[i].state != FLIGHT then return true; end;
+      else
+        if buffer[i].state != ARMED then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function p2_own_miss(): boolean;
+begin
+  return stage[2].forced | stage[2].way = WAYS | !stage[2].current | clear_pending(stage[2].key);
+end;
+
+function p2_parks(): boolean;
+begin
+  if stage[2].kind != ACCESS then return false; end;
+  return stage[2].match | p2_own_miss();
+end;
+
+function fill_unwritten(k: akey_t): boolean;
+begin
+  for i: 0..FILL_DEPTH-1 do
+    if i < fill_count then
+      if fills[i].key = k then return true; end;
+    end;
+  end;
+  for s: 1..2 do
+    if stage[s].kind = FILL then
+      if stage[s].key = k then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+procedure send_fetch(k: akey_t);
+begin
+  if fetch[k] = IDLE then
+    assert !requested[k] & !fill_unwritten(k) "second fetch of a key whose fill is still to come";
+    fetch[k] := OUTSTANDING;
+    requested[k] := true;
+  end;
+end;
+
+procedure park(o: op_t; own_miss: boolean);
+begin
+  if KEEP_ENTRY & o.replay then
+    assert buffer[o.slot].state = FLIGHT "replayed access without its entry";
+    buffer[o.slot].state := PARKED;
+  else
+    assert parked < REPLAY_DEPTH "replay buffer overflow, access lost";
+    buffer[parked].key := o.key;
+    buffer[parked].seq := o.seq;
+    buffer[parked].state := PARKED;
+    parked := parked + 1;
+  end;
+  if own_miss then send_fetch(o.key); end;
+end;
+
+procedure remove_entry(n: slot_t);
+begin
+  for i: slot_t do
+    if i >= n then
+      if i+1 < parked then buffer[i] := buffer[i+1]; else undefine buffer[i]; end;
+    end;
+  end;
+  parked := parked - 1;
+  for s: stage_t do
+    if stage[s].kind = ACCESS then
+      if stage[s].replay & KEEP_ENTRY then
+        if stage[s].slot > n then stage[s].slot := stage[s].slot - 1; end;
+      end;
+    end;
+  end;
+end;
+
+-- Ages count the older unanswered accesses
+procedure renumber(o: op_t);
+begin
+  for s: 1..4 do
+    if stage[s].kind = ACCESS then stage[s].seq := stage[s].seq - 1; end;
+  end;
+  for i: slot_t do
+    if i < parked then
+      if !(KEEP_ENTRY & o.replay & i = o.slot) then buffer[i].seq := buffer[i].seq - 1; end;
+    end;
+  end;
+  for i: 0..INPUT_DEPTH-1 do
+    if i < input_count then inputs[i].seq := inputs[i].seq - 1; end;
+  end;
+end;
+
+procedure answer(o: op_t);
+begin
+  assert o.ctx_key = o.key "access answered from another key's context";
+  assert !o.stale "revoked key answered from its old entry after the replica write";
+  if CHECK_ORDER then
+    assert o.seq = 0 "accesses of one bucket answered out of order";
+    renumber(o);
+  end;
+  if KEEP_ENTRY & o.replay then remove_entry(o.slot); end;
+end;
+
+function pending_accesses(): 0..PENDING;
+var n: 0..PENDING;
+begin
+  n := accesses_in_flight() + input_count;
+  for i: slot_t do
+    if i < parked then
+      if buffer[i].state != FLIGHT then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- Broadcast of bucket 0 written into the replica at this edge, with the
+-- key when this pipeline owns it
+procedure version_step(owned: boolean; k: akey_t);
+begin
+  for w: way_t do
+    if tags[w].valid then
+      if tags[w].key != ACCESS_KEYS then tags[w].current := false; end;
+    end;
+  end;
+  for i: 0..FILL_DEPTH-1 do
+    if i < fill_count then fills[i].current := false; end;
+  end;
+  for s: stage_t do
+    if stage[s].kind = FILL then stage[s].current := false; end;
+  end;
+
+  if owned then
+    for w: way_t do
+      if !isundefined(contexts[w].key) then
+        if contexts[w].key = k then contexts[w].stale := true; end;
+      end;
+    end;
+    for i: 0..FILL_DEPTH-1 do
+      if i < fill_count then
+        if fills[i].key = k then fills[i].stale := true; end;
+      end;
+    end;
+    for s: stage_t do
+      if stage[s].kind = FILL then
+        if stage[s].key = k then stage[s].stale := true; end;
+      end;
+    end;
+    if fetch[k] = OUTSTANDING then fetch[k] := STALE; end;
+    assert clear_count < CLEAR_DEPTH "tag clear without a credit";
+    clears[clear_count] := k;
+    clear_count := clear_count + 1;
+  end;
+end;
+
+procedure receive_fill(k: akey_t);
+begin
+  assert fill_count < FILL_DEPTH "fill queue overflow";
+  fills[fill_count].key := k;
+  fills[fill_count].current := true;
+  fills[fill_count].stale := false;
+  fill_count := fill_count + 1;
+  requested[k] := false;
+end;
+
+procedure pop_input();
+begin
+  for i: 0..INPUT_DEPTH-1 do
+    if i+1 < input_count then inputs[i] := inputs[i+1]; else undefine inputs[i]; end;
+  end;
+  input_count := input_count - 1;
+end;
+
+procedure pop_fill();
+begin
+  for i: 0..FILL_DEPTH-1 do
+    if i+1 < fill_count then fills[i] := fills[i+1]; else undefine fills[i]; end;
+  end;
+  fill_count := fill_count - 1;
+end;
+
+procedure pop_clear();
+begin
+  for i: 0..CLEAR_DEPTH-1 do
+    if i+1 < clear_count then clears[i] := clears[i+1]; else undefine clears[i]; end;
+  end;
+  clear_count := clear_count - 1;
+end;
+
+-- Sources that may take P0 in this cycle
+function p0_ready(src: source_t): boolean;
+begin
+  if BUBBLE_AFTER_FILL & (stage[2].kind = FILL | stage[2].kind = TAG_CLEAR) then return false; end;
+  if BUBBLE_TWO & stage[1].kind = FILL then return false; end;
+  switch src
+  case REPLAY:      return first_armed() != REPLAY_DEPTH;
+  case FILL_QUEUE:  return fill_count > 0;
+  case CLEAR_QUEUE: return clear_count > 0;
+  case NEW:
+    if input_count = 0 then return false; end;
+    if first_armed() != REPLAY_DEPTH | fill_count > 0 | clear_count > 0 then return false; end;
+    if ADMIT_P1_TO_P5 then
+      return REPLAY_DEPTH - parked > accesses_in_flight();
+    else
+      return REPLAY_DEPTH - parked > (stage[1].kind = ACCESS ? 1 : 0)
+                                   + (stage[2].kind = ACCESS ? 1 : 0);
+    end;
+  else
+    return false;
+  end;
+end;
+
+-- Kept with the state, of which it is a function
+procedure update_ready();
+begin
+  ready[REPLAY] := p0_ready(REPLAY);
+  ready[FILL_QUEUE] := p0_ready(FILL_QUEUE);
+  ready[CLEAR_QUEUE] := p0_ready(CLEAR_QUEUE);
+  ready[NEW] := p0_ready(NEW);
+  ready[NONE] := !(ready[REPLAY] | ready[FILL_QUEUE] | ready[CLEAR_QUEUE] | ready[NEW]);
+end;
+
+-- ------------------------------------------------------------------
+-- Reset
+-- ------------------------------------------------------------------
+
+ruleset c: 0..1 do
+startstate "reset"
+begin
+  config := c;
+  for s: stage_t do clear_op(stage[s]); end;
+  for w: way_t do
+    tags[w].valid := false;
+    undefine tags[w].key;
+    undefine tags[w].current;
+    undefine contexts[w];
+  end;
+  if c = 1 then
+    tags[1].valid := true;
+    tags[1].key := ACCESS_KEYS;
+    contexts[1].key := ACCESS_KEYS;
+    contexts[1].stale := false;
+  end;
+  undefine inputs;
+  input_count := 0;
+  undefine buffer;
+  parked := 0;
+  undefine fills;
+  fill_count := 0;
+  undefine clears;
+  clear_count := 0;
+  credits := CLEAR_DEPTH;
+  for k: akey_t do fetch[k] := IDLE; end;
+  for k: akey_t do requested[k] := false; end;
+  update_ready();
+end;
+end;
+
+-- ------------------------------------------------------------------
+-- One clock edge
+-- ------------------------------------------------------------------
+-- src:        P0 source, any of the ready ones
+-- arrive:     request arriving at the input queue, ACCESS_KEYS for none
+-- bcast:      replica write of bucket 0 for key 0 or 1 (owned, with a tag
+--             clear), for a key of another pipeline (2), or none (3)
+-- deliver:    fill received from the home, ACCESS_KEYS for none
+-- A fill that finds no free way replaces way 0
+
+ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_KEYS do
+  rule "clock"
+    ready[src]
+    & (arrive = ACCESS_KEYS | input_count < INPUT_DEPTH)
+    & (bcast >= 2 | credits > 0)
+    & (deliver = ACCESS_KEYS | requested[deliver])
+  ==>
+  var entering: op_t;
+  var next: array [stage_t] of op_t;
+  var write_way: 0..WAYS;
+  var f: fill_t;
+  var n: 0..REPLAY_DEPTH;
+  var p2_park: boolean;
+  var p2_fetch: boolean;
+  begin
+    -- Edge rule of a replica write at this edge
+    if bcast != 3 & EDGE_RULE then
+      for s: stage_t do
+        if stage[s].kind = ACCESS then stage[s].forced := true; end;
+      end;
+    end;
+
+    -- P2 park decision and P1 bucket match, from the state of this cycle
+    p2_park := p2_parks();
+    p2_fetch := p2_park & p2_own_miss();
+    if stage[1].kind = ACCESS then
+      stage[1].match := bucket_match(stage[1]) | (PARK_FORWARD & p2_park);
+    end;
+
+    -- A park in P2 takes the older accesses of its bucket in P3 to P5
+    if PARK_TAKES_OLDER & p2_park then
+      for s: 3..5 do
+        if stage[s].kind = ACCESS then stage[s].forced := true; end;
+      end;
+    end;
+
+    -- P5 completion, or park of accesses turned into mismatches, oldest first
+    for s := 5 to 3 by -1 do
+      if stage[s].kind = ACCESS & stage[s].forced then
+        park(stage[s], true);
+        clear_op(stage[s]);
+      end;
+    end;
+    if stage[5].kind = ACCESS then
+      answer(stage[5]);
+    end;
+
+    -- P0 selection, tag and replica read captured at this edge
+    clear_op(entering);
+    switch src
+    case NEW:
+      entering.kind := ACCESS;
+      entering.key := inputs[0].key;
+      entering.seq := inputs[0].seq;
+      entering.replay := false;
+      pop_input();
+    case REPLAY:
+      n := first_armed();
+      entering.kind := ACCESS;
+      entering.key := buffer[n].key;
+      entering.seq := buffer[n].seq;
+      entering.replay := true;
+      if KEEP_ENTRY then
+        entering.slot := n;
+        buffer[n].state := FLIGHT;
+      else
+        remove_entry(n);
+      end;
+    case FILL_QUEUE:
+      f := fills[0];
+      pop_fill();
+      assert fetch[f.key] != IDLE "fill without an outstanding fetch";
+      if fetch[f.key] = STALE then
+        fetch[f.key] := IDLE;
+        send_fetch(f.key);
+      else
+        entering.kind := FILL;
+        entering.key := f.key;
+        entering.current := f.current;
+        entering.stale := f.stale;
+      end;
+    case CLEAR_QUEUE:
+      entering.kind := TAG_CLEAR;
+      entering.key := clears[0];
+      pop_clear();
+    else
+    end;
+
+    if entering.kind = ACCESS then
+      entering.way := way_of(entering.key);
+      entering.current := entering.way != WAYS;
+      if entering.current then entering.current := tags[entering.way].current; end;
+      entering.forced := false;
+    elsif entering.kind = FILL then
+      entering.way := WAYS;
+      if FILL_WAY_OF_KEY then entering.way := way_of(entering.key); end;
+      if entering.way = WAYS then entering.way := invalid_way(); end;
+    elsif entering.kind = TAG_CLEAR then
+      entering.way := way_of(entering.key);
+    end;
+
+    if entering.kind != EMPTY then
+      assert !(stage[2].kind = FILL | stage[2].kind = TAG_CLEAR) "tag read and tag write at one edge";
+    end;
+
+    -- Broadcast and fill received at this edge. The replica read of the
+    -- entering access returns undefined data, taken as the old version.
+    -- A fill read at the home before the invalidate arrives an edge earlier.
+    if bcast != 3 then
+      if EDGE_RULE_ENTERING & entering.kind = ACCESS then entering.forced := true; end;
+      if entering.kind = FILL then entering.current := false; end;
+      if bcast < 2 then
+        credits := credits - 1;
+        if entering.kind = FILL & entering.key = bcast then entering.stale := true; end;
+      end;
+      version_step(bcast < 2, bcast % 2);
+    end;
+
+    if deliver != ACCESS_KEYS then receive_fill(deliver); end;
+
+    -- P2 decision, way choice and SRAM writes
+    write_way := WAYS;
+    if stage[2].kind = ACCESS then
+      if p2_park then
+        park(stage[2], p2_fetch);
+        clear_op(stage[2]);
+      else
+        stage[2].ctx_key := contexts[stage[2].way].key;
+        stage[2].stale := contexts[stage[2].way].stale;
+      end;
+    elsif stage[2].kind = FILL then
+      write_way := stage[2].way;
+      if write_way = WAYS then write_way := 0; end;
+      tags[write_way].valid := true;
+      tags[write_way].key := stage[2].key;
+      tags[write_way].current := stage[2].current;
+      fetch[stage[2].key] := IDLE;
+      contexts[write_way].key := stage[2].key;
+      contexts[write_way].stale := stage[2].stale;
+    elsif stage[2].kind = TAG_CLEAR then
+      if stage[2].way != WAYS then
+        if tags[stage[2].way].valid then
+          if tags[stage[2].way].key = stage[2].key then
+            tags[stage[2].way].valid := false;
+            undefine tags[stage[2].way].key;
+            undefine tags[stage[2].way].current;
+          end;
+        end;
+      end;
+      assert credits < CLEAR_DEPTH "clear done without a credit taken";
+      credits := credits + 1;
+    end;
+
+    -- Replay of the bucket armed once the fill has written
+    if (ARM_AT_WRITE & stage[2].kind = FILL) | (!ARM_AT_WRITE & stage[3].kind = FILL) then
+      for i: slot_t do
+        if i < parked then
+          if buffer[i].state = PARKED then buffer[i].state := ARMED; end;
+        end;
+      end;
+    end;
+
+    -- Advance
+    clear_op(next[5]);
+    if stage[4].kind = ACCESS then next[5] := stage[4]; end;
+    clear_op(next[4]);
+    if stage[3].kind = ACCESS then next[4] := stage[3]; end;
+    clear_op(next[3]);
+    if stage[2].kind = ACCESS then next[3] := stage[2]; end;
+    if stage[2].kind = FILL then
+      next[3].kind := FILL;
+      next[3].key := stage[2].key;
+    end;
+    next[2] := stage[1];
+    next[1] := entering;
+    stage := next;
+    if !FETCH_TO_WRITE & stage[1].kind = FILL then fetch[stage[1].key] := IDLE; end;
+
+    -- Request arriving at the input queue
+    if arrive != ACCESS_KEYS then
+      inputs[input_count].key := arrive;
+      inputs[input_count].seq := CHECK_ORDER ? pending_accesses() : 0;
+      input_count := input_count + 1;
+    end;
+
+    update_ready();
+  end;
+end;
+
+-- ------------------------------------------------------------------
+-- Properties
+-- ------------------------------------------------------------------
+
+invariant "key installed in one way at most"
+  forall w1: way_t do forall w2: way_t do
+    (w1 != w2 & tags[w1].valid & tags[w2].valid) -> tags[w1].key != tags[w2].key
+  end end;
+
+-- An access waiting in the buffer is woken by an armed replay, a fill of
+-- its bucket still to come or an outstanding fetch
+invariant "no parked access is left without a wake-up"
+  !CHECK_WAKE_UP
+  | ((exists i: slot_t do i < parked & buffer[i].state = PARKED end)
+     -> (first_armed() != REPLAY_DEPTH
+         | fill_on_its_way(0) | fill_on_its_way(1)
+         | fetch[0] != IDLE | fetch[1] != IDLE));
+
+liveness "every access is answered"
+  !CHECK_LIVENESS | (parked = 0 & input_count = 0 & accesses_in_flight() = 0);
