@@ -79,14 +79,14 @@ arrays, every ready output (``tx_reqN_ready``, ``rx_reqN_ready``,
 ``host_rsp_ready``, ``cmd_ready``) and every valid output (``tx_rspN_valid``,
 ``rx_rspN_valid``, ``host_req_valid``) is low, and ``reg_ack`` stays low.
 
-======================================  ======================================
-Item                                    Value
-======================================  ======================================
-Minimum reset length (``rst_n`` low)    8 cycles
-Ready and valid outputs low, at latest  4 cycles after ``rst_n`` falls
-Ready outputs high again, at latest     300 cycles after ``rst_n`` rises
-Minimum time from one reset to the next 300 cycles, start to start
-======================================  ======================================
+=========================================  ======================================
+Item                                       Value
+=========================================  ======================================
+Minimum reset length (``rst_n`` low)       8 cycles
+Ready and valid outputs low, at latest     4 cycles after ``rst_n`` falls
+Ready outputs high again, at latest        300 cycles after ``rst_n`` rises
+Minimum time from one reset to the next    300 cycles, start to start
+=========================================  ======================================
 
 A transfer accepted in the cycles between ``rst_n`` falling and the ready
 outputs falling is discarded, without a response. Responses not yet
