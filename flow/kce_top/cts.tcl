@@ -156,11 +156,16 @@ report_clock_skew -digits 1
 # Post-tree repair
 # ==================================================================
 
-# Hold inside a partition reads a few ps worse in a flat run than in
-# its own, so the top's hold repair keeps a margin
+# The host nets run from the die edge straight into the home, which
+# registers them at its own pins and owns their timing. A top buffer on
+# them could only stand outside the home, and the first try put 261 hold
+# buffers in the home channel, whose nets then crossed the home's
+# obstructions (13,234 overflowing edges at global route).
+set_dont_touch [get_nets -of_objects [get_ports host_*]]
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 
 detailed_placement -max_displacement {200 40}
 optimize_mirroring

@@ -9,8 +9,14 @@ proc write_figures {file {extra {}}} {
   set handle [open $file w]
   foreach corner $::flow_corners {
     foreach {kind delay} {setup max hold min} {
-      set paths [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1]
-      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+      # One path a group, the worst of them
+      set slack none
+      foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1] {
+        set path_slack [get_property $path slack]
+        if {$slack eq "none" || $path_slack < $slack} {
+          set slack $path_slack
+        }
+      }
       puts $handle [format "%-20s %s" ${kind}_${corner}_ps $slack]
     }
   }

@@ -83,12 +83,10 @@ write_figures $build/final.rpt [list drc $drc]
 # Picture
 # ==================================================================
 
-# Supply straps hidden, so the partitions and the top's cells show
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
-gui::set_display_controls "Layers/V8" visible false
-gui::set_display_controls "Layers/V7" visible false
-set die [[ord::get_db_block] getDieArea]
-save_image -resolution [expr {[ord::dbu_to_microns [$die dy]] / 500.0}] $build/final.png
+# Supply straps hidden, so the partitions and the top's cells show, at a
+# quarter micron a pixel, since coarser pictures leave out the cells
+set options {}
+foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V7 Layers/V8} {
+  lappend options -display_option [list $control false]
+}
+save_image -resolution 0.25 {*}$options $build/final.png

@@ -38,7 +38,7 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 
 global_route -start_incremental
 detailed_placement -max_displacement {200 40}

@@ -172,11 +172,11 @@ kce_top-place: kce_top-floorplan
 	  $(TOP_BUILD)/place.odb,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl)
 
 kce_top-cts: kce_top-place $(TOP_LIBS_FF)
-	$(call top_stage,cts,$(TOP_FLOW)/cts.tcl $(TOP_COMMON),$(TOP_BUILD)/place.stamp,\
+	$(call top_stage,cts,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/figures.tcl $(TOP_COMMON),$(TOP_BUILD)/place.stamp,\
 	  $(TOP_BUILD)/cts.odb,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
 
 kce_top-groute: kce_top-cts
-	$(call top_stage,groute,$(TOP_FLOW)/groute.tcl $(TOP_COMMON),$(TOP_BUILD)/cts.stamp,\
+	$(call top_stage,groute,$(TOP_FLOW)/groute.tcl $(TOP_FLOW)/figures.tcl $(TOP_COMMON),$(TOP_BUILD)/cts.stamp,\
 	  $(TOP_BUILD)/groute.odb,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/groute.tcl)
 
 kce_top-route: kce_top-groute
@@ -184,7 +184,7 @@ kce_top-route: kce_top-groute
 	  $(TOP_BUILD)/routed.odb,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
 
 kce_top-finish: kce_top-route
-	$(call top_stage,finish,$(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_PARTITION_GDS),$(TOP_BUILD)/route.stamp,\
+	$(call top_stage,finish,$(TOP_FLOW)/finish.tcl $(TOP_FLOW)/figures.tcl $(TOP_COMMON) $(TOP_PARTITION_GDS),$(TOP_BUILD)/route.stamp,\
 	  $(TOP_BUILD)/final.gds,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl && $(TOP_STREAM))
 
 kce_top: kce_top-finish kce_top-flat-timing
