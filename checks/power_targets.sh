@@ -10,10 +10,11 @@ source checks/latest_db.sh
 
 checks_dir=${CHECKS_DIR:-build/checks}
 out=$checks_dir/power
+bench=build/checks/bench
 results=$checks_dir/results
 cells=build/checks/cells/cells.v
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
-mkdir -p "$out" "$results"
+mkdir -p "$out" "$bench" "$results"
 rm -f "$out"/*.saif "$out"/*.power.log "$out"/run_*.log
 
 IDLE_LIMIT_PCT=15
@@ -46,19 +47,20 @@ done
 read_dbs="${db[kce_pipe]} ${db[kce_home]} ${db[kce_top]}"
 
 # Bench build
-# The build takes minutes, so it is kept while its sources are unchanged.
+# The build takes minutes, so it is kept, also for the bad-input runs,
+# while its sources are unchanged.
 # Synthesis names most cells and nets with a leading underscore, which
 # Verilator leaves out of a trace unless told.
 sources=("$cells" "$out/kce_pipe.v" "$out/kce_home.v" "$out/kce_top.v" rtl/models/fake*.sv rtl/kce_pkg.sv
   tb/kce_tb_pkg.sv tb/kce_host_table.sv tb/kce_ref_model.sv tb/kce_host_model.sv tb/kce_tb.sv checks/power_trace_tb.sv)
 stamp=$({ cat "${sources[@]}"; sed -n '/^  timeout 3000 verilator/,/^    "\${sources/p' "$0"; } | sha256sum | cut -c1-32)
-if [ ! -x "$out/obj/power_tb" ] || [ "$(cat "$out/build.stamp" 2>/dev/null)" != "$stamp" ]; then
-  rm -f "$out/build.stamp"
-  echo "power: building the gate-level bench, log in $out/build.log"
+if [ ! -x "$bench/obj/power_tb" ] || [ "$(cat "$bench/build.stamp" 2>/dev/null)" != "$stamp" ]; then
+  rm -f "$bench/build.stamp"
+  echo "power: building the gate-level bench, log in $bench/build.log"
   timeout 3000 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module power_trace_tb --trace-saif --trace-underscore --Mdir "$out/obj" -o power_tb -j 4 --build-jobs 4 \
-    "${sources[@]}" > "$out/build.log" 2>&1 || fail_both "gate-level bench does not build, see $out/build.log"
-  echo "$stamp" > "$out/build.stamp"
+    --top-module power_trace_tb --trace-saif --trace-underscore --Mdir "$bench/obj" -o power_tb -j 4 --build-jobs 4 \
+    "${sources[@]}" > "$bench/build.log" 2>&1 || fail_both "gate-level bench does not build, see $bench/build.log"
+  echo "$stamp" > "$bench/build.stamp"
 fi
 
 # Windows
@@ -66,7 +68,7 @@ fi
 # is the difference of two traces from time zero, since a trace opened
 # late counts the time before it.
 run=(+test=workload +seed=1 +period_ns=0.952)
-timeout 600 "$out/obj/power_tb" "${run[@]}" > "$out/run_plain.log" 2>&1
+timeout 600 "$bench/obj/power_tb" "${run[@]}" > "$out/run_plain.log" 2>&1
 grep -qx 'BENCH PASS' "$out/run_plain.log" || fail_both "workload run on the netlists does not pass, see $out/run_plain.log"
 figure() { awk -v name="$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$out/run_plain.log"; }
 for name in load_start_ns load_end_ns idle_start_ns idle_end_ns; do
@@ -74,7 +76,7 @@ for name in load_start_ns load_end_ns idle_start_ns idle_end_ns; do
 done
 pids=()
 for name in load_start_ns load_end_ns idle_start_ns idle_end_ns; do
-  timeout 600 "$out/obj/power_tb" "${run[@]}" +trace_file="$out/${name%_ns}.saif" +trace_start_ns=0 +trace_end_ns="$(figure $name)" \
+  timeout 600 "$bench/obj/power_tb" "${run[@]}" +trace_file="$out/${name%_ns}.saif" +trace_start_ns=0 +trace_end_ns="$(figure $name)" \
     > "$out/run_${name%_ns}.log" 2>&1 &
   pids+=($!)
 done
