@@ -42,6 +42,17 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $out/groute_congestion_repair.rpt
 check_placement -verbose
 
+# Slew repair on routed wires
+# Global route detours around the context SRAM's write data pins, so nets
+# there come out longer than placement estimated.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {200 40}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out/groute_congestion_repair.rpt
+check_placement -verbose
+
 # Antennas
 # The kit's technology view carries no antenna rules, so this is a check.
 set antenna_violations [check_antennas]

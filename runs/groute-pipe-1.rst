@@ -56,3 +56,25 @@ adjustments 0.50 to 0.20        100        n/a         n/a        70.2
 0.45 to 0.15, hold repair       0          -327.6      -35.1      68.5
 0.45 to 0.15, no hold repair    0          see finish  see finish 68.3
 ==============================  =========  ==========  =========  ========
+
+3 Rerun with the SRAMs on the track grid
+========================================
+
+After the SRAMs were moved onto the 2.16 um grid, global route was again
+clean (no overflow) and setup repair reached -2.0 ps, but the incremental
+route after legalisation left the context SRAM's write data behind long
+detours::
+
+    _19678_/Y (AO21x1_ASAP7_75t_L)     33.3 fF   436.7 ps    932.6
+    _19679_/Y (AO21x1_ASAP7_75t_L)     34.4 fF   455.2 ps   1422.4
+    u_lookup.u_context.u_macro/wd_in[68]                    1778.6
+    slack (VIOLATED)                                        -460.7
+
+Legalisation moved no cell more than 19.4 um, so the length comes from the
+router's detours around the SRAM pins, where the clock tree stage's hold
+buffers sit. A second slew repair on global-route parasitics, followed by
+legalisation and an incremental route, took the same checkpoint from
+-460.7 to -229.8 ps. It is now part of the stage. Detailed routing was not
+started at this slack. The next steps are fewer hold buffers at the SRAM
+write data (registers clocked with the SRAM, or a larger halo so the
+buffers have room beside the pins) and a routing check of the pin region.

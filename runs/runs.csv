@@ -21,3 +21,8 @@ groute-2,kce_pipe,groute,353fa33,-24.7,-541.9,-38.9,0,,3860.3,68.4,no hold repai
 route-1,kce_pipe,route,353fa33,,,,0,,3860.3,68.4,detailed route stopped: DRT-0255 on 9 replica SRAM pins whose M4 pins lie off the tracks
 groute-home-2,kce_home,groute,353fa33,,,,,,1508.5,75.1,51.894 um outline with route channel; no convergence after 50 extra iterations; stopped
 place-6,kce_pipe,place,5eaf3c7,0.9,0.0,,,,3442.5,61.2,SRAM bottoms on 2.16 um; SLVT 5.1%
+cts-7,kce_pipe,cts,5eaf3c7,-102.9,-7810.1,-10.2,,,3887.1,69.1,gated branch 349 ps mean against free 385; misses on request data fields; SLVT 5.1%
+groute-3,kce_pipe,groute,5eaf3c7,-460.7,-5604.9,-39.8,0,,3893.2,69.2,-2.0 ps after setup repair; legalisation then left 33 fF wires with 440 ps slews at the context SRAM; detailed route stopped
+top-cts-1,kce_top,cts,47c9bdb,-140.5,-6706.9,-24.5,,,3964.2,8.3,partitions balanced on mean latency; top mean 719 ps at SS; 8287 hold buffers; misses at u_home/host_rsp_valid
+top-groute-1,kce_top,groute,47c9bdb,,,,13234,,,,host hold buffers in the home channel crossed the home; stopped before repair
+groute-4,kce_pipe,groute,5eaf3c7+repair,-229.8,,,0,,,,second slew repair on global-route parasitics from the groute-3 clock tree checkpoint
