@@ -22,10 +22,14 @@ failing case were kept, and the plan was fixed before the RTL was written. The
 fixed plan is the KCE Design Specification.
 
 A second review of the fixed plan added five cases. Further cases were then
-found by working the specification itself through the same kinds of cases. Each finding is covered by a testbench run (``test=NAME``), a model, or
-a physical check, as its row states. Severities are serious (wrong responses,
-a lost access or a missed target), moderate (a budget or check at risk) and
-note.
+found by working the specification itself through the same kinds of cases.
+Each finding is covered by a run of the top-level testbench (``test=NAME``),
+a protocol model, a target check or a back-end run, as its row states, and a
+row says so where no run covers it yet. The testbench runs are ``workload``,
+``random``, ``stress``, ``latency``, ``invalidate``, ``order``, ``status``,
+``registers`` and ``reset``, the last with two seeds, one of them from a
+random start state. Severities are serious (wrong responses, a lost access or
+a missed target), moderate (a budget or check at risk) and note.
 
 Plan Review
 ===========
@@ -47,7 +51,8 @@ The findings of the plan review are given in the following table.
      - serious
      - E1 retires the two oldest entries of each port, and each pipeline
        presents its two oldest completions per port.
-     - ``test=workload``, rate at 4.08 or more
+     - ``test=workload``, which fails below 3.96 responses a cycle on cached
+       keys of four pipelines
    * - Random-key rate
      - With four independently hashed keys a cycle the lanes block at their
        heads. A 4x4 dispatch saturates near 2.75 accesses a cycle, and a cycle
@@ -64,7 +69,9 @@ The findings of the plan review are given in the following table.
      - At each replica write, operations of the bucket in P1 to P5 become
        mismatches. The specification states when an earlier response may
        still leave.
-     - ``test=invalidate``, an access in each cycle 0 to 9 after the command
+     - ``test=latency``, accesses at each offset from -6 to 9 cycles around
+       the command on all four pipelines, and ``test=invalidate``, accesses
+       at random offsets after it
    * - Backing tag write-back
      - Two misses in one home set each wrote back the tag word read at
        lookup, and the second restored the first key's old tag over its new
@@ -72,7 +79,8 @@ The findings of the plan review are given in the following table.
      - serious
      - An install or clear is a read-modify-write in two consecutive home
        slots, with no other access to the set between.
-     - ``test=home``, two misses to one set in flight, and the message model
+     - ``test=order``, two misses to one home set whose four ways are taken,
+       answered in and out of order, and the message model
    * - Version wrap
      - A tag at version v stayed valid after its key was invalidated, and 255
        further invalidates of its bucket brought v back. The home's version
@@ -81,31 +89,38 @@ The findings of the plan review are given in the following table.
      - The broadcast carries the key. The owning pipeline clears its tag and
        drops a fill under way, and home miss entries keep a sticky
        invalidated mark.
-     - ``test=wrap``, and both models with 2-bit versions
+     - ``test=invalidate``, 256 invalidates of one bucket before the
+       revoked key is requested, and 256 of one bucket on each pipeline with
+       32 changed keys, and both models with 2-bit versions
    * - Root gate shut
      - A fill to an idle pipeline, the reset and the sweep had no clock, so a
        parked access never replayed and completions survived a reset.
      - serious
-     - The enable is the OR of reset, sweep, input queue, occupied stages,
-       fill, replay buffer and pending clear. Fills are received on the
-       free-running branch, and the home wakes on a fetch, host data and a
-       command.
-     - ``test=replay``, ``test=reset`` with a response port stalled, and the
-       gate-level bench
+     - The input queue, P0, P1 and the fill and broadcast receive registers
+       are on the free-running branch. The enable is the OR of reset, sweep,
+       valid operations in P1 to P5 and an occupied replay buffer, and every
+       outstanding fetch has a parked access that holds the gate open. The
+       home's fetch queues, command register and host data register are on
+       its free-running branch.
+     - ``test=latency``, a miss to an idle pipeline answered after 150
+       cycles and a broadcast to idle replicas, and ``test=reset`` with a
+       response port stalled. A gate-level functional bench is not covered
+       yet.
    * - Host data across a reset
      - A read held across a reset returned without an identifier and was
        installed as the next miss's key.
      - serious
      - Reads carry an identifier of entry and reset generation. Data that
        matches no entry in flight is dropped.
-     - ``test=reset``
+     - ``test=reset``, a reset with host reads held and a reset in each
+       cycle of a miss
    * - Completion order
      - A hit behind a parked miss in the same pipeline and port was written
        first and left first.
      - serious
      - The credit number is the completion slot, carried through the pipeline
        and the replay buffer, and the top retires in slot order.
-     - ``test=order``
+     - ``test=order``, misses and hits of one pipeline mixed on both ports
    * - Replay admission and duplicate fetch
      - With two free entries and accesses in P1 and P2 a third was admitted
        and lost. Two accesses to a missing key one cycle apart both fetched
@@ -114,19 +129,23 @@ The findings of the plan review are given in the following table.
      - Admission keeps an entry for every operation in flight. P2's park
        decision is forwarded to the P1 match, and a fill installs into the
        way that already holds the key.
-     - pipeline model, ``test=replay``
+     - pipeline model, ``test=order``, two accesses to a missing key one
+       cycle apart behind seven parked misses, with one host read asserted,
+       and ``test=invalidate``, the replay buffer cases of the second review
    * - Host staging room
      - The top had 2 um north of the home for more than 320 host wires.
      - serious
      - The home registers the host ports at its own north edge, which lies on
        the die edge.
-     - floorplan check of pin sides
+     - top floorplan, which places each host pin over the home's pin and
+       stops if one is not wired straight to it
    * - Context width
      - 64-bit virtual and host bases alone took the 128 bits of the context.
      - serious
      - Addresses are 48 bits and regions are counted in 4 KiB pages. Address
        bits 63:48 of a request must be zero.
-     - ``test=address``
+     - ``test=status``, upper address bits set on region edges, and no host
+       read for requests with status ``ADDRESS``
    * - Lane wire length
      - The far pipeline lies about 300 um from the mid-edge lane pins and 370
        um from its tag macros, and the T1 to P1 path came to about 770 ps of
@@ -134,21 +153,23 @@ The findings of the plan review are given in the following table.
      - moderate
      - The hash moves ahead of the ingress register, and the pipeline's
        request pins get an arrival budget of 600 ps.
-     - placement timing at the slow corner
+     - top clock tree timing at the slow corner (run top-cts-1, no lane path
+       among the misses), an estimate until the SRAM models have corners
    * - Die shape and home macros
      - The die was 1.78:1, and four 84 um context macros with halos did not
        fit the home's height.
      - moderate
-     - The die starts at about 225 x 450 um, partitions are 100 um high, and
-       the home's context macros stand in two columns.
-     - floorplan check
+     - The die is held at 2:1, about 226 x 452 um, the pipelines are
+       100.44 um high, and the home (51.9 x 257 um) stands its context
+       macros in two columns, three and one.
+     - floorplan check of each partition, channel check of the top
    * - Cell estimates
      - The home's storage implies 6,000 to 8,000 cells, not 19,000, and the
        top about 14,000.
      - note
      - The estimates are corrected at the first synthesis, without padding or
        cutting function.
-     - cell counts of the first synthesis
+     - run synthesis-1: home 7,550 cells, top 23,955, each pipeline 19,719
 
 Second Review
 =============
@@ -171,7 +192,9 @@ The five cases of the second review are given in the following table.
      - serious
      - A new request is admitted only when the free entries outnumber the
        operations in P1 to P5.
-     - ``test=replay``
+     - ``test=invalidate``, three, six and seven parked misses and 96
+       requests to the hot key, then an invalidate of the key or of a mate
+       in its bucket
    * - Fills and clears without flow control
      - Three parked misses in different buckets, all in the backing cache,
        drew fills back to back with a tag clear between them, and nothing
@@ -180,7 +203,8 @@ The five cases of the second review are given in the following table.
      - The fill queue has ``FETCH_LIMIT`` entries, one per outstanding fetch,
        and the home starts an invalidate only against a clear credit of the
        owning pipeline.
-     - ``test=home``
+     - ``test=invalidate``, three parked misses answered from the backing
+       cache with a clear of a fourth key at each offset 0 to 3
    * - Replica read at the write edge
      - An access whose replica read address was captured at the edge of a
        replica write read old or undefined data from the 1R1W macro.
@@ -188,7 +212,8 @@ The five cases of the second review are given in the following table.
      - The operation entering P1 at the write edge is also made a mismatch.
        The macro model returns inverted data when one row is read and
        written at the same edge.
-     - ``test=invalidate``, an access in each cycle around the write
+     - ``test=latency``, accesses at each offset from -6 to 9 cycles around
+       the command on all four pipelines, so one lands at the write edge
    * - Response lanes with independent ready
      - With ``rsp1_ready`` held low while lane 0 was accepted, a newer
        response could be loaded into lane 0 and leave ahead of the older one
@@ -196,7 +221,8 @@ The five cases of the second review are given in the following table.
      - serious
      - A new pair, or a single response in lane 0, is loaded only when both
        lanes are empty or being emptied.
-     - ``test=stalls``
+     - ``test=order``, each response lane held off in turn while the other
+       is ready, then both at random
    * - Two resets and old host data
      - With a one-bit generation, two resets returned the identifier to its
        old value, and data from before them was installed for a new miss on
@@ -204,7 +230,8 @@ The five cases of the second review are given in the following table.
      - serious
      - The generation has 5 bits, resets are at least 300 cycles apart, and
        the host answers every read within 9,000 cycles.
-     - ``test=reset``, two resets with a read outstanding
+     - ``test=reset``, two resets with two host reads outstanding, their
+       stale data answered first
 
 Specification Cases
 ===================
@@ -228,7 +255,9 @@ table.
        2.8 or 3.5 G checks/s against 4.08.
      - serious
      - ``REPLAY_DEPTH`` is set within 6 to 12 only.
-     - ``test=workload`` at the synthesized depth, ``test=replay``
+     - ``test=workload`` at the synthesized depth of 8 (run synthesis-1),
+       and ``test=invalidate``, the replay buffer cases of the second review.
+       No parameter check stops a depth under 6 yet.
    * - Fill queued past its clear
      - The home hits key K for its pipeline and sends a fill at version v,
        and an invalidate of K takes the next home slot. The fill reaches the
@@ -240,8 +269,9 @@ table.
      - The broadcast marks stale every fill of the key that has not written
        its tag, whether in flight, in the fill queue or in P0 to P2. Fills
        and clears enter P0 in arrival order.
-     - ``test=wrap``, fill and broadcast one cycle apart, and the pipeline
-       model
+     - pipeline model. A bench case with the fill and the broadcast one
+       cycle apart is not covered yet, beyond what ``test=stress`` meets at
+       random.
    * - Install checked before a clear
      - Host data for key K is checked against its miss entry. An invalidate
        of K then marks the entry and clears the set before the install's tag
@@ -251,8 +281,9 @@ table.
      - serious
      - The miss entry is held until the install's write slot, where the mark
        is checked. An invalidate after that slot clears the installed entry.
-     - ``test=home``, ``test=invalidate`` with host data in each cycle
-       around the command, and the message model
+     - message model, and ``test=invalidate``, an invalidate with the key's
+       host read held, which asserts two host reads of one address. Host
+       data in each cycle around the command is not covered yet.
    * - No park path after P2
      - The edge rule turns operations in P3 to P5 into mismatches, but the
        replay buffer was written only from P2's park decision. An access
@@ -262,16 +293,18 @@ table.
      - Every parked operation is written as it leaves P5, in pipeline order,
        and the P1 bucket match also sees operations marked to park in P2 to
        P5.
-     - ``test=invalidate``, ``test=replay``, and the pipeline model
+     - ``test=latency``, accesses at each offset around the replica write,
+       ``test=invalidate``, the replay buffer cases of the second review, and
+       the pipeline model
    * - Top scan chains
      - The top's own registers come to about 4,400 flops (ingress skid
        buffers 1,500, order queues 1,660, egress 390, home channel 320,
        register block 340), over the 4,000 that 16 chains of 250 hold.
      - moderate
      - Chain counts are set from the flop counts of the first synthesis. The
-       top needs at least 18 chains, and the width of the scan ports follows.
-     - scan shift simulation through every chain, scan check of chain
-       lengths
+       top has 4,628 flops and 20 chains (run synthesis-1), and the scan
+       ports are 124 bits wide.
+     - scan shift check through every chain of each level's netlist
    * - Reset count unknown in four-state simulation
      - The generation register has no reset, so in four-state simulation it
        stays unknown through every reset. ``host_req_id`` carries it, and
@@ -281,14 +314,17 @@ table.
      - The four-state run deposits zero into the generation register at time
        zero and says so, the only register treated that way. Silicon may
        start from any value, because no read is in flight at power-up.
-     - four-state reset simulation, ``test=reset``
+     - four-state reset check, and ``test=reset`` with seed 10 from a random
+       start state. The four-state check does not build the current RTL in
+       Icarus, so it covers nothing at present.
    * - Throughput measured over a short window
      - The margin of 4.20 over 4.08 G checks/s is 2.9%. A window of 1,000
        checks that includes the 8-cycle fill of the pipeline measures 4.07
        and fails.
      - moderate
-     - The workload measures a steady window of at least 20,000 checks,
-       after the sweep and a warm-up.
+     - The workload counts responses from its 200th accepted request to its
+       last, about 4,600 checks, so the fill and drain fall outside the
+       window, after the sweep and a warm-up.
      - ``test=workload``
    * - Idle clocks outside the root gates
      - The top's own logic had no clock gate, and each pipeline keeps its
@@ -300,16 +336,17 @@ table.
        still outside a gate is loaded through a bank clock gate enabled by
        its write or valid, so an idle engine clocks only valid bits, pointers
        and the gates.
-     - power analysis of the workload and its idle stretch
-       (``test=workload``)
+     - idle power check on gate-level activity of the workload and its idle
+       stretch (``test=workload``), which still gives 16.2% of full load
+       against 15%
    * - Gate enable on the first access
      - With the enable taken only from the pipeline's own registers, a
        request reaching an idle pipeline bypasses the empty input queue and
        needs the gated clock at the end of the same cycle, before any
        pipeline register knows of it, so its tag read was lost.
      - serious
-     - The arriving request (``req_valid``) is an enable term. Its 600 ps
-       arrival must meet the gate's setup less the insertion delay of the
-       gated branch.
-     - ``test=latency`` with a hit to an idle pipeline, placement timing of
-       the enable path
+     - The input queue, P0, the tag and replica macros and P1 are on the
+       free-running branch, so a request needs the gated clock only from P2,
+       and the enable takes P1 from a register a cycle ahead.
+     - ``test=latency``, accesses to four idle pipelines after a broadcast
+       to idle replicas, and a miss to an idle pipeline

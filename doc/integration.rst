@@ -24,8 +24,8 @@ Clock and Reset
 ===============
 
 The block has one clock input, ``clk``, and no generated or asynchronous
-clock. It sits at the centre of the west edge, beside ``rst_n``. The clock modes are
-given in the following table.
+clock. It sits at the centre of the west edge, beside ``rst_n``. The clock
+modes are given in the following table.
 
 ===========  =========  ===========  ===========
 Mode         Name       Period       ``scan_en``
@@ -48,9 +48,15 @@ Rule                                    Value
 ======================================  ======================================
 minimum reset length                    8 cycles of ``clk``
 minimum spacing of resets               300 cycles, start to start
-ports closed, at latest                 3 cycles after ``rst_n`` falls
+ports closed, at latest                 4 cycles after ``rst_n`` falls
 ports open again, at latest             300 cycles after ``rst_n`` rises
 ======================================  ======================================
+
+Cycles are counted from the first edge of ``clk`` that samples the new level
+of ``rst_n``. The lane, command and register ports close after 3 cycles and
+the host ports after 4, because the home registers its reset once more at
+its own edge. The ports open again 261 cycles after ``rst_n`` rises, most of
+it the sweep of the home's 256 rows.
 
 ``clk`` must run throughout the reset, because the reset is synchronous inside
 the block. Bit 0 of the ``STATUS`` register rises when the ports are open.
@@ -84,8 +90,8 @@ period.
 Pin Sides
 =========
 
-The pins are placed as given in the following table. The die is tall, about
-2:1, first estimated at 225 x 450 um.
+The pins are placed as given in the following table. The die is tall, held
+at 2:1, about 226 x 452 um.
 
 ===================================  ======  ====================================================
 Interface                            Side    Placement
@@ -94,12 +100,12 @@ request and response lanes           west    middle half of the edge, interleave
 ``clk``, ``rst_n``                   west    centre of the edge
 host interface                       north   on the home partition's north edge, at the die edge
 invalidate commands, registers       south   east end, beside the command and register logic
-scan                                 south   east end, beside the scan control
+scan                                 south   west part, under the pipeline column
 ===================================  ======  ====================================================
 
 The lanes face the packet engines, so their neighbours should sit on the west
-side. The host pins lie at the east end of the north edge, above the home
-partition.
+side. The host pins lie at the east end of the north edge, each exactly over
+the home partition's own pin, which is registered there.
 
 Host Interface Obligations
 ==========================
@@ -131,8 +137,9 @@ Register Access
 The register port uses a request and acknowledge handshake with a 16-bit byte
 address and 32-bit data. Its protocol, timing and register map are given in
 the KCE Interface Specification, section 9 (Register Port). ``TABLE_BASE_LO``
-and ``TABLE_BASE_HI`` must be written before the first request, because a
-change with requests in flight may be used by reads on either side of it.
+and then ``TABLE_BASE_HI`` must be written before the first request. The low
+half takes effect with the write of the high half, and a change with requests
+in flight may be used by reads on either side of it.
 
 Scan
 ====
@@ -150,24 +157,23 @@ Level               Chains  ``scan_in`` bits
 ``u_pipe1``         24      47:24
 ``u_pipe2``         24      71:48
 ``u_pipe3``         24      95:72
-``u_home``          16      111:96
-``kce_top`` own     16      127:112
+``u_home``          8       103:96
+``kce_top`` own     20      123:104
 ==================  ======  ======================
 
-The chain counts follow the flop counts of the first synthesis, and the
-estimate for the top already points to at least 18 chains. The port width
-will change with the counts, and the test controller should be connected to
-the width of the delivered netlist. ``scan_out`` is not specified in
-functional mode.
+``scan_in`` and ``scan_out`` are 124 bits wide. The chain counts follow the
+flop counts of the first synthesis, and the test controller should still be
+connected to the width of the delivered netlist. ``scan_out`` is not
+specified in functional mode.
 
 Power
 =====
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are on M9 and
 M8 at the top level, where the block carries its own grid and joins each
-partition's M6 grid. Signals are routed on M1 to M7 inside the block, and on
-M1 to M6 inside each partition. The block's static IR-drop budget is 2% per rail, measured
-from its supply pins, and shared as 0.5% inside each partition and 1.5% at
+partition's M6 grid. Signals are routed on M2 to M7 inside the block, and on
+M2 to M6 inside each partition. The block's static IR-drop budget is 2% per
+rail, measured from its supply pins, and shared as 0.5% inside each partition and 1.5% at
 the top. The chip's own drop to those pins comes on top. Each SRAM macro is
 taken at 1.5 mW in that analysis.
 
@@ -195,5 +201,10 @@ Sign-off Status
 ===============
 
 Closure is in progress. No level is signed off, and these notes hold budgets
-that the design is built to, not measured results. The run records of the
-project give the current state of each level.
+that the design is built to, not measured results. Neither partition has been
+routed in detail, and the top's clock tree run (run top-cts-1) still misses
+setup by 140.5 ps at the slow corner, every miss on the home's
+``host_rsp_valid`` pin. The testbench passes all ten of its runs on the RTL. Every timing figure so far rests on SRAM models that
+have a typical corner only, so it is an estimate. The run records of the
+project give the current state of each level, and the KCE Design
+Specification, section 12 (Targets), lists the figures measured so far.

@@ -20,24 +20,26 @@ registers is given in the KCE Interface Specification. This document gives the
 design behind it.
 
 The engine is built from three levels, whose names are used by every script
-and constraint. The levels are listed in the following table. Cell counts are
-estimates until the first synthesis.
+and constraint. The levels are listed in the following table, with the cell
+counts of the first synthesis (run synthesis-1).
 
-=============  =======================  ================  ======  ====================================================
-Level          Instances                Cells (estimate)  Macros  Contents
-=============  =======================  ================  ======  ====================================================
-``kce_top``    1                        12,000 own        0       lane ingress and egress, steering, port order,
-                                                                  command staging, registers, reset, home channel
-``kce_pipe``   4 (``u_pipe0`` to        21,000 each       7 each  key cache, replica version check, replay buffer,
-               ``u_pipe3``)                                       completion slots
-``kce_home``   1 (``u_home``)           19,000            7       backing cache, master versions, host reads,
-                                                                  invalidates
-=============  =======================  ================  ======  ====================================================
+=============  =======================  ============  ======  ====================================================
+Level          Instances                Cells         Macros  Contents
+=============  =======================  ============  ======  ====================================================
+``kce_top``    1                        23,955 own    0       lane ingress and egress, steering, port order,
+                                                              command staging, registers, reset, home channel
+``kce_pipe``   4 (``u_pipe0`` to        19,719 each   7 each  key cache, replica version check, replay buffer,
+               ``u_pipe3``)                                   completion slots
+``kce_home``   1 (``u_home``)           7,550         7       backing cache, master versions, host reads,
+                                                              invalidates
+=============  =======================  ============  ======  ====================================================
 
-The engine holds about 115,000 cells and 35 SRAM macros. Each pipeline
+The engine holds 110,381 cells and 35 SRAM macros. The top's count is taken
+after its first placement and includes its port buffers. Each pipeline
 partition is hardened once and placed four times. The replay depth
-``REPLAY_DEPTH`` of ``kce_pipe`` is its sizing parameter. It is 8 and is set
-after the first synthesis within 6 to 12 (section 5.2 gives the lower bound).
+``REPLAY_DEPTH`` of ``kce_pipe`` is its sizing parameter. It may lie within 6
+to 12 (section 5.2 gives the lower bound), and the first synthesis kept it at
+8 (section 11.4).
 
 Clocking
 ========
@@ -62,61 +64,74 @@ Reset
 =====
 
 ``rst_n`` is active low and asynchronous at the pin. It passes a two-flop
-synchronizer in ``kce_top`` and then a reset tree with one register stage for
-each partition, so every register with a reset is reset synchronously. No
-register has an asynchronous reset, because ASAP7 has no scan flop with one.
-The root clock gates are held open during reset and the sweep, so every gated
-register sees the reset.
+synchronizer in ``kce_top`` and then a reset tree with one register for each
+partition and one for the top's own logic. Each partition's register is
+placed beside its ``rst_n`` pin. The home registers its partition reset once
+more, in three copies that synthesis must keep apart: one masks the host
+ports on the north edge, one masks the command handshake, and one resets the
+logic. No register has an asynchronous reset, because ASAP7 has no scan flop
+with one. Every root gate enable takes the partition reset straight from a
+flop (the tree register in a pipeline, the logic copy in the home), so the
+gates are open through reset and the sweep, and a gated register sees the
+reset at the same edge as a free-running one.
 
-The path from the pin to the last register is given in the following table.
+Cycles in this section are counted from the first rising edge of ``clk`` at
+which the synchronizer samples the new level of the pin. A pin edge close to
+a clock edge can be sampled one edge later, which delays every figure of
+this section by one cycle. The path from the pin to the last register is
+given in the following table.
 
 ==========================================  ======
 Step                                        Cycles
 ==========================================  ======
 synchronizer                                2
-reset tree stage                            1
-root gate enable register                   1
-capture in a register behind a root gate    1
+reset tree register                         1
+home local reset copy                       1
+capture in the home's registers             1
 total, pin to last register                 5
 ==========================================  ======
 
-The minimum reset length is 8 cycles. A reset of ``L`` cycles at the pin keeps
-the tree outputs low for ``L`` cycles, a free-running register captures it at
-``L`` edges and a gated register at ``L - 1``, because its gate opens one cycle
-later. The synchronizer may lose one cycle to the sampling of the pin. At the
-minimum length every register is therefore in reset for at least 6 edges, all
+A pipeline and the top's own logic are reached a cycle earlier, after 4
+cycles. The minimum reset length is 8 cycles. A reset of ``L`` cycles at the
+pin keeps every partition reset low for ``L`` cycles, or ``L - 1`` when the
+synchronizer samples the falling edge late and the rising edge early. At the
+minimum length every register is therefore in reset for at least 7 edges, all
 of them together, and the pin is still low when the reset reaches the last
 register.
 
-The ports close from the synchronizer output, one stage ahead of the tree, so
-every ready and valid output of ``kce_top`` is low 3 cycles after ``rst_n``
-falls. A transfer accepted in those cycles is lost with the reset, as the KCE
-Interface Specification, section 3 (Reset) states.
+The top's ports close from the synchronizer output, one stage ahead of the
+tree, so the request ready outputs, the response valid outputs and
+``cmd_ready`` are low 3 cycles after ``rst_n`` falls. The home closes
+``host_req_valid`` and ``host_rsp_ready`` from its host copy, 4 cycles after
+``rst_n`` falls, which sets the figure of 4 cycles in the KCE Interface
+Specification, section 3 (Reset). A transfer accepted in those cycles is lost
+with the reset, as that section states.
 
 After reset each level runs an initialization sweep. The pipelines clear the
 valid bits of the four tag macros (64 rows, all macros at once) and both
 replica macros (128 rows). The home clears its backing tags and master
-versions (256 rows). The ports open when every level reports ready. The
-opening time is derived in the following table.
+versions (256 rows), and its sweep ends last. The ports open when every level
+reports ready. The opening time is derived in the following table.
 
 =============================================  ======
 Step after ``rst_n`` rises                     Cycles
 =============================================  ======
-synchronizer and tree                          3
-root gate enable                               1
+synchronizer                                   2
+reset tree register                            1
+home local reset copy                          1
 home sweep, one row a cycle                    256
-ready of the last level to the open register   2
-total, against the limit of 300                262
+ready of the last level to the port registers  1
+total, against the limit of 300                261
 =============================================  ======
 
 Host reads in flight at a reset are not cancelled. Each read identifier holds
 a 3-bit miss entry and a 5-bit reset generation. The generation register has
-no reset and advances once on each synchronized reset, so data returned for a
-read from before a reset matches no entry in flight and is accepted and
-dropped. The generation repeats after 32 resets. With resets at least 300
-cycles apart (start to start), 31 further resets take at least 9,300 cycles,
-so a host that answers every read within 9,000 cycles (8.5 us) never returns
-data into a later generation of the same value.
+no reset and advances once on each fall of the home's local reset, so data
+returned for a read from before a reset matches no entry in flight and is
+accepted and dropped. The generation repeats after 32 resets. With resets at
+least 300 cycles apart (start to start), 31 further resets take at least
+9,300 cycles, so a host that answers every read within 9,000 cycles (8.5 us)
+never returns data into a later generation of the same value.
 
 Data Flow
 =========
@@ -204,10 +219,11 @@ fetch table        8                 key of an outstanding fetch, stale mark
 Input Queue
 -----------
 
-The input queue and its credit logic run on the free-running clock branch.
-``req_credit`` pulses when P0 takes an entry from the queue or the bypass. The
-credit returns to the top 2 cycles after dispatch, so two of the four entries
-cover the loop and two absorb P0 cycles taken by replays, fills and clears.
+The input queue, its credit logic and P0 run on the free-running clock
+branch. ``req_credit`` pulses when P0 takes an entry from the queue or the
+bypass. The credit returns to the top 2 cycles after dispatch, so two of the
+four entries cover the loop and two absorb P0 cycles taken by replays, fills
+and clears.
 
 Replay Buffer
 -------------
@@ -242,9 +258,13 @@ Completion Slots
 ----------------
 
 A slot is held from dispatch (P0) to retirement in E1, 7 cycles at full rate,
-so the 8 slots of a pipeline and port sustain one access a cycle. The
-completion outputs come from registers, and the top's retire signal clears the
-slots and advances the pipeline's head for that port in the same cycle.
+so the 8 slots of a pipeline and port sustain one access a cycle. The top's
+retire signal clears the slots and advances the pipeline's head for that port
+in the same cycle. The head and the slot after it are held as one-hot
+pointers on the free-running branch, and each of the four field groups of the
+completion data (status and host address, 56 bits) has its own copy of both.
+The ``cpl_status`` and ``cpl_haddr`` multiplexers therefore select straight
+from flops, and no select flop drives more than one group.
 
 Fill and Clear Queues
 ---------------------
@@ -346,8 +366,11 @@ An invalidate that arrives before it drops the data, and one that arrives
 after it clears the installed entry.
 
 The host ports are registered at the home's north edge, which lies on the die
-edge. The home's root clock gate also opens on a fetch, host data and a
-command.
+edge, and every bit of ``host_req_addr`` leaves a register. Bits 4:0 are
+carried from the table base register, which holds them at zero. The fetch
+queues, the command register and the host data register are on the home's
+free-running branch, so a fetch, a command or host data lands in a register
+and opens the root gate for the cycle that follows.
 
 Memories
 ========
@@ -380,48 +403,58 @@ Clock Gating and Scan
 =====================
 
 Each partition has one root clock gate (``kce_clock_gate``, an ASAP7 ICG),
-whose test enable is ``scan_en``. The gated branch clocks the pipeline core.
-A free-running branch clocks the input queue, the credit and handshake logic,
-the fill and broadcast receive registers and queues, and the replica write
-port, so broadcasts reach idle replicas. The enable of a pipeline's gate is
-the OR of the following terms:
+whose test enable is ``scan_en``. The branches of a pipeline are given in the
+following table.
 
-* reset and the sweep
-* a non-empty input queue or an arriving request
-* any occupied stage
-* a non-empty fill queue, replay buffer or clear queue
+=================  ===============================================================
+Branch             Registers and macros
+=================  ===============================================================
+free-running       input queue and credit, P0 arbitration, tag and replica macros,
+                   P1, fill and broadcast receive registers and queues, replica
+                   write port, completion valid bits and head pointers, sweep
+gated              P2 to P5, context macro, replay buffer, completion slot data
+=================  ===============================================================
 
-Every term except the arriving request comes from free-running registers, and
-is known one cycle before the operation that needs the clock. The arriving
-request is ``req_valid`` from the top's ingress register, and section 11.3
-gives its budget. The home's gate also opens on a fetch, host data and a
-command. The top's lane logic (ingress, order queues and egress) has a gate of
-its own, open while a request of either port is outstanding, while a pipeline
-owes input credits, and through reset. Synthesis adds register-bank clock
-gates with the same test enable.
-Every bank on a free-running branch, the top's own registers included, is
-loaded through such a gate, so that an idle engine clocks only valid bits,
-pointers and the gates themselves. The tree is balanced across the gated and
-free-running branches, and hold between them is repaired.
+A request's first two stages therefore need no gated clock, and broadcasts
+reach idle replicas. The enable of a pipeline's gate is the OR of the
+following terms, each of them a flop known one cycle before the gated stage
+that needs the clock:
+
+* the partition reset and the sweep
+* a valid operation in P1, P2 or P3 to P5
+* an occupied replay buffer
+
+Fills and tag clears need no term of their own, because every outstanding
+fetch has a parked access waiting for it and a clear enters through P1. The
+home's enable is the OR of its local reset copy and the busy flags of its
+issue, miss, host and update logic, all of them flops. The top's lane logic
+(ingress, order queues and egress) has a gate of its own, whose enable
+register is set while a request of either port is outstanding, while a
+pipeline owes input credits, and through reset. Synthesis adds register-bank
+clock gates with the same test enable. Every bank on a free-running branch,
+the top's own registers included, is loaded through such a gate, so that an
+idle engine clocks only valid bits, pointers and the gates themselves. The
+tree is balanced across the gated and free-running branches, and hold between
+them is repaired.
 
 Full scan uses multiplexed scan flops (``SDFH``), swapped and stitched by the
 project's own script. Every chain holds at most 250 flops. The chain counts
-follow the first synthesis and are set in ``kce_pkg``. They are given
-in the following table with the flop counts that they allow.
+follow the flop counts of the first synthesis (run synthesis-1) and are set in
+``kce_pkg``. They are given in the following table.
 
-==================  ======  =================  ======================
-Level               Chains  Flops, at most     ``scan_in`` bits
-==================  ======  =================  ======================
-``u_pipe0``         24      6,000              23:0
-``u_pipe1``         24      6,000              47:24
-``u_pipe2``         24      6,000              71:48
-``u_pipe3``         24      6,000              95:72
-``u_home``          16      4,000              111:96
-``kce_top`` own     16      4,000              127:112
-==================  ======  =================  ======================
+==================  ======  ======  ================  ======================
+Level               Flops   Chains  Flops a chain     ``scan_in`` bits
+==================  ======  ======  ================  ======================
+``u_pipe0``         5,651   24      235 or 236        23:0
+``u_pipe1``         5,651   24      235 or 236        47:24
+``u_pipe2``         5,651   24      235 or 236        71:48
+``u_pipe3``         5,651   24      235 or 236        95:72
+``u_home``          1,798   8       224 or 225        103:96
+``kce_top`` own     4,628   20      231 or 232        123:104
+==================  ======  ======  ================  ======================
 
-``scan_out`` uses the same bits. Section 11.4 compares the counts with the
-flop estimates.
+``scan_in`` and ``scan_out`` are 124 bits wide, and ``scan_out`` uses the same
+bits.
 
 Floorplan
 =========
@@ -429,59 +462,103 @@ Floorplan
 Die and Partitions
 ------------------
 
-The die is a rectangle of about 2:1, tall, first estimated at 225 x 450 um,
-with the long west edge for the lanes. Each partition outline is sized from
-its first synthesis at 52% starting utilization, and the die follows.
-Channels between partitions are at most 12 um. The regions are given in the
-following table (first estimate).
+The die is a tall rectangle held at 2:1, with the long west edge for the
+lanes. Each partition outline is sized from its first synthesis at 52%
+starting utilization of its rows, and the die follows. The outlines are given
+in the following table.
+
+=============  ==================  ==========  ===================================================
+Partition      Outline (um)        Start       Note
+=============  ==================  ==========  ===================================================
+``kce_pipe``   92.340 x 100.440    52.2%       SRAM bottoms on a 2.16 um grid (run route-pipe-1)
+``kce_home``   51.894 x 257.040    53.0%       8.64 um route channel without rows between the
+                                               SRAM columns (run groute-home-1)
+=============  ==================  ==========  ===================================================
+
+The die height is set by the pipeline stack, four outlines with 10 um
+channels and 10 um margins, which gives 451.7 um, so the die is about
+226 x 452 um. The home is narrow and tall, so the lane strip takes the width
+that the partitions leave, about 68 um against the 36 um first planned. The
+regions are given in the following table, derived by the top floorplan
+script from the outlines above.
 
 =======================  ===============  ===================  ===============================================
 Region                   x (um)           y (um)               Contents
 =======================  ===============  ===================  ===============================================
-lane strip               0 to 36          full height          ingress, steering, order queues, egress
-pipelines                38 to 150        100 high each        ``u_pipe0`` to ``u_pipe3``, south to north, 10 um apart
-home channel             150 to 160       full height          fetch, fill, broadcast and clear registers
-``u_home``               160 to 222       110 to north edge    home, context macros in two columns
-south-east               160 to 222       0 to 100             command ingress, registers, reset, scan
+lane strip               0 to 68.5        full height          ingress, steering, order queues, egress
+pipelines                68.5 to 160.9    100.44 high each     ``u_pipe0`` to ``u_pipe3``, south to north,
+                                                               from y = 9.8, channels of 10.15 um
+home channel             160.9 to 171.1   full height          fetch, fill, broadcast and clear registers
+``u_home``               171.1 to 223.0   194.7 to north edge  home, SRAM in two columns with a route channel
+south-east               171.1 to 225.8   0 to 194.7           command ingress, registers, reset
 =======================  ===============  ===================  ===============================================
 
-All four pipelines are placed unrotated (R0), so one pin assignment serves
-them all.
+The last top floorplan still used the home's 44.118 um view and gave a die
+of 226.368 x 451.728 um with a lane strip of 76.6 um. Its channels measure
+10.152 um between pipelines and 10.188 um to the home (channel check). All
+four pipelines are placed unrotated (R0), so one pin assignment serves them
+all.
 
 Pins
 ----
 
-The pin sides are given in the following table.
+The die pins are given in the following table.
 
-====================================  ==========================  ================================================
-Interface                             Side                        Placement
-====================================  ==========================  ================================================
-request and response lanes            die west                    middle half of the edge, interleaved by bit
-``clk``, ``rst_n``                    die west                    centre
-host interface                        die north                   on the home's north edge, registered there
-command, registers, scan              die south                   beside the south-east region
-pipeline requests and completions     pipeline west               facing the lane strip
-pipeline fetch, fill, broadcast       pipeline east               facing the home channel
-home fetch, fill, broadcast, clears   home west                   facing the home channel
-====================================  ==========================  ================================================
+====================================  ======  =====================================================
+Interface                             Side    Placement
+====================================  ======  =====================================================
+request and response lanes            west    middle half of the edge, interleaved by bit, M4 and M6
+``clk``, ``rst_n``, lane handshakes   west    centre of the edge
+host interface                        north   over the home's own host pins, on the die edge
+command, registers                    south   under the south-east region, M5 and M7
+scan                                  south   under the pipeline column, M5 and M7
+====================================  ======  =====================================================
+
+Partition pins are on M4 on the west and east edges and on M5 on the north
+and south edges, one pin a track. M6 is left to the partitions' supply
+straps. Each pin is set by its edge and its place along the edge as a
+fraction, so the assignment follows a resized outline. The partition pin
+sides are given in the following table.
+
+=================  ======  ==============================================================
+Partition          Side    Pins
+=================  ======  ==============================================================
+``kce_pipe``       west    requests in the south half, ``clk`` at the centre, completions
+                           in the north half, facing the lane strip
+``kce_pipe``       east    reset, ready and scan in the south part, fetch, fill and
+                           broadcast in the north part, facing the home channel
+``kce_home``       west    fetch, fill, broadcast and clear, facing the home channel
+``kce_home``       north   host interface, on the die edge
+``kce_home``       south   ``clk``, reset, ready, scan, command and table base, facing
+                           the south-east region
+=================  ======  ==============================================================
 
 Macros
 ------
 
-Each pipeline's macros stand along its east side with their pins facing the
-logic. The context macro (84 um) fits the 100 um height in one column. The
-tag and replica macros (91 um stacked, without halos) take two further
-columns. The home's four context macros stand in two columns along the east
-die edge, with the tag and version macros beside them, and its logic faces
-the pipelines.
+Each pipeline's macros stand in two columns along its east side, every macro
+unrotated with its pins on its west edge, facing the logic. The inner column
+holds tag ways 0 and 1 over both replica macros, so the tag and replica reads
+face the P1 logic. The east column holds tag ways 2 and 3 over the context
+macro (84 um), which fits the 100.44 um height. A strip free of macros along
+the east edge lets the east pins reach the upper layers. The macro bottoms
+lie on a 2.16 um grid, a multiple of the row height and of the M4 pitch, so
+the replica macros' M4 pins lie on tracks.
+
+The home's macros also stand in two columns along its east edge. The east
+column holds three backing context ways over the whole height. The inner
+column holds the fourth context way, the master version macro and both tag
+macros, stacked from the bottom. The 8.64 um channel between the columns has
+no rows and carries wires only, and the logic takes the strip west of the
+inner column and the rows above it, under the host pins.
 
 Routing and Power
 -----------------
 
-Partitions route on M1 to M6 and bring their supply pins out on M6. The top
-routes on M1 to M7 and carries the supply on M8 and M9, joined to each
-partition's M6. The static IR-drop limit of 2% per rail is shared because the
-drops of the two levels add. The shares are given in the following table, at
+Partitions route signals on M2 to M6, with M1 for pin access only, and bring
+their supply pins out on M6. The top routes signals on M2 to M7 and carries
+the supply on M8 and M9, joined to each partition's M6. The static IR-drop
+limit of 2% per rail is shared because the drops of the two levels add. The shares are given in the following table, at
 0.63 V.
 
 =====================  =====  ==========
@@ -508,8 +585,10 @@ The required check rate follows from the smallest key-carrying RoCEv2 packet,
 
 The margin is 2.9%. The bench's rate must be measured over a steady window,
 because the 8-cycle fill and drain of the pipeline alone would bring a window
-of 1,000 checks to 4.07 G checks/s. A window of at least 20,000 checks keeps
-that error under 0.2%.
+of 1,000 checks to 4.07 G checks/s. The workload run therefore counts the
+responses from its 200th accepted request to its last, about 4,600 checks,
+so the fill and drain fall outside the window, and fails below 3.96
+responses a cycle.
 
 Latency and Table Sizes
 -----------------------
@@ -521,7 +600,7 @@ Item                            Needed       Given     Reason
 ==============================  ===========  ========  =============================================
 hit latency                     8 cycles     9 limit   section 4.1
 invalidate latency              7 cycles     9 limit   section 6.1
-ports open after reset          262 cycles   300       section 3
+ports open after reset          261 cycles   300       section 3
 reset path                      5 cycles     8         reset reaches the last register, section 3
 order queue per port            16           32        2 a cycle for 8 cycles, acceptance to E1
 completion slots                7            8         per pipeline and port, held from P0 to E1
@@ -533,11 +612,12 @@ fill queue                      8            8         one entry per outstanding
 Cross-Boundary Paths
 --------------------
 
-The lane pins sit in the middle of the west edge, so a lane bit runs up to
-about 300 um to the far pipeline's pins and 370 um to its tag macros. The path
-from T1 to the capture of the tag and replica read address at the end of P0
-is the first timing risk. Its budget is given in the following table, for
-the slow corner.
+The lane pins sit in the middle half of the west edge, so a lane bit runs up
+to about 280 um along the lane strip and 68 um across it to the far
+pipeline's request pins, and further to its tag macros. The path from T1 to
+the capture of the tag and replica read address at the end of P0 is the
+first timing risk. Its budget is given in the following table, for the slow
+corner.
 
 ===================================================  =======  ==========
 Segment                                              Level    Budget
@@ -550,43 +630,77 @@ SRAM address setup (50 ps, derated 10%)              pipe     55 ps
 margin                                                        37 ps
 ===================================================  =======  ==========
 
-The top therefore gives each pipeline's request pins an input arrival of
-600 ps. The same arrival reaches the root gate's enable through the arriving
-request term. That path must meet the gate's setup time less the insertion
-delay of the gated branch, which is known only after clock tree synthesis.
-
 The retire loop of E1 also crosses the boundary twice. The completion
 outputs leave pipeline registers, the top selects the two oldest entries of
 each port near the lane pins, and the retire signals return to the
 pipeline's head registers in the same cycle. Every path between the home
 channel and a partition runs from register to register.
 
+The top writes each partition's port budgets with its pin assignment. Each
+group gets an arrival (inputs) or a required time (outputs) inside the
+period, counted from the mean register arrival once the clock tree is built,
+and a hold floor. The main groups of the pipeline are given in the following
+table.
+
+==========  ===========  ==========  ===================================================
+Direction   Top's share  Hold floor  Ports
+==========  ===========  ==========  ===================================================
+in          600 ps       60 ps       request control (valid, port, slot, set, bucket,
+                                     address error)
+in          760 ps       60 ps       request data (key, variant, address, length,
+                                     access, domain)
+out         772 ps       0 ps        ``req_credit``
+out         672 ps       0 ps        ``cpl_valid``
+out         560 ps       0 ps        ``cpl_status``, ``cpl_haddr``
+in          720 ps       20 ps       ``cpl_retire``
+out         300 ps       0 ps        fetch, ``clear_done``
+in          300 ps       20 ps       fill and broadcast
+in          80 ps        20 ps       ``rst_n``
+==========  ===========  ==========  ===================================================
+
+The request data fields are only registered inside the pipeline, so 760 ps
+leaves them 162 ps. Even the nearest pipeline is a T1 register, the dispatch
+select and the lane strip's width away, so the request fields get a hold
+floor of 60 ps. With 20 ps, hold repair at the clock tree broke setup on
+those fields (-72.6 ps, run cts-5). Each partition's ``rst_n`` arrives 80 ps
+after the clock from its reset-tree register beside the pin, which leaves the
+partition 842 ps for its reset fan-out. In the home that fan-out is the three
+local copies only.
+
 Cells and Flops
 ---------------
 
-The estimates per level are given in the following table. They are corrected
-at the first synthesis, without padding or cutting function. The flop counts
-are estimated from the tables above.
+The counts of the first synthesis (run synthesis-1) are given in the
+following table against the plan. The partitions' counts are standard cells
+after technology mapping, before scan, buffering and repair. The top's count
+is taken after its first placement, with its port buffers.
 
-=====================  ================  =================  ===============================================
-Level                  Cells (estimate)  Flops (estimate)   Main registers
-=====================  ================  =================  ===============================================
-``kce_pipe``, each     21,000            5,700              replay buffer, fill queue, completion slots,
-                                                            input queue, stage registers
-``kce_home``           19,000            2,200              fetch queues, host registers, miss entries
-``kce_top`` own        12,000            4,400              ingress skid buffers, order queues, egress,
-                                                            home channel, registers
-total                  115,000           29,400
-=====================  ================  =================  ===============================================
+=====================  ============  ========  ======  =================================================
+Level                  Plan cells    Cells     Flops   Main registers
+=====================  ============  ========  ======  =================================================
+``kce_pipe``, each     21,000        19,719    5,651   replay buffer, fill queue, completion slots,
+                                                       input queue, stage registers
+``kce_home``           19,000        7,550     1,798   fetch queues (768 flops), miss entries
+``kce_top`` own        12,000        23,955    4,628   order queues (1,750 flops), ingress skid
+                                                       buffers (1,390), egress, home channel, registers
+total                  115,000       110,381   29,030
+=====================  ============  ========  ======  =================================================
 
-The home's storage implies 6,000 to 8,000 cells and the top's about 14,000.
-The top's estimate of 4,400 flops exceeds the 4,000 that its 16 chains allow,
-so the top is expected to need at least 18 chains, and the scan port width
-changes with it. Without the top's lane gate about 14,000 flops, half of the
-engine's, would be clocked while idle. With it about 10,600 remain, and each
-pipeline's input queue, fill queue, receive registers and clear queue hold
-about 2,200 of them, so the idle power target still depends on the bank gates
-of section 9.
+The home's storage is almost all in its seven macros, and the top holds most
+of the engine's in-flight state. Neither was padded or cut. The pipeline was
+also synthesized at three replay depths, given in the following table.
+
+============  ======  ======
+REPLAY_DEPTH  Cells   Flops
+============  ======  ======
+4             17,389  4,976
+8             19,719  5,651
+12            24,206  7,014
+============  ======  ======
+
+``REPLAY_DEPTH`` stays at 8, the setting nearest the planned cell count.
+Depth 4 cannot admit one request a cycle (section 5.2), and depth 12 would
+need 29 scan chains in each pipeline.
 
 Targets
 =======
@@ -617,6 +731,40 @@ scan chains                            at most 250 flops, every gate    scan shi
                                        transparent in shift
 =====================================  ===============================  =================================================
 
-No target has been measured yet. Figures in this document that are not
-derived from a stated rule are estimates, and they are replaced by measured
-ones as the runs are recorded.
+No target is met at sign-off yet. The figures measured so far are given in
+the following table, each with the run that made it. The testbench figures
+come from the RTL at commit b3573dd. Every timing figure is an estimate,
+because it rests on the typical-only SRAM models, and no level has been timed
+flat with extracted parasitics.
+
+=======================  ===========================================  ===============
+Target                   Figure so far                                Run
+=======================  ===========================================  ===============
+throughput               4.20 G checks/s, 4,596 responses in 1,149    ``test=workload``
+                         cycles
+random-key rate          2.71 G checks/s, reported only               ``test=random``
+hit latency              8 cycles, 128 hits                           ``test=latency``
+invalidate latency       every request accepted from the command's    ``test=latency``
+                         cycle on refetches, on all four pipelines
+core clock, pipeline     setup +0.9 ps at placement                   place-6
+core clock, pipeline     setup -102.9 ps, hold -10.2 ps after the     cts-7
+                         clock tree, on the request data fields,
+                         before the 60 ps hold floor
+core clock, pipeline     setup -229.8 ps at global route, on the      groute-4
+                         context SRAM write data
+core clock, home         setup +1.1 ps at placement                   place-5
+core clock, home         setup -81.9 ps after the clock tree, on the  cts-6
+                         root gate enable, before it came from flops
+core clock, top          setup -140.5 ps at SS, hold -24.5 ps at FF,  top-cts-1
+                         all on ``u_home/host_rsp_valid``
+SLVT share               pipeline 5.1%, home 6.3%                     place-6, place-5
+starting utilization     pipeline 52.2%, home 53.0%                   route-pipe-1,
+                                                                      groute-home-1
+=======================  ===========================================  ===============
+
+No level has been routed in detail yet. The pipeline's first detailed route
+stopped on nine replica pins (run route-pipe-1), the home's global route did
+not converge (run groute-home-1), and the top's global route stopped on
+13,234 overflowing edges (run top-groute-1). Power, IR drop, port timing and
+scan shift are not yet recorded in a run. Figures in this document that are
+not derived from a stated rule or taken from a named run are estimates.
