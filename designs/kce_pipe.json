@@ -4,12 +4,9 @@
     "rtl/kce_pkg.sv",
     "rtl/kce_pipe_pkg.sv",
     "rtl/kce_clock_gate.sv",
-    "rtl/kce_reset_sync.sv",
     "rtl/kce_sram_context.sv",
-    "rtl/kce_sram_home_tag.sv",
     "rtl/kce_sram_replica.sv",
     "rtl/kce_sram_tag.sv",
-    "rtl/kce_sram_version.sv",
     "rtl/kce_pipe.sv",
     "rtl/kce_pipe_broadcast.sv",
     "rtl/kce_pipe_check.sv",
@@ -37,6 +34,9 @@
   "bench": {
     "top": "kce_tb",
     "files": [
+      "rtl/kce_reset_sync.sv",
+      "rtl/kce_sram_home_tag.sv",
+      "rtl/kce_sram_version.sv",
       "rtl/kce_home.sv",
       "rtl/kce_home_credit.sv",
       "rtl/kce_home_fetch_queue.sv",
