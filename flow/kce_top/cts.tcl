@@ -161,7 +161,11 @@ report_clock_skew -digits 1
 # them could only stand outside the home, and the first try put 261 hold
 # buffers in the home channel, whose nets then crossed the home's
 # obstructions (13,234 overflowing edges at global route).
-set_dont_touch [get_nets -of_objects [get_ports host_*]]
+foreach bterm [$block getBTerms] {
+  if {[string match host_* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
