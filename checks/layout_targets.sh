@@ -35,6 +35,7 @@ measure() {
   ! grep -q '^FIGURE error' "$log"
 }
 value() { awk -v name="$2" '$1 == "FIGURE" && $2 == name { print $3 }' "$1"; }
+joined() { local text; text=$(printf '%s, ' "$@"); echo "${text%, }"; }
 
 # Start utilization of each partition
 lines=()
@@ -52,7 +53,7 @@ for level in kce_pipe kce_home; do
     'BEGIN { exit !(pct < target - tolerance || pct > target + tolerance) }' && verdict=FAIL
   lines+=("$level $pct%")
 done
-result utilization "$verdict $(IFS=,; echo "${lines[*]}" | sed 's/,/, /g') of the rows at the floorplan (target ${UTILIZATION_PCT} +- ${UTILIZATION_TOLERANCE}%)"
+result utilization "$verdict $(joined "${lines[@]}") of the rows at the floorplan (target ${UTILIZATION_PCT} +- ${UTILIZATION_TOLERANCE}%)"
 
 # Channels between the partitions of the top
 db=$(latest_db kce_top)
@@ -85,6 +86,6 @@ for level in kce_pipe kce_home kce_top; do
   awk -v pct="$pct" -v limit=$SLVT_MAX_PCT 'BEGIN { exit !(pct > limit) }' && verdict=FAIL
   lines+=("$level $pct% of $(value "$log" cells) ($(basename "$db"))")
 done
-result slvt "$verdict $(IFS=,; echo "${lines[*]}" | sed 's/,/, /g') (limit ${SLVT_MAX_PCT}%)"
+result slvt "$verdict $(joined "${lines[@]}") (limit ${SLVT_MAX_PCT}%)"
 
 exit $failed
