@@ -78,3 +78,13 @@ legalisation and an incremental route, took the same checkpoint from
 started at this slack. The next steps are fewer hold buffers at the SRAM
 write data (registers clocked with the SRAM, or a larger halo so the
 buffers have room beside the pins) and a routing check of the pin region.
+
+4 Rerun with the request hold floor
+===================================
+
+With the request fields' minimum delay raised to 60 ps in the budgets, the
+clock tree stage ended at -24.3 ps setup and -12.3 ps hold, and setup repair
+on global-route parasitics reached -0.1 ps. The incremental route after
+legalisation again lengthened nets into the context and tag SRAMs, and the
+stage ended at -355.7 ps with no overflow. The SRAM pin region, not the
+budgets, now limits the pipeline, and detailed routing was not started.

@@ -26,3 +26,9 @@ groute-3,kce_pipe,groute,5eaf3c7,-460.7,-5604.9,-39.8,0,,3893.2,69.2,-2.0 ps aft
 top-cts-1,kce_top,cts,47c9bdb,-140.5,-6706.9,-24.5,,,3964.2,8.3,partitions balanced on mean latency; top mean 719 ps at SS; 8287 hold buffers; misses at u_home/host_rsp_valid
 top-groute-1,kce_top,groute,47c9bdb,,,,13234,,,,host hold buffers in the home channel crossed the home; stopped before repair
 groute-4,kce_pipe,groute,5eaf3c7+repair,-229.8,,,0,,,,second slew repair on global-route parasitics from the groute-3 clock tree checkpoint
+place-7,kce_home,place,b3573dd,84.2,0.0,,,,1368.3,68.1,RTL of 6afe7a4 (root gate enable from flops only); SLVT 6.3%
+cts-8,kce_home,cts,b3573dd,7.3,0.0,1.6,,,1518.0,75.6,timing met after the tree; 630 HB hold cells; gated 456 ps mean against free 475
+place-8,kce_pipe,place,b3573dd,-8.1,-16.0,,,,3443.1,61.2,request field hold floor of d7dc9fc; SLVT 5.1%
+cts-9,kce_pipe,cts,b3573dd,-24.3,-171.0,-12.3,,,3868.0,68.7,request field hold floor: misses now u_fetch.state to tag SRAM and scan_in hold at FF; gated 351 ps mean against free 385
+groute-5,kce_pipe,groute,b3573dd,-355.7,-3223.8,-31.3,0,,3893.0,69.2,-0.1 ps after setup repair; routed detours into the context and tag SRAM pins after the incremental route; detailed route not started
+groute-home-3,kce_home,groute,b3573dd,,,,,,1518.0,75.6,timing met after the tree; global route again without convergence after 21 extra iterations; stopped
