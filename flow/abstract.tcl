@@ -28,5 +28,6 @@ read_sdc $sdc_func
 rename set_driving_cell {}
 rename set_driving_cell_held set_driving_cell
 unset_case_analysis [get_ports scan_en]
+read_spef $out/final.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$::env(CORNER) $out/${level}_$::env(CORNER).lib

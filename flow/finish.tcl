@@ -51,8 +51,13 @@ foreach corner $flow_corners {
 }
 
 # Final timing
+# The constraints measure the mean clock arrival on the extracted wires, and
+# the SPEF is read again after them, or their port loads are timed wrongly.
 set ::clock_tree_built 1
 read_constraints
+foreach corner $flow_corners {
+  read_spef -corner $corner $out/final.spef
+}
 set path_report {-format full_clock_expanded -fields {slew cap fanout} -digits 1}
 foreach corner $flow_corners {
   report_checks {*}$path_report -scenes $corner -path_delay max -group_path_count 5 > $out/final_paths_setup_$corner.rpt
