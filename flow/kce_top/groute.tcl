@@ -19,9 +19,12 @@ read_sdc $::env(SDC_FILE)
 # Global route
 # ==================================================================
 
-# M2 to M4 carry the cell pins and the lane strip's dense logic; M7 is
-# the only free layer over the partitions
-foreach {layer adjustment} {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.10} {
+# The top's cells fill under a tenth of its rows, while the channels
+# around the partitions carry every crossing, so the adjustments are
+# lower than the partitions'. With theirs (0.50 on M2 down to 0.10 on
+# M7) two iterations left 6,190 congested edges in the channels, with
+# these 2,200.
+foreach {layer adjustment} {M2 0.30 M3 0.15 M4 0.10 M5 0.10 M6 0.10 M7 0.0} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
