@@ -32,3 +32,4 @@ place-8,kce_pipe,place,b3573dd,-8.1,-16.0,,,,3443.1,61.2,request field hold floo
 cts-9,kce_pipe,cts,b3573dd,-24.3,-171.0,-12.3,,,3868.0,68.7,request field hold floor: misses now u_fetch.state to tag SRAM and scan_in hold at FF; gated 351 ps mean against free 385
 groute-5,kce_pipe,groute,b3573dd,-355.7,-3223.8,-31.3,0,,3893.0,69.2,-0.1 ps after setup repair; routed detours into the context and tag SRAM pins after the incremental route; detailed route not started
 groute-home-3,kce_home,groute,b3573dd,,,,,,1518.0,75.6,timing met after the tree; global route again without convergence after 21 extra iterations; stopped
+top-cts-2,kce_top,cts,6c20e74,-140.5,-1763.8,-53.4,,,3853.7,8.0,host nets left to the home; 6771 hold buffers; lane ingress -99.3 ps at SS; host pins -140.5 setup and -53.4 hold
