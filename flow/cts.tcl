@@ -51,9 +51,11 @@ clock_tree_synthesis \
 # SRAM clock pins on the register tree
 # Each pin gets a buffer of its own beside the macro, driven from the input
 # of the leaf buffer nearest to it among the registers it shared its clock
-# with, so the macro is clocked with them and no leaf takes a macro's wire.
+# with, so no leaf takes a macro's wire. The buffer is a BUFx12: a BUFx4
+# into the 25 fF clock pin clocked the SRAMs 31 ps after their registers,
+# which with the SRAMs' 50 ps hold put hold buffers on every data pin.
 set db [ord::get_db]
-set macro_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set macro_buffer [$db findMaster BUFx12_ASAP7_75t_L]
 set count 0
 foreach item $macro_clocks {
   lassign $item iterm flops

@@ -40,6 +40,7 @@ set scan_chain_max    250
 
 # Placement
 set place_density_margin 0.15
+set pin_keepout      0
 set place_padding     0
 
 # Clock tree

@@ -37,7 +37,10 @@ set scan_chains       24
 set scan_chain_max    250
 
 # Placement
+# Global placement keeps a soft band this deep clear in front of the SRAM
+# pin edges, for the hold buffers of the tree stage.
 set place_density_margin 0.15
+set pin_keepout      3.24
 set place_padding     1
 
 # Routing
