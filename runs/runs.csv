@@ -33,3 +33,7 @@ cts-9,kce_pipe,cts,b3573dd,-24.3,-171.0,-12.3,,,3868.0,68.7,request field hold f
 groute-5,kce_pipe,groute,b3573dd,-355.7,-3223.8,-31.3,0,,3893.0,69.2,-0.1 ps after setup repair; routed detours into the context and tag SRAM pins after the incremental route; detailed route not started
 groute-home-3,kce_home,groute,b3573dd,,,,,,1518.0,75.6,timing met after the tree; global route again without convergence after 21 extra iterations; stopped
 top-cts-2,kce_top,cts,6c20e74,-140.5,-1763.8,-53.4,,,3853.7,8.0,host nets left to the home; 6771 hold buffers; lane ingress -99.3 ps at SS; host pins -140.5 setup and -53.4 hold
+place-9,kce_pipe,place,2eec41e,-0.7,-2.6,,,,3443.7,61.2,soft keep-out 3.24 um in front of the SRAM pin edges during global placement; SLVT 5.1%
+cts-10,kce_pipe,cts,2eec41e,-42.2,-807.4,3.5,,,3898.1,69.2,BUFx12 SRAM clock buffers; 1255 hold buffers legalised at +22% HPWL (was +46%); misses on request ports only
+groute-6,kce_pipe,groute,2eec41e,-5.9,-92.0,-20.4,0,,3897.7,69.2,usage 35.7% (was 42.8%); setup misses on request and retire ports; hold on the east tag SRAM write data at FF
+top-groute-2,kce_top,groute,e7a6db2,-173.0,-41599.5,,4,,,,lower layer adjustments; 4 overflowing edges on host_req_valid and host_req_ready which the top's register block also loads; WNS before repair
