@@ -37,14 +37,20 @@ fail_both() {
 # Netlists
 # The bench runs on the gate netlists of all three levels, so every net of
 # the die gets its activity from the workload.
+# Each database is copied first, so the netlist, the power and the drop
+# are all read from one version while the flow may rewrite the original.
 declare -A db
+read_dbs=""
 for level in kce_pipe kce_home kce_top; do
-  db[$level]=$(latest_db "$level")
-  [ -n "${db[$level]}" ] || fail_both "no database of $level past its scan stage"
+  origin=$(latest_db "$level")
+  [ -n "$origin" ] || fail_both "no database of $level past its scan stage"
+  read_dbs+="$origin "
+  db[$level]=$out/$level.odb
+  cp "$origin" "${db[$level]}" || fail_both "$origin not copied"
   DB=${db[$level]} NETLIST=$out/$level.v timeout 600 openroad -no_init -no_splash -exit -threads 4 checks/power_netlist.tcl \
     > "$out/$level.netlist.log" 2>&1 || fail_both "netlist of ${db[$level]} not written, see $out/$level.netlist.log"
 done
-read_dbs="${db[kce_pipe]} ${db[kce_home]} ${db[kce_top]}"
+read_dbs=${read_dbs% }
 
 # Bench build
 # The build takes minutes, so it is kept, also for the bad-input runs,
