@@ -8,7 +8,7 @@
 Run top-cts-1: Top Clock Tree and Balance
 ===========================================
 
-The top's clock tree drives its own 4,700 registers and 94 register-bank
+The top's clock tree drives its own 4,628 registers and 94 register-bank
 clock gates, and the clock pins of ``u_pipe0`` to ``u_pipe3`` and
 ``u_home``. Each partition's registers are clocked at the arrival at its
 pin plus its own tree. The port budgets count from the mean register
