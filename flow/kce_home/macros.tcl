@@ -61,14 +61,23 @@ foreach macro [concat [lindex $contexts 3] $versions [lreverse $tags]] {
 }
 
 # Route channel
-# Rows are cut around the macros here, and the pieces left in the channel
-# between the columns are removed, so the channel carries wires only.
+# Rows are cut around the macros here. The channel between the columns keeps
+# rows only beside the middle east macro, so the logic that selects the
+# backing read data can sit at those pins. The strip west of the tag macros
+# gives up its rows in exchange, which keeps the start utilization at 52%.
+# With the whole channel free of rows, every read data bit climbed to the
+# rows at the top and global route overflowed over the inner column.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 set channel_left  [ord::microns_to_dbu $inner_right]
 set channel_right [ord::microns_to_dbu $east_left]
+set middle [[lindex $contexts 1] getBBox]
+set strip_right [[[lindex $tags 0] getBBox] xMin]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right} {
+  set in_channel [expr {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right}]
+  set beside_middle [expr {[$box yMin] >= [$middle yMin] && [$box yMax] <= [$middle yMax]}]
+  set in_strip [expr {[$box xMax] <= $strip_right}]
+  if {($in_channel && !$beside_middle) || $in_strip} {
     odb::dbRow_destroy $row
   }
 }
