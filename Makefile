@@ -140,9 +140,13 @@ check-floorplan-cases:
 	  fi; \
 	done
 
+# The supply check needs legal cells on the rails, so it reads the
+# legalized placement; global placement alone leaves cells between rows.
+# The floorplan check reads global placement, before the scan enable is
+# buffered, since it traces each SE pin straight to scan_en.
 ci-place:
-	$(MAKE) LEVEL=kce_pipe global
-	$(MAKE) LEVEL=kce_pipe check-design CHECK_DB=build/kce_pipe/global.odb
+	$(MAKE) LEVEL=kce_pipe place
+	$(MAKE) LEVEL=kce_pipe check-design CHECK_DB=build/kce_pipe/placed.odb
 	$(MAKE) LEVEL=kce_pipe check-floorplan CHECK_DB=build/kce_pipe/global.odb CHECK_LEGAL=0
 
 clean-level:

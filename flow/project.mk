@@ -31,15 +31,19 @@ ci-function:
 
 ci-flow:
 	$(MAKE) ci-place
-	$(MAKE) LEVEL=kce_pipe check-design-cases CHECK_DB=build/kce_pipe/global.odb
+	$(MAKE) LEVEL=kce_pipe check-design-cases CHECK_DB=build/kce_pipe/placed.odb
 	$(MAKE) LEVEL=kce_pipe check-floorplan-cases CHECK_DB=build/kce_pipe/global.odb CHECK_LEGAL=0
 
 # The pipeline is judged on its placed database, the other levels on
 # their synthesized netlists, since CI places only the pipeline.
+# The level settings of this make are exported, so another level's make
+# starts without them.
+OTHER_LEVEL  := env -u RTL_FILES -u OUT -u OUTLINE -u TOP_PINS
+
 ci-early:
-	$(MAKE) LEVEL=kce_home synth
+	$(OTHER_LEVEL) $(MAKE) LEVEL=kce_home synth
 	$(MAKE) kce_top-synth
-	$(SIGNOFF) run signoff/kce_pipe.toml --early build/kce_pipe/global.odb --out build/ci/kce_pipe.early
+	$(SIGNOFF) run signoff/kce_pipe.toml --early build/kce_pipe/placed.odb --out build/ci/kce_pipe.early
 	$(SIGNOFF) run signoff/kce_home.toml --early build/kce_home/synth.v --out build/ci/kce_home.early
 	$(SIGNOFF) run signoff/kce_top.toml --early build/kce_top/synth.v --out build/ci/kce_top.early
 

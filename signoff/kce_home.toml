@@ -30,7 +30,7 @@ sdc  = ["constraints/kce_home.shift.sdc"]
 # The top writes these budgets; each port's own delay is in the budget constraints.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.02, 0.05]
+input_ns  = [0.06, 0.08]
 output_ns = [0.0, 0.25]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 2
