@@ -66,5 +66,7 @@ setup WNS at SS     (not reached) -173.0 ps before repair
 ==================  ============  ============
 
 The setup miss at global route ends at the enable of one of the top's
-register-bank clock gates. Detailed routing, fill, the final views and the
-sign-off run were not reached in this run.
+register-bank clock gates. Setup repair on the global-route parasitics was
+still in its first iteration after 17 minutes and was stopped, since the
+stage would fail on the four edges in any case. Detailed routing, fill,
+the final views and the sign-off run were not reached.
