@@ -1,0 +1,85 @@
+# KCE key-cache engine
+
+The key-cache engine (KCE) checks every memory-key access of a 1.6 Tb/s RDMA
+NIC against a cached key context and returns the host address, four accesses
+a cycle at 1.05 GHz. It is an ASAP7 block of about 110,000 cells and 35 SRAM
+macros, built as a top level (`kce_top`) with two hardened partitions:
+`kce_pipe`, placed four times, and `kce_home`.
+
+![kce_top layout](runs/kce_top-layout.png)
+
+**Status: not signed off.** No level has yet given SIGNOFF PASS. The table
+below gives each target with the latest measured figure, the run that made it
+and what is still open.
+
+## Targets against measured results
+
+Each figure names the run that made it; commits are short hashes of this
+repository. Timing figures rest on the kit's typical-only SRAM models and are
+estimates. "Open" means the target is not yet met or not yet measured at
+sign-off; such items stand in `signoff/pending`.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Throughput, keys spread evenly | 4.08 G checks/s | 4.20 G checks/s | bench `test=workload`, 694f283 | met on RTL |
+| Throughput, random keys | reported only | 2.71 G checks/s | bench `test=random`, 694f283 | reported |
+| Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, 694f283 | met on RTL |
+| Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, 694f283 | met on RTL |
+| Bench mutants, all / control | 26 of 30 / 14 of 20 | pipe 26 / 16, home 28 / 16, top 26 / 17 | `signoff --only mutants`, fa8c958 | met |
+| Coverage, lines / branches | 90% / 90% | home 100 / 100, top 99.8 / 99.7, pipe 99.5 / 99.4 | `signoff --only coverage`, fa8c958 | met, not yet in CI |
+| Setup at SS, 952 ps, placed | within 48 ps (5%) | pipe +0.9 ps (place-6), home +84.2 ps (place, b3573dd), top -16.3 ps (placement with the partitions' clock-tree views) | runs/runs.csv | met for the placed levels |
+| Setup at SS, routed with parasitics | 0 ps | pipe -5.9 ps at global route (2eec41e), home not routed, top -173 ps at global route before repair (top-groute-2) | runs/runs.csv | open |
+| Hold at FF, 8 ps uncertainty | 0 ps | not measured at sign-off | | open |
+| Scan shift, 100 MHz | met in mode `shift` | early sign-off constraints pass; slack not measured | `signoff --early` | open |
+| Port budgets (lanes 380, command 430, registers 475, host 520 ps) | as limits | constraints pass the early sign-off at every level | CI `ci-early`, 694f283 | constraints met, slack open |
+| Idle standard-cell power | 15% of full load | 16.22% (from the workload's activity, gate level) | checks `idle_power` | open |
+| SLVT share | 28% of cells | pipe 5.1%, home 6.4%, top 10.1% | checks `slvt_share` | met |
+| Start utilization | 52% | pipe 52.0%, home 53.8% | flow/<level>/outline.tcl | pipe met, home open |
+| Channels between partitions | 12 um | 10.15 to 10.19 um | checks `channels` | met |
+| Die aspect | about 2:1 | 226.4 x 451.7 um | top floorplan | met |
+| Scan chains | 250 flops, balanced | 24 x 241-242 per pipeline, 8 in the home, 20 at the top | checks `scan_shift` | lengths met, shift simulation open |
+| Static IR drop per rail | 2% (0.5% partition, 1.5% top) | not measured | | open |
+| DRC, LVS | no error beyond a stock block's | not run, no GDS yet | | open |
+
+## Tools
+
+The project needs these tools on the PATH: `signoff` (the sign-off command:
+only its SIGNOFF PASS counts as signed off), `yosys` (with `read_slang`),
+`openroad`, `sta`, `verilator` 5, `iverilog` 13, `klayout`, and the
+OpenROAD-flow-scripts ASAP7 platform in `$FLOW_HOME`. `make model` also needs
+`rumur` (Debian package).
+
+## Test command
+
+    make ci
+
+This is what `.ci/run` calls. It runs, for each level, `signoff run --only
+lock,design,bench,mutants`; the flow of `kce_pipe` through global placement
+with the design and floorplan checks and their failing cases; and
+`signoff run --early` on every level.
+
+## Building
+
+| Command | Result |
+|---|---|
+| `make LEVEL=kce_pipe place` | one partition through a stage (`synth`, `floorplan`, `power`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `finish`, `abstract`) |
+| `make kce_top-place` | the top level with the partitions as hardened blocks |
+| `make bench` | the testbench on the RTL |
+| `make model` | the two Murphi models of the version and replay protocol |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+
+A stage runs again when the content of its inputs changes, not their dates.
+Build output goes to `build/`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` holds simulation models of the SRAM macros and the clock gate |
+| `tb/` | the self-checking top-level testbench and its reference model |
+| `model/` | Murphi models of the protocol |
+| `constraints/` | SDC by level and mode; the partitions' budgets are generated by the top-level flow |
+| `flow/` | Yosys and OpenROAD scripts, one a stage |
+| `signoff/` | sign-off configurations; the `*.limits.toml` files are the locked targets |
+| `doc/` | specification, interface, review table and integration notes |
+| `runs/` | run table, run records, layout pictures and report excerpts |
