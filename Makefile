@@ -158,3 +158,4 @@ clean-level:
 
 include flow/kce_top/top.mk
 include flow/project.mk
+include checks/checks.mk

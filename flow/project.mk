@@ -6,7 +6,7 @@
 LEVELS       := kce_pipe kce_home kce_top
 SIGNOFF      ?= signoff
 
-.PHONY: bench model ci ci-function ci-flow ci-early signoff signoff-levels
+.PHONY: bench model ci ci-function ci-flow ci-early build-levels signoff signoff-levels
 
 # ==================================================================
 # Bench and protocol models
@@ -53,9 +53,23 @@ ci: ci-function ci-flow ci-early
 # Sign-off
 # ==================================================================
 
-signoff-levels:
-	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || true; \
-	done
+# Every level from its sources to GDS: partitions first, then the top,
+# which takes their views.
+build-levels:
+	$(OTHER_LEVEL) $(MAKE) LEVEL=kce_pipe abstract
+	$(OTHER_LEVEL) $(MAKE) LEVEL=kce_home abstract
+	$(OTHER_LEVEL) $(MAKE) kce_top
 
-signoff: signoff-levels
+# The partitions are signed off first, since the top's levels check reads
+# their runs. A failed level does not stop the others, and the target
+# fails at the end if any failed.
+signoff-levels:
+	@status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; exit $$status
+
+signoff: build-levels
+	@status=0; \
+	$(MAKE) signoff-levels || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
