@@ -51,7 +51,10 @@ set hold_delay_cells  {HB*}
 # Routing
 # Global-route capacity is reduced most on M2, where the cell pins crowd the
 # first tracks. The logic strip beside the SRAM columns is narrow, so the
-# reductions are smaller than the pipeline's.
+# reductions are smaller than the pipeline's. Over the SRAM columns M5 is the
+# only vertical layer and no cell pin needs its tracks, so it keeps nearly
+# all of them: the overflow left after repair was vertical, over and beside
+# the version macro.
 set min_routing_layer M2
 set max_routing_layer M6
-set layer_adjustments {M2 0.40 M3 0.30 M4 0.20 M5 0.15 M6 0.15}
+set layer_adjustments {M2 0.40 M3 0.30 M4 0.20 M5 0.05 M6 0.15}
