@@ -37,3 +37,6 @@ place-9,kce_pipe,place,2eec41e,-0.7,-2.6,,,,3443.7,61.2,soft keep-out 3.24 um in
 cts-10,kce_pipe,cts,2eec41e,-42.2,-807.4,3.5,,,3898.1,69.2,BUFx12 SRAM clock buffers; 1255 hold buffers legalised at +22% HPWL (was +46%); misses on request ports only
 groute-6,kce_pipe,groute,2eec41e,-5.9,-92.0,-20.4,0,,3897.7,69.2,usage 35.7% (was 42.8%); setup misses on request and retire ports; hold on the east tag SRAM write data at FF
 top-groute-2,kce_top,groute,e7a6db2,-173.0,-41599.5,,4,,,,lower layer adjustments; 4 overflowing edges on host_req_valid and host_req_ready which the top's register block also loads; WNS before repair
+place-10,kce_home,place,357651f,-59.0,-1185.2,,,,1290.2,65.4,rows in the channel beside the middle east context macro and none west of the tags; start 53.8%; SLVT 6.5%
+cts-11,kce_home,cts,357651f,-4.5,-23.9,3.0,,,1445.0,73.2,686 HB hold cells; BUFx12 SRAM clock buffers
+groute-home-4,kce_home,groute,357651f,-43.7,-1153.1,-50.5,112,,1469.1,74.4,first route 0 overflow (246 gcells after two iterations; was 5700); 112 after repair and re-route at the channel foot; stopped on the gate
