@@ -15,7 +15,7 @@ results=$checks_dir/results
 cells=build/checks/cells/cells.v
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 mkdir -p "$out" "$bench" "$results"
-rm -f "$out"/*.saif "$out"/*.power.log "$out"/run_*.log
+rm -f "$out"/*.saif "$out"/*.power.log "$out"/run_*.log "$out/power.txt"
 
 IDLE_LIMIT_PCT=15
 IR_LIMIT_PCT=2
