@@ -32,14 +32,43 @@ sign-off; such items stand in `signoff/pending`.
 | Hold at FF, 8 ps uncertainty | 0 ps | not measured at sign-off | | open |
 | Scan shift, 100 MHz | met in mode `shift` | early sign-off constraints pass; slack not measured | `signoff --early` | open |
 | Port budgets (lanes 380, command 430, registers 475, host 520 ps) | as limits | constraints pass the early sign-off at every level | CI `ci-early`, 694f283 | constraints met, slack open |
-| Idle standard-cell power | 15% of full load | 16.22% (from the workload's activity, gate level) | checks `idle_power` | open |
-| SLVT share | 28% of cells | pipe 5.1%, home 6.4%, top 10.1% | checks `slvt_share` | met |
-| Start utilization | 52% | pipe 52.0%, home 53.8% | flow/<level>/outline.tcl | pipe met, home open |
-| Channels between partitions | 12 um | 10.15 to 10.19 um | checks `channels` | met |
+| Idle standard-cell power | 15% of full load | 16.22% (8.67 of 53.45 mW, gate-level workload activity, placement parasitics) | `make checks-power`, ef15ddc | open |
+| SLVT share | 28% of cells | pipe 6.4%, home 6.4%, top 8.0% | `make checks-layout`, ef15ddc | met |
+| Start utilization | 52% | pipe 52.5%, home 52.9% of the rows | `make checks-layout`, ef15ddc | met (within 1 point) |
+| Channels between partitions | 12 um | 10.15 to 10.19 um | `make checks-layout`, ef15ddc | met |
 | Die aspect | about 2:1 | 226.4 x 451.7 um | top floorplan | met |
-| Scan chains | 250 flops, balanced | 24 x 241-242 per pipeline, 8 in the home, 20 at the top | checks `scan_shift` | lengths met, shift simulation open |
-| Static IR drop per rail | 2% (0.5% partition, 1.5% top) | not measured | | open |
+| Scan chains, shift simulation | 250 flops, balanced, gates transparent | pipe 24 x 235-236 and home 8 x 224-225 shift correctly; the top's 20 chains are not stitched | `make checks-scan`, ef15ddc | partitions met, top open |
+| Static IR drop per rail | 2% (0.5% partition, 1.5% top) | VDD 4.59%, VSS 3.12% (top plus worse partition, placement stage) | `make checks-power`, ef15ddc | open |
 | DRC, LVS | no error beyond a stock block's | not run, no GDS yet | | open |
+
+## Open work
+
+The RTL, the bench, the protocol models and the placed levels are in place;
+routing has not closed at any level. The next steps, from the run records:
+
+- **Pipeline:** global route ends at -5.9 ps with no overflow after a keep-out
+  in front of the SRAM pin edges (run groute of 2eec41e); detailed routing,
+  finish and the routed views come next.
+- **Home:** global route converged with no overflow once the route channel
+  kept rows beside one context macro (357651f); its start utilization is
+  53.8% against 52%.
+- **Top:** global route leaves 4 overflowing edges on `host_req_valid` and
+  `host_req_ready`, because the top's `HOST_READS` counter reads nets whose
+  pins sit over the home. The count must move into the home or reach the top
+  as a registered strobe from the home's south edge. The home's view asks
+  272 ps of hold at `host_rsp_valid`, and the top's clock latency (about
+  720 ps at SS, set by the home's 506 ps tree) costs port-path setup. The top
+  has no scan flops or chains yet.
+- **Idle power** is 16.22% of full load against 15%, and static IR drop
+  4.59% against 2%: the partitions' grids need more straps before routing.
+- **Four-state reset check:** Icarus 13 does not elaborate the RTL, whose
+  unpacked arrays of structures it cannot read by member; with those arrays
+  packed, in a copy outside the repository, the check passed.
+- The Murphi models found that a tag clear queued behind a version wrap lets
+  a revoked key hit in an untimed model; the RTL relies on a clear leaving
+  its queue long before 255 further invalidates of its bucket can complete.
+  `doc/protocol.rst` lists this and the other findings with the bench cases
+  they call for.
 
 ## Tools
 
