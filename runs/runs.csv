@@ -40,3 +40,4 @@ top-groute-2,kce_top,groute,e7a6db2,-173.0,-41599.5,,4,,,,lower layer adjustment
 place-10,kce_home,place,357651f,-59.0,-1185.2,,,,1290.2,65.4,rows in the channel beside the middle east context macro and none west of the tags; start 53.8%; SLVT 6.5%
 cts-11,kce_home,cts,357651f,-4.5,-23.9,3.0,,,1445.0,73.2,686 HB hold cells; BUFx12 SRAM clock buffers
 groute-home-4,kce_home,groute,357651f,-43.7,-1153.1,-50.5,112,,1469.1,74.4,first route 0 overflow (246 gcells after two iterations; was 5700); 112 after repair and re-route at the channel foot; stopped on the gate
+top-place-1,kce_top,place,ca5fe69,-16.3,,,,,,,partition views from their clock-tree databases; +28.7 ps with placed views; host into u_home/host_rsp_valid
