@@ -48,7 +48,10 @@ context macro (87.2 to 171.2 um), and the strip west of the tag macros
 gives up its rows in exchange. Rows fall from 2,009 to 1,974 um2, so the
 start utilization is 53.8% (the floorplan check allows 52 +- 2%, and
 passes). The logic that selects the backing read data then sits at the
-east column's pins.
+east column's pins. The placement after the clock tree is shown below
+(logic in red, north at the top), with rows at the top and in the channel.
+
+.. image:: groute-home-2.png
 
 3 Results
 =========
@@ -90,11 +93,31 @@ macro's read data to the ``fill_context`` registers, which now sit in the
 channel, and -50.5 ps of hold at FF on scan shift into ``u_host.base``.
 Global route repairs no hold, so that miss is left from the re-placement.
 
-4 Next run
-==========
+4 Rerun with M5 kept free
+=========================
 
 Over the SRAM columns M5 is the only vertical layer, and no cell pin there
-needs its tracks, so the home's M5 adjustment drops from 0.15 to 0.05. That
-run, started from synthesis, had not reached global route when this record
-was written. The tag read data into ``fill_context`` and the scan shift
-hold after re-placement are still open.
+needs its tracks, so the home's M5 adjustment dropped from 0.15 to 0.05.
+The first route then converged in 20 extra iterations, without the second
+round, and the incremental routes after repair stayed clean. The figures
+are given in the following table.
+
+================================  ============  ============
+Figure                            0.15 on M5    0.05 on M5
+================================  ============  ============
+First global route                0 overflow    0 overflow
+After repair and re-route         112 gcells    0
+Global route usage                36.3%         36.2%
+Stage WNS / TNS (ps)              -43.7 / -1153.1  -11.8 / -58.4
+Stage hold (ps)                   -50.5         -51.0
+Stage runtime                     about 22 min  657 s
+================================  ============  ============
+
+The worst setup path is the version macro's read data back into its own
+write data (-11.8 ps at SS). Hold is missed at FF on the version macro's
+inputs (-51.0 ps, 1,235 ps in total), by about the SRAM's 50 ps hold time,
+and it was met after the tree (+3.0 ps). Global route repairs no hold, and
+its setup repair may remove buffers, so the likely cause is hold buffers
+taken out or moved there. That is not yet checked. Detailed route was
+started from this checkpoint on two threads and had not ended when this
+record was written.

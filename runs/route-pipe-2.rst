@@ -72,6 +72,12 @@ Two changes went into the next run:
 * The SRAM clock buffer is a BUFx12, which takes the SRAM clock to within
   a few picoseconds of its registers.
 
+The placement after the clock tree is shown below. The band in front of
+the replica column, left free by global placement, now holds the hold
+buffers of the SRAM inputs.
+
+.. image:: route-pipe-2.png
+
 3 Results
 =========
 
@@ -99,8 +105,25 @@ into the completion heads, whose paths carry the hold buffers that the
 write data at FF (-20.4 ps on ``u_lookup.g_tag[3]``), which global route
 leaves as the tree stage repaired them.
 
-4 Detailed route, finish and abstract
-=====================================
+4 Detailed route
+================
 
-Detailed route ran from this global route on 6 threads. Its figures are
-in the runs table.
+Detailed route started from this global route on six threads. Pin access
+found an access point for every macro pin (607 in plane, none
+missing), and the router did not stop
+on the replica pins (DRT-0255), which now lie on the M4 tracks. The
+violations after each iteration are given in the following table.
+
+=========  ==========  ============
+Iteration  Violations  Time (min)
+=========  ==========  ============
+0          11,132      12.4
+1          2,226       17.9
+2          1,892 at 50%  running
+=========  ==========  ============
+
+The route had not ended when this record was written, so the pipeline has
+no final database, GDS or abstract from this run yet, and sign-off was not
+run. Open are the request and retire port misses (budgets), the -20.4 ps
+hold at the east tag SRAMs after global route, which global route does not
+repair, and the router's run time.
