@@ -59,19 +59,19 @@ east column's pins. The placement after the clock tree is shown below
 The figures before and after are given in the following table (setup at
 SS, hold the worst of SS and FF).
 
-================================  ============  ============
+================================  ============  =============
 Figure                            cts-8         this run
-================================  ============  ============
+================================  ============  =============
 Start utilization                 53.0%         53.8%
 Placement WNS                     +84.2 ps      -59.0 ps
 Tree stage WNS / hold             +7.3 / +1.6   -4.5 / +3.0
 Hold buffers after the tree       630 (HB)      686 (HB)
 Overflowing gcells, 2 iterations  5,700         246
-First global route                no end       0 overflow
+First global route                no end        0 overflow
 Global route usage                n/a           36.3%
 After repair and re-route         n/a           112 gcells
 Stage WNS / hold                  n/a           -43.7 / -50.5
-================================  ============  ============
+================================  ============  =============
 
 The first route left 246 gcells after two iterations, in a band from 100
 to 130 um across the whole width above the version macro, and cleared them
@@ -102,16 +102,16 @@ The first route then converged in 20 extra iterations, without the second
 round, and the incremental routes after repair stayed clean. The figures
 are given in the following table.
 
-================================  ============  ============
-Figure                            0.15 on M5    0.05 on M5
-================================  ============  ============
-First global route                0 overflow    0 overflow
-After repair and re-route         112 gcells    0
-Global route usage                36.3%         36.2%
+================================  ===============  =============
+Figure                            0.15 on M5       0.05 on M5
+================================  ===============  =============
+First global route                0 overflow       0 overflow
+After repair and re-route         112 gcells       0
+Global route usage                36.3%            36.2%
 Stage WNS / TNS (ps)              -43.7 / -1153.1  -11.8 / -58.4
-Stage hold (ps)                   -50.5         -51.0
-Stage runtime                     about 22 min  657 s
-================================  ============  ============
+Stage hold (ps)                   -50.5            -51.0
+Stage runtime                     about 22 min     657 s
+================================  ===============  =============
 
 The worst setup path is the version macro's read data back into its own
 write data (-11.8 ps at SS). Hold is missed at FF on the version macro's

@@ -84,19 +84,19 @@ buffers of the SRAM inputs.
 The figures before and after are given in the following table (setup at
 SS, hold the worst of SS and FF).
 
-=============================  ===========  ===========
-Figure                         groute-5     this run
-=============================  ===========  ===========
-Hold endpoints after the tree  1,616        1,441
-Hold buffers after the tree    not logged   1,255
-Legalisation, max move         68.5 um      37.3 um
-Legalisation, HPWL             +46%         +22%
-Tree stage WNS / hold          -24.3 / -12.3  -42.2 / +3.5
-Global route overflow          0            0
-Global route usage             42.8%        35.7%
+=============================  ================  ============
+Figure                         groute-5          this run
+=============================  ================  ============
+Hold endpoints after the tree  1,616             1,441
+Hold buffers after the tree    not logged        1,255
+Legalisation, max move         68.5 um           37.3 um
+Legalisation, HPWL             +46%              +22%
+Tree stage WNS / hold          -24.3 / -12.3     -42.2 / +3.5
+Global route overflow          0                 0
+Global route usage             42.8%             35.7%
 Global route WNS / TNS         -355.7 / -3223.8  -5.9 / -92.0
-Global route hold              -31.3        -20.4
-=============================  ===========  ===========
+Global route hold              -31.3             -20.4
+=============================  ================  ============
 
 Every setup miss left after global route is a request port into the input
 queue (``req_key``, ``req_variant``, ``req_length``) or ``cpl_retire``
@@ -109,17 +109,17 @@ leaves as the tree stage repaired them.
 ================
 
 Detailed route started from this global route on six threads. Pin access
-found an access point for every macro pin (607 in plane, none
-missing), and the router did not stop
-on the replica pins (DRT-0255), which now lie on the M4 tracks. The
-violations after each iteration are given in the following table.
+found an access point for every macro pin (607 in plane, none missing),
+and the router did not stop on the replica pins (DRT-0255), which now lie
+on the M4 tracks. The violations after each iteration are given in the
+following table. Iteration 2 showed 1,892 halfway through.
 
 =========  ==========  ============
 Iteration  Violations  Time (min)
 =========  ==========  ============
 0          11,132      12.4
 1          2,226       17.9
-2          1,892 at 50%  running
+2          running     running
 =========  ==========  ============
 
 The route had not ended when this record was written, so the pipeline has
