@@ -112,14 +112,15 @@ Detailed route started from this global route on six threads. Pin access
 found an access point for every macro pin (607 in plane, none missing),
 and the router did not stop on the replica pins (DRT-0255), which now lie
 on the M4 tracks. The violations after each iteration are given in the
-following table. Iteration 2 showed 1,892 halfway through.
+following table.
 
 =========  ==========  ============
 Iteration  Violations  Time (min)
 =========  ==========  ============
 0          11,132      12.4
 1          2,226       17.9
-2          running     running
+2          1,726       19.4
+3          running     running
 =========  ==========  ============
 
 The route had not ended when this record was written, so the pipeline has
