@@ -121,3 +121,19 @@ its setup repair may remove buffers, so the likely cause is hold buffers
 taken out or moved there. That is not yet checked. Detailed route was
 started from this checkpoint on two threads and had not ended when this
 record was written.
+
+5 Detailed route
+================
+
+Detailed route from this checkpoint stopped after 3 min 22 s on 15 pins of
+the top east context macro, as the pipeline's did on its replica pins::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net context_wdata\[44\]
+      in worker of routeBox ( 31920 223440 ) ( 35910 227430 ).
+
+The home's macros stand on the 0.27 um row grid, so their M4 pins lie off
+the tracks wherever a macro's bottom is not a multiple of the 0.048 um M4
+pitch. The pipeline's fix, bottoms on a 2.16 um grid, does not fit the east
+column as it stands (three 84 um macros in 254.88 um leave 1.8 um), so the
+column must be re-stacked before the next route. The home has no final
+database, GDS or abstract from this run.
