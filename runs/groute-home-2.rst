@@ -125,8 +125,9 @@ record was written.
 5 Detailed route
 ================
 
-Detailed route from this checkpoint stopped after 3 min 22 s on 15 pins of
-the top east context macro, as the pipeline's did on its replica pins::
+Detailed route from this checkpoint stopped after 3 min 22 s with 32
+DRT-0255 messages at pins of the east context macros g_context[0] and
+g_context[2], as the pipeline stopped on its replica pins::
 
     [ERROR DRT-0255] Maze Route cannot find path of net context_wdata\[44\]
       in worker of routeBox ( 31920 223440 ) ( 35910 227430 ).
