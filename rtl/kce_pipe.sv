@@ -190,18 +190,16 @@ module kce_pipe
   // P0: input queue and arbitration
   // ================================================================
 
-  assign request = '{
-    port:    req_port,
-    slot:    req_slot,
-    key:     req_key,
-    set:     req_set,
-    bucket:  req_bucket,
-    variant: req_variant,
-    vaddr:   req_vaddr,
-    length:  req_length,
-    access:  req_access,
-    domain:  req_domain
-  };
+  assign request.port    = req_port;
+  assign request.slot    = req_slot;
+  assign request.key     = req_key;
+  assign request.set     = req_set;
+  assign request.bucket  = req_bucket;
+  assign request.variant = req_variant;
+  assign request.vaddr   = req_vaddr;
+  assign request.length  = req_length;
+  assign request.access  = req_access;
+  assign request.domain  = req_domain;
 
   kce_pipe_input u_input (
     .clk             (clk),

@@ -55,7 +55,7 @@ module kce_pipe_check
   // Stage registers, index 0 = P3, 1 = P4, 2 = P5
   logic [2:0]                                   stage_valid;
   logic [2:0]                                   stage_new;
-  access_t                                      stage_access [3];
+  access_t [2:0]                                  stage_access;
   logic [2:0]                                   stage_addr_error;
   logic [2:0]                                   stage_replay;
   logic [ENTRY_WIDTH-1:0]                       stage_entry [3];

@@ -59,7 +59,7 @@ module kce_pipe_fetch
   } fetch_state_t;
 
   // Table
-  fetch_state_t                                 state [FETCH_LIMIT];
+  fetch_state_t [FETCH_LIMIT-1:0]                 state;
   logic [FETCH_LIMIT-1:0]                       stale;
   logic [KEY_WIDTH-1:0]                         entry_key [FETCH_LIMIT];
   logic [SET_WIDTH-1:0]                         entry_set [FETCH_LIMIT];

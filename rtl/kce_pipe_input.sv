@@ -26,7 +26,7 @@ module kce_pipe_input
   logic [INPUT_INDEX_WIDTH-1:0]                 read_pointer;
   logic [INPUT_INDEX_WIDTH-1:0]                 write_pointer;
   logic [INPUT_INDEX_WIDTH:0]                   count;
-  access_t                                      entry_access [INPUT_DEPTH];
+  access_t [INPUT_DEPTH-1:0]                      entry_access;
   logic [INPUT_DEPTH-1:0]                       entry_addr_error;
   logic                                         push;
   logic                                         pop;

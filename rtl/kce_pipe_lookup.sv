@@ -206,8 +206,15 @@ module kce_pipe_lookup
       p2_order_match <= buffer_match || (forward_match && !p1_replay);
       p2_convert     <= p1_convert;
       p2_retry       <= p1_force;
-      p2_tags        <= tag_read_data;
       p2_replica     <= replica_version;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (p1_valid) begin
+      for (int way = 0; way < WAYS; way++) begin
+        p2_tags[way] <= tag_read_data[way];
+      end
     end
   end
 

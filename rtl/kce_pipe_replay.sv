@@ -56,7 +56,7 @@ module kce_pipe_replay
   logic [REPLAY_DEPTH-1:0]                      waiting;
   logic [FETCH_INDEX_WIDTH-1:0]                 wait_index [REPLAY_DEPTH];
   logic [REPLAY_DEPTH-1:0]                      held;
-  access_t                                      entry_access [REPLAY_DEPTH];
+  access_t [REPLAY_DEPTH-1:0]                     entry_access;
 
   // Older entries of the same bucket, fixed when the entry is written
   logic [REPLAY_DEPTH-1:0]                      ahead [REPLAY_DEPTH];
