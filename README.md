@@ -26,6 +26,7 @@ sign-off; such items stand in `signoff/pending`.
 | Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, 694f283 | met on RTL |
 | Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, 694f283 | met on RTL |
 | Bench mutants, all / control | 26 of 30 / 14 of 20 | pipe 26 / 16, home 28 / 16, top 26 / 17 | `signoff --only mutants`, fa8c958 | met |
+| Four-state reset, control outputs known | no unknown | none unknown in 468 cycles | `make checks-reset`, d9d8646 | met |
 | Coverage, lines / branches | 90% / 90% | home 100 / 100, top 99.8 / 99.7, pipe 99.5 / 99.4 | `signoff --only coverage`, fa8c958 | met, not yet in CI |
 | Setup at SS, 952 ps, placed | within 48 ps (5%) | pipe +0.9 ps (place-6), home +84.2 ps (place, b3573dd), top -16.3 ps (placement with the partitions' clock-tree views) | runs/runs.csv | met for the placed levels |
 | Setup at SS, routed with parasitics | 0 ps | pipe -5.9 ps at global route (2eec41e), home not routed, top -173 ps at global route before repair (top-groute-2) | runs/runs.csv | open |
@@ -61,9 +62,12 @@ routing has not closed at any level. The next steps, from the run records:
   has no scan flops or chains yet.
 - **Idle power** is 16.22% of full load against 15%, and static IR drop
   4.59% against 2%: the partitions' grids need more straps before routing.
-- **Four-state reset check:** Icarus 13 does not elaborate the RTL, whose
-  unpacked arrays of structures it cannot read by member; with those arrays
-  packed, in a copy outside the repository, the check passed.
+- **Bench weakness:** with the home's miss-state arrays declared packed (a
+  trial, not landed), the mutant draw moved and 25 of 30 were caught instead
+  of 28. Among the survivors were the entry compare of the sticky
+  invalidated bit and the in-flight test when an invalidate marks a miss
+  entry, so the bench needs a case with host data for one of several busy
+  entries arriving just after an invalidate of another.
 - The Murphi models found that a tag clear queued behind a version wrap lets
   a revoked key hit in an untimed model; the RTL relies on a clear leaving
   its queue long before 255 further invalidates of its bucket can complete.
