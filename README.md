@@ -28,14 +28,13 @@ sign-off; such items stand in `signoff/pending`.
 | Bench mutants, all / control | 26 of 30 / 14 of 20 | pipe 26 / 16, home 28 / 16, top 26 / 17 | `signoff --only mutants`, fa8c958 | met |
 | Four-state reset, control outputs known | no unknown | none unknown in 468 cycles | `make checks-reset`, d9d8646 | met |
 | Coverage, lines / branches | 90% / 90% | home 100 / 100, top 99.8 / 99.7, pipe 99.5 / 99.4 | `signoff --only coverage`, fa8c958 | met, not yet in CI |
-| Setup at SS, 952 ps, placed | within 48 ps (5%) | pipe +0.9 ps (place-6), home +84.2 ps (place, b3573dd), top -16.3 ps (placement with the partitions' clock-tree views) | runs/runs.csv | met for the placed levels |
-| Setup at SS, routed with parasitics | 0 ps | pipe -5.9 ps at global route (2eec41e), home not routed, top -173 ps at global route before repair (top-groute-2) | runs/runs.csv | open |
-| Hold at FF, 8 ps uncertainty | 0 ps | not measured at sign-off | | open |
+| Setup at SS, 952 ps, placed | within 48 ps (5%) | pipe -0.7 ps (place-9), home -59.0 ps (place-10; +84.2 ps before the route-channel rows), top -16.3 ps (top-place-1) | runs/runs.csv | pipe and top met, home open |
+| Setup and hold at SS and FF, routed with parasitics | 0 ps | not routed: global route reaches pipe -5.9 ps setup and -20.4 ps hold (groute-6), home -11.8 and -51.0 ps (groute-home-5), top -173 ps before repair with 4 overflowing edges (top-groute-2) | runs/runs.csv | open |
 | Scan shift, 100 MHz | met in mode `shift` | early sign-off constraints pass; slack not measured | `signoff --early` | open |
 | Port budgets (lanes 380, command 430, registers 475, host 520 ps) | as limits | constraints pass the early sign-off at every level | CI `ci-early`, 694f283 | constraints met, slack open |
 | Idle standard-cell power | 15% of full load | 16.22% (8.67 of 53.45 mW, gate-level workload activity, placement parasitics) | `make checks-power`, ef15ddc | open |
 | SLVT share | 28% of cells | pipe 6.4%, home 6.4%, top 8.0% | `make checks-layout`, ef15ddc | met |
-| Start utilization | 52% | pipe 52.5%, home 52.9% of the rows | `make checks-layout`, ef15ddc | met (within 1 point) |
+| Start utilization | 52% | pipe 52.5% (ef15ddc), home 53.8% after the route-channel rows (357651f) | `make checks-layout`, flow/kce_home/settings.tcl | pipe met, home open |
 | Channels between partitions | 12 um | 10.15 to 10.19 um | `make checks-layout`, ef15ddc | met |
 | Die aspect | about 2:1 | 226.4 x 451.7 um | top floorplan | met |
 | Scan chains, shift simulation | 250 flops, balanced, gates transparent | pipe 24 x 235-236 and home 8 x 224-225 shift correctly; the top's 20 chains are not stitched | `make checks-scan`, ef15ddc | partitions met, top open |
@@ -47,12 +46,17 @@ sign-off; such items stand in `signoff/pending`.
 The RTL, the bench, the protocol models and the placed levels are in place;
 routing has not closed at any level. The next steps, from the run records:
 
-- **Pipeline:** global route ends at -5.9 ps with no overflow after a keep-out
-  in front of the SRAM pin edges (run groute of 2eec41e); detailed routing,
-  finish and the routed views come next.
-- **Home:** global route converged with no overflow once the route channel
-  kept rows beside one context macro (357651f); its start utilization is
-  53.8% against 52%.
+- **Pipeline:** global route ends at -5.9 ps with no overflow after a soft
+  keep-out in front of the SRAM pin edges and BUFx12 SRAM clock buffers
+  (groute-6). Detailed routing went from 11,132 to 1,726 violations in three
+  passes and was stopped unfinished when the session ended (route-2). The
+  remaining setup misses are on the request and retire ports, whose hold
+  floor brings hold buffers onto those paths.
+- **Home:** global route is clean at -11.8 ps setup and -51.0 ps hold at FF
+  (groute-home-5). Detailed routing stops on off-track pins of the east
+  context macros (route-home-1): the macros must be restacked on the
+  2.16 um grid that cured the same fault in the pipeline. Its start
+  utilization is 53.8% of the rows.
 - **Top:** global route leaves 4 overflowing edges on `host_req_valid` and
   `host_req_ready`, because the top's `HOST_READS` counter reads nets whose
   pins sit over the home. The count must move into the home or reach the top
