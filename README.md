@@ -6,7 +6,7 @@ a cycle at 1.05 GHz. It is an ASAP7 block of about 110,000 cells and 35 SRAM
 macros, built as a top level (`kce_top`) with two hardened partitions:
 `kce_pipe`, placed four times, and `kce_home`.
 
-![kce_top layout](runs/kce_top-layout.png)
+![kce_top layout](runs/kce_top.png)
 
 **Status: not signed off.** No level has yet given SIGNOFF PASS. The table
 below gives each target with the latest measured figure, the run that made it
