@@ -120,11 +120,11 @@ Iteration  Violations  Time (min)
 0          11,132      12.4
 1          2,226       17.9
 2          1,726       19.4
-3          running     running
 =========  ==========  ============
 
-The route had not ended when this record was written, so the pipeline has
-no final database, GDS or abstract from this run yet, and sign-off was not
+The third optimization pass read 1,487 violations at its 100% mark, and the
+route was then stopped unfinished at the end of the session, so the pipeline
+has no final database, GDS or abstract from this run, and sign-off was not
 run. Open are the request and retire port misses (budgets), the -20.4 ps
 hold at the east tag SRAMs after global route, which global route does not
 repair, and the router's run time.

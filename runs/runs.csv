@@ -42,5 +42,5 @@ cts-11,kce_home,cts,357651f,-4.5,-23.9,3.0,,,1445.0,73.2,686 HB hold cells; BUFx
 groute-home-4,kce_home,groute,357651f,-43.7,-1153.1,-50.5,112,,1469.1,74.4,first route 0 overflow (246 gcells after two iterations; was 5700); 112 after repair and re-route at the channel foot; stopped on the gate
 top-place-1,kce_top,place,ca5fe69,-16.3,,,,,,,partition views from their clock-tree databases; +28.7 ps with placed views; host into u_home/host_rsp_valid
 groute-home-5,kce_home,groute,bf991e5,-11.8,-58.4,-51.0,0,,1457.6,73.8,M5 adjustment 0.05; first route clean after 20 extra iterations and clean after repair; hold on the version SRAM inputs at FF
-route-2,kce_pipe,route,2eec41e,,,,0,,3897.7,69.2,detailed route from groute-6; 11132 violations after iteration 0, 2226 after 1 and 1726 after 2; no DRT-0255; still running at the time of this row
+route-2,kce_pipe,route,2eec41e,,,,0,,3897.7,69.2,detailed route from groute-6; 11132 violations after iteration 0, 2226 after 1 and 1726 after 2; no DRT-0255; stopped unfinished at the end of the session
 route-home-1,kce_home,route,bf991e5,,,,0,,1457.6,73.8,detailed route stopped on DRT-0255 (32 messages) at pins of the east context macros; macros on the row grid leave M4 pins off the tracks
