@@ -44,3 +44,4 @@ top-place-1,kce_top,place,ca5fe69,-16.3,,,,,,,partition views from their clock-t
 groute-home-5,kce_home,groute,bf991e5,-11.8,-58.4,-51.0,0,,1457.6,73.8,M5 adjustment 0.05; first route clean after 20 extra iterations and clean after repair; hold on the version SRAM inputs at FF
 route-2,kce_pipe,route,2eec41e,,,,0,,3897.7,69.2,detailed route from groute-6; 11132 violations after iteration 0, 2226 after 1 and 1726 after 2; no DRT-0255; stopped unfinished at the end of the session
 route-home-1,kce_home,route,bf991e5,,,,0,,1457.6,73.8,detailed route stopped on DRT-0255 (32 messages) at pins of the east context macros; macros on the row grid leave M4 pins off the tracks
+synthesis-1,all,synth,76f44dc,,,,,,,,pipe 19719 cells (REPLAY_DEPTH 8; 17389 at 4; 24206 at 12); home 7550; top 23955 after first placement

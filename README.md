@@ -27,19 +27,19 @@ sign-off; such items stand in `signoff/pending`.
 | Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, 694f283 | met on RTL |
 | Bench mutants, all / control | 26 of 30 / 14 of 20 | pipe 26 / 16, home 28 / 16, top 26 / 17 | `signoff --only mutants`, fa8c958 | met |
 | Four-state reset, control outputs known | no unknown | none unknown in 468 cycles | `make checks-reset`, d9d8646 | met |
-| Coverage, lines / branches | 90% / 90% | home 100 / 100, top 99.8 / 99.7, pipe 99.5 / 99.4 | `signoff --only coverage`, fa8c958 | met, not yet in CI |
-| Setup at SS, 952 ps, placed | within 48 ps (5%) | pipe -0.7 ps (place-9), home -59.0 ps (place-10; +84.2 ps before the route-channel rows), top -16.3 ps (top-place-1) | runs/runs.csv | pipe and top met, home open |
-| Setup and hold at SS and FF, routed with parasitics | 0 ps | not routed: global route reaches pipe -5.9 ps setup and -20.4 ps hold (groute-6), home -11.8 and -51.0 ps (groute-home-5), top -173 ps before repair with 4 overflowing edges (top-groute-2) | runs/runs.csv | open |
-| Scan shift, 100 MHz | met in mode `shift` | early sign-off constraints pass; slack not measured | `signoff --early` | open |
-| Port budgets (lanes 380, command 430, registers 475, host 520 ps) | as limits | constraints pass the early sign-off at every level | CI `ci-early`, 694f283 | constraints met, slack open |
+| Coverage, lines / branches | 90% / 90% | home 100 / 100, top 99.8 / 99.7, pipe 99.4 / 99.4 | `signoff --only coverage`, 48fb25b | met, not yet in CI |
+| Setup at SS, 952 ps, placed | within 48 ps (5%) | pipe -0.7 ps; home -59.0 ps (+84.2 ps before the route-channel rows, b3573dd); top -16.3 ps | place-9 at 2eec41e, place-10 at 357651f, top-place-1 at ca5fe69 | pipe and top met, home open at its current floorplan |
+| Setup and hold at SS and FF, routed with parasitics | 0 ps | not routed: at global route pipe -5.9 ps setup and -20.4 ps hold, home -11.8 and -51.0 ps, top -173 ps before repair with 4 overflowing edges | groute-6 at 2eec41e, groute-home-5 at bf991e5, top-groute-2 at e7a6db2 | open |
+| Scan shift, 100 MHz | met in mode `shift` | shift-mode constraints pass the early sign-off; slack not measured | CI `ci-early`, 65718c4 | open |
+| Port budgets (lanes 380, command 430, registers 475, host 520 ps) | as limits | constraints pass the early sign-off at every level; slack not measured | CI `ci-early`, 65718c4 | open |
 | Idle standard-cell power | 15% of full load | 16.22% (8.67 of 53.45 mW, gate-level workload activity, placement parasitics) | `make checks-power`, ef15ddc | open |
 | SLVT share | 28% of cells | pipe 6.4%, home 6.4%, top 8.0% | `make checks-layout`, ef15ddc | met |
 | Start utilization | 52% | pipe 52.5% (ef15ddc), home 53.8% after the route-channel rows (357651f) | `make checks-layout`, flow/kce_home/settings.tcl | pipe met, home open |
 | Channels between partitions | 12 um | 10.15 to 10.19 um | `make checks-layout`, ef15ddc | met |
-| Die aspect | about 2:1 | 226.4 x 451.7 um | top floorplan | met |
+| Die aspect | about 2:1 | 226.4 x 451.7 um | top-place-1 at ca5fe69 | met |
 | Scan chains, shift simulation | 250 flops, balanced, gates transparent | pipe 24 x 235-236 and home 8 x 224-225 shift correctly; the top's 20 chains are not stitched | `make checks-scan`, ef15ddc | partitions met, top open |
 | Static IR drop per rail | 2% (0.5% partition, 1.5% top) | VDD 4.59%, VSS 3.12% (top plus worse partition, placement stage) | `make checks-power`, ef15ddc | open |
-| DRC, LVS | no error beyond a stock block's | not run, no GDS yet | | open |
+| DRC, LVS | no error beyond a stock block's | not run: no level has GDS | none | open |
 
 ## Open work
 
