@@ -25,7 +25,7 @@ sign-off; such items stand in `signoff/pending`.
 | Throughput, random keys | reported only | 2.71 G checks/s | bench `test=random`, CI at 65718c4 | reported |
 | Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, CI at 65718c4 | met on RTL |
 | Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, CI at 65718c4 | met on RTL |
-| Bench mutants, all / control | 26 of 30 / 14 of 20 | pipe 26 / 16, home 28 / 16, top 26 / 17 | CI `signoff --only mutants`, 65718c4 | met |
+| Bench mutants, all / control | 26 of 30 / 14 of 20 | pipe 27 / 16, home 26 / 16 (at the bar), top 27 / 17 | CI `signoff --only mutants`, 65718c4 | met |
 | Four-state reset, control outputs known | no unknown | none unknown in 468 cycles | `make checks-reset`, d9d8646 | met |
 | Coverage, lines / branches | 90% / 90% | home 100 / 100, top 99.8 / 99.7, pipe 99.4 / 99.4 | `signoff --only coverage`, 48fb25b | met, not yet in CI |
 | Setup at SS, 952 ps, placed | within 48 ps (5%) | pipe -0.7 ps; home -59.0 ps (+84.2 ps before the route-channel rows, b3573dd); top -16.3 ps | place-9 at 2eec41e, place-10 at 357651f, top-place-1 at ca5fe69 | pipe and top met, home open at its current floorplan |
