@@ -377,11 +377,12 @@ Bench Tests
 Each counterexample becomes a directed test of the top bench, as listed
 in the following table. They run together as ``test=protocol``, which
 passes. A variant of the first, with a fill taking P0 in the cycle of the
-replica write, runs as ``test=wrap`` and fails on the frozen RTL: the fill
-holds the tag clear back one cycle, and an access in that cycle hits the
-revoked key's old tag after the version wrap. The RTL lacks the
-``CLEAR_PENDING_MISS`` comparison of P2 against the clear queue, which the
-models carry. The cycle offsets are counted from the command's
+replica write, runs as ``test=wrap``. It failed on the frozen RTL: the fill
+held the tag clear back one cycle, and an access in that cycle hit the
+revoked key's old tag after the version wrap, since the RTL lacked the
+``CLEAR_PENDING_MISS`` comparison that the models carry. The RTL now makes
+it in P1, against the clear queue's entries and the entry being written,
+and the run passes. The cycle offsets are counted from the command's
 acceptance at ``cmd_ready``.
 
 =========================  ==================================================

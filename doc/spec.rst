@@ -713,6 +713,16 @@ route overflowed there (run top-groute-2). The top's global route of the
 frozen RTL has no overflow (run top-trial-1). A later RTL change needs a
 reason from a report, a review or a failing test, and is recorded with it.
 
+Changes after the freeze are given in the following list.
+
+- The pipeline's P1 stage treats an access whose key has a tag clear in
+  the clear queue as a mismatch, so it parks and fetches (the rule of KCE
+  Protocol Models, section Tag Clear Queued at the Version Wrap). Reason:
+  the bench run ``test=wrap`` failed on the frozen RTL, since a fill
+  taking P0 in the cycle of the replica write held the tag clear back one
+  cycle and an access in that cycle hit the revoked key's old tag after
+  the version wrap. With the change every run of the bench passes.
+
 The partition outlines were sized at 52% starting utilization of their
 rows, ``kce_pipe`` 92.340 x 100.440 um and ``kce_home`` 51.894 x
 257.040 um, and give a die of 225.792 x 451.728 um. The pipeline starts at

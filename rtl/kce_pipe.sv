@@ -102,6 +102,7 @@ module kce_pipe
   logic [KEY_WIDTH-1:0]                         clear_pick_key;
   logic [SET_WIDTH-1:0]                         clear_pick_set;
   logic                                         clear_issue;
+  logic                                         clear_pending;
 
   logic                                         replica_write_valid;
   logic                                         replica_write_clear;
@@ -287,6 +288,7 @@ module kce_pipe
     .bcast_valid     (replica_write_valid),
     .bcast_bucket    (replica_write_bucket),
     .bcast_version   (replica_write_version),
+    .clear_pending   (clear_pending),
     .previous_valid  (previous_valid),
     .previous_bucket (previous_bucket),
     .fill_context    (write_context),
@@ -444,7 +446,9 @@ module kce_pipe
     .clear_set       (clear_pick_set),
     .clear_issue     (clear_issue),
     .clear_write     (p2_clear_write),
-    .clear_done      (clear_done)
+    .clear_done      (clear_done),
+    .match_key       (p1_access.key),
+    .match_pending   (clear_pending)
   );
 
   kce_pipe_completion u_completion (

@@ -34,7 +34,11 @@ module kce_pipe_broadcast
 
   // Clear written in P2
   input  logic                                  clear_write,
-  output logic                                  clear_done
+  output logic                                  clear_done,
+
+  // Key of the access in P1, and whether a tag clear of it is queued or entering the queue
+  input  logic [KEY_WIDTH-1:0]                  match_key,
+  output logic                                  match_pending
 );
 
   logic [CLEAR_INDEX_WIDTH-1:0]                 read_pointer;
@@ -43,6 +47,8 @@ module kce_pipe_broadcast
   logic [KEY_WIDTH-1:0]                         queue_key [CLEAR_DEPTH];
   logic [SET_WIDTH-1:0]                         queue_set [CLEAR_DEPTH];
   logic                                         push;
+  logic [CLEAR_DEPTH-1:0]                       queue_valid;
+  logic [CLEAR_DEPTH-1:0]                       entry_match;
 
   // Receive register
   always_ff @(posedge clk) begin
@@ -96,6 +102,32 @@ module kce_pipe_broadcast
       queue_set[write_pointer] <= key_set(write_key);
     end
   end
+
+  // Entries waiting for P0. An entry leaves at its issue. From there it reaches the tag write in P2 with no
+  // access between that read the tag before it: the access behind it in P1 retries, and nothing issues while P2
+  // writes the tags (KCE Protocol Models, section Tag Clear Queued at the Version Wrap).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+    end else begin
+      for (int i = 0; i < CLEAR_DEPTH; i++) begin
+        if (push && (write_pointer == CLEAR_INDEX_WIDTH'(i))) begin
+          queue_valid[i] <= 1'b1;
+        end else if (clear_issue && (read_pointer == CLEAR_INDEX_WIDTH'(i))) begin
+          queue_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // An access whose key has a tag clear queued is a mismatch, so it parks and fetches.
+  always_comb begin
+    for (int i = 0; i < CLEAR_DEPTH; i++) begin
+      entry_match[i] = queue_valid[i] && (queue_key[i] == match_key);
+    end
+  end
+
+  assign match_pending = (|entry_match) || (push && (write_key == match_key));
 
   // Credit back to the home after the tag write
   always_ff @(posedge clk) begin

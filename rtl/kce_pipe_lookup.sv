@@ -42,6 +42,7 @@ module kce_pipe_lookup
   input  logic                                  bcast_valid,
   input  logic [BUCKET_WIDTH-1:0]               bcast_bucket,
   input  logic [VERSION_WIDTH-1:0]              bcast_version,
+  input  logic                                  clear_pending,
   input  logic                                  previous_valid,
   input  logic [BUCKET_WIDTH-1:0]               previous_bucket,
 
@@ -171,11 +172,13 @@ module kce_pipe_lookup
                       || (later_park[1] && (later_bucket[1*BUCKET_WIDTH +: BUCKET_WIDTH] == p1_access.bucket))
                       || (later_park[2] && (later_bucket[2*BUCKET_WIDTH +: BUCKET_WIDTH] == p1_access.bucket));
 
-  // A replica write at this edge or the one that captured the P1 read makes a mismatch.
+  // A replica write at this edge or the one that captured the P1 read makes a mismatch, and so does a tag
+  // clear of the key still in the clear queue (the tag may hold the key's old version again after a wrap).
   assign p1_access_op = !p1_fill && !p1_clear && !p1_addr_error;
   assign p1_convert   = p1_access_op
                      && ((bcast_valid && (bcast_bucket == p1_access.bucket))
-                      || (previous_valid && (previous_bucket == p1_access.bucket)));
+                      || (previous_valid && (previous_bucket == p1_access.bucket))
+                      || clear_pending);
 
   // A tag write at this edge may change the way that P1 read, so the access retries.
   assign p1_force = p2_tag_op && (p2_set == p1_access.set);

@@ -56,10 +56,6 @@ runs=(
 # These runs fail on the current RTL and stay in until it is fixed. The
 # sign-off configurations run them too, and signoff/pending lists them.
 misses=(
-  # A fill that takes P0 in the cycle of the replica write holds the tag
-  # clear back, and an access in the next cycle hits the revoked key's old
-  # tag, whose version matches again after the wrap.
-  "test=wrap,seed=11"
 )
 
 if [ -f design.json ]; then
