@@ -29,12 +29,26 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 # Repair on global-route parasitics
 # Cells moved by repair are legalised and their nets routed again.
 # Setup repair here is slow and the misses left after the tree are port
-# budgets, so it works on the worst tenth of the endpoints only. Hold stays
-# as the tree stage left it: buffers added here crowd the SRAM pins, and
-# their legalisation put 450 ps slews on the context write data.
+# budgets, so it works on the worst tenth of the endpoints only. At the home
+# hold stays as the tree stage left it: buffers added here crowd the SRAM
+# pins, and their legalisation put 450 ps slews on the context write data.
+# A level that sets groute_hold_repair repairs hold here too, since the
+# routed database takes Vt swaps alone: the routed pipeline missed hold by
+# 27 ps without it (finish-pipe-1).
+if {![info exists groute_slew_margin]} { set groute_slew_margin 10 }
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 10 -max_passes 20
+if {[info exists groute_hold_repair] && $groute_hold_repair} {
+  if {![info exists hold_delay_cells]} { set hold_delay_cells {} }
+  foreach pattern $hold_delay_cells {
+    unset_dont_use [get_lib_cells $pattern]
+  }
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  foreach pattern $hold_delay_cells {
+    set_dont_use [get_lib_cells $pattern]
+  }
+}
 global_route -start_incremental
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement -max_displacement {200 40}
@@ -44,9 +58,10 @@ check_placement -verbose
 
 # Slew repair on routed wires
 # Global route detours around the context SRAM's write data pins, so nets
-# there come out longer than placement estimated.
+# there come out longer than placement estimated. A level may widen the
+# margin (groute_slew_margin).
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 global_route -start_incremental
 detailed_placement -max_displacement {200 40}
 global_route -end_incremental -allow_congestion \

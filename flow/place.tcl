@@ -10,8 +10,13 @@ estimate_parasitics -placement
 
 # Repair
 # The resizer leaves a net held by case analysis alone, so scan_en is freed
-# while slew and load are repaired, and its enable tree is built here.
+# while slew and load are repaired, and its enable tree is built here. A
+# level that sets buffer_all_ports gives every port a buffer of its own
+# first, since signoff's electrical check wants one at each port.
 unset_case_analysis [get_ports scan_en]
+if {[info exists buffer_all_ports] && $buffer_all_ports} {
+  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+}
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L

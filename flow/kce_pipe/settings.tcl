@@ -46,6 +46,11 @@ set place_density_margin 0.08
 set pin_keepout      3.24
 set place_padding     1
 
+# Every port gets its own buffer: signoff's electrical check found 232 ports
+# without one (finish-pipe-1). A trial with these buffers and hold repair at
+# global route met hold there (+4.2 ps, pipe-groute-9, no overflow).
+set buffer_all_ports  1
+
 # Clock tree
 # An SRAM clock run longer than this gets evenly spaced repeaters.
 set macro_clock_repeat_um 50
@@ -56,3 +61,7 @@ set macro_clock_repeat_um 50
 set min_routing_layer M2
 set max_routing_layer M6
 set layer_adjustments {M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15}
+
+# Hold is repaired at global route too, with a wider slew margin after it.
+set groute_hold_repair 1
+set groute_slew_margin 20
