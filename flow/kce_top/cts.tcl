@@ -59,6 +59,7 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
+  -distance_between_buffers 50 \
   -dont_use_dummy_load \
   -repair_clock_nets
 

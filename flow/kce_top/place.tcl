@@ -41,7 +41,7 @@ remove_buffers {*}$host_buffers
 # Global placement
 # ==================================================================
 
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.35 -pad_left 2 -pad_right 2
 
 # Repair leaves scan_en free, so that its net is buffered like any
 # other; sign-off holds it by case analysis in each mode

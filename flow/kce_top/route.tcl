@@ -9,9 +9,12 @@ source [file join [file dirname [info script]] setup.tcl]
 set build $::env(BUILD_DIR)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# M1 serves pin access only, and M8 and M9 belong to the supply
+# M1 serves pin access only, and M8 and M9 belong to the supply. The
+# router's markers are written after every pass, so a run that does not
+# converge can be read before it ends (route_drc.rpt-N).
 detailed_route \
   -output_drc $build/route_drc.rpt \
+  -drc_report_iter_step 1 \
   -droute_end_iter 64 \
   -verbose 1
 
