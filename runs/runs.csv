@@ -67,5 +67,9 @@ signoff-pipe-1,kce_pipe,signoff,f331f2c,-1.8,,-27.4,,0,3852.1,,full sign-off of 
 signoff-home-1,kce_home,signoff,f331f2c,-31.4,,-40.7,,0,1464.3,,full sign-off of finish-home-1: open slack, electrical (39 slew pins, 11 unbuffered ports), clocks (skew 61.6 ps, clock slew 109 ps), IR 0.77%; every other check passes; figures in runs/signoff.csv
 checks-1,all,checks,9b0ff81,,,,,,,,scan shift through all 124 chains PASS; start utilization pipe 51.8% home 53.8% FAIL; channels 10.15-10.19 um PASS; SLVT 6.2/11.2/9.3% PASS; top from its global-route database
 checks-2,all,checks,e4f132d,,,,,,,,idle power 19.71% of full load FAIL; summed IR VDD 2.64% VSS 3.35% FAIL; partitions final and top at global route
-top-trial-2,kce_top,cts,d049b78+,-18.4,-197.0,-31.3,,,4184.2,9.1,placement density 0.35 with 2-site padding and tree buffers every 50 um; hold +4.9 SS / -31.3 FF (was -135.6/-139.0); views of finish-pipe-1 and finish-home-1
-top-trial-2,kce_top,groute,d049b78+,-30.4,-892.9,-27.2,0,,4239.9,9.3,setup -30.4 SS (was -128.5); hold +5.5 SS / -27.2 FF (was -81.2/-103.7); densest 5 um bin 55% (was 92%)
+top-trial-2,kce_top,cts,66297b5,-18.4,-197.0,-31.3,,,4184.2,9.1,placement density 0.35 with 2-site padding and tree buffers every 50 um; hold +4.9 SS / -31.3 FF (was -135.6/-139.0); views of finish-pipe-1 and finish-home-1
+top-trial-2,kce_top,groute,66297b5,-30.4,-892.9,-27.2,0,,4239.9,9.3,setup -30.4 SS (was -128.5); hold +5.5 SS / -27.2 FF (was -81.2/-103.7); densest 5 um bin 55% (was 92%)
+groute-pipe-10,kce_pipe,groute,7650a37,-10.6,-21.5,-3.2,0,,3931.1,69.8,clear-queue fix; every port buffered; hold repair at global route (margin 10 ps)
+route-pipe-4,kce_pipe,route,7650a37,,,,0,0,3931.1,69.8,detailed route 47 min on 8 threads: 11691 2261 1892 179 10 0
+finish-pipe-2,kce_pipe,finish,7650a37,1.2,0.0,-5.7,0,0,3931.1,69.8,ECO 192 Vt swaps; final report setup +1.2 SS hold -5.7 SS / -4.7 FF
+signoff-pipe-2,kce_pipe,signoff,7650a37,0.4,,-6.3,,0,3932.3,,full sign-off of finish-pipe-2: open slack (hold -6.3 ps) and IR 1.43%; electrical and clocks now pass; figures in runs/signoff.csv

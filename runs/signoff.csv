@@ -29,15 +29,15 @@ kce_pipe,bench_invalidate_latency_cycles,6
 kce_pipe,bench_load_end_ns,1716.93
 kce_pipe,bench_load_start_ns,623.084
 kce_pipe,bench_random_checks_per_ns,2.7114
-kce_pipe,cell_area_um2,3852.14
+kce_pipe,cell_area_um2,3932.3
 kce_pipe,core_area_um2,8862.89
 kce_pipe,die_area_um2,9274.63
 kce_pipe,excepted_endpoints,0
 kce_pipe,exceptions,2
-kce_pipe,hold_slack_ns,-0.027418
+kce_pipe,hold_slack_ns,-0.006265
 kce_pipe,period_ns,0.952
-kce_pipe,power_mw,41.3144
-kce_pipe,setup_slack_ns,-0.001809
-kce_pipe,synth_cells,18966
-kce_pipe,timed_endpoints,24958
-kce_pipe,wire_length_um,172132
+kce_pipe,power_mw,41.5308
+kce_pipe,setup_slack_ns,0.00036
+kce_pipe,synth_cells,19326
+kce_pipe,timed_endpoints,24974
+kce_pipe,wire_length_um,181453

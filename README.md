@@ -29,9 +29,9 @@ the flow at f331f2c.
 | Throughput, random keys | reported only | 2.71 G checks/s | bench `test=random`, same runs | reported |
 | Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, same runs | met on RTL |
 | Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, same runs | met on RTL |
-| Bench runs | every run passes | 11 of 12 pass; `test=wrap` fails on the frozen RTL (revoked key hits its old tag after the version wrap) | sign-off `bench`, 1d5123b | open |
-| Bench mutants, all / control | 26 of 30 / 14 of 20 | pipe 28 / 17 (f331f2c), home 28 / 16 (1d5123b), both without `test=wrap`; not scored while it fails | partitions' sign-off runs; home `signoff --only mutants` | open |
-| Coverage, lines / branches | 90% / 90% | pipe 99.4 / 99.4, home 100 / 100 without `test=wrap`; not measured while it fails | partitions' sign-off runs, f331f2c; in CI from 117ac6d | open |
+| Bench runs | every run passes | 12 of 12 pass, `test=wrap` included since the clear-queue fix | sign-off `bench` of every level, d049b78 | met on RTL |
+| Bench mutants, all / control | 26 of 30 / 14 of 20 | pipe 27 / 17, home 28 / 16, top 27 / 17 | sign-off `mutants` of every level, d049b78 | met |
+| Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.4, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage` of every level, d049b78; in CI from 117ac6d | met |
 | Four-state reset, control outputs known | no unknown | none unknown in 468 cycles | `make checks-reset`, 4a24f72 | met |
 | Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -1.8 ps, home -31.4 ps | sign-off `slack`, finish-pipe-1 and finish-home-1 | open |
 | Hold at SS, TT and FF, routed and extracted | 0 ps | pipe -27.4 ps, home -40.7 ps, both from a scan input into its chain's first flop | sign-off `slack`, same runs | open |
@@ -78,17 +78,12 @@ slew and IR drop. The next steps, from the run records:
 - **Idle power** is 19.71% of full load against 15% on the routed
   partitions, and the summed IR drop 2.64% on VDD and 3.35% on VSS against
   2%.
-- **RTL miss found by the bench (`test=wrap`, listed miss):** a fill that
-  takes P0 in the cycle of a bucket's replica write holds the key's tag
-  clear back one cycle, and an access in that cycle hits the revoked key's
-  old tag, whose version matches again after the version wrap; requests
-  accepted 6 to 8 cycles after the command got the old context. The
-  Murphi model's `CLEAR_PENDING_MISS` rule (P2 compared against the clear
-  queue) is not in the RTL and would close it. `make bench` runs it as a
-  listed miss, and the sign-off bench runs it with a pending row. While it
-  fails, the sign-off can neither score mutants nor measure coverage, so
-  both stand open too. Closing it is the first RTL change after the freeze,
-  with this failing test as its reason.
+- **RTL change after the freeze:** the bench run `test=wrap` failed on the
+  frozen RTL (a fill taking P0 in the cycle of a bucket's replica write held
+  the key's tag clear back one cycle, and an access in that cycle hit the
+  revoked key's old tag after the version wrap). The pipeline now treats an
+  access whose key has a queued tag clear as a mismatch, the models'
+  `CLEAR_PENDING_MISS` rule, and every bench run passes (d049b78).
 - The protocol models' other findings are covered by the bench's
   `test=protocol` run, which passes; it caught the sticky-bit survivors
   (home mutants 28 of 30 and 16 of 20, `signoff --only mutants` at 1d5123b).
