@@ -15,7 +15,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $build/route_drc.rpt \
   -drc_report_iter_step 1 \
-  -droute_end_iter 64 \
+  -droute_end_iter 12 \
   -verbose 1
 
 # The kit's technology view carries no antenna rules, so this is a check
