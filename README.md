@@ -20,8 +20,10 @@ Each figure names the run that made it; commits are short hashes of this
 repository. Timing figures rest on the kit's typical-only SRAM models and are
 estimates. "Open" means the target is not yet met or not yet measured at
 sign-off; such items stand in `signoff/pending`. The partitions' sign-off
-runs read the final databases of finish-pipe-1 and finish-home-1, made by
-the flow at f331f2c.
+runs read the final databases of finish-pipe-2 (RTL d049b78, flow 7650a37)
+and finish-home-1 (flow f331f2c). The home's RTL has not changed since; its
+shared flow scripts changed only in steps that the home's settings leave
+off, and it was not rebuilt, so `make` would rebuild it.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -33,14 +35,14 @@ the flow at f331f2c.
 | Bench mutants, all / control | 26 of 30 / 14 of 20 | pipe 27 / 17, home 28 / 16, top 27 / 17 | sign-off `mutants` of every level, d049b78 | met |
 | Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.4, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage` of every level, d049b78; in CI from 117ac6d | met |
 | Four-state reset, control outputs known | no unknown | none unknown in 468 cycles | `make checks-reset`, 4a24f72 | met |
-| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -1.8 ps, home -31.4 ps | sign-off `slack`, finish-pipe-1 and finish-home-1 | open |
-| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe -27.4 ps, home -40.7 ps, both from a scan input into its chain's first flop | sign-off `slack`, same runs | open |
-| Scan shift, 100 MHz | met in mode `shift` | setup +7.69 ns (pipe), +7.67 ns (home); hold as in `func` | sign-off `slack`, same runs | setup met, hold open |
+| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe +0.4 ps, home -31.4 ps | sign-off `slack`, signoff-pipe-2 (7650a37) and signoff-home-1 (f331f2c) | pipe met, home open |
+| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe -6.3 ps (input `cpl_retire[2]`, 3 endpoints), home -40.7 ps (a scan input into its chain's first flop) | sign-off `slack`, same runs | open |
+| Scan shift, 100 MHz | met in mode `shift` | setup +7.67 ns (pipe and home); hold as in `func` | sign-off `slack`, same runs | setup met, hold open |
 | Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,642 flops) shift through the top, all 373 clock gates open; top from its global-route database, partitions from their final ones | `checks/scan_shift.sh kce_top`, 9b0ff81 | met, top to be rerun on its final database |
 | DRC, LVS, routing, antennas | no error beyond a stock block's | none at either partition | sign-off `drc`, `lvs`, `routing`, `antenna`, same runs | partitions met |
 | Static IR drop per rail | 0.5% a partition | pipe 1.43% VDD / 1.38% VSS, home 0.77% / 0.68% | sign-off `ir`, same runs | open |
-| Clock pin slew, port-register skew | 60 ps at TT, 47.6 ps | home 109 ps on 4 pins; skew pipe 52.9 ps, home 61.6 ps | sign-off `clocks`, same runs | open |
-| Slew limit, port buffers | 320 ps, a buffer at each port | home 39 pins over (366 ps); ports without a buffer pipe 232, home 11 | sign-off `electrical`, same runs | open |
+| Clock pin slew, port-register skew | 60 ps at TT, 47.6 ps | pipe 25.9 ps and 44.6 ps; home 109 ps on 4 pins and 61.6 ps | sign-off `clocks`, same runs | pipe met, home open |
+| Slew limit, port buffers | 320 ps, a buffer at each port | pipe met, every port buffered; home 39 pins over (366 ps), 11 ports without a buffer | sign-off `electrical`, same runs | pipe met, home open |
 | Idle standard-cell power | 15% of full load | 19.71% (10.94 of 55.53 mW, gate-level workload activity; partitions final, top at global route) | `make checks-power`, e4f132d | open |
 | Static IR drop summed over the levels | 2% | VDD 2.64%, VSS 3.35% (top plus the pipeline) | `make checks-power`, e4f132d | open |
 | SLVT share | 28% of cells | pipe 6.2%, home 11.2% (final), top 9.3% (global route) | `make checks-layout`, 9b0ff81 | met |
