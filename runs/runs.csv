@@ -73,3 +73,7 @@ groute-pipe-10,kce_pipe,groute,7650a37,-10.6,-21.5,-3.2,0,,3931.1,69.8,clear-que
 route-pipe-4,kce_pipe,route,7650a37,,,,0,0,3931.1,69.8,detailed route 47 min on 8 threads: 11691 2261 1892 179 10 0
 finish-pipe-2,kce_pipe,finish,7650a37,1.2,0.0,-5.7,0,0,3931.1,69.8,ECO 192 Vt swaps; final report setup +1.2 SS hold -5.7 SS / -4.7 FF
 signoff-pipe-2,kce_pipe,signoff,7650a37,0.4,,-6.3,,0,3932.3,,full sign-off of finish-pipe-2: open slack (hold -6.3 ps) and IR 1.43%; electrical and clocks now pass; figures in runs/signoff.csv
+groute-top-4,kce_top,groute,4a71262,-34.3,-736.9,-39.1,0,,4238.7,9.3,views of finish-pipe-2 and finish-home-1; density 0.35; hold -0.4 SS / -39.1 FF
+top-route-2,kce_top,route,4a71262,,,,0,109,4238.7,9.3,12-pass cap on 8 threads (76 min): 12706 3869 3368 732 470 361 333 304 286 280 145 121 109
+finish-top-1,kce_top,finish,4a71262,-45.0,-1284.7,-60.5,0,109,4238.7,9.3,first top GDS with both partitions merged; hold -27.0 SS / -60.5 FF
+flat-top-1,all,flat,4a71262,-88.7,,-52.1,,,,,flat timing of the final netlists and SPEFs: func SS setup -88.7 hold -24.1; func FF hold -52.1; shift SS hold +13.8; shift FF hold -19.6

@@ -49,10 +49,10 @@ off, and it was not rebuilt, so `make` would rebuild it.
 | Start utilization | 52% (within 1 point) | pipe 51.8%, home 53.8% after the route-channel rows | `make checks-layout`, 9b0ff81 | pipe met, home open |
 | Channels between partitions | 12 um | 10.15 to 10.19 um | `make checks-layout`, 9b0ff81 | met |
 | Die aspect | about 2:1 | 225.8 x 451.7 um | top floorplan of top-route-1, c0b96ff | met |
-| Top: setup and hold at SS and FF | 0 ps | -128.5 ps setup at SS, hold -81.2 ps (SS) and -103.7 ps (FF) at global route, no overflow | top-groute-3, c0b96ff | open |
-| Top: detailed route | no router violation | stopped after 9 passes at 703 (577 M3 shorts), about 60 fewer a pass | top-route-1, 4fa2e0d | open |
+| Top: setup and hold at SS and FF | 0 ps | final report -45.0 ps setup at SS, hold -27.0 ps (SS) and -60.5 ps (FF); no sign-off run yet | finish-top-1, 4a71262 | open |
+| Top: detailed route | no router violation | 109 left after the 12-pass cap (most M3 against the grid's M2-to-M9 via stacks); GDS written with both partitions merged | top-route-2, 4a71262 | open |
 | Top: scan chains | 250 flops, balanced, gates transparent | 20 chains of 231 to 232 flops, 94 of 94 clock gates on `scan_en` | top scan stage, 44d5712 | stitched, not yet simulated |
-| Flat timing across the levels | 0 ps | not measured: the top has no final netlist and parasitics yet | none | open |
+| Flat timing across the levels | 0 ps | func: setup -88.7 ps at SS, hold -24.1 ps (SS) and -52.1 ps (FF); shift: hold +13.8 ps (SS) and -19.6 ps (FF) | `make kce_top-flat-timing` on the final netlists and SPEFs, flat-top-1, 4a71262 | open |
 
 ## Open work
 
@@ -71,12 +71,13 @@ slew and IR drop. The next steps, from the run records:
   move towards the tag macros or the path must lose a level.
 - **IR drop** is 0.8 to 1.4% a partition against 0.5%: the partitions'
   grids need more straps, worst at the pipeline's north-east tag macro.
-- **Top:** the first full pass reached detailed route (top-route-1), which
-  was stopped at 703 violations, almost all M3 shorts, most likely in the
-  channels that carry every vertical crossing. Its tree balances the top's registers to the partitions' internal latency
-  with chains of up to 30 delay buffers, and its branches end up to 150 ps
-  apart, which gives -128.5 ps setup and up to -139 ps hold at global route.
-  The top has no GDS, sign-off run or flat timing yet.
+- **Top:** routed to GDS (finish-top-1) with 109 router violations left,
+  most of them M3 against the via stacks that join the top's M2 rails
+  straight to the M9 straps; a trial grid with M5 and M6 straps between
+  (top-trial-3, global route only) is the next step. Placement at density
+  0.35 and tree buffers every 50 um took global-route hold from -103.7 to
+  -39.1 ps at FF. The top has no sign-off run yet; flat timing reads
+  -88.7 ps setup and -52.1 ps hold.
 - **Idle power** is 19.71% of full load against 15% on the routed
   partitions, and the summed IR drop 2.64% on VDD and 3.35% on VSS against
   2%.
