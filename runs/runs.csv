@@ -77,3 +77,4 @@ groute-top-4,kce_top,groute,4a71262,-34.3,-736.9,-39.1,0,,4238.7,9.3,views of fi
 top-route-2,kce_top,route,4a71262,,,,0,109,4238.7,9.3,12-pass cap on 8 threads (76 min): 12706 3869 3368 732 470 361 333 304 286 280 145 121 109
 finish-top-1,kce_top,finish,4a71262,-45.0,-1284.7,-60.5,0,109,4238.7,9.3,first top GDS with both partitions merged; hold -27.0 SS / -60.5 FF
 flat-top-1,all,flat,4a71262,-88.7,,-52.1,,,,,flat timing of the final netlists and SPEFs: func SS setup -88.7 hold -24.1; func FF hold -52.1; shift SS hold +13.8; shift FF hold -19.6
+top-trial-3,kce_top,groute,4a71262+,-47.3,,-25.8,0,,4209.3,9.2,trial grid (not landed): M5 0.12 um and M6 0.288 um straps at 10.8 um pitch between the M2 rails and the M9 straps; same placement as groute-top-4; hold -11.1 SS / -25.8 FF; not routed
