@@ -43,8 +43,8 @@ off, and it was not rebuilt, so `make` would rebuild it.
 | Static IR drop per rail | 0.5% a partition | pipe 1.43% VDD / 1.38% VSS, home 0.77% / 0.68% | sign-off `ir`, same runs | open |
 | Clock pin slew, port-register skew | 60 ps at TT, 47.6 ps | pipe 25.9 ps and 44.6 ps; home 109 ps on 4 pins and 61.6 ps | sign-off `clocks`, same runs | pipe met, home open |
 | Slew limit, port buffers | 320 ps, a buffer at each port | pipe met, every port buffered; home 39 pins over (366 ps), 11 ports without a buffer | sign-off `electrical`, same runs | pipe met, home open |
-| Idle standard-cell power | 15% of full load | 19.71% (10.94 of 55.53 mW, gate-level workload activity; partitions final, top at global route) | `make checks-power`, e4f132d | open |
-| Static IR drop summed over the levels | 2% | VDD 2.64%, VSS 3.35% (top plus the pipeline) | `make checks-power`, e4f132d | open |
+| Idle standard-cell power | 15% of full load | 19.71% (10.94 of 55.53 mW, gate-level workload activity; partitions final, top at global route) | `make checks-power`, e4f132d, on finish-pipe-1 and the top's earlier global route; not yet rerun on finish-pipe-2 and finish-top-1 | open |
+| Static IR drop summed over the levels | 2% | VDD 2.64%, VSS 3.35% (top plus the pipeline) | `make checks-power`, e4f132d, on finish-pipe-1 and the top's earlier global route; not yet rerun on finish-pipe-2 and finish-top-1 | open |
 | SLVT share | 28% of cells | pipe 6.2%, home 11.2% (final), top 9.3% (global route) | `make checks-layout`, 9b0ff81 | met |
 | Start utilization | 52% (within 1 point) | pipe 51.8%, home 53.8% after the route-channel rows | `make checks-layout`, 9b0ff81 | pipe met, home open |
 | Channels between partitions | 12 um | 10.15 to 10.19 um | `make checks-layout`, 9b0ff81 | met |
