@@ -50,7 +50,7 @@ against the via stacks of the top's M2-to-M9 grid.
 
 The worst setup path runs from a top register clocked at 663.5 ps into
 ``u_pipe0/p1_access[26]_reg``, clocked at 1633.3 - 952 = 681.3 ps, with
-1,039.5 ps of data across the top, longer than the port budget.
+1,039.5 ps of data from launch to the pipeline register.
 
 3 Not Run
 =========
