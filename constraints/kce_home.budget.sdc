@@ -51,12 +51,12 @@ set_output_delay {*}$outside -min 0 [get_ports {home_ready}]
 set_output_delay {*}$outside -max 400 [get_ports {host_read}]
 set_output_delay {*}$outside -min 0 [get_ports {host_read}]
 
-# The pins abut the die's host pins, so the specification's 520 ps and a port buffer are all the top adds.
+# The pins face the die's host pins across the 5.4 um host strip, so the specification's 520 ps and a port buffer are all the top adds.
 # Inside the partition: 372 ps.
 set_input_delay {*}$outside -max 550 [get_ports {host_req_ready host_rsp_valid {host_rsp_data[*]} {host_rsp_id[*]}}]
 set_input_delay {*}$outside -min 0 [get_ports {host_req_ready host_rsp_valid {host_rsp_data[*]} {host_rsp_id[*]}}]
 
-# The pins abut the die's host pins, so the specification's 520 ps and a port buffer are all the top adds.
+# The pins face the die's host pins across the 5.4 um host strip, so the specification's 520 ps and a port buffer are all the top adds.
 # Inside the partition: 372 ps.
 set_output_delay {*}$outside -max 550 [get_ports {host_req_valid {host_req_addr[*]} {host_req_id[*]} host_rsp_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {host_req_valid {host_req_addr[*]} {host_req_id[*]} host_rsp_ready}]

@@ -48,6 +48,122 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Far registers
+# The tree builder assigns sinks to the branch points of its H-tree by count,
+# so where a gate's registers are sparse (table_base registers at the
+# south end of the route channel, 140 um from the rest) a leaf can drive
+# a register 80 um away, whose clock pin slew then far exceeds the limit once
+# the wire is routed on the lower layers. Such registers get a leaf buffer of
+# their own beside them. A level sets the reach
+# (clock_leaf_reach_um).
+if {[info exists clock_leaf_reach_um]} {
+  set leaf_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set reach [ord::microns_to_dbu $clock_leaf_reach_um]
+  set far_groups {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$pin getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+    dict lappend far_groups [[$driver getInst] getName] [list $pin $x $y]
+  }
+  set count 0
+  dict for {leaf_name pins} $far_groups {
+    set levels {}
+    set net [[[$block findInst $leaf_name] findITerm A] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set cell [[$net getFirstOutput] getInst]
+      lappend levels [list $cell $net]
+      if {![string match BUF* [[$cell getMaster] getName]]} break
+      set net [[$cell findITerm A] getNet]
+    }
+    set pins [lsort -integer -index 2 [lsort -integer -index 1 $pins]]
+    while {[llength $pins]} {
+      lassign [lindex $pins 0] first first_x first_y
+      set cluster {}
+      set rest {}
+      foreach item $pins {
+        lassign $item pin x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach} { lappend cluster $item } else { lappend rest $item }
+      }
+      set pins $rest
+      set sum_x 0
+      set sum_y 0
+      foreach item $cluster {
+        lassign $item pin x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set center_x [expr {$sum_x / [llength $cluster]}]
+      set center_y [expr {$sum_y / [llength $cluster]}]
+
+      # Source of the new leaf
+      # It is taken from the lowest of the three levels above the leaf whose
+      # buffer lies within the reach a stage, with one repeater for each
+      # level that it skips, so the registers keep their number of stages.
+      # A 47 um run from the parent, routed on M2 and M3, clocked the leaf's
+      # siblings 70 ps late at global route. Failing that, the nearest of
+      # the three levels serves.
+      set best_level -1
+      set nearest_level 0
+      set nearest_run 1e12
+      set level 0
+      foreach item [lrange $levels 0 2] {
+        lassign [[lindex $item 0] getLocation] x y
+        set run [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$best_level < 0 && $run <= $reach * ($level + 1)} {
+          set best_level $level
+          set best_run [expr {$run / ($level + 1)}]
+        }
+        if {$run < $nearest_run} {
+          set nearest_run $run
+          set nearest_level $level
+        }
+        incr level
+      }
+      if {$best_level < 0} {
+        set best_level $nearest_level
+        set best_run [expr {$nearest_run / ($nearest_level + 1)}]
+      }
+      lassign [lindex $levels $best_level] upper source
+      lassign [$upper getLocation] upper_x upper_y
+      set name clkbuf_far_[incr count]
+      for {set step 1} {$step <= $best_level} {incr step} {
+        set fraction [expr {double($step) / ($best_level + 1)}]
+        set repeater [odb::dbInst_create $block $leaf_buffer ${name}_repeater_$step]
+        set repeated [odb::dbNet_create $block ${name}_repeater_${step}_net]
+        $repeated setSigType CLOCK
+        [$repeater findITerm A] connect $source
+        [$repeater findITerm Y] connect $repeated
+        $repeater setLocation [expr {round($upper_x + $fraction * ($center_x - $upper_x))}] \
+          [expr {round($upper_y + $fraction * ($center_y - $upper_y))}]
+        $repeater setPlacementStatus PLACED
+        set source $repeated
+      }
+      set buffer [odb::dbInst_create $block $leaf_buffer $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      foreach item $cluster {
+        set pin [lindex $item 0]
+        $pin disconnect
+        $pin connect $net
+      }
+      $buffer setLocation $center_x $center_y
+      $buffer setPlacementStatus PLACED
+      puts [format "%s: %d registers of %s, fed from %s with %d repeaters, %.1f um a run" $name [llength $cluster] \
+        $leaf_name [$upper getName] $best_level [ord::dbu_to_microns [expr {round($best_run)}]]]
+    }
+  }
+  puts "far registers: $count leaf buffers added beside them"
+}
+
 # SRAM clock pins on the register tree
 # Each pin gets a buffer of its own beside the macro, driven from the input
 # of the leaf buffer nearest to it among the registers it shared its clock
@@ -146,6 +262,154 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 report_clock_skew -digits 1
+
+# Balance to the mean arrival
+# The tree builder pads every branch to the latency that it estimates for
+# its slowest gated leaf tree, and that estimate was about 75 ps above what
+# the fill and table_base trees deliver, so the free-running branch, whose
+# paths are mostly its delay chains, came out 65 ps after the gated branch.
+# Port registers must lie within 5% of the period of the mean arrival at
+# every corner. A delay buffer whose registers all stay within the tolerance
+# of the mean without it is removed, and a clock gate whose registers are all
+# early by more than a buffer gets one in front of its clock pin, one move at
+# a time, measured again after each. A level sets the tolerance
+# (clock_trim_tolerance_ps) and the most moves (clock_trim_rounds).
+if {[info exists clock_trim_tolerance_ps]} {
+  proc clock_cells_above {inst} {
+    set cells {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      lappend cells $cell
+      set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+      set net [[$cell findITerm $input] getNet]
+    }
+    return $cells
+  }
+  proc cell_delay {cell input} {
+    set name [$cell getName]
+    set before [::clock_arrival::at_vertex [lindex [[get_pins $name/$input] vertices] 0] rise 1]
+    set after [::clock_arrival::at_vertex [lindex [[get_pins $name/[expr {$input eq "CLK" ? "GCLK" : "Y"}]] vertices] 0] rise 1]
+    set delays {}
+    foreach corner $::flow_corners {
+      dict set delays $corner [expr {([dict get $after clk $corner] - [dict get $before clk $corner]) * 1e12}]
+    }
+    return $delays
+  }
+  set trim_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set trim_moves 0
+  for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
+    estimate_parasitics -placement
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    foreach corner $flow_corners { set sums($corner) 0.0 }
+    dict for {pin corners} $latencies {
+      foreach corner $flow_corners { set sums($corner) [expr {$sums($corner) + [dict get $corners $corner]}] }
+    }
+    foreach corner $flow_corners { set mean($corner) [expr {$sums($corner) / [dict size $latencies]}] }
+
+    # Registers below each clock cell, with their offsets from the mean
+    set below {}
+    dict for {pin corners} $latencies {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set offsets {}
+      foreach corner $flow_corners { lappend offsets [expr {([dict get $corners $corner] - $mean($corner)) * 1e12}] }
+      foreach cell [clock_cells_above $inst] { dict lappend below [$cell getName] $offsets }
+    }
+
+    # A buffer added in front of a gate is taken to delay it as much as the
+    # tree's own delay buffers do on average.
+    if {![info exists trim_delay]} {
+      foreach corner $flow_corners { set trim_delay($corner) 0.0 }
+      set chain 0
+      foreach cell [$block getInsts] {
+        if {![string match delaybuf_* [$cell getName]]} continue
+        set delays [cell_delay $cell A]
+        foreach corner $flow_corners { set trim_delay($corner) [expr {$trim_delay($corner) + [dict get $delays $corner]}] }
+        incr chain
+      }
+      if {!$chain} { error "no delay buffers in the tree to measure" }
+      foreach corner $flow_corners { set trim_delay($corner) [expr {$trim_delay($corner) / $chain}] }
+      puts [format "delay buffer average: %s" [join [lmap corner $flow_corners { format "%s %.1f ps" $corner $trim_delay($corner) }] ", "]]
+    }
+
+    # The move that brings the most registers towards the mean
+    # Removals come first, since they shorten the tree.
+    set best ""
+    set best_score 0.0
+    set best_removal 0
+    dict for {name offsets} $below {
+      set cell [$block findInst $name]
+      set master [[$cell getMaster] getName]
+      if {[string match delaybuf_* $name]} {
+        set sign -1
+        set delays [cell_delay $cell A]
+      } elseif {[string match ICG* $master]} {
+        set sign 1
+        set delays {}
+        foreach corner $flow_corners { dict set delays $corner $trim_delay($corner) }
+      } else {
+        continue
+      }
+      set allowed 1
+      set index 0
+      foreach corner $flow_corners {
+        set shift [expr {$sign * [dict get $delays $corner]}]
+        set values [lmap item $offsets { lindex $item $index }]
+        set low [expr {[tcl::mathfunc::min {*}$values] + $shift}]
+        set high [expr {[tcl::mathfunc::max {*}$values] + $shift}]
+        if {($sign < 0 && $low < -$clock_trim_tolerance_ps) || ($sign > 0 && $high > $clock_trim_tolerance_ps)} { set allowed 0 }
+        if {$index == 0} {
+          set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+          set score [expr {[llength $values] * (abs($average) - abs($average + $shift))}]
+        }
+        incr index
+      }
+      set removal [expr {$sign < 0}]
+      if {$allowed && $score > 0 && ($removal > $best_removal || ($removal == $best_removal && $score > $best_score))} {
+        set best $cell
+        set best_score $score
+        set best_sign $sign
+        set best_removal $removal
+      }
+    }
+    if {$best eq ""} break
+
+    set name [$best getName]
+    if {$best_sign < 0} {
+      set input [[$best findITerm A] getNet]
+      set output [[$best findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        $load disconnect
+        $load connect $input
+      }
+      odb::dbInst_destroy $best
+      odb::dbNet_destroy $output
+      puts "trim round $round: delay buffer $name removed ([llength [dict get $below $name]] registers)"
+    } else {
+      set pin [$best findITerm CLK]
+      set source [$pin getNet]
+      set buffer [odb::dbInst_create $block $trim_buffer clkbuf_trim_$round]
+      set net [odb::dbNet_create $block clkbuf_trim_${round}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $pin disconnect
+      $pin connect $net
+      $buffer setLocation {*}[$best getLocation]
+      $buffer setPlacementStatus PLACED
+      puts "trim round $round: buffer before clock gate $name ([llength [dict get $below $name]] registers)"
+    }
+    incr trim_moves
+  }
+  puts "clock trim: $trim_moves moves"
+  detailed_placement -max_displacement {200 40}
+  estimate_parasitics -placement
+  read_constraints
+  report_clock_skew -digits 1
+}
 
 # Gated and free-running branches
 # The registers behind the root clock gate should see the same latency as

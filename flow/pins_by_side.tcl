@@ -49,11 +49,12 @@ foreach {side patterns} $pin_sides {
 
   # M6 tracks clear of the straps, spread evenly over the core height
   set strap_span [expr {2 * 0.288 + 0.096}]
+  if {![info exists m6_pitch]} { set m6_pitch $stripe_pitch }
   set tracks {}
   for {set y 0.016} {$y < $core_top} {set y [expr {$y + 0.064}]} {
     if {$y < $core_bottom + 0.1} continue
-    set phase [expr {fmod($y - $core_bottom - $m6_offset + $stripe_pitch, $stripe_pitch)}]
-    if {$phase > $stripe_pitch - 0.1 || $phase < $strap_span + 0.1} continue
+    set phase [expr {fmod($y - $core_bottom - $m6_offset + $m6_pitch, $m6_pitch)}]
+    if {$phase > $m6_pitch - 0.1 || $phase < $strap_span + 0.1} continue
     lappend tracks $y
   }
   if {[llength $tracks] < [llength $names]} { error "$side side: [llength $names] pins for [llength $tracks] M6 tracks" }

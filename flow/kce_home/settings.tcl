@@ -58,6 +58,17 @@ set hold_delay_cells  {HB*}
 # An SRAM clock run longer than this gets evenly spaced repeaters.
 set macro_clock_repeat_um 50
 
+# A register farther than this from its leaf gets a leaf of its own. Up to
+# 25 um the leaf wire's delay stays under 10 ps even on M2.
+set clock_leaf_reach_um 25
+
+# Delay buffers are taken out of the tree, and buffers put in front of early
+# clock gates, while every register they move stays within this of the mean
+# arrival, a third of the port-register bound of 47.6 ps, which leaves room
+# for the routed wires.
+set clock_trim_tolerance_ps 15
+set clock_trim_rounds       80
+
 # The tag macros' read data into fill_context binds setup, and the tree
 # clocked them 130 ps after those registers. Their clocks are taken from
 # earlier buffers, which their inputs can afford (104 and 148 ps of setup

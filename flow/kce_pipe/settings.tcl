@@ -28,13 +28,18 @@ set pin_sides {
 set pin_layers {west M4 east M6}
 
 # Power grid
+# M6 runs at half the M5 pitch, so every 6 um tag macro is crossed by two
+# M6 straps of each net. At 5.4 um each met one, and the drop there was
+# 0.82% (so-pipe-1).
 set stripe_pitch      5.4
+set m6_pitch          2.7
 set m5_offset         0.300
 set m6_offset         0.513
 
-# Each SRAM gets its own M5 straps at this pitch, for the drop at the tag
-# macros.
-set macro_strap_pitch 1.08
+# Each SRAM gets its own M5 straps at this pitch. The drop at a tag macro
+# builds up in the M4 bars and V4 cuts next to its centre, where sign-off
+# draws the macro's current, and 0.54 um halves that distance.
+set macro_strap_pitch 0.54
 
 # Scan
 set scan_chains       24

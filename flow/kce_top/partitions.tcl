@@ -325,9 +325,9 @@ set budget(kce_home) {
   {{home_ready} output 400 0 "Read by the top's port control."}
   {{host_read} output 400 0 "Counted by the register block in the south-east."}
   {{host_req_ready host_rsp_valid host_rsp_data host_rsp_id} input 550 0
-   "The pins abut the die's host pins, so the specification's 520 ps and a port buffer are all the top adds."}
+   "The pins face the die's host pins across the 5.4 um host strip, so the specification's 520 ps and a port buffer are all the top adds."}
   {{host_req_valid host_req_addr host_req_id host_rsp_ready} output 550 0
-   "The pins abut the die's host pins, so the specification's 520 ps and a port buffer are all the top adds."}
+   "The pins face the die's host pins across the 5.4 um host strip, so the specification's 520 ps and a port buffer are all the top adds."}
   {{rst_n} input 80 20
    "Comes from this partition's reset-tree register, which the top places beside the pin."}
   {{scan_en} input 400 20 "Held by case analysis at the top, so the figure only sizes the enable tree."}
