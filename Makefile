@@ -97,9 +97,10 @@ STREAM        = GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz \
   -rd seal_file= -rd out_file=$(OUT)/final.gds -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= \
   -r $(FLOW_HOME)/util/def2stream.py
 
-# Timing repair on the extracted routed design, routed again incrementally
+# Timing repair on the extracted routed design: Vt swaps, then hold and
+# slew buffers routed again incrementally, each in a session of its own
 eco: route
-	$(call stage,eco,flow/eco.tcl flow/eco_apply.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/route.stamp,$(OUT)/eco.odb,{ $(OPENROAD_RUN) flow/eco.tcl && $(OPENROAD_RUN) flow/eco_apply.tcl; })
+	$(call stage,eco,flow/eco.tcl flow/eco_swaps.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_buffers.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/route.stamp,$(OUT)/eco.odb,{ $(OPENROAD_RUN) flow/eco.tcl && $(OPENROAD_RUN) flow/eco_apply.tcl && $(OPENROAD_RUN) flow/eco_route.tcl; })
 
 finish: eco
 	$(call stage,finish,flow/finish.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/eco.stamp,$(OUT)/final.gds,{ $(OPENROAD_RUN) flow/finish.tcl && $(STREAM); })

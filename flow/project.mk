@@ -97,6 +97,16 @@ signoff: build-levels
 	exit $$status
 
 # ==================================================================
+# Hand-off
+# ==================================================================
+
+# The views of every level for chip integration, from the final databases
+# in build/, checked against the sign-off runs that read them
+.PHONY: handoff
+handoff:
+	flow/handoff.sh build/handoff
+
+# ==================================================================
 # Pictures
 # ==================================================================
 

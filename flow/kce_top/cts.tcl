@@ -38,6 +38,11 @@ clock_tree_synthesis \
   -distance_between_buffers 50 \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# Registers more than 25 um from their leaf get a leaf of their own, as in
+# the partitions (the reach that met the clock pin slew limit in the home)
+set clock_leaf_reach_um 25
+source [file join [file dirname [info script]] far_leaves.tcl]
 detailed_placement -max_displacement {200 40}
 
 set_propagated_clock [all_clocks]

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------
 
 set flow_corners {SS FF}
-set start_db $::env(BUILD_DIR)/routed.odb
+set start_db $::env(BUILD_DIR)/eco.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 set build    $::env(BUILD_DIR)

@@ -144,6 +144,7 @@ TOP_ENV = THREADS=$(TOP_THREADS) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATF
   CELL_LEFS="$(foreach vt,L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
   PARTITION_LEFS="$(TOP_PARTITION_LEFS)" VIEW_DIR=$(TOP_VIEWS) \
   PARTITION_LIBS_SS="$(call top_partition_libs,SS)" LIB_FILES_SS="$(TOP_LIBS_SS)" \
+  PARTITION_LIBS_TT="$(call top_partition_libs,TT)" LIB_FILES_TT="$(TOP_LIBS_TT)" \
   PARTITION_LIBS_FF="$(call top_partition_libs,FF)" LIB_FILES_FF="$(TOP_LIBS_FF)" \
   PLACE_SITE=asap7sc7p5t TAP_CELL=TAPCELL_ASAP7_75t_L \
   NETLIST=$(TOP_BUILD)/synth.v SDC_FILE=constraints/kce_top.func.sdc
@@ -164,7 +165,7 @@ TOP_STREAM = GDS_ALLOW_EMPTY='fake.*|kce_pipe|kce_home' klayout -zz \
   -rd seal_file= -rd out_file=$(TOP_BUILD)/final.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
   -r $(FLOW_HOME)/util/def2stream.py
 
-.PHONY: kce_top-floorplan kce_top-scan kce_top-place kce_top-cts kce_top-groute kce_top-route kce_top-finish kce_top
+.PHONY: kce_top-floorplan kce_top-scan kce_top-place kce_top-cts kce_top-groute kce_top-route kce_top-eco kce_top-finish kce_top
 kce_top-floorplan: kce_top-synth kce_top-views $(TOP_LIBS_SS)
 	$(call top_stage,floorplan,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_COMMON),$(TOP_BUILD)/synth.stamp $(TOP_VIEW_STAMPS),\
 	  $(TOP_BUILD)/floorplan.odb,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl)
@@ -180,7 +181,7 @@ kce_top-place: kce_top-scan
 	  $(TOP_BUILD)/place.odb,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl)
 
 kce_top-cts: kce_top-place $(TOP_LIBS_FF)
-	$(call top_stage,cts,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_spine.tcl $(TOP_FLOW)/figures.tcl $(TOP_COMMON),$(TOP_BUILD)/place.stamp,\
+	$(call top_stage,cts,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/far_leaves.tcl $(TOP_FLOW)/clock_spine.tcl $(TOP_FLOW)/figures.tcl $(TOP_COMMON),$(TOP_BUILD)/place.stamp,\
 	  $(TOP_BUILD)/cts.odb,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
 
 kce_top-groute: kce_top-cts
@@ -191,8 +192,14 @@ kce_top-route: kce_top-groute
 	$(call top_stage,route,$(TOP_FLOW)/route.tcl $(TOP_COMMON),$(TOP_BUILD)/groute.stamp,\
 	  $(TOP_BUILD)/routed.odb,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
 
-kce_top-finish: kce_top-route
-	$(call top_stage,finish,$(TOP_FLOW)/finish.tcl $(TOP_FLOW)/figures.tcl $(TOP_COMMON) $(TOP_PARTITION_GDS),$(TOP_BUILD)/route.stamp,\
+# Vt swaps on the extracted routed design, then hold and slew buffers
+# routed incrementally, each in a session of its own
+kce_top-eco: kce_top-route $(TOP_LIBS_TT)
+	$(call top_stage,eco,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl flow/eco_swaps.tcl flow/eco_buffers.tcl $(TOP_COMMON),$(TOP_BUILD)/route.stamp,\
+	  $(TOP_BUILD)/eco.odb,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/eco_route.tcl)
+
+kce_top-finish: kce_top-eco
+	$(call top_stage,finish,$(TOP_FLOW)/finish.tcl $(TOP_FLOW)/figures.tcl $(TOP_COMMON) $(TOP_PARTITION_GDS),$(TOP_BUILD)/eco.stamp,\
 	  $(TOP_BUILD)/final.gds,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl && $(TOP_STREAM))
 
 kce_top: kce_top-finish kce_top-flat-timing

@@ -1,0 +1,56 @@
+# ------------------------------------------------------------------
+# eco_route.tcl
+# Vt swaps, hold and slew buffers on the routed kce_top, routed
+# incrementally
+# ------------------------------------------------------------------
+
+# The swaps that eco.tcl chose are applied to the routed database; the
+# design is then timed on eco.tcl's parasitics (the swaps change no wire),
+# and hold and slew misses that are left get buffers, which only the nets
+# whose pins changed are routed again for (eco_buffers.tcl).
+
+set flow_corners {SS TT FF}
+set start_db $::env(BUILD_DIR)/routed.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+set build $::env(BUILD_DIR)
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Swaps
+set count 0
+set handle [open $build/eco_swaps.txt]
+foreach line [split [read $handle] \n] {
+  if {[string trim $line] eq ""} continue
+  # Names keep their escaped brackets, so the line is split, not parsed as a list.
+  lassign [split [string trim $line] " "] name master_name
+  set inst   [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "cannot swap $name to $master_name"
+  }
+  if {![$inst swapMaster $master]} {
+    error "swap of $name to $master_name refused"
+  }
+  incr count
+}
+close $handle
+puts "Vt swaps applied: $count"
+
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/eco_before.spef
+}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set hold_margin_ps 7.0
+set hold_delay_cells {}
+set eco_report     $build/eco_route.rpt
+set eco_drc        $build/eco_route_drc.rpt
+set eco_congestion $build/eco_route_congestion.rpt
+set eco_route_iterations 12
+source [file join [file dirname [info script]] .. eco_buffers.tcl]
+global_connect
+write_db $build/eco.odb
