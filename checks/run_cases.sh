@@ -45,5 +45,9 @@ tests/cases/ir_sum_drop_raised.sh "$CHECKS_DIR/ir_signoff"
 expect_failure ir_sum_drop_raised '^FAIL .*top 100\.00 mV' \
   python3 checks/ir_sum.py "$CHECKS_DIR/ir_signoff"
 
+tests/cases/handoff_report_altered.sh "$CHECKS_DIR/handoff_signoff"
+expect_failure handoff_report_altered '^handoff: FAIL kce_pipe/kce_pipe.gds differs' \
+  HANDOFF_SIGNOFF_DIR="$CHECKS_DIR/handoff_signoff" flow/handoff.sh "$CHECKS_DIR/handoff"
+
 [ "$missed" -eq 0 ] || { echo "checks-cases: $missed cases not rejected for their fault"; exit 1; }
 echo "checks-cases: PASS"

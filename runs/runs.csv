@@ -117,3 +117,4 @@ signoff-4,all,signoff,c7cc0d0,-38.3,,-23.8,,0,,,make signoff on pipe-4 home-3 to
 pipe-v2,kce_pipe,signoff,26146d9+trial,3.2,,-4.8,0,0,,,trial pipeline with M6 at 2.7 um and SRAM straps at 0.54 um (pipe-ir-1), routed on 4 threads and judged by signoff --only ir slack routing drc (so-pipe-v2): IR 0.34% / 0.42% (was 0.82% / 0.70%); routing and drc met; hold -1.8 / -3.2 / -4.8 ps on 3 to 4 cpl_retire inputs
 so-pipe-1,kce_pipe,signoff,a29c9af,2.1,,2.9,,0,3939.4,,full sign-off of pipe-4 before signoff-4 (same database): slack met; IR 0.82% / 0.70% open; source of the IR trace in pipe-ir-1
 so-home-1,kce_home,signoff,a29c9af,5.5,,-16.0,,0,1523.7,,full sign-off of home-3 before signoff-4 (same database): IR met 0.31%; hold -16.0 SS / -12.5 FF; port skew 71.4 ps; clock pin slew 121.9 ps; 51 slew pins
+idle-breakdown-1,all,power,c7cc0d0,,,,,,,,idle standard-cell power of checks-4 by group (checks/power_breakdown.tcl at TT): free-running clock tree 54.0% (delay buffers 1.92 mW), registers on it 24.9%, two always-enabled banks (input queue entry, host data) 17.3%, leakage 3.3%; shutting the two banks and gating p1_access would give 14.8%
