@@ -349,3 +349,79 @@ table.
        and the enable takes P1 from a register a cycle ahead.
      - ``test=latency``, accesses to four idle pipelines after a broadcast
        to idle replicas, and a miss to an idle pipeline
+
+Review of the Idle Gating Change
+================================
+
+The KCE Idle Clock Gating Change was reviewed before any RTL was written,
+by working its cases cycle by cycle against the KCE Design Specification,
+the KCE Interface Specification and the frozen RTL, and by recomputing its
+enable budgets from the timing reports of pipe-4 and home-3. The findings
+are given in the following table, and no cover in it has been run, since
+no RTL of the change exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 30 13
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or required change
+     - Covered by
+   * - Bank gate lead
+     - The change takes the lead of a bank gate's clock pin over its
+       registers as 70 ps. The existing bank gates lead by more at SS. The
+       input queue gate ``_31009_`` of pipe-4 leads by 107 ps and
+       ``_30988_`` by 125 ps, and ``_12347_`` of home-3 by 136 ps. With
+       the gate's enable setup of 40 to 60 ps (ICGx1 at SS), an enable must
+       arrive 150 to 190 ps before the bank's data, not 120 ps. That leaves
+       ``host_rsp_valid`` about 186 ps inside the home, not 250 ps. Today
+       the pin also drives a hold buffer ahead of all its loads
+       (``hold2550``, HB4xp67, 43 ps at FF and about 66 ps at SS by the
+       kit's Liberty), so about 120 ps remain for the AND gate and its
+       wire. ``req_wake`` keeps about 250 ps, and the P1 data registers sit
+       within 30 um of the request pins, so its budget holds.
+     - moderate
+     - The enable budgets use the measured lead of each level's bank gates.
+       The host data gate stands beside the host pins and takes
+       ``host_rsp_valid`` ahead of any hold buffer. Its enable is reported
+       on its own, for setup at SS and hold at FF, because a top input that
+       reached a home gate's enable through logic alone was the worst hold
+       path of flat-top-2.
+     - timing of the rebuilt home and pipeline at SS and FF and flat
+       timing, with the enable paths of the host data gate and the P1 data
+       gate reported by name (not yet run)
+   * - Enable mutants left to the proof
+     - A mutant that holds a new enable high (``p1_load``,
+       ``entry_load``, ``pointer_load`` or ``response_load`` stuck at 1)
+       changes no output. The change relies on the sign-off's proof to
+       replace it, but that proof does not finish on ``kce_pipe``. In
+       signoff-4 a mutant of the same kind, the enable of
+       ``u_broadcast.write_bucket`` held high, stayed a survivor. The
+       pipeline caught 27 of 30 mutants against the 26 that the bar needs,
+       so two such draws fail the bar, and no bench run would then show a
+       fault in any of the four enables. The idle power check sees such a
+       fault, but it judges no mutant.
+     - moderate
+     - Before the change lands, each new enable gets a cover of its own
+       that a mutant can fail, for example a check in ``test=idle`` that
+       every new enable stays low through the idle stretch, built so that
+       the netlist runs still compile. Failing that, each survivor of this
+       kind is listed in the pending list with its reason.
+     - sign-off mutants of ``kce_pipe`` and ``kce_home`` with each new
+       enable held high in turn (not yet run)
+   * - Four-state check reads no changed bank
+     - After the change, P1 data and input queue entries 1 to 3 keep the
+       unknown value of power-up until their first load, and the change
+       names the four-state reset check as the cover of that state. The
+       check holds every request, command and host valid low and reads only
+       ``STATUS``, so it never issues an operation and never reads these
+       registers. An unknown value that reached a control output on the
+       first request or fill after reset would still pass it.
+     - note
+     - The four-state check sends one request to each pipeline after the
+       ports open, which issues through P1 and fetches from the home, or
+       the change names another cover for this state.
+     - four-state reset check with one request to each pipeline after the
+       ports open (not yet run)
