@@ -9,8 +9,9 @@
 # routing layers, and set block, hold_margin_ps, hold_delay_cells (patterns
 # of cells freed for hold alone), eco_report, eco_drc, eco_congestion and
 # eco_route_iterations. Every placed cell is locked while the new buffers
-# are legalised, and only nets whose pins changed lose their wires, so the
-# router's work is confined to them. The caller saves the database.
+# are legalised, and only nets whose pins changed, and those of the cells
+# beside them, lose their wires, so the router's work is confined to them.
+# The caller saves the database.
 
 proc worst {delay} {
   set worst 1e9
@@ -108,18 +109,83 @@ set removed 0
 foreach name [array names place_before] {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-puts "cells added $added, changed $changed, removed $removed; nets to route again [dict size $touched]"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+
+# Neighbours of the new and changed cells
+# A new cell beside a routed pin can take that pin's access point, and the
+# router then stops with DRT-1231 on a net that was not touched (pipeline:
+# a scan enable pin of u_fetch beside a hold buffer). Every cell within
+# 1 um of a new or changed cell loses the wires of its nets too.
+set reach [ord::microns_to_dbu 1.0]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if {[info exists place_before($name)] && $place_before($name) eq [list [[$inst getMaster] getName] $x $y [$inst getOrient]]} continue
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
 }
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach grown $boxes {
+    lassign $grown gx0 gy0 gx1 gy1
+    if {$x1 < $gx0 || $x0 > $gx1 || $y1 < $gy0 || $y0 > $gy1} continue
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+    break
+  }
+}
+
+puts "cells added $added, changed $changed, removed $removed, with their neighbours $neighbours; nets to route again [dict size $touched]"
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+destroy_wires $touched
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $eco_congestion
 
-detailed_route \
-  -output_drc $eco_drc \
-  -droute_end_iter $eco_route_iterations \
-  -verbose 1
+# Detailed route
+# A pin left without an access point stops the router with DRT-1231, which
+# names the pin only in its message. Its cell's nets then lose their wires
+# as well, and the route is run again, at most five times.
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::eco_drc -droute_end_iter $::eco_route_iterations -verbose 1
+}
+set attempts 0
+while {[catch {tee -variable route_output eco_detailed_route} message]} {
+  incr attempts
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
+  if {$attempts > 5 || ![llength $pins] || ![string match *DRT-1231* $message]} {
+    error "ECO detailed route failed: $message"
+  }
+  set pin_name [lindex $pins end]
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} { error "ECO detailed route: no cell for $pin_name" }
+  set again {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set again [$net getName] $net
+    dict set touched [$net getName] $net
+  }
+  puts "DRT-1231 on $pin_name: [dict size $again] nets of its cell route again"
+  global_route -start_incremental
+  destroy_wires $again
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $eco_congestion
+}
 set antenna_violations [check_antennas]
 
 set drc 0
