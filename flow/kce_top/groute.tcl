@@ -46,7 +46,10 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+# Extracted hold came out about 30 ps worse than this estimate on the lane
+# inputs (top-3: +6.4 ps here at SS, -23.8 ps at sign-off), so hold is
+# repaired here with that much margin and the ECO stage takes the rest.
+repair_timing -hold -hold_margin 35 -max_buffer_percent 30
 
 global_route -start_incremental
 detailed_placement -max_displacement {200 40}
