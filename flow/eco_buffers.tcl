@@ -7,9 +7,9 @@
 # The caller has loaded the swapped routed database, read the extracted
 # parasitics of every corner in flow_corners and the constraints, set the
 # routing layers, and set block, hold_margin_ps, hold_delay_cells (patterns
-# of cells freed for hold alone), eco_report, eco_drc, eco_congestion and
-# eco_route_iterations. Every placed cell is locked while the new buffers
-# are legalised, and only nets whose pins changed, and those of the cells
+# of cells freed for hold alone), eco_report, eco_drc, eco_congestion,
+# eco_route_iterations and eco_insert_buffers. Every placed cell is locked
+# while the new buffers are legalised, and only nets whose pins changed, and those of the cells
 # beside them, lose their wires, so the router's work is confined to them.
 # The caller saves the database.
 
@@ -38,6 +38,19 @@ puts $report [format "%-20s %d" slew_misses_before $slew_before]
 if {$hold_before >= $hold_margin_ps && $slew_before == 0 && $cap_before == 0} {
   puts "no hold or slew miss at the margins: the database is unchanged"
   puts $report [format "%-20s %d" buffers_added 0]
+  close $report
+  return
+}
+
+# Buffers are left out while eco_insert_buffers is 0, and the misses are
+# only reported. The incremental route of the partitions did not converge
+# (run eco-route-1): with the neighbours' wires destroyed it stood at 8,434
+# and 10,404 markers after 20 minutes, and without them the pipeline's
+# route stopped on DRT-1231.
+if {!$eco_insert_buffers} {
+  puts "buffers not inserted (eco_insert_buffers 0): the database is unchanged"
+  puts $report [format "%-20s %d" buffers_added 0]
+  puts $report "buffers             not inserted"
   close $report
   return
 }

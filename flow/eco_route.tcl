@@ -28,6 +28,7 @@ read_constraints
 set eco_report     $out/eco_route.rpt
 set eco_drc        $out/eco_route_drc.rpt
 set eco_congestion $out/eco_route_congestion.rpt
+set eco_insert_buffers 0
 set eco_route_iterations 64
 source $::env(FLOW_DIR)/eco_buffers.tcl
 global_connect

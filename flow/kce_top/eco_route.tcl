@@ -50,6 +50,7 @@ set hold_delay_cells {}
 set eco_report     $build/eco_route.rpt
 set eco_drc        $build/eco_route_drc.rpt
 set eco_congestion $build/eco_route_congestion.rpt
+set eco_insert_buffers 0
 set eco_route_iterations 12
 source [file join [file dirname [info script]] .. eco_buffers.tcl]
 global_connect
