@@ -11,7 +11,7 @@ Run eco-route-1: Incremental Route of the ECO Buffers
 The Vt swaps of the partitions' ECO stage leave hold misses where no LVT
 cell is left on the path, and slew that only the extracted wires show. This
 run tried the second half of the ECO (``flow/eco_route.tcl`` with
-``flow/eco_buffers.tcl``, commits 9f0a552 to 2a0f6b5) on the routed
+``flow/eco_buffers.tcl``, commits 9f0a552 to eb2061f) on the routed
 databases of the chain's pipeline and home (flow 424c966) at 7 threads
 each: hold and slew buffers on the swapped database, every other cell
 locked, and the changed nets routed again.
