@@ -99,6 +99,20 @@ the pipelines' trees by 1.65 to 1.72, so this target places the home about
 delay that all of its groups still need, in whole BUFx4 stages of about
 27 ps at SS, and the balance is repeated until nothing changes.
 
+The tree builder clusters a gate's registers by count, so a leaf can drive
+registers far from the rest of its cluster. In the home such a leaf drove
+``u_host.base`` registers 83 um away (clock pin slew 197 ps), and at the
+top one leaf drove ``g_port[1].u_ingress.order_pipe`` registers 97 um away
+(75.4 ps against the 60 ps limit, top-3). At both levels every register
+more than 25 um from its leaf gets a BUFx12 leaf of its own beside it. At
+the top the new leaf is driven from its old leaf's input net, which keeps
+the number of stages, since the top's clock wires run on M4 to M7. In the
+partitions it is fed from the nearest of the three levels above within
+25 um a stage, through one repeater for each level skipped. The home's
+gated groups are then balanced to their mean within 15 ps rather than
+padded to the slowest group, which took its port-register skew from
+71.4 ps to 49.3 ps in trial home-v2 (run home-clock-1).
+
 The resulting offsets of trial top-clock (views of the partitions' tree
 stage, global route) are given in the following table, in ps from the top's
 mean register arrival.
@@ -627,19 +641,21 @@ total                  2.0%   14.0 mV
 =====================  =====  ==========
 
 Inside a partition the M1 and M2 rails are joined to M5 straps at a 5.4 um
-pitch, crossed by M6 straps at the same pitch, which are the partition's
-supply pins. The M2 rail is the weakest part of the path, so no cell should
-sit far from an M5 strap along its row. In the home the M5 straps are
-offset so that each 8.64 um row piece of the route channel holds two straps
-of each net, and no row end is more than 2.9 um from one. The pipeline's
-SRAMs get their own M5 straps at 1.08 um, since the core straps crossed a
-6 um tag macro only two or three times a net.
+pitch, crossed by M6 straps, which are the partition's supply pins. The M2
+rail is the weakest part of the path, so no cell should sit far from an M5
+strap along its row. In the home the M5 straps are offset so that each
+8.64 um row piece of the route channel holds two straps of each net, and no
+row end is more than 2.9 um from one. The home's M6 straps are at 5.4 um.
+In the pipeline each 6 um tag macro met only one M6 strap of each net at
+that pitch, and read 0.82% of drop there (run pipe-ir-1), so the pipeline's
+M6 straps are at 2.7 um, 37 pins of each net, and its SRAMs get their own
+M5 straps at 0.54 um.
 
 The top is fed over its M9 straps, and each partition draws its current at
 the middle of its M6 supply pins, so the top's drop is set by the M6 run
 from a pin's middle to the nearest M6-to-M9 stack and by the stack. A
 pipeline draws 41.5 mW, 59.3 mA a rail at 0.7 V, so the top's 10.5 mV
-allows 0.177 ohm a rail, or 3.4 ohm on each of its 19 pins of a net. With
+allows 0.177 ohm a rail, or 3.4 ohm on each of the 19 pins of a net that the pipeline had at a 5.4 um M6 pitch. With
 the kit's 1.32 ohm/um along a 0.288 um M6 pin and 8.2 ohm a V6 or V7 cut
 and 6.3 ohm a V8 cut, this needs a stack of each net within about 1 um of
 every pin's middle and more than a handful of cuts in it. The top grid

@@ -46,10 +46,18 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
 repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+
+# Port inputs
 # Extracted hold came out about 30 ps worse than this estimate on the lane
-# inputs (top-3: +6.4 ps here at SS, -23.8 ps at sign-off), so hold is
-# repaired here with that much margin and the ECO stage takes the rest.
-repair_timing -hold -hold_margin 35 -max_buffer_percent 30
+# inputs (top-3: +6.4 ps here at SS, -23.8 ps at sign-off). The inputs'
+# minimum delay is lowered by 30 ps for a second hold repair and then set
+# back, so only port paths get the extra margin. A 35 ps margin on every
+# endpoint found 6,347 endpoints to repair and had not ended in 18 minutes.
+set port_inputs [concat $lane_inputs $host_inputs $command_inputs $register_inputs]
+set_input_delay {*}$outside -min -30 $port_inputs
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set_input_delay {*}$outside -min 0 $port_inputs
 
 global_route -start_incremental
 detailed_placement -max_displacement {200 40}
