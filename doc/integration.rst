@@ -18,10 +18,12 @@ a 1.05 GHz clock. The chip sees one level, ``kce_top``, with the four pipeline
 partitions (``u_pipe0`` to ``u_pipe3``) and the home partition (``u_home``)
 placed inside it. Its ports, fields, ordering rules and registers are given in
 the KCE Interface Specification. Its internal design, floorplan and budgets
-are given in the KCE Design Specification.
+are given in the KCE Design Specification. The figures in these notes come
+from run signoff-5 (``make signoff`` at 53bbe88) unless a figure names
+another run.
 
-Clock and Reset
-===============
+Clock
+=====
 
 The block has one clock input, ``clk``, and no generated or asynchronous
 clock. It sits at the centre of the west edge, beside ``rst_n``. The clock
@@ -35,9 +37,25 @@ scan shift   ``shift``  10 ns        1
 ===========  =========  ===========  ===========
 
 The block's constraints assume 30 ps of setup and 8 ps of hold uncertainty on
-``clk``. The block's clock tree starts at the ``clk`` pin, and its insertion
-delay is carried in the block's Liberty model, so the chip can balance its own
-tree against it.
+``clk``. The tree starts at the ``clk`` pin. Its insertion delay to the port
+registers, as sign-off measured it on the routed block, is given in the
+following table, so the chip can balance its own tree against it. The same
+delay is carried in the block's Liberty views.
+
+=========  ============================  =================================
+Corner     Mean arrival, port registers  Worst port register from the mean
+=========  ============================  =================================
+SS         622.9 ps                      36.3 ps
+TT         463.7 ps                      32.5 ps
+FF         371.1 ps                      30.5 ps
+=========  ============================  =================================
+
+The port-register skew bound is 47.6 ps. Every port register of the block
+arrives within that bound of the mean, so the chip may treat the block's port
+registers as one clock point at the mean arrival.
+
+Reset
+=====
 
 ``rst_n`` is active low and may be driven asynchronously. It enters a
 two-flop synchronizer, so it needs no timing relation to ``clk``. The reset
@@ -60,11 +78,12 @@ it the sweep of the home's 256 rows.
 
 ``clk`` must run throughout the reset, because the reset is synchronous inside
 the block. Bit 0 of the ``STATUS`` register rises when the ports are open.
-The behaviour of the ports around a reset is given in the KCE Interface
-Specification, section 3 (Reset).
+During reset every valid and ready output is low. The behaviour of the ports
+around a reset is given in the KCE Interface Specification, section 3
+(Reset).
 
-Port Timing Budgets
-===================
+Ports
+=====
 
 Every port of ``kce_top`` is registered next to its pin, every ready output
 comes from a register, and no path runs from an input to an output. The
@@ -82,30 +101,29 @@ registers            ``reg_*``                   south   475 ps    447 ps
 host interface       ``host_*``                  north   520 ps    402 ps
 ===================  ==========================  ======  ========  ========
 
-The same figures apply to inputs and outputs. The host figure assumes a far
-neighbour. The scan ports (``scan_en``, ``scan_in``, ``scan_out``) are timed
-only in scan shift, with 2 ns of external delay on each side of the 10 ns
-period.
+The same figures apply to inputs and outputs, and the minimum external delay
+is 0 ps on every port, so the block holds its own hold margin at each pin.
+Each input is assumed to be driven by a ``BUFx4`` cell and each output to see
+4 fF of wire and load, since the requirements give no driver or load. The
+host figure assumes a far neighbour. The scan ports are timed only in scan
+shift, with 2 ns of external delay on each side of the 10 ns period.
 
-Pin Sides
-=========
-
-The pins are placed as given in the following table. The die is tall, held
-at 2:1, about 226 x 452 um.
+The pins are placed as given in the following table. The die is
+225.792 x 452.160 um, held at 2:1.
 
 ===================================  ======  ====================================================
 Interface                            Side    Placement
 ===================================  ======  ====================================================
 request and response lanes           west    middle half of the edge, interleaved by bit
 ``clk``, ``rst_n``                   west    centre of the edge
-host interface                       north   on the home partition's north edge, at the die edge
+host interface                       north   over the home partition, at the die edge
 invalidate commands, registers       south   east end, beside the command and register logic
 scan                                 south   west part, under the pipeline column
 ===================================  ======  ====================================================
 
 The lanes face the packet engines, so their neighbours should sit on the west
-side. The host pins lie at the east end of the north edge, each exactly over
-the home partition's own pin, which is registered there.
+side. Each host pin lies straight above the home partition's own pin, across
+a 5.4 um strip that holds the host port buffers.
 
 Host Interface Obligations
 ==========================
@@ -144,8 +162,8 @@ in flight may be used by reads on either side of it.
 Scan
 ====
 
-Full scan uses multiplexed scan flops in balanced chains of at most 250 flops.
-Each bit of ``scan_in`` feeds one chain, which ends at the same bit of
+Full scan uses multiplexed scan flops in 124 balanced chains of at most 250
+flops. Each bit of ``scan_in`` feeds one chain, which ends at the same bit of
 ``scan_out``. Every clock gate is transparent while ``scan_en`` is high, and
 shift runs at up to 100 MHz. The chain slices are given in the following
 table.
@@ -161,50 +179,146 @@ Level               Chains  ``scan_in`` bits
 ``kce_top`` own     20      123:104
 ==================  ======  ======================
 
-``scan_in`` and ``scan_out`` are 124 bits wide. The chain counts follow the
-flop counts of the first synthesis, and the test controller should still be
-connected to the width of the delivered netlist. ``scan_out`` is not
+The chip's test controller must hold ``scan_en`` low in functional mode. The
+block's functional constraints hold it at 0 by case analysis, and no
+functional path is timed through it, so a glitch on ``scan_en`` in functional
+mode is not covered. ``scan_en`` reaches every scan flop and clock gate of
+the block through buffer trees sized for the 10 ns shift period, so it must
+settle a full shift cycle before the first shift edge and after the last.
+The shift simulation of run checks-5 shifted a pattern through all 124
+chains of the final netlists with every clock gate open. ``scan_out`` is not
 specified in functional mode.
 
-Power
-=====
+Supplies
+========
 
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are on M9 and
-M8 at the top level, where the block carries its own grid and joins each
-partition's M6 grid. Signals are routed on M2 to M7 inside the block, and on
-M2 to M6 inside each partition. The block's static IR-drop budget is 2% per
-rail, measured from its supply pins, and shared as 0.5% inside each partition and 1.5% at
-the top. The chip's own drop to those pins comes on top. Each SRAM macro is
-taken at 1.5 mW in that analysis.
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V. Its supply pins are
+M9 straps of 0.544 um, in VDD and VSS pairs 1.0 um apart at a 10 um pitch,
+running north to south over the whole die. The chip must feed every strap.
+The block's static IR-drop figures assume an ideal supply on every M9 pin
+shape of each net (69 of each), so the chip's own drop to those straps comes
+on top of them.
+
+Inside the block the top grid joins each partition's M6 supply pins through
+M6-to-M9 stacks of five cut columns. Signals are routed on M2 to M7 at the
+top and on M2 to M6 inside each partition, so M8 and M9 carry only the supply
+over the partitions. The 2% static limit of each rail is shared between the
+levels, and the drops measured by sign-off are given in the following table.
+
+=================  =====  ==================  ==================
+Level              Share  VDD                 VSS
+=================  =====  ==================  ==================
+``kce_pipe``       0.5%   0.34%               0.42%
+``kce_home``       0.5%   0.33%               0.35%
+``kce_top``        1.5%   1.03%               0.91%
+summed             2.0%   1.37%               1.33%
+=================  =====  ==================  ==================
+
+The sum adds the top's drop to that of the worse partition, since a partition
+is fed only through the top. Each SRAM macro is taken at 1.5 mW in that
+analysis, because the kit's macro models carry no supply current.
+
+Partitions
+==========
+
+The partitions are hardened blocks placed unrotated (``N``), so one pin
+assignment serves all four pipelines. Their places in the die are given in
+the following table, as the lower left corner of each outline.
+
+=============  ==========  =====================  ================
+Instance       Master      Lower left (um)        Outline (um)
+=============  ==========  =====================  ================
+``u_pipe0``    kce_pipe    67.392, 9.792          92.340 x 100.440
+``u_pipe1``    kce_pipe    67.392, 120.384        92.340 x 100.440
+``u_pipe2``    kce_pipe    67.392, 230.976        92.340 x 100.440
+``u_pipe3``    kce_pipe    67.392, 341.568        92.340 x 100.440
+``u_home``     kce_home    169.920, 189.504       52.866 x 257.040
+=============  ==========  =====================  ================
+
+The pipelines stand in one column with 10 um channels between them, east of
+the 67 um lane strip. The home stands east of the pipeline column across a
+10 um channel, with its north edge 5.4 um below the die's. The pin
+assignment and the port budgets that the top gave each partition are part of
+the hand-off (``*_pins.tcl`` and ``*.budget.sdc``). A budget's external delay
+is the time the top takes outside the partition, counted from the mean
+arrival at the partition's registers, and the top's clock tree meets each
+partition's clock pin at its own mean register latency.
 
 Hand-off Views
 ==============
 
-The Makefile builds the hand-off views of each level (``kce_top``,
-``kce_pipe`` and ``kce_home``). They are given in the following table.
+``make handoff`` writes the views of each level from the final databases of
+the build into ``build/handoff``, one folder a level. They are given in the
+following table.
 
 =============  ==============================================================
 View           Contents
 =============  ==============================================================
 GDS            layout of the level, macros and standard cells merged
 LEF            abstract with pins, blockages and supply pins
-Liberty        timing model of the level's ports
+Liberty        timing model of the level's ports at SS, TT and FF, each
+               written in a session of its own corner
 netlist        Verilog netlist after routing
-SPEF           extracted parasitics of the routed level
-SDC            constraints of each mode, ``func`` and ``shift``
+SPEF           extracted parasitics of the routed level, one file for every
+               corner, since the kit has one set of extraction rules
+SDC            constraints of each mode, ``func`` and ``shift``, and for the
+               top also its port delays (``ports``)
+budgets, pins  for each partition, its port budgets and pin assignment
 =============  ==============================================================
 
-The top also hands over the pin assignment and the port budgets that it
-writes for each partition.
+The partitions' LEF and Liberty are the views that the top was built on and
+signed off with. A manifest (``MANIFEST.tsv``) lists every file with its size,
+SHA-256, the database it came from and the commit, and the hand-off fails if
+a file differs from the one that a sign-off run read. The SRAM macros have a
+typical view only, used at every corner, so every timing figure of the block
+is an estimate at the slow and fast corners. The constraints source their
+siblings by repository path (``constraints/...``).
 
-Sign-off Status
-===============
+Open Items
+==========
 
-Closure is in progress. No level is signed off, and these notes hold budgets
-that the design is built to, not measured results. Neither partition has been
-routed in detail, and the top's clock tree run (run top-cts-1) still misses
-setup by 140.5 ps at the slow corner, every miss on the home's
-``host_rsp_valid`` pin. The testbench passes all ten of its runs on the RTL. Every timing figure so far rests on SRAM models that
-have a typical corner only, so it is an estimate. The run records of the
-project give the current state of each level, and the KCE Design
-Specification, section 12 (Targets), lists the figures measured so far.
+No level is signed off. The open items of run signoff-5 and their effect on
+integration are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Item
+     - Figure
+     - Effect on integration
+   * - Top setup
+     - -27.1 ps at SS, the completion valid of each pipeline into all four
+       dispatch units (11 endpoints)
+     - Internal. The block would close at about 1.02 GHz at SS until it is
+       mended. Port budgets are unchanged.
+   * - Top hold
+     - -12.4 ps at SS, -8.5 ps at FF on scan inputs of the dispatch
+       registers of ``g_pipe[3]``
+     - Internal, in both modes. A hold miss does not scale with the clock,
+       so it must be mended before tape-out.
+   * - Partition hold
+     - pipeline -4.8 ps at FF on ``cpl_retire`` inputs, home -3.2 ps at FF
+       on one ``fetch_key`` input
+     - Internal.
+   * - Flat timing
+     - setup -48.6 ps at SS across the pipeline column, hold -23.1 ps at SS
+       on the home's ``bcast_clear`` into the top (run flat-top-5)
+     - Internal. The partition views meet the budgets that the top times
+       against, but the flat paths do not.
+   * - Clock pin slew
+     - 64.2 ps at TT on 6 order queue registers of the top, against 60 ps
+     - Internal.
+   * - Home port-register skew
+     - 49.3 ps against 47.6 ps on 24 fetch queue registers
+     - Internal. The top's port registers, which the chip sees, are within
+       36.3 ps.
+   * - Slew
+     - 13 pins in the home and 4 at the top over 320 ps at SS
+     - Internal.
+   * - Idle power
+     - 19.49% of full load against 15%
+     - The chip's idle power budget for the block must allow for it. A
+       designed and reviewed RTL change would bring it to about 14%.
+
+Every timing figure rests on the typical-only SRAM models.

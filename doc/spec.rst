@@ -801,6 +801,20 @@ REPLAY_DEPTH  Cells   Flops
 Depth 4 cannot admit one request a cycle (section 5.2), and depth 12 would
 need 29 scan chains in each pipeline.
 
+The counts of the final databases (run checks-5, standard cells with taps
+and repair buffers, without fillers) are given in the following table.
+Scan, the clock trees, hold and slew repair and the port buffers added 23%
+to the pipeline, 29% to the home and 30% to the top's own count.
+
+=====================  ========  ==========================
+Level                  Cells     Note
+=====================  ========  ==========================
+``kce_pipe``, each     24,218    pipe-5
+``kce_home``           9,732     home-5
+``kce_top`` own        31,259    top-5
+total                  137,863   four pipelines counted
+=====================  ========  ==========================
+
 RTL Freeze
 ==========
 
@@ -822,11 +836,20 @@ Changes after the freeze are given in the following list.
   cycle and an access in that cycle hit the revoked key's old tag after
   the version wrap. With the change every run of the bench passes.
 
+A second change is designed but not yet written: enables for four register
+banks that are clocked while the engine is idle (KCE Idle Clock Gating
+Change). Reason: the idle power check reads 19.63% of full load against
+15% (run checks-4), and run idle-breakdown-1 finds 17% of the idle figure
+in two banks whose gates never close. Its review found three items that
+the design must take in before the RTL is written (KCE Design Review,
+section Review of the Idle Gating Change).
+
 The partition outlines were sized at 52% starting utilization of their
 rows, ``kce_pipe`` 92.340 x 100.440 um and ``kce_home`` 51.894 x
-257.040 um, and give a die of 225.792 x 451.728 um. The pipeline starts at
-52.5%. The rows that the home's route channel keeps and gives up leave the
-home at 53.8%, which stays open against the 52% target.
+257.040 um, and gave a die of 225.792 x 451.728 um. The home was later
+widened to 52.866 um, which brings it to 52.70% with its route channel
+(13,588.7 um2, inside its die-area goal of 13,600 um2) and the die to
+225.792 x 452.160 um. The pipeline starts at 52.58%.
 
 Targets
 =======
@@ -857,32 +880,29 @@ scan chains                            at most 250 flops, every gate    scan shi
                                        transparent in shift
 =====================================  ===============================  =================================================
 
-No level is signed off yet. The figures measured so far are given in the
-following table, each with the run that made it. The testbench figures come
-from the partitions' sign-off runs of the frozen RTL. Every timing figure is
-an estimate, because it rests on the typical-only SRAM models.
+No level is signed off. The figures of the released build (run signoff-5,
+on pipe-5, home-5 and top-5, with the own checks of checks-5) are given in
+the following table. Every timing figure is an estimate, because it rests
+on the typical-only SRAM models.
 
-=======================  ===========================================  ==================
-Target                   Figure so far                                Run
-=======================  ===========================================  ==================
-throughput               4.20 G checks/s                              ``test=workload``
-random-key rate          2.71 G checks/s, reported only               ``test=random``
-hit latency              8 cycles                                     ``test=latency``
-invalidate latency       6 cycles from acceptance to every replica    ``test=latency``
-core clock, pipeline     setup -1.8 ps, hold -27.4 ps at SS, routed   finish-pipe-1
-                         and extracted
-core clock, home         setup -31.4 ps, hold -40.7 ps at SS, routed  finish-home-1
-                         and extracted
-static IR drop           pipeline 1.43%, home 0.77% of VDD            finish-pipe-1,
-                                                                      finish-home-1
-SLVT share               pipeline 6.2%, home 11.2%                    finish-pipe-1,
-                                                                      finish-home-1
-starting utilization     pipeline 52.5%, home 53.8%                   place-9, place-10
-=======================  ===========================================  ==================
+=======================  ===========================================  ============
+Target                   Figure                                       Run
+=======================  ===========================================  ============
+throughput               4.20 G checks/s                              signoff-5
+hit latency              8 cycles                                     signoff-5
+invalidate latency       6 cycles from acceptance to every replica    signoff-5
+setup at SS              pipeline +2.6 ps, home +4.2 ps, top -27.1    signoff-5
+                         ps, flat -48.6 ps                            flat-top-5
+hold, worst corner       pipeline -4.8 ps, home -3.2 ps, top -12.4    signoff-5
+                         ps, flat -23.1 ps                            flat-top-5
+static IR drop           pipeline 0.34% / 0.42%, home 0.33% /         signoff-5
+                         0.35%, top 1.03% / 0.91% of VDD
+SLVT share               pipeline 5.82%, home 9.02%, top 8.60%        checks-5
+starting utilization     pipeline 52.58%, home 52.70%                 checks-5
+=======================  ===========================================  ============
 
-Both partitions are routed to GDS with no router, DRC or LVS error. Their
-hold misses run from scan inputs into the first flop of a chain, because
-hold is repaired at the clock tree but not again on global-route wires.
-The top's own timing, flat timing across the levels and idle power on the
-routed levels are not yet recorded in a run. Figures in this document that
-are not derived from a stated rule or taken from a named run are estimates.
+Every level is routed to GDS with no router, DRC or LVS error. The open
+items, with their causes, are listed in the project's sign-off list and
+in the KCE Integration Notes, section 11 (Open Items). Figures in this
+document that are not derived from a stated rule or taken from a named run
+are estimates.

@@ -118,3 +118,11 @@ pipe-v2,kce_pipe,signoff,26146d9+trial,3.2,,-4.8,0,0,,,trial pipeline with M6 at
 so-pipe-1,kce_pipe,signoff,a29c9af,2.1,,2.9,,0,3939.4,,full sign-off of pipe-4 before signoff-4 (same database): slack met; IR 0.82% / 0.70% open; source of the IR trace in pipe-ir-1
 so-home-1,kce_home,signoff,a29c9af,5.5,,-16.0,,0,1523.7,,full sign-off of home-3 before signoff-4 (same database): IR met 0.31%; hold -16.0 SS / -12.5 FF; port skew 71.4 ps; clock pin slew 121.9 ps; 51 slew pins
 idle-breakdown-1,all,power,c7cc0d0,,,,,,,,idle standard-cell power of checks-4 by group (checks/power_breakdown.tcl at TT): free-running clock tree 54.0% (delay buffers 1.92 mW), registers on it 24.9%, two always-enabled banks (input queue entry, host data) 17.3%, leakage 3.3%; shutting the two banks and gating p1_access would give 14.8%
+eco-route-1,partitions,eco,eb2061f,,,,,,,,hold and slew buffers on the swapped routed partitions, routed incrementally at 7 threads: with the neighbours' wires destroyed the router stood at 13146 (home) and 13302 (pipeline) markers after 25 minutes and was stopped; buffer insertion left out of the ECO (b50390f)
+pipe-5,kce_pipe,finish,b50390f,3.2,0.0,-6.6,0,0,3947.6,70.1,chain of signoff-5 at 7 threads with the 2.7 um M6 grid of pipe-v2; groute 435 s; route 3577 s to 0 markers; ECO 181 Vt swaps; sign-off IR 0.34%/0.42% met; hold -4.8 ps at FF on 4 cpl_retire inputs
+home-5,kce_home,finish,b50390f,4.2,0.0,-1.7,0,0,,,chain of signoff-5 at 7 threads with the far-register leaves and balance to the mean of home-v2; groute 571 s; route 4732 s to 0 markers; ECO 172 Vt swaps; sign-off hold -3.2 ps at FF (1 endpoint), port skew 49.3 ps (24 over), 13 slew pins
+top-5,kce_top,finish,c424457,-27.1,-133.7,-12.4,0,0,4428.7,9.8,on the views of pipe-5 and home-5; 45 far-register leaves; port-input hold repair at groute with 30 ps more; route 2115 s to 0 markers; ECO 201 Vt swaps; sign-off setup -27.1 ps, hold -12.4 ps on dispatch scan inputs, clock pin slew 64.2 ps (6 pins)
+flat-top-5,all,flat,c424457,-48.6,,-23.1,,,,,flat timing of top-5 pipe-5 home-5: func SS setup -48.6 hold -23.1; func FF hold -10.5; shift SS hold +25.0; shift FF hold +6.2
+signoff-5,all,signoff,53bbe88,-27.1,,-12.4,,0,,,make signoff's steps on pipe-5 home-5 top-5 (partitions at c424457 while the top was built, top at 53bbe88 which changed only the pending list): pipe OPEN (hold -4.8 ps; IR 0.34%/0.42% met); home OPEN (hold -3.2 ps, port skew 49.3 ps, 13 slew pins); top OPEN (setup -27.1, hold -12.4, clock pin slew 64.2 ps, 4 slew pins, levels; IR 1.03%/0.91%, routing and drc met); --release on the partitions: FAIL (open rows)
+checks-5,all,checks,53bbe88,,,,,,,,make checks on pipe-5 home-5 top-5: scan shift PASS (124 chains); reset PASS; utilization PASS; channels PASS; SLVT PASS; idle power FAIL 19.49%; summed IR PASS VDD 1.37% VSS 1.33% (power check rerun after the top's sign-off had ended)
+handoff-5,all,handoff,53bbe88,,,,,,,,make handoff on the databases of signoff-5: 33 files; every file that a sign-off run read matches it (handoff PASS); bad-input case handoff_report_altered rejected

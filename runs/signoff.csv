@@ -8,18 +8,18 @@ kce_home,bench_invalidate_latency_cycles,6
 kce_home,bench_load_end_ns,1716.93
 kce_home,bench_load_start_ns,623.084
 kce_home,bench_random_checks_per_ns,2.7114
-kce_home,cell_area_um2,1523.71
+kce_home,cell_area_um2,1527.39
 kce_home,core_area_um2,12923.9
 kce_home,die_area_um2,13588.7
 kce_home,excepted_endpoints,0
 kce_home,exceptions,2
-kce_home,hold_slack_ns,-0.01601
+kce_home,hold_slack_ns,-0.003186
 kce_home,period_ns,0.952
-kce_home,power_mw,16.5743
-kce_home,setup_slack_ns,0.005466
+kce_home,power_mw,16.5592
+kce_home,setup_slack_ns,0.004153
 kce_home,synth_cells,7505
 kce_home,timed_endpoints,9362
-kce_home,wire_length_um,219405
+kce_home,wire_length_um,223059
 kce_pipe,bench_checks_per_ns,4.2017
 kce_pipe,bench_cycles,2941
 kce_pipe,bench_hit_latency_cycles,8
@@ -29,18 +29,18 @@ kce_pipe,bench_invalidate_latency_cycles,6
 kce_pipe,bench_load_end_ns,1716.93
 kce_pipe,bench_load_start_ns,623.084
 kce_pipe,bench_random_checks_per_ns,2.7114
-kce_pipe,cell_area_um2,3939.43
+kce_pipe,cell_area_um2,3948.8
 kce_pipe,core_area_um2,8862.89
 kce_pipe,die_area_um2,9274.63
 kce_pipe,excepted_endpoints,0
 kce_pipe,exceptions,2
-kce_pipe,hold_slack_ns,0.002864
+kce_pipe,hold_slack_ns,-0.004822
 kce_pipe,period_ns,0.952
-kce_pipe,power_mw,41.5264
-kce_pipe,setup_slack_ns,0.002096
+kce_pipe,power_mw,41.5494
+kce_pipe,setup_slack_ns,0.002611
 kce_pipe,synth_cells,19326
 kce_pipe,timed_endpoints,24974
-kce_pipe,wire_length_um,181828
+kce_pipe,wire_length_um,183587
 kce_top,bench_checks_per_ns,4.2017
 kce_top,bench_cycles,2941
 kce_top,bench_hit_latency_cycles,8
@@ -50,16 +50,16 @@ kce_top,bench_invalidate_latency_cycles,6
 kce_top,bench_load_end_ns,1716.93
 kce_top,bench_load_start_ns,623.084
 kce_top,bench_random_checks_per_ns,2.7114
-kce_top,cell_area_um2,4315.08
+kce_top,cell_area_um2,4431.69
 kce_top,core_area_um2,100586
 kce_top,die_area_um2,102094
 kce_top,excepted_endpoints,128
 kce_top,exceptions,5
-kce_top,hold_slack_ns,-0.02375
+kce_top,hold_slack_ns,-0.012412
 kce_top,max_delays_ns,0.5
 kce_top,period_ns,0.952
-kce_top,power_mw,191.134
-kce_top,setup_slack_ns,-0.038345
+kce_top,power_mw,191.523
+kce_top,setup_slack_ns,-0.027121
 kce_top,synth_cells,21881
 kce_top,timed_endpoints,23484
-kce_top,wire_length_um,598278
+kce_top,wire_length_um,600811

@@ -2,103 +2,154 @@
 
 The key-cache engine (KCE) checks every memory-key access of a 1.6 Tb/s RDMA
 NIC against a cached key context and returns the host address, four accesses
-a cycle at 1.05 GHz. It is an ASAP7 block of about 110,000 cells and 35 SRAM
+a cycle at 1.05 GHz. It is an ASAP7 block of about 115,000 cells and 35 SRAM
 macros, built as a top level (`kce_top`) with two hardened partitions:
 `kce_pipe`, placed four times, and `kce_home`.
 
 ![kce_top layout](runs/kce_top.png)
 
-**Status: not signed off.** No level has yet given SIGNOFF PASS. All three
-levels were rebuilt in one chain, and `make signoff` then signed them off
-in run signoff-4 (`make signoff` at c7cc0d0, pending list as committed
-with this README). The partitions were routed from their netlists, their
-timing views were written one corner a session, and the top was built on
-those views. The pipeline is open only on IR drop at its tag macros. The
-home is open on hold, clocks and slew, and the top on slack, clock pin
-slew, one slew pin and the partitions' state (see `signoff/pending`). The
-top's IR drop, routing and layout deck now pass. The RTL is frozen at
-eff1b76, with one change after the freeze (d049b78). The table below gives
-each target with the figure of that chain and the run that made it.
+**Status: not signed off.** No level gives SIGNOFF PASS. The figures below
+come from run signoff-5, the steps of `make signoff` at commit c424457 and 53bbe88:
+the partitions were rebuilt side by side at 7 threads and the top at 8 on
+their views, then each level was signed off with `--record` and the
+project's own checks ran (checks-5). The partitions were signed off while
+the top was being built, since neither reads the other. Every level is
+routed to GDS with routing and the layout deck met. What stays open is
+listed under [Open items](#open-items) and in `signoff/pending`. Release
+1.0 is described under [Release](#release).
+
+## Sign-off state
+
+| Level | Verdict (signoff-5) | Open checks |
+|---|---|---|
+| `kce_pipe` | SIGNOFF OPEN | slack (hold -4.8 ps at FF on 4 `cpl_retire` inputs) |
+| `kce_home` | SIGNOFF OPEN | slack (hold -3.2 ps at FF, 1 endpoint), clocks (port-register skew 49.3 ps), electrical (13 slew pins) |
+| `kce_top` | SIGNOFF OPEN | slack (setup -27.1 ps, hold -12.4 ps), clocks (clock pin slew 64.2 ps on 6 pins), electrical (4 slew pins), levels (the partitions are open) |
 
 ## Targets against measured results
 
-Each figure names the run that made it. Commits are short hashes of this
-repository. Timing figures rest on the kit's typical-only SRAM models and
-are estimates. "Open" means the target is not yet met; such items stand in
-`signoff/pending`. Unless the row says otherwise, the figures come from
-signoff-4 on the final databases of pipe-4, home-3 and top-3 (flow
-474d538), and from `make checks` in the same `make signoff` run (checks-4).
+Commits are short hashes of this repository. Timing figures rest on the
+kit's typical-only SRAM models and are estimates. Unless a row says
+otherwise, a figure comes from signoff-5 on the final databases of pipe-5,
+home-5 and top-5, or from checks-5 in the same chain.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, keys spread evenly | 4.08 G checks/s | 4.20 G checks/s | bench `test=workload` in signoff-4 (c7cc0d0), RTL d049b78 | met on RTL |
-| Throughput, random keys | reported only | 2.71 G checks/s | bench `test=random`, signoff-4 (c7cc0d0) | reported |
-| Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, signoff-4 (c7cc0d0) | met on RTL |
-| Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, signoff-4 (c7cc0d0) | met on RTL |
-| Bench runs | every run passes | every run passes at every level | sign-off `bench`, signoff-4 (c7cc0d0) | met on RTL |
-| Bench mutants, all / control | 85% / 70% | pipe 27 of 30 / 17 of 20, home 28 of 30 / 16 of 20, top 27 of 30 / 17 of 20 | sign-off `mutants`, signoff-4 (c7cc0d0) | met |
-| Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.4, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, signoff-4 (c7cc0d0); in CI from 117ac6d | met |
-| Four-state reset, control outputs known | no unknown | none unknown in 468 cycles | `make checks-reset`, checks-4 (c7cc0d0) | met |
-| Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, signoff-4 (c7cc0d0) | met |
-| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe +2.1 ps, home +5.5 ps, top -38.3 ps (18 endpoints, `u_pipe0/cpl_valid[3]` into the dispatch slot counts) | sign-off `slack`, signoff-4 (c7cc0d0) | partitions met, top open |
-| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe met at every corner (+2.9 ps); home -16.0 ps at SS, -12.5 ps at FF (port inputs); top -23.8 / -18.0 / -13.3 ps (lane inputs into `g_port[0].u_ingress`) | sign-off `slack`, signoff-4 (c7cc0d0) | pipe met, others open |
-| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, signoff-4 (c7cc0d0) | setup met, hold open |
-| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 373 clock gates open | `checks/scan_shift.sh kce_top`, checks-4 (c7cc0d0) | met |
-| DRC, LVS, routing | no error beyond a stock block's | none at any level (the top's deck on 212 of 1,058 windows) | sign-off `drc`, `lvs`, `routing`, signoff-4 (c7cc0d0) | met |
-| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.82% / 0.70%; home 0.31% / 0.27% (was 0.83% / 0.61%); top 0.90% / 0.97% (was 5.37% / 3.11%) | sign-off `ir`, signoff-4 (c7cc0d0) | home and top met, pipe open |
-| Port-register skew | 47.6 ps | pipe met; home 71.4 ps (211 of 1,340 over); top met (was 148.5 ps) | sign-off `clocks`, signoff-4 (c7cc0d0) | home open |
-| Clock pin slew | 60 ps at TT | pipe met; home 121.9 ps (13 pins); top 75.4 ps (4 pins) | sign-off `clocks`, signoff-4 (c7cc0d0) | home and top open |
-| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 51 pins over (473 ps); top 1 pin over (326.4 ps, was 25) | sign-off `electrical`, signoff-4 (c7cc0d0) | pipe met, others open |
-| Structure, crossings, parasitics, constraints | no unlisted item | met at every level | signoff-4 (c7cc0d0) | met |
-| Idle standard-cell power | 15% of full load | 19.63% (11.07 of 56.39 mW at TT, gate-level workload activity; was 20.14%) | `make checks-power`, checks-4 (c7cc0d0) | open |
-| Static IR drop summed over the levels | 2% | VDD 1.72% (top 6.30 mV + pipe 5.72 mV), VSS 1.67% (6.81 + 4.91 mV) | `make checks-power`, checks-4 (c7cc0d0), from the three sign-off reports of signoff-4 (c7cc0d0) | met |
-| SLVT share | 28% of cells | pipe 5.42%, home 8.38%, top 8.63% | `make checks-layout`, checks-4 (c7cc0d0) | met |
-| Start utilization | 52% (within 1 point) | pipe 52.58%, home 52.70% | `make checks-layout`, checks-4 (c7cc0d0) | met |
-| Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-4 (c7cc0d0) | met |
-| Die aspect | about 2:1 | 225.792 x 452.160 um | top floorplan of top-3, 474d538 | met |
-| Flat timing across the levels | 0 ps | func: setup -79.5 ps at SS (`u_pipe0` completion into `u_pipe3` completion), hold -14.7 ps (SS) and -5.4 ps (FF); shift: hold +23.2 ps (SS) and +7.3 ps (FF) | `make kce_top-flat-timing`, flat-top-3 (474d538), on top-3, pipe-4 and home-3; flat-top-2 on mixed databases read -66.1 / -61.1 / -69.6 ps | open |
+| Throughput, keys spread evenly | 4.08 G checks/s | 4.20 G checks/s | bench `test=workload` in signoff-5 (c424457 and 53bbe88), RTL d049b78 | met on RTL |
+| Throughput, random keys | reported only | 2.71 G checks/s | bench `test=random`, signoff-5 | reported |
+| Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, signoff-5 | met on RTL |
+| Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, signoff-5 | met on RTL |
+| Bench runs | every run passes | every run passes at every level | sign-off `bench`, signoff-5 | met on RTL |
+| Bench mutants, all / control | 85% / 70% | pipe 27 of 30 / 17 of 20, home 28 of 30 / 16 of 20, top 27 of 30 / 17 of 20 | sign-off `mutants`, signoff-5 | met |
+| Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.4, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, signoff-5 | met |
+| Four-state reset, control outputs known | no unknown | none unknown in 468 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-5 | met |
+| Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, signoff-5 | met |
+| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe +2.6 ps, home +4.2 ps, top -27.1 ps (11 endpoints, `u_pipe3/cpl_valid[0]` into the dispatch slot flags; was -38.3 ps) | sign-off `slack`, signoff-5 | partitions met, top open |
+| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe -1.8 / -3.2 / -4.8 ps (`cpl_retire` inputs); home met at SS and TT, -3.2 ps at FF (1 endpoint); top -12.4 / -9.9 / -8.5 ps on scan inputs of `g_pipe[3].u_dispatch` (was -23.8 / -18.0 / -13.3 ps on lane inputs) | sign-off `slack`, signoff-5 | open |
+| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, signoff-5 | setup met, hold open |
+| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 373 clock gates open | `checks/scan_shift.sh kce_top`, checks-5 | met |
+| DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, signoff-5 | met |
+| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.34% / 0.42% (was 0.82% / 0.70%); home 0.33% / 0.35%; top 1.03% / 0.91% | sign-off `ir`, signoff-5 | met |
+| Port-register skew | 47.6 ps | pipe 46.9 ps; home 49.3 ps (24 of 1,340 over; was 71.4 ps with 211); top 36.3 ps | sign-off `clocks`, signoff-5 | home open |
+| Clock pin slew | 60 ps at TT | pipe 24.7 ps; home 42.3 ps (was 121.9 ps); top 64.2 ps (6 pins; was 75.4 ps) | sign-off `clocks`, signoff-5 | pipe and home met, top open |
+| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 13 pins over (385 ps, was 51); top 4 pins over (368 ps) | sign-off `electrical`, signoff-5 | pipe met, others open |
+| Structure, crossings, parasitics, constraints | no unlisted item | met at every level | signoff-5 | met |
+| Idle standard-cell power | 15% of full load | 19.49% (11.13 of 57.11 mW) | `make checks-power`, checks-5 | open |
+| Static IR drop summed over the levels | 2% | VDD 1.37% (top 7.18 mV + pipe 2.40 mV), VSS 1.33% (6.34 + 2.96 mV) | `make checks-power`, checks-5, from the sign-off reports of signoff-5 | met |
+| SLVT share | 28% of cells | pipe 5.82%, home 9.02%, top 8.60% | `make checks-layout`, checks-5 | met |
+| Start utilization | 52% (within 1 point) | pipe 52.58%, home 52.70% | `make checks-layout`, checks-5 | met |
+| Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-5 | met |
+| Die aspect | about 2:1 | 225.792 x 452.160 um | top floorplan of top-5 | met |
+| Flat timing across the levels | 0 ps | func: setup -48.6 ps at SS (`u_pipe3` completion head into `u_pipe0` completion selects; was -79.5), hold -23.1 ps (SS) and -10.5 ps (FF) on the home's `bcast_clear` into the top; shift: hold +25.0 ps (SS) and +6.2 ps (FF) | `make kce_top-flat-timing`, flat-top-5, on top-5, pipe-5 and home-5 | open |
 
-The top's layout, its static VDD drop map and the partitions' layouts are
-in `runs/` (`kce_top.png`, `kce_top_ir_vdd.png`, `kce_pipe.png`,
-`kce_home.png`). No routing congestion map is committed: OpenROAD's
-congestion heat map stayed unpopulated in a batch session here.
+## Power
 
-## Open work
+Standard-cell power comes from the testbench's own activity on the final
+netlists of all three levels (`make checks-power`): the gate-level bench
+runs the sustained workload (`test=workload`, seed 1, 0.952 ns clock) and
+its idle stretch, with the link up and no traffic. Power is computed at TT
+with placement-estimated parasitics, over the load window 622.1 to 1,716.0 ns and
+the idle window 1,724.5 to 2,771.7 ns. The figures of checks-5 are given below, in
+mW; SRAM macros are not counted.
 
-The next steps, from the run records:
+| Instance | Full load | Idle | Annotated pins | With SRAMs at 1.5 mW |
+|---|---|---|---|---|
+| `u_pipe0` | 9.969 | 1.984 | 100% | 20.469 |
+| `u_pipe1` | 10.070 | 1.972 | 100% | 20.570 |
+| `u_pipe2` | 9.991 | 1.984 | 100% | 20.491 |
+| `u_pipe3` | 9.932 | 1.972 | 100% | 20.432 |
+| `u_home` | 1.055 | 1.055 | 100% | 11.554 |
+| `kce_top` own | 16.093 | 2.164 | 100% | 16.093 |
+| engine | 57.109 | 11.131 (19.49%) | 100% | |
 
-- **Pipeline IR drop:** each 6 um tag macro meets one M6 strap a net. M6 at
-  2.7 um and SRAM straps at 0.54 um read 2.34 / 2.28 mV in the flow's own
-  analysis, calibrated to sign-off's 5.72 / 4.91 mV (run pipe-ir-1). Routed
-  as trial pipe-v2, it read 0.34% / 0.42% at sign-off with routing and the
-  deck met, but 3 to 4 hold endpoints missed by up to 4.8 ps. It is not yet
-  in the chain; its change is `runs/trials/pipe-v2.patch` (on 26146d9).
-- **Home clocks and hold:** registers far from their leaf and delay buffers
-  that pad every branch to the slowest gated tree (run home-clock-1). A
-  per-register leaf and a balance to the mean, routed and signed off as
-  trial home-v2, met the clock pin slew and setup, left hold at -3.2 ps on
-  one endpoint and the port-register skew at 49.3 ps (24 registers over),
-  and cut the slew misses from 51 to 13. It is not yet in the chain; its
-  change is `runs/trials/home-v2.patch` (on 26146d9).
-- **Home slew:** 51 pins over 320 ps on extracted wires, mostly A1 pins of
-  one fan-out group near 380 ps. The 150 um wire bound that the top now
-  uses is not yet in the partitions' flow.
-- **Top timing:** no ECO stage repairs the top after routing. Its setup
-  miss is the completion valid of each pipeline into all four dispatch
-  units, its hold misses are lane inputs with a 0 ps minimum delay into
-  ingress registers, and four ingress clock pins are at 75 ps.
-- **Flat setup:** one pipeline's completion state reaches the completion
-  selects of all four pipelines across the whole column (flat-top-3).
-- **Idle power:** the pipelines' P0/P1 registers, SRAM ports and input
-  queues stay on the free-running branch; the breakdown by group and the
-  RTL change that the requirements allow have not been made. The own
-  check's full load of a pipeline (20.4 mW with its SRAMs at 1.5 mW, load
-  window at TT) is not yet reconciled with sign-off's 41.5 mW, which adds
-  the SRAMs' own Liberty power and takes its own activity window.
-- **Known weak points:** the home's budget comments still say its host pins
-  abut the die's, which the host strip changed. The ECO stage prints a
-  running setup figure from `sta::worst_slack -max` that disagrees with its
-  path search (pipe-4).
+The home's idle figure equals its load figure because no access of the
+workload misses in the load window, so the home only clocks and leaks.
+
+Sign-off's `power_mw` is a different figure: it adds each SRAM macro's own
+Liberty power and takes sign-off's own activity window, so it reads
+41.5 mW for a pipeline and 16.6 mW for the home (signoff-5). The own
+check's pipeline figure with its SRAMs taken at the 1.5 mW of the IR
+analysis is shown in the last column. The idle share is open; its
+breakdown by cell group is in run idle-breakdown-1, and the RTL change
+that would close it is designed and reviewed but not yet written
+(`doc/idle_gating.rst`, and the review table in `doc/design_review.rst`).
+
+## Open items
+
+- **Hold at the partitions:** the ECO's Vt swaps leave a few port-input
+  endpoints a few ps short (pipe -4.8 ps, home -3.2 ps at FF). Hold and
+  slew buffers mended them in the ECO trial, but their incremental route
+  did not converge (run eco-route-1), so buffer insertion is left out of
+  the flow. The home's 13 slew pins are the same case.
+- **Home port-register skew:** 49.3 ps against 47.6 ps on 24 fetch-queue
+  entry keys, after the tree fix of run home-clock-1 (was 71.4 ps).
+- **Top timing:** setup -27.1 ps, the completion valid of each pipeline
+  into all four dispatch units, with no LVT cell left after the ECO's swaps;
+  hold -12.4 ps on scan inputs of one dispatch unit; clock pin slew 64.2 ps
+  on 6 order queue registers after the far-register leaves (was 75.4 ps);
+  4 slew pins (run top-5).
+- **Flat timing:** one pipeline's completion head reaches the completion
+  selects of the others across the whole column (-48.6 ps), and the home's
+  broadcast clear reaches the top 23.1 ps short of hold, because flat timing
+  sees the home's own clock tree and not its mean (run flat-top-5).
+- **Idle power:** 19.49% (11.13 of 57.11 mW) against 15%. The free-running clock tree and
+  the registers on it are 79% of the idle figure, and two register banks
+  whose gates never close another 17% (run idle-breakdown-1). The RTL
+  change after the freeze is designed and reviewed; it is not yet written,
+  so no bench, mutant or coverage run covers it.
+- **Known limits misstatements:** the locked cell counts are twice the
+  requirements' estimates, and the locked top limits carry no port driver,
+  load or shift budgets, which `signoff/kce_top.toml` adds.
+
+## Release
+
+Release 1.0 is this chain: the tag `v1.0` names the commit that records
+it, whose flow is that of signoff-5 (flow c424457, pending list and
+records after it). **The design is not signed off:** every level is
+SIGNOFF OPEN in signoff-5 with the rows of `signoff/pending`, and the
+release bars (`signoff run --release`) give SIGNOFF FAIL at `kce_pipe`
+(slack) and `kce_home` (slack, clocks, electrical). The top's release run
+was not made in this session, since its open rows would fail it in the
+same way; its signoff-5 verdict is SIGNOFF OPEN. The release goes on from
+these routed databases. `make handoff` wrote all 33 views of the three
+levels from them and found each file that a sign-off run read identical
+to it (handoff PASS).
+
+| Step | Run | Time on this machine |
+|---|---|---|
+| partitions, netlist to views | pipe-5, home-5 | pipeline about 85 min, home about 110 min, side by side at 7 threads each (routes 3,577 s and 4,732 s) |
+| top, views to GDS and flat timing | top-5, flat-top-5 | about 68 min at 8 threads (route 2,115 s) |
+| sign-off, partitions side by side | signoff-5 | about 20 min each at 3 cores |
+| sign-off, top | signoff-5 | about 45 min at 8 cores (deck most of it) |
+| own checks | checks-5 | about 40 min |
+| hand-off | `make handoff` | about 5 min at 4 threads |
+
+The chain was built stage by stage with the same make targets in one
+build folder: each stage ran once on its committed inputs, except the
+partitions' ECO stage, which ran again after its buffer insertion was left
+out (run eco-route-1), and the top's global route, which ran again after
+its port-input hold margin was narrowed (run top-5). A clean checkout's
+`make signoff` repeats it, at the thread counts above.
 
 ## Tools
 
@@ -122,15 +173,17 @@ with the design and floorplan checks and their failing cases; and
 | Command | Result |
 |---|---|
 | `make LEVEL=kce_pipe place` | one partition through a stage (`synth`, `floorplan`, `power`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `abstract`) |
-| `make kce_top-place` | the top level with the partitions as hardened blocks (stages `floorplan`, `scan`, `place`, `cts`, `groute`, `route`, `finish`) |
+| `make kce_top-place` | the top level with the partitions as hardened blocks (stages `floorplan`, `scan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`) |
 | `make kce_top-flat-timing` | flat timing of every level's final netlist and parasitics, both modes, SS and FF |
 | `make bench` | the testbench on the RTL |
 | `make model` | the two Murphi models of the version and replay protocol |
 | `make signoff` | every level from a clean checkout to GDS (the two partitions side by side at 7 threads each, then the top at 8), then the sign-off command on the partitions side by side and on the top, and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | the hand-off views of every level, with a manifest, into `build/handoff` (after `make signoff`) |
+| `make checks-cases` | the bad inputs that each own check must reject |
 | `make pictures` | the labelled layout picture of each level and the top's static drop map, into `runs/` |
 
 A stage runs again when the content of its inputs changes, not their dates.
-Build output goes to `build/`.
+Build output goes to `build/`. The times of each step are given under [Release](#release).
 
 ## Contents
 
@@ -140,7 +193,8 @@ Build output goes to `build/`.
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `model/` | Murphi models of the protocol |
 | `constraints/` | SDC by level and mode; the partitions' budgets are generated by the top-level flow |
-| `flow/` | Yosys and OpenROAD scripts, one a stage |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and the hand-off script |
+| `checks/` | the project's own checks (scan shift, four-state reset, layout targets, power and summed IR) |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the locked targets |
-| `doc/` | specification, interface, review table and integration notes |
+| `doc/` | specification, interface, integration notes, review table and the idle gating change |
 | `runs/` | run table, run records, layout pictures and report excerpts |
