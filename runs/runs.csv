@@ -126,3 +126,6 @@ flat-top-5,all,flat,c424457,-48.6,,-23.1,,,,,flat timing of top-5 pipe-5 home-5:
 signoff-5,all,signoff,53bbe88,-27.1,,-12.4,,0,,,make signoff's steps on pipe-5 home-5 top-5 (partitions at c424457 while the top was built, top at 53bbe88 which changed only the pending list): pipe OPEN (hold -4.8 ps; IR 0.34%/0.42% met); home OPEN (hold -3.2 ps, port skew 49.3 ps, 13 slew pins); top OPEN (setup -27.1, hold -12.4, clock pin slew 64.2 ps, 4 slew pins, levels; IR 1.03%/0.91%, routing and drc met); --release on the partitions: FAIL (open rows)
 checks-5,all,checks,53bbe88,,,,,,,,make checks on pipe-5 home-5 top-5: scan shift PASS (124 chains); reset PASS; utilization PASS; channels PASS; SLVT PASS; idle power FAIL 19.49%; summed IR PASS VDD 1.37% VSS 1.33% (power check rerun after the top's sign-off had ended)
 handoff-5,all,handoff,53bbe88,,,,,,,,make handoff on the databases of signoff-5: 33 files; every file that a sign-off run read matches it (handoff PASS); bad-input case handoff_report_altered rejected
+so-pipe-5,kce_pipe,signoff,515704d,4.0,,-4.8,,0,,,preliminary full sign-off of pipe-5 to learn its open items: FAIL only on the stale IR row (IR 0.34%/0.42% met) and hold -1.8/-3.2/-4.8 ps on cpl_retire inputs
+so-home-5,kce_home,signoff,515704d,4.2,,-3.2,,0,,,preliminary full sign-off of home-5: OPEN on hold -3.2 ps at FF, port skew 49.3 ps (24 over), 13 slew pins; clock pin slew and IR met
+so-top-5,kce_top,signoff,c424457,-27.1,,-12.4,,,,,preliminary sign-off of top-5 with --only slack clocks electrical ir levels routing: setup -27.1 ps, hold -12.4 ps, clock pin slew 64.2 ps (6 pins), 4 slew pins; IR 1.03%/0.91%, routing and port skew met
