@@ -26,6 +26,11 @@ set_input_delay {*}$outside -min 60 [get_ports {req_valid req_port {req_slot[*]}
 set_input_delay {*}$outside -max 760 [get_ports {{req_key[*]} {req_variant[*]} {req_vaddr[*]} {req_length[*]} {req_access[*]} {req_domain[*]}}]
 set_input_delay {*}$outside -min 60 [get_ports {{req_key[*]} {req_variant[*]} {req_vaddr[*]} {req_length[*]} {req_access[*]} {req_domain[*]}}]
 
+# The OR of the lane-head target registers skips the grant and the 4:1 select, and enables the P1 data gate.
+# Inside the partition: 422 ps.
+set_input_delay {*}$outside -max 500 [get_ports {req_wake}]
+set_input_delay {*}$outside -min 60 [get_ports {req_wake}]
+
 # The credit returns to a counter in the lane strip, so the pipeline drives it from a register.
 # Inside the partition: 150 ps.
 set_output_delay {*}$outside -max 772 [get_ports {req_credit}]
@@ -41,10 +46,10 @@ set_output_delay {*}$outside -min 0 [get_ports {{cpl_valid[*]}}]
 set_output_delay {*}$outside -max 560 [get_ports {{cpl_status[*]} {cpl_haddr[*]}}]
 set_output_delay {*}$outside -min 0 [get_ports {{cpl_status[*]} {cpl_haddr[*]}}]
 
-# The E1 retire decision returns from the lane strip and must clear slots and advance the head.
+# The E1 retire decision returns from the lane strip and must clear slots and advance the head. It leaves the order registers through that decision, so its hold floor is that of the requests.
 # Inside the partition: 202 ps.
 set_input_delay {*}$outside -max 720 [get_ports {{cpl_retire[*]}}]
-set_input_delay {*}$outside -min 20 [get_ports {{cpl_retire[*]}}]
+set_input_delay {*}$outside -min 60 [get_ports {{cpl_retire[*]}}]
 
 # Captured by a home channel register next to the east edge, half way to the home.
 # Inside the partition: 622 ps.

@@ -42,10 +42,20 @@ capture.
 This is an RTL change after the freeze. Its reason is the failing idle power
 check of checks-4 and the breakdown of run idle-breakdown-1. It adds a
 partition port and moves registers from the free-running branch behind gates,
-so it must pass the same review as an architecture change before any RTL is
-written. It then enters the KCE Design Specification (sections Clock Gating
-and Scan, Completion Slots, Cross-Boundary Paths and RTL Freeze) and the KCE
-Design Review. The files that it touches are given in the following table.
+so it had to pass the same review as an architecture change before any RTL
+was written. It then enters the KCE Design Specification (sections Clock
+Gating and Scan, Completion Slots, Cross-Boundary Paths and RTL Freeze) and
+the KCE Design Review. The files that it touches are given in the following
+table.
+
+The RTL, the pin and the budget row are written as designed here, and the
+existing bench passes on them. A trial synthesis of each level turns each
+new enable into one bank gate and leaves the flop counts unchanged, so the
+pipeline gains three gates (P1 data and one for each port's pointers) and
+the home and the top none. The run ``test=idle`` and the covers of the
+review are not yet in the bench, and no level has been rebuilt past
+synthesis, so the timing, power and sign-off figures of the change are
+still to come.
 
 ====================================  ======================================================
 File                                  Change
@@ -631,8 +641,8 @@ needed once the fall of the load is counted.
 The following remains uncertain.
 
 * The savings are the present power of the cells concerned. The changed
-  design was neither built nor simulated, and the idle power check must be
-  run on the rebuilt levels.
+  RTL is synthesized and simulated but the levels are not rebuilt, and the
+  idle power check must be run on the rebuilt levels.
 * The clock buffers above the moved banks are not counted. In run
   idle-breakdown-1 the buffers behind an open entry gate took 0.19 mW for 150
   registers, so stopping the leaves of the 317 registers that a pipeline moves

@@ -291,7 +291,9 @@ The input queue, its credit logic and P0 run on the free-running clock
 branch. ``req_credit`` pulses when P0 takes an entry from the queue or the
 bypass. The credit returns to the top 2 cycles after dispatch, so two of the
 four entries cover the loop and two absorb P0 cycles taken by replays, fills
-and clears.
+and clears. The entry at the write pointer is loaded only in a cycle in
+which P0 cannot take a new request through the bypass, so its bank gate is
+shut while requests pass the bypass.
 
 Replay Buffer
 -------------
@@ -332,7 +334,10 @@ in the same cycle. The head and the slot after it are held as one-hot
 pointers on the free-running branch, and each of the four field groups of the
 completion data (status and host address, 56 bits) has its own copy of both.
 The ``cpl_status`` and ``cpl_haddr`` multiplexers therefore select straight
-from flops, and no select flop drives more than one group.
+from flops, and no select flop drives more than one group. The top retires
+a slot only while it is valid, so the pointers and their copies of a port
+are loaded through one bank gate that is open in reset and while any slot of
+that port is valid. The valid bits stay free-running.
 
 Fill and Clear Queues
 ---------------------
@@ -498,12 +503,41 @@ home's enable is the OR of its local reset copy and the busy flags of its
 issue, miss, host and update logic, all of them flops. The top's lane logic
 (ingress, order queues and egress) has a gate of its own, whose enable
 register is set while a request of either port is outstanding, while a
-pipeline owes input credits, and through reset. Synthesis adds register-bank
-clock gates with the same test enable. Every bank on a free-running branch,
-the top's own registers included, is loaded through such a gate, so that an
-idle engine clocks only valid bits, pointers and the gates themselves. The
-tree is balanced across the gated and free-running branches, and hold between
-them is repaired.
+pipeline owes input credits, and through reset.
+
+Synthesis adds a register-bank clock gate (``ICGx1``) for each enable, with
+the same test enable. Nearly every bank on a free-running branch, the top's
+own registers included, is loaded through such a gate. The banks given in the following table sit on a free-running branch and hold
+their gate shut in every idle cycle. Each enable is built from registers, or
+from a port whose budget leaves room for the gate's setup.
+
+=========================  ==========  ==============================================================
+Bank                       Registers   Enable
+=========================  ==========  ==============================================================
+input queue entry ``i``    150 each    ``entry_load && write_pointer == i``, with ``entry_load =
+                                       (count != 4) && (head_valid || !p0_open)``
+P1 data                    157         ``p1_load = req_wake || head_valid || replay_valid ||
+                                       fill_valid || clear_valid``
+completion pointers        80 a port   ``pointer_load = !rst_n || (|valid)``
+home host data register    137         ``response_load = host_rsp_valid && host_rsp_ready``
+=========================  ==========  ==============================================================
+
+``p0_open`` (``admit && !p2_tag_op && !tag_issue && !replay_valid``) is high
+when P0 would take a new request in the present cycle. ``req_wake`` is the
+OR of the top's lane-head target registers for the pipeline and is high in
+every cycle in which ``req_valid`` can be. ``host_rsp_valid`` reaches the
+host data gate through one AND with the held ready register, ahead of any
+hold buffer at the pin. P1 data and entries 1 to 3 of the input queue keep
+their power-up value until their first load, and every use of them is
+qualified by a valid bit.
+
+An idle engine clocks its valid bits, pointers, credits, handshake and
+receive registers, resets, the sweep row and the gates themselves. The top's
+statistics counters and register port inputs (277 registers) and its
+``table_base`` register (59) are still clocked in idle as well (run
+idle-breakdown-1). The tree is balanced across the gated and free-running
+branches, and hold between them is repaired, including the boundaries at
+the P1 data and completion pointer gates.
 
 Full scan uses multiplexed scan flops (``SDFH``), swapped and stitched by the
 project's own script. Every chain holds at most 250 flops. The chain counts
@@ -748,10 +782,11 @@ in          600 ps       60 ps       request control (valid, port, slot, set, bu
                                      address error)
 in          760 ps       60 ps       request data (key, variant, address, length,
                                      access, domain)
+in          500 ps       60 ps       ``req_wake``
 out         772 ps       0 ps        ``req_credit``
 out         672 ps       0 ps        ``cpl_valid``
 out         560 ps       0 ps        ``cpl_status``, ``cpl_haddr``
-in          720 ps       20 ps       ``cpl_retire``
+in          720 ps       60 ps       ``cpl_retire``
 out         300 ps       0 ps        fetch, ``clear_done``
 in          300 ps       20 ps       fill and broadcast
 in          80 ps        20 ps       ``rst_n``
@@ -765,6 +800,20 @@ those fields (-72.6 ps, run cts-5). Each partition's ``rst_n`` arrives 80 ps
 after the clock from its reset-tree register beside the pin, which leaves the
 partition 842 ps for its reset fan-out. In the home that fan-out is the three
 local copies only.
+
+``cpl_retire`` had a hold floor of 20 ps until pipe-5, whose sign-off missed
+hold by 4.8 ps at FF on these inputs, and hold buffers there could not be
+placed without breaking setup. The retire decision leaves the top's order
+registers through logic, and the top's sign-off of top-5 read at least
+58.9 ps of hold slack at the pipeline pins at FF, so the floor is now 60 ps,
+as for the requests, and the top's timing holds the rest.
+
+``req_wake`` leaves the top's lane-head target registers and passes neither
+the grant nor the 4:1 select, so it gets 500 ps over the same wire as the
+request control. That leaves 422 ps for the wire from the west pins, an OR
+of five terms and the setup of the P1 data gate. Each ``head_target``
+register gets one more load, at the start of the T1 to P1 path. The budget
+is not yet confirmed on the top's placed timing to ``u_pipe3``.
 
 Cells and Flops
 ---------------
@@ -836,13 +885,20 @@ Changes after the freeze are given in the following list.
   cycle and an access in that cycle hit the revoked key's old tag after
   the version wrap. With the change every run of the bench passes.
 
-A second change is designed but not yet written: enables for four register
-banks that are clocked while the engine is idle (KCE Idle Clock Gating
-Change). Reason: the idle power check reads 19.63% of full load against
-15% (run checks-4), and run idle-breakdown-1 finds 17% of the idle figure
-in two banks whose gates never close. Its review found three items that
-the design must take in before the RTL is written (KCE Design Review,
-section Review of the Idle Gating Change).
+- Enables for four register banks that were clocked while the engine is
+  idle (the input queue entries, the P1 data, the completion pointers and
+  the home's host data register) and a new pipeline input ``req_wake``
+  from the top, as the KCE Idle Clock Gating Change designs them. Reason:
+  the idle power check fails at 19.49% of full load against 15% (run
+  checks-5), and run idle-breakdown-1 finds 17% of the idle figure in two
+  banks whose gates never close and most of the rest in registers and
+  trees on the free-running clock. No register is added or removed. The
+  host data gate takes ``host_rsp_valid`` ahead of any hold buffer, as the
+  review of the change requires (KCE Design Review, section Review of the
+  Idle Gating Change). Every run of the existing bench passes on the
+  changed RTL. The levels have not been rebuilt past synthesis, so the
+  idle power check and the timing of the new enables are still to be
+  run.
 
 The partition outlines were sized at 52% starting utilization of their
 rows, ``kce_pipe`` 92.340 x 100.440 um and ``kce_home`` 51.894 x

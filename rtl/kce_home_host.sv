@@ -58,6 +58,7 @@ module kce_home_host
   logic [HALF_WIDTH-1:0]        address_middle;
   logic                         address_carry;
   logic [HIGH_WIDTH-1:0]        address_high;
+  logic                         response_load;
   logic                         response_valid_next;
   logic [HOST_ID_WIDTH-1:0]     response_id;
   logic [HOST_PRESENT_BIT:0]    response_data;
@@ -127,11 +128,13 @@ module kce_home_host
   end
 
   // Host data register
-  // The register loads whenever it is empty, so the late host_rsp_valid
-  // only sets the valid bit. The ready is a flop of the free clock, because
-  // its pin has the host's short output budget and must follow home_ready
-  // after the gate has closed.
-  assign response_valid_next = (host_rsp_valid & host_rsp_ready) | (response_valid & !response_consume);
+  // The ready is a flop of the free clock, because its pin has the host's
+  // short output budget and must follow home_ready after the gate has
+  // closed. The data loads only on a transfer. host_rsp_valid must reach the
+  // bank gate's enable through this AND alone, ahead of any hold buffer,
+  // because the gate's clock leads the registers' and leaves little setup.
+  assign response_load       = host_rsp_valid & host_rsp_ready;
+  assign response_valid_next = response_load | (response_valid & !response_consume);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,7 +153,7 @@ module kce_home_host
   end
 
   always_ff @(posedge clk) begin
-    if (host_rsp_ready) begin
+    if (response_load) begin
       response_id   <= host_rsp_id;
       response_data <= host_rsp_data[HOST_PRESENT_BIT:0];
     end

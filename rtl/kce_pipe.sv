@@ -19,6 +19,7 @@ module kce_pipe
   output logic                                  pipe_ready,
 
   // Requests from the top
+  input  logic                                  req_wake,
   input  logic                                  req_valid,
   input  logic                                  req_port,
   input  logic [SLOT_WIDTH-1:0]                 req_slot,
@@ -76,6 +77,7 @@ module kce_pipe
   access_t                                      head_access;
   logic                                         head_addr_error;
   logic                                         take;
+  logic                                         p0_open;
 
   logic                                         replay_pick_valid;
   logic [ENTRY_WIDTH-1:0]                       replay_pick_entry;
@@ -212,7 +214,8 @@ module kce_pipe
     .head_valid      (head_valid),
     .head_access     (head_access),
     .head_addr_error (head_addr_error),
-    .take            (take)
+    .take            (take),
+    .p0_open         (p0_open)
   );
 
   kce_pipe_issue #(
@@ -221,6 +224,7 @@ module kce_pipe
   ) u_issue (
     .clk             (clk),
     .rst_n           (rst_n),
+    .req_wake        (req_wake),
     .req_valid       (req_valid),
     .req_access      (request),
     .req_addr_error  (req_addr_error),
@@ -228,6 +232,7 @@ module kce_pipe
     .head_access     (head_access),
     .head_addr_error (head_addr_error),
     .take            (take),
+    .p0_open         (p0_open),
     .replay_valid    (replay_pick_valid),
     .replay_entry    (replay_pick_entry),
     .replay_access   (replay_pick_access),

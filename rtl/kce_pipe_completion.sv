@@ -60,6 +60,7 @@ module kce_pipe_completion
     (* keep *) logic                            advance_one;
     (* keep *) logic                            advance_two;
     logic                                       write_here;
+    logic                                       pointer_load;
 
     assign retire_first  = cpl_retire[port*2];
     assign retire_second = cpl_retire[port*2+1];
@@ -79,11 +80,16 @@ module kce_pipe_completion
     // The output multiplexers select straight from these flops, and every field
     // group has its own copy of both pointers to bound the fan-out of a select
     // flop. The copies share one next state, so keep stops synthesis from
-    // merging them.
+    // merging them. The top retires a slot only while it is valid, so the
+    // pointers load only in reset or while a slot of the port is valid.
+    assign pointer_load = !rst_n || (|valid);
+
     (* keep *)
     always_ff @(posedge clk) begin
-      head <= head_advanced;
-      next <= next_advanced;
+      if (pointer_load) begin
+        head <= head_advanced;
+        next <= next_advanced;
+      end
     end
 
     for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_select
@@ -92,8 +98,10 @@ module kce_pipe_completion
 
       (* keep *)
       always_ff @(posedge clk) begin
-        head_copy <= head_advanced;
-        next_copy <= next_advanced;
+        if (pointer_load) begin
+          head_copy <= head_advanced;
+          next_copy <= next_advanced;
+        end
       end
 
       assign head_select[group] = head_copy;

@@ -20,7 +20,8 @@ module kce_pipe_input
   output logic                                  head_valid,
   output access_t                               head_access,
   output logic                                  head_addr_error,
-  input  logic                                  take
+  input  logic                                  take,
+  input  logic                                  p0_open
 );
 
   logic [INPUT_INDEX_WIDTH-1:0]                 read_pointer;
@@ -30,6 +31,7 @@ module kce_pipe_input
   logic [INPUT_DEPTH-1:0]                       entry_addr_error;
   logic                                         push;
   logic                                         pop;
+  logic                                         entry_load;
 
   // A request that P0 takes in its own cycle bypasses the queue
   assign pop  = take && head_valid;
@@ -57,10 +59,13 @@ module kce_pipe_input
   end
 
   // Storage
-  // The free entry at the write pointer takes the request pins every cycle, so no write enable depends on
-  // req_valid, which arrives late.
+  // The free entry at the write pointer loads the request pins in every cycle in which a request would be
+  // pushed, that is whenever P0 cannot take it through the bypass. The enable never reads the late req_valid,
+  // and the entry gates stay shut while requests pass the bypass.
+  assign entry_load = (count != (INPUT_INDEX_WIDTH+1)'(INPUT_DEPTH)) && (head_valid || !p0_open);
+
   always_ff @(posedge clk) begin
-    if (count != (INPUT_INDEX_WIDTH+1)'(INPUT_DEPTH)) begin
+    if (entry_load) begin
       entry_access[write_pointer]     <= req_access;
       entry_addr_error[write_pointer] <= req_addr_error;
     end

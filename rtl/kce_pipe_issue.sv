@@ -14,6 +14,7 @@ module kce_pipe_issue
   input  logic                                  rst_n,
 
   // New requests, bypass and queue head
+  input  logic                                  req_wake,
   input  logic                                  req_valid,
   input  access_t                               req_access,
   input  logic                                  req_addr_error,
@@ -21,6 +22,7 @@ module kce_pipe_issue
   input  access_t                               head_access,
   input  logic                                  head_addr_error,
   output logic                                  take,
+  output logic                                  p0_open,
 
   // Replay candidate and admission
   input  logic                                  replay_valid,
@@ -66,6 +68,7 @@ module kce_pipe_issue
   logic                                         prefer_clear;
   logic                                         admit;
   logic                                         bypass;
+  logic                                         p1_load;
   logic                                         p0_addr_error;
   logic [COUNT_WIDTH-1:0]                       new_in_flight_next;
   access_t                                      other_access;
@@ -92,7 +95,8 @@ module kce_pipe_issue
   assign fill_issue    = tag_slot_free && fill_valid && !(clear_valid && prefer_clear);
   assign clear_issue   = tag_slot_free && clear_valid && (prefer_clear || !fill_valid);
   assign replay_issue  = replay_valid && !p2_tag_op && !tag_issue;
-  assign take          = (head_valid || req_valid) && admit && !p2_tag_op && !tag_issue && !replay_valid;
+  assign p0_open       = admit && !p2_tag_op && !tag_issue && !replay_valid;
+  assign take          = (head_valid || req_valid) && p0_open;
 
   // Operation mux
   // The request pins pass one mux whose select comes from registers only.
@@ -141,13 +145,19 @@ module kce_pipe_issue
   end
 
   // P1 data
-  // Loaded every cycle, because an enable would hang the whole register on the late req_valid.
+  // The enable takes req_wake, the OR of the top's lane-head target registers for this pipeline, instead of
+  // the late req_valid, which it covers. Extra loads without an issue are harmless, since every use of P1 data is
+  // qualified by p1_valid.
+  assign p1_load = req_wake || head_valid || replay_valid || fill_valid || clear_valid;
+
   always_ff @(posedge clk) begin
-    p1_replay      <= replay_issue;
-    p1_entry       <= replay_entry;
-    p1_fetch_index <= fill_index;
-    p1_addr_error  <= p0_addr_error && take;
-    p1_access      <= p0_access;
+    if (p1_load) begin
+      p1_replay      <= replay_issue;
+      p1_entry       <= replay_entry;
+      p1_fetch_index <= fill_index;
+      p1_addr_error  <= p0_addr_error && take;
+      p1_access      <= p0_access;
+    end
   end
 
 endmodule

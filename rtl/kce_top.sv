@@ -122,6 +122,7 @@ module kce_top
 
   // Dispatch
   logic [PIPES-1:0][LANE_COUNT-1:0]             pipe_request;
+  logic [PIPES-1:0]                             pipe_wake;
   logic [PIPES-1:0][LANE_COUNT-1:0]             pipe_grant;
   logic [LANE_COUNT-1:0][PIPES-1:0]             lane_grant;
   logic [PIPES-1:0]                             dispatch_valid;
@@ -322,6 +323,10 @@ module kce_top
 
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
 
+    // A grant needs a lane head aimed at the pipeline, so the OR of those
+    // head registers is high in every cycle in which req_valid can be.
+    assign pipe_wake[pipe] = |pipe_request[pipe];
+
     kce_top_dispatch u_dispatch (
       .clk                 (lane_clk),
       .rst_n               (top_rst_n),
@@ -366,6 +371,7 @@ module kce_top
     .scan_in        (scan_in[0*PIPE_SCAN_CHAINS +: PIPE_SCAN_CHAINS]),
     .scan_out       (scan_out[0*PIPE_SCAN_CHAINS +: PIPE_SCAN_CHAINS]),
     .pipe_ready     (pipe_ready[0]),
+    .req_wake       (pipe_wake[0]),
     .req_valid      (dispatch_valid[0]),
     .req_port       (dispatch_port[0]),
     .req_slot       (dispatch_slot[0]),
@@ -405,6 +411,7 @@ module kce_top
     .scan_in        (scan_in[1*PIPE_SCAN_CHAINS +: PIPE_SCAN_CHAINS]),
     .scan_out       (scan_out[1*PIPE_SCAN_CHAINS +: PIPE_SCAN_CHAINS]),
     .pipe_ready     (pipe_ready[1]),
+    .req_wake       (pipe_wake[1]),
     .req_valid      (dispatch_valid[1]),
     .req_port       (dispatch_port[1]),
     .req_slot       (dispatch_slot[1]),
@@ -444,6 +451,7 @@ module kce_top
     .scan_in        (scan_in[2*PIPE_SCAN_CHAINS +: PIPE_SCAN_CHAINS]),
     .scan_out       (scan_out[2*PIPE_SCAN_CHAINS +: PIPE_SCAN_CHAINS]),
     .pipe_ready     (pipe_ready[2]),
+    .req_wake       (pipe_wake[2]),
     .req_valid      (dispatch_valid[2]),
     .req_port       (dispatch_port[2]),
     .req_slot       (dispatch_slot[2]),
@@ -483,6 +491,7 @@ module kce_top
     .scan_in        (scan_in[3*PIPE_SCAN_CHAINS +: PIPE_SCAN_CHAINS]),
     .scan_out       (scan_out[3*PIPE_SCAN_CHAINS +: PIPE_SCAN_CHAINS]),
     .pipe_ready     (pipe_ready[3]),
+    .req_wake       (pipe_wake[3]),
     .req_valid      (dispatch_valid[3]),
     .req_port       (dispatch_port[3]),
     .req_slot       (dispatch_slot[3]),

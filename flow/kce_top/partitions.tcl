@@ -148,6 +148,11 @@ place_group kce_pipe west $request_ports   0.04 0.48
 place_group kce_pipe west {clk}            0.49 0.51
 place_group kce_pipe west $completion_ports 0.52 0.96
 
+# req_wake takes the middle of the gap between req_valid and req_port
+# rather than a place in the request group, so that every other request
+# pin keeps its track
+place_group kce_pipe west {req_wake} [lindex $pins(kce_pipe) 0 4] [lindex $pins(kce_pipe) 1 4]
+
 # East edge faces the home channel: fill, broadcast and fetch in the
 # north part, reset and scan towards the south-east block
 set channel_ports {fill_valid fill_key fill_context fill_version fill_absent
@@ -291,14 +296,16 @@ set budget(kce_pipe) {
    "Requests leave the T1 register, pass the dispatch select and run up to 300 um from the lane strip."}
   {{req_key req_variant req_vaddr req_length req_access req_domain} input 760 60
    "The request's data fields also pass the enable tree of the 4:1 select, and the pipeline only registers them."}
+  {{req_wake} input 500 60
+   "The OR of the lane-head target registers skips the grant and the 4:1 select, and enables the P1 data gate."}
   {{req_credit} output 772 0
    "The credit returns to a counter in the lane strip, so the pipeline drives it from a register."}
   {{cpl_valid} output 672 0
    "Completion valid starts the E1 retire decision in the top, which returns on cpl_retire in the same cycle."}
   {{cpl_status cpl_haddr} output 560 0
    "Completion data reaches the egress registers through the E1 select."}
-  {{cpl_retire} input 720 20
-   "The E1 retire decision returns from the lane strip and must clear slots and advance the head."}
+  {{cpl_retire} input 720 60
+   "The E1 retire decision returns from the lane strip and must clear slots and advance the head. It leaves the order registers through that decision, so its hold floor is that of the requests."}
   {{fetch_valid fetch_key clear_done} output 300 0
    "Captured by a home channel register next to the east edge, half way to the home."}
   {{fill_valid fill_key fill_context fill_version fill_absent bcast_valid

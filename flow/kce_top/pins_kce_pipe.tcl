@@ -424,6 +424,7 @@ edge_pin {cpl_haddr[188]}       west  M4 0.95336
 edge_pin {cpl_haddr[189]}       west  M4 0.95526
 edge_pin {cpl_haddr[190]}       west  M4 0.95716
 edge_pin {cpl_haddr[191]}       west  M4 0.95905
+edge_pin {req_wake}             west  M4 0.04290
 
 # East edge
 edge_pin {rst_n}                east  M4 0.04255
