@@ -43,10 +43,11 @@ if {$hold_before >= $hold_margin_ps && $slew_before == 0 && $cap_before == 0} {
 }
 
 # Buffers are left out while eco_insert_buffers is 0, and the misses are
-# only reported. The incremental route of the partitions did not converge
-# (run eco-route-1): with the neighbours' wires destroyed it stood at 8,434
-# and 10,404 markers after 20 minutes, and without them the pipeline's
-# route stopped on DRT-1231.
+# only reported. The incremental route of the partitions did not converge.
+# With the neighbours' wires destroyed it stood at 8,434 and 10,404 markers
+# after 20 minutes (run eco-route-1). Without them, both routes stopped on
+# DRT-1231 at a scan enable pin, and the retry with that cell's nets stood
+# at over 4,000 markers in its first pass after 18 minutes (eco-route-2).
 if {!$eco_insert_buffers} {
   puts "buffers not inserted (eco_insert_buffers 0): the database is unchanged"
   puts $report [format "%-20s %d" buffers_added 0]

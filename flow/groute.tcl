@@ -37,20 +37,63 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 # legalisation can put long slews on nets there, so such a level usually
 # widens the slew margin of the repair after it (groute_slew_margin).
 if {![info exists groute_slew_margin]} { set groute_slew_margin 10 }
+# A level may bound the wire length (groute_max_wire_um): the home's
+# table_base nets ran down its 257 um height and read up to 385 ps of slew
+# once extracted (home-5), against a limit of 320 ps.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+if {[info exists groute_max_wire_um]} {
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $groute_max_wire_um
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -repair_tns 10 -max_passes 20
-if {[info exists groute_hold_repair] && $groute_hold_repair} {
-  if {![info exists hold_delay_cells]} { set hold_delay_cells {} }
+
+# Hold repair
+# Port inputs: extracted hold at the inputs came out worse than this
+# estimate, by more than the margin. cpl_retire into u_completion missed by
+# 4.8 ps at FF at the pipeline's sign-off (pipe-5), fetch_key[6] by 3.2 ps
+# in the home (home-5). A level that sets groute_input_hold_extra_ps
+# repairs its inputs again with their minimum delays lowered by that much,
+# then restores them, so internal paths get no extra buffers.
+proc repair_hold_at_groute {} {
+  global hold_delay_cells groute_hold_margin groute_input_hold_extra_ps level
   foreach pattern $hold_delay_cells {
     unset_dont_use [get_lib_cells $pattern]
   }
-  if {![info exists groute_hold_margin]} { set groute_hold_margin 10 }
   repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent 10
+
+  if {$groute_input_hold_extra_ps > 0} {
+    set handle [open constraints/$level.budget.sdc]
+    set budget_lines [split [read $handle] \n]
+    close $handle
+    set input_min_delays {}
+    foreach line $budget_lines {
+      if {[regexp {^set_input_delay \{\*\}\$outside -min (\S+) (.*)$} $line -> delay ports]} {
+        lappend input_min_delays $delay $ports
+      }
+    }
+    if {![llength $input_min_delays]} {
+      error "no input minimum delay in constraints/$level.budget.sdc"
+    }
+    set outside [at_mean_arrival clk]
+    foreach {delay ports} $input_min_delays {
+      uplevel #0 [list set_input_delay {*}$outside -min [expr {$delay - $groute_input_hold_extra_ps}]] $ports
+    }
+    repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent 10
+    foreach {delay ports} $input_min_delays {
+      uplevel #0 [list set_input_delay {*}$outside -min $delay] $ports
+    }
+    puts "input hold repaired with [expr {[llength $input_min_delays] / 2}] minimum delays lowered by $groute_input_hold_extra_ps ps"
+  }
   foreach pattern $hold_delay_cells {
     set_dont_use [get_lib_cells $pattern]
   }
 }
+if {![info exists hold_delay_cells]} { set hold_delay_cells {} }
+if {![info exists groute_hold_margin]} { set groute_hold_margin 10 }
+if {![info exists groute_input_hold_extra_ps]} { set groute_input_hold_extra_ps 0 }
+set groute_hold [expr {[info exists groute_hold_repair] && $groute_hold_repair}]
+if {$groute_hold} { repair_hold_at_groute }
 
 # Port buffers where needed
 # A level that sets buffer_logic_ports gives a buffer to each port whose net
@@ -94,6 +137,20 @@ detailed_placement -max_displacement {200 40}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $out/groute_congestion_repair.rpt
 check_placement -verbose
+
+# Hold again
+# Legalisation and the new routes move registers' clock wires and undo part
+# of the repair: pipe-5 left this stage at -2.9 ps of hold after a 10 ps
+# margin. Hold is repaired once more on the new routes.
+if {$groute_hold} {
+  estimate_parasitics -global_routing
+  repair_hold_at_groute
+  global_route -start_incremental
+  detailed_placement -max_displacement {200 40}
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $out/groute_congestion_repair.rpt
+  check_placement -verbose
+}
 
 # Antennas
 # The kit's technology view carries no antenna rules, so this is a check.

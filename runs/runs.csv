@@ -129,3 +129,6 @@ handoff-5,all,handoff,53bbe88,,,,,,,,make handoff on the databases of signoff-5:
 so-pipe-5,kce_pipe,signoff,515704d,4.0,,-4.8,,0,,,preliminary full sign-off of pipe-5 to learn its open items: FAIL only on the stale IR row (IR 0.34%/0.42% met) and hold -1.8/-3.2/-4.8 ps on cpl_retire inputs
 so-home-5,kce_home,signoff,515704d,4.2,,-3.2,,0,,,preliminary full sign-off of home-5: OPEN on hold -3.2 ps at FF, port skew 49.3 ps (24 over), 13 slew pins; clock pin slew and IR met
 so-top-5,kce_top,signoff,c424457,-27.1,,-12.4,,,,,preliminary sign-off of top-5 with --only slack clocks electrical ir levels routing: setup -27.1 ps, hold -12.4 ps, clock pin slew 64.2 ps (6 pins), 4 slew pins; IR 1.03%/0.91%, routing and port skew met
+eco-route-2,kce_pipe,eco,56b76de,,,,,,,,hold buffers (33) routed incrementally without neighbours' wires: DRT-1231 at u_fetch.entry_context[5][42]_reg/SE in pass 0; retry with that cell's 5 nets at 4593 markers at 70% of pass 0; stopped after 18 min
+eco-route-2,kce_home,eco,56b76de,,,,,,,,8 hold and 10 slew buffers routed incrementally without neighbours' wires: 1163 markers after pass 0; DRT-1231 at fill_context[28]_reg/SE in pass 1; retry at 4290 markers at 70% of pass 0; stopped after 18 min
+top-groute-3,kce_top,groute,319a7a4,8.2,0.0,5.0,0,,4447.8,9.8,trial on top-5 tree and views: setup margin 15 ps, hold keeps 10 ps setup, second hold round after legalisation, home arcs 5% more early derate in port repair; was -27.6 ps setup and -10.6 ps hold at FF

@@ -91,4 +91,13 @@ set layer_adjustments {M2 0.40 M3 0.30 M4 0.20 M5 0.05 M6 0.15}
 set groute_hold_repair 1
 set groute_hold_margin 15
 set groute_slew_margin 20
+
+# Inputs are repaired again with 20 ps more hold margin, which covers the
+# shift from this estimate to extracted hold seen at the ports (up to 18 ps
+# in the home, 15 ps in the pipeline).
+set groute_input_hold_extra_ps 20
+
+# Nets longer than 100 um are buffered at global route, since the table_base
+# nets down the home's height came out at up to 385 ps of slew (limit 320).
+set groute_max_wire_um 100
 set buffer_logic_ports 1

@@ -30,11 +30,16 @@ set leaf_nets [build_clock_spine]
 # The builder builds only the nets below the spine's taps and gates.
 # Dummy loads are left out, because the builder finds no layout for
 # the SLVT inverter that it picks for them (CTS-0118).
+#
+# Leaves of 12 registers at most: the builder's 20 left a port 0 order
+# leaf with 15 registers over 16 by 24 um at 64.2 ps of clock pin slew at
+# TT (top-5, limit 60 ps).
 clock_tree_synthesis \
   -clk_nets [join $leaf_nets " "] \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
+  -sink_clustering_size 12 \
   -distance_between_buffers 50 \
   -dont_use_dummy_load \
   -repair_clock_nets

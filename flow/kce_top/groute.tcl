@@ -45,8 +45,11 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+# Setup is repaired to a margin, since hold repair, legalisation and the
+# routed wires took it from +0.2 ps here to -27.1 ps at sign-off on the
+# completion valids of u_pipe3 (top-5), and hold repair keeps 10 ps of it.
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
 
 # Port inputs
 # Extracted hold came out about 30 ps worse than this estimate on the lane
@@ -54,11 +57,37 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 # minimum delay is lowered by 30 ps for a second hold repair and then set
 # back, so only port paths get the extra margin. A 35 ps margin on every
 # endpoint found 6,347 endpoints to repair and had not ended in 18 minutes.
+#
+# Home outputs
+# A partition's view holds one clock-to-output table a corner, taken from
+# its late path. The home's early path to bcast_clear[1] is 22 ps shorter
+# at SS (home-5), and flat timing read hold into the top's broadcast
+# registers up to 23.1 ps worse than the top's own timing (flat-top-5). The
+# home's arcs get a further 5% of early derate for the same repair.
 set port_inputs [concat $lane_inputs $host_inputs $command_inputs $register_inputs]
 set_input_delay {*}$outside -min -30 $port_inputs
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set_timing_derate -early -cell_delay 0.90 [get_cells u_home]
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
 set_input_delay {*}$outside -min 0 $port_inputs
+set_timing_derate -early -cell_delay 0.95 [get_cells u_home]
 
+global_route -start_incremental
+detailed_placement -max_displacement {200 40}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/groute_congestion_repair.rpt
+check_placement -verbose
+
+# Hold again
+# Legalisation and the new routes move the registers' clock wires: top-5
+# left the repair at +5.0 ps and this stage at -10.6 ps of hold at FF, on
+# scan inputs between the order queue's gated leaves. Hold is repaired once
+# more on the new routes, with the same port and home margins.
+estimate_parasitics -global_routing
+set_input_delay {*}$outside -min -30 $port_inputs
+set_timing_derate -early -cell_delay 0.90 [get_cells u_home]
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
+set_input_delay {*}$outside -min 0 $port_inputs
+set_timing_derate -early -cell_delay 0.95 [get_cells u_home]
 global_route -start_incremental
 detailed_placement -max_displacement {200 40}
 global_route -end_incremental -allow_congestion \
