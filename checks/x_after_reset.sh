@@ -51,7 +51,7 @@ status=$?
 figure() { awk -v name="$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$out/sim.log"; }
 opened="ports open $(figure open_cycle) cycles after reset"
 [ "$(figure open_cycle)" = -1 ] && opened="ports not all open"
-summary="$(figure unknown_samples) unknown control samples in $(figure checked_cycles) cycles, $opened"
+summary="$(figure unknown_samples) unknown control samples in $(figure checked_cycles) cycles, $opened, $(figure responses) responses and $(figure host_reads) host reads to one request a pipeline"
 grep '^FAIL' "$out/sim.log" | head -12
 if grep -qx 'X AFTER RESET PASS' "$out/sim.log"; then
   result "PASS $summary"

@@ -52,10 +52,9 @@ The RTL, the pin and the budget row are written as designed here, and the
 existing bench passes on them. A trial synthesis of each level turns each
 new enable into one bank gate and leaves the flop counts unchanged, so the
 pipeline gains three gates (P1 data and one for each port's pointers) and
-the home and the top none. The run ``test=idle`` and the covers of the
-review are not yet in the bench, and no level has been rebuilt past
-synthesis, so the timing, power and sign-off figures of the change are
-still to come.
+the home and the top none. The four cases of section 5.1 are in the bench,
+in run ``test=latency``, and the four-state check sends a request to each
+pipeline after reset. The levels are rebuilt from this RTL in chain 6.
 
 ====================================  ======================================================
 File                                  Change
@@ -71,7 +70,7 @@ File                                  Change
 ``rtl/kce_home_host.sv``              host data enable ``response_load``
 ``flow/kce_top/pins_kce_pipe.tcl``    ``req_wake`` on the west edge beside ``req_valid``
 ``flow/kce_top/partitions.tcl``       budget row of ``req_wake`` (section 4.1)
-``tb/kce_tb.sv`` and the run lists    run ``test=idle`` (section 5.1)
+``tb/kce_tb.sv``                      idle cases in run ``test=latency`` (section 5.1)
 ====================================  ======================================================
 
 Register Banks
@@ -455,7 +454,10 @@ Verification
 New Cases
 ---------
 
-A new bench run, ``test=idle``, holds four cases. Each case starts at least 20
+The bench already has the twelve runs that sign-off allows, so the four
+cases are a phase of run ``test=latency``, after its earlier content. Each
+can also be run alone (``+test=idle_burst``, ``idle_clear``, ``idle_fill``,
+``idle_host``, or ``idle`` for all four). Each case starts at least 20
 cycles after the engine has become idle, with no request, response, command
 or host read outstanding. Every gate of this change is shut by then. The
 queue and P1 gates close as soon as nothing is queued, issued or waiting at a
@@ -510,10 +512,24 @@ are empty. The cases are given in the following table.
 
 A missing term in these cases makes a bank hold the previous operation. The
 reference model then sees a wrong entry, or a hit answered as late as a
-refetch. The
-run goes into the bench's run list and the run list of each level's design
-description. The gate-level and mutant runs of the sign-off repeat it, so its
-length (about 3,000 cycles) counts against the 40 s that all runs share.
+refetch. The phase adds 4,464 cycles to ``test=latency`` (12,352 in all),
+and the twelve runs took 1.98 s together in an optimised build and 18.7 s
+unoptimised, against the 40 s that sign-off allows them.
+
+Each case was seen to fail on a copy of the frozen RTL broken by hand. P1
+data that does not load on a clear issue fails the clear case (a key of
+the same set answered after 27 cycles), P1 data held on a fill issue after
+16 idle cycles fails the fill case, host data loaded on ``host_rsp_valid``
+alone or in every cycle fails the host case, and an entry that does not load
+into an empty queue fails the clear case at offset 6. A burst whose first
+request takes stale P1 data fails earlier, in warm-up traffic, so the burst
+case's own assertions were not seen to fail alone.
+
+No check at the ports can fail when ``p1_load``, ``pointer_load`` or the
+wake term of ``entry_load`` is held at 1, because that gives the frozen RTL,
+which passes every run. Only the sign-off's proof can retire such mutants,
+and a survivor of that kind is listed in the pending list with this reason.
+``response_load`` held at 1 is caught by the host case.
 
 Existing Runs
 -------------

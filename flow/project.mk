@@ -117,4 +117,5 @@ pictures:
 	  flow/picture.sh $$level build/$$level/final.odb runs/$$level.png || exit 1; \
 	done
 	@die=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print $$7 / unit, $$8 / unit; exit }' build/kce_top/final.def); \
-	flow/ir_map.sh build/signoff/kce_top/ir/VDD.voltage.csv 0.7 $$die runs/kce_top_ir_vdd.png
+	flow/ir_map.sh build/signoff/kce_top/ir/VDD.voltage.csv 0.7 $$die runs/kce_top_ir_vdd.png; \
+	flow/congestion_map.sh build/kce_top/groute.odb $$die runs/kce_top_congestion.png

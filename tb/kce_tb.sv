@@ -1038,7 +1038,8 @@ module kce_tb;
   endtask
 
   // ================================================================
-  // Latency: hit, invalidate (offset sweep), miss to an idle pipeline
+  // Latency: hit, invalidate (offset sweep), miss to an idle pipeline,
+  // wake from idle
   // ================================================================
 
   task automatic test_latency();
@@ -1183,6 +1184,352 @@ module kce_tb;
     void'(send(1, make_request(key, INTENT_OK)));
     wait_idle();
     check_counters();
+
+    // Each bank gate shut, then woken by its own event
+    idle_wake();
+  endtask
+
+  // ================================================================
+  // Wake from idle: burst, clear, fill and host data
+  // ================================================================
+
+  localparam int IDLE_GAP = 24;
+
+  // No response, command or host read outstanding, then a quiet stretch
+  task automatic quiet_gap();
+    int waited;
+    wait_idle();
+    waited = 0;
+    while (u_host.in_flight(u_host.epoch) > 0 && waited < 1000) begin
+      tick(1);
+      waited++;
+    end
+    if (u_host.in_flight(u_host.epoch) > 0) begin
+      error("host reads still in flight before an idle gap");
+      end_run();
+    end
+    tick(IDLE_GAP);
+  endtask
+
+  task automatic wait_response(int serial, int limit = 400);
+    int waited;
+    waited = 0;
+    while (!result_response.exists(serial) && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+    if (!result_response.exists(serial)) begin
+      error($sformatf("request %0d without a response after %0d cycles", serial, limit));
+      end_run();
+    end
+  endtask
+
+  // Unused key of a pipeline, in a set and a bucket that no listed key uses
+  function automatic logic [23:0] apart_key(int pipe, logic [23:0] avoid[$]);
+    logic [23:0] key;
+    bit          clash;
+    for (int tries = 0; tries < 1000; tries++) begin
+      key   = new_key(pipe, 1);
+      clash = 1'b0;
+      foreach (avoid[i])
+        clash |= (key_hash(key) == key_hash(avoid[i])) || (key_bucket(key) == key_bucket(avoid[i]));
+      if (!clash)
+        return key;
+    end
+    error($sformatf("no key of pipeline %0d apart from %0d others", pipe, avoid.size()));
+    return key;
+  endfunction
+
+  // Unused key of the same pipeline and set in another bucket, claimed
+  function automatic logic [23:0] set_partner(logic [23:0] key);
+    logic [23:0] partner;
+    for (int step = 1; step < 256; step++) begin
+      partner = key ^ {8'(step), 8'(step), 8'd0};
+      if (key_bucket(partner) != key_bucket(key) && !key_used.exists(int'(partner))) begin
+        claim_key(partner, fresh_entry(partner, 1'b1));
+        return partner;
+      end
+    end
+    error($sformatf("no free key in the set of key %06h", key));
+    return key;
+  endfunction
+
+  function automatic void expect_hit(int serial, logic [23:0] key, string what);
+    expect_entry(serial, table_h.current(key), what);
+    if (result_latency[serial] != HIT_LATENCY)
+      error($sformatf("%s: key %06h answered after %0d cycles, a hit takes %0d",
+                      what, key, result_latency[serial], HIT_LATENCY));
+  endfunction
+
+  // Burst after idle: four hits in one cycle, one to each pipeline, then
+  // 16 back-to-back hits on lane 0 to one pipeline
+  task automatic idle_burst();
+    logic [23:0] heads[4];
+    logic [23:0] group[4];
+    logic [23:0] used[$];
+    int          first[4];
+    int          burst[16];
+    int          pipe;
+    int          start;
+    int          leave;
+    int          left;
+
+    for (int j = 0; j < 4; j++) begin
+      heads[j] = apart_key(j, used);
+      used.push_back(heads[j]);
+    end
+    pipe = random_below(4);
+    for (int i = 0; i < 4; i++) begin
+      group[i] = apart_key(pipe, used);
+      used.push_back(group[i]);
+    end
+    access_all(used, 2);
+    quiet_gap();
+
+    start = cycle + 2;
+    for (int j = 0; j < 4; j++)
+      first[j] = send(j, make_request(heads[j], INTENT_OK), start);
+    for (int i = 0; i < 16; i++)
+      burst[i] = send(0, make_request(group[i % 4], INTENT_OK), start + 1 + i);
+    wait_idle();
+
+    for (int j = 0; j < 4; j++) begin
+      if (result_accepted[first[j]] != result_accepted[first[0]])
+        error($sformatf("burst after idle: lane %0d accepted at cycle %0d, lane 0 at %0d",
+                        j, result_accepted[first[j]], result_accepted[first[0]]));
+      expect_hit(first[j], heads[j], $sformatf("burst after idle, first request of pipeline %0d", j));
+    end
+    leave = result_accepted[first[0]] + result_latency[first[0]];
+    for (int i = 0; i < 16; i++) begin
+      left = result_accepted[burst[i]] + result_latency[burst[i]];
+      if (left != leave + 1 + i)
+        error($sformatf("burst after idle: response %0d of pipeline %0d left at cycle %0d, expected %0d (one a cycle)",
+                        i, pipe, left, leave + 1 + i));
+    end
+  endtask
+
+  // Broadcast and clear to an idle pipeline: K and L share a set in two
+  // buckets, and each other pipeline caches a key of K's bucket. After a
+  // gap that ends with an access to L, K is rewritten and invalidated, and a
+  // key of another set and bucket of K's pipeline is requested d cycles
+  // after the command.
+  task automatic idle_clear();
+    logic [23:0] key;
+    logic [23:0] partner;
+    logic [23:0] others[3];
+    logic [23:0] swept;
+    entry_t      rewritten;
+    string       marks[int];
+    bit          free;
+    int          serial;
+    int          check[3];
+    int          command_at;
+    int          offset;
+    int          reads;
+
+    for (int tries = 0; tries < 100; tries++) begin
+      key  = new_key(random_below(4), 1);
+      free = 1'b1;
+      for (int j = 0; j < 3; j++)
+        free &= !key_used.exists(int'(key ^ bucket_step(j + 1)));
+      if (free)
+        break;
+    end
+    for (int j = 0; j < 3; j++) begin
+      others[j] = key ^ bucket_step(j + 1);
+      claim_key(others[j], fresh_entry(others[j], 1'b1));
+    end
+    partner = set_partner(key);
+    swept   = apart_key(key_pipe(key), '{key, partner});
+    access_all('{key, partner, others[0], others[1], others[2], swept}, 2);
+    access_all('{partner});
+
+    for (int d = 0; d <= 12; d++) begin
+      quiet_gap();
+      rewritten = fresh_entry(key, 1'b1);
+      change_entry(key, rewritten);
+      reads      = host_reads_of(key);
+      command_at = cycle + 3;
+      send_command(OPCODE_INVALIDATE, key, command_at);
+      serial = send(random_below(LANES), make_request(swept, INTENT_OK), command_at + d);
+      wait_idle();
+      offset = result_accepted[serial] - last_command_cycle;
+      expect_entry(serial, table_h.current(swept),
+                   $sformatf("clear to an idle pipeline, request of another set at offset %0d", offset));
+      if (offset == d)
+        marks[d] = $sformatf("%0d", result_latency[serial]);
+      else
+        $display("note: clear to an idle pipeline: request at offset %0d, planned %0d", offset, d);
+      tick(INVALIDATE_CYCLES);
+
+      // K, then the other pipelines' keys of its bucket, then L
+      serial = send(0, make_request(key, INTENT_OK));
+      wait_idle();
+      expect_entry(serial, rewritten, "clear to an idle pipeline, invalidated key");
+      expect_reads(key, reads + 1, "clear to an idle pipeline, invalidated key");
+      for (int j = 0; j < 3; j++)
+        check[j] = send(j + 1, make_request(others[j], INTENT_OK));
+      wait_idle();
+      for (int j = 0; j < 3; j++)
+        if (result_latency[check[j]] <= HIT_LATENCY + 2)
+          error($sformatf("clear to an idle pipeline: key %06h of the invalidated bucket on pipeline %0d answered after %0d cycles, as a hit",
+                          others[j], key_pipe(others[j]), result_latency[check[j]]));
+      serial = send(0, make_request(partner, INTENT_OK));
+      wait_idle();
+      expect_hit(serial, partner, "clear to an idle pipeline, key of the same set");
+    end
+    sweep_done("clear to an idle pipeline, latency of a request of another set by offset from the command",
+               marks, 0, 12);
+  endtask
+
+  // Fill into an idle pipeline: a miss of M held at the host, a hit of N in
+  // M's set, a gap, then M's host data and a hit of another set and bucket
+  // k cycles after the data
+  task automatic idle_fill();
+    logic [23:0] holders[$];
+    logic [23:0] swept;
+    logic [23:0] missing;
+    logic [23:0] partner;
+    string       marks[int];
+    int          pipe;
+    int          miss_serial;
+    int          serial;
+    int          data_release;
+    int          data_at;
+    int          offset;
+
+    pipe  = random_below(4);
+    swept = new_key(pipe, 1);
+    holders.push_back(swept);
+    for (int k = -2; k <= 10; k++)
+      holders.push_back(apart_key(pipe, holders));
+    access_all(holders, 2);
+
+    for (int k = -2; k <= 10; k++) begin
+      partner = holders[k + 3];
+      missing = set_partner(partner);
+      quiet_gap();
+      u_host.hold = 1'b1;
+      miss_serial = send(0, make_request(missing, INTENT_OK));
+      wait_reads(missing, 1);
+      serial = send(2, make_request(partner, INTENT_OK));
+      wait_response(serial);
+      expect_hit(serial, partner, "fill into an idle pipeline, key of the same set before the gap");
+      tick(IDLE_GAP);
+
+      data_release = cycle + 4;
+      u_host.release_at[int'(missing)] = data_release;
+      serial = send(2, make_request(swept, INTENT_OK), data_release + 1 + k);
+      wait_cycle(data_release + 4);
+      u_host.hold = 1'b0;
+      u_host.release_at.delete();
+      wait_idle();
+
+      data_at = u_host.answered_at[int'(missing)];
+      offset  = result_accepted[serial] - data_at;
+      expect_entry(miss_serial, table_h.current(missing), "fill into an idle pipeline, missing key");
+      if (result_accepted[miss_serial] + result_latency[miss_serial] <= data_at)
+        error($sformatf("fill into an idle pipeline: miss answered at cycle %0d, its host data arrived at %0d",
+                        result_accepted[miss_serial] + result_latency[miss_serial], data_at));
+      expect_reads(missing, 1, "fill into an idle pipeline, missing key");
+      expect_entry(serial, table_h.current(swept),
+                   $sformatf("fill into an idle pipeline, request of another set at offset %0d", offset));
+      if (result_latency[serial] > HIT_LATENCY + 3)
+        error($sformatf("fill into an idle pipeline: request of another set at offset %0d answered after %0d cycles, at most %0d",
+                        offset, result_latency[serial], HIT_LATENCY + 3));
+      if (offset == k)
+        marks[k] = $sformatf("%0d", result_latency[serial]);
+      else
+        $display("note: fill into an idle pipeline: request at offset %0d, planned %0d", offset, k);
+
+      // M, then N, each after the pipeline has gone idle again
+      quiet_gap();
+      serial = send(0, make_request(missing, INTENT_OK));
+      wait_idle();
+      expect_hit(serial, missing, "fill into an idle pipeline, filled key after a gap");
+      serial = send(0, make_request(partner, INTENT_OK));
+      wait_idle();
+      expect_hit(serial, partner, "fill into an idle pipeline, key of the same set after the fill");
+    end
+    sweep_done("fill into an idle pipeline, latency of a request of another set by offset from the host data",
+               marks, -2, 10);
+  endtask
+
+  // Host data into an idle home: one miss answered after 100 cycles, then
+  // three misses whose data the host offers in consecutive cycles
+  task automatic idle_host();
+    logic [23:0] keys[4];
+    int          serials[4];
+    int          answered[$];
+    int          reads;
+    int          stalls;
+    int          data_release;
+    int          waited;
+    bit          done;
+
+    quiet_gap();
+    reads = u_host.reads;
+    set_host(100, 100, 100, 100);
+    keys[0]    = new_key(random_below(4), 1);
+    serials[0] = send(random_below(LANES), make_request(keys[0], INTENT_OK));
+    wait_idle(1000);
+    set_host(4, 4, 100, 100);
+    expect_entry(serials[0], table_h.current(keys[0]), "host data into an idle home, single miss");
+    if (result_latency[serials[0]] < 100)
+      error($sformatf("host data into an idle home: miss answered after %0d cycles, before its host data",
+                      result_latency[serials[0]]));
+
+    quiet_gap();
+    u_host.hold = 1'b1;
+    for (int i = 1; i < 4; i++) begin
+      keys[i]    = new_key(i, 1);
+      serials[i] = send(i, make_request(keys[i], INTENT_OK));
+    end
+    for (int i = 1; i < 4; i++)
+      wait_reads(keys[i], 1);
+    tick(IDLE_GAP);
+    stalls       = host_rsp_stalls;
+    data_release = cycle + 2;
+    for (int i = 1; i < 4; i++)
+      u_host.release_at[int'(keys[i])] = data_release;
+    done = 1'b0;
+    for (waited = 0; waited < 100 && !done; waited++) begin
+      tick(1);
+      done = 1'b1;
+      for (int i = 1; i < 4; i++)
+        done &= u_host.answered_at.exists(int'(keys[i]));
+    end
+    u_host.hold = 1'b0;
+    u_host.release_at.delete();
+    wait_idle();
+
+    for (int i = 1; i < 4; i++)
+      answered.push_back(u_host.answered_at.exists(int'(keys[i])) ? u_host.answered_at[int'(keys[i])] : -1);
+    answered.sort();
+    if (answered[0] != data_release + 1)
+      error($sformatf("host data into an idle home: first transfer at cycle %0d, offered at %0d",
+                      answered[0], data_release + 1));
+    for (int i = 1; i < 3; i++)
+      if (answered[i] <= answered[i - 1] + 1)
+        error($sformatf("host data into an idle home: transfer %0d at cycle %0d, right after the one at %0d",
+                        i + 1, answered[i], answered[i - 1]));
+    if (host_rsp_stalls - stalls < 2)
+      error($sformatf("host data into an idle home: %0d cycles of host data waiting for host_rsp_ready, expected 2 or more",
+                      host_rsp_stalls - stalls));
+    for (int i = 0; i < 4; i++) begin
+      expect_entry(serials[i], table_h.current(keys[i]), "host data into an idle home");
+      expect_reads(keys[i], 1, "host data into an idle home");
+    end
+    if (u_host.reads != reads + 4)
+      error($sformatf("host data into an idle home: %0d host reads, expected 4", u_host.reads - reads));
+    check_counters();
+  endtask
+
+  task automatic idle_wake();
+    idle_burst();
+    idle_clear();
+    idle_fill();
+    idle_host();
   endtask
 
   // ================================================================
@@ -2704,6 +3051,11 @@ module kce_tb;
       "converted":  converted_hit();
       "behind":     access_behind_fill();
       "replay":     request_at_replay();
+      "idle":       idle_wake();
+      "idle_burst": idle_burst();
+      "idle_clear": idle_clear();
+      "idle_fill":  idle_fill();
+      "idle_host":  idle_host();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
