@@ -49,31 +49,36 @@ if {[info exists groute_max_wire_um]} {
 repair_timing -setup -repair_tns 10 -max_passes 20
 
 # Hold repair
-# Port inputs: extracted hold at the inputs came out worse than this
-# estimate, by more than the margin. cpl_retire into u_completion missed by
-# 4.8 ps at FF at the pipeline's sign-off (pipe-5), fetch_key[6] by 3.2 ps
-# in the home (home-5). A level that sets groute_input_hold_extra_ps
-# repairs its inputs again with their minimum delays lowered by that much,
-# then restores them, so internal paths get no extra buffers.
+# Port inputs: extracted hold at some inputs came out worse than this
+# estimate, by more than the margin (home-5: fetch_key[6], -3.2 ps at FF at
+# sign-off). A level may name such inputs (groute_input_hold_ports), which
+# are repaired again with their minimum delays lowered by
+# groute_input_hold_extra_ps and then restored. Lowering every input of the
+# pipeline put two hold buffers on request data fields and took setup to
+# -31.7 ps here (first run of pipe-6).
 proc repair_hold_at_groute {} {
-  global hold_delay_cells groute_hold_margin groute_input_hold_extra_ps level
+  global hold_delay_cells groute_hold_margin groute_input_hold_extra_ps groute_input_hold_ports level
   foreach pattern $hold_delay_cells {
     unset_dont_use [get_lib_cells $pattern]
   }
   repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent 10
 
-  if {$groute_input_hold_extra_ps > 0} {
+  if {$groute_input_hold_extra_ps > 0 && [llength $groute_input_hold_ports]} {
     set handle [open constraints/$level.budget.sdc]
     set budget_lines [split [read $handle] \n]
     close $handle
     set input_min_delays {}
     foreach line $budget_lines {
-      if {[regexp {^set_input_delay \{\*\}\$outside -min (\S+) (.*)$} $line -> delay ports]} {
-        lappend input_min_delays $delay $ports
+      if {![regexp {^set_input_delay \{\*\}\$outside -min (\S+) (.*)$} $line -> delay ports]} continue
+      foreach name $groute_input_hold_ports {
+        if {[string first "\{$name" $ports] >= 0 || [string first " $name" $ports] >= 0} {
+          lappend input_min_delays $delay $ports
+          break
+        }
       }
     }
     if {![llength $input_min_delays]} {
-      error "no input minimum delay in constraints/$level.budget.sdc"
+      error "no minimum delay of $groute_input_hold_ports in constraints/$level.budget.sdc"
     }
     set outside [at_mean_arrival clk]
     foreach {delay ports} $input_min_delays {
@@ -92,6 +97,7 @@ proc repair_hold_at_groute {} {
 if {![info exists hold_delay_cells]} { set hold_delay_cells {} }
 if {![info exists groute_hold_margin]} { set groute_hold_margin 10 }
 if {![info exists groute_input_hold_extra_ps]} { set groute_input_hold_extra_ps 0 }
+if {![info exists groute_input_hold_ports]} { set groute_input_hold_ports {} }
 set groute_hold [expr {[info exists groute_hold_repair] && $groute_hold_repair}]
 if {$groute_hold} { repair_hold_at_groute }
 

@@ -92,12 +92,14 @@ set groute_hold_repair 1
 set groute_hold_margin 15
 set groute_slew_margin 20
 
-# Inputs are repaired again with 20 ps more hold margin, which covers the
-# shift from this estimate to extracted hold seen at the ports (up to 18 ps
-# in the home, 15 ps in the pipeline).
+# The pipelines' fetch inputs are repaired again with 20 ps more hold
+# margin, which covers the shift from this estimate to extracted hold seen
+# at fetch_key[6] (home-5).
+set groute_input_hold_ports    {fetch_valid fetch_key clear_done}
 set groute_input_hold_extra_ps 20
 
-# Nets longer than 100 um are buffered at global route, since the table_base
+# Nets longer than 150 um are buffered at global route, since the table_base
 # nets down the home's height came out at up to 385 ps of slew (limit 320).
-set groute_max_wire_um 100
+# A bound of 100 um added 712 buffers, which legalisation could not place.
+set groute_max_wire_um 150
 set buffer_logic_ports 1

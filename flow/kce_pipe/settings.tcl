@@ -74,8 +74,3 @@ set layer_adjustments {M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15}
 # Hold is repaired at global route too, with a wider slew margin after it.
 set groute_hold_repair 1
 set groute_slew_margin 20
-
-# Inputs are repaired again with 20 ps more hold margin, which covers the
-# shift from this estimate to extracted hold seen at the ports (up to 18 ps
-# in the home, 15 ps in the pipeline).
-set groute_input_hold_extra_ps 20
