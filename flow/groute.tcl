@@ -37,15 +37,8 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 # legalisation can put long slews on nets there, so such a level usually
 # widens the slew margin of the repair after it (groute_slew_margin).
 if {![info exists groute_slew_margin]} { set groute_slew_margin 10 }
-# A level may bound the wire length (groute_max_wire_um): the home's
-# table_base nets ran down its 257 um height and read up to 385 ps of slew
-# once extracted (home-5), against a limit of 320 ps.
 estimate_parasitics -global_routing
-if {[info exists groute_max_wire_um]} {
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $groute_max_wire_um
-} else {
-  repair_design -slew_margin 10 -cap_margin 10
-}
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 10 -max_passes 20
 
 # Hold repair
@@ -89,6 +82,9 @@ proc repair_hold_at_groute {} {
       uplevel #0 [list set_input_delay {*}$outside -min $delay] $ports
     }
     puts "input hold repaired with [expr {[llength $input_min_delays] / 2}] minimum delays lowered by $groute_input_hold_extra_ps ps"
+  }
+  if {[info exists ::scan_hold_cell]} {
+    uplevel #0 [list source $::env(FLOW_DIR)/scan_hold.tcl]
   }
   foreach pattern $hold_delay_cells {
     set_dont_use [get_lib_cells $pattern]

@@ -98,8 +98,6 @@ set groute_slew_margin 20
 set groute_input_hold_ports    {fetch_valid fetch_key clear_done}
 set groute_input_hold_extra_ps 20
 
-# Nets longer than 150 um are buffered at global route, since the table_base
-# nets down the home's height came out at up to 385 ps of slew (limit 320).
-# A bound of 100 um added 712 buffers, which legalisation could not place.
-set groute_max_wire_um 150
+# Scan inputs that hold repair leaves get a delay cell of their own
+set scan_hold_cell HB4xp67_ASAP7_75t_L
 set buffer_logic_ports 1
