@@ -64,6 +64,12 @@ set buffer_all_ports  1
 # An SRAM clock run longer than this gets evenly spaced repeaters.
 set macro_clock_repeat_um 50
 
+# The tree is balanced to the mean arrival as in the home: with the idle
+# gates the first build of pipe-6 put port registers up to 60.2 ps after the
+# mean at SS (56 of 2,108 over the 47.6 ps bound, worst clear_done_reg).
+set clock_trim_tolerance_ps 15
+set clock_trim_rounds       80
+
 # Routing
 # Global-route capacity is reduced most on M2, where the cell pins crowd the
 # first tracks, and least on M5 and M6 beside the supply straps.
