@@ -143,8 +143,10 @@ check_placement -verbose
 # Hold again
 # Legalisation and the new routes move registers' clock wires and undo part
 # of the repair: pipe-5 left this stage at -2.9 ps of hold after a 10 ps
-# margin. Hold is repaired once more on the new routes.
-if {$groute_hold} {
+# margin. Hold is repaired once more on the new routes, unless a level sets
+# groute_hold_rounds to 1.
+if {![info exists groute_hold_rounds]} { set groute_hold_rounds 2 }
+if {$groute_hold && $groute_hold_rounds > 1} {
   estimate_parasitics -global_routing
   repair_hold_at_groute
   global_route -start_incremental

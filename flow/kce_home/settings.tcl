@@ -100,4 +100,9 @@ set groute_input_hold_extra_ps 20
 
 # Scan inputs that hold repair leaves get a delay cell of their own
 set scan_hold_cell HB4xp67_ASAP7_75t_L
+
+# One round of hold repair: a second one after legalisation put hold
+# buffers on the version macro's address and left 223 overflowing edges and
+# -99.6 ps of setup (op_bucket[0]_reg into u_version) in this stage.
+set groute_hold_rounds 1
 set buffer_logic_ports 1
