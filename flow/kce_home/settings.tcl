@@ -92,17 +92,10 @@ set groute_hold_repair 1
 set groute_hold_margin 15
 set groute_slew_margin 20
 
-# The pipelines' fetch inputs are repaired again with 20 ps more hold
-# margin, which covers the shift from this estimate to extracted hold seen
-# at fetch_key[6] (home-5).
-set groute_input_hold_ports    {fetch_valid fetch_key clear_done}
-set groute_input_hold_extra_ps 20
-
-# Scan inputs that hold repair leaves get a delay cell of their own
-set scan_hold_cell HB4xp67_ASAP7_75t_L
-
-# One round of hold repair: a second one after legalisation put hold
-# buffers on the version macro's address and left 223 overflowing edges and
-# -99.6 ps of setup (op_bucket[0]_reg into u_version) in this stage.
+# One round of hold repair, as in home-5. With a second round, and with a
+# further margin on the fetch inputs and delay cells on scan inputs, this
+# stage left 223 and then 14 overflowing edges and up to -99.6 ps of setup
+# at the version macro's write data (runs home-6c and home-6d).
 set groute_hold_rounds 1
+
 set buffer_logic_ports 1
