@@ -357,8 +357,8 @@ The KCE Idle Clock Gating Change was reviewed before any RTL was written,
 by working its cases cycle by cycle against the KCE Design Specification,
 the KCE Interface Specification and the frozen RTL, and by recomputing its
 enable budgets from the timing reports of pipe-4 and home-3. The findings
-are given in the following table, and no cover in it has been run, since
-no RTL of the change exists.
+are given in the following table, with the covers that were run once the
+RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +391,8 @@ no RTL of the change exists.
        path of flat-top-2.
      - timing of the rebuilt home and pipeline at SS and FF and flat
        timing, with the enable paths of the host data gate and the P1 data
-       gate reported by name (not yet run)
+       gate reported by name (not yet run: the pipeline is rebuilt in
+       pipe-6, the home's rebuild did not pass global route, run home-6)
    * - Enable mutants left to the proof
      - A mutant that holds a new enable high (``p1_load``,
        ``entry_load``, ``pointer_load`` or ``response_load`` stuck at 1)
@@ -409,8 +410,11 @@ no RTL of the change exists.
        every new enable stays low through the idle stretch, built so that
        the netlist runs still compile. Failing that, each survivor of this
        kind is listed in the pending list with its reason.
-     - sign-off mutants of ``kce_pipe`` and ``kce_home`` with each new
-       enable held high in turn (not yet run)
+     - sign-off mutants of the idle-gated RTL at 3e509bc: the pipeline
+       caught 26 of 30 and 16 of 20, and two survivors are of this kind
+       (``pointer_load`` of port 0 stuck at 1, and its reset term held
+       so that the enable is always high). No port-only cover can fail on
+       them, so none was added, and the bars are met with no room left
    * - Four-state check reads no changed bank
      - After the change, P1 data and input queue entries 1 to 3 keep the
        unknown value of power-up until their first load, and the change
@@ -424,4 +428,5 @@ no RTL of the change exists.
        ports open, which issues through P1 and fetches from the home, or
        the change names another cover for this state.
      - four-state reset check with one request to each pipeline after the
-       ports open (not yet run)
+       ports open: PASS on the idle-gated RTL (514 cycles, 4 responses and
+       4 host reads), and its bad case still rejected

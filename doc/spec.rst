@@ -815,6 +815,35 @@ of five terms and the setup of the P1 data gate. Each ``head_target``
 register gets one more load, at the start of the T1 to P1 path. The budget
 is not yet confirmed on the top's placed timing to ``u_pipe3``.
 
+Timing Margins
+--------------
+
+Hold is repaired at global route, where buffers can still be placed. The
+routed database takes Vt swaps alone, because the incremental routes of
+hold buffers on a routed partition did not converge (runs eco-route-1 and
+eco-route-2). Legalising the hold buffers moves registers and their clock
+wires and undoes part of the repair, so every level repairs hold a second
+time on the new routes. The margins are given in the following table.
+
+==========  ===========  ============================================  ==============
+Level       Hold margin  Further hold margin                           Setup margin
+==========  ===========  ============================================  ==============
+pipeline    10 ps        none                                          0 ps
+home        15 ps        20 ps on the fetch inputs, a delay cell for   0 ps
+                         each scan input that repair leaves
+top         5 ps         30 ps on the port inputs, 5% more early       15 ps, and hold
+                         derate on the home's arcs                     repair keeps 10
+==========  ===========  ============================================  ==============
+
+A partition's timing view holds one clock-to-output table a corner, which
+``write_timing_model`` takes from the partition's late path. With nominal
+delays the home's early path to a falling ``bcast_clear[1]`` is 516.8 ps at SS and
+2.88 fF, against 534.8 ps in the view (home-5), so the top reads hold at the
+home's outputs about 20 ps better than the home delivers. Flat timing found
+the top's broadcast registers up to 23.1 ps short (flat-top-5), while the
+top's own timing passed them, so the top's hold repair derates the home's
+arcs by a further 5%, about 25 ps at SS.
+
 Cells and Flops
 ---------------
 

@@ -132,3 +132,12 @@ so-top-5,kce_top,signoff,c424457,-27.1,,-12.4,,,,,preliminary sign-off of top-5 
 eco-route-2,kce_pipe,eco,56b76de,,,,,,,,hold buffers (33) routed incrementally without neighbours' wires: DRT-1231 at u_fetch.entry_context[5][42]_reg/SE in pass 0; retry with that cell's 5 nets at 4593 markers at 70% of pass 0; stopped after 18 min
 eco-route-2,kce_home,eco,56b76de,,,,,,,,8 hold and 10 slew buffers routed incrementally without neighbours' wires: 1163 markers after pass 0; DRT-1231 at fill_context[28]_reg/SE in pass 1; retry at 4290 markers at 70% of pass 0; stopped after 18 min
 top-groute-3,kce_top,groute,319a7a4,8.2,0.0,5.0,0,,4447.8,9.8,trial on top-5 tree and views: setup margin 15 ps, hold keeps 10 ps setup, second hold round after legalisation, home arcs 5% more early derate in port repair; was -27.6 ps setup and -10.6 ps hold at FF
+pipe-6a,kce_pipe,finish,8cce9fa,3.4,0.0,4.4,0,0,3960.9,70.4,first chain-6 pipeline (idle-gated RTL; cpl_retire hold floor 60 ps; two hold rounds at global route): preliminary sign-off so-pipe-6 met slack and slew but port-register skew 60.2 ps at SS (56 of 2108 over 47.6 ps); rebuilt with the tree balanced to the mean
+home-6a,kce_home,groute,bdd1a93,,,,,,,,first chain-6 home: a 100 um wire bound added 712 buffers and legalisation failed (DPL-0036)
+home-6b,kce_home,groute,8cce9fa,,,,,,,,150 um wire bound (158 buffers): the incremental global route after the port buffers was still resolving congestion after 25 minutes and was stopped
+home-6c,kce_home,groute,e0a6b76,-99.6,-3023.7,15.0,223,,1573.5,77.9,no wire bound, two hold rounds with fetch-input margin and scan-input delay cells: the second round put hold buffers on the version macro address; 223 overflowing edges; setup -99.6 ps
+home-6d,kce_home,groute,a8fba45,-80.4,-2083.4,-18.0,14,,1568.0,77.6,one hold round with fetch-input margin and scan-input delay cells: 14 overflowing edges; setup -80.4 ps at the version macro write data (op_bucket[0]_reg through a hold buffer); hold -18.0 ps table_base[39]
+home-6e,kce_home,groute,3e509bc,-150.6,-2890.1,-47.4,12,,1562.9,77.4,flow of home-5 on the idle-gated RTL: 12 overflowing edges; the balance to the mean put 79 buffers in front of gates; the frozen home RTL with the same flow passed (trial home-oldrtl: -21.7 ps setup, +6.7 ps hold, no overflow)
+pipe-6b,kce_pipe,finish,a8fba45,-4.8,-31.4,2.1,0,0,3919.4,69.6,pipeline with the tree balanced to the mean: preliminary sign-off so-pipe-6b met port-register skew, clock slew, slew and hold; setup -7.2 ps at SS on req_set into the tag macro address (86 endpoints)
+home-gb,kce_home,groute,3e509bc+trial,-142.9,-1541.0,-56.8,14,,1558.9,77.2,trial of the idle-gated home with at most one trim buffer in front of each gate (34 moves: 33 gate buffers and 1 removal): still 14 overflowing edges and -142.9 ps setup; the change was not kept
+congestion-top-5,kce_top,groute,3e509bc,,,,0,,,,global-route demand map of top-5's groute database from its route guides (flow/congestion_map.sh): worst 5 um bin 108% of its tracks (8 bins over; guides are widened around pins and blockages are not subtracted, and the route itself had no overflow); hot spots in the lane strip and the channel west of the home

@@ -8,30 +8,33 @@ macros, built as a top level (`kce_top`) with two hardened partitions:
 
 ![kce_top layout](runs/kce_top.png)
 
-**Status: not signed off.** No level gives SIGNOFF PASS. The figures below
-come from run signoff-5, the steps of `make signoff` at commit c424457 and 53bbe88:
-the partitions were rebuilt side by side at 7 threads and the top at 8 on
-their views, then each level was signed off with `--record` and the
-project's own checks ran (checks-5). The partitions were signed off while
-the top was being built, since neither reads the other. Every level is
-routed to GDS with routing and the layout deck met. What stays open is
-listed under [Open items](#open-items) and in `signoff/pending`. Release
-1.0 is described under [Release](#release).
+**Status: not signed off.** No level gives SIGNOFF PASS. The head's RTL
+carries the idle clock gating change (`doc/idle_gating.rst`), which the
+release 1.0 layout does not. Chain 6 rebuilt the pipeline on it (pipe-6,
+signed off in signoff-pipe-6, SIGNOFF OPEN on setup alone), but no build of
+the home on the new RTL passed global route (run chain-6), and the top was
+not rebuilt. The home and the top of record are therefore still those of
+release 1.0 (home-5 and top-5 on the frozen RTL, signoff-5), and the table
+of targets below gives the figures of that chain, from `make signoff` at
+commits c424457 and 53bbe88, with the pipeline's chain-6 figures beside
+them where they differ. Release 1.0 is described under [Release](#release).
 
 ## Sign-off state
 
-| Level | Verdict (signoff-5) | Open checks |
-|---|---|---|
-| `kce_pipe` | SIGNOFF OPEN | slack (hold -4.8 ps at FF on 4 `cpl_retire` inputs) |
-| `kce_home` | SIGNOFF OPEN | slack (hold -3.2 ps at FF, 1 endpoint), clocks (port-register skew 49.3 ps), electrical (13 slew pins) |
-| `kce_top` | SIGNOFF OPEN | slack (setup -27.1 ps, hold -12.4 ps), clocks (clock pin slew 64.2 ps on 6 pins), electrical (4 slew pins), levels (the partitions are open) |
+| Level | Verdict | Run and RTL | Open checks |
+|---|---|---|---|
+| `kce_pipe` | SIGNOFF OPEN | signoff-pipe-6 on pipe-6 (flow a8fba45), idle-gated RTL | slack (setup -7.2 ps at SS, 86 request inputs into the tag macros); hold, clocks, slew, IR, routing, deck, bench, mutants and coverage met |
+| `kce_home` | SIGNOFF OPEN | signoff-5 on home-5, frozen RTL | slack (hold -3.2 ps at FF, 1 endpoint), clocks (port-register skew 49.3 ps), electrical (13 slew pins); not rebuilt on the head's RTL |
+| `kce_top` | SIGNOFF OPEN | signoff-5 on top-5, frozen RTL | slack (setup -27.1 ps, hold -12.4 ps), clocks (clock pin slew 64.2 ps on 6 pins), electrical (4 slew pins), levels; not rebuilt |
 
 ## Targets against measured results
 
 Commits are short hashes of this repository. Timing figures rest on the
 kit's typical-only SRAM models and are estimates. Unless a row says
 otherwise, a figure comes from signoff-5 on the final databases of pipe-5,
-home-5 and top-5, or from checks-5 in the same chain.
+home-5 and top-5, or from checks-5 in the same chain, all on the frozen RTL
+of release 1.0. Where pipe-6 (signoff-pipe-6, idle-gated RTL) differs, its
+figure is given in the same cell.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -40,17 +43,17 @@ home-5 and top-5, or from checks-5 in the same chain.
 | Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, signoff-5 | met on RTL |
 | Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, signoff-5 | met on RTL |
 | Bench runs | every run passes | every run passes at every level | sign-off `bench`, signoff-5 | met on RTL |
-| Bench mutants, all / control | 85% / 70% | pipe 27 of 30 / 17 of 20, home 28 of 30 / 16 of 20, top 27 of 30 / 17 of 20 | sign-off `mutants`, signoff-5 | met |
+| Bench mutants, all / control | 85% / 70% | pipe 27 of 30 / 17 of 20 (pipe-6: 26 of 30 / 16 of 20, two survivors hold a new enable high), home 28 of 30 / 16 of 20, top 27 of 30 / 17 of 20 | sign-off `mutants`, signoff-5 | met |
 | Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.4, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, signoff-5 | met |
 | Four-state reset, control outputs known | no unknown | none unknown in 468 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-5 | met |
 | Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, signoff-5 | met |
-| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe +2.6 ps, home +4.2 ps, top -27.1 ps (11 endpoints, `u_pipe3/cpl_valid[0]` into the dispatch slot flags; was -38.3 ps) | sign-off `slack`, signoff-5 | partitions met, top open |
-| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe -1.8 / -3.2 / -4.8 ps (`cpl_retire` inputs); home met at SS and TT, -3.2 ps at FF (1 endpoint); top -12.4 / -9.9 / -8.5 ps on scan inputs of `g_pipe[3].u_dispatch` (was -23.8 / -18.0 / -13.3 ps on lane inputs) | sign-off `slack`, signoff-5 | open |
+| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe +2.6 ps (pipe-6: -7.2 ps, 86 endpoints, `req_set` into the tag macros' address), home +4.2 ps, top -27.1 ps (11 endpoints, `u_pipe3/cpl_valid[0]` into the dispatch slot flags; was -38.3 ps) | sign-off `slack`, signoff-5 | partitions met, top open |
+| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe -1.8 / -3.2 / -4.8 ps (`cpl_retire` inputs; pipe-6 met, +8.4 / +7.5 / +2.1 ps); home met at SS and TT, -3.2 ps at FF (1 endpoint); top -12.4 / -9.9 / -8.5 ps on scan inputs of `g_pipe[3].u_dispatch` (was -23.8 / -18.0 / -13.3 ps on lane inputs) | sign-off `slack`, signoff-5 | open |
 | Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, signoff-5 | setup met, hold open |
 | Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 373 clock gates open | `checks/scan_shift.sh kce_top`, checks-5 | met |
 | DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, signoff-5 | met |
-| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.34% / 0.42% (was 0.82% / 0.70%); home 0.33% / 0.35%; top 1.03% / 0.91% | sign-off `ir`, signoff-5 | met |
-| Port-register skew | 47.6 ps | pipe 46.9 ps; home 49.3 ps (24 of 1,340 over; was 71.4 ps with 211); top 36.3 ps | sign-off `clocks`, signoff-5 | home open |
+| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.34% / 0.42% (was 0.82% / 0.70%; pipe-6 0.44% worst rail); home 0.33% / 0.35%; top 1.03% / 0.91% | sign-off `ir`, signoff-5 | met |
+| Port-register skew | 47.6 ps | pipe 46.9 ps (pipe-6: 21.1 ps); home 49.3 ps (24 of 1,340 over; was 71.4 ps with 211); top 36.3 ps | sign-off `clocks`, signoff-5 | home open |
 | Clock pin slew | 60 ps at TT | pipe 24.7 ps; home 42.3 ps (was 121.9 ps); top 64.2 ps (6 pins; was 75.4 ps) | sign-off `clocks`, signoff-5 | pipe and home met, top open |
 | Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 13 pins over (385 ps, was 51); top 4 pins over (368 ps) | sign-off `electrical`, signoff-5 | pipe met, others open |
 | Structure, crossings, parasitics, constraints | no unlisted item | met at every level | signoff-5 | met |
@@ -91,32 +94,54 @@ Liberty power and takes sign-off's own activity window, so it reads
 check's pipeline figure with its SRAMs taken at the 1.5 mW of the IR
 analysis is shown in the last column. The idle share is open; its
 breakdown by cell group is in run idle-breakdown-1, and the RTL change
-that would close it is designed and reviewed but not yet written
-(`doc/idle_gating.rst`, and the review table in `doc/design_review.rst`).
+that should close it is now in the head's RTL (`doc/idle_gating.rst`, and
+the review table in `doc/design_review.rst`), but not yet measured.
 
 ## Open items
 
-- **Hold at the partitions:** the ECO's Vt swaps leave a few port-input
-  endpoints a few ps short (pipe -4.8 ps, home -3.2 ps at FF). Hold and
-  slew buffers mended them in the ECO trial, but their incremental route
-  did not converge (run eco-route-1), so buffer insertion is left out of
-  the flow. The home's 13 slew pins are the same case.
+- **Home on the idle-gated RTL:** five builds of the home on the head's RTL
+  failed global route with overflow and up to -150.6 ps of setup into the
+  version macro (run chain-6). The same flow on the frozen home RTL passes
+  (trial home-oldrtl), so the cause is the host data enable's effect on the
+  home's clock tree, whose balance to the mean then puts buffers in front
+  of gates instead of removing delay buffers. Until it is found, the head's
+  home RTL has no layout, and the top cannot be rebuilt.
+- **Pipeline setup (pipe-6):** -7.2 ps at SS on 86 request inputs into the
+  tag macros' address, after the tree was balanced to the mean to meet the
+  port-register bound (pipe-6a met setup at +3.4 ps and missed that bound
+  at 60.2 ps). Its hold at the `cpl_retire` inputs is met with the new
+  60 ps hold floor.
+- **Hold and slew buffers after routing:** their incremental route does
+  not converge (runs eco-route-1 and eco-route-2), so the ECO stage swaps
+  Vt alone, and hold is repaired at global route.
 - **Home port-register skew:** 49.3 ps against 47.6 ps on 24 fetch-queue
   entry keys, after the tree fix of run home-clock-1 (was 71.4 ps).
 - **Top timing:** setup -27.1 ps, the completion valid of each pipeline
   into all four dispatch units, with no LVT cell left after the ECO's swaps;
   hold -12.4 ps on scan inputs of one dispatch unit; clock pin slew 64.2 ps
   on 6 order queue registers after the far-register leaves (was 75.4 ps);
-  4 slew pins (run top-5).
+  4 slew pins (run top-5). The top's global route now repairs setup to a
+  15 ps margin, keeps 10 ps of it in hold repair and repairs hold again
+  after legalisation, and its leaves hold 12 registers at most; on the
+  tree and views of top-5 that took the stage from -27.6 ps of setup and
+  -10.6 ps of hold at FF to +8.2 ps and +5.0 ps (trial top-groute-3). The
+  top has not been routed with these changes.
 - **Flat timing:** one pipeline's completion head reaches the completion
   selects of the others across the whole column (-48.6 ps), and the home's
-  broadcast clear reaches the top 23.1 ps short of hold, because flat timing
-  sees the home's own clock tree and not its mean (run flat-top-5).
-- **Idle power:** 19.49% (11.13 of 57.11 mW) against 15%. The free-running clock tree and
-  the registers on it are 79% of the idle figure, and two register banks
-  whose gates never close another 17% (run idle-breakdown-1). The RTL
-  change after the freeze is designed and reviewed; it is not yet written,
-  so no bench, mutant or coverage run covers it.
+  broadcast clear reaches the top 23.1 ps short of hold (run flat-top-5).
+  A partition's timing view holds one clock-to-output table, taken from its
+  late path, so the top reads hold at the home's outputs about 20 ps better
+  than the home delivers; the top's hold repair now derates the home's arcs
+  by a further 5% (specification, section Timing Margins).
+- **Idle power:** 19.49% (11.13 of 57.11 mW) against 15% on the release
+  1.0 layout (checks-5). The RTL change that should close it is written: four
+  bank enables and the pipeline input `req_wake`, with four bench cases in
+  `test=latency`, each seen to fail on a hand-broken copy of the frozen
+  RTL. Every bench run, coverage and the mutant bars pass on it at every
+  level (fresh-clone `make ci` at 3e509bc). Its idle
+  figure needs the rebuilt home and top, so it has not been measured. Two
+  mutant survivors hold a new enable high, which no port-only test can
+  catch (`doc/design_review.rst`).
 - **Known limits misstatements:** the locked cell counts are twice the
   requirements' estimates, and the locked top limits carry no port driver,
   load or shift budgets, which `signoff/kce_top.toml` adds.
@@ -180,7 +205,7 @@ with the design and floorplan checks and their failing cases; and
 | `make signoff` | every level from a clean checkout to GDS (the two partitions side by side at 7 threads each, then the top at 8), then the sign-off command on the partitions side by side and on the top, and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views of every level, with a manifest, into `build/handoff` (after `make signoff`) |
 | `make checks-cases` | the bad inputs that each own check must reject |
-| `make pictures` | the labelled layout picture of each level and the top's static drop map, into `runs/` |
+| `make pictures` | the labelled layout picture of each level, the top's static drop map and its global-route demand map, into `runs/` |
 
 A stage runs again when the content of its inputs changes, not their dates.
 Build output goes to `build/`. The times of each step are given under [Release](#release).
