@@ -141,3 +141,5 @@ home-6e,kce_home,groute,3e509bc,-150.6,-2890.1,-47.4,12,,1562.9,77.4,flow of hom
 pipe-6b,kce_pipe,finish,a8fba45,-4.8,-31.4,2.1,0,0,3919.4,69.6,pipeline with the tree balanced to the mean: preliminary sign-off so-pipe-6b met port-register skew, clock slew, slew and hold; setup -7.2 ps at SS on req_set into the tag macro address (86 endpoints)
 home-gb,kce_home,groute,3e509bc+trial,-142.9,-1541.0,-56.8,14,,1558.9,77.2,trial of the idle-gated home with at most one trim buffer in front of each gate (34 moves: 33 gate buffers and 1 removal): still 14 overflowing edges and -142.9 ps setup; the change was not kept
 congestion-top-5,kce_top,groute,3e509bc,,,,0,,,,global-route demand map of top-5's groute database from its route guides (flow/congestion_map.sh): worst 5 um bin 108% of its tracks (8 bins over; guides are widened around pins and blockages are not subtracted, and the route itself had no overflow); hot spots in the lane strip and the channel west of the home
+so-home-head,kce_home,signoff,64a6768,,,,,,,,sign-off --only equiv rtl structure design on the head: equiv and rtl fail on 137 host data registers, since home-5's layout is of the frozen RTL; pending rows added
+so-top-head,kce_top,signoff,64a6768,,,,,,,,sign-off --only equiv rtl structure design levels on the head: equiv, rtl, design and structure pass on top-5; levels open (pipe-6 OPEN, home-5 OPEN and changed since)

@@ -17,7 +17,10 @@ not rebuilt. The home and the top of record are therefore still those of
 release 1.0 (home-5 and top-5 on the frozen RTL, signoff-5), and the table
 of targets below gives the figures of that chain, from `make signoff` at
 commits c424457 and 53bbe88, with the pipeline's chain-6 figures beside
-them where they differ. Release 1.0 is described under [Release](#release).
+them where they differ. At the head, `make signoff` rebuilds the pipeline
+but stops at the home's global route (overflow), so it does not reach the
+top; release 1.0 rebuilds from its tag. Release 1.0 is described under
+[Release](#release).
 
 ## Sign-off state
 
@@ -33,8 +36,11 @@ Commits are short hashes of this repository. Timing figures rest on the
 kit's typical-only SRAM models and are estimates. Unless a row says
 otherwise, a figure comes from signoff-5 on the final databases of pipe-5,
 home-5 and top-5, or from checks-5 in the same chain, all on the frozen RTL
-of release 1.0. Where pipe-6 (signoff-pipe-6, idle-gated RTL) differs, its
-figure is given in the same cell.
+of release 1.0. Where pipe-6 differs, its figure is given in the same
+cell: pipe-6 is the pipeline built at commit a8fba45 on the idle-gated RTL
+of 319a7a4 and signed off in run signoff-pipe-6 (recorded with commit
+64a6768); its mutant figures come from the fresh-clone `make ci` at
+3e509bc.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
