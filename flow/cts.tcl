@@ -78,8 +78,10 @@ if {[info exists clock_leaf_reach_um]} {
     set net [[[$block findInst $leaf_name] findITerm A] getNet]
     while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
       set cell [[$net getFirstOutput] getInst]
+      set buffer_level [string match BUF* [[$cell getMaster] getName]]
+      if {!$buffer_level && [llength $levels]} break
       lappend levels [list $cell $net]
-      if {![string match BUF* [[$cell getMaster] getName]]} break
+      if {!$buffer_level} break
       set net [[$cell findITerm A] getNet]
     }
     set pins [lsort -integer -index 2 [lsort -integer -index 1 $pins]]
@@ -109,6 +111,14 @@ if {[info exists clock_leaf_reach_um]} {
       # A 47 um run from the parent, routed on M2 and M3, clocked the leaf's
       # siblings 70 ps late at global route. Failing that, the nearest of
       # the three levels serves.
+      # A clock gate's output is no level unless the leaf hangs on it
+      # directly: the gates are ICGx1 and drive one tree buffer. On the
+      # idle-gated home RTL, eight fetch-queue entry groups of 24 registers
+      # (g_fetch[2].u_queue.entry_key) spread over 57 um, and repeaters hung
+      # on their gates' outputs clocked all 24 registers of each about
+      # 100 ps late at SS (565 to 602 ps against a mean of 485). The
+      # balance to the mean then put 79 buffers in front of the other gates
+      # to chase that mean, and global route failed (home-6a to home-6e).
       set best_level -1
       set nearest_level 0
       set nearest_run 1e12
