@@ -108,7 +108,15 @@ more than 25 um from its leaf gets a BUFx12 leaf of its own beside it. At
 the top the new leaf is driven from its old leaf's input net, which keeps
 the number of stages, since the top's clock wires run on M4 to M7. In the
 partitions it is fed from the nearest of the three levels above within
-25 um a stage, through one repeater for each level skipped. The home's
+25 um a stage, through one repeater for each level skipped, but never from
+a clock gate's output unless the leaf hangs on it directly: the gates are
+ICGx1 cells sized for one tree buffer. On the idle-gated home RTL eight
+fetch-queue entry groups of 24 registers spread over 57 um, and repeaters
+hung on their gates clocked each whole group about 100 ps late at SS (565
+to 602 ps against a mean of 485 ps); the balance to the mean then put 79
+buffers in front of other gates, and global route failed (chain-6). Fed
+from the tree buffer below the gate, the same placement took 23 balance
+moves and the tree's mean arrival fell to 463 ps (trial home-7). The home's
 gated groups are then balanced to their mean within 15 ps rather than
 padded to the slowest group, which took its port-register skew from
 71.4 ps to 49.3 ps in trial home-v2 (run home-clock-1).

@@ -143,3 +143,10 @@ home-gb,kce_home,groute,3e509bc+trial,-142.9,-1541.0,-56.8,14,,1558.9,77.2,trial
 congestion-top-5,kce_top,groute,3e509bc,,,,0,,,,global-route demand map of top-5's groute database from its route guides (flow/congestion_map.sh): worst 5 um bin 108% of its tracks (8 bins over; guides are widened around pins and blockages are not subtracted, and the route itself had no overflow); hot spots in the lane strip and the channel west of the home
 so-home-head,kce_home,signoff,64a6768,,,,,,,,sign-off --only equiv rtl structure design on the head: equiv and rtl fail on 137 host data registers, since home-5's layout is of the frozen RTL; pending rows added
 so-top-head,kce_top,signoff,64a6768,,,,,,,,sign-off --only equiv rtl structure design levels on the head: equiv, rtl, design and structure pass on top-5; levels open (pipe-6 OPEN, home-5 OPEN and changed since)
+home-7-trial,kce_home,cts,24d22e8+trial,,,,,,,,tree stage on the placed databases of home-6e (idle-gated RTL) and of trial eco-dev (frozen RTL) with the arrival of each gate group written out: far-register leaves fed through repeaters from ICGx1 gate outputs put eight g_fetch[2] entry-key groups 80 to 117 ps late and the balance then made 80 moves; with far leaves kept off gate outputs 23 moves and a mean arrival of 462.8 ps at SS
+pipe-7-prune-trial,kce_pipe,groute,2bebba7+trial,-30.7,-2202.8,9.4,0,,,,removal of hold buffers on paths short of 15 ps of setup whose hold slack less their delay stays above 10 ps, on pipe-6's global-route database: 21 candidates of 2590 hold buffers, one removed, worst setup unchanged; not kept
+home-7,kce_home,finish,2bebba7,4.6,0.0,-4.0,0,0,1537.6,76.1,idle-gated RTL with far leaves kept off clock-gate outputs: global route -17.9 ps setup and +2.5 ps hold with no overflow; routed with 0 markers; ECO 202 Vt swaps; hold -4.0 ps at FF on one scan connection
+pipe-7,kce_pipe,finish,2bebba7,-4.8,-31.4,2.1,0,0,3919.4,69.6,rebuilt from the tree stage since its script changed; final netlist identical to pipe-6's
+so-home-7,kce_home,signoff,2bebba7,,,,,,,,sign-off --only slack clocks electrical ir equiv rtl on home-7: equiv rtl clocks ir pass (port registers 44.4 ps from the mean at SS); setup +1.1 ps; hold -4.0 ps at FF (1 endpoint); 22 slew pins over 320 ps (worst 583 ps behind hold2884) and 1 capacitance pin; pending rows set
+signoff-pipe-7,kce_pipe,signoff,2bebba7,,,,,,,,make signoff-kce_pipe --record on pipe-7: SIGNOFF OPEN on slack alone (setup -7.2 ps at SS)
+signoff-home-7,kce_home,signoff,2bebba7,,,,,,,,make signoff-kce_home --record on home-7: SIGNOFF OPEN on slack (hold -4.0 ps at FF) and electrical (22 slew pins); 26 checks passed
