@@ -91,3 +91,66 @@ taken out when every path through it kept the hold margin without it. Of
 worst setup did not move (-30.7 ps). The change was not kept. The request
 path's hold buffer (``hold4070``) has 44.7 ps of hold slack at FF in the
 routed database, but not at global route, where it was placed.
+
+4 Top (top-7)
+=============
+
+The top was built by ``make build-levels`` on the views of pipe-7 and
+home-7, with the global route settings that trial top-groute-3 had tried
+on top-5's tree (setup repaired to a 15 ps margin, hold repaired twice,
+the home's arcs given 5% more early derate for hold) and leaves of at most
+12 registers.
+
+==============================  ===========================================
+Stage                           Figure
+==============================  ===========================================
+tree                            4,633 registers, mean 629.3 ps at SS,
+                                603.6 to 644.5 ps, none beyond 47.6 ps
+global route                    setup +4.0 ps, hold +17.1 ps (SS) and
+                                +5.0 ps (FF), overflow 0
+detailed route                  0 markers, 0 antenna violations (2,336 s)
+ECO (197 Vt swaps)              setup -51.3 to -14.4 ps at SS; hold -4.4 ps
+                                at TT and -3.5 ps at FF, unchanged
+cells                           31,362
+==============================  ===========================================
+
+Preliminary sign-off so-top-7 (slack, clocks, electrical, levels, IR):
+
+- clocks pass: port registers within 33.2 ps of the mean at SS, clock pin
+  slew 54.4 ps at TT (top-5: 64.2 ps on 6 pins).
+- IR 1.04% on VDD and 1.01% on VSS against 1.5%.
+- setup -14.4 ps at SS on 7 endpoints, ``u_pipe0/cpl_valid[2]`` into
+  ``g_pipe[1].u_dispatch.slot_count[7]_reg`` through 13 levels of SLVT
+  logic (top-5: -27.1 ps on 11).
+- hold +1.1 ps at SS, -4.4 ps at TT and -3.5 ps at FF on 3 scan
+  connections, ``g_port[0].u_egress.room_reg/QN`` into
+  ``g_port[0].u_ingress.head_entry[146]_reg/SI`` (top-5: -12.4 / -9.9 /
+  -8.5 ps on 5 to 11).
+- slew: 3 pins over 320 ps at SS, worst ``place7200/Y`` 373 ps.
+
+Flat timing (flat-top-7, every level's final netlist and parasitics):
+setup -63.9 ps at SS from ``g_pipe[3].u_dispatch.lane_request[0]_reg``
+into ``u_pipe3/p1_access[38]_reg``, hold -8.0 ps at FF from
+``g_pipe[0].u_dispatch.lane_key[80]_reg`` into
+``u_pipe1/u_input.entry_access[427]_reg``; shift mode met (hold +12.2 ps
+at SS and +5.1 ps at FF).
+
+5 Sign-off and Own Checks
+=========================
+
+=========  ==============  ============================================
+Level      Run             Verdict
+=========  ==============  ============================================
+pipeline   signoff-pipe-7  SIGNOFF OPEN: slack
+home       signoff-home-7  SIGNOFF OPEN: slack, electrical
+top        signoff-top-7   SIGNOFF OPEN: slack, electrical, levels
+=========  ==============  ============================================
+
+The own checks of checks-7 all pass. Idle standard-cell power is 11.21% of
+full load (5.92 of 52.82 mW, against 15%); on the frozen RTL it was
+19.49% (checks-5), and each pipeline's idle power fell from about 1.98 to
+0.78 mW. The summed static drop is 1.37% on VDD and 1.44% on VSS, from the
+sign-off figures of signoff-top-7, signoff-pipe-7 and signoff-home-7.
+``make handoff`` passed with 33 files (handoff-7). A fresh clone's
+``.ci/run`` with an empty HOME passed at b75846f in about 33 minutes
+(ci-7).

@@ -150,3 +150,11 @@ pipe-7,kce_pipe,finish,2bebba7,-4.8,-31.4,2.1,0,0,3919.4,69.6,rebuilt from the t
 so-home-7,kce_home,signoff,2bebba7,,,,,,,,sign-off --only slack clocks electrical ir equiv rtl on home-7: equiv rtl clocks ir pass (port registers 44.4 ps from the mean at SS); setup +1.1 ps; hold -4.0 ps at FF (1 endpoint); 22 slew pins over 320 ps (worst 583 ps behind hold2884) and 1 capacitance pin; pending rows set
 signoff-pipe-7,kce_pipe,signoff,2bebba7,,,,,,,,make signoff-kce_pipe --record on pipe-7: SIGNOFF OPEN on slack alone (setup -7.2 ps at SS)
 signoff-home-7,kce_home,signoff,2bebba7,,,,,,,,make signoff-kce_home --record on home-7: SIGNOFF OPEN on slack (hold -4.0 ps at FF) and electrical (22 slew pins); 26 checks passed
+top-7,kce_top,finish,b75846f,-14.4,,-4.4,0,0,4419.0,9.7,top on the views of pipe-7 and home-7: tree within 47.6 ps of the mean for all 4633 registers; global route +4.0 ps setup and +5.0 ps FF hold with no overflow; routed with 0 markers; ECO 197 Vt swaps took setup from -51.3 to -14.4 ps; hold -4.4 ps at TT on 3 scan connections
+flat-top-7,kce_top,flat,b75846f,-63.9,-11446.3,-8.0,,,,,flat timing on top-7 with pipe-7 and home-7 netlists and parasitics: func setup -63.9 ps at SS (dispatch lane_request into u_pipe3 p1_access), hold +1.1 ps SS and -8.0 ps FF (lane_key into u_pipe1 input entries); shift hold +12.2 ps SS and +5.1 ps FF
+so-top-7,kce_top,signoff,b75846f,,,,,,,,sign-off --only slack clocks electrical levels ir on top-7: clocks (port registers 33.2 ps from the mean, clock pin slew 54.4 ps at TT) and IR (1.04% / 1.01%) pass; setup -14.4 ps on 7 endpoints; hold -4.4 ps TT and -3.5 ps FF on 3; 3 slew pins; pending rows set
+signoff-top-7,kce_top,signoff,b75846f,,,,,,,,make signoff-kce_top --record on top-7: SIGNOFF OPEN on slack, electrical and levels; 26 checks passed
+checks-7,all,checks,b75846f,,,,,,,,make checks on chain 7: every own check passes: scan shift through all 124 chains, four-state reset, utilization, channels, SLVT share, idle power 11.21% of full load (5.92 of 52.82 mW; 19.49% in checks-5) and summed IR drop VDD 1.37% / VSS 1.44%
+ci-7,all,ci,b75846f,,,,,,,,fresh clone .ci/run with an empty HOME and CI=true: exit 0 in about 33 min
+pictures-7,all,pictures,b75846f,,,,,,,,make pictures on chain 7: layout pictures of the three levels; top static drop map worst 7.25 mV; top global-route demand map worst 5 um bin 125% of its tracks (13 bins over; guides widened around pins and blockages not subtracted; the route had no overflow)
+handoff-7,all,handoff,b75846f,,,,,,,,make handoff on chain 7: PASS 33 files; every file a sign-off run read matches that run

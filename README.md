@@ -8,68 +8,62 @@ macros, built as a top level (`kce_top`) with two hardened partitions:
 
 ![kce_top layout](runs/kce_top.png)
 
-**Status: not signed off.** No level gives SIGNOFF PASS. The head's RTL
-carries the idle clock gating change (`doc/idle_gating.rst`), which the
-release 1.0 layout does not. Chain 6 rebuilt the pipeline on it (pipe-6,
-signed off in signoff-pipe-6, SIGNOFF OPEN on setup alone), but no build of
-the home on the new RTL passed global route (run chain-6), and the top was
-not rebuilt. The home and the top of record are therefore still those of
-release 1.0 (home-5 and top-5 on the frozen RTL, signoff-5), and the table
-of targets below gives the figures of that chain, from `make signoff` at
-commits c424457 and 53bbe88, with the pipeline's chain-6 figures beside
-them where they differ. At the head, `make signoff` rebuilds the pipeline
-but stops at the home's global route (overflow), so it does not reach the
-top; release 1.0 rebuilds from its tag. Release 1.0 is described under
+**Status: not signed off.** No level gives SIGNOFF PASS. Chain 7 built
+every level on the head's RTL, which carries the idle clock gating change
+(`doc/idle_gating.rst`): pipe-7, home-7 and top-7, by `make` at commit
+2bebba7 for the partitions and b75846f for the top (the top's flow did not
+change between them), signed off in signoff-pipe-7, signoff-home-7 and
+signoff-top-7 and checked in checks-7 (run record chain-7). Every level is
+SIGNOFF OPEN on a few picoseconds of slack and a few slew pins; its open
+rows are listed below and in `signoff/pending`. Release 1.0 (tag `v1.0`,
+chain 5) is the previous layout, of the frozen RTL; see
 [Release](#release).
 
 ## Sign-off state
 
 | Level | Verdict | Run and RTL | Open checks |
 |---|---|---|---|
-| `kce_pipe` | SIGNOFF OPEN | signoff-pipe-6 on pipe-6 (flow a8fba45), idle-gated RTL | slack (setup -7.2 ps at SS, 86 request inputs into the tag macros); hold, clocks, slew, IR, routing, deck, bench, mutants and coverage met |
-| `kce_home` | SIGNOFF OPEN | signoff-5 on home-5, frozen RTL | slack (hold -3.2 ps at FF, 1 endpoint), clocks (port-register skew 49.3 ps), electrical (13 slew pins); not rebuilt on the head's RTL |
-| `kce_top` | SIGNOFF OPEN | signoff-5 on top-5, frozen RTL | slack (setup -27.1 ps, hold -12.4 ps), clocks (clock pin slew 64.2 ps on 6 pins), electrical (4 slew pins), levels; not rebuilt |
+| `kce_pipe` | SIGNOFF OPEN | signoff-pipe-7 on pipe-7 (flow 2bebba7), idle-gated RTL | slack (setup -7.2 ps at SS, 86 request inputs into the tag macros); hold, clocks, slew, IR, routing, deck, bench, mutants and coverage met |
+| `kce_home` | SIGNOFF OPEN | signoff-home-7 on home-7 (flow 2bebba7), idle-gated RTL | slack (hold -4.0 ps at FF, 1 scan connection), electrical (22 slew pins); setup, clocks, IR, equivalence met |
+| `kce_top` | SIGNOFF OPEN | signoff-top-7 on top-7 (flow b75846f), on the views of pipe-7 and home-7 | slack (setup -14.4 ps on 7 endpoints, hold -4.4 ps at TT on 3 scan connections), electrical (3 slew pins), levels; clocks and IR met |
 
 ## Targets against measured results
 
 Commits are short hashes of this repository. Timing figures rest on the
 kit's typical-only SRAM models and are estimates. Unless a row says
-otherwise, a figure comes from signoff-5 on the final databases of pipe-5,
-home-5 and top-5, or from checks-5 in the same chain, all on the frozen RTL
-of release 1.0. Where pipe-6 differs, its figure is given in the same
-cell: pipe-6 is the pipeline built at commit a8fba45 on the idle-gated RTL
-of 319a7a4 and signed off in run signoff-pipe-6 (recorded with commit
-64a6768); its mutant figures come from the fresh-clone `make ci` at
-3e509bc.
+otherwise, a figure comes from chain 7: signoff-pipe-7, signoff-home-7 and
+signoff-top-7 on the final databases of pipe-7, home-7 and top-7, the
+flat timing run flat-top-7 made by the top's build, or checks-7, all on the
+idle-gated RTL of 319a7a4.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, keys spread evenly | 4.08 G checks/s | 4.20 G checks/s | bench `test=workload` in signoff-5 (c424457 and 53bbe88), RTL d049b78 | met on RTL |
-| Throughput, random keys | reported only | 2.71 G checks/s | bench `test=random`, signoff-5 | reported |
-| Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, signoff-5 | met on RTL |
-| Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, signoff-5 | met on RTL |
-| Bench runs | every run passes | every run passes at every level | sign-off `bench`, signoff-5 | met on RTL |
-| Bench mutants, all / control | 85% / 70% | pipe 27 of 30 / 17 of 20 (pipe-6: 26 of 30 / 16 of 20, two survivors hold a new enable high), home 28 of 30 / 16 of 20, top 27 of 30 / 17 of 20 | sign-off `mutants`, signoff-5 | met |
-| Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.4, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, signoff-5 | met |
-| Four-state reset, control outputs known | no unknown | none unknown in 468 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-5 | met |
-| Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, signoff-5 | met |
-| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe +2.6 ps (pipe-6: -7.2 ps, 86 endpoints, `req_set` into the tag macros' address), home +4.2 ps, top -27.1 ps (11 endpoints, `u_pipe3/cpl_valid[0]` into the dispatch slot flags; was -38.3 ps) | sign-off `slack`, signoff-5 | partitions met, top open |
-| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe -1.8 / -3.2 / -4.8 ps (`cpl_retire` inputs; pipe-6 met, +8.4 / +7.5 / +2.1 ps); home met at SS and TT, -3.2 ps at FF (1 endpoint); top -12.4 / -9.9 / -8.5 ps on scan inputs of `g_pipe[3].u_dispatch` (was -23.8 / -18.0 / -13.3 ps on lane inputs) | sign-off `slack`, signoff-5 | open |
-| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, signoff-5 | setup met, hold open |
-| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 373 clock gates open | `checks/scan_shift.sh kce_top`, checks-5 | met |
-| DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, signoff-5 | met |
-| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.34% / 0.42% (was 0.82% / 0.70%; pipe-6 0.44% worst rail); home 0.33% / 0.35%; top 1.03% / 0.91% | sign-off `ir`, signoff-5 | met |
-| Port-register skew | 47.6 ps | pipe 46.9 ps (pipe-6: 21.1 ps); home 49.3 ps (24 of 1,340 over; was 71.4 ps with 211); top 36.3 ps | sign-off `clocks`, signoff-5 | home open |
-| Clock pin slew | 60 ps at TT | pipe 24.7 ps; home 42.3 ps (was 121.9 ps); top 64.2 ps (6 pins; was 75.4 ps) | sign-off `clocks`, signoff-5 | pipe and home met, top open |
-| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 13 pins over (385 ps, was 51); top 4 pins over (368 ps) | sign-off `electrical`, signoff-5 | pipe met, others open |
-| Structure, crossings, parasitics, constraints | no unlisted item | met at every level | signoff-5 | met |
-| Idle standard-cell power | 15% of full load | 19.49% (11.13 of 57.11 mW) | `make checks-power`, checks-5 | open |
-| Static IR drop summed over the levels | 2% | VDD 1.37% (top 7.18 mV + pipe 2.40 mV), VSS 1.33% (6.34 + 2.96 mV) | `make checks-power`, checks-5, from the sign-off reports of signoff-5 | met |
-| SLVT share | 28% of cells | pipe 5.82%, home 9.02%, top 8.60% | `make checks-layout`, checks-5 | met |
-| Start utilization | 52% (within 1 point) | pipe 52.58%, home 52.70% | `make checks-layout`, checks-5 | met |
-| Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-5 | met |
-| Die aspect | about 2:1 | 225.792 x 452.160 um | top floorplan of top-5 | met |
-| Flat timing across the levels | 0 ps | func: setup -48.6 ps at SS (`u_pipe3` completion head into `u_pipe0` completion selects; was -79.5), hold -23.1 ps (SS) and -10.5 ps (FF) on the home's `bcast_clear` into the top; shift: hold +25.0 ps (SS) and +6.2 ps (FF) | `make kce_top-flat-timing`, flat-top-5, on top-5, pipe-5 and home-5 | open |
+| Throughput, keys spread evenly | 4.08 G checks/s | 4.20 G checks/s | bench `test=workload`, signoff-pipe-7 | met on RTL |
+| Throughput, random keys | reported only | 2.71 G checks/s | bench `test=random`, signoff-pipe-7 | reported |
+| Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, signoff-pipe-7 | met on RTL |
+| Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, signoff-pipe-7 | met on RTL |
+| Bench runs | every run passes | every run passes at every level | sign-off `bench`, chain 7 | met on RTL |
+| Bench mutants, all / control | 85% / 70% | pipe 26 of 30 / 16 of 20 (two survivors hold a new enable high), home 28 of 30 / 16 of 20, top 27 of 30 / 17 of 20 | sign-off `mutants`, chain 7 | met |
+| Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.5, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, chain 7 | met |
+| Four-state reset, control outputs known | no unknown | none unknown in 514 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-7 | met |
+| Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, chain 7 | met |
+| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -7.2 ps (86 endpoints, `req_set` into the tag macros' address), home +1.1 ps, top -14.4 ps (7 endpoints, `u_pipe0/cpl_valid[2]` into `g_pipe[1].u_dispatch.slot_count[7]`; was -27.1 ps in top-5) | sign-off `slack`, chain 7 | home met, pipe and top open |
+| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +8.4 / +7.5 / +2.1 ps; home +17.9 / +7.1 / -4.0 ps (1 scan connection in the `fill_context` bank); top +1.1 / -4.4 / -3.5 ps (3 scan connections, `g_port[0].u_egress.room_reg` into `u_ingress.head_entry[146]_reg/SI`; was -12.4 / -9.9 / -8.5 ps) | sign-off `slack`, chain 7 | pipe met, home and top open |
+| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, chain 7 | setup met, hold open |
+| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 385 clock gates open | `checks/scan_shift.sh kce_top`, checks-7 | met |
+| DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, chain 7 | met |
+| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.33% / 0.44%; home 0.30% / 0.34%; top 1.04% / 1.01% | sign-off `ir`, chain 7 (top: so-top-7) | met |
+| Port-register skew | 47.6 ps | pipe 21.1 ps; home 44.4 ps (was 49.3 ps in home-5); top 33.2 ps | sign-off `clocks`, chain 7 (top: so-top-7) | met |
+| Clock pin slew | 60 ps at TT | pipe 34.2 ps; home 31.5 ps; top 54.4 ps (was 64.2 ps in top-5) | sign-off `clocks`, chain 7 (top: so-top-7) | met |
+| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 22 pins over (583 ps behind hold buffer `hold2884`, also 5.8 fF over its capacitance limit); top 3 pins over (373 ps) | sign-off `electrical`, chain 7 | pipe met, others open |
+| Structure, crossings, parasitics, constraints | no unlisted item | met at every level | chain 7 | met |
+| Idle standard-cell power | 15% of full load | 11.21% (5.92 of 52.82 mW; was 19.49% on the frozen RTL in checks-5) | `make checks-power`, checks-7 | met |
+| Static IR drop summed over the levels | 2% | VDD 1.37% (top 7.25 mV + pipe 2.34 mV), VSS 1.44% (7.04 + 3.06 mV) | `make checks-power`, checks-7, from the sign-off reports of chain 7 | met |
+| SLVT share | 28% of cells | pipe 6.76%, home 8.88%, top 8.96% | `make checks-layout`, checks-7 | met |
+| Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-7 | met |
+| Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-7 | met |
+| Die aspect | about 2:1 | 225.792 x 452.160 um | top floorplan of top-7 | met |
+| Flat timing across the levels | 0 ps | func: setup -63.9 ps at SS (`g_pipe[3].u_dispatch.lane_request[0]_reg` into `u_pipe3/p1_access[38]_reg`; was -48.6 ps in flat-top-5, on other paths), hold +1.1 ps (SS) and -8.0 ps (FF, `g_pipe[0].u_dispatch.lane_key[80]_reg` into `u_pipe1/u_input.entry_access[427]_reg`); shift: hold +12.2 ps (SS) and +5.1 ps (FF) | `make kce_top-flat-timing`, flat-top-7 | open |
 
 ## Power
 
@@ -78,109 +72,96 @@ netlists of all three levels (`make checks-power`): the gate-level bench
 runs the sustained workload (`test=workload`, seed 1, 0.952 ns clock) and
 its idle stretch, with the link up and no traffic. Power is computed at TT
 with placement-estimated parasitics, over the load window 622.1 to 1,716.0 ns and
-the idle window 1,724.5 to 2,771.7 ns. The figures of checks-5 are given below, in
-mW; SRAM macros are not counted.
+the idle window 1,724.5 to 2,771.7 ns. The figures of checks-7 (chain 7,
+idle-gated RTL) are given below, in mW; SRAM macros are not counted.
 
 | Instance | Full load | Idle | Annotated pins | With SRAMs at 1.5 mW |
 |---|---|---|---|---|
-| `u_pipe0` | 9.969 | 1.984 | 100% | 20.469 |
-| `u_pipe1` | 10.070 | 1.972 | 100% | 20.570 |
-| `u_pipe2` | 9.991 | 1.984 | 100% | 20.491 |
-| `u_pipe3` | 9.932 | 1.972 | 100% | 20.432 |
-| `u_home` | 1.055 | 1.055 | 100% | 11.554 |
-| `kce_top` own | 16.093 | 2.164 | 100% | 16.093 |
-| engine | 57.109 | 11.131 (19.49%) | 100% | |
+| `u_pipe0` | 8.982 | 0.783 | 100% | 19.482 |
+| `u_pipe1` | 9.049 | 0.783 | 100% | 19.550 |
+| `u_pipe2` | 9.005 | 0.783 | 100% | 19.505 |
+| `u_pipe3` | 8.968 | 0.783 | 100% | 19.468 |
+| `u_home` | 0.701 | 0.701 | 100% | 11.201 |
+| `kce_top` own | 16.116 | 2.086 | 100% | 16.116 |
+| engine | 52.822 | 5.919 (11.21%) | 100% | |
 
-The home's idle figure equals its load figure because no access of the
-workload misses in the load window, so the home only clocks and leaks.
+On the frozen RTL of release 1.0 the engine drew 11.131 of 57.109 mW at
+idle (19.49%, checks-5); the idle clock gating change (`doc/idle_gating.rst`)
+took each pipeline's idle power from about 1.98 to 0.78 mW. The home's idle
+figure equals its load figure because no access of the workload misses in
+the load window, so the home only clocks and leaks.
 
 Sign-off's `power_mw` is a different figure: it adds each SRAM macro's own
 Liberty power and takes sign-off's own activity window, so it reads
-41.5 mW for a pipeline and 16.6 mW for the home (signoff-5). The own
-check's pipeline figure with its SRAMs taken at the 1.5 mW of the IR
-analysis is shown in the last column. The idle share is open; its
-breakdown by cell group is in run idle-breakdown-1, and the RTL change
-that should close it is now in the head's RTL (`doc/idle_gating.rst`, and
-the review table in `doc/design_review.rst`), but not yet measured.
+40.4 mW for a pipeline and 16.2 mW for the home (signoff-pipe-7 and
+signoff-home-7). The own check's pipeline figure with its SRAMs taken at
+the 1.5 mW of the IR analysis is shown in the last column.
 
 ## Open items
 
-- **Home on the idle-gated RTL:** five builds of the home on the head's RTL
-  failed global route with overflow and up to -150.6 ps of setup into the
-  version macro (run chain-6). The same flow on the frozen home RTL passes
-  (trial home-oldrtl), so the cause is the host data enable's effect on the
-  home's clock tree, whose balance to the mean then puts buffers in front
-  of gates instead of removing delay buffers. Until it is found, the head's
-  home RTL has no layout, and the top cannot be rebuilt.
-- **Pipeline setup (pipe-6):** -7.2 ps at SS on 86 request inputs into the
-  tag macros' address, after the tree was balanced to the mean to meet the
-  port-register bound (pipe-6a met setup at +3.4 ps and missed that bound
-  at 60.2 ps). Its hold at the `cpl_retire` inputs is met with the new
-  60 ps hold floor.
-- **Hold and slew buffers after routing:** their incremental route does
-  not converge (runs eco-route-1 and eco-route-2), so the ECO stage swaps
-  Vt alone, and hold is repaired at global route.
-- **Home port-register skew:** 49.3 ps against 47.6 ps on 24 fetch-queue
-  entry keys, after the tree fix of run home-clock-1 (was 71.4 ps).
-- **Top timing:** setup -27.1 ps, the completion valid of each pipeline
-  into all four dispatch units, with no LVT cell left after the ECO's swaps;
-  hold -12.4 ps on scan inputs of one dispatch unit; clock pin slew 64.2 ps
-  on 6 order queue registers after the far-register leaves (was 75.4 ps);
-  4 slew pins (run top-5). The top's global route now repairs setup to a
-  15 ps margin, keeps 10 ps of it in hold repair and repairs hold again
-  after legalisation, and its leaves hold 12 registers at most; on the
-  tree and views of top-5 that took the stage from -27.6 ps of setup and
-  -10.6 ps of hold at FF to +8.2 ps and +5.0 ps (trial top-groute-3). The
-  top has not been routed with these changes.
-- **Flat timing:** one pipeline's completion head reaches the completion
-  selects of the others across the whole column (-48.6 ps), and the home's
-  broadcast clear reaches the top 23.1 ps short of hold (run flat-top-5).
-  A partition's timing view holds one clock-to-output table, taken from its
-  late path, so the top reads hold at the home's outputs about 20 ps better
-  than the home delivers; the top's hold repair now derates the home's arcs
-  by a further 5% (specification, section Timing Margins).
-- **Idle power:** 19.49% (11.13 of 57.11 mW) against 15% on the release
-  1.0 layout (checks-5). The RTL change that should close it is written: four
-  bank enables and the pipeline input `req_wake`, with four bench cases in
-  `test=latency`, each seen to fail on a hand-broken copy of the frozen
-  RTL. Every bench run, coverage and the mutant bars pass on it at every
-  level (fresh-clone `make ci` at 3e509bc). Its idle
-  figure needs the rebuilt home and top, so it has not been measured. Two
-  mutant survivors hold a new enable high, which no port-only test can
-  catch (`doc/design_review.rst`).
+- **Pipeline setup:** -7.2 ps at SS on 86 request inputs into the tag
+  macros' address, through a hold buffer (`hold4070`) that repair placed at
+  global route, and on `cpl_retire` into the completion heads, whose gate
+  clocks them early. Two builds tried it: pipe-6a without the balance to
+  the mean met setup (+3.4 ps) and missed the port-register bound
+  (60.2 ps); pipe-6 with it meets the bound and misses setup. A third
+  attempt, taking hold buffers out at global route where setup needs them
+  back, found one removable buffer of 2,590 and did not move the worst
+  path (run chain-7); it was not kept.
+- **Hold and slew after routing:** the home misses hold by 4.0 ps at FF on
+  one scan connection and the top by 4.4 ps at TT on three, all direct
+  register-to-register connections with no cell for the ECO's Vt swaps.
+  The home has 22 slew pins behind one hold buffer that drives two
+  registers far apart, the top 3. Buffers after routing are out of the
+  flow because their incremental route does not converge (runs
+  eco-route-1 and eco-route-2).
+- **Top setup:** -14.4 ps on 7 endpoints: each pipeline's completion valid
+  reaches the slot counters of all four dispatch units through 13 levels
+  of SLVT logic (was -27.1 ps in top-5).
+- **Flat timing:** -63.9 ps of setup at SS from a dispatch lane register
+  into a pipeline's P1 registers, the request path that the pipeline's
+  600 ps input budget gives to the top, and -8.0 ps of hold at FF from a
+  lane key into a pipeline's input entries (run flat-top-7). A
+  partition's timing view holds one clock-to-output table taken from its
+  late path (specification, section Timing Margins).
+- **Idle power:** met: 11.21% of full-load standard-cell power at idle on chain 7 (checks-7), against 15%, with the idle clock gating change; it was 19.49% on the frozen RTL (checks-5).
 - **Known limits misstatements:** the locked cell counts are twice the
   requirements' estimates, and the locked top limits carry no port driver,
   load or shift budgets, which `signoff/kce_top.toml` adds.
 
 ## Release
 
-Release 1.0 is this chain: the tag `v1.0` names the commit that records
-it, whose flow is that of signoff-5 (flow c424457, pending list and
-records after it). **The design is not signed off:** every level is
-SIGNOFF OPEN in signoff-5 with the rows of `signoff/pending`, and the
-release bars (`signoff run --release`) give SIGNOFF FAIL at `kce_pipe`
-(slack) and `kce_home` (slack, clocks, electrical). The top's release run
-was not made in this session, since its open rows would fail it in the
-same way; its signoff-5 verdict is SIGNOFF OPEN. The release goes on from
-these routed databases. `make handoff` wrote all 33 views of the three
-levels from them and found each file that a sign-off run read identical
-to it (handoff PASS).
+Release 1.1 is chain 7: the tag `v1.1` names the commit that records it,
+on the idle-gated RTL. Its layouts were built by `make` at commit 2bebba7
+(partitions) and b75846f (top, whose flow is the same), and its figures
+are those of the tables above. **The design is not signed off:** every
+level is SIGNOFF OPEN with the rows of `signoff/pending`. The release bars
+(`signoff run --release`) were not run in this chain; with open rows they
+fail, as they did at release 1.0 for `kce_pipe` and `kce_home`. `make
+handoff` wrote the views of the three levels from the chain's final
+databases and compared each file that a sign-off run read with that run
+(run handoff-7).
+
+Release 1.0 (tag `v1.0`, chain 5: pipe-5, home-5, top-5, signoff-5 and
+checks-5) is the previous layout, on the frozen RTL without the idle
+clock gating change; its idle power was 19.49% of full load.
 
 | Step | Run | Time on this machine |
 |---|---|---|
-| partitions, netlist to views | pipe-5, home-5 | pipeline about 85 min, home about 110 min, side by side at 7 threads each (routes 3,577 s and 4,732 s) |
-| top, views to GDS and flat timing | top-5, flat-top-5 | about 68 min at 8 threads (route 2,115 s) |
-| sign-off, partitions side by side | signoff-5 | about 20 min each at 3 cores |
-| sign-off, top | signoff-5 | about 45 min at 8 cores (deck most of it) |
-| own checks | checks-5 | about 40 min |
+| partitions, netlist to views | pipe-7, home-7 | pipeline about 85 min, home about 115 min, side by side at 7 threads each (routes 4,017 s and 5,155 s) |
+| top, views to GDS and flat timing | top-7, flat-top-7 | about 90 min at 8 threads (global route 1,486 s, route 2,336 s) |
+| sign-off, partitions | signoff-pipe-7, signoff-home-7 | about 20 min each |
+| sign-off, top | signoff-top-7 | about 45 min (deck most of it) |
+| own checks | checks-7 | about 60 min, most of it building the gate-level bench |
 | hand-off | `make handoff` | about 5 min at 4 threads |
 
-The chain was built stage by stage with the same make targets in one
-build folder: each stage ran once on its committed inputs, except the
-partitions' ECO stage, which ran again after its buffer insertion was left
-out (run eco-route-1), and the top's global route, which ran again after
-its port-input hold margin was narrowed (run top-5). A clean checkout's
-`make signoff` repeats it, at the thread counts above.
+The chain was built with the same make targets in one build folder. The
+pipeline's tree stage and the stages after it ran again at commit 2bebba7
+because the stage's script changed, and gave pipe-6's netlist bit for bit.
+The home's global route ran twice with the same inputs, since the first
+run's stage script was edited while it ran and the stage failed at its
+last line. A clean checkout's `make signoff` repeats the chain at the
+thread counts above.
 
 ## Tools
 
