@@ -671,3 +671,16 @@ The following remains uncertain.
 * Every figure is at TT with placement parasitics and the checks-4 activity.
   The gate lead and setup and the ``req_wake`` budget of section 4 are
   estimates until the rebuilt levels are timed.
+
+Measured Idle Power
+===================
+
+On the rebuilt levels of chain 7 (pipe-7, home-7 and top-7) the idle power
+check of checks-7 reads 5.919 of 52.822 mW, 11.21% of full load, against
+the 7.458 mW and 13.7% expected above. Each pipeline's idle power is
+0.783 mW (1.165 mW expected) and the home's 0.701 mW (0.712 mW expected);
+the top's own 2.086 mW is as expected. The pipelines fell further than the
+estimate, which matches the uncounted clock buffers above the moved banks
+named in the list above; this was not broken down by cell group. The load
+fell from 57.109 mW (checks-5) to 52.822 mW. The same conditions hold: TT,
+placement parasitics and the bench's own workload activity.
