@@ -158,3 +158,5 @@ checks-7,all,checks,b75846f,,,,,,,,make checks on chain 7: every own check passe
 ci-7,all,ci,b75846f,,,,,,,,fresh clone .ci/run with an empty HOME and CI=true: exit 0 in about 33 min
 pictures-7,all,pictures,b75846f,,,,,,,,make pictures on chain 7: layout pictures of the three levels; top static drop map worst 7.25 mV; top global-route demand map worst 5 um bin 125% of its tracks (13 bins over; guides widened around pins and blockages not subtracted; the route had no overflow)
 handoff-7,all,handoff,b75846f,,,,,,,,make handoff on chain 7: PASS 33 files; every file a sign-off run read matches that run
+release-pipe-7,kce_pipe,signoff,61192f1,,,,,,,,signoff run --release on pipe-7: SIGNOFF FAIL on slack alone (28 checks passed); the release bars admit no open row
+release-home-7,kce_home,signoff,61192f1,,,,,,,,signoff run --release on home-7: SIGNOFF FAIL on slack and electrical (27 checks passed); the release bars admit no open row

@@ -135,9 +135,10 @@ Release 1.1 is chain 7: the tag `v1.1` names the commit that records it,
 on the idle-gated RTL. Its layouts were built by `make` at commit 2bebba7
 (partitions) and b75846f (top, whose flow is the same), and its figures
 are those of the tables above. **The design is not signed off:** every
-level is SIGNOFF OPEN with the rows of `signoff/pending`. The release bars
-(`signoff run --release`) were not run in this chain; with open rows they
-fail, as they did at release 1.0 for `kce_pipe` and `kce_home`. `make
+level is SIGNOFF OPEN with the rows of `signoff/pending`, and the release
+bars (`signoff run --release`, which admit no open row) give SIGNOFF FAIL
+at `kce_pipe` (slack) and `kce_home` (slack, electrical) (runs
+release-pipe-7 and release-home-7). The top's release run was not made. `make
 handoff` wrote the views of the three levels from the chain's final
 databases and compared each file that a sign-off run read with that run
 (run handoff-7).
