@@ -30,40 +30,42 @@ chain 5) is the previous layout, of the frozen RTL; see
 ## Targets against measured results
 
 Commits are short hashes of this repository. Timing figures rest on the
-kit's typical-only SRAM models and are estimates. Unless a row says
-otherwise, a figure comes from chain 7: signoff-pipe-7, signoff-home-7 and
-signoff-top-7 on the final databases of pipe-7, home-7 and top-7, the
-flat timing run flat-top-7 made by the top's build, or checks-7, all on the
-idle-gated RTL of 319a7a4.
+kit's typical-only SRAM models and are estimates. Every figure comes from
+chain 7, on the idle-gated RTL of 319a7a4, and the runs ran at these
+commits: pipe-7, home-7, signoff-pipe-7, so-home-7 and signoff-home-7 at
+2bebba7; top-7, flat-top-7 (made by the top's build), so-top-7,
+signoff-top-7 and checks-7 at b75846f. A row's run column names the runs;
+"sign-off, chain 7" means signoff-pipe-7, signoff-home-7 and
+signoff-top-7. The State column says what is open.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, keys spread evenly | 4.08 G checks/s | 4.20 G checks/s | bench `test=workload`, signoff-pipe-7 | met on RTL |
-| Throughput, random keys | reported only | 2.71 G checks/s | bench `test=random`, signoff-pipe-7 | reported |
-| Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, signoff-pipe-7 | met on RTL |
-| Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, signoff-pipe-7 | met on RTL |
-| Bench runs | every run passes | every run passes at every level | sign-off `bench`, chain 7 | met on RTL |
-| Bench mutants, all / control | 85% / 70% | pipe 26 of 30 / 16 of 20 (two survivors hold a new enable high), home 28 of 30 / 16 of 20, top 27 of 30 / 17 of 20 | sign-off `mutants`, chain 7 | met |
-| Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.5, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, chain 7 | met |
-| Four-state reset, control outputs known | no unknown | none unknown in 514 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-7 | met |
-| Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, chain 7 | met |
-| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -7.2 ps (86 endpoints, `req_set` into the tag macros' address), home +1.1 ps, top -14.4 ps (7 endpoints, `u_pipe0/cpl_valid[2]` into `g_pipe[1].u_dispatch.slot_count[7]`; was -27.1 ps in top-5) | sign-off `slack`, chain 7 | home met, pipe and top open |
-| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +8.4 / +7.5 / +2.1 ps; home +17.9 / +7.1 / -4.0 ps (1 scan connection in the `fill_context` bank); top +1.1 / -4.4 / -3.5 ps (3 scan connections, `g_port[0].u_egress.room_reg` into `u_ingress.head_entry[146]_reg/SI`; was -12.4 / -9.9 / -8.5 ps) | sign-off `slack`, chain 7 | pipe met, home and top open |
-| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, chain 7 | setup met, hold open |
-| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 385 clock gates open | `checks/scan_shift.sh kce_top`, checks-7 | met |
-| DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, chain 7 | met |
-| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.33% / 0.44%; home 0.30% / 0.34%; top 1.04% / 1.01% | sign-off `ir`, chain 7 (top: so-top-7) | met |
-| Port-register skew | 47.6 ps | pipe 21.1 ps; home 44.4 ps (was 49.3 ps in home-5); top 33.2 ps | sign-off `clocks`, chain 7 (top: so-top-7) | met |
-| Clock pin slew | 60 ps at TT | pipe 34.2 ps; home 31.5 ps; top 54.4 ps (was 64.2 ps in top-5) | sign-off `clocks`, chain 7 (top: so-top-7) | met |
-| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 22 pins over (583 ps behind hold buffer `hold2884`, also 5.8 fF over its capacitance limit); top 3 pins over (373 ps) | sign-off `electrical`, chain 7 | pipe met, others open |
-| Structure, crossings, parasitics, constraints | no unlisted item | met at every level | chain 7 | met |
-| Idle standard-cell power | 15% of full load | 11.21% (5.92 of 52.82 mW; was 19.49% on the frozen RTL in checks-5) | `make checks-power`, checks-7 | met |
-| Static IR drop summed over the levels | 2% | VDD 1.37% (top 7.25 mV + pipe 2.34 mV), VSS 1.44% (7.04 + 3.06 mV) | `make checks-power`, checks-7, from the sign-off reports of chain 7 | met |
-| SLVT share | 28% of cells | pipe 6.76%, home 8.88%, top 8.96% | `make checks-layout`, checks-7 | met |
-| Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-7 | met |
-| Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-7 | met |
-| Die aspect | about 2:1 | 225.792 x 452.160 um | top floorplan of top-7 | met |
-| Flat timing across the levels | 0 ps | func: setup -63.9 ps at SS (`g_pipe[3].u_dispatch.lane_request[0]_reg` into `u_pipe3/p1_access[38]_reg`; was -48.6 ps in flat-top-5, on other paths), hold +1.1 ps (SS) and -8.0 ps (FF, `g_pipe[0].u_dispatch.lane_key[80]_reg` into `u_pipe1/u_input.entry_access[427]_reg`); shift: hold +12.2 ps (SS) and +5.1 ps (FF) | `make kce_top-flat-timing`, flat-top-7 | open |
+| Throughput, keys spread evenly | 4.08 G checks/s | 4.20 G checks/s | bench `test=workload`, signoff-pipe-7 (2bebba7) | met on RTL |
+| Throughput, random keys | reported only | 2.71 G checks/s | bench `test=random`, signoff-pipe-7 (2bebba7) | reported |
+| Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, signoff-pipe-7 (2bebba7) | met on RTL |
+| Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, signoff-pipe-7 (2bebba7) | met on RTL |
+| Bench runs | every run passes | every run passes at every level | sign-off `bench`, chain 7 (2bebba7, b75846f) | met on RTL |
+| Bench mutants, all / control | 85% / 70% | pipe 26 of 30 / 16 of 20 (two survivors hold a new enable high), home 28 of 30 / 16 of 20, top 27 of 30 / 17 of 20 | sign-off `mutants`, chain 7 (2bebba7, b75846f) | met |
+| Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.5, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, chain 7 (2bebba7, b75846f) | met |
+| Four-state reset, control outputs known | no unknown | none unknown in 514 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-7 (b75846f) | met |
+| Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, chain 7 (2bebba7, b75846f) | met |
+| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -7.2 ps (86 endpoints, `req_set` into the tag macros' address), home +1.1 ps, top -14.4 ps (7 endpoints, `u_pipe0/cpl_valid[2]` into `g_pipe[1].u_dispatch.slot_count[7]`; was -27.1 ps in top-5) | sign-off `slack`, chain 7 (2bebba7, b75846f) | home met, pipe and top open |
+| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +8.4 / +7.5 / +2.1 ps; home +17.9 / +7.1 / -4.0 ps (1 scan connection in the `fill_context` bank); top +1.1 / -4.4 / -3.5 ps (3 scan connections, `g_port[0].u_egress.room_reg` into `u_ingress.head_entry[146]_reg/SI`; was -12.4 / -9.9 / -8.5 ps) | sign-off `slack`, chain 7 (2bebba7, b75846f) | pipe met, home and top open |
+| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, chain 7 (2bebba7, b75846f) | setup met, hold open |
+| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 385 clock gates open | `checks/scan_shift.sh kce_top`, checks-7 (b75846f) | met |
+| DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, chain 7 (2bebba7, b75846f) | met |
+| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.33% / 0.44%; home 0.30% / 0.34%; top 1.04% / 1.01% | sign-off `ir`, chain 7 (2bebba7, b75846f; top: so-top-7) | met |
+| Port-register skew | 47.6 ps | pipe 21.1 ps; home 44.4 ps (was 49.3 ps in home-5); top 33.2 ps | sign-off `clocks`, chain 7 (2bebba7, b75846f; top: so-top-7) | met |
+| Clock pin slew | 60 ps at TT | pipe 34.2 ps; home 31.5 ps; top 54.4 ps (was 64.2 ps in top-5) | sign-off `clocks`, chain 7 (2bebba7, b75846f; top: so-top-7) | met |
+| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 22 pins over (583 ps behind hold buffer `hold2884`, also 5.8 fF over its capacitance limit); top 3 pins over (373 ps) | sign-off `electrical`, chain 7 (2bebba7, b75846f) | pipe met, others open |
+| Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, chain 7 (2bebba7, b75846f) | met |
+| Idle standard-cell power | 15% of full load | 11.21% (5.92 of 52.82 mW; was 19.49% on the frozen RTL in checks-5) | `make checks-power`, checks-7 (b75846f) | met |
+| Static IR drop summed over the levels | 2% | VDD 1.37% (top 7.25 mV + pipe 2.34 mV), VSS 1.44% (7.04 + 3.06 mV) | `make checks-power`, checks-7, from the sign-off reports of chain 7 (b75846f) | met |
+| SLVT share | 28% of cells | pipe 6.76%, home 8.88%, top 8.96% | `make checks-layout`, checks-7 (b75846f) | met |
+| Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-7 (b75846f) | met |
+| Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-7 (b75846f) | met |
+| Die aspect | about 2:1 | 225.792 x 452.160 um | top floorplan of top-7 (b75846f) | met |
+| Flat timing across the levels | 0 ps | func: setup -63.9 ps at SS (`g_pipe[3].u_dispatch.lane_request[0]_reg` into `u_pipe3/p1_access[38]_reg`; was -48.6 ps in flat-top-5, on other paths), hold +1.1 ps (SS) and -8.0 ps (FF, `g_pipe[0].u_dispatch.lane_key[80]_reg` into `u_pipe1/u_input.entry_access[427]_reg`); shift: hold +12.2 ps (SS) and +5.1 ps (FF) | `make kce_top-flat-timing`, flat-top-7 (b75846f) | open |
 
 ## Power
 
