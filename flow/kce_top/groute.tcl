@@ -77,6 +77,15 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/groute_congestion_repair.rpt
 check_placement -verbose
 
+# Slew on the new routes
+# The routed wires came out longer than these routes in the channels:
+# top-7's routed database had 3 pins over the 320 ps slew limit at SS
+# (worst place7200/Y, 373 ps) after the repair above at a 10% margin.
+# Slew is repaired again on the legalised cells' routes, to the 20% margin
+# that the partitions' global route stage uses for the same reason.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
+
 # Hold again
 # Legalisation and the new routes move the registers' clock wires: top-5
 # left the repair at +5.0 ps and this stage at -10.6 ps of hold at FF, on
@@ -88,6 +97,20 @@ set_timing_derate -early -cell_delay 0.90 [get_cells u_home]
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
 set_input_delay {*}$outside -min 0 $port_inputs
 set_timing_derate -early -cell_delay 0.95 [get_cells u_home]
+
+# Scan inputs
+# Hold at a scan input fed straight from a register on another leaf fell
+# further from this estimate to the routed wires than the margin above
+# covers: top-7 left this stage at +5.0 ps at FF, and its routed database
+# missed by 4.4 ps at TT and 3.5 ps at FF on three scan inputs of
+# g_port[0].u_ingress (room_reg/QN into head_entry[146]_reg/SI). A scan
+# input still under 15 ps here gets a delay cell in front of it alone,
+# which only the shift path crosses, and that path has the rest of the
+# period of setup slack.
+set scan_hold_cell HB4xp67_ASAP7_75t_L
+set scan_hold_margin_ps 15.0
+source [file join [file dirname [info script]] .. scan_hold.tcl]
+
 global_route -start_incremental
 detailed_placement -max_displacement {200 40}
 global_route -end_incremental -allow_congestion \
