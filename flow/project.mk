@@ -69,8 +69,10 @@ build-partitions:
 	@mkdir -p build
 	$(MAKE) --no-print-directory -j2 build-kce_pipe build-kce_home
 
+# The top builds alone once the partitions are done, so it takes all but
+# one of the machine's 15 cores.
 build-levels: build-partitions
-	$(OTHER_LEVEL) $(MAKE) TOP_THREADS=8 kce_top
+	$(OTHER_LEVEL) $(MAKE) TOP_THREADS=14 kce_top
 
 # The partitions are signed off first, side by side, since the top's
 # levels check reads their runs. A failed level does not stop the others,

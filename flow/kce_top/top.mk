@@ -7,7 +7,7 @@ TOP_FLOW      := flow/kce_top
 TOP_BUILD     := build/kce_top
 TOP_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 TOP_NLDM      := $(TOP_PLATFORM)/lib/NLDM
-TOP_THREADS   ?= 8
+TOP_THREADS   ?= 14
 
 # ==================================================================
 # Libraries
