@@ -160,3 +160,11 @@ pictures-7,all,pictures,b75846f,,,,,,,,make pictures on chain 7: layout pictures
 handoff-7,all,handoff,b75846f,,,,,,,,make handoff on chain 7: PASS 33 files; every file a sign-off run read matches that run
 release-pipe-7,kce_pipe,signoff,61192f1,,,,,,,,signoff run --release on pipe-7: SIGNOFF FAIL on slack alone (28 checks passed); the release bars admit no open row
 release-home-7,kce_home,signoff,61192f1,,,,,,,,signoff run --release on home-7: SIGNOFF FAIL on slack and electrical (27 checks passed); the release bars admit no open row
+pipe-8,kce_pipe,finish,c58fd31,-4.8,,2.1,0,0,3919.4,69.6,rebuilt by make on a new machine at 7 threads: global route -32.9 ps as in pipe-7; routed with 0 markers in 6804 s (pipe-7: 4017 s); ECO 212 Vt swaps
+home-8,kce_home,finish,c58fd31,9.1,0.0,-1.8,0,0,1540.3,76.3,rebuilt by make on a new machine at 7 threads: tree as in home-7 but global route -48.2 ps setup with 9867 cells (home-7 record: -17.9 ps and 9847); routed with 0 markers in about 9900 s; ECO 214 Vt swaps took setup from -68.5 to +9.1 ps; hold -1.8 ps at FF on one scan connection
+home-det-1,kce_home,groute,c58fd31,-48.2,,,0,,1540.3,76.3,global route stage run again on home-8's tree database at 7 threads on the same machine: the same log line for line apart from run times and the same report; the stage repeats on one machine
+home-rd-1,kce_home,groute,c58fd31+trial,,,,,,,,repair_design at the stage's 20% margin run once more on home-8's final global-route database (not saved): its 13 slew and 2 capacitance violations (hold2882/Y 35.7 fF on the estimate) all repaired with 18 buffers in 12 nets and 2 resizes; the misses arise after the stage's own slew repair
+so-home-8,kce_home,signoff,12be2fc,,,,,,,,sign-off --only slack clocks electrical ir equiv rtl on home-8: equiv rtl clocks ir pass (port registers 43.3 ps from the mean at SS; clock pin slew 28.9 ps); setup +9.1 ps; hold -1.8 ps at FF (1 scan connection); 11 slew pins over 320 ps (worst 673 ps behind hold2882) and 2 capacitance pins; pending rows set
+signoff-pipe-8,kce_pipe,signoff,12be2fc,,,,,,,,make signoff-kce_pipe --record on pipe-8: SIGNOFF OPEN on slack alone (setup -7.2 ps at SS); the 21 recorded figures equal signoff-pipe-7's
+signoff-home-8,kce_home,signoff,12be2fc,,,,,,,,make signoff-kce_home --record on home-8: SIGNOFF OPEN on slack (hold -1.8 ps at FF) and electrical (11 slew and 2 capacitance pins); 26 checks passed
+ci-8,all,ci,12be2fc,,,,,,,,fresh clone .ci/run with an empty HOME and CI=true at the lowest priority beside the top's build: exit 0 in about 59 min

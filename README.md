@@ -13,9 +13,16 @@ every level on the head's RTL, which carries the idle clock gating change
 (`doc/idle_gating.rst`): pipe-7, home-7 and top-7, by `make` at commit
 2bebba7 for the partitions and b75846f for the top (the top's flow did not
 change between them), signed off in signoff-pipe-7, signoff-home-7 and
-signoff-top-7 and checked in checks-7 (run record chain-7). Every level is
-SIGNOFF OPEN on a few picoseconds of slack and a few slew pins; its open
-rows are listed below and in `signoff/pending`. Release 1.0 (tag `v1.0`,
+signoff-top-7 and checked in checks-7 (run record chain-7). Chain 8
+rebuilt the partitions by `make` at commit c58fd31 on a new machine (run
+record chain-8): pipe-8 repeats pipe-7's sign-off figures, and home-8,
+whose global route came out differently from home-7's, meets setup and
+misses hold by 1.8 ps and slew on 11 pins. The partitions' rows below
+are chain 8's; the top's rows and the own checks are still chain 7's,
+built on the views of pipe-7 and home-7, since top-8 had not finished
+routing when this was written. Every level is SIGNOFF OPEN on a few
+picoseconds of slack and a few slew pins; its open rows are listed below
+and in `signoff/pending`. Release 1.0 (tag `v1.0`,
 chain 5) is the previous layout, of the frozen RTL; see
 [Release](#release).
 
@@ -23,20 +30,25 @@ chain 5) is the previous layout, of the frozen RTL; see
 
 | Level | Verdict | Run and RTL | Open checks |
 |---|---|---|---|
-| `kce_pipe` | SIGNOFF OPEN | signoff-pipe-7 on pipe-7 (flow 2bebba7), idle-gated RTL | slack (setup -7.2 ps at SS, 86 request inputs into the tag macros); hold, clocks, slew, IR, routing, deck, bench, mutants and coverage met |
-| `kce_home` | SIGNOFF OPEN | signoff-home-7 on home-7 (flow 2bebba7), idle-gated RTL | slack (hold -4.0 ps at FF, 1 scan connection), electrical (22 slew pins); setup, clocks, IR, equivalence met |
+| `kce_pipe` | SIGNOFF OPEN | signoff-pipe-8 on pipe-8 (built at c58fd31, signed off at 12be2fc), idle-gated RTL; the same figures as signoff-pipe-7 | slack (setup -7.2 ps at SS, 86 request inputs into the tag macros); hold, clocks, slew, IR, routing, deck, bench, mutants and coverage met |
+| `kce_home` | SIGNOFF OPEN | signoff-home-8 on home-8 (built at c58fd31, signed off at 12be2fc), idle-gated RTL | slack (hold -1.8 ps at FF, 1 scan connection), electrical (11 slew and 2 capacitance pins); setup, clocks, IR, equivalence met |
 | `kce_top` | SIGNOFF OPEN | signoff-top-7 on top-7 (flow b75846f), on the views of pipe-7 and home-7 | slack (setup -14.4 ps on 7 endpoints, hold -4.4 ps at TT on 3 scan connections), electrical (3 slew pins), levels; clocks and IR met |
 
 ## Targets against measured results
 
 Commits are short hashes of this repository. Timing figures rest on the
-kit's typical-only SRAM models and are estimates. Every figure comes from
-chain 7, on the idle-gated RTL of 319a7a4, and the runs ran at these
-commits: pipe-7, home-7, signoff-pipe-7, so-home-7 and signoff-home-7 at
-2bebba7; top-7, flat-top-7 (made by the top's build), so-top-7,
-signoff-top-7 and checks-7 at b75846f. A row's run column names the runs;
-"sign-off, chain 7" means signoff-pipe-7, signoff-home-7 and
-signoff-top-7. The State column says what is open.
+kit's typical-only SRAM models and are estimates. Every figure is of the
+idle-gated RTL of 319a7a4. The partitions' sign-off figures come from
+chain 8: pipe-8 and home-8 built at c58fd31, so-home-8, signoff-pipe-8 and
+signoff-home-8 run at 12be2fc. The top's figures and the own checks come
+from chain 7: top-7, flat-top-7 (made by the top's build), so-top-7,
+signoff-top-7 and checks-7 at b75846f, on the views and netlists of pipe-7
+and home-7 (built at 2bebba7). pipe-8's recorded sign-off figures equal
+pipe-7's; home-8 is a different layout from home-7, so the top's figures
+do not rest on it. A row's run column names the runs; "sign-off, chain 7"
+means signoff-pipe-7, signoff-home-7 and signoff-top-7, and "sign-off,
+partitions of chain 8" means signoff-pipe-8 and signoff-home-8. The State
+column says what is open.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -49,15 +61,15 @@ signoff-top-7. The State column says what is open.
 | Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.5, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, chain 7 (2bebba7, b75846f) | met |
 | Four-state reset, control outputs known | no unknown | none unknown in 514 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-7 (b75846f) | met |
 | Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, chain 7 (2bebba7, b75846f) | met |
-| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -7.2 ps (86 endpoints, `req_set` into the tag macros' address), home +1.1 ps, top -14.4 ps (7 endpoints, `u_pipe0/cpl_valid[2]` into `g_pipe[1].u_dispatch.slot_count[7]`; was -27.1 ps in top-5) | sign-off `slack`, chain 7 (2bebba7, b75846f) | home met, pipe and top open |
-| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +8.4 / +7.5 / +2.1 ps; home +17.9 / +7.1 / -4.0 ps (1 scan connection in the `fill_context` bank); top +1.1 / -4.4 / -3.5 ps (3 scan connections, `g_port[0].u_egress.room_reg` into `u_ingress.head_entry[146]_reg/SI`; was -12.4 / -9.9 / -8.5 ps) | sign-off `slack`, chain 7 (2bebba7, b75846f) | pipe met, home and top open |
+| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -7.2 ps (86 endpoints, `req_set` into the tag macros' address), home +9.1 ps (home-7: +1.1 ps), top -14.4 ps (7 endpoints, `u_pipe0/cpl_valid[2]` into `g_pipe[1].u_dispatch.slot_count[7]`; was -27.1 ps in top-5) | sign-off `slack`, partitions of chain 8 (12be2fc), top-7 (b75846f) | home met, pipe and top open |
+| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +8.4 / +7.5 / +2.1 ps; home +8.6 / +8.0 / -1.8 ps (1 scan connection in the second fetch queue; home-7: -4.0 ps at FF); top +1.1 / -4.4 / -3.5 ps (3 scan connections, `g_port[0].u_egress.room_reg` into `u_ingress.head_entry[146]_reg/SI`; was -12.4 / -9.9 / -8.5 ps) | sign-off `slack`, partitions of chain 8 (12be2fc), top-7 (b75846f) | pipe met, home and top open |
 | Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, chain 7 (2bebba7, b75846f) | setup met, hold open |
 | Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 385 clock gates open | `checks/scan_shift.sh kce_top`, checks-7 (b75846f) | met |
 | DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, chain 7 (2bebba7, b75846f) | met |
-| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.33% / 0.44%; home 0.30% / 0.34%; top 1.04% / 1.01% | sign-off `ir`, chain 7 (2bebba7, b75846f; top: so-top-7) | met |
-| Port-register skew | 47.6 ps | pipe 21.1 ps; home 44.4 ps (was 49.3 ps in home-5); top 33.2 ps | sign-off `clocks`, chain 7 (2bebba7, b75846f; top: so-top-7) | met |
-| Clock pin slew | 60 ps at TT | pipe 34.2 ps; home 31.5 ps; top 54.4 ps (was 64.2 ps in top-5) | sign-off `clocks`, chain 7 (2bebba7, b75846f; top: so-top-7) | met |
-| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 22 pins over (583 ps behind hold buffer `hold2884`, also 5.8 fF over its capacitance limit); top 3 pins over (373 ps) | sign-off `electrical`, chain 7 (2bebba7, b75846f) | pipe met, others open |
+| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.33% / 0.44%; home 0.35% / 0.41% (home-7: 0.30% / 0.34%); top 1.04% / 1.01% | sign-off `ir`, partitions of chain 8 (12be2fc), top: so-top-7 (b75846f) | met |
+| Port-register skew | 47.6 ps | pipe 21.1 ps; home 43.3 ps (home-7: 44.4 ps); top 33.2 ps | sign-off `clocks`, partitions of chain 8 (12be2fc), top: so-top-7 (b75846f) | met |
+| Clock pin slew | 60 ps at TT | pipe 34.2 ps; home 28.9 ps; top 54.4 ps (was 64.2 ps in top-5) | sign-off `clocks`, partitions of chain 8 (12be2fc), top: so-top-7 (b75846f) | met |
+| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF); top 3 pins over (373 ps) | sign-off `electrical`, partitions of chain 8 (12be2fc), top-7 (b75846f) | pipe met, others open |
 | Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, chain 7 (2bebba7, b75846f) | met |
 | Idle standard-cell power | 15% of full load | 11.21% (5.92 of 52.82 mW; was 19.49% on the frozen RTL in checks-5) | `make checks-power`, checks-7 (b75846f) | met |
 | Static IR drop summed over the levels | 2% | VDD 1.37% (top 7.25 mV + pipe 2.34 mV), VSS 1.44% (7.04 + 3.06 mV) | `make checks-power`, checks-7, from the sign-off reports of chain 7 (b75846f) | met |
@@ -110,13 +122,19 @@ the 1.5 mW of the IR analysis is shown in the last column.
   attempt, taking hold buffers out at global route where setup needs them
   back, found one removable buffer of 2,590 and did not move the worst
   path (run chain-7); it was not kept.
-- **Hold and slew after routing:** the home misses hold by 4.0 ps at FF on
-  one scan connection and the top by 4.4 ps at TT on three, all direct
-  register-to-register connections with no cell for the ECO's Vt swaps.
-  The home has 22 slew pins behind one hold buffer that drives two
-  registers far apart, the top 3. Buffers after routing are out of the
+- **Hold and slew after routing:** the home misses hold by 1.8 ps at FF on
+  one scan connection (home-8) and the top by 4.4 ps at TT on three
+  (top-7), all direct register-to-register connections with no cell for
+  the ECO's Vt swaps. The home has 11 slew pins behind hold buffers that
+  global route put beside the `fetch_key` ports, each driving entry-key
+  registers about 45 um away; global route's own estimate already saw them
+  at the end of its stage, and one more slew repair there mends them all
+  (trial home-rd-1), which is the next change to the stage (run record
+  chain-8). The top has 3 slew pins. Buffers after routing are out of the
   flow because their incremental route does not converge (runs
-  eco-route-1 and eco-route-2).
+  eco-route-1 and eco-route-2). The top's global route now repairs slew
+  again after legalisation and gives scan inputs under 15 ps of hold a
+  delay cell (commit cb16546), which top-7 did not have.
 - **Top setup:** -14.4 ps on 7 endpoints: each pipeline's completion valid
   reaches the slot counters of all four dispatch units through 13 levels
   of SLVT logic (was -27.1 ps in top-5).
@@ -152,6 +170,7 @@ clock gating change; its idle power was 19.49% of full load.
 | Step | Run | Time on this machine |
 |---|---|---|
 | partitions, netlist to views | pipe-7, home-7 | pipeline about 85 min, home about 115 min, side by side at 7 threads each (routes 4,017 s and 5,155 s) |
+| partitions, netlist to views, on chain 8's machine | pipe-8, home-8 | pipeline about 2 h 30 min, home about 3 h 25 min, side by side at 7 threads each (routes 6,804 s and about 9,900 s) |
 | top, views to GDS and flat timing | top-7, flat-top-7 | about 90 min at 8 threads (global route 1,486 s, route 2,336 s) |
 | sign-off, partitions | signoff-pipe-7, signoff-home-7 | about 20 min each |
 | sign-off, top | signoff-top-7 | about 45 min (deck most of it) |
@@ -163,8 +182,13 @@ pipeline's tree stage and the stages after it ran again at commit 2bebba7
 because the stage's script changed, and gave pipe-6's netlist bit for bit.
 The home's global route ran twice with the same inputs, since the first
 run's stage script was edited while it ran and the stage failed at its
-last line. A clean checkout's `make signoff` repeats the chain at the
-thread counts above.
+last line. A clean checkout's `make signoff` repeats the pipeline at the
+thread counts above (pipe-8 gave pipe-7's sign-off figures on another
+machine), but not the home: home-8, built from the same files as home-7,
+had the same tree and a different global route (run record chain-8), and a
+second run of that stage on one machine repeated it line for line. The
+cause was not found. The top is built at 14 threads from commit 12be2fc on
+(8 before), since it runs alone after the partitions.
 
 ## Tools
 
@@ -192,7 +216,7 @@ with the design and floorplan checks and their failing cases; and
 | `make kce_top-flat-timing` | flat timing of every level's final netlist and parasitics, both modes, SS and FF |
 | `make bench` | the testbench on the RTL |
 | `make model` | the two Murphi models of the version and replay protocol |
-| `make signoff` | every level from a clean checkout to GDS (the two partitions side by side at 7 threads each, then the top at 8), then the sign-off command on the partitions side by side and on the top, and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS (the two partitions side by side at 7 threads each, then the top at 14), then the sign-off command on the partitions side by side and on the top, and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views of every level, with a manifest, into `build/handoff` (after `make signoff`) |
 | `make checks-cases` | the bad inputs that each own check must reject |
 | `make pictures` | the labelled layout picture of each level, the top's static drop map and its global-route demand map, into `runs/` |
