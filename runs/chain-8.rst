@@ -129,8 +129,43 @@ pipe-8 and home-8. Its tree stage ended at -0.2 ps of setup and +3.3 ps
 of hold at SS. Global route gave 199 scan inputs a delay cell and ended
 with no overflow, setup -18.9 ps at SS (``g_port[0].u_ingress.order_valid[0]_reg``
 into ``u_registers.tx_requests[27]_reg`` through 19 cells; top-7: +4.0 ps) and
-hold +22.3 ps at SS and +7.6 ps at FF (top-7: +17.1 and +5.0 ps). The
-detailed route had not ended when this record was written.
+hold +22.3 ps at SS and +7.6 ps at FF (top-7: +17.1 and +5.0 ps).
+
+==============================  ===========================================
+Stage                           Figure
+==============================  ===========================================
+tree (633 s)                    setup -0.2 ps, hold +3.3 ps at SS
+global route (2,838 s)          setup -18.9 ps, hold +22.3 / +7.6 ps,
+                                overflow 0, 199 scan delay cells
+detailed route (2,030 s)        0 markers, 0 antenna violations
+ECO (74 Vt swaps)               setup -29.9 to +4.5 ps at SS; hold -4.3 ps
+                                at SS, -4.9 ps at TT, -6.8 ps at FF
+cells                           31,468
+==============================  ===========================================
+
+The whole build, from the top's synthesis to flat timing, took about two
+hours at 14 threads.
+
+Preliminary sign-off so-top-8 (slack, clocks, electrical, levels, IR):
+
+- setup is met at every corner (top-7: -14.4 ps at SS on 7 endpoints);
+- hold -4.2 ps at SS, -4.5 ps at TT and -6.6 ps at FF on 2 to 4 scan
+  connections, worst ``scan_in[121]`` into ``reg_rdata[8]_reg/SI`` (a scan
+  input port straight into its chain's first register) and
+  ``g_pipe[1].u_dispatch.credit_taken_reg/QN`` into
+  ``g_pipe[1].u_dispatch.lane_request[0]_reg/SI``; top-7's three scan
+  connections of ``g_port[0].u_ingress`` no longer miss;
+- slew: 3 pins over 320 ps at SS, worst ``place7353/Y`` at 333 ps (top-7:
+  ``place7200/Y`` at 373 ps).
+
+Flat timing (flat-top-8, every level's final netlist and parasitics):
+setup -49.0 ps at SS from ``g_pipe[2].u_dispatch.lane_request[1]_reg``
+into ``u_pipe2``'s tag macro (``u_lookup.g_tag[2].u_tag.u_macro``), hold
+-1.4 ps at SS and -2.7 ps at FF, worst
+``g_pipe[0].u_dispatch.lane_length[56]_reg`` into
+``u_pipe2/u_input.entry_access[189]_reg``; shift mode met (hold +31.1 ps
+at SS and +2.8 ps at FF). flat-top-7 had -63.9 ps of setup and -8.0 ps of
+hold at FF.
 
 5 Continuous Integration
 ========================

@@ -168,3 +168,5 @@ so-home-8,kce_home,signoff,12be2fc,,,,,,,,sign-off --only slack clocks electrica
 signoff-pipe-8,kce_pipe,signoff,12be2fc,,,,,,,,make signoff-kce_pipe --record on pipe-8: SIGNOFF OPEN on slack alone (setup -7.2 ps at SS); the 21 recorded figures equal signoff-pipe-7's
 signoff-home-8,kce_home,signoff,12be2fc,,,,,,,,make signoff-kce_home --record on home-8: SIGNOFF OPEN on slack (hold -1.8 ps at FF) and electrical (11 slew and 2 capacitance pins); 26 checks passed
 ci-8,all,ci,12be2fc,,,,,,,,fresh clone .ci/run with an empty HOME and CI=true at the lowest priority beside the top's build: exit 0 in about 59 min
+top-8,kce_top,finish,12be2fc,4.5,0.0,-6.8,0,0,4438.1,9.8,top at 14 threads on the views of pipe-8 and home-8 with slew repaired again and scan delay cells at global route: global route -18.9 ps setup and +7.6 ps FF hold with no overflow and 199 scan delay cells; routed with 0 markers in 2030 s; ECO 74 Vt swaps took setup from -29.9 to +4.5 ps; hold -6.8 ps at FF
+flat-top-8,kce_top,flat,12be2fc,-49.0,,-2.7,,,,,flat timing on top-8 with pipe-8 and home-8 netlists and parasitics: func setup -49.0 ps at SS (dispatch lane_request into u_pipe2's tag macro), hold -1.4 ps SS and -2.7 ps FF (lane_length into u_pipe2 input entries); shift hold +31.1 ps SS and +2.8 ps FF

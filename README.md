@@ -19,8 +19,11 @@ record chain-8): pipe-8 repeats pipe-7's sign-off figures, and home-8,
 whose global route came out differently from home-7's, meets setup and
 misses hold by 1.8 ps and slew on 11 pins. The partitions' rows below
 are chain 8's; the top's rows and the own checks are still chain 7's,
-built on the views of pipe-7 and home-7, since top-8 had not finished
-routing when this was written. Every level is SIGNOFF OPEN on a few
+built on the views of pipe-7 and home-7. top-8, built on the views of
+pipe-8 and home-8, met setup at every corner in its preliminary sign-off
+(so-top-8) and misses hold by up to 6.6 ps on 4 scan connections (run
+record chain-8); its full sign-off and the own checks on chain 8 had not
+ended when this was written. Every level is SIGNOFF OPEN on a few
 picoseconds of slack and a few slew pins; its open rows are listed below
 and in `signoff/pending`. Release 1.0 (tag `v1.0`,
 chain 5) is the previous layout, of the frozen RTL; see
