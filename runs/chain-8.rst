@@ -167,7 +167,36 @@ into ``u_pipe2``'s tag macro (``u_lookup.g_tag[2].u_tag.u_macro``), hold
 at SS and +2.8 ps at FF). flat-top-7 had -63.9 ps of setup and -8.0 ps of
 hold at FF.
 
-5 Continuous Integration
+Full sign-off: the first run (signoff-top-8a), started beside the top's
+``--release`` run and the own checks, lost its routing check's OpenROAD
+and the release run's own process to the kernel's out-of-memory killer
+(48 GB). Both were stopped, and signoff-top-8 (``make signoff-kce_top
+SIGNOFF_ARGS=--record``) ran alone in about 55 minutes: SIGNOFF OPEN on
+slack (the hold misses above), electrical (the 3 slew pins) and levels
+(the partitions are OPEN), 26 checks passed. Its other figures: port
+registers within 26.4 ps of the mean at SS (top-7: 33.2 ps), clock pin
+slew 52.4 ps at TT, IR 0.90% on VDD and 0.90% on VSS (top-7: 1.04% and
+1.01%), die area 102,094 um2, mutants 27 of 30 and 17 of 20.
+
+The two global route changes and the new thread count came in one run, so
+what share of the setup gain (from -14.4 to +4.5 ps) each made is not
+known.
+
+5 Own Checks
+============
+
+``make checks`` (checks-8) ran beside the top's sign-off. Scan shift
+through all 124 chains of 226 to 242 flops with all 385 clock gates open,
+the four-state reset (no unknown control sample in 514 cycles), start
+utilization (52.79% and 52.55%), the channels (10.152 to 10.188 um) and
+the SLVT share (pipe 6.76%, home 8.79%, top 8.56%) pass. Idle power and
+the summed IR drop fail: the gate-level bench's build reached its 3,000 s
+time limit, its compiler sharing the machine with the sign-off, so neither
+figure was made. The summed IR drop alone (``checks/ir_sum.py``, run
+ir-sum-8) reads VDD 1.25% and VSS 1.33% from chain 8's sign-off reports,
+against 2%.
+
+6 Continuous Integration
 ========================
 
 A fresh clone's ``.ci/run`` at 12be2fc, with an empty HOME and

@@ -170,3 +170,8 @@ signoff-home-8,kce_home,signoff,12be2fc,,,,,,,,make signoff-kce_home --record on
 ci-8,all,ci,12be2fc,,,,,,,,fresh clone .ci/run with an empty HOME and CI=true at the lowest priority beside the top's build: exit 0 in about 59 min
 top-8,kce_top,finish,12be2fc,4.5,0.0,-6.8,0,0,4438.1,9.8,top at 14 threads on the views of pipe-8 and home-8 with slew repaired again and scan delay cells at global route: global route -18.9 ps setup and +7.6 ps FF hold with no overflow and 199 scan delay cells; routed with 0 markers in 2030 s; ECO 74 Vt swaps took setup from -29.9 to +4.5 ps; hold -6.8 ps at FF
 flat-top-8,kce_top,flat,12be2fc,-49.0,,-2.7,,,,,flat timing on top-8 with pipe-8 and home-8 netlists and parasitics: func setup -49.0 ps at SS (dispatch lane_request into u_pipe2's tag macro), hold -1.4 ps SS and -2.7 ps FF (lane_length into u_pipe2 input entries); shift hold +31.1 ps SS and +2.8 ps FF
+so-top-8,kce_top,signoff,7f963c6,,,,,,,,sign-off --only slack clocks electrical levels ir on top-8 (pending rows of top-7): setup met at every corner (+4.5 ps at SS); hold -4.2 / -4.5 / -6.6 ps on 2 to 4 scan connections; 3 slew pins (worst 333 ps); clocks pass (port registers 26.4 ps from the mean at SS; clock pin slew 52.4 ps at TT); IR 0.90% / 0.90%; levels fail as the partitions are OPEN
+signoff-top-8a,kce_top,signoff,7f963c6,,,,,,,,make signoff-kce_top --record on top-8 beside the top's --release run and the own checks: the routing check's openroad and the release run's own process were killed for memory (48 GB); both runs were stopped and the sign-off started again alone
+signoff-top-8,kce_top,signoff,0f91a67,,,,,,,,make signoff-kce_top --record on top-8 run alone: SIGNOFF OPEN on slack (hold -4.2 / -4.5 / -6.6 ps on 2 to 4 scan connections), electrical (3 slew pins, worst 333 ps) and levels; setup met (+4.5 ps at SS); 26 checks passed
+checks-8,all,checks,0f91a67,,,,,,,,make checks on chain 8 beside the top's sign-off: scan shift through all 124 chains, four-state reset, utilization, channels and SLVT share pass; idle power and summed IR drop fail: the gate-level bench build reached its 3000 s time limit
+ir-sum-8,all,checks,0f91a67,,,,,,,,checks/ir_sum.py build/signoff run alone on chain 8's sign-off reports: VDD 1.25% (top 6.29 mV + home 2.43 mV) and VSS 1.33% (top 6.27 mV + pipe 3.06 mV) against 2%
