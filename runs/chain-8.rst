@@ -202,3 +202,13 @@ against 2%.
 A fresh clone's ``.ci/run`` at 12be2fc, with an empty HOME and
 ``CI=true``, ended with exit 0 (ci-8), in about 59 minutes at the lowest
 scheduling priority beside the top's build.
+
+7 Hand-off and Pictures
+=======================
+
+``make handoff`` on chain 8's final databases passed with 33 files, each
+file that a sign-off run read matching that run (handoff-8). ``make
+pictures`` wrote the three layout pictures, the top's static drop map
+(worst 6.29 mV) and its global-route demand map (worst 5 um bin at 120%
+of its tracks, 11 bins over; the route itself had no overflow) into
+``runs/`` (pictures-8).

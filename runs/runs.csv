@@ -175,3 +175,5 @@ signoff-top-8a,kce_top,signoff,7f963c6,,,,,,,,make signoff-kce_top --record on t
 signoff-top-8,kce_top,signoff,0f91a67,,,,,,,,make signoff-kce_top --record on top-8 run alone: SIGNOFF OPEN on slack (hold -4.2 / -4.5 / -6.6 ps on 2 to 4 scan connections), electrical (3 slew pins, worst 333 ps) and levels; setup met (+4.5 ps at SS); 26 checks passed
 checks-8,all,checks,0f91a67,,,,,,,,make checks on chain 8 beside the top's sign-off: scan shift through all 124 chains, four-state reset, utilization, channels and SLVT share pass; idle power and summed IR drop fail: the gate-level bench build reached its 3000 s time limit
 ir-sum-8,all,checks,0f91a67,,,,,,,,checks/ir_sum.py build/signoff run alone on chain 8's sign-off reports: VDD 1.25% (top 6.29 mV + home 2.43 mV) and VSS 1.33% (top 6.27 mV + pipe 3.06 mV) against 2%
+handoff-8,all,handoff,0f91a67,,,,,,,,make handoff on chain 8 (working tree with the README and run-table changes of e211c5c not yet committed): PASS 33 files; every file a sign-off run read matches that run
+pictures-8,all,pictures,e211c5c,,,,,,,,make pictures on chain 8: layout pictures of the three levels; top static drop map worst 6.29 mV; top global-route demand map worst 5 um bin 120% of its tracks (11 bins over; guides widened around pins and blockages not subtracted; the route had no overflow)

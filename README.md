@@ -162,8 +162,10 @@ file that a sign-off run read with that run (run handoff-7).
 
 Chain 8 is not a release. The top's release run has not been made: the one
 started on top-8 was stopped when it and the top's sign-off ran out of
-the machine's memory together (signoff-top-8a), and `make handoff` was not
-run on chain 8.
+the machine's memory together (signoff-top-8a). `make handoff` wrote the
+views of the three levels from chain 8's final databases and found every
+file that a sign-off run read to match that run (run handoff-8, 33
+files).
 
 Release 1.0 (tag `v1.0`, chain 5: pipe-5, home-5, top-5, signoff-5 and
 checks-5) is the previous layout, on the frozen RTL without the idle
