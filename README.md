@@ -20,8 +20,8 @@ setup. The own checks' idle power and summed IR drop did not run in
 checks-8 (their gate-level bench build reached its time limit beside the
 top's sign-off); the idle power figure below is still checks-7's, and
 the summed IR drop was computed alone from chain 8's sign-off reports.
-The open rows are listed below and in `signoff/pending`. Release 1.0 (tag `v1.0`,
-chain 5) is the previous layout, of the frozen RTL; see
+The open rows are listed below and in `signoff/pending`. The last release
+is 1.1 (tag `v1.1`, chain 7); chain 8 is not a release. See
 [Release](#release).
 
 ## Sign-off state
