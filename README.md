@@ -66,7 +66,7 @@ open.
 | Clock pin slew | 60 ps at TT | pipe 34.2 ps; home 28.9 ps; top 52.4 ps (top-7: 54.4 ps) | sign-off `clocks`, chain 8 (12be2fc, 0f91a67) | met |
 | Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF); top 3 pins over (333 ps at `place7353/Y`; top-7: 373 ps) | sign-off `electrical`, chain 8 (12be2fc, 0f91a67) | pipe met, others open |
 | Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, chain 8 (12be2fc, 0f91a67) | met |
-| Idle standard-cell power | 15% of full load | 11.21% (5.92 of 52.82 mW; was 19.49% on the frozen RTL in checks-5), of chain 7's netlists | `make checks-power`, checks-7 (b75846f); in checks-8 the check failed, its gate-level bench build reaching the 3,000 s time limit beside the top's sign-off | met on chain 7, not run on chain 8 |
+| Idle standard-cell power | 15% of full load | 11.21% (5.92 of 52.82 mW; was 19.49% on the frozen RTL in checks-5), of chain 7's netlists | `make checks-power`, checks-7 (b75846f); in checks-8 the check failed, its gate-level bench build reaching the 3,000 s time limit beside the top's sign-off | met on chain 7; failed on chain 8, where it could not run |
 | Static IR drop summed over the levels | 2% | VDD 1.25% (top 6.29 mV + home 2.43 mV), VSS 1.33% (top 6.27 mV + pipe 3.06 mV) | `checks/ir_sum.py build/signoff` alone (run ir-sum-8, 0f91a67) on the sign-off reports of chain 8, since `make checks-power` stopped before it in checks-8 | met |
 | SLVT share | 28% of cells | pipe 6.76%, home 8.79%, top 8.56% | `make checks-layout`, checks-8 (0f91a67) | met |
 | Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-8 (0f91a67) | met |
