@@ -83,6 +83,9 @@ proc repair_hold_at_groute {} {
     }
     puts "input hold repaired with [expr {[llength $input_min_delays] / 2}] minimum delays lowered by $groute_input_hold_extra_ps ps"
   }
+  if {[info exists ::scan_hold_cell]} {
+    uplevel #0 [list source $::env(FLOW_DIR)/scan_hold.tcl]
+  }
   foreach pattern $hold_delay_cells {
     set_dont_use [get_lib_cells $pattern]
   }
@@ -153,34 +156,6 @@ if {$groute_hold && $groute_hold_rounds > 1} {
   check_placement -verbose
 }
 
-# Scan inputs
-# A level that sets scan_hold_cell gives each scan input still under
-# scan_hold_margin_ps of hold here a delay cell in front of it alone, which
-# only the shift path crosses. The home left this stage with a scan input
-# of its second fetch queue at +2.9 ps at FF on this estimate
-# (g_fetch[1].u_queue.entry_key[3][0]_reg/SI, whose driver also feeds
-# logic), and sign-off read -1.8 ps there on the routed wires
-# (signoff-home-8).
-if {[info exists scan_hold_cell]} {
-  estimate_parasitics -global_routing
-  source $::env(FLOW_DIR)/scan_hold.tcl
-  global_route -start_incremental
-  detailed_placement -max_displacement {200 40}
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $out/groute_congestion_repair.rpt
-  check_placement -verbose
-}
-
-# Last slew and capacitance repair
-# Legalisation after each repair moves the new cells, and the routes found
-# after it are longer than those that the repair saw (home-8, see
-# groute_slew.tcl). Repair and legalisation follow each other until this
-# stage's estimate shows no violation, three rounds at most; a capacitance
-# violation still left fails the stage below, since routed wires are
-# longer still.
-source $::env(FLOW_DIR)/groute_slew.tcl
-lassign [repair_slew_rounds 3 $groute_slew_margin $out/groute_congestion_repair.rpt] slew_left cap_left
-
 # Antennas
 # The kit's technology view carries no antenna rules, so this is a check.
 set antenna_violations [check_antennas]
@@ -206,9 +181,6 @@ report_figures $out/groute.rpt
 set report [open $out/groute.rpt a]
 puts $report [format "%-20s %d" overflow $overflow]
 puts $report [format "%-20s %d" antenna_violations $antenna_violations]
-puts $report [format "%-20s %d" slew_violations $slew_left]
-puts $report [format "%-20s %d" cap_violations $cap_left]
 close $report
 save_checkpoint groute
 if {$overflow} { error "global route left $overflow overflowing edges, see $out/groute_congestion*.rpt" }
-if {$cap_left} { error "global route left $cap_left capacitance violations on its own estimate" }

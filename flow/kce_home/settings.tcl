@@ -98,11 +98,4 @@ set groute_slew_margin 20
 # at the version macro's write data (runs home-6c and home-6d).
 set groute_hold_rounds 1
 
-# Scan inputs still under the hold margin at the end of global route get a
-# delay cell each (one at +2.9 ps there became -1.8 ps at FF at sign-off in
-# signoff-home-8); 31 of them were under 15 ps on home-8's global-route
-# database.
-set scan_hold_cell      HB4xp67_ASAP7_75t_L
-set scan_hold_margin_ps 15.0
-
 set buffer_logic_ports 1
