@@ -43,7 +43,8 @@ if {$hold_before >= $hold_margin_ps && $slew_before == 0 && $cap_before == 0} {
 }
 
 # Buffers are left out while eco_insert_buffers is 0, and the misses are
-# only reported. The incremental route of the partitions did not converge.
+# only reported; the partitions set it so, since their incremental route
+# did not converge.
 # With the neighbours' wires destroyed it stood at 8,434 and 10,404 markers
 # after 20 minutes (run eco-route-1). Without them, both routes stopped on
 # DRT-1231 at a scan enable pin, and the retry with that cell's nets stood
@@ -97,6 +98,12 @@ detailed_placement -max_displacement {200 40}
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+# A locked cell can be left overlapping a new one: on top-8 a slew buffer
+# (BUFx24) came out over the locked place7353 and the placement check
+# failed (DPL-0033, trial top-eco-1). The cells are legalised once more,
+# every one of them free but within 20 um and 4 rows; a cell moved here
+# counts as changed below, so its nets are routed again.
+detailed_placement -max_displacement {20 4}
 check_placement -verbose
 
 # Nets whose pins changed: every net of a new, resized or moved cell

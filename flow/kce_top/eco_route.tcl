@@ -50,7 +50,10 @@ set hold_delay_cells {}
 set eco_report     $build/eco_route.rpt
 set eco_drc        $build/eco_route_drc.rpt
 set eco_congestion $build/eco_route_congestion.rpt
-set eco_insert_buffers 0
+# The top inserts the buffers: its cells fill a tenth of its rows, and on
+# top-8 the repair put 26 hold buffers and 2 slew buffers in and the
+# router's first pass stood at 0 markers at 10% (trial top-eco-1).
+set eco_insert_buffers 1
 set eco_route_iterations 12
 source [file join [file dirname [info script]] .. eco_buffers.tcl]
 global_connect
