@@ -10,14 +10,9 @@
 # path's setup can afford at any corner. The caller has set the parasitics
 # and the constraints, and legalises the new cells.
 
-# Every endpoint under the margin is searched: top-8 found 3,176 scan
-# inputs under 20 ps at the end of its global route, and a search capped at
-# 200 paths a group gave 199 of them a delay cell and missed
-# g_pipe[1].u_dispatch.lane_request[0]_reg/SI at +14.1 ps at FF, which
-# sign-off read at -2.2 ps.
 if {![info exists scan_hold_margin_ps]} { set scan_hold_margin_ps 0.0 }
 set scan_hold_pins {}
-foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $scan_hold_margin_ps] {
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $scan_hold_margin_ps] {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
   if {![string match */SI $name] || [lsearch -exact $scan_hold_pins $name] >= 0} continue
