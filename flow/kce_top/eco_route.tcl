@@ -50,10 +50,14 @@ set hold_delay_cells {}
 set eco_report     $build/eco_route.rpt
 set eco_drc        $build/eco_route_drc.rpt
 set eco_congestion $build/eco_route_congestion.rpt
-# The top inserts the buffers: its cells fill a tenth of its rows, and on
-# top-8 the repair put 26 hold buffers and 2 slew buffers in and the
-# router's first pass stood at 0 markers at 10% (trial top-eco-1).
-set eco_insert_buffers 1
+# Buffers stay out here too. On top-8 the repair put in 26 hold and 2 slew
+# buffers (hold -6.8 to +7.0 ps on the flow's extraction, trial top-eco-1),
+# but the incremental route did not converge in the flow's run (top-9):
+# 3,210 and 799 markers after its first two passes, then DRT-1231 at
+# g_port[1].u_order.queue_tag[166]_reg/D, and the route started again from
+# that state stayed at 760 markers from its seventh pass to its last, most
+# of them spacing to the supply rails in the lane strip.
+set eco_insert_buffers 0
 set eco_route_iterations 12
 source [file join [file dirname [info script]] .. eco_buffers.tcl]
 global_connect
