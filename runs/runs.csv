@@ -177,3 +177,13 @@ checks-8,all,checks,0f91a67,,,,,,,,make checks on chain 8 beside the top's sign-
 ir-sum-8,all,checks,0f91a67,,,,,,,,checks/ir_sum.py build/signoff run alone on chain 8's sign-off reports: VDD 1.25% (top 6.29 mV + home 2.43 mV) and VSS 1.33% (top 6.27 mV + pipe 3.06 mV) against 2%
 handoff-8,all,handoff,0f91a67,,,,,,,,make handoff on chain 8 (working tree with the README and run-table changes of e211c5c not yet committed): PASS 33 files; every file a sign-off run read matches that run
 pictures-8,all,pictures,e211c5c,,,,,,,,make pictures on chain 8: layout pictures of the three levels; top static drop map worst 6.29 mV; top global-route demand map worst 5 um bin 120% of its tracks (11 bins over; guides widened around pins and blockages not subtracted; the route had no overflow)
+home-9a,kce_home,groute,8440819,,,,886,,,,partitions' global route with a last slew repair (up to 3 rounds of repair and legalisation; the stage fails on a capacitance violation left) and at the home 35 scan delay cells under 15 ps: the scan cells' incremental route congested; slew 72 / 28 / 15 and then 32 violations on the estimate; stage failed on 886 overflowing edges; reverted (c79be02); the pipeline's run was stopped in its first global route
+home-rd-2,kce_home,groute,8440819,,,,,,,,trial of the new last slew repair on a copy of home-8's global-route database (read again; not the stage's own estimate): with no round it reports 13 slew and 2 capacitance violations, so the stage check would fail there; 31 scan delay cells and two rounds left 0 and 0
+checks-power-8b,all,checks,8440819,,,,,,,,make checks-power on chain 8 beside the home's build and the top's release run: the gate-level bench build reached its 3000 s time limit again; idle power and summed IR drop FAIL
+release-top-8b,kce_top,signoff,8440819,,,,,,,,signoff run --release on top-8 beside the home's build and the own checks at lower priority: its clocks check reached the command's own 60-minute time-out (ERROR); stopped after 64 minutes, no verdict
+top-si-1,kce_top,analysis,ab51454,,,,,,,,minimum slack of all 4633 scan inputs on top-8's global-route estimate against its extraction: mean loss 0.3 to 1.0 ps on nets under 40 um and up to 59.8 ps over 80 um; 624 inputs under 15 ps at global route of which the scan-hold search (200 paths a group) gave 199 a delay cell
+top-eco-1,kce_top,eco,c79be02,,,,,,,,trial of hold and slew buffers in the top's ECO on a copy of top-8: 26 hold and 2 slew buffers (hold -6.8 to +7.0 ps on the flow's extraction); first attempt stopped on a new buffer over a locked cell (DPL-0033); second with a free legalisation routed 815 nets at 0 markers at 10% of the first pass and was stopped for the flow run
+partitions-9,partitions,finish,f79fec7,,,,,,,,partitions' stages run again after the revert: global route with chain 8's inputs (route stamps matched); eco, finish and views again since eco_buffers.tcl changed: final.odb byte for byte chain 8's; final.spef differs only in its date line; final.gds only in structure dates
+signoff-pipe-9,kce_pipe,signoff,ba2005c,,,,,,,,make signoff-kce_pipe --record on partitions-9 (content of pipe-8) beside the top's ECO stage: SIGNOFF OPEN on slack alone (setup -7.2 ps at SS); the 21 recorded figures equal signoff-pipe-8's (runs/signoff.csv unchanged)
+signoff-home-9,kce_home,signoff,ba2005c,,,,,,,,make signoff-kce_home --record on partitions-9 (content of home-8) beside the top's ECO stage: SIGNOFF OPEN on slack (hold -1.8 ps at FF) and electrical; the 21 recorded figures equal signoff-home-8's (runs/signoff.csv unchanged)
+top-9,kce_top,eco,f79fec7,,,,,760,,,make kce_top at ba2005c with the top's ECO buffers on (f79fec7): global route repeated top-8 (-18.9 ps setup; route stage up to date); ECO 74 swaps then 26 hold and 2 slew buffers; incremental route 3210 and 799 markers then DRT-1231 on g_port[1].u_order.queue_tag[166]_reg/D; started again it stayed at 760 markers (623 metal spacing; 623 west of x = 60 um) over its last 9 passes; eco 5553 s; finish stopped after writing the buffered final.odb; buffers switched off again (bdd7471)

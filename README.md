@@ -20,6 +20,13 @@ setup. The own checks' idle power and summed IR drop did not run in
 checks-8 (their gate-level bench build reached its time limit beside the
 top's sign-off); the idle power figure below is still checks-7's, and
 the summed IR drop was computed alone from chain 8's sign-off reports.
+Chain 9 changed no figure. A last slew repair and scan delay cells at the
+end of the partitions' global route made the home's global route overflow
+(home-9a), and were reverted. Hold and slew buffers in the top's ECO left
+760 router markers (top-9), and were switched off again. The partitions'
+stages ran again with chain 8's flow files and gave chain 8's databases
+byte for byte, and their sign-off runs (signoff-pipe-9, signoff-home-9)
+recorded chain 8's figures (run record chain-9).
 The open rows are listed below and in `signoff/pending`. The last release
 is 1.1 (tag `v1.1`, chain 7); chain 8 is not a release. See
 [Release](#release).
@@ -66,7 +73,7 @@ open.
 | Clock pin slew | 60 ps at TT | pipe 34.2 ps; home 28.9 ps; top 52.4 ps (top-7: 54.4 ps) | sign-off `clocks`, chain 8 (12be2fc, 0f91a67) | met |
 | Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF); top 3 pins over (333 ps at `place7353/Y`; top-7: 373 ps) | sign-off `electrical`, chain 8 (12be2fc, 0f91a67) | pipe met, others open |
 | Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, chain 8 (12be2fc, 0f91a67) | met |
-| Idle standard-cell power | 15% of full load | 11.21% (5.92 of 52.82 mW; was 19.49% on the frozen RTL in checks-5), of chain 7's netlists | `make checks-power`, checks-7 (b75846f); in checks-8 the check failed, its gate-level bench build reaching the 3,000 s time limit beside the top's sign-off | met on chain 7; failed on chain 8, where it could not run |
+| Idle standard-cell power | 15% of full load | 11.21% (5.92 of 52.82 mW; was 19.49% on the frozen RTL in checks-5), of chain 7's netlists | `make checks-power`, checks-7 (b75846f); in checks-8 the check failed, its gate-level bench build reaching the 3,000 s time limit beside the top's sign-off, and again in checks-power-8b beside the home's build | met on chain 7; failed on chain 8, where it could not run |
 | Static IR drop summed over the levels | 2% | VDD 1.25% (top 6.29 mV + home 2.43 mV), VSS 1.33% (top 6.27 mV + pipe 3.06 mV) | `checks/ir_sum.py build/signoff` alone (run ir-sum-8, 0f91a67) on the sign-off reports of chain 8, since `make checks-power` stopped before it in checks-8 | met |
 | SLVT share | 28% of cells | pipe 6.76%, home 8.79%, top 8.56% | `make checks-layout`, checks-8 (0f91a67) | met |
 | Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-8 (0f91a67) | met |
@@ -131,7 +138,18 @@ the 1.5 mW of the IR analysis is shown in the last column.
   again after legalisation and gives scan inputs under 15 ps of hold a
   delay cell (commit cb16546): top-7's three scan connections of
   `g_port[0].u_ingress` no longer miss, and its slew pins went from 373 to
-  333 ps at worst, but four other scan connections now miss.
+  333 ps at worst, but four other scan connections now miss. Chain 9
+  tried both remedies and kept neither (run record chain-9). At the
+  partitions, a last slew repair after the last legalisation, with delay
+  cells on the home's scan inputs, congested the home's incremental
+  global route (886 overflowing edges, home-9a). At the top, 26 hold and
+  2 slew buffers in the ECO took hold to +7.0 ps on the flow's extraction,
+  but their incremental route stalled at 760 markers after a DRT-1231
+  restart (top-9). The same run found that the top's scan-hold step
+  searched only 200 paths a group, so 199 of the 624 scan inputs under
+  15 ps got a delay cell (top-si-1). The estimate's error grows with the
+  net: up to 60 ps of hold was lost between global route and extraction
+  on scan nets over 80 um.
 - **Top setup:** met in top-8 (+4.5 ps at SS; top-7: -14.4 ps on 7
   endpoints, top-5: -27.1 ps), after global route repaired slew once more
   and the top was built at 14 threads; the two changes were not tried
@@ -142,7 +160,7 @@ the 1.5 mW of the IR analysis is shown in the last column.
   lane length into a pipeline's input entries (run flat-top-8). A
   partition's timing view holds one clock-to-output table taken from its
   late path (specification, section Timing Margins).
-- **Idle power:** met on chain 7: 11.21% of full-load standard-cell power at idle (checks-7), against 15%, with the idle clock gating change; it was 19.49% on the frozen RTL (checks-5). On chain 8 the check did not run: its gate-level bench build reached its 3,000 s time limit while the top's sign-off ran beside it (checks-8), so it counts as failed there.
+- **Idle power:** met on chain 7: 11.21% of full-load standard-cell power at idle (checks-7), against 15%, with the idle clock gating change; it was 19.49% on the frozen RTL (checks-5). On chain 8 the check did not run: its gate-level bench build reached its 3,000 s time limit while the top's sign-off ran beside it (checks-8), and again beside the home's build (checks-power-8b), so it counts as failed there.
 - **Known limits misstatements:** the locked cell counts are twice the
   requirements' estimates, and the locked top limits carry no port driver,
   load or shift budgets, which `signoff/kce_top.toml` adds.
@@ -162,7 +180,9 @@ file that a sign-off run read with that run (run handoff-7).
 
 Chain 8 is not a release. The top's release run has not been made: the one
 started on top-8 was stopped when it and the top's sign-off ran out of
-the machine's memory together (signoff-top-8a). `make handoff` wrote the
+the machine's memory together (signoff-top-8a). A second one, beside the
+home's build, lost its `clocks` check to the command's own 60-minute
+time-out and was stopped (release-top-8b). `make handoff` wrote the
 views of the three levels from chain 8's final databases and found every
 file that a sign-off run read to match that run (run handoff-8, 33
 files).
@@ -178,6 +198,7 @@ clock gating change; its idle power was 19.49% of full load.
 | top, views to GDS and flat timing | top-7, flat-top-7 | about 90 min at 8 threads (global route 1,486 s, route 2,336 s) |
 | top, views to GDS and flat timing, on chain 8's machine | top-8, flat-top-8 | about 2 h at 14 threads (global route 2,838 s, route 2,030 s) |
 | sign-off, partitions | signoff-pipe-7, signoff-home-7 | about 20 min each |
+| top ECO with hold and slew buffers, on chain 8's machine | top-9 | 5,553 s at 14 threads, ending at 760 router markers; not in the flow |
 | sign-off, top | signoff-top-7 | about 45 min (deck most of it) |
 | sign-off, top, on chain 8's machine | signoff-top-8 | about 55 min alone (deck most of it); beside a second top run and the own checks it ran out of the machine's 48 GB (signoff-top-8a) |
 | own checks | checks-7 | about 60 min, most of it building the gate-level bench |
