@@ -191,6 +191,10 @@ was left unchanged, since the recorded figures were the same.
 5 Runs That Could Not Finish
 ============================
 
+CI passed on a fresh clone at bdd7471 (ci-10, exit 0, about 51 minutes,
+at lower priority beside the trial below).
+
+
 - checks-power-8b: ``make checks-power`` on chain 8, beside the home's
   build and the top's release run. The gate-level bench build reached its
   3,000 s limit again, so idle power and the summed IR drop fail. The
@@ -200,6 +204,19 @@ was left unchanged, since the recorded figures were the same.
   60-minute time-out ended its ``clocks`` check (ERROR). The run was
   stopped after 64 minutes, so there is no verdict. The top's release run
   has still not been made.
+
+5.1 A Top Global Route Trial (top-groute-4)
+-------------------------------------------
+
+A trial of the top's global route on a copy of top-8's tree database,
+at 8 threads beside CI, had three changes: the scan input ports among
+the inputs whose minimum delay is lowered by 30 ps for hold repair, the
+uncapped scan-hold search, and the last slew rounds (report only). Hold
+repair put in 86, 17 and 47 buffers. The uncapped scan-hold step was
+still inserting delay cells when the trial was stopped for the end of
+the session: 611 RSZ-0069 warnings, one for each insertion on a
+single-load net. It reached no figure. At the top, each insertion takes
+seconds, so hundreds of them add a long step to the stage.
 
 6 Next
 ======

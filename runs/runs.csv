@@ -187,3 +187,5 @@ partitions-9,partitions,finish,f79fec7,,,,,,,,partitions' stages run again after
 signoff-pipe-9,kce_pipe,signoff,ba2005c,,,,,,,,make signoff-kce_pipe --record on partitions-9 (content of pipe-8) beside the top's ECO stage: SIGNOFF OPEN on slack alone (setup -7.2 ps at SS); the 21 recorded figures equal signoff-pipe-8's (runs/signoff.csv unchanged)
 signoff-home-9,kce_home,signoff,ba2005c,,,,,,,,make signoff-kce_home --record on partitions-9 (content of home-8) beside the top's ECO stage: SIGNOFF OPEN on slack (hold -1.8 ps at FF) and electrical; the 21 recorded figures equal signoff-home-8's (runs/signoff.csv unchanged)
 top-9,kce_top,eco,f79fec7,,,,,760,,,make kce_top at ba2005c with the top's ECO buffers on (f79fec7): global route repeated top-8 (-18.9 ps setup; route stage up to date); ECO 74 swaps then 26 hold and 2 slew buffers; incremental route 3210 and 799 markers then DRT-1231 on g_port[1].u_order.queue_tag[166]_reg/D; started again it stayed at 760 markers (623 metal spacing; 623 west of x = 60 um) over its last 9 passes; eco 5553 s; finish stopped after writing the buffered final.odb; buffers switched off again (bdd7471)
+ci-10,all,ci,bdd7471,,,,,,,,.ci/run on a fresh clone at bdd7471 with an empty HOME and CI=true at lower priority beside a top trial: exit 0 in about 51 minutes (apt installs included)
+top-groute-4,kce_top,groute,bdd7471,,,,,,,,trial on a copy of top-8's tree database at 8 threads: scan input ports among the inputs whose minimum delay is lowered 30 ps for hold repair, the uncapped scan-hold search and the last slew rounds; hold repair put in 86, 17 and 47 buffers; the uncapped scan-hold step was still inserting delay cells (611 RSZ-0069 warnings, one per insertion on a single-load net) when the trial was stopped for the end of the session, so no figure was reached
