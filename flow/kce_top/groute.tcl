@@ -64,7 +64,12 @@ repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
 # at SS (home-5), and flat timing read hold into the top's broadcast
 # registers up to 23.1 ps worse than the top's own timing (flat-top-5). The
 # home's arcs get a further 5% of early derate for the same repair.
-set port_inputs [concat $lane_inputs $host_inputs $command_inputs $register_inputs]
+# Scan input ports are among them: scan_in[121] into reg_rdata[8]_reg/SI
+# stood at +21.7 ps at FF here and -4.2 ps at SS at sign-off (top-8), its
+# 107 um net from the port's buffer 27 ps slower on extraction than on
+# this estimate (run top-si-1).
+set port_inputs [concat $lane_inputs $host_inputs $command_inputs $register_inputs \
+  [get_ports {scan_in[*]}]]
 set_input_delay {*}$outside -min -30 $port_inputs
 set_timing_derate -early -cell_delay 0.90 [get_cells u_home]
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
@@ -107,15 +112,27 @@ set_timing_derate -early -cell_delay 0.95 [get_cells u_home]
 # input still under 15 ps here gets a delay cell in front of it alone,
 # which only the shift path crosses, and that path has the rest of the
 # period of setup slack.
+# The margin grows with the net's length (see scan_hold.tcl).
 set scan_hold_cell HB4xp67_ASAP7_75t_L
 set scan_hold_margin_ps 15.0
-source [file join [file dirname [info script]] .. scan_hold.tcl]
-
+set scan_hold_ps_per_um 0.4
 global_route -start_incremental
+set scan_hold_in_incremental_route 1
+source [file join [file dirname [info script]] .. scan_hold.tcl]
 detailed_placement -max_displacement {200 40}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/groute_congestion_repair.rpt
 check_placement -verbose
+scan_hold_check_routes
+
+# Last slew and capacitance repair
+# The legalisation above moves the cells that the slew repair placed, and
+# top-8's routed database had 3 pins over 320 ps at SS (worst place7353/Y,
+# 333 ps) after it. Repair and legalisation follow each other until this
+# estimate shows no violation, and a capacitance violation left fails the
+# stage.
+source [file join [file dirname [info script]] .. groute_slew.tcl]
+lassign [repair_slew_rounds 3 20 $build/groute_congestion_repair.rpt {-max_wire_length 150}] slew_left cap_left
 global_connect
 
 # The kit's technology view carries no antenna rules, so this is a check
@@ -139,9 +156,13 @@ set path_report {-format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks {*}$path_report -path_delay max -group_path_count 5 > $build/groute_paths.rpt
 report_checks {*}$path_report -path_delay min -group_path_count 5 > $build/groute_paths_hold.rpt
 source [file join [file dirname [info script]] figures.tcl]
-write_figures $build/groute.rpt [list overflow $overflow antenna_violations $antenna_violations]
+write_figures $build/groute.rpt [list overflow $overflow antenna_violations $antenna_violations \
+  scan_hold_cells [llength $scan_hold_pins] slew_violations $slew_left cap_violations $cap_left]
 
 write_db $build/groute.odb
 if {$overflow} {
   error "global route left $overflow overflowing edges, see $build/groute_congestion*.rpt"
+}
+if {$cap_left} {
+  error "global route left $cap_left capacitance violations on its own estimate"
 }
