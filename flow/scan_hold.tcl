@@ -81,9 +81,15 @@ foreach inst [$scan_hold_block getInsts] {
 if {![dict size $scan_hold_margins]} { error "scan hold: no scan input found" }
 
 # Scan inputs under their margin
+# Pins are named as the database names them: the timer escapes the
+# brackets of flattened instance names (g_pipe\[1\].u_dispatch...), so
+# its names matched only the scan inputs of unbracketed instances, 13 in
+# the first run of top-10.
 set scan_hold_pins {}
 foreach path [find_timing_paths -path_delay min -group_path_count 100000000 -endpoint_path_count 1 -slack_max $scan_hold_margin_max] {
-  set name [get_full_name [get_property $path endpoint]]
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$iterm eq "NULL" || $iterm eq ""} continue
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {![dict exists $scan_hold_margins $name]} continue
   if {[get_property $path slack] >= [dict get $scan_hold_margins $name]} continue
   if {[lsearch -exact $scan_hold_pins $name] >= 0} continue
