@@ -81,10 +81,10 @@ foreach inst [$scan_hold_block getInsts] {
 if {![dict size $scan_hold_margins]} { error "scan hold: no scan input found" }
 
 # Scan inputs under their margin
-# Pins are named as the database names them: the timer escapes the
-# brackets of flattened instance names (g_pipe\[1\].u_dispatch...), so
-# its names matched only the scan inputs of unbracketed instances, 13 in
-# the first run of top-10.
+# Pins are named as the database names them: the database escapes the
+# brackets of flattened instance names (g_pipe\[1\].u_dispatch...) and
+# the timer does not, so the timer's names matched only the scan inputs
+# of unbracketed instances, 13 in the first run of top-10.
 set scan_hold_pins {}
 foreach path [find_timing_paths -path_delay min -group_path_count 100000000 -endpoint_path_count 1 -slack_max $scan_hold_margin_max] {
   set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
