@@ -57,13 +57,18 @@ read_dbs=${read_dbs% }
 # while its sources are unchanged.
 # Synthesis names most cells and nets with a leading underscore, which
 # Verilator leaves out of a trace unless told.
+# The build's limit is two hours: most of the build is one compiler run
+# on the bench's main initial block, a coroutine of about 480,000 lines
+# with every test task inlined, which no build job count shortens, and
+# beside another level's run the build passed its former 3,000 s limit
+# twice (checks-8, checks-power-8b).
 sources=("$cells" "$out/kce_pipe.v" "$out/kce_home.v" "$out/kce_top.v" rtl/models/fake*.sv rtl/kce_pkg.sv
   tb/kce_tb_pkg.sv tb/kce_host_table.sv tb/kce_ref_model.sv tb/kce_host_model.sv tb/kce_tb.sv checks/power_trace_tb.sv)
-stamp=$({ cat "${sources[@]}"; sed -n '/^  timeout 3000 verilator/,/^    "\${sources/p' "$0"; } | sha256sum | cut -c1-32)
+stamp=$({ cat "${sources[@]}"; sed -n '/^  timeout 7200 verilator/,/^    "\${sources/p' "$0"; } | sha256sum | cut -c1-32)
 if [ ! -x "$bench/obj/power_tb" ] || [ "$(cat "$bench/build.stamp" 2>/dev/null)" != "$stamp" ]; then
   rm -f "$bench/build.stamp"
   echo "power: building the gate-level bench, log in $bench/build.log"
-  timeout 3000 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  timeout 7200 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module power_trace_tb --trace-saif --trace-underscore --Mdir "$bench/obj" -o power_tb -j 4 --build-jobs 4 \
     "${sources[@]}" > "$bench/build.log" 2>&1 || fail_both "gate-level bench does not build, see $bench/build.log"
   echo "$stamp" > "$bench/build.stamp"
