@@ -189,3 +189,9 @@ signoff-home-9,kce_home,signoff,ba2005c,,,,,,,,make signoff-kce_home --record on
 top-9,kce_top,eco,f79fec7,,,,,760,,,make kce_top at ba2005c with the top's ECO buffers on (f79fec7): global route repeated top-8 (-18.9 ps setup; route stage up to date); ECO 74 swaps then 26 hold and 2 slew buffers; incremental route 3210 and 799 markers then DRT-1231 on g_port[1].u_order.queue_tag[166]_reg/D; started again it stayed at 760 markers (623 metal spacing; 623 west of x = 60 um) over its last 9 passes; eco 5553 s; finish stopped after writing the buffered final.odb; buffers switched off again (bdd7471)
 ci-10,all,ci,bdd7471,,,,,,,,.ci/run on a fresh clone at bdd7471 with an empty HOME and CI=true at lower priority beside a top trial: exit 0 in about 51 minutes (apt installs included)
 top-groute-4,kce_top,groute,bdd7471,,,,,,,,trial on a copy of top-8's tree database at 8 threads: scan input ports among the inputs whose minimum delay is lowered 30 ps for hold repair, the uncapped scan-hold search and the last slew rounds; hold repair put in 86, 17 and 47 buffers; the uncapped scan-hold step was still inserting delay cells (611 RSZ-0069 warnings, one per insertion on a single-load net) when the trial was stopped for the end of the session, so no figure was reached
+scan-hold-neg,kce_top,groute,9c3e0e9,,,,,,,,trial runs/trials/scan_hold_neg.tcl on a copy of top-9's global-route database: scan_hold.tcl sourced with no incremental route declared stopped; 10 delay cells made with none open failed the route check (10 new nets without a global route)
+top-10a,kce_top,groute,9c3e0e9,-18.9,,5.2,0,,,,make kce_top at 14 threads from the views: the new scan-hold step gave only 13 scan inputs a delay cell (the timer's unescaped endpoint names matched the database's escaped names only for unbracketed instances); stopped at the start of route; fixed in 258181f (1,666 inputs selected on its database with placement parasitics)
+home-gr-10,kce_home,groute,9c3e0e9,,,,450,,,,trial of the home's global route on home-8's tree database at 4 threads with the last slew rounds and no scan delay cells: 13 slew and 2 capacitance violations before the rounds; round 1 (18 buffers) congested the incremental route; 37, 6 and 25 slew violations after rounds 1 to 3; 450 overflowing edges; failed
+vbench-10,all,checks,9c3e0e9,,,,,,,,trial build of the idle power check's gate-level bench on chain 8's netlists at 8 build jobs with --output-split 20000 --output-split-cfuncs 20000 at low priority beside the top's build: 4567 s (24 min Verilator); the 40 MB main initial block (about 480000 lines) stays one file; build limit raised to 7200 s in f200d2b
+top-10,kce_top,finish,019f26b,3.5,0.0,3.1,0,0,4569.0,10.1,make kce_top at 14 threads from the views of pipe-8 and home-8: 1475 scan delay cells at global route (setup -19.0 ps; hold +8.3 ps at FF; no overflow; 0 slew on the estimate); route 0 markers in 8 passes (2344 s); ECO 105 Vt swaps; flow extraction hold +6.6/+2.0/+3.1 ps at SS/TT/FF; 3 slew pins (place7222/Y 343 ps)
+flat-top-10,kce_top,flat,019f26b,-48.3,-9178.5,-2.8,,,,,make kce_top-flat-timing on top-10 and chain 8's partitions: func setup -48.3 ps at SS (lane_request[1] into u_pipe2's tag macro); hold -2.8 ps at FF (lane_key[81] into u_pipe1 entry_access[279]) and +6.6 ps at SS; shift hold +2.4 ps at FF and +36.9 ps at SS

@@ -1,0 +1,162 @@
+..
+   ------------------------------------------------------------------
+   chain-10.rst
+   The top rebuilt with a length-dependent scan-hold margin; a home
+   global-route trial; the idle power check's bench build
+   ------------------------------------------------------------------
+
+=====================================================================
+Run chain-10: Top Rebuilt With Scan Delay Cells by Net Length
+=====================================================================
+
+This session's machine kept chain 9's build. The partitions were not
+changed: their final databases are chain 8's (pipe-8, home-8, written
+again in partitions-9). Their views had been rewritten since the top's
+last build, so the whole top was rebuilt on them by ``make kce_top`` at
+14 threads (run top-10), with three changes to the top's global route.
+
+1 The Top's Global Route
+========================
+
+1.1 The Changes
+---------------
+
+Commit 9c3e0e9, from the findings of run top-si-1 (run record chain-9,
+section 2.1):
+
+- ``scan_hold.tcl`` searches every endpoint, with no cap of 200 paths a
+  group, and gives a scan input a delay cell when its hold slack is under
+  15 ps plus 0.4 ps for each micron of its net's half-perimeter. The rate
+  was fitted on top-8's comparison of this estimate with extraction,
+  where it covers every scan input that sign-off missed; top-8 is
+  therefore no test of it.
+- The cells are made in the database directly, inside one incremental
+  global route, since ``insert_buffer`` took about two seconds a cell at
+  the top (trial top-groute-4). A check fails the stage when a new net
+  has no global route.
+- The scan input ports join the inputs whose minimum delay is lowered by
+  30 ps for a second hold repair, since ``scan_in[121]`` into
+  ``reg_rdata[8]_reg/SI`` stood at +21.7 ps at FF on the estimate and
+  missed by 4.2 ps at SS at sign-off (top-8).
+- Up to three rounds of slew repair and legalization end the stage
+  (``groute_slew.tcl``, as tried at the home in home-9a), and a
+  capacitance violation left fails it.
+
+Both new stage checks were run on bad input first, on a copy of top-9's
+global-route database (trial scan-hold-neg, script
+``runs/trials/scan_hold_neg.tcl``): sourcing ``scan_hold.tcl`` with no
+incremental route open stopped with "the caller must open an incremental
+global route first", and cells made with none open failed the route
+check ("10 new nets have no global route").
+
+1.2 First Run (top-10a, stopped)
+--------------------------------
+
+The first global route gave only 13 scan inputs a delay cell. The
+margins were keyed by the database's names, which escape the brackets
+of flattened instance names (``g_pipe\[1\].u_dispatch...``), and the
+paths' endpoints by the timer's, which do not, so only scan inputs of
+instances without brackets matched. The stage passed (setup -18.9 ps at
+SS, hold +5.2 ps at FF), and its route was stopped at its start.
+Commit 258181f names each endpoint by its database pin; on the stopped
+run's database, with placement parasitics, the corrected search
+selected 1,666 scan inputs. The same look showed that the 30 ps margin
+now reaches the scan input ports: ``scan_in[121]`` had two hold
+buffers (``hold14261``, ``hold14262``) in front of its port buffer.
+
+2 A Home Global-Route Trial (home-gr-10, failed)
+================================================
+
+Run home-9a had put two changes into the partitions' global route at
+once, scan delay cells and last slew rounds, and the home's incremental
+route congested after the delay cells. This trial ran the home's global
+route alone with the last slew rounds and no delay cells, on a copy of
+home-8's tree database, in a copy of the flow of commit 9c3e0e9, at 4
+threads (2,960 s). Each round repairs slew and capacitance on the
+estimate, legalizes and routes incrementally.
+
+==========================  =====================================
+Step                        Estimate after it
+==========================  =====================================
+end of the stage's steps    13 slew, 2 capacitance violations
+                            (home-8's end of stage)
+round 1: 18 buffers         incremental route congested
+                            (GRT-0115); 37 slew, 3 capacitance
+round 2                     6 slew, 0 capacitance
+round 3                     25 slew, 0 capacitance
+end                         450 overflowing edges
+==========================  =====================================
+
+So even 18 buffers overflow the home's incremental route, and the rounds
+do not converge. This is the third attempt at the home's slew after
+routing that failed: the ECO's slew buffers, whose routes did not
+converge (eco-route-1, eco-route-2), home-9a, and this one. The home's
+slew row stays pending. A remedy has to change where hold repair puts
+its buffers at the ``fetch_key`` ports, or how strong they are, before
+the routes are made.
+
+3 The Idle Power Check's Bench Build (trial vbench-10)
+======================================================
+
+The gate-level bench of ``make checks-power`` had twice passed its
+3,000 s build limit beside other runs. A trial build on chain 8's
+netlists, at 8 build jobs and low priority beside the top's build, with
+Verilator's options to split output files and functions
+(``--output-split 20000 --output-split-cfuncs 20000``), took 4,567 s:
+24 minutes of Verilator, then about 50 minutes of compiling. One file
+stayed 40 MB: the bench's main initial block, a coroutine of about
+480,000 lines with every test task inlined, which the options do not
+split and one compiler run builds alone. The check's build limit is now
+two hours (commit f200d2b); its build options are unchanged.
+
+4 The Top by ``make`` (top-10)
+==============================
+
+``make kce_top TOP_THREADS=14`` ran the top from its views: views,
+floorplan, scan, placement and tree at commit 9c3e0e9 (the tree's
+figures: setup -0.2 ps at SS, hold +3.3 ps at FF), then global route
+and the stages after it at commit 019f26b. Stage times: views 127 and
+69 s, floorplan 271 s, scan 195 s, placement 199 s, tree 425 s, global
+route 1,643 s, route 2,344 s, ECO 348 s, finish 137 s, flat timing
+457 s.
+
+=============================  ==========================================
+Stage                          Result
+=============================  ==========================================
+global route                   hold repair as top-8 (86, 17 and 47
+                               buffers); 1,475 scan inputs given a delay
+                               cell, every new net globally routed; the
+                               last slew rounds found 0 slew and 0
+                               capacitance violations; no overflow;
+                               setup -19.0 ps at SS, hold +27.1 ps at SS
+                               and +8.3 ps at FF; 32,748 cells, 10.1% of
+                               the rows
+route                          9,195 markers after the first pass, 0
+                               after the eighth
+ECO, on the flow's extraction  before: setup -34.5 ps at SS, hold +6.6,
+                               +2.0 and +3.1 ps at SS, TT and FF; 105 Vt
+                               swaps; after: setup +3.5 ps at SS, hold
+                               unchanged; 3 slew misses; no buffers
+                               (``eco_insert_buffers`` 0)
+finish                         setup +3.5 ps at SS, hold +3.1 ps at FF;
+                               slew over 320 ps at ``place7222/Y``
+                               (343 ps), ``_25889_/Y`` (323 ps) and
+                               ``_25826_/Y`` (321 ps)
+flat timing, func              setup -48.3 ps at SS
+                               (``g_pipe[2].u_dispatch.lane_request[1]_reg``
+                               into ``u_pipe2``'s tag macro); hold -2.8 ps
+                               at FF (``g_pipe[0].u_dispatch.lane_key[81]_reg``
+                               into ``u_pipe1/u_input.entry_access[279]_reg``)
+                               and +6.6 ps at SS
+flat timing, shift             setup met; hold +2.4 ps at FF, +36.9 ps at
+                               SS
+=============================  ==========================================
+
+The three slew pins all drive partition inputs from the top's logic
+strip: ``place7222`` (BUFx2) drives ``bcast_key[21]`` of both
+``u_pipe0`` and ``u_pipe1``, and ``_25889_`` and ``_25826_`` (AO221x1,
+SLVT) drive ``req_bucket[3]`` and ``req_key[12]`` of ``u_pipe2``
+straight from the dispatch multiplexers. The global route's estimate had
+them within its 20% margin, so their routed wires to the partitions'
+pins came out more than a fifth slower than estimated; ``_25889_`` was
+one of top-8's three slew pins as well.
