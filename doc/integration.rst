@@ -38,16 +38,16 @@ scan shift   ``shift``  10 ns        1
 
 The block's constraints assume 30 ps of setup and 8 ps of hold uncertainty on
 ``clk``. The tree starts at the ``clk`` pin. Its insertion delay to the port
-registers, as sign-off measured it on the routed block, is given in the
-following table, so the chip can balance its own tree against it. The same
-delay is carried in the block's Liberty views.
+registers, as sign-off measured it on the routed block (run signoff-top-10,
+on top-10), is given in the following table, so the chip can balance its own
+tree against it. The same delay is carried in the block's Liberty views.
 
 =========  ============================  =================================
 Corner     Mean arrival, port registers  Worst port register from the mean
 =========  ============================  =================================
-SS         622.9 ps                      36.3 ps
-TT         463.7 ps                      32.5 ps
-FF         371.1 ps                      30.5 ps
+SS         627.5 ps                      29.0 ps
+TT         467.1 ps                      26.9 ps
+FF         373.7 ps                      25.8 ps
 =========  ============================  =================================
 
 The port-register skew bound is 47.6 ps. Every port register of the block
@@ -277,8 +277,9 @@ siblings by repository path (``constraints/...``).
 Open Items
 ==========
 
-No level is signed off. The open items of run signoff-5 and their effect on
-integration are given in the following table.
+No level is signed off. The open items of chain 10 (runs signoff-pipe-8,
+signoff-home-8, signoff-top-10, flat-top-10 and checks-10) and their effect
+on integration are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -287,38 +288,27 @@ integration are given in the following table.
    * - Item
      - Figure
      - Effect on integration
-   * - Top setup
-     - -27.1 ps at SS, the completion valid of each pipeline into all four
-       dispatch units (11 endpoints)
-     - Internal. The block would close at about 1.02 GHz at SS until it is
+   * - Pipeline setup
+     - -7.2 ps at SS on 86 request inputs into the tag macros' address
+     - Internal. The block would close at about 1.04 GHz at SS until it is
        mended. Port budgets are unchanged.
-   * - Top hold
-     - -12.4 ps at SS, -8.5 ps at FF on scan inputs of the dispatch
-       registers of ``g_pipe[3]``
+   * - Home hold
+     - -1.8 ps at FF on one scan connection inside a fetch queue
      - Internal, in both modes. A hold miss does not scale with the clock,
        so it must be mended before tape-out.
-   * - Partition hold
-     - pipeline -4.8 ps at FF on ``cpl_retire`` inputs, home -3.2 ps at FF
-       on one ``fetch_key`` input
-     - Internal.
+   * - Slew
+     - home 11 pins over 320 ps at SS and 2 capacitance pins, behind hold
+       buffers at the ``fetch_key`` inputs; top 3 pins over 320 ps, each
+       driving partition inputs (worst 343 ps)
+     - Internal. The top's ports are all buffered and within the limit.
    * - Flat timing
-     - setup -48.6 ps at SS across the pipeline column, hold -23.1 ps at SS
-       on the home's ``bcast_clear`` into the top (run flat-top-5)
+     - setup -48.3 ps at SS across the pipeline column, hold -2.8 ps at FF
+       from a dispatch lane key into a pipeline's input entries
+       (run flat-top-10)
      - Internal. The partition views meet the budgets that the top times
        against, but the flat paths do not.
-   * - Clock pin slew
-     - 64.2 ps at TT on 6 order queue registers of the top, against 60 ps
-     - Internal.
-   * - Home port-register skew
-     - 49.3 ps against 47.6 ps on 24 fetch queue registers
-     - Internal. The top's port registers, which the chip sees, are within
-       36.3 ps.
-   * - Slew
-     - 13 pins in the home and 4 at the top over 320 ps at SS
-     - Internal.
-   * - Idle power
-     - 19.49% of full load against 15%
-     - The chip's idle power budget for the block must allow for it. A
-       designed and reviewed RTL change would bring it to about 14%.
+
+The top itself meets setup and hold at every corner in both modes
+(signoff-top-10), and its clock, IR drop, routing and deck checks pass.
 
 Every timing figure rests on the typical-only SRAM models.

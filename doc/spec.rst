@@ -837,11 +837,21 @@ time on the new routes. The margins are given in the following table.
 Level       Hold margin  Further hold margin                           Setup margin
 ==========  ===========  ============================================  ==============
 pipeline    10 ps        none                                          0 ps
-home        15 ps        20 ps on the fetch inputs, a delay cell for   0 ps
-                         each scan input that repair leaves
-top         5 ps         30 ps on the port inputs, 5% more early       15 ps, and hold
-                         derate on the home's arcs                     repair keeps 10
+home        15 ps        20 ps on the fetch inputs                     0 ps
+top         5 ps         30 ps on the port inputs and the scan input   15 ps, and hold
+                         ports, 5% more early derate on the home's     repair keeps 10
+                         arcs, and a delay cell on each scan input
+                         under 15 ps plus 0.4 ps a micron of its net
 ==========  ===========  ============================================  ==============
+
+The scan inputs' rate of 0.4 ps a micron comes from comparing the top's
+global-route estimate of hold at its 4,633 scan inputs with extraction
+(run top-si-1, on top-8): the estimate's error grew with the net, up to
+59.8 ps on nets over 80 um. The rate was fitted on those databases, and
+top-10 is the first build that used it: it gave 1,475 scan inputs a delay
+cell and met hold at every corner (signoff-top-10). The home's delay cells
+on scan inputs were tried once and taken out, since their incremental
+route congested the home (run home-9a).
 
 A partition's timing view holds one clock-to-output table a corner, which
 ``write_timing_model`` takes from the partition's late path. With nominal
@@ -887,18 +897,19 @@ REPLAY_DEPTH  Cells   Flops
 Depth 4 cannot admit one request a cycle (section 5.2), and depth 12 would
 need 29 scan chains in each pipeline.
 
-The counts of the final databases (run checks-5, standard cells with taps
-and repair buffers, without fillers) are given in the following table.
-Scan, the clock trees, hold and slew repair and the port buffers added 23%
-to the pipeline, 29% to the home and 30% to the top's own count.
+The counts of the final databases of chain 10 (run checks-10, standard
+cells with taps and repair buffers, without fillers) are given in the
+following table. Scan, the clock trees, hold and slew repair, the port
+buffers and, at the top, 1,475 delay cells on scan inputs added 23% to
+the pipeline, 31% to the home and 37% to the top's own count.
 
 =====================  ========  ==========================
 Level                  Cells     Note
 =====================  ========  ==========================
-``kce_pipe``, each     24,218    pipe-5
-``kce_home``           9,732     home-5
-``kce_top`` own        31,259    top-5
-total                  137,863   four pipelines counted
+``kce_pipe``, each     24,198    pipe-8
+``kce_home``           9,867     home-8
+``kce_top`` own        32,817    top-10
+total                  139,476   four pipelines counted
 =====================  ========  ==========================
 
 RTL Freeze

@@ -160,3 +160,38 @@ straight from the dispatch multiplexers. The global route's estimate had
 them within its 20% margin, so their routed wires to the partitions'
 pins came out more than a fifth slower than estimated; ``_25889_`` was
 one of top-8's three slew pins as well.
+
+5 The Top's Sign-off (signoff-top-10)
+=====================================
+
+``make signoff-kce_top SIGNOFF_ARGS=--record`` at commit f200d2b (the
+top's flow is 019f26b's) took about 56 minutes, beside the own checks'
+bench build at lower priority. SIGNOFF FAIL: 26 checks passed, slack
+failed, electrical and levels open. Slack failed for one reason only:
+the pending row ``kce_top:slack`` had nothing left under it ("nothing
+fails under the pending row kce_top:slack: remove the row"), so commit
+186e651 removed it.
+
+==========================  ==============================================
+Figure                      signoff-top-10 (signoff-top-8)
+==========================  ==============================================
+setup, SS                   +3.5 ps (+4.5 ps)
+hold, SS / TT / FF          +6.6 / +2.0 / +3.1 ps (-4.2 / -4.5 / -6.6 ps)
+shift mode                  setup +363.3 ps at SS; hold as in func
+slew over 320 ps at SS      3 pins, worst ``place7222/Y`` 343 ps (3 pins,
+                            333 ps)
+port-register skew          29.0 ps at SS, bound 47.6 ps (26.4 ps)
+clock pin slew, TT          52.2 ps (52.4 ps)
+static IR drop              0.898% VDD, 0.899% VSS (0.90%, 0.90%)
+routing, DRC deck, LVS      met; 0 router violations
+mutants, all / control      27 of 30, 17 of 20 (the same)
+placed cells                32,817 (cell area 4,572.0 um2)
+==========================  ==============================================
+
+The scan inputs that top-8 missed all meet. In top-10's final database
+(read with a short script), ``reg_rdata[8]_reg/SI`` behind
+``scan_in[121]``, the four ``g_pipe[n].u_dispatch.lane_request[0]_reg/SI``
+and both ``g_port[n].u_ingress.head_entry[146]_reg/SI`` are each driven by
+a delay cell (HB4xp67), and the database holds all 1,475 of them. The hold margin at TT and FF is small (2.0 and 3.1 ps). The ECO's
+Vt swaps aim at 7 ps; their second hold round found no cell to swap at
+2.0 ps. The flow's extraction gave the same hold figures as sign-off's.

@@ -195,3 +195,5 @@ home-gr-10,kce_home,groute,9c3e0e9,,,,450,,,,trial of the home's global route on
 vbench-10,all,checks,9c3e0e9,,,,,,,,trial build of the idle power check's gate-level bench on chain 8's netlists at 8 build jobs with --output-split 20000 --output-split-cfuncs 20000 at low priority beside the top's build: 4567 s (24 min Verilator); the 40 MB main initial block (about 480000 lines) stays one file; build limit raised to 7200 s in f200d2b
 top-10,kce_top,finish,019f26b,3.5,0.0,3.1,0,0,4569.0,10.1,make kce_top at 14 threads from the views of pipe-8 and home-8: 1475 scan delay cells at global route (setup -19.0 ps; hold +8.3 ps at FF; no overflow; 0 slew on the estimate); route 0 markers in 8 passes (2344 s); ECO 105 Vt swaps; flow extraction hold +6.6/+2.0/+3.1 ps at SS/TT/FF; 3 slew pins (place7222/Y 343 ps)
 flat-top-10,kce_top,flat,019f26b,-48.3,-9178.5,-2.8,,,,,make kce_top-flat-timing on top-10 and chain 8's partitions: func setup -48.3 ps at SS (lane_request[1] into u_pipe2's tag macro); hold -2.8 ps at FF (lane_key[81] into u_pipe1 entry_access[279]) and +6.6 ps at SS; shift hold +2.4 ps at FF and +36.9 ps at SS
+signoff-top-10,kce_top,signoff,f200d2b,3.5,,2.0,,0,4572.0,,make signoff-kce_top --record on top-10 beside the own checks' bench build at lower priority (about 56 min): SIGNOFF FAIL on slack only because the pending row kce_top:slack had nothing under it (removed in 186e651); hold +6.6/+2.0/+3.1 ps at SS/TT/FF; electrical open (3 slew pins; place7222/Y 343 ps); levels open; IR 0.898%/0.899%; port skew 29.0 ps
+release-top-10,kce_top,signoff,186e651,,,,,,,,signoff run --release on top-10 (39 min): SIGNOFF FAIL on electrical and levels (28 checks passed; slack passed); the release bars admit no open row

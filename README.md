@@ -8,49 +8,48 @@ macros, built as a top level (`kce_top`) with two hardened partitions:
 
 ![kce_top layout](runs/kce_top.png)
 
-**Status: not signed off.** No level gives SIGNOFF PASS. Chain 8 built
-every level by `make` from the committed files on a new machine, on the
-head's RTL, which carries the idle clock gating change
-(`doc/idle_gating.rst`): pipe-8 and home-8 at commit c58fd31, top-8 on
-their views at 12be2fc, signed off in signoff-pipe-8 and signoff-home-8
-(12be2fc) and signoff-top-8 (0f91a67), and checked in checks-8 (run record
-chain-8). Every level is SIGNOFF OPEN on a few picoseconds of hold and a
-few slew pins, and the pipeline on 7.2 ps of setup; the top now meets
-setup. The own checks' idle power and summed IR drop did not run in
-checks-8 (their gate-level bench build reached its time limit beside the
-top's sign-off); the idle power figure below is still checks-7's, and
-the summed IR drop was computed alone from chain 8's sign-off reports.
-Chain 9 changed no figure. A last slew repair and scan delay cells at the
-end of the partitions' global route made the home's global route overflow
-(home-9a), and were reverted. Hold and slew buffers in the top's ECO left
-760 router markers (top-9), and were switched off again. The partitions'
-stages ran again with chain 8's flow files and gave chain 8's databases
-byte for byte, and their sign-off runs (signoff-pipe-9, signoff-home-9)
-recorded chain 8's figures (run record chain-9).
-The open rows are listed below and in `signoff/pending`. The last release
-is 1.1 (tag `v1.1`, chain 7); chain 8 is not a release. See
-[Release](#release).
+**Status: not signed off.** No level gives SIGNOFF PASS. The figures
+below come from chain 10 on one machine: the partitions are chain 8's
+databases (pipe-8 and home-8, built by `make` at commit c58fd31 and
+written again byte for byte in chain 9), and the top was rebuilt on
+their views by `make kce_top` at commit 019f26b (top-10, flat-top-10)
+and signed off at f200d2b, whose flow is the same (signoff-top-10, run
+record chain-10). The top now
+meets setup and hold at every corner in both modes; its global route
+gives each scan input whose hold slack is under a margin that grows
+with its net's length a delay cell, and the scan input ports the same
+30 ps hold margin as the other inputs. The top is SIGNOFF OPEN on 3 slew
+pins at partition inputs and on its levels check, since neither
+partition passes: the pipeline is OPEN on 7.2 ps of setup, the home on
+1.8 ps of hold and on 11 slew and 2 capacitance pins (signoff-pipe-9,
+signoff-home-9, which repeat chain 8's figures). A last slew repair at
+the home's global route, tried again without scan delay cells, overflowed
+its incremental route once more (trial home-gr-10). The open rows are
+listed below and in `signoff/pending`. The last release is 1.1 (tag
+`v1.1`, chain 7); chain 10 is not a release. See [Release](#release).
 
 ## Sign-off state
 
 | Level | Verdict | Run and RTL | Open checks |
 |---|---|---|---|
-| `kce_pipe` | SIGNOFF OPEN | signoff-pipe-8 on pipe-8 (built at c58fd31, signed off at 12be2fc), idle-gated RTL; the same figures as signoff-pipe-7 | slack (setup -7.2 ps at SS, 86 request inputs into the tag macros); hold, clocks, slew, IR, routing, deck, bench, mutants and coverage met |
-| `kce_home` | SIGNOFF OPEN | signoff-home-8 on home-8 (built at c58fd31, signed off at 12be2fc), idle-gated RTL | slack (hold -1.8 ps at FF, 1 scan connection), electrical (11 slew and 2 capacitance pins); setup, clocks, IR, equivalence met |
-| `kce_top` | SIGNOFF OPEN | signoff-top-8 on top-8 (built at 12be2fc on the views of pipe-8 and home-8, signed off at 0f91a67) | slack (hold -6.6 ps at FF on 4 scan connections), electrical (3 slew pins), levels; setup, clocks, IR, routing and deck met |
+| `kce_pipe` | SIGNOFF OPEN | signoff-pipe-8 on pipe-8 (built at c58fd31, signed off at 12be2fc), idle-gated RTL; the same figures as signoff-pipe-7 and, on the same database, signoff-pipe-9 | slack (setup -7.2 ps at SS, 86 request inputs into the tag macros); hold, clocks, slew, IR, routing, deck, bench, mutants and coverage met |
+| `kce_home` | SIGNOFF OPEN | signoff-home-8 on home-8 (built at c58fd31, signed off at 12be2fc), idle-gated RTL; the same figures in signoff-home-9 | slack (hold -1.8 ps at FF, 1 scan connection), electrical (11 slew and 2 capacitance pins); setup, clocks, IR, equivalence met |
+| `kce_top` | SIGNOFF OPEN | signoff-top-10 on top-10 (built at 019f26b on the views of pipe-8 and home-8, signed off at f200d2b) | electrical (3 slew pins at partition inputs), levels; setup, hold, clocks, IR, routing and deck met |
 
 ## Targets against measured results
 
 Commits are short hashes of this repository. Timing figures rest on the
 kit's typical-only SRAM models and are estimates. Every figure is of the
-idle-gated RTL of 319a7a4 and comes from chain 8 unless its row says
-otherwise: pipe-8 and home-8 built at c58fd31; top-8 and flat-top-8 (made
-by the top's build) at 12be2fc; so-home-8, signoff-pipe-8 and
-signoff-home-8 run at 12be2fc; so-top-8 at 7f963c6, signoff-top-8 and
-checks-8 at 0f91a67. A row's run column names the runs; "sign-off, chain
-8" means signoff-pipe-8, signoff-home-8 and signoff-top-8. pipe-8's
-recorded sign-off figures equal pipe-7's. The State column says what is
-open.
+idle-gated RTL of 319a7a4 and comes from chain 10 unless its row says
+otherwise: the partitions are pipe-8 and home-8 (built at c58fd31,
+signed off in signoff-pipe-8 and signoff-home-8 at 12be2fc, whose
+figures signoff-pipe-9 and signoff-home-9 repeated on the same
+databases); the top is top-10 with flat-top-10, built at 019f26b and signed off
+(signoff-top-10) at f200d2b with the same flow; the own checks are
+checks-10 (f200d2b). A
+row's run column "sign-off, chain 10" means signoff-pipe-8,
+signoff-home-8 and signoff-top-10. pipe-8's recorded sign-off figures
+equal pipe-7's. The State column says what is open.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -58,28 +57,28 @@ open.
 | Throughput, random keys | reported only | 2.71 G checks/s | bench `test=random`, signoff-pipe-8 (12be2fc) | reported |
 | Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, signoff-pipe-8 (12be2fc) | met on RTL |
 | Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, signoff-pipe-8 (12be2fc) | met on RTL |
-| Bench runs | every run passes | every run passes at every level | sign-off `bench`, chain 8 (12be2fc, 0f91a67) | met on RTL |
-| Bench mutants, all / control | 85% / 70% | pipe 26 of 30 / 16 of 20 (two survivors hold a new enable high), home 28 of 30 / 16 of 20, top 27 of 30 / 17 of 20 | sign-off `mutants`, chain 8 (12be2fc, 0f91a67) | met |
-| Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.5, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, chain 8 (12be2fc, 0f91a67) | met |
-| Four-state reset, control outputs known | no unknown | none unknown in 514 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-8 (0f91a67) | met |
-| Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, chain 8 (12be2fc, 0f91a67) | met |
-| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -7.2 ps (86 endpoints, `req_set` into the tag macros' address), home +9.1 ps (home-7: +1.1 ps), top +4.5 ps (top-7: -14.4 ps on 7 endpoints) | sign-off `slack`, chain 8 (12be2fc, 0f91a67) | home and top met, pipe open |
-| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +8.4 / +7.5 / +2.1 ps; home +8.6 / +8.0 / -1.8 ps (1 scan connection in the second fetch queue; home-7: -4.0 ps at FF); top -4.2 / -4.5 / -6.6 ps (2 to 4 scan connections, `scan_in[121]` into `reg_rdata[8]_reg/SI` and `g_pipe[1].u_dispatch.credit_taken_reg` into `lane_request[0]_reg/SI`; top-7: -4.4 ps at TT on 3 others) | sign-off `slack`, chain 8 (12be2fc, 0f91a67) | pipe met, home and top open |
-| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, chain 8 (12be2fc, 0f91a67) | setup met, hold open |
-| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 385 clock gates open | `checks/scan_shift.sh kce_top`, checks-8 (0f91a67) | met |
-| DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, chain 8 (12be2fc, 0f91a67) | met |
-| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.33% / 0.44%; home 0.35% / 0.41% (home-7: 0.30% / 0.34%); top 0.90% / 0.90% (top-7: 1.04% / 1.01%) | sign-off `ir`, chain 8 (12be2fc, 0f91a67) | met |
-| Port-register skew | 47.6 ps | pipe 21.1 ps; home 43.3 ps (home-7: 44.4 ps); top 26.4 ps (top-7: 33.2 ps) | sign-off `clocks`, chain 8 (12be2fc, 0f91a67) | met |
-| Clock pin slew | 60 ps at TT | pipe 34.2 ps; home 28.9 ps; top 52.4 ps (top-7: 54.4 ps) | sign-off `clocks`, chain 8 (12be2fc, 0f91a67) | met |
-| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF); top 3 pins over (333 ps at `place7353/Y`; top-7: 373 ps) | sign-off `electrical`, chain 8 (12be2fc, 0f91a67) | pipe met, others open |
-| Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, chain 8 (12be2fc, 0f91a67) | met |
+| Bench runs | every run passes | every run passes at every level | sign-off `bench`, chain 10 (12be2fc, f200d2b) | met on RTL |
+| Bench mutants, all / control | 85% / 70% | pipe 26 of 30 / 16 of 20 (two survivors hold a new enable high), home 28 of 30 / 16 of 20, top 27 of 30 / 17 of 20 | sign-off `mutants`, chain 10 (12be2fc, f200d2b) | met |
+| Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.5, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, chain 10 (12be2fc, f200d2b) | met |
+| Four-state reset, control outputs known | no unknown | none unknown in 514 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-10 (f200d2b) | met |
+| Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, chain 10 (12be2fc, f200d2b) | met |
+| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -7.2 ps (86 endpoints, `req_set` into the tag macros' address), home +9.1 ps (home-7: +1.1 ps), top +3.5 ps (top-8: +4.5 ps) | sign-off `slack`, chain 10 (12be2fc, f200d2b) | home and top met, pipe open |
+| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +8.4 / +7.5 / +2.1 ps; home +8.6 / +8.0 / -1.8 ps (1 scan connection in the second fetch queue; home-7: -4.0 ps at FF); top +6.6 / +2.0 / +3.1 ps (top-8: -4.2 / -4.5 / -6.6 ps on 2 to 4 scan connections, `scan_in[121]` into `reg_rdata[8]_reg/SI` and `g_pipe[1].u_dispatch.credit_taken_reg` into `lane_request[0]_reg/SI`) | sign-off `slack`, chain 10 (12be2fc, f200d2b) | pipe and top met, home open |
+| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, chain 10 (12be2fc, f200d2b) | setup met, hold open |
+| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 385 clock gates open | `checks/scan_shift.sh kce_top`, checks-10 (f200d2b) | met |
+| DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, chain 10 (12be2fc, f200d2b) | met |
+| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.33% / 0.44%; home 0.35% / 0.41% (home-7: 0.30% / 0.34%); top 0.90% / 0.90% (top-8: 0.90% / 0.90%) | sign-off `ir`, chain 10 (12be2fc, f200d2b) | met |
+| Port-register skew | 47.6 ps | pipe 21.1 ps; home 43.3 ps (home-7: 44.4 ps); top 29.0 ps (top-8: 26.4 ps) | sign-off `clocks`, chain 10 (12be2fc, f200d2b) | met |
+| Clock pin slew | 60 ps at TT | pipe 34.2 ps; home 28.9 ps; top 52.2 ps (top-8: 52.4 ps) | sign-off `clocks`, chain 10 (12be2fc, f200d2b) | met |
+| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF); top 3 pins over, each driving partition inputs (343 ps at `place7222/Y`; top-8: 333 ps at `place7353/Y`) | sign-off `electrical`, chain 10 (12be2fc, f200d2b) | pipe met, others open |
+| Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, chain 10 (12be2fc, f200d2b) | met |
 | Idle standard-cell power | 15% of full load | 11.21% (5.92 of 52.82 mW; was 19.49% on the frozen RTL in checks-5), of chain 7's netlists | `make checks-power`, checks-7 (b75846f); in checks-8 the check failed, its gate-level bench build reaching the 3,000 s time limit beside the top's sign-off, and again in checks-power-8b beside the home's build | met on chain 7; failed on chain 8, where it could not run |
 | Static IR drop summed over the levels | 2% | VDD 1.25% (top 6.29 mV + home 2.43 mV), VSS 1.33% (top 6.27 mV + pipe 3.06 mV) | `checks/ir_sum.py build/signoff` alone (run ir-sum-8, 0f91a67) on the sign-off reports of chain 8, since `make checks-power` stopped before it in checks-8 | met |
-| SLVT share | 28% of cells | pipe 6.76%, home 8.79%, top 8.56% | `make checks-layout`, checks-8 (0f91a67) | met |
-| Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-8 (0f91a67) | met |
-| Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-8 (0f91a67) | met |
-| Die aspect | about 2:1 | 225.792 x 452.160 um | top floorplan of top-8 (12be2fc) | met |
-| Flat timing across the levels | 0 ps | func: setup -49.0 ps at SS (`g_pipe[2].u_dispatch.lane_request[1]_reg` into `u_pipe2`'s tag macro `u_lookup.g_tag[2].u_tag.u_macro`; flat-top-7: -63.9 ps), hold -1.4 ps (SS) and -2.7 ps (FF, `g_pipe[0].u_dispatch.lane_length[56]_reg` into `u_pipe2/u_input.entry_access[189]_reg`; flat-top-7: -8.0 ps); shift: hold +31.1 ps (SS) and +2.8 ps (FF) | `make kce_top-flat-timing`, flat-top-8 (12be2fc) | open |
+| SLVT share | 28% of cells | pipe 6.76%, home 8.79%, top 8.31% | `make checks-layout`, checks-10 (f200d2b) | met |
+| Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-10 (f200d2b) | met |
+| Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-10 (f200d2b) | met |
+| Die aspect | about 2:1 | 225.792 x 452.160 um | top floorplan of top-10 (9c3e0e9) | met |
+| Flat timing across the levels | 0 ps | func: setup -48.3 ps at SS (`g_pipe[2].u_dispatch.lane_request[1]_reg` into `u_pipe2`'s tag macro `u_lookup.g_tag[2].u_tag.u_macro`; flat-top-8: -49.0 ps), hold +6.6 ps (SS) and -2.8 ps (FF, `g_pipe[0].u_dispatch.lane_key[81]_reg` into `u_pipe1/u_input.entry_access[279]_reg`; flat-top-8: -2.7 ps); shift: hold +36.9 ps (SS) and +2.4 ps (FF) | `make kce_top-flat-timing`, flat-top-10 (019f26b) | open |
 
 ## Power
 
@@ -124,43 +123,47 @@ the 1.5 mW of the IR analysis is shown in the last column.
   attempt, taking hold buffers out at global route where setup needs them
   back, found one removable buffer of 2,590 and did not move the worst
   path (run chain-7); it was not kept.
-- **Hold and slew after routing:** the home misses hold by 1.8 ps at FF on
-  one scan connection and the top by up to 6.6 ps at FF on four (one of
-  them a scan input port straight into its chain's first register), all
-  direct connections with no cell for the ECO's Vt swaps. The home has 11 slew pins behind hold buffers that
-  global route put beside the `fetch_key` ports, each driving entry-key
-  registers about 45 um away; global route's own estimate already saw them
-  at the end of its stage, and one more slew repair there mends them all
-  (trial home-rd-1), which is the next change to the stage (run record
-  chain-8). The top has 3 slew pins. Buffers after routing are out of the
-  flow because their incremental route does not converge (runs
-  eco-route-1 and eco-route-2). The top's global route now repairs slew
-  again after legalisation and gives scan inputs under 15 ps of hold a
-  delay cell (commit cb16546): top-7's three scan connections of
-  `g_port[0].u_ingress` no longer miss, and its slew pins went from 373 to
-  333 ps at worst, but four other scan connections now miss. Chain 9
-  tried both remedies and kept neither (run record chain-9). At the
-  partitions, a last slew repair after the last legalisation, with delay
-  cells on the home's scan inputs, congested the home's incremental
-  global route (886 overflowing edges, home-9a). At the top, 26 hold and
-  2 slew buffers in the ECO took hold to +7.0 ps on the flow's extraction,
-  but their incremental route stalled at 760 markers after a DRT-1231
-  restart (top-9). The same run found that the top's scan-hold step
-  searched only 200 paths a group, so 199 of the 624 scan inputs under
-  15 ps got a delay cell (top-si-1). The estimate's error grows with the
-  net: up to 60 ps of hold was lost between global route and extraction
-  on scan nets over 80 um.
-- **Top setup:** met in top-8 (+4.5 ps at SS; top-7: -14.4 ps on 7
-  endpoints, top-5: -27.1 ps), after global route repaired slew once more
-  and the top was built at 14 threads; the two changes were not tried
-  apart.
-- **Flat timing:** -49.0 ps of setup at SS from a dispatch lane register
+- **Hold and slew after routing:** the home misses hold by 1.8 ps at FF
+  on one scan connection with no cell between its registers for the
+  ECO's Vt swaps, and has 11 slew pins behind hold buffers that global
+  route put beside the `fetch_key` ports, each driving entry-key
+  registers about 45 um away. Three remedies after routing failed:
+  buffers in the ECO, whose incremental routes did not converge (runs
+  eco-route-1 and eco-route-2); a last slew repair with scan delay cells
+  at the end of global route (home-9a, 886 overflowing edges); and the
+  same slew repair alone (trial home-gr-10: 18 buffers congested the
+  incremental route, 25 slew violations and 450 overflowing edges after
+  three rounds). A remedy has to change where or how strong hold repair
+  makes its buffers at those ports, before the routes are made. The top
+  met hold in top-10 (+2.0 ps at TT, +3.1 ps at FF): its global route
+  gave 1,475 scan inputs a delay cell, each whose slack was under 15 ps
+  plus 0.4 ps a micron of its net (a rate fitted on top-8's databases,
+  run top-si-1), and the scan input ports the 30 ps hold margin of the
+  other inputs (run record chain-10). Its 3 slew pins (worst 343 ps at
+  `place7222/Y`) drive partition inputs whose routes came out more than
+  a fifth slower than global route estimated; slew repair after
+  legalisation (top-8), ECO slew buffers (top-9, their route stalled at
+  760 markers) and last slew rounds at global route (top-10) did not
+  remove them.
+- **Top setup:** met in top-10 (+3.5 ps at SS) and top-8 (+4.5 ps;
+  top-7: -14.4 ps on 7 endpoints, top-5: -27.1 ps).
+- **Flat timing:** -48.3 ps of setup at SS from a dispatch lane register
   into a pipeline's tag macro, the request path that the pipeline's
-  600 ps input budget gives to the top, and -2.7 ps of hold at FF from a
-  lane length into a pipeline's input entries (run flat-top-8). A
+  600 ps input budget gives to the top, and -2.8 ps of hold at FF from a
+  lane key into a pipeline's input entries (run flat-top-10). A
   partition's timing view holds one clock-to-output table taken from its
   late path (specification, section Timing Margins).
 - **Idle power:** met on chain 7: 11.21% of full-load standard-cell power at idle (checks-7), against 15%, with the idle clock gating change; it was 19.49% on the frozen RTL (checks-5). On chain 8 the check did not run: its gate-level bench build reached its 3,000 s time limit while the top's sign-off ran beside it (checks-8), and again beside the home's build (checks-power-8b), so it counts as failed there.
+- **Surviving mutants of the top's bench run:** signoff-top-10 caught 27
+  of 30 mutants and 17 of 20 control mutants, above the limits; the
+  survivors are `u_pipe0.u_fetch.in_use[4]` inverted
+  (`kce_pipe_fetch.sv` line 94), the replay's `ahead & parked` term
+  stuck at 0 (`kce_pipe_replay.sv` line 92), the idle gate's
+  `lane_enable` stuck at 1 (`kce_clock_gate.sv` line 13), and, among the
+  control mutants, the replay's `wait_index == release_index` stuck at 1,
+  bit 0 of the dispatch's `priority_lane` reset value stuck at 1 and bit
+  0 of the lookup's `victim + 1` stuck at 1. No better test for them was
+  written in chain 10; they stand as listed misses of the bench.
 - **Known limits misstatements:** the locked cell counts are twice the
   requirements' estimates, and the locked top limits carry no port driver,
   load or shift budgets, which `signoff/kce_top.toml` adds.
@@ -178,7 +181,14 @@ SIGNOFF FAIL at `kce_pipe` (slack) and `kce_home` (slack, electrical)
 of the three levels from the chain's final databases and compared each
 file that a sign-off run read with that run (run handoff-7).
 
-Chain 8 is not a release. The top's release run has not been made: the one
+Chain 10 is not a release either. Its top's release run
+(`signoff run signoff/kce_top.toml --release` on top-10, run
+release-top-10 at 186e651, 39 minutes) gave SIGNOFF FAIL on electrical
+(the 3 slew pins) and levels, with 28 checks passed, slack among them.
+The release runs of the partitions on chain 8's databases are
+release-pipe-10 and release-home-10 (run record chain-10).
+
+Chain 8 is not a release. The top's release run had not been made: the one
 started on top-8 was stopped when it and the top's sign-off ran out of
 the machine's memory together (signoff-top-8a). A second one, beside the
 home's build, lost its `clocks` check to the command's own 60-minute
@@ -200,6 +210,8 @@ clock gating change; its idle power was 19.49% of full load.
 | sign-off, partitions | signoff-pipe-7, signoff-home-7 | about 20 min each |
 | top ECO with hold and slew buffers, on chain 8's machine | top-9 | 5,553 s at 14 threads, ending at 760 router markers; not in the flow |
 | sign-off, top | signoff-top-7 | about 45 min (deck most of it) |
+| top, views to GDS and flat timing, chain 10 | top-10, flat-top-10 | about 1 h 45 min at 14 threads (global route 1,643 s, route 2,344 s), the own stages' times summed; its global route ran twice more before (top-10a and a stopped start) |
+| sign-off, top, chain 10 | signoff-top-10 | about 56 min, beside the own checks' bench build at lower priority |
 | sign-off, top, on chain 8's machine | signoff-top-8 | about 55 min alone (deck most of it); beside a second top run and the own checks it ran out of the machine's 48 GB (signoff-top-8a) |
 | own checks | checks-7 | about 60 min, most of it building the gate-level bench |
 | hand-off | `make handoff` | about 5 min at 4 threads |
