@@ -195,3 +195,62 @@ and both ``g_port[n].u_ingress.head_entry[146]_reg/SI`` are each driven by
 a delay cell (HB4xp67), and the database holds all 1,475 of them. The hold margin at TT and FF is small (2.0 and 3.1 ps). The ECO's
 Vt swaps aim at 7 ps; their second hold round found no cell to swap at
 2.0 ps. The flow's extraction gave the same hold figures as sign-off's.
+
+6 Own Checks (checks-10, ir-sum-10)
+===================================
+
+The own checks ran on chain 10's final databases at lower priority,
+beside the top's sign-off and release runs, as separate targets so that
+the idle power check could start early. ``make checks-scan``: every
+level's chains shift (the top: 124 chains of 226 to 242 flops, 29,658
+scan flops, all 385 clock gates open). ``make checks-reset``: no unknown
+control output in 514 cycles, ports open 262 cycles after reset.
+``make checks-layout``: starting utilization 52.79% and 52.55%, channels
+10.152 to 10.188 um, SLVT share 6.76%, 8.79% and 8.31% (top). All pass.
+
+``make checks-power`` failed again. Its gate-level bench build, started
+at 21:11 beside the top's sign-off and later beside both partitions'
+release runs, was still compiling the bench's main initial block when
+its new two-hour limit ended it. Idle power and the summed IR drop
+therefore fail in checks-10. The summed drop was computed alone by
+``checks/ir_sum.py build/signoff`` on the reports of signoff-top-10,
+signoff-pipe-9 and signoff-home-9 (run ir-sum-10): VDD 1.25% (top
+6.29 mV and home 2.43 mV), VSS 1.34% (top 6.29 mV and pipeline 3.06 mV),
+against 2%. A second ``make checks-power``, alone, was started at the
+end of the session (checks-power-10b).
+
+7 Release Runs and Hand-off
+===========================
+
+============================  ==========================================
+Run                           Verdict
+============================  ==========================================
+release-top-10 (39 min)       SIGNOFF FAIL: electrical, levels; 28
+                              checks passed, slack among them
+release-pipe-10               SIGNOFF FAIL: slack; 28 passed
+release-home-10               SIGNOFF FAIL: slack, electrical; 27 passed
+handoff-10                    PASS: 33 files; every file that
+                              signoff-pipe-9, signoff-home-9 and
+                              signoff-top-10 read matches
+============================  ==========================================
+
+The partitions' release runs read chain 8's databases, which are also
+chain 10's. Chain 10 is not a release.
+
+8 Next
+======
+
+- Top slew: the three pins drive partition inputs, whose routed wires
+  came out more than a fifth slower than global route's estimate. Repair
+  those nets with a wider margin at global route, or buffer every top
+  net into a partition pin from a cell at least as strong as a BUFx4.
+- Home slew and hold: hold repair at the ``fetch_key`` ports puts weak
+  buffers beside the ports, driving registers about 45 um away. Any
+  repair that adds cells after that congests the home's incremental
+  route (home-9a, home-gr-10), so the change belongs in the hold repair
+  itself, or in the floorplan's room near those ports.
+- Pipeline setup: -7.2 ps at SS into the tag macros' address (three
+  attempts recorded in chain-7 and chain-8).
+- Idle power: the gate-level bench build needs the machine alone, or a
+  bench for the power runs that does not inline every test into one
+  initial block.

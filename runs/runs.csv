@@ -197,3 +197,8 @@ top-10,kce_top,finish,019f26b,3.5,0.0,3.1,0,0,4569.0,10.1,make kce_top at 14 thr
 flat-top-10,kce_top,flat,019f26b,-48.3,-9178.5,-2.8,,,,,make kce_top-flat-timing on top-10 and chain 8's partitions: func setup -48.3 ps at SS (lane_request[1] into u_pipe2's tag macro); hold -2.8 ps at FF (lane_key[81] into u_pipe1 entry_access[279]) and +6.6 ps at SS; shift hold +2.4 ps at FF and +36.9 ps at SS
 signoff-top-10,kce_top,signoff,f200d2b,3.5,,2.0,,0,4572.0,,make signoff-kce_top --record on top-10 beside the own checks' bench build at lower priority (about 56 min): SIGNOFF FAIL on slack only because the pending row kce_top:slack had nothing under it (removed in 186e651); hold +6.6/+2.0/+3.1 ps at SS/TT/FF; electrical open (3 slew pins; place7222/Y 343 ps); levels open; IR 0.898%/0.899%; port skew 29.0 ps
 release-top-10,kce_top,signoff,186e651,,,,,,,,signoff run --release on top-10 (39 min): SIGNOFF FAIL on electrical and levels (28 checks passed; slack passed); the release bars admit no open row
+checks-10,all,checks,f200d2b,,,,,,,,make checks-scan checks-reset checks-layout and checks-power on chain 10 (partitions of chain 8 and top-10) at lower priority beside the top's sign-off and the release runs: scan shift PASS at every level (124 chains of 226 to 242 flops through the top); reset PASS; utilization; channels; SLVT (top 8.31%) PASS; idle power and summed IR FAIL: the gate-level bench build reached its 7200 s limit in the compile of the bench's main initial block
+ir-sum-10,all,checks,cbb0413,,,,,,,,checks/ir_sum.py build/signoff alone on signoff-top-10 signoff-pipe-9 and signoff-home-9: PASS VDD 1.25% (top 6.29 + home 2.43 mV) and VSS 1.34% (top 6.29 + pipe 3.06 mV) against 2%
+release-pipe-10,kce_pipe,signoff,186e651,,,,,,,,signoff run --release on pipe-8's database (the same as chain 10's) beside the home's: SIGNOFF FAIL on slack (28 checks passed)
+release-home-10,kce_home,signoff,186e651,,,,,,,,signoff run --release on home-8's database (the same as chain 10's) beside the pipeline's: SIGNOFF FAIL on slack and electrical (27 checks passed)
+handoff-10,all,handoff,cbb0413,,,,,,,,make handoff on chain 10: PASS 33 files in build/handoff; every file that signoff-pipe-9 (3), signoff-home-9 (3) and signoff-top-10 (13) read matches

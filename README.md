@@ -72,8 +72,8 @@ equal pipe-7's. The State column says what is open.
 | Clock pin slew | 60 ps at TT | pipe 34.2 ps; home 28.9 ps; top 52.2 ps (top-8: 52.4 ps) | sign-off `clocks`, chain 10 (12be2fc, f200d2b) | met |
 | Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF); top 3 pins over, each driving partition inputs (343 ps at `place7222/Y`; top-8: 333 ps at `place7353/Y`) | sign-off `electrical`, chain 10 (12be2fc, f200d2b) | pipe met, others open |
 | Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, chain 10 (12be2fc, f200d2b) | met |
-| Idle standard-cell power | 15% of full load | 11.21% (5.92 of 52.82 mW; was 19.49% on the frozen RTL in checks-5), of chain 7's netlists | `make checks-power`, checks-7 (b75846f); in checks-8 the check failed, its gate-level bench build reaching the 3,000 s time limit beside the top's sign-off, and again in checks-power-8b beside the home's build | met on chain 7; failed on chain 8, where it could not run |
-| Static IR drop summed over the levels | 2% | VDD 1.25% (top 6.29 mV + home 2.43 mV), VSS 1.33% (top 6.27 mV + pipe 3.06 mV) | `checks/ir_sum.py build/signoff` alone (run ir-sum-8, 0f91a67) on the sign-off reports of chain 8, since `make checks-power` stopped before it in checks-8 | met |
+| Idle standard-cell power | 15% of full load | 11.21% (5.92 of 52.82 mW; was 19.49% on the frozen RTL in checks-5), of chain 7's netlists | `make checks-power`, checks-7 (b75846f); in checks-10 (f200d2b) the check failed, its gate-level bench build reaching its new 2-hour limit beside the partitions' release runs, as in checks-8 and checks-power-8b at 3,000 s | met on chain 7; failed on chains 8 and 10, where it could not run to the end |
+| Static IR drop summed over the levels | 2% | VDD 1.25% (top 6.29 mV + home 2.43 mV), VSS 1.34% (top 6.29 mV + pipe 3.06 mV) | `checks/ir_sum.py build/signoff` alone (run ir-sum-10, cbb0413) on the sign-off reports of signoff-top-10, signoff-pipe-9 and signoff-home-9, since `make checks-power` stopped before it in checks-10 | met |
 | SLVT share | 28% of cells | pipe 6.76%, home 8.79%, top 8.31% | `make checks-layout`, checks-10 (f200d2b) | met |
 | Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-10 (f200d2b) | met |
 | Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-10 (f200d2b) | met |
@@ -153,7 +153,7 @@ the 1.5 mW of the IR analysis is shown in the last column.
   lane key into a pipeline's input entries (run flat-top-10). A
   partition's timing view holds one clock-to-output table taken from its
   late path (specification, section Timing Margins).
-- **Idle power:** met on chain 7: 11.21% of full-load standard-cell power at idle (checks-7), against 15%, with the idle clock gating change; it was 19.49% on the frozen RTL (checks-5). On chain 8 the check did not run: its gate-level bench build reached its 3,000 s time limit while the top's sign-off ran beside it (checks-8), and again beside the home's build (checks-power-8b), so it counts as failed there.
+- **Idle power:** met on chain 7: 11.21% of full-load standard-cell power at idle (checks-7), against 15%, with the idle clock gating change; it was 19.49% on the frozen RTL (checks-5). On chains 8 and 10 the check did not run to the end: its gate-level bench build reached its time limit beside other runs (checks-8 and checks-power-8b at 3,000 s; checks-10 at 2 hours, beside the partitions' release runs at lower priority), so it counts as failed there. Most of the build is one compile of the bench's main initial block, a coroutine of about 480,000 lines (trial vbench-10); the build needs the machine to itself, or a bench whose tests are not all inlined into one block.
 - **Surviving mutants of the top's bench run:** signoff-top-10 caught 27
   of 30 mutants and 17 of 20 control mutants, above the limits; the
   survivors are `u_pipe0.u_fetch.in_use[4]` inverted
@@ -185,8 +185,12 @@ Chain 10 is not a release either. Its top's release run
 (`signoff run signoff/kce_top.toml --release` on top-10, run
 release-top-10 at 186e651, 39 minutes) gave SIGNOFF FAIL on electrical
 (the 3 slew pins) and levels, with 28 checks passed, slack among them.
-The release runs of the partitions on chain 8's databases are
-release-pipe-10 and release-home-10 (run record chain-10).
+The release runs of the partitions on chain 8's databases gave SIGNOFF
+FAIL on slack (pipeline, 28 checks passed) and on slack and electrical
+(home, 27 passed) (runs release-pipe-10, release-home-10). `make handoff`
+wrote the views of the three levels from chain 10's final databases and
+found every file that a sign-off run read to match that run (run
+handoff-10, 33 files).
 
 Chain 8 is not a release. The top's release run had not been made: the one
 started on top-8 was stopped when it and the top's sign-off ran out of
