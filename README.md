@@ -18,9 +18,10 @@ record chain-10). The top now
 meets setup and hold at every corner in both modes; its global route
 gives each scan input whose hold slack is under a margin that grows
 with its net's length a delay cell, and the scan input ports the same
-30 ps hold margin as the other inputs. The top is SIGNOFF OPEN on 3 slew
-pins at partition inputs and on its levels check, since neither
-partition passes: the pipeline is OPEN on 7.2 ps of setup, the home on
+30 ps hold margin as the other inputs. Its sign-off run failed only on
+its pending slack row, which had nothing left under it and was removed;
+the top stays open on 3 slew pins at partition inputs and on its levels
+check, since neither partition passes: the pipeline is OPEN on 7.2 ps of setup, the home on
 1.8 ps of hold and on 11 slew and 2 capacitance pins (signoff-pipe-9,
 signoff-home-9, which repeat chain 8's figures). A last slew repair at
 the home's global route, tried again without scan delay cells, overflowed
@@ -34,7 +35,7 @@ listed below and in `signoff/pending`. The last release is 1.1 (tag
 |---|---|---|---|
 | `kce_pipe` | SIGNOFF OPEN | signoff-pipe-8 on pipe-8 (built at c58fd31, signed off at 12be2fc), idle-gated RTL; the same figures as signoff-pipe-7 and, on the same database, signoff-pipe-9 | slack (setup -7.2 ps at SS, 86 request inputs into the tag macros); hold, clocks, slew, IR, routing, deck, bench, mutants and coverage met |
 | `kce_home` | SIGNOFF OPEN | signoff-home-8 on home-8 (built at c58fd31, signed off at 12be2fc), idle-gated RTL; the same figures in signoff-home-9 | slack (hold -1.8 ps at FF, 1 scan connection), electrical (11 slew and 2 capacitance pins); setup, clocks, IR, equivalence met |
-| `kce_top` | SIGNOFF OPEN | signoff-top-10 on top-10 (built at 019f26b on the views of pipe-8 and home-8, signed off at f200d2b) | electrical (3 slew pins at partition inputs), levels; setup, hold, clocks, IR, routing and deck met |
+| `kce_top` | SIGNOFF FAIL, whose one failure was the pending slack row left with nothing under it (since removed); the release run release-top-10 fails on electrical and levels alone | signoff-top-10 on top-10 (built at 019f26b on the views of pipe-8 and home-8, signed off at f200d2b) | electrical (3 slew pins at partition inputs), levels; setup, hold, clocks, IR, routing and deck met |
 
 ## Targets against measured results
 
