@@ -237,6 +237,10 @@ handoff-10                    PASS: 33 files; every file that
 The partitions' release runs read chain 8's databases, which are also
 chain 10's. Chain 10 is not a release.
 
+CI passed on a fresh clone at ce23e36 with an empty HOME (run ci-11,
+exit 0, about 48 minutes, at lower priority beside the idle power
+check's bench build).
+
 8 Next
 ======
 

@@ -202,3 +202,4 @@ ir-sum-10,all,checks,cbb0413,,,,,,,,checks/ir_sum.py build/signoff alone on sign
 release-pipe-10,kce_pipe,signoff,186e651,,,,,,,,signoff run --release on pipe-8's database (the same as chain 10's) beside the home's: SIGNOFF FAIL on slack (28 checks passed)
 release-home-10,kce_home,signoff,186e651,,,,,,,,signoff run --release on home-8's database (the same as chain 10's) beside the pipeline's: SIGNOFF FAIL on slack and electrical (27 checks passed)
 handoff-10,all,handoff,cbb0413,,,,,,,,make handoff on chain 10: PASS 33 files in build/handoff; every file that signoff-pipe-9 (3), signoff-home-9 (3) and signoff-top-10 (13) read matches
+ci-11,all,ci,ce23e36,,,,,,,,.ci/run on a fresh clone at ce23e36 with an empty HOME and CI=true at lower priority beside the idle power check's bench build: exit 0 in about 48 minutes (apt installs included)
