@@ -216,8 +216,11 @@ therefore fail in checks-10. The summed drop was computed alone by
 ``checks/ir_sum.py build/signoff`` on the reports of signoff-top-10,
 signoff-pipe-9 and signoff-home-9 (run ir-sum-10): VDD 1.25% (top
 6.29 mV and home 2.43 mV), VSS 1.34% (top 6.29 mV and pipeline 3.06 mV),
-against 2%. A second ``make checks-power``, alone, was started at the
-end of the session (checks-power-10b).
+against 2%. A second ``make checks-power`` ran alone apart from CI at
+lower priority (checks-power-10b, about 77 minutes, most of it the bench
+build): idle power 11.17% of full load (5.89 of 52.75 mW of standard
+cells, every level's pins annotated), against 15%, and the summed drop as
+in ir-sum-10. Both pass.
 
 7 Release Runs and Hand-off
 ===========================

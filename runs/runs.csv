@@ -203,3 +203,4 @@ release-pipe-10,kce_pipe,signoff,186e651,,,,,,,,signoff run --release on pipe-8'
 release-home-10,kce_home,signoff,186e651,,,,,,,,signoff run --release on home-8's database (the same as chain 10's) beside the pipeline's: SIGNOFF FAIL on slack and electrical (27 checks passed)
 handoff-10,all,handoff,cbb0413,,,,,,,,make handoff on chain 10: PASS 33 files in build/handoff; every file that signoff-pipe-9 (3), signoff-home-9 (3) and signoff-top-10 (13) read matches
 ci-11,all,ci,ce23e36,,,,,,,,.ci/run on a fresh clone at ce23e36 with an empty HOME and CI=true at lower priority beside the idle power check's bench build: exit 0 in about 48 minutes (apt installs included)
+checks-power-10b,all,checks,cbb0413,,,,,,,,make checks-power alone apart from CI at lower priority on chain 10's netlists (about 77 min; the bench build most of it): idle power PASS 11.17% of load (5.8895 of 52.7490 mW; top own 16.044 load / 2.057 idle; each pipe about 9.0 / 0.783; home 0.700 / 0.700); summed IR PASS VDD 1.25% VSS 1.34%

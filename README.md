@@ -73,7 +73,7 @@ equal pipe-7's. The State column says what is open.
 | Clock pin slew | 60 ps at TT | pipe 34.2 ps; home 28.9 ps; top 52.2 ps (top-8: 52.4 ps) | sign-off `clocks`, chain 10 (12be2fc, f200d2b) | met |
 | Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF); top 3 pins over, each driving partition inputs (343 ps at `place7222/Y`; top-8: 333 ps at `place7353/Y`) | sign-off `electrical`, chain 10 (12be2fc, f200d2b) | pipe met, others open |
 | Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, chain 10 (12be2fc, f200d2b) | met |
-| Idle standard-cell power | 15% of full load | 11.21% (5.92 of 52.82 mW; was 19.49% on the frozen RTL in checks-5), of chain 7's netlists | `make checks-power`, checks-7 (b75846f); in checks-10 (f200d2b) the check failed, its gate-level bench build reaching its new 2-hour limit beside the partitions' release runs, as in checks-8 and checks-power-8b at 3,000 s | met on chain 7; failed on chains 8 and 10, where it could not run to the end |
+| Idle standard-cell power | 15% of full load | 11.17% (5.89 of 52.75 mW), of chain 10's netlists (chain 7: 11.21%; 19.49% on the frozen RTL in checks-5) | `make checks-power` alone, checks-power-10b (cbb0413); in checks-10 the same check reached its gate-level bench build's 2-hour limit beside the release runs | met |
 | Static IR drop summed over the levels | 2% | VDD 1.25% (top 6.29 mV + home 2.43 mV), VSS 1.34% (top 6.29 mV + pipe 3.06 mV) | `checks/ir_sum.py build/signoff` alone (run ir-sum-10, cbb0413) on the sign-off reports of signoff-top-10, signoff-pipe-9 and signoff-home-9, since `make checks-power` stopped before it in checks-10 | met |
 | SLVT share | 28% of cells | pipe 6.76%, home 8.79%, top 8.31% | `make checks-layout`, checks-10 (f200d2b) | met |
 | Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-10 (f200d2b) | met |
@@ -88,8 +88,9 @@ netlists of all three levels (`make checks-power`): the gate-level bench
 runs the sustained workload (`test=workload`, seed 1, 0.952 ns clock) and
 its idle stretch, with the link up and no traffic. Power is computed at TT
 with placement-estimated parasitics, over the load window 622.1 to 1,716.0 ns and
-the idle window 1,724.5 to 2,771.7 ns. The figures of checks-7 (chain 7,
-idle-gated RTL) are given below, in mW; SRAM macros are not counted.
+the idle window 1,724.5 to 2,771.7 ns. The figures of checks-power-10b
+(chain 10: pipe-8, home-8 and top-10, idle-gated RTL) are given below, in
+mW; SRAM macros are not counted.
 
 | Instance | Full load | Idle | Annotated pins | With SRAMs at 1.5 mW |
 |---|---|---|---|---|
@@ -97,9 +98,9 @@ idle-gated RTL) are given below, in mW; SRAM macros are not counted.
 | `u_pipe1` | 9.049 | 0.783 | 100% | 19.550 |
 | `u_pipe2` | 9.005 | 0.783 | 100% | 19.505 |
 | `u_pipe3` | 8.968 | 0.783 | 100% | 19.468 |
-| `u_home` | 0.701 | 0.701 | 100% | 11.201 |
-| `kce_top` own | 16.116 | 2.086 | 100% | 16.116 |
-| engine | 52.822 | 5.919 (11.21%) | 100% | |
+| `u_home` | 0.700 | 0.700 | 100% | 11.200 |
+| `kce_top` own | 16.044 | 2.057 | 100% | 16.044 |
+| engine | 52.749 | 5.890 (11.17%) | 100% | |
 
 On the frozen RTL of release 1.0 the engine drew 11.131 of 57.109 mW at
 idle (19.49%, checks-5); the idle clock gating change (`doc/idle_gating.rst`)
@@ -154,7 +155,7 @@ the 1.5 mW of the IR analysis is shown in the last column.
   lane key into a pipeline's input entries (run flat-top-10). A
   partition's timing view holds one clock-to-output table taken from its
   late path (specification, section Timing Margins).
-- **Idle power:** met on chain 7: 11.21% of full-load standard-cell power at idle (checks-7), against 15%, with the idle clock gating change; it was 19.49% on the frozen RTL (checks-5). On chains 8 and 10 the check did not run to the end: its gate-level bench build reached its time limit beside other runs (checks-8 and checks-power-8b at 3,000 s; checks-10 at 2 hours, beside the partitions' release runs at lower priority), so it counts as failed there. Most of the build is one compile of the bench's main initial block, a coroutine of about 480,000 lines (trial vbench-10); the build needs the machine to itself, or a bench whose tests are not all inlined into one block.
+- **Idle power:** met: 11.17% of full-load standard-cell power at idle on chain 10's netlists (checks-power-10b, run alone), against 15%; 11.21% on chain 7 (checks-7) and 19.49% on the frozen RTL (checks-5). The check's gate-level bench build takes about an hour alone, most of it one compile of the bench's main initial block (a coroutine of about 480,000 lines, trial vbench-10); beside other runs it reached its limit (checks-8 and checks-power-8b at 3,000 s, checks-10 at 2 hours).
 - **Surviving mutants of the top's bench run:** signoff-top-10 caught 27
   of 30 mutants and 17 of 20 control mutants, above the limits; the
   survivors are `u_pipe0.u_fetch.in_use[4]` inverted
