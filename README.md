@@ -74,7 +74,7 @@ equal pipe-7's. The State column says what is open.
 | Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF); top 3 pins over, each driving partition inputs (343 ps at `place7222/Y`; top-8: 333 ps at `place7353/Y`) | sign-off `electrical`, chain 10 (12be2fc, f200d2b) | pipe met, others open |
 | Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, chain 10 (12be2fc, f200d2b) | met |
 | Idle standard-cell power | 15% of full load | 11.17% (5.89 of 52.75 mW), of chain 10's netlists (chain 7: 11.21%; 19.49% on the frozen RTL in checks-5) | `make checks-power` alone, checks-power-10b (cbb0413); in checks-10 the same check reached its gate-level bench build's 2-hour limit beside the release runs | met |
-| Static IR drop summed over the levels | 2% | VDD 1.25% (top 6.29 mV + home 2.43 mV), VSS 1.34% (top 6.29 mV + pipe 3.06 mV) | `checks/ir_sum.py build/signoff` alone (run ir-sum-10, cbb0413) on the sign-off reports of signoff-top-10, signoff-pipe-9 and signoff-home-9, since `make checks-power` stopped before it in checks-10 | met |
+| Static IR drop summed over the levels | 2% | VDD 1.25% (top 6.29 mV + home 2.43 mV), VSS 1.34% (top 6.29 mV + pipe 3.06 mV), on the sign-off reports of signoff-top-10, signoff-pipe-9 and signoff-home-9 | `make checks-power`, checks-power-10b (cbb0413); the same figures from `checks/ir_sum.py build/signoff` alone (ir-sum-10, cbb0413) | met |
 | SLVT share | 28% of cells | pipe 6.76%, home 8.79%, top 8.31% | `make checks-layout`, checks-10 (f200d2b) | met |
 | Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-10 (f200d2b) | met |
 | Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-10 (f200d2b) | met |
