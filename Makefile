@@ -83,7 +83,7 @@ cts: place
 	$(call stage,cts,flow/cts.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/place.stamp,$(OUT)/cts.odb,$(OPENROAD_RUN) flow/cts.tcl)
 
 groute: cts
-	$(call stage,groute,flow/groute.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/cts.stamp,$(OUT)/groute.odb,$(OPENROAD_RUN) flow/groute.tcl)
+	$(call stage,groute,flow/groute.tcl flow/scan_hold.tcl $(FLOW_FILES) $(SDC_FILES),$(OUT)/cts.stamp,$(OUT)/groute.odb,$(OPENROAD_RUN) flow/groute.tcl)
 
 route: groute
 	$(call stage,route,flow/route.tcl $(FLOW_FILES),$(OUT)/groute.stamp,$(OUT)/routed.odb,$(OPENROAD_RUN) flow/route.tcl)

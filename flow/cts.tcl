@@ -253,6 +253,30 @@ foreach item $macro_clocks {
     set source $repeated
   }
 
+  # Later clock for a macro
+  # A level may put that many buffers in front of a macro's own buffer
+  # (macro_clock_delay, by instance pattern), where its inputs bind on
+  # setup and both its inputs' hold and its read data have slack to spare.
+  # In pipe-8 the request inputs missed setup into tag macro 2 alone
+  # (-7.2 ps at SS, req_set[1] to addr_in[1]), while its inputs' worst
+  # hold was +32.7 ps at FF and its read data had +545 ps of setup at SS;
+  # a BUFx12 of the tree adds about 22 ps at SS and 14 ps at FF.
+  if {![info exists macro_clock_delay]} { set macro_clock_delay {} }
+  foreach {pattern stages} $macro_clock_delay {
+    if {![string match $pattern [string map {\\ {}} [[$iterm getInst] getName]]]} continue
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set delay [odb::dbInst_create $block $macro_buffer ${name}_delay_$stage]
+      set delayed [odb::dbNet_create $block ${name}_delay_${stage}_net]
+      $delayed setSigType CLOCK
+      [$delay findITerm A] connect $source
+      [$delay findITerm Y] connect $delayed
+      $delay setLocation [expr {$pin_x - [ord::microns_to_dbu [expr {3.0 + 3.0 * $stage}]]}] $pin_y
+      $delay setPlacementStatus PLACED
+      set source $delayed
+    }
+    puts "[[$iterm getInst] getName]: clock delayed by $stages buffers"
+  }
+
   set buffer [odb::dbInst_create $block $macro_buffer $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -486,6 +510,71 @@ foreach pattern $hold_delay_cells {
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
 foreach pattern $hold_delay_cells {
   set_dont_use [get_lib_cells $pattern]
+}
+
+# Delay cells on long nets
+# Hold repair puts a delay cell beside the driver of the net it delays. In
+# the home the fetch_key pins stand 45 to 50 um south of their entry
+# registers, across the rows beside the tag macros, so HB4xp67 cells beside
+# the pins drove 50 um nets, which detailed routing took round on up to
+# 170 um (home-8: hold2882/Y 33.2 fF against 23.0 fF and 673 ps of slew at
+# the registers). A level may set hold_cell_reach_um: an HB cell whose net
+# spans more is moved to the middle of its loads. Where its input is then a
+# port's own net, that port gets a BUFx4 beside its pin, kept from repair,
+# to drive the long wire in its place.
+if {[info exists hold_cell_reach_um]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  set long_ports {}
+  foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set box [$net getTermBBox]
+    if {($box eq "NULL") || ([$box dx] + [$box dy]) <= $hold_cell_reach_um * $dbu} continue
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      lassign [$load getAvgXY] found x y
+      if {!$found} { lassign [[$load getInst] getLocation] x y }
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    if {!$loads} continue
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    $inst setPlacementStatus PLACED
+    incr moved
+    set input [[$inst findITerm A] getNet]
+    if {[llength [$input getBTerms]] && [lsearch -exact $long_ports [$input getName]] < 0} {
+      lappend long_ports [$input getName]
+    }
+  }
+  set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set hold_port_buffer_names {}
+  foreach name $long_ports {
+    set net [$block findNet $name]
+    set bterm [lindex [$net getBTerms] 0]
+    set pin_box [$bterm getBBox]
+    set buffer [odb::dbInst_create $block $port_buffer_master hold_port_buffer_[incr hold_port_buffers]]
+    set driven [odb::dbNet_create $block hold_port_buffer_net_$hold_port_buffers]
+    $driven setSigType SIGNAL
+    foreach load [$net getITerms] {
+      $load disconnect
+      $load connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $driven
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend hold_port_buffer_names [$buffer getName]
+  }
+  # Supplies first, since a cell kept from repair is kept from them too.
+  global_connect
+  foreach name $hold_port_buffer_names { set_dont_touch [get_cells $name] }
+  puts "delay cells moved to their loads: $moved; port buffers for them: [llength $long_ports]"
 }
 
 # Detailed placement

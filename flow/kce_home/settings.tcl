@@ -58,6 +58,12 @@ set hold_delay_cells  {HB*}
 # An SRAM clock run longer than this gets evenly spaced repeaters.
 set macro_clock_repeat_um 50
 
+# Delay cells whose net spans more than this move to their loads, and a port
+# that then drives them gets a buffer of its own (see the tree stage). At the
+# tree of home-8, 27 HB4xp67 cells drove nets over 25 um, 22 of them from
+# fetch_key and scan_in pins.
+set hold_cell_reach_um 25
+
 # A register farther than this from its leaf gets a leaf of its own. Up to
 # 25 um the leaf wire's delay stays under 10 ps even on M2.
 set clock_leaf_reach_um 25

@@ -70,6 +70,14 @@ set macro_clock_repeat_um 50
 set clock_trim_tolerance_ps 15
 set clock_trim_rounds       80
 
+# The request inputs bind on setup into tag macro 2 alone, so its clock
+# comes one tree buffer later (see the tree stage): in pipe-8 they missed by
+# 7.2 ps at SS there, with +32.7 ps of hold at FF on its inputs and +545 ps
+# of setup on its read data. The other tag macros have 17.9 to 21.5 ps of
+# hold at FF on their inputs, which a buffer's 14 ps would take below the
+# global route's 10 ps hold margin.
+set macro_clock_delay {u_lookup.g_tag?2?.* 1}
+
 # Routing
 # Global-route capacity is reduced most on M2, where the cell pins crowd the
 # first tracks, and least on M5 and M6 beside the supply straps.
