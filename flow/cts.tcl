@@ -520,8 +520,8 @@ foreach pattern $hold_delay_cells {
 # 170 um (home-8: hold2882/Y 33.2 fF against 23.0 fF and 673 ps of slew at
 # the registers). A level may set hold_cell_reach_um: an HB cell whose net
 # spans more is moved to the middle of its loads. Where its input is then a
-# port's own net, that port gets a BUFx4 beside its pin, kept from repair,
-# to drive the long wire in its place.
+# port's own net, that port gets a BUFx4 beside its pin to drive the long
+# wire in its place.
 if {[info exists hold_cell_reach_um]} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set moved 0
@@ -553,7 +553,6 @@ if {[info exists hold_cell_reach_um]} {
     }
   }
   set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set hold_port_buffer_names {}
   foreach name $long_ports {
     set net [$block findNet $name]
     set bterm [lindex [$net getBTerms] 0]
@@ -569,11 +568,9 @@ if {[info exists hold_cell_reach_um]} {
     [$buffer findITerm Y] connect $driven
     $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
-    lappend hold_port_buffer_names [$buffer getName]
   }
-  # Supplies first, since a cell kept from repair is kept from them too.
-  global_connect
-  foreach name $hold_port_buffer_names { set_dont_touch [get_cells $name] }
+  # The buffers are not kept from repair: hold repair at global route
+  # fails (RSZ-3009) where it would buffer a port whose load is kept.
   puts "delay cells moved to their loads: $moved; port buffers for them: [llength $long_ports]"
 }
 
