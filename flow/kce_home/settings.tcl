@@ -58,11 +58,12 @@ set hold_delay_cells  {HB*}
 # An SRAM clock run longer than this gets evenly spaced repeaters.
 set macro_clock_repeat_um 50
 
-# Delay cells whose net spans more than this move to their loads, and a port
-# that then drives them gets a buffer of its own (see the tree stage). At the
-# tree of home-8, 27 HB4xp67 cells drove nets over 25 um, 22 of them from
-# fetch_key and scan_in pins.
-set hold_cell_reach_um 25
+# The tree stage can move delay cells whose net spans more than a reach to
+# their loads (hold_cell_reach_um). At 25 um it moved 59 cells and buffered
+# 38 ports in home-11, which left no capacitance pin, but the routed home had
+# 24 slew pins on the flow's extraction (two 180 um fetch_key port nets, a BUFx2 driving 160 um, and
+# 20 loads of one 79-load net) against home-8's 11, and hold -2.9 ps at FF
+# on fetch_key[62], so the home does not set it.
 
 # A register farther than this from its leaf gets a leaf of its own. Up to
 # 25 um the leaf wire's delay stays under 10 ps even on M2.
