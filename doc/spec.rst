@@ -771,11 +771,25 @@ SRAM address setup (50 ps, derated 10%)              pipe     55 ps
 margin                                                        37 ps
 ===================================================  =======  ==========
 
+Tag macro 2 stands at the north end of the pipeline's east macro column,
+the farthest of the four from the west request pins, and its request paths
+missed setup by 7.2 ps at SS in runs pipe-6b to pipe-8, while its inputs
+kept +32.7 ps of hold at FF and its read data +545 ps of setup at SS. Its
+clock therefore passes one more BUFx12 than the other macros' (the tree
+stage's ``macro_clock_delay``), about 22 ps at SS and 14 ps at FF. In
+pipe-11 the tag macros' inputs meet setup by +0.6 ps (tag macro 2) and
++18.6 to +22.4 ps (the others) at SS, and hold by +18.5 ps at FF at tag
+macro 2, on the flow's extraction.
+
 The retire loop of E1 also crosses the boundary twice. The completion
 outputs leave pipeline registers, the top selects the two oldest entries of
 each port near the lane pins, and the retire signals return to the
-pipeline's head registers in the same cycle. Every path between the home
-channel and a partition runs from register to register.
+pipeline's head registers in the same cycle. Inside the pipeline the
+retire inputs leave 138 ps of logic after their 720 ps budget, and in
+pipe-11 they miss setup by 3.6 ps at SS into completion registers whose
+clock arrives 47 ps before that of the register the budget counts from
+(signoff-pipe-11). Every path between the home channel and a partition runs
+from register to register.
 
 The top writes each partition's port budgets with its pin assignment. Each
 group gets an arrival (inputs) or a required time (outputs) inside the

@@ -29,18 +29,18 @@ kce_pipe,bench_invalidate_latency_cycles,6
 kce_pipe,bench_load_end_ns,1716.93
 kce_pipe,bench_load_start_ns,623.084
 kce_pipe,bench_random_checks_per_ns,2.7114
-kce_pipe,cell_area_um2,3920.58
+kce_pipe,cell_area_um2,3933.51
 kce_pipe,core_area_um2,8862.89
 kce_pipe,die_area_um2,9274.63
 kce_pipe,excepted_endpoints,0
 kce_pipe,exceptions,2
-kce_pipe,hold_slack_ns,0.00212
+kce_pipe,hold_slack_ns,0.006327
 kce_pipe,period_ns,0.952
-kce_pipe,power_mw,40.4252
-kce_pipe,setup_slack_ns,-0.007166
+kce_pipe,power_mw,40.4444
+kce_pipe,setup_slack_ns,-0.003582
 kce_pipe,synth_cells,19815
 kce_pipe,timed_endpoints,24980
-kce_pipe,wire_length_um,179740
+kce_pipe,wire_length_um,180475
 kce_top,bench_checks_per_ns,4.2017
 kce_top,bench_cycles,2941
 kce_top,bench_hit_latency_cycles,8
