@@ -277,9 +277,11 @@ siblings by repository path (``constraints/...``).
 Open Items
 ==========
 
-No level is signed off. The open items of chain 10 (runs signoff-pipe-8,
-signoff-home-8, signoff-top-10, flat-top-10 and checks-10) and their effect
-on integration are given in the following table.
+No level is signed off. The open items of chains 10 and 11 (runs
+signoff-pipe-11, signoff-home-8, signoff-top-10, flat-top-10 and checks-10)
+and their effect on integration are given in the following table. The top
+of chain 10 was built on the pipeline's views of chain 8 (pipe-8), not on
+pipe-11's.
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +291,9 @@ on integration are given in the following table.
      - Figure
      - Effect on integration
    * - Pipeline setup
-     - -7.2 ps at SS on 86 request inputs into the tag macros' address
-     - Internal. The block would close at about 1.04 GHz at SS until it is
+     - -3.6 ps at SS on 35 retire inputs into the completion registers
+       (signoff-pipe-11; -7.2 ps into the tag macros' address in pipe-8)
+     - Internal. The block would close at about 1.046 GHz at SS until it is
        mended. Port budgets are unchanged.
    * - Home hold
      - -1.8 ps at FF on one scan connection inside a fetch queue
@@ -299,7 +302,9 @@ on integration are given in the following table.
    * - Slew
      - home 11 pins over 320 ps at SS and 2 capacitance pins, behind hold
        buffers at the ``fetch_key`` inputs; top 3 pins over 320 ps, each
-       driving partition inputs (worst 343 ps)
+       driving partition inputs (worst 343 ps); slew at the partitions'
+       input pins up to 485 ps on top-10's extraction, which sign-off does
+       not judge
      - Internal. The top's ports are all buffered and within the limit.
    * - Flat timing
      - setup -48.3 ps at SS across the pipeline column, hold -2.8 ps at FF

@@ -786,9 +786,10 @@ outputs leave pipeline registers, the top selects the two oldest entries of
 each port near the lane pins, and the retire signals return to the
 pipeline's head registers in the same cycle. Inside the pipeline the
 retire inputs leave 138 ps of logic after their 720 ps budget, and in
-pipe-11 they miss setup by 3.6 ps at SS into completion registers whose
-clock arrives 47 ps before that of the register the budget counts from
-(signoff-pipe-11). Every path between the home channel and a partition runs
+pipe-11 they miss setup by 3.6 ps at SS (signoff-pipe-11). The completion
+registers sit within 8.3 ps of the mean clock arrival, but their early
+clock at SS comes 47 ps before the late clock of the register that the
+budget counts from, most of it the 5% derates of the two clock paths. Every path between the home channel and a partition runs
 from register to register.
 
 The top writes each partition's port budgets with its pin assignment. Each

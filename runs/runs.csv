@@ -208,3 +208,7 @@ top-slew-11,kce_top,trial,6189b84,,,,,,,,script on top-10's final database and e
 pipe-11,kce_pipe,finish,fe780e8,-0.5,-0.6,6.3,0,0,3932.3,69.9,make build-kce_pipe at 7 threads from synthesis with tag macro 2 clocked one BUFx12 later: tree as pipe-8; global route -17.6 ps (pipe-8 -32.9) with no overflow; route 0 markers in 6545 s; ECO 199 Vt swaps took setup from -25.2 to -0.5 ps; worst cpl_retire[0] into the completion registers
 signoff-pipe-11,kce_pipe,signoff,6189b84,,,,,,,,make signoff-kce_pipe --record on pipe-11 beside the home's build (about 21 min): SIGNOFF OPEN on slack alone: setup -3.6 ps at SS (cpl_retire[0] into u_completion.g_port[0].g_select[1].next_copy[2]_reg/D; 35 endpoints); hold +11.9/+11.4/+6.3 ps; tag macro 2 inputs +0.6 ps at SS; 27 checks passed
 home-11,kce_home,finish,fe780e8,20.2,0.0,-2.9,0,0,1541.3,76.3,make build-kce_home at 7 threads from synthesis with delay cells over 25 um moved to their loads (59) and 38 port buffers: global route no overflow; route 0 markers in 6078 s; on the flow's extraction no capacitance pin but 24 slew pins (fetch_key[75]/[76] port nets of 180 um at 372 ps; place1600 BUFx2 over 160 um; 20 loads of a 79-load BUFx6f net) and hold -2.9 ps at FF (fetch_key[62]); not kept (6189b84)
+top-gr-11a,kce_top,trial,6189b84+trial,-19.0,-39.7,8.3,0,,4571.7,10.1,global route of the top on a copy of top-10's tree database at 4 threads with drivers of partition inputs sized up until their slew on the estimate is under 192 ps: 190 steps (place7222 to BUFx3; _25889_ to AO221x2); setup and hold as top-10's global route; no overflow; 1690 s
+top-gr-11b,kce_top,trial,6189b84+trial,-19.0,-39.7,8.3,0,,4571.7,10.1,as top-gr-11a with each driver's estimate written before sizing: matched with top-10's extraction the 382 drivers over 150 ps came out up to 1.79 times slower than the estimate (95th percentile 1.31)
+top-gr-11c,kce_top,trial,6189b84+trial,-19.0,-39.7,8.3,0,,4573.1,10.1,as top-gr-11a at 170 ps (320 ps over 1.79 less a margin): 281 steps; setup and hold unchanged; no overflow; 1720 s; the step went into the top's global route
+home-11b,kce_home,route,6189b84,,,,0,,,,make build-kce_home at 7 threads from synthesis without the delay-cell move: tree database byte for byte home-8's and global-route report equal to home-8's; detailed route running when the session's records were written (home-8's took about 10000 s)

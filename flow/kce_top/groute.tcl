@@ -125,6 +125,23 @@ global_route -end_incremental -allow_congestion \
 check_placement -verbose
 scan_hold_check_routes
 
+# Drivers of partition inputs
+# On top-10, the drivers of partition inputs that reached more than 150 ps
+# on extraction came out up to 1.79 times slower there than on this
+# estimate at this point of the stage (382 drivers, trial top-gr-11b), and
+# the three slew pins were among them. Each driver is sized up until its
+# slew here is under 170 ps, so that 1.79 times that, 304 ps, stays under
+# the 320 ps limit (see partition_drivers.tcl).
+source [file join [file dirname [info script]] partition_drivers.tcl]
+estimate_parasitics -global_routing
+global_route -start_incremental
+lassign [partition_driver_sizes 170] partition_nets partition_steps partition_unresolved
+puts "partition input nets: $partition_nets, driver size steps: $partition_steps, left at the largest size: $partition_unresolved"
+detailed_placement -max_displacement {200 40}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/groute_congestion_repair.rpt
+check_placement -verbose
+
 # Last slew and capacitance repair
 # The legalisation above moves the cells that the slew repair placed, and
 # top-8's routed database had 3 pins over 320 ps at SS (worst place7353/Y,

@@ -8,32 +8,35 @@ macros, built as a top level (`kce_top`) with two hardened partitions:
 
 ![kce_top layout](runs/kce_top.png)
 
-**Status: not signed off.** No level gives SIGNOFF PASS. The figures
-below come from chain 10 on one machine: the partitions are chain 8's
-databases (pipe-8 and home-8, built by `make` at commit c58fd31 and
-written again byte for byte in chain 9), and the top was rebuilt on
-their views by `make kce_top` at commit 019f26b (top-10, flat-top-10)
-and signed off at f200d2b, whose flow is the same (signoff-top-10, run
-record chain-10). The top now
-meets setup and hold at every corner in both modes; its global route
-gives each scan input whose hold slack is under a margin that grows
-with its net's length a delay cell, and the scan input ports the same
-30 ps hold margin as the other inputs. Its sign-off run failed only on
-its pending slack row, which had nothing left under it and was removed;
-the top stays open on 3 slew pins at partition inputs and on its levels
-check, since neither partition passes: the pipeline is OPEN on 7.2 ps of setup, the home on
-1.8 ps of hold and on 11 slew and 2 capacitance pins (signoff-pipe-9,
-signoff-home-9, which repeat chain 8's figures). A last slew repair at
-the home's global route, tried again without scan delay cells, overflowed
-its incremental route once more (trial home-gr-10). The open rows are
-listed below and in `signoff/pending`. The last release is 1.1 (tag
-`v1.1`, chain 7); chain 10 is not a release. See [Release](#release).
+**Status: not signed off.** No level gives SIGNOFF PASS. In chain 11
+both partitions were rebuilt by `make` from synthesis at 7 threads each
+(run record chain-11). The pipeline (pipe-11, built at commit fe780e8)
+clocks its tag macro 2 one tree buffer later, which took the request
+inputs into the tag macros from -7.2 ps to +0.6 ps of setup at SS; its
+sign-off (signoff-pipe-11) is OPEN on slack alone, at -3.6 ps on the
+retire inputs into the completion registers. A home build that moved
+its delay cells to their loads (home-11) left no capacitance pin but 24
+slew pins, more than before, so the home was built again without it
+(home-11b). Its tree database is home-8's byte for byte and its global
+route gave home-8's figures; its detailed route, which took about
+10,000 s in home-8, had not ended when these records were written, so
+the home's figures remain home-8's (signoff-home-8, signoff-home-9):
+OPEN on 1.8 ps of hold at FF and on 11 slew and 2 capacitance pins.
+The top was not rebuilt: its figures are top-10's, built on the views
+of pipe-8 and home-8 at commit 019f26b and signed off at f200d2b
+(signoff-top-10, run record chain-10). It meets setup and hold at
+every corner in both modes and is open on 3 slew pins at partition
+inputs and on its levels check. Since the pipeline's views have changed,
+the top and flat timing must be built again on pipe-11's before their
+figures describe one build. The open rows are listed below and in
+`signoff/pending`. The last release is 1.1 (tag `v1.1`, chain 7);
+chain 11 is not a release. See [Release](#release).
 
 ## Sign-off state
 
 | Level | Verdict | Run and RTL | Open checks |
 |---|---|---|---|
-| `kce_pipe` | SIGNOFF OPEN | signoff-pipe-8 on pipe-8 (built at c58fd31, signed off at 12be2fc), idle-gated RTL; the same figures as signoff-pipe-7 and, on the same database, signoff-pipe-9 | slack (setup -7.2 ps at SS, 86 request inputs into the tag macros); hold, clocks, slew, IR, routing, deck, bench, mutants and coverage met |
+| `kce_pipe` | SIGNOFF OPEN | signoff-pipe-11 on pipe-11 (built at fe780e8, signed off at 6189b84), idle-gated RTL | slack (setup -3.6 ps at SS, 35 retire inputs into the completion registers); hold, clocks, slew, IR, routing, deck, bench, mutants and coverage met |
 | `kce_home` | SIGNOFF OPEN | signoff-home-8 on home-8 (built at c58fd31, signed off at 12be2fc), idle-gated RTL; the same figures in signoff-home-9 | slack (hold -1.8 ps at FF, 1 scan connection), electrical (11 slew and 2 capacitance pins); setup, clocks, IR, equivalence met |
 | `kce_top` | SIGNOFF FAIL, whose one failure was the pending slack row left with nothing under it (since removed); the release run release-top-10 fails on electrical and levels alone | signoff-top-10 on top-10 (built at 019f26b on the views of pipe-8 and home-8, signed off at f200d2b) | electrical (3 slew pins at partition inputs), levels; setup, hold, clocks, IR, routing and deck met |
 
@@ -42,7 +45,9 @@ listed below and in `signoff/pending`. The last release is 1.1 (tag
 Commits are short hashes of this repository. Timing figures rest on the
 kit's typical-only SRAM models and are estimates. Every figure is of the
 idle-gated RTL of 319a7a4 and comes from chain 10 unless its row says
-otherwise: the partitions are pipe-8 and home-8 (built at c58fd31,
+otherwise; a row that names signoff-pipe-11 gives the pipeline's figure
+from chain 11 (pipe-11, built at fe780e8), and the pipeline's figures
+that it does not name are pipe-8's. In chain 10 the partitions are pipe-8 and home-8 (built at c58fd31,
 signed off in signoff-pipe-8 and signoff-home-8 at 12be2fc, whose
 figures signoff-pipe-9 and signoff-home-9 repeated on the same
 databases); the top is top-10 with flat-top-10, built at 019f26b and signed off
@@ -63,15 +68,15 @@ equal pipe-7's. The State column says what is open.
 | Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.5, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, chain 10 (12be2fc, f200d2b) | met |
 | Four-state reset, control outputs known | no unknown | none unknown in 514 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-10 (f200d2b) | met |
 | Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, chain 10 (12be2fc, f200d2b) | met |
-| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -7.2 ps (86 endpoints, `req_set` into the tag macros' address), home +9.1 ps (home-7: +1.1 ps), top +3.5 ps (top-8: +4.5 ps) | sign-off `slack`, chain 10 (12be2fc, f200d2b) | home and top met, pipe open |
-| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +8.4 / +7.5 / +2.1 ps; home +8.6 / +8.0 / -1.8 ps (1 scan connection in the second fetch queue; home-7: -4.0 ps at FF); top +6.6 / +2.0 / +3.1 ps (top-8: -4.2 / -4.5 / -6.6 ps on 2 to 4 scan connections, `scan_in[121]` into `reg_rdata[8]_reg/SI` and `g_pipe[1].u_dispatch.credit_taken_reg` into `lane_request[0]_reg/SI`) | sign-off `slack`, chain 10 (12be2fc, f200d2b) | pipe and top met, home open |
-| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, chain 10 (12be2fc, f200d2b) | setup met, hold open |
+| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -3.6 ps (signoff-pipe-11: 35 endpoints, `cpl_retire` into the completion registers; pipe-8: -7.2 ps into the tag macros' address), home +9.1 ps (home-7: +1.1 ps), top +3.5 ps (top-8: +4.5 ps) | sign-off `slack`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | home and top met, pipe open |
+| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +11.9 / +11.4 / +6.3 ps (signoff-pipe-11); home +8.6 / +8.0 / -1.8 ps (1 scan connection in the second fetch queue; home-7: -4.0 ps at FF); top +6.6 / +2.0 / +3.1 ps (top-8: -4.2 / -4.5 / -6.6 ps on 2 to 4 scan connections, `scan_in[121]` into `reg_rdata[8]_reg/SI` and `g_pipe[1].u_dispatch.credit_taken_reg` into `lane_request[0]_reg/SI`) | sign-off `slack`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | pipe and top met, home open |
+| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | setup met, hold open |
 | Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 385 clock gates open | `checks/scan_shift.sh kce_top`, checks-10 (f200d2b) | met |
 | DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, chain 10 (12be2fc, f200d2b) | met |
-| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.33% / 0.44%; home 0.35% / 0.41% (home-7: 0.30% / 0.34%); top 0.90% / 0.90% (top-8: 0.90% / 0.90%) | sign-off `ir`, chain 10 (12be2fc, f200d2b) | met |
-| Port-register skew | 47.6 ps | pipe 21.1 ps; home 43.3 ps (home-7: 44.4 ps); top 29.0 ps (top-8: 26.4 ps) | sign-off `clocks`, chain 10 (12be2fc, f200d2b) | met |
-| Clock pin slew | 60 ps at TT | pipe 34.2 ps; home 28.9 ps; top 52.2 ps (top-8: 52.4 ps) | sign-off `clocks`, chain 10 (12be2fc, f200d2b) | met |
-| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met; home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF); top 3 pins over, each driving partition inputs (343 ps at `place7222/Y`; top-8: 333 ps at `place7353/Y`) | sign-off `electrical`, chain 10 (12be2fc, f200d2b) | pipe met, others open |
+| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.437% worst rail (signoff-pipe-11; pipe-8: 0.33% / 0.44%); home 0.35% / 0.41% (home-7: 0.30% / 0.34%); top 0.90% / 0.90% (top-8: 0.90% / 0.90%) | sign-off `ir`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | met |
+| Port-register skew | 47.6 ps | pipe 19.6 ps (signoff-pipe-11); home 43.3 ps (home-7: 44.4 ps); top 29.0 ps (top-8: 26.4 ps) | sign-off `clocks`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | met |
+| Clock pin slew | 60 ps at TT | pipe 33.6 ps (signoff-pipe-11); home 28.9 ps; top 52.2 ps (top-8: 52.4 ps) | sign-off `clocks`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | met |
+| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met (signoff-pipe-11); home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF); top 3 pins over, each driving partition inputs (343 ps at `place7222/Y`; top-8: 333 ps at `place7353/Y`) | sign-off `electrical`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | pipe met, others open |
 | Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, chain 10 (12be2fc, f200d2b) | met |
 | Idle standard-cell power | 15% of full load | 11.17% (5.89 of 52.75 mW), of chain 10's netlists (chain 7: 11.21%; 19.49% on the frozen RTL in checks-5) | `make checks-power` alone, checks-power-10b (cbb0413); in checks-10 the same check reached its gate-level bench build's 2-hour limit beside the release runs | met |
 | Static IR drop summed over the levels | 2% | VDD 1.25% (top 6.29 mV + home 2.43 mV), VSS 1.34% (top 6.29 mV + pipe 3.06 mV), on the sign-off reports of signoff-top-10, signoff-pipe-9 and signoff-home-9 | `make checks-power`, checks-power-10b (cbb0413); the same figures from `checks/ir_sum.py build/signoff` alone (ir-sum-10, cbb0413) | met |
@@ -116,37 +121,59 @@ the 1.5 mW of the IR analysis is shown in the last column.
 
 ## Open items
 
-- **Pipeline setup:** -7.2 ps at SS on 86 request inputs into the tag
-  macros' address, through a hold buffer (`hold4070`) that repair placed at
-  global route, and on `cpl_retire` into the completion heads, whose gate
-  clocks them early. Two builds tried it: pipe-6a without the balance to
-  the mean met setup (+3.4 ps) and missed the port-register bound
-  (60.2 ps); pipe-6 with it meets the bound and misses setup. A third
-  attempt, taking hold buffers out at global route where setup needs them
-  back, found one removable buffer of 2,590 and did not move the worst
-  path (run chain-7); it was not kept.
+- **Pipeline setup:** -3.6 ps at SS on 35 `cpl_retire` inputs into the
+  completion registers (signoff-pipe-11). The retire inputs' 720 ps
+  budget leaves 138 ps of SLVT logic into registers that sit at the mean
+  clock arrival, whose early clock at SS comes 47 ps before the late
+  clock of the register that the budget counts from, most of it the 5%
+  derates of the two clock paths. Until
+  chain 10 the worst paths were 86 request inputs into tag macro 2
+  (-7.2 ps, pipe-6b to pipe-8; a prune of hold buffers at global route
+  found one removable buffer of 2,590, run chain-7). Tag macro 2, the
+  farthest from the request pins, now takes its clock one tree buffer
+  later: its inputs meet setup by +0.6 ps at SS and hold by +18.5 ps at
+  FF (pipe-11, run record chain-11). On the top's side the paths into
+  the retire pins keep +14.9 ps at SS (top-10), so the retire budget can
+  move part of the top's 720 ps share to the pipeline; the budgets are
+  the top flow's output, and that change rebuilds every level.
 - **Hold and slew after routing:** the home misses hold by 1.8 ps at FF
   on one scan connection with no cell between its registers for the
-  ECO's Vt swaps, and has 11 slew pins behind hold buffers that global
-  route put beside the `fetch_key` ports, each driving entry-key
-  registers about 45 um away. Three remedies after routing failed:
-  buffers in the ECO, whose incremental routes did not converge (runs
-  eco-route-1 and eco-route-2); a last slew repair with scan delay cells
-  at the end of global route (home-9a, 886 overflowing edges); and the
-  same slew repair alone (trial home-gr-10: 18 buffers congested the
-  incremental route, 25 slew violations and 450 overflowing edges after
-  three rounds). A remedy has to change where or how strong hold repair
-  makes its buffers at those ports, before the routes are made. The top
-  met hold in top-10 (+2.0 ps at TT, +3.1 ps at FF): its global route
-  gave 1,475 scan inputs a delay cell, each whose slack was under 15 ps
-  plus 0.4 ps a micron of its net (a rate fitted on top-8's databases,
-  run top-si-1), and the scan input ports the 30 ps hold margin of the
-  other inputs (run record chain-10). Its 3 slew pins (worst 343 ps at
-  `place7222/Y`) drive partition inputs whose routes came out more than
-  a fifth slower than global route estimated; slew repair after
-  legalisation (top-8), ECO slew buffers (top-9, their route stalled at
-  760 markers) and last slew rounds at global route (top-10) did not
-  remove them.
+  ECO's Vt swaps, and has 11 slew and 2 capacitance pins. Most sit behind
+  HB4xp67 delay cells that the tree stage's hold repair put beside the
+  west `fetch_key` pins, each driving entry-key registers about 50 um
+  north over routes that detailed routing took round on up to 170 um
+  (32 fF of wire against 9 fF on the placement estimate); the others are
+  port nets of 145 to 167 um. Four remedies failed: buffers in the ECO,
+  whose incremental routes did not converge (runs eco-route-1 and
+  eco-route-2); a last slew repair with scan delay cells at the end of
+  global route (home-9a, 886 overflowing edges); the same slew repair
+  alone (trial home-gr-10, 450 overflowing edges); and, at the tree
+  stage, moving the delay cells to their loads with a buffer at each
+  port that feeds them (home-11: no capacitance pin, but 24 slew pins on
+  other long nets and hold -2.9 ps at FF on the flow's extraction). The
+  scan connection stands above 20 ps on the tree stage's estimate, where
+  1,388 scan inputs stand under 20 ps, so a scan delay cell there would
+  take hundreds of cells (run record chain-11). The top met hold in
+  top-10 (+2.0 ps at TT, +3.1 ps at FF): its global route gave 1,475
+  scan inputs a delay cell, each whose slack was under 15 ps plus 0.4 ps
+  a micron of its net (a rate fitted on top-8's databases, run
+  top-si-1), and the scan input ports the 30 ps hold margin of the other
+  inputs (run record chain-10). Its 3 slew pins (worst 343 ps at
+  `place7222/Y`) drive partition inputs, and stood at 207 to 259 ps on
+  the placement estimate; slew repair after legalisation (top-8), ECO
+  slew buffers (top-9, their route stalled at 760 markers) and last slew
+  rounds at global route (top-10) did not remove them. The top's global
+  route now sizes up every driver of a partition input until its slew on
+  the estimate is under 170 ps, since such nets came out up to 1.79
+  times slower on extraction (trials top-gr-11a to top-gr-11c: 281 size
+  steps, no change of setup or hold, no overflow); the routed effect is
+  known only after the top's next build.
+- **Slew at partition input pins (weakness):** on top-10's extraction the
+  slew at the partitions' input pins reaches 485 ps (`bcast_key` pins
+  behind BUFx2 `place7199`). Sign-off's electrical check judges the
+  top's driver pins, and the partitions' timing views carry no slew
+  limit on their inputs, so these pins are not judged; the first cell
+  inside each partition sees that slew (run record chain-11).
 - **Top setup:** met in top-10 (+3.5 ps at SS) and top-8 (+4.5 ps;
   top-7: -14.4 ps on 7 endpoints, top-5: -27.1 ps).
 - **Flat timing:** -48.3 ps of setup at SS from a dispatch lane register
@@ -166,6 +193,19 @@ the 1.5 mW of the IR analysis is shown in the last column.
   bit 0 of the dispatch's `priority_lane` reset value stuck at 1 and bit
   0 of the lookup's `victim + 1` stuck at 1. No better test for them was
   written in chain 10; they stand as listed misses of the bench.
+- **Surviving mutants of the pipeline's bench run:** signoff-pipe-11
+  caught 26 of 30 and 16 of 20 control mutants, as before. The survivors
+  are `u_fetch.space` stuck at 1 (`kce_pipe_fetch.sv` line 125), bit 3 of
+  the broadcast's `previous_bucket` inverted (`kce_pipe_broadcast.sv`
+  line 64), the lookup's forwarding match stuck at 0
+  (`kce_pipe_lookup.sv` line 170) and a completion `pointer_load` stuck
+  at 1 (`kce_pipe_completion.sv` line 101); among the control mutants,
+  the check's bucket compare inverted (`kce_pipe_check.sv` line 92), a
+  completion reset term stuck at 0 (`kce_pipe_completion.sv` line 85),
+  `bcast_valid` stuck at 1 in the broadcast write (`kce_pipe_broadcast.sv`
+  line 65) and the lookup's `p2_fill_write && !hit` stuck at 1
+  (`kce_pipe_lookup.sv` line 268). No better test was written in chain
+  11; they stand as listed misses of the bench.
 - **Known limits misstatements:** the locked cell counts are twice the
   requirements' estimates, and the locked top limits carry no port driver,
   load or shift budgets, which `signoff/kce_top.toml` adds.
@@ -182,6 +222,9 @@ SIGNOFF FAIL at `kce_pipe` (slack) and `kce_home` (slack, electrical)
 (runs release-pipe-7 and release-home-7). `make handoff` wrote the views
 of the three levels from the chain's final databases and compared each
 file that a sign-off run read with that run (run handoff-7).
+
+Chain 11 is not a release: its top was not rebuilt on pipe-11's views,
+and no release run was made on it.
 
 Chain 10 is not a release either. Its top's release run
 (`signoff run signoff/kce_top.toml --release` on top-10, run
@@ -214,6 +257,8 @@ clock gating change; its idle power was 19.49% of full load.
 | top, views to GDS and flat timing | top-7, flat-top-7 | about 90 min at 8 threads (global route 1,486 s, route 2,336 s) |
 | top, views to GDS and flat timing, on chain 8's machine | top-8, flat-top-8 | about 2 h at 14 threads (global route 2,838 s, route 2,030 s) |
 | sign-off, partitions | signoff-pipe-7, signoff-home-7 | about 20 min each |
+| partitions, netlist to views, chain 11 | pipe-11, home-11 | pipeline about 2 h 13 min, home about 2 h 8 min, side by side at 7 threads each (routes 6,545 s and 6,078 s) |
+| sign-off, pipeline, chain 11 | signoff-pipe-11 | about 21 min, beside the home's build |
 | top ECO with hold and slew buffers, on chain 8's machine | top-9 | 5,553 s at 14 threads, ending at 760 router markers; not in the flow |
 | sign-off, top | signoff-top-7 | about 45 min (deck most of it) |
 | top, views to GDS and flat timing, chain 10 | top-10, flat-top-10 | about 1 h 45 min at 14 threads (global route 1,643 s, route 2,344 s), the own stages' times summed; its global route ran twice more before (top-10a and a stopped start) |
