@@ -212,3 +212,4 @@ top-gr-11a,kce_top,trial,6189b84+trial,-19.0,-39.7,8.3,0,,4571.7,10.1,global rou
 top-gr-11b,kce_top,trial,6189b84+trial,-19.0,-39.7,8.3,0,,4571.7,10.1,as top-gr-11a with each driver's estimate written before sizing: matched with top-10's extraction the 382 drivers over 150 ps came out up to 1.79 times slower than the estimate (95th percentile 1.31)
 top-gr-11c,kce_top,trial,6189b84+trial,-19.0,-39.7,8.3,0,,4573.1,10.1,as top-gr-11a at 170 ps (320 ps over 1.79 less a margin): 281 steps; setup and hold unchanged; no overflow; 1720 s; the step went into the top's global route
 home-11b,kce_home,route,6189b84,,,,0,,,,make build-kce_home at 7 threads from synthesis without the delay-cell move: tree database byte for byte home-8's and global-route report equal to home-8's; detailed route running when the session's records were written (home-8's took about 10000 s)
+ci-12,all,ci,7f3c5df,,,,,,,,.ci/run on a fresh clone with CI=true and an empty HOME beside the home's route at lower priority: exit 0 in about 49 minutes (apt installs included)
