@@ -151,10 +151,13 @@ synthesis at 7 threads. Its tree database is home-8's byte for byte
 (``cmp``), and its global-route report equals home-8's line for line
 (setup -48.2 ps and hold -18.3 ps on the estimate, 9,867 cells, no
 overflow). Its detailed route followed home-8's marker counts (9,480,
-2,772 and 2,641 after the first three passes); home-8's route took about
-10,000 s, and this one had not ended when these records were written.
-The home's sign-off figures therefore remain those of home-8
-(signoff-home-8, and signoff-home-9 on the same database).
+2,772 and 2,641 after the first three passes) and ended at 0 after 14
+passes in 7,636 s. The final netlist equals home-8's byte for byte; the
+SPEF and GDS differ from home-8's only in their date stamps (the SPEF's
+``*DATE`` line, the GDS structures' time fields), and the flow's final
+timing and electrical reports equal home-8's. The home's sign-off
+figures are therefore those of home-8 (signoff-home-8, and
+signoff-home-9 on the same database); no sign-off was run on home-11b.
 
 5 Top: Drivers of Partition Inputs (trial top-slew-11, top-gr-11)
 ==================================================================
@@ -214,8 +217,8 @@ slews then meet the limit is known only after the top's next build.
 
 - The pipeline's final database is pipe-11 (signoff-pipe-11: OPEN on
   slack, -3.6 ps at SS).
-- The home's build folder holds home-11b in progress; the home's
-  figures are home-8's.
+- The home's final database is home-11b, equal to home-8's in netlist,
+  parasitics and reports; the home's figures are home-8's.
 - The top's database is top-10, built on pipe-8's and home-8's views.
   Its next build takes pipe-11's views and the new global-route step,
   and its flat timing reads pipe-11's netlist.

@@ -211,5 +211,5 @@ home-11,kce_home,finish,fe780e8,20.2,0.0,-2.9,0,0,1541.3,76.3,make build-kce_hom
 top-gr-11a,kce_top,trial,6189b84+trial,-19.0,-39.7,8.3,0,,4571.7,10.1,global route of the top on a copy of top-10's tree database at 4 threads with drivers of partition inputs sized up until their slew on the estimate is under 192 ps: 190 steps (place7222 to BUFx3; _25889_ to AO221x2); setup and hold as top-10's global route; no overflow; 1690 s
 top-gr-11b,kce_top,trial,6189b84+trial,-19.0,-39.7,8.3,0,,4571.7,10.1,as top-gr-11a with each driver's estimate written before sizing: matched with top-10's extraction the 382 drivers over 150 ps came out up to 1.79 times slower than the estimate (95th percentile 1.31)
 top-gr-11c,kce_top,trial,6189b84+trial,-19.0,-39.7,8.3,0,,4573.1,10.1,as top-gr-11a at 170 ps (320 ps over 1.79 less a margin): 281 steps; setup and hold unchanged; no overflow; 1720 s; the step went into the top's global route
-home-11b,kce_home,route,6189b84,,,,0,,,,make build-kce_home at 7 threads from synthesis without the delay-cell move: tree database byte for byte home-8's and global-route report equal to home-8's; detailed route running when the session's records were written (home-8's took about 10000 s)
+home-11b,kce_home,finish,6189b84,,,,0,,,,make build-kce_home at 7 threads from synthesis without the delay-cell move: tree database byte for byte home-8's; global-route report equal to home-8's; route 0 markers after 14 passes in 7636 s; final netlist byte for byte home-8's; SPEF and GDS differ only in date stamps; final timing and electrical reports equal home-8's; no sign-off run
 ci-12,all,ci,7f3c5df,,,,,,,,.ci/run on a fresh clone with CI=true and an empty HOME beside the home's route at lower priority: exit 0 in about 49 minutes (apt installs included)

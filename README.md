@@ -17,11 +17,12 @@ sign-off (signoff-pipe-11) is OPEN on slack alone, at -3.6 ps on the
 retire inputs into the completion registers. A home build that moved
 its delay cells to their loads (home-11) left no capacitance pin but 24
 slew pins, more than before, so the home was built again without it
-(home-11b). Its tree database is home-8's byte for byte and its global
-route gave home-8's figures; its detailed route, which took about
-10,000 s in home-8, had not ended when these records were written, so
-the home's figures remain home-8's (signoff-home-8, signoff-home-9):
-OPEN on 1.8 ps of hold at FF and on 11 slew and 2 capacitance pins.
+(home-11b, route 7,636 s). Its final netlist is home-8's byte for byte,
+its parasitics and GDS differ from home-8's only in their date stamps,
+and its final timing and electrical reports equal home-8's, so the
+home's sign-off figures are home-8's (signoff-home-8, signoff-home-9;
+no sign-off was run on home-11b): OPEN on 1.8 ps of hold at FF and on
+11 slew and 2 capacitance pins.
 The top was not rebuilt: its figures are top-10's, built on the views
 of pipe-8 and home-8 at commit 019f26b and signed off at f200d2b
 (signoff-top-10, run record chain-10). It meets setup and hold at
