@@ -1143,6 +1143,13 @@ module kce_tb;
                             key_pipe(keys[j]), first[j] - 1 - VERSION_CHECK_AT, d - VERSION_CHECK_AT));
         if (first[j] > invalidate_latency)
           invalidate_latency = first[j];
+
+        // The replica is written at the end of command + 6 and a request is
+        // checked at the end of its acceptance + 6, so offset 0 is the first
+        // that sees the new version.
+        if (first[j] > 0 && first[j] < 16 && first[j] != VERSION_CHECK_AT)
+          error($sformatf("pipeline %0d: first request that sees the version change accepted at offset %0d, expected 0",
+                          key_pipe(keys[j]), first[j] - VERSION_CHECK_AT));
       end
 
       // One version change of the engine reaches every pipeline at one offset
@@ -1159,6 +1166,8 @@ module kce_tb;
     $display("hit latencies (cycles:count):%s", row);
     $display("FIGURE hit_latency_cycles %0d", hit_latency);
     $display("FIGURE invalidate_latency_cycles %0d", invalidate_latency);
+
+    neighbour_buckets();
 
     // Invalidate broadcast to idle replicas
     tick(200);
@@ -1187,6 +1196,71 @@ module kce_tb;
 
     // Each bank gate shut, then woken by its own event
     idle_wake();
+  endtask
+
+  // ================================================================
+  // Invalidate next to a bucket: hits of the buckets one bit away
+  // ================================================================
+
+  // Unused key of a pipeline in a given bucket, claimed with a present entry
+  function automatic logic [23:0] bucket_key(int pipe, logic [10:0] bucket);
+    logic [23:0] key;
+    for (int tries = 0; tries < 10000; tries++) begin
+      key       = 24'(random_below(1 << 24));
+      key[10:0] = bucket ^ key[21:11] ^ {9'd0, key[23:22]};
+      if (key_pipe(key) == pipe && !key_used.exists(int'(key))) begin
+        claim_key(key, fresh_entry(key, 1'b1));
+        return key;
+      end
+    end
+    error($sformatf("no unused key of pipeline %0d in bucket %03h", pipe, bucket));
+    return 24'd0;
+  endfunction
+
+  // A key of pipeline 0 is invalidated while pipelines 1 to 3 hit keys of
+  // the buckets that differ from its bucket in one bit, from 2 cycles before
+  // the command to 9 after it. Those keys share no version with the
+  // invalidated one and meet no tag clear, so each is a plain hit.
+  task automatic neighbour_buckets();
+    logic [23:0] changed;
+    logic [23:0] keys[$];
+    string       marks[int];
+    int          serial[3];
+    int          command_at;
+    int          offset;
+    bit          exact;
+
+    changed = new_key(0, 1);
+    for (int round = 0; round < 4; round++) begin
+      keys.delete();
+      for (int j = 0; j < 3; j++)
+        keys.push_back(bucket_key(j + 1, key_bucket(changed) ^ 11'(1 << ((3 * round + j) % 11))));
+      access_all(keys, 2);
+
+      for (int d = -2; d < 10; d++) begin
+        tick(4);
+        command_at = cycle + 2 + VERSION_CHECK_AT;
+        send_command(OPCODE_INVALIDATE, changed, command_at);
+        for (int j = 0; j < 3; j++)
+          serial[j] = send(j, make_request(keys[j], INTENT_OK), command_at + d);
+        wait_idle();
+
+        offset = result_accepted[serial[0]] - last_command_cycle;
+        exact  = 1'b1;
+        for (int j = 0; j < 3; j++) begin
+          expect_hit(serial[j], keys[j], $sformatf("bucket %03h next to the invalidated bucket %03h, offset %0d",
+                                                   key_bucket(keys[j]), key_bucket(changed),
+                                                   result_accepted[serial[j]] - last_command_cycle));
+          exact &= result_latency[serial[j]] == HIT_LATENCY;
+        end
+        if (offset == d)
+          marks[d] = {marks.exists(d) ? marks[d] : "", exact ? "H" : "R"};
+        else
+          $display("note: neighbour buckets: requests at offset %0d, planned %0d", offset, d);
+      end
+    end
+    sweep_done("buckets next to an invalidated one, offsets from the command (H hit, R re-checked, one mark a round)",
+               marks, -2, 9);
   endtask
 
   // ================================================================
@@ -1775,6 +1849,91 @@ module kce_tb;
     access_all(keys, 2);
   endtask
 
+  // Eight misses of one pipeline in a row with the host data held: the
+  // pipeline fetches all eight, so the host sees eight reads at once
+  task automatic full_fetch_table();
+    logic [23:0] keys[$];
+    int          start;
+    int          waited;
+    int          reads;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      quiet_gap();
+      keys.delete();
+      u_host.hold = 1'b1;
+      start = cycle + 2;
+      for (int i = 0; i < PIPE_FETCHES_MAX; i++) begin
+        keys.push_back(new_key(pipe, 1));
+        void'(send(i % LANES, make_request(keys[i], INTENT_OK), start));
+      end
+
+      waited = 0;
+      while (u_host.in_flight(u_host.epoch) < PIPE_FETCHES_MAX && waited < 100) begin
+        tick(1);
+        waited++;
+      end
+      reads = u_host.in_flight(u_host.epoch);
+      if (reads != PIPE_FETCHES_MAX)
+        error($sformatf("pipeline %0d: %0d host reads in flight for %0d parked misses of distinct keys, expected %0d",
+                        pipe, reads, PIPE_FETCHES_MAX, PIPE_FETCHES_MAX));
+
+      u_host.hold = 1'b0;
+      wait_idle();
+      foreach (keys[i])
+        expect_reads(keys[i], 1, $sformatf("full fetch table of pipeline %0d", pipe));
+    end
+  endtask
+
+  // Round-robin victims: each pipeline fills one set with four new keys,
+  // then misses four more, with hits of the newest keys between the misses.
+  // Four fills into a full set replace its four ways once each, so the last
+  // four keys all stay cached and none is read twice.
+  task automatic round_robin_victims();
+    logic [23:0] set_keys[4][8];
+    logic [23:0] base;
+    bit          free;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int tries = 0; tries < 1000; tries++) begin
+        base      = 24'(random_below(1 << 24));
+        base[1:0] = base[1:0] ^ 2'(key_pipe(base) ^ pipe);
+        free      = 1'b1;
+        for (int i = 0; i < 8; i++)
+          free &= !key_used.exists(int'(base ^ (24'(i) * 24'h010100)));
+        if (free)
+          break;
+      end
+      for (int i = 0; i < 8; i++) begin
+        set_keys[pipe][i] = base ^ (24'(i) * 24'h010100);
+        claim_key(set_keys[pipe][i], fresh_entry(set_keys[pipe][i], 1'b1));
+      end
+    end
+
+    // Set filled, whatever it held before
+    for (int i = 0; i < 4; i++) begin
+      for (int pipe = 0; pipe < 4; pipe++)
+        void'(send(pipe, make_request(set_keys[pipe][i], INTENT_OK)));
+      wait_idle();
+    end
+
+    // Four victims
+    for (int i = 4; i < 8; i++) begin
+      for (int pipe = 0; pipe < 4; pipe++)
+        void'(send(pipe, make_request(set_keys[pipe][i], INTENT_OK)));
+      wait_idle();
+      for (int newer = 4; newer <= i; newer++)
+        for (int pipe = 0; pipe < 4; pipe++)
+          void'(send(pipe, make_request(set_keys[pipe][newer], INTENT_OK)));
+      wait_idle();
+    end
+
+    for (int i = 4; i < 8; i++)
+      for (int pipe = 0; pipe < 4; pipe++)
+        void'(send(pipe, make_request(set_keys[pipe][i], INTENT_OK)));
+    wait_idle();
+    for (int pipe = 0; pipe < 4; pipe++)
+      for (int i = 4; i < 8; i++)
+        expect_reads(set_keys[pipe][i], 1, $sformatf("round-robin victims of pipeline %0d, fill %0d of a full set", pipe, i - 3));
+  endtask
+
   task automatic test_order();
     logic [23:0] hot[$];
     logic [23:0] key;
@@ -1874,6 +2033,8 @@ module kce_tb;
 
     for (int pipe = 0; pipe < 4; pipe++)
       held_misses(pipe);
+    full_fetch_table();
+    round_robin_victims();
 
     // Full replay buffer, then two accesses to a missing key one cycle apart
     u_host.hold = 1'b1;
@@ -2926,6 +3087,121 @@ module kce_tb;
     sweep_done("request at the replay, latency in cycles by offset from the host data", marks, -4, 12);
   endtask
 
+  // Bucket order: a miss of M held at the host, and a hit H of M's bucket and
+  // pipeline on the other port d cycles later. H parks behind M whether M is
+  // in P2, P3 to P5 or the replay buffer, so H leaves after M's host data.
+  task automatic parked_bucket_order();
+    logic [23:0] group[$];
+    string       marks[int];
+    int          miss;
+    int          hit;
+    int          start;
+    int          data_at;
+    int          left;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      group.delete();
+      bucket_group(new_key(pipe, 1), 7, group);
+      access_all('{group[0]}, 2);
+      for (int d = 1; d <= 6; d++) begin
+        u_host.hold = 1'b1;
+        start = cycle + 3;
+        miss  = send(0, make_request(group[d], INTENT_OK), start);
+        hit   = send(2, make_request(group[0], INTENT_OK), start + d);
+        wait_cycle(start + d + 3 * HIT_LATENCY);
+        u_host.hold = 1'b0;
+        wait_idle();
+
+        data_at = u_host.answered_at[int'(group[d])];
+        left    = result_accepted[hit] + result_latency[hit];
+        expect_entry(miss, table_h.current(group[d]), "bucket order, missing key");
+        expect_entry(hit, table_h.current(group[0]), "bucket order, hit behind it");
+        if (left <= data_at)
+          error($sformatf("bucket order, pipeline %0d: hit %0d cycles behind a parked miss of its bucket left at cycle %0d, the miss's host data arrived at %0d",
+                          pipe, result_accepted[hit] - result_accepted[miss], left, data_at));
+        if (result_accepted[miss] == start && result_accepted[hit] == start + d)
+          marks[d] = {marks.exists(d) ? marks[d] : "", (left > data_at) ? "P" : "H"};
+      end
+    end
+    sweep_done("bucket order, hit behind a parked miss by offset (P parked, H passed, one mark a pipeline)",
+               marks, 1, 6);
+  endtask
+
+  // Quiet parked entries: a miss M held at the host and a hit H of its bucket
+  // one cycle later on the same port, then 16 back-to-back hits of another
+  // bucket on the other port. H waits for M's fill without replaying, so P0
+  // takes the 16 hits one a cycle.
+  task automatic parked_quiet();
+    logic [23:0] group[$];
+    logic [23:0] other;
+    int          stream[16];
+    int          start;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      group.delete();
+      bucket_group(new_key(pipe, 1), 2, group);
+      other = apart_key(pipe, group);
+      access_all('{group[0], other}, 2);
+
+      u_host.hold = 1'b1;
+      start = cycle + 3;
+      void'(send(0, make_request(group[1], INTENT_OK), start));
+      void'(send(1, make_request(group[0], INTENT_OK), start + 1));
+      for (int i = 0; i < 16; i++)
+        stream[i] = send(2, make_request(other, INTENT_OK), start + 12 + i);
+      wait_cycle(start + 12 + 16 + 2 * HIT_LATENCY);
+      u_host.hold = 1'b0;
+      wait_idle();
+
+      for (int i = 0; i < 16; i++)
+        expect_hit(stream[i], other, $sformatf("hit %0d of another bucket while pipeline %0d has a miss and a hit parked", i, pipe));
+    end
+  endtask
+
+  // Fill among parked misses: misses of A and B of one pipeline held at the
+  // host, then 24 back-to-back hits of a third key on the other port, with
+  // A's data released among them. A's fill takes its own P0 cycle and the
+  // blank cycle after it, and A's access one replay; B keeps waiting.
+  task automatic fill_among_parked();
+    logic [23:0] first;
+    logic [23:0] second;
+    logic [23:0] other;
+    int          stream[24];
+    int          release_at;
+    int          span;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      first  = new_key(pipe, 1);
+      second = apart_key(pipe, '{first});
+      other  = apart_key(pipe, '{first, second});
+      access_all('{other}, 2);
+
+      u_host.hold = 1'b1;
+      void'(send(0, make_request(first, INTENT_OK), cycle + 3));
+      void'(send(1, make_request(second, INTENT_OK), cycle + 4));
+      wait_reads(first, 1);
+      wait_reads(second, 1);
+      tick(6);
+      release_at = cycle + 10;
+      u_host.release_at[int'(first)] = release_at;
+      for (int i = 0; i < 24; i++)
+        stream[i] = send(2, make_request(other, INTENT_OK), release_at - 6 + i);
+      wait_cycle(release_at + 24 + 3 * HIT_LATENCY);
+      u_host.hold = 1'b0;
+      u_host.release_at.delete();
+      wait_idle();
+
+      span = result_accepted[stream[23]] + result_latency[stream[23]] - result_accepted[stream[0]];
+      $display("fill among parked misses, pipeline %0d: 24 hits left over %0d cycles, fill at cycle %0d",
+               pipe, span, u_host.answered_at[int'(first)]);
+      if (span > 23 + HIT_LATENCY + 3)
+        error($sformatf("fill among parked misses, pipeline %0d: 24 back-to-back hits took %0d cycles from the first acceptance to the last response, at most %0d",
+                        pipe, span, 23 + HIT_LATENCY + 3));
+      if (!(u_host.answered_at[int'(first)] > result_accepted[stream[0]] &&
+            u_host.answered_at[int'(first)] < result_accepted[stream[23]]))
+        error($sformatf("fill among parked misses, pipeline %0d: host data at cycle %0d, outside the hits (cycles %0d to %0d)",
+                        pipe, u_host.answered_at[int'(first)], result_accepted[stream[0]], result_accepted[stream[23]]));
+      expect_reads(second, 1, "fill among parked misses, second key");
+    end
+  endtask
+
   task automatic test_protocol();
     wrap_queued_clear(1'b0);
     sticky_entries();
@@ -2935,6 +3211,9 @@ module kce_tb;
     converted_hit();
     access_behind_fill();
     request_at_replay();
+    parked_bucket_order();
+    parked_quiet();
+    fill_among_parked();
     check_counters();
   endtask
 
@@ -3051,6 +3330,12 @@ module kce_tb;
       "converted":  converted_hit();
       "behind":     access_behind_fill();
       "replay":     request_at_replay();
+      "neighbours": neighbour_buckets();
+      "order_park": parked_bucket_order();
+      "quiet":      parked_quiet();
+      "among":      fill_among_parked();
+      "fetches":    full_fetch_table();
+      "victims":    round_robin_victims();
       "idle":       idle_wake();
       "idle_burst": idle_burst();
       "idle_clear": idle_clear();

@@ -41,6 +41,9 @@ package kce_tb_pkg;
   localparam int REG_ACK_MIN        = 2;
   localparam int REG_ACK_MAX        = 4;
 
+  // Pipeline tables
+  localparam int PIPE_FETCHES_MAX   = 8;
+
   // Lanes: tx0, tx1, rx0, rx1
   localparam int LANES = 4;
 
