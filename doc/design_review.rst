@@ -430,3 +430,225 @@ RTL was written.
      - four-state reset check with one request to each pipeline after the
        ports open: PASS on the idle-gated RTL (514 cycles, 4 responses and
        4 host reads), and its bad case still rejected
+
+Review of the Replica Row Collision Change
+==========================================
+
+The KCE Replica Row Collision Change was reviewed before any of its RTL was
+written, by working its cases cycle by cycle through the diff of its
+appendix against the KCE Design Specification, the KCE Interface
+Specification, the KCE Protocol Models, the KCE Idle Clock Gating Change and
+the frozen RTL. The RTL read was that of the pipeline's P0 issue, lookup,
+broadcast receive and partition modules, the replica wrapper and its macro
+model, the home's slot arbitration and update logic, the top's home channel
+and the latency phase of the bench. Cell sizes were taken from the kit's
+LEF, the setup and hold of the replica macro from its Liberty, and the
+pipeline's start utilization from the layout check of run checks-10. The
+pipeline's check, replay and completion logic was read only for its edge
+rule terms. The Murphi models' source and the timing reports were not read,
+and nothing was simulated, synthesized or timed. The findings are given in
+the following table, with the covers that the change needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 30 13
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or required change
+     - Covered by
+   * - Start utilization
+     - The pipeline starts at 52.79% of its rows in run checks-10 (2,971.8
+       um2 of cells on 5,629.4 um2 of rows), and the layout check fails
+       outside one point of 52%. That leaves 11.8 um2. The 66 new flops
+       alone take 19.2 um2 (DFFHQNx1, 0.29 um2 each) and bring the start
+       to 53.13%. With the 128 2:1 selects (AO22x1, 0.13 um2) and the three
+       8-bit compares the change adds about 40 um2, which gives about
+       53.5%. Section Area and Scan of the change counts the cells (about
+       1%) but not this figure.
+     - moderate
+     - The change states the start utilization that it gives. Either the
+       pipeline outline grows by about 0.8 um of row width, which moves the
+       home, the die and the top's pin assignment, or the change is made
+       smaller. In a smaller form the row is kept in the macros' read
+       registers instead of a row image. At W + 1 a read of the held row is
+       not issued to the replica macros (``ren_in`` low, the tag macros
+       still read), their read data still holds the intact row of W, and P1
+       takes its byte from that data with the held version in place of the
+       byte of ``B``. That form needs two control flops, an 8-bit copy of
+       the held version and an 8-bit select, about 5 um2, and it puts the
+       row compare on ``ren_in`` as well as on ``wen_in``.
+     - ``make checks-layout`` on the rebuilt pipeline floorplan (not yet
+       run)
+   * - Write enable depth
+     - Section Write Enable puts the logic after the request pins at about
+       90 ps and calls it of the same depth as the read address path. The
+       read address passes one 2:1 select. ``wen_in`` passes an input
+       buffer, eight XNOR2 and two reduction levels, the bypass select, the
+       AND with ``read_valid`` and the terms of ``write_en`` with
+       ``bcast_valid``, ``row_write``, the macro bit and ``sweeping``,
+       about seven cells. At the 20 ps a cell of the worst path of pipe-12
+       (an input buffer, an AND3x1 and an AO21x1 in 61 ps, all SLVT) that
+       comes to 120 to 140 ps of the 150 ps that the P0 segment of the KCE
+       Design Specification, section Cross-Boundary Paths, allows. The
+       margin is then about the read address's 37 ps and not more, on a
+       partition whose sign-off is still open by 0.8 ps on two request
+       data endpoints.
+     - moderate
+     - The estimate is redone by cell count. The RTL combines the register
+       terms of ``write_en`` first and takes ``read_collide`` in the last
+       gate, so that the request pins pass the compare, the bypass select
+       and one gate. The pipeline's timing reports ``wen_in`` of both
+       replica macros at SS and FF by name, and also their ``raddr_in``
+       paths, since the request bucket pins take the compare as a new
+       load. The option of section Full Row in the Broadcast, whose write
+       port stays on registers, is named as the fallback if ``wen_in``
+       misses. It needs the outline growth of the first row.
+     - timing of the rebuilt pipeline at SS and FF with these paths
+       reported by name (not yet run)
+   * - Broadcast spacing
+     - The held write takes address, data and mask from the receive
+       register at W + 1. Were ``write_valid`` high at W and at W + 1, with
+       bucket ``B1`` held at W, the enable at W + 1 would write ``B2`` from
+       the receive register, the byte of ``B1`` would not reach the macro,
+       and later hits of ``B1`` in that pipeline would check against the
+       old version. The home closes its slot after an invalidate, which
+       keeps broadcasts two cycles apart today. The KCE Design
+       Specification, section Invalidate Path, still says that a second
+       invalidate to the same row takes its data from the write stage, and
+       nothing ties the pipeline to the home's spacing.
+     - note
+     - The specification states the spacing of two cycles as a rule of the
+       broadcast at the pipeline pins. The bench asserts in each pipeline
+       that ``row_write`` and ``write_valid`` are not high in the same
+       cycle.
+     - an assertion of the bench, active in all runs (not yet written)
+   * - Other macro at W + 1
+     - ``row_match`` compares bucket bits 10:3, so a read at W + 1 of the
+       same row number in the other macro must take the macro's data. The
+       row burst puts bucket ``B ^ 0x400`` on pipeline 3, which does not
+       hold the write because its reads address the other macro. A copy of
+       the RTL that compares bits 9:3 in ``row_match`` makes a read of
+       ``B ^ 0x400`` at W + 1 on pipeline 1 take the image of the other
+       macro. The hit then finds a version mismatch and is fetched again,
+       and no case of section New Cases sees it.
+     - note
+     - The row burst interleaves a key of bucket ``B ^ 0x400`` with those
+       of ``B ^ 1`` and ``B ^ 6`` on the holding pipeline, so that one of
+       its reads falls at W + 1.
+     - ``test=latency``, row burst phase (not yet written)
+   * - Mutants with no effect
+     - The enable of ``row_image`` held high changes no output, because P1
+       reads the image only in the cycle after ``row_write``, and the load
+       that matters is the one of that cycle. Bit 10 dropped from the
+       ``read_collide`` compares changes no output either. The needless
+       hold is written a cycle later, and a read of the held row at W + 1
+       takes a correct image. Both mutants survive any bench run. The
+       pipeline met its mutant bar with no room left on the idle-gated RTL
+       (section Review of the Idle Gating Change), and the first mutant
+       also clocks 64 flops in each idle cycle.
+     - moderate
+     - The idle phase of ``test=latency`` checks that the ``row_image``
+       enable stays low through the idle stretch, as for the enables of the
+       idle gating change. A survivor of the second kind is listed in the
+       pending list with this reason.
+     - sign-off mutants and the idle check on the changed RTL (not yet
+       run)
+   * - Reset at a held write
+     - Section Reset and Scan says that a reset in the cycle of a held
+       write loses it. The pipeline's reset is synchronous and ``sweeping``
+       rises only at the first reset edge. When the reset's first cycle is
+       W + 1, ``row_write`` is still high and the held byte is written at
+       that edge. When it is W and a read meets the write, the byte is
+       lost. The sweep clears the row in both cases and no response
+       changes, but the text is wrong for one of them, and no case resets
+       at a held write.
+     - note
+     - The sentence gives both cases and the sweep that follows. A reset
+       phase starts the reset at W and at W + 1 of a held write and sends
+       hits of the row in the first cycle after the ports open.
+     - ``test=reset`` (not yet written)
+   * - Tag operations hold writes
+     - A fill or tag clear in P0 takes its bucket from the replay candidate
+       or the queue head, and its replica read row and ``read_collide``
+       come from that unrelated access. Once a request has passed through
+       the input queue, the head shows entry 1, which keeps its power-up
+       value until its first load (KCE Design Specification, section Clock
+       Gating and Scan). In four-state simulation a fill with no replay
+       waiting then makes ``read_collide`` unknown. With a broadcast at that edge ``write_en``
+       is unknown, the macro model writes nothing, and ``row_write`` and P1
+       become unknown. On silicon the hold is harmless, as the change says,
+       but it adds a case to verify and a use of the compare that the
+       design does not need.
+     - note
+     - The replica read enable and ``read_collide`` take ``replay_issue ||
+       take`` instead of ``read_valid``, so that a fill or clear neither
+       reads the replica nor holds a write. The tag macros keep
+       ``read_valid``. The third case of section New Cases then needs no
+       fill or clear round.
+     - ``test=latency`` and the four-state reset check on the changed RTL
+       (not yet run)
+   * - Replica row outside the models
+     - The pipeline model holds the replica as one bucket (KCE Protocol
+       Models, section Pipeline Model). It has no row, no held write and no
+       image, and the change says that the models need no change. A wrong
+       image, for example one merged at the wrong byte, slows hits of the
+       row's other buckets or lets a read of ``B`` at W + 1 take the old
+       version, and the model cannot reach either case.
+     - note
+     - Section Timing Decisions states that the row, the held write and the
+       image are outside the models and are covered by the bench, beside
+       its sentence on the read at W.
+     - ``test=latency``, row burst and second write phases (not yet
+       written)
+
+The cases given in the following list were worked through the appendix and
+showed no fault.
+
+* Two broadcasts to one row two cycles apart. The first is held and written
+  at W + 1, and the second, at W + 2, is held again when its row is read.
+  Its image is built from a read taken after the first write and holds both
+  bytes. ``previous_bucket`` changes only at W + 2, after the first image
+  has been used.
+* A held write that meets a second read of its row at W + 1. That read
+  takes the image, and a read at W + 2 finds the macro written.
+* The written bucket itself. Its read at W returns the old row intact and is
+  converted in P1 through ``previous_valid``, and its read at W + 1 takes
+  the new version from the image.
+* A fill, clear or replay entering P0 at W. The compare follows the same
+  select as the read row, and the hold matches the collision in the macro.
+* The wrap of 8-bit versions. The image carries the broadcast byte as it
+  stands, and the clear queue match does not depend on the write edge.
+* Idle gating. The three new registers are on the free-running clock with
+  the replica write port. A hold needs a read at W, and a broadcast to an
+  idle pipeline is written at W as before. ``row_image`` gets a bank gate
+  whose enable is the register ``row_write``.
+* Scan. The 5,717 flops fit the 24 chains at 239 or fewer, and the new bank
+  gate takes ``scan_en``.
+* The bounds. A hit still takes 8 cycles. Accepted to all replicas written
+  takes 8 cycles in a pipeline that holds the write, against the limit of
+  9. The bench's invalidate figure does not change, because a read at W + 1
+  already sees the new version.
+* Hold at ``wen_in``. The request pins' floor of 60 ps and the compare ahead
+  of the pin stay above the macro's hold of 50 ps.
+
+The recommended option is sound in function. In each case worked, a read of
+the replica row at or after the write edge receives the new byte of ``B``
+and the intact bytes of the row's other buckets, and no write is lost while
+broadcasts stay two cycles apart. Its open points are the start utilization
+and the timing of the write enable, which the change has not measured. The
+change can go ahead with the fixes of the table, and the rows on start
+utilization and write enable depth must be settled before its RTL lands.
+
+No simpler option was found that meets both limits. The simplest candidate,
+which is not among the options of the change, stops P0 in the cycle of the
+replica write, so that no read meets the write. It needs no register and no
+late path, and the replicas are still written at the end of ``c + 6``. A
+request that reaches P0 in that cycle waits one cycle in the input queue and
+takes 9 cycles. Under a sustained stream the delay stays until P0 has an
+idle cycle, and a second invalidate in the stream brings hits to 10 cycles,
+over the limit. It also changes the latency of requests of any bucket,
+against the KCE Interface Specification, section Caching and Invalidates.
+The smaller form given in the first row is the recommended option with 10
+new flops instead of 66, not a different option.
