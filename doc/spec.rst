@@ -785,11 +785,15 @@ The retire loop of E1 also crosses the boundary twice. The completion
 outputs leave pipeline registers, the top selects the two oldest entries of
 each port near the lane pins, and the retire signals return to the
 pipeline's head registers in the same cycle. Inside the pipeline the
-retire inputs leave 138 ps of logic after their 720 ps budget, and in
-pipe-11 they miss setup by 3.6 ps at SS (signoff-pipe-11). The completion
-registers sit within 8.3 ps of the mean clock arrival, but their early
-clock at SS comes 47 ps before the late clock of the register that the
-budget counts from, most of it the 5% derates of the two clock paths. Every path between the home channel and a partition runs
+retire inputs take 138 ps of logic. With the top's share at 720 ps they
+missed setup by 3.6 ps at SS (signoff-pipe-11), because the completion
+registers' early clock at SS comes 47 ps before the late clock of the
+register that the budget counts from, most of it the 5% derates of the
+two clock paths. The top's paths into these pins kept +14.9 ps on the
+pipeline's real views (signoff-top-10), so 10 ps of the top's share moved
+to the pipeline, and the retire inputs meet in pipe-12 (signoff-pipe-12).
+The request data fields then bind, at -0.8 ps on two endpoints, for the
+same reason of derated clocks. Every path between the home channel and a partition runs
 from register to register.
 
 The top writes each partition's port budgets with its pin assignment. Each
@@ -809,7 +813,7 @@ in          500 ps       60 ps       ``req_wake``
 out         772 ps       0 ps        ``req_credit``
 out         672 ps       0 ps        ``cpl_valid``
 out         560 ps       0 ps        ``cpl_status``, ``cpl_haddr``
-in          720 ps       60 ps       ``cpl_retire``
+in          710 ps       60 ps       ``cpl_retire``
 out         300 ps       0 ps        fetch, ``clear_done``
 in          300 ps       20 ps       fill and broadcast
 in          80 ps        20 ps       ``rst_n``
