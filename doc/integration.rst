@@ -277,11 +277,10 @@ siblings by repository path (``constraints/...``).
 Open Items
 ==========
 
-No level is signed off. The open items of chains 10 and 11 (runs
-signoff-pipe-11, signoff-home-8, signoff-top-10, flat-top-10 and checks-10)
-and their effect on integration are given in the following table. The top
-of chain 10 was built on the pipeline's views of chain 8 (pipe-8), not on
-pipe-11's.
+No level is signed off. The open items of chain 12 (runs signoff-pipe-12,
+signoff-top-12 and flat-top-12; the home's figures are home-8's, whose
+netlist home-11b repeats) and their effect on integration are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -290,30 +289,38 @@ pipe-11's.
    * - Item
      - Figure
      - Effect on integration
+   * - Latency fault
+     - A hit of another bucket of an invalidated bucket's replica row,
+       accepted 5 cycles after the invalidate command, takes 27 to 29
+       cycles instead of 8. Responses stay correct.
+     - Visible at the ports as latency only. The hit latency of the
+       requirements is met except in this case. An RTL change is written
+       up (KCE Replica Row Collision Change) and reviewed, but not made.
    * - Pipeline setup
-     - -3.6 ps at SS on 35 retire inputs into the completion registers
-       (signoff-pipe-11; -7.2 ps into the tag macros' address in pipe-8)
-     - Internal. The block would close at about 1.046 GHz at SS until it is
-       mended. Port budgets are unchanged.
+     - -0.8 ps at SS on 2 request-data endpoints
+     - Internal. The block would close at about 1.049 GHz at SS until it
+       is mended. Port budgets are unchanged apart from the retire share.
+   * - Top setup
+     - -30.7 ps at SS on 11 endpoints, the dispatch's slot counters fed
+       by the pipelines' completion outputs
+     - Internal to the engine. The engine would close at about 1.017 GHz
+       at SS until it is mended.
    * - Home hold
      - -1.8 ps at FF on one scan connection inside a fetch queue
      - Internal, in both modes. A hold miss does not scale with the clock,
        so it must be mended before tape-out.
    * - Slew
      - home 11 pins over 320 ps at SS and 2 capacitance pins, behind hold
-       buffers at the ``fetch_key`` inputs; top 3 pins over 320 ps, each
-       driving partition inputs (worst 343 ps); slew at the partitions'
-       input pins up to 485 ps on top-10's extraction, which sign-off does
-       not judge
+       buffers at the ``fetch_key`` inputs; the top has none
      - Internal. The top's ports are all buffered and within the limit.
    * - Flat timing
-     - setup -48.3 ps at SS across the pipeline column, hold -2.8 ps at FF
-       from a dispatch lane key into a pipeline's input entries
-       (run flat-top-10)
+     - setup -65.4 ps at SS into a pipeline's tag macro, hold -10.8 ps at
+       FF from a home channel register into the home's fetch queue
+       (run flat-top-12)
      - Internal. The partition views meet the budgets that the top times
        against, but the flat paths do not.
 
-The top itself meets setup and hold at every corner in both modes
-(signoff-top-10), and its clock, IR drop, routing and deck checks pass.
+The top meets hold at every corner in both modes (signoff-top-12), and its
+electrical, clock, IR drop, routing and deck checks pass.
 
 Every timing figure rests on the typical-only SRAM models.

@@ -148,3 +148,161 @@ coverage count only while every run passes (trial ci-fn-pipe-12 showed
 coverage failing as well). The fix is a change after the freeze, which
 is written up in the KCE Replica Row Collision Change for review before
 any RTL is written. It was not made in this chain.
+
+4 Top (top-12, flat-top-12)
+===========================
+
+``make build-levels`` found both partitions up to date and built the top
+at 14 threads from the views of pipe-12 and home-11b, beside the
+pipeline's sign-off and CI at lower priority. Stage times: views 147 and
+69 s, floorplan 267 s, scan 284 s, placement 377 s, tree 566 s, global
+route 2,113 s, route 3,221 s, ECO 448 s, finish 174 s, flat timing about
+10 minutes. Results are given in the following table, against top-10.
+
+==========================  =============================================
+Stage                       Result (top-10)
+==========================  =============================================
+tree                        setup +1.9 ps at SS, hold +4.0 ps at FF
+                            (-0.2 ps, +3.3 ps)
+global route                hold repair 118, 40 and 64 buffers; 1,571
+                            scan inputs given a delay cell (1,475); the
+                            new step sized up drivers of the 1,792
+                            partition input nets by 263 steps, none left
+                            at the largest size; last slew rounds 0 slew
+                            and 0 capacitance pins; no overflow; setup
+                            +0.4 ps at SS (-19.0 ps), hold +32.6 ps at
+                            SS and +9.8 ps at FF
+route                       9,465 markers after the first pass, 0 after
+                            the sixth
+ECO, on the flow's          before: setup -51.2 ps at SS (-34.5 ps), hold
+extraction                  +22.9, +11.0 and +1.8 ps at SS, TT and FF;
+                            112 Vt swaps (105); after: setup -30.7 ps at
+                            SS (+3.5 ps), hold +2.8 ps at FF; 0 slew and
+                            0 capacitance pins (3 slew pins)
+flat timing, func           setup -65.4 ps at SS
+                            (``g_pipe[3].u_dispatch.lane_request[1]_reg``
+                            into ``u_pipe3``'s tag macro 2; -48.3 ps);
+                            hold -10.8 ps at FF
+                            (``home_fetch_key[11]_reg`` into
+                            ``u_home/g_fetch[0].u_queue.entry_key[1][11]_reg``;
+                            -2.8 ps) and +12.2 ps at SS
+flat timing, shift          hold +1.0 ps at FF, +30.4 ps at SS (+2.4 and
+                            +36.9 ps)
+==========================  =============================================
+
+The partition-driver step did what it was meant to: no routed slew pin
+is left at the top. Setup did not hold. The 11 failing endpoints are the
+dispatch's slot counters of all four pipelines, each from a pipeline's
+``cpl_valid`` output. The worst path is given below (script on top-12's
+final database and extraction at SS, one thread).
+
+.. code-block:: text
+
+   341.8   u_pipe0/clk
+   965.4 v u_pipe0/cpl_valid[2] (kce_pipe)
+  1014.4 v place8239/Y (BUFx3_ASAP7_75t_SL)      32.6 fF
+  1151.2 ^ _29403_/Y (NAND3x1_ASAP7_75t_SL)      136.9 ps
+   ... 13 further SLVT stages, one BUFx5 over 28.6 fF
+  1531.7 ^ g_pipe[0].u_dispatch.slot_count[7]_reg/D
+  1535.0   capture clock (583.0 ps), required 1501.0, slack -30.7
+
+The pipeline's completion outputs leave 623.6 ps after its clock pin.
+On pipe-12 they kept +1.2 ps inside the pipeline (``cpl_valid[3]``),
+against +15.6 ps on pipe-11, so about 14 ps of the top's loss comes from
+the pipeline's view; the rest is the top's own route of the counter
+logic, which the estimate had met. The top's capture registers take
+their clock 133 ps before the pipeline's mean register clock. The retire
+budget change gave the pipeline's retire inputs their 10 ps, but the
+completion outputs of the same registers moved the other way.
+
+Flat timing is worse on both sides. Its setup path enters pipe3 through
+an input buffer of 137.3 ps and an AOI22x1 of 90.0 ps behind a BUFx6f
+that drives the partition pin over a long net, where the top's sign-off
+on the pipeline's view reads the same pins with margin (``u_pipe3/req_set[0]``
++8.6 ps in the script above). The likely cause is that the view does
+not carry the slow input slew into the pipeline's first cells; the
+view's tables were not read to confirm it. The hold miss lands in one
+of the home's late fetch-queue gate groups of section 1.
+
+5 Own Checks (checks-12)
+========================
+
+``make checks`` ran on chain 12's databases at lower priority beside the
+sign-off runs. Its results are given in the following table.
+
+==============================  ==============================================
+Check                           Result
+==============================  ==============================================
+scan shift                      PASS at every level: 24 chains of 241 to 242
+                                flops (pipeline), 8 of 226 to 227 (home), 124
+                                of 226 to 242 through the top, every clock
+                                gate open (60, 51 and 385)
+four-state reset                PASS: no unknown control sample in 514 cycles,
+                                ports open 262 cycles after reset
+start utilization               PASS: pipeline 52.79%, home 52.55%
+channels                        PASS: 6 channels of 10.152 to 10.188 um
+SLVT share                      PASS: pipeline 7.49%, home 8.79%, top 8.28%
+idle power, summed IR drop      not finished: the gate-level bench was
+                                still compiling when the session had to
+                                land, and the check was stopped; the
+                                summed IR drop was taken from the
+                                sign-off runs alone (ir-sum-12)
+==============================  ==============================================
+
+6 Sign-off of the Top and the Home (signoff-top-12, signoff-home-12)
+=====================================================================
+
+``make signoff-kce_top SIGNOFF_ARGS=--record`` on top-12 took about 60
+minutes beside the home's sign-off and the own checks. Its figures are
+given in the following table, against signoff-top-10.
+
+==========================  =============================================
+Figure                      signoff-top-12 (signoff-top-10)
+==========================  =============================================
+verdict                     SIGNOFF FAIL on goals alone; open slack,
+                            levels, bench, gatesim, mutants, coverage;
+                            22 checks passed (26)
+setup at SS                 -30.7 ps, 11 endpoints (+3.5 ps)
+hold at SS / TT / FF        +22.9 / +11.0 / +2.8 ps (+6.6 / +2.0 /
+                            +3.1 ps)
+electrical                  passed (3 slew pins)
+port-register skew          30.1 ps (29.0 ps)
+clock pin slew              52.4 ps (52.2 ps)
+static drop, worst rail     1.05%, 7.34 mV (0.90%)
+==========================  =============================================
+
+Goals failed because the top's goals include the hit and invalidate
+latencies, whose figures come from ``test=latency``, and that run fails.
+Rows for the two goals were added to ``signoff/pending`` after the run;
+``signoff run --only lock,levels,goals`` then showed both as open (run
+so-top-12-goals). A full run with the rows in place was not made.
+
+The home was signed off on home-11b into a folder of its own (so that
+the top's levels check kept reading a complete run) and then moved into
+``build/signoff/kce_home``. signoff-home-12 repeats home-8's figures
+(setup +9.1 ps, hold -1.8 ps at FF, 11 slew and 2 capacitance pins, port
+skew 43.3 ps, clock slew 28.9 ps, static drop 0.41%) and is OPEN with the
+bench rows. ``checks/ir_sum.py`` on the three runs gives 1.15% on VDD
+and 1.46% on VSS against 2% (run ir-sum-12), and ``make handoff`` wrote
+33 files, each file that a sign-off run read matching that run (run
+handoff-12).
+
+CI at b011616 on a fresh clone with an empty HOME passed in about 66
+minutes beside the top's build (run ci-13). Each level's function run is
+PARTIAL, with bench, mutants and coverage open.
+
+7 What Was Not Done
+===================
+
+- No RTL was changed for the latency fault, and the proposed change was
+  not simulated: its four bench builds were still compiling when their
+  session ended and left no result.
+- The home was not rebuilt. Its next remedy is at the tree stage, for
+  the late fetch-queue gate groups of section 1.
+- The top's slot-counter paths and the request-data budget of the
+  pipeline were not changed. Both depend on how the completion and
+  request budgets are shared, which the next build must settle together
+  with the RTL change.
+- The partition-pin slews of top-12 and the pipeline view's tables were
+  not read.
+- No release run was made; chain 12 is not a release.

@@ -8,84 +8,87 @@ macros, built as a top level (`kce_top`) with two hardened partitions:
 
 ![kce_top layout](runs/kce_top.png)
 
-**Status: not signed off.** No level gives SIGNOFF PASS. In chain 11
-both partitions were rebuilt by `make` from synthesis at 7 threads each
-(run record chain-11). The pipeline (pipe-11, built at commit fe780e8)
-clocks its tag macro 2 one tree buffer later, which took the request
-inputs into the tag macros from -7.2 ps to +0.6 ps of setup at SS; its
-sign-off (signoff-pipe-11) is OPEN on slack alone, at -3.6 ps on the
-retire inputs into the completion registers. A home build that moved
-its delay cells to their loads (home-11) left no capacitance pin but 24
-slew pins, more than before, so the home was built again without it
-(home-11b, route 7,636 s). Its final netlist is home-8's byte for byte,
-its parasitics and GDS differ from home-8's only in their date stamps,
-and its final timing and electrical reports equal home-8's, so the
-home's sign-off figures are home-8's (signoff-home-8, signoff-home-9;
-no sign-off was run on home-11b): OPEN on 1.8 ps of hold at FF and on
-11 slew and 2 capacitance pins.
-The top was not rebuilt: its figures are top-10's, built on the views
-of pipe-8 and home-8 at commit 019f26b and signed off at f200d2b
-(signoff-top-10, run record chain-10). It meets setup and hold at
-every corner in both modes and is open on 3 slew pins at partition
-inputs and on its levels check. Since the pipeline's views have changed,
-the top and flat timing must be built again on pipe-11's before their
-figures describe one build. The open rows are listed below and in
-`signoff/pending`. The last release is 1.1 (tag `v1.1`, chain 7);
-chain 11 is not a release. See [Release](#release).
+**Status: not signed off.** No level gives SIGNOFF PASS. Chain 12 is one
+consistent build (run record chain-12): the pipeline pipe-12, rebuilt by
+`make build-kce_pipe` at 7 threads with 10 ps of the retire budget moved
+from the top to the pipeline (commit 4a80068); the home home-11b, whose
+final netlist is home-8's byte for byte and whose sign-off figures
+(signoff-home-12) are home-8's; and the top top-12 with flat-top-12, built by
+`make build-levels` at 14 threads on the views of pipe-12 and home-11b.
+
+- `kce_pipe` (signoff-pipe-12) is OPEN on setup, -0.8 ps at SS on 2
+  request-data endpoints (was -3.6 ps on 35 retire inputs), and on the
+  bench items below; every physical check passes.
+- `kce_home` (signoff-home-12) is OPEN on 1.8 ps of hold at FF on one
+  scan connection, on 11 slew and 2 capacitance pins, as in chain 11, and
+  on the bench items below.
+- `kce_top` (signoff-top-12, SIGNOFF FAIL on two latency goals that had
+  no pending row at the time of the run) has no slew pin left, since its global route
+  now sizes up the drivers of partition inputs, but misses setup by
+  30.7 ps at SS on 11 dispatch slot-counter endpoints fed by the
+  pipelines' completion outputs; top-10 had met at +3.5 ps on pipe-8's
+  views.
+- Flat timing (flat-top-12) misses setup by 65.4 ps at SS and hold by
+  10.8 ps at FF.
+- The bench gained checks for the surviving mutants, and one of them
+  found a latency fault of the frozen RTL: hits of the other buckets of
+  an invalidated bucket's replica row can be fetched again, 27 to 29
+  cycles instead of 8. Bench, gatesim, mutants and coverage are
+  therefore open at every level. The RTL change that mends it is written
+  up and reviewed but not made.
+
+The open rows are listed below and in `signoff/pending`. The last release
+is 1.1 (tag `v1.1`, chain 7); chain 12 is not a release. See
+[Release](#release).
 
 ## Sign-off state
 
 | Level | Verdict | Run and RTL | Open checks |
 |---|---|---|---|
-| `kce_pipe` | SIGNOFF OPEN | signoff-pipe-11 on pipe-11 (built at fe780e8, signed off at 6189b84), idle-gated RTL | slack (setup -3.6 ps at SS, 35 retire inputs into the completion registers); hold, clocks, slew, IR, routing, deck, bench, mutants and coverage met |
-| `kce_home` | SIGNOFF OPEN | signoff-home-8 on home-8 (built at c58fd31, signed off at 12be2fc), idle-gated RTL; the same figures in signoff-home-9 | slack (hold -1.8 ps at FF, 1 scan connection), electrical (11 slew and 2 capacitance pins); setup, clocks, IR, equivalence met |
-| `kce_top` | SIGNOFF FAIL, whose one failure was the pending slack row left with nothing under it (since removed); the release run release-top-10 fails on electrical and levels alone | signoff-top-10 on top-10 (built at 019f26b on the views of pipe-8 and home-8, signed off at f200d2b) | electrical (3 slew pins at partition inputs), levels; setup, hold, clocks, IR, routing and deck met |
+| `kce_pipe` | SIGNOFF OPEN | signoff-pipe-12 on pipe-12 (built at 4a80068, signed off at 0084f7a), idle-gated RTL | slack (setup -0.8 ps at SS, 2 request-data endpoints); bench, gatesim, mutants, coverage (latency fault); hold, clocks, slew, IR, routing, deck and equivalence met |
+| `kce_home` | SIGNOFF OPEN | signoff-home-12 on home-11b (built at 6189b84, signed off at 89280a6), idle-gated RTL; its netlist and figures are home-8's (signoff-home-8) | slack (hold -1.8 ps at FF, 1 scan connection), electrical (11 slew and 2 capacitance pins); bench, gatesim, mutants, coverage (latency fault); setup, clocks, IR, equivalence met |
+| `kce_top` | SIGNOFF FAIL, on goals alone: the two latency goals had no figure, since `test=latency` fails, and their pending rows were added after the run (a run of lock, levels and goals then showed them open) | signoff-top-12 on top-12 (built at b076545 on the views of pipe-12 and home-11b, signed off at 89280a6) | slack (setup -30.7 ps at SS, 11 endpoints), levels; bench, gatesim, mutants, coverage and the two latency goals (latency fault); hold, electrical, clocks, IR, routing and deck met |
 
 ## Targets against measured results
 
 Commits are short hashes of this repository. Timing figures rest on the
 kit's typical-only SRAM models and are estimates. Every figure is of the
-idle-gated RTL of 319a7a4 and comes from chain 10 unless its row says
-otherwise; a row that names signoff-pipe-11 gives the pipeline's figure
-from chain 11 (pipe-11, built at fe780e8), and the pipeline's figures
-that it does not name are pipe-8's. In chain 10 the partitions are pipe-8 and home-8 (built at c58fd31,
-signed off in signoff-pipe-8 and signoff-home-8 at 12be2fc, whose
-figures signoff-pipe-9 and signoff-home-9 repeated on the same
-databases); the top is top-10 with flat-top-10, built at 019f26b and signed off
-(signoff-top-10) at f200d2b with the same flow; the own checks are
-checks-10 (f200d2b). A
-row's run column "sign-off, chain 10" means signoff-pipe-8,
-signoff-home-8 and signoff-top-10. pipe-8's recorded sign-off figures
-equal pipe-7's. The State column says what is open.
+idle-gated RTL of 319a7a4. Physical figures come from chain 12
+(signoff-pipe-12, signoff-home-12 on home-11b, whose netlist and figures
+are home-8's, signoff-top-12 and flat-top-12). Bench figures marked chain
+10 come from the bench before chain 12's new checks. The own checks of
+chain 12 (checks-12) ran on its databases, and its power check did not
+finish in the session, so the power figures are chain 10's
+(checks-power-10b). The State column says what is open.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, keys spread evenly | 4.08 G checks/s | 4.20 G checks/s | bench `test=workload`, signoff-pipe-8 (12be2fc) | met on RTL |
-| Throughput, random keys | reported only | 2.71 G checks/s | bench `test=random`, signoff-pipe-8 (12be2fc) | reported |
-| Hit latency, input to output | 9 cycles | 8 cycles | bench `test=latency`, signoff-pipe-8 (12be2fc) | met on RTL |
-| Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, signoff-pipe-8 (12be2fc) | met on RTL |
-| Bench runs | every run passes | every run passes at every level | sign-off `bench`, chain 10 (12be2fc, f200d2b) | met on RTL |
-| Bench mutants, all / control | 85% / 70% | pipe 26 of 30 / 16 of 20 (two survivors hold a new enable high), home 28 of 30 / 16 of 20, top 27 of 30 / 17 of 20 | sign-off `mutants`, chain 10 (12be2fc, f200d2b) | met |
-| Coverage, lines / branches | 90% / 90% | pipe 99.5 / 99.5, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, chain 10 (12be2fc, f200d2b) | met |
-| Four-state reset, control outputs known | no unknown | none unknown in 514 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-10 (f200d2b) | met |
-| Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, chain 10 (12be2fc, f200d2b) | met |
-| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -3.6 ps (signoff-pipe-11: 35 endpoints, `cpl_retire` into the completion registers; pipe-8: -7.2 ps into the tag macros' address), home +9.1 ps (home-7: +1.1 ps), top +3.5 ps (top-8: +4.5 ps) | sign-off `slack`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | home and top met, pipe open |
-| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +11.9 / +11.4 / +6.3 ps (signoff-pipe-11); home +8.6 / +8.0 / -1.8 ps (1 scan connection in the second fetch queue; home-7: -4.0 ps at FF); top +6.6 / +2.0 / +3.1 ps (top-8: -4.2 / -4.5 / -6.6 ps on 2 to 4 scan connections, `scan_in[121]` into `reg_rdata[8]_reg/SI` and `g_pipe[1].u_dispatch.credit_taken_reg` into `lane_request[0]_reg/SI`) | sign-off `slack`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | pipe and top met, home open |
-| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | setup met, hold open |
-| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 385 clock gates open | `checks/scan_shift.sh kce_top`, checks-10 (f200d2b) | met |
-| DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, chain 10 (12be2fc, f200d2b) | met |
-| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.437% worst rail (signoff-pipe-11; pipe-8: 0.33% / 0.44%); home 0.35% / 0.41% (home-7: 0.30% / 0.34%); top 0.90% / 0.90% (top-8: 0.90% / 0.90%) | sign-off `ir`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | met |
-| Port-register skew | 47.6 ps | pipe 19.6 ps (signoff-pipe-11); home 43.3 ps (home-7: 44.4 ps); top 29.0 ps (top-8: 26.4 ps) | sign-off `clocks`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | met |
-| Clock pin slew | 60 ps at TT | pipe 33.6 ps (signoff-pipe-11); home 28.9 ps; top 52.2 ps (top-8: 52.4 ps) | sign-off `clocks`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | met |
-| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe met (signoff-pipe-11); home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF); top 3 pins over, each driving partition inputs (343 ps at `place7222/Y`; top-8: 333 ps at `place7353/Y`) | sign-off `electrical`, chain 10 (12be2fc, f200d2b); pipeline signoff-pipe-11 (6189b84) | pipe met, others open |
-| Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, chain 10 (12be2fc, f200d2b) | met |
+| Throughput, keys spread evenly | 4.08 G checks/s | 4.20 G checks/s | bench `test=workload`, signoff-pipe-12 (0084f7a) | met on RTL |
+| Throughput, random keys | reported only | 2.71 G checks/s | bench `test=random`, signoff-pipe-12 (0084f7a) | reported |
+| Hit latency, input to output | 9 cycles | 8 cycles for every hit but one case: 27 to 29 cycles for a hit of another bucket of an invalidated bucket's replica row, accepted 5 cycles after the command | bench `test=latency`, signoff-pipe-12 (0084f7a) | open (latency fault) |
+| Invalidate accepted to all replicas written | 9 cycles | 6 cycles | bench `test=latency`, trial bench-12 (0e9b196) and signoff-pipe-8 (12be2fc) | met on RTL |
+| Bench runs | every run passes | `test=latency` fails on the RTL (neighbour sweep, the latency fault); the other 14 runs pass | sign-off `bench`, signoff-pipe-12 (0084f7a) | open |
+| Bench mutants, all / control | 85% / 70% | not measurable while `test=latency` fails; on a trial copy of the bench without the failing part of the sweep pipe 28 of 30 / 18 of 20, top 28 of 30 / 18 of 20; chain 10 (old bench): pipe 26/16, home 28/16, top 27/17 | trial bench-12 (0e9b196); sign-off `mutants`, chain 10 (12be2fc, f200d2b) | open |
+| Coverage, lines / branches | 90% / 90% | not measurable while `test=latency` fails; chain 10 (old bench): pipe 99.5 / 99.5, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, chain 10 (12be2fc, f200d2b) | open |
+| Four-state reset, control outputs known | no unknown | none unknown in 514 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-12 (89280a6) | met |
+| Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, signoff-pipe-12, signoff-top-12, signoff-home-12 | met |
+| Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -0.8 ps (2 endpoints, `req_domain[6]` into `p1_access[6]_reg`; pipe-11 -3.6 ps on 35 retire inputs), home +9.1 ps, top -30.7 ps (11 endpoints, the pipelines' `cpl_valid` into the dispatch's slot counters; top-10 +3.5 ps) | sign-off `slack`, signoff-pipe-12 (0084f7a), signoff-top-12 (89280a6), signoff-home-12 (89280a6) | home met, pipe and top open |
+| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +7.1 / +9.0 / +3.6 ps; home +8.6 / +8.0 / -1.8 ps (1 scan connection in the second fetch queue); top met at every corner | sign-off `slack`, signoff-pipe-12, signoff-top-12, signoff-home-12 | pipe and top met, home open |
+| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, signoff-pipe-12, signoff-top-12, signoff-home-12 | setup met, hold open at the home |
+| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 385 clock gates open | `checks/scan_shift.sh kce_top`, checks-12 (89280a6) | met |
+| DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, signoff-pipe-12, signoff-top-12, signoff-home-12 | met |
+| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.399% worst rail (signoff-pipe-12); home 0.35% / 0.41%; top 0.80% / 1.05% (7.34 mV worst, signoff-top-12; top-10 0.90%) | sign-off `ir`, signoff-pipe-12, signoff-top-12, signoff-home-12 | met |
+| Port-register skew | 47.6 ps | pipe 18.6 ps; home 43.3 ps; top 30.1 ps | sign-off `clocks`, signoff-pipe-12, signoff-top-12, signoff-home-12 | met |
+| Clock pin slew | 60 ps at TT | pipe 35.9 ps; home 28.9 ps; top 52.4 ps | sign-off `clocks`, signoff-pipe-12, signoff-top-12, signoff-home-12 | met |
+| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe and top met (the top's 3 pins of top-10 are gone); home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF) | sign-off `electrical`, signoff-pipe-12, signoff-top-12, signoff-home-12 | home open |
+| Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, signoff-pipe-12, signoff-top-12, signoff-home-12 | met |
 | Idle standard-cell power | 15% of full load | 11.17% (5.89 of 52.75 mW), of chain 10's netlists (chain 7: 11.21%; 19.49% on the frozen RTL in checks-5) | `make checks-power` alone, checks-power-10b (cbb0413); in checks-10 the same check reached its gate-level bench build's 2-hour limit beside the release runs | met |
-| Static IR drop summed over the levels | 2% | VDD 1.25% (top 6.29 mV + home 2.43 mV), VSS 1.34% (top 6.29 mV + pipe 3.06 mV), on the sign-off reports of signoff-top-10, signoff-pipe-9 and signoff-home-9 | `make checks-power`, checks-power-10b (cbb0413); the same figures from `checks/ir_sum.py build/signoff` alone (ir-sum-10, cbb0413) | met |
-| SLVT share | 28% of cells | pipe 6.76%, home 8.79%, top 8.31% | `make checks-layout`, checks-10 (f200d2b) | met |
-| Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-10 (f200d2b) | met |
-| Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-10 (f200d2b) | met |
+| Static IR drop summed over the levels | 2% | VDD 1.15% (top 5.62 mV + home 2.43 mV), VSS 1.46% (top 7.34 mV + home 2.87 mV), on the sign-off reports of signoff-top-12, signoff-pipe-12 and signoff-home-12 | `python3 checks/ir_sum.py build/signoff`, ir-sum-12 (89280a6) | met |
+| SLVT share | 28% of cells | pipe 7.49%, home 8.79%, top 8.28% | `make checks-layout`, checks-12 (89280a6) | met |
+| Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-12 (89280a6) | met |
+| Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-12 (89280a6) | met |
 | Die aspect | about 2:1 | 225.792 x 452.160 um | top floorplan of top-10 (9c3e0e9) | met |
-| Flat timing across the levels | 0 ps | func: setup -48.3 ps at SS (`g_pipe[2].u_dispatch.lane_request[1]_reg` into `u_pipe2`'s tag macro `u_lookup.g_tag[2].u_tag.u_macro`; flat-top-8: -49.0 ps), hold +6.6 ps (SS) and -2.8 ps (FF, `g_pipe[0].u_dispatch.lane_key[81]_reg` into `u_pipe1/u_input.entry_access[279]_reg`; flat-top-8: -2.7 ps); shift: hold +36.9 ps (SS) and +2.4 ps (FF) | `make kce_top-flat-timing`, flat-top-10 (019f26b) | open |
+| Flat timing across the levels | 0 ps | func: setup -65.4 ps at SS (`g_pipe[3].u_dispatch.lane_request[1]_reg` into `u_pipe3`'s tag macro 2; flat-top-10: -48.3 ps), hold +12.2 ps (SS) and -10.8 ps (FF, `home_fetch_key[11]_reg` into `u_home/g_fetch[0].u_queue.entry_key[1][11]_reg`; flat-top-10: -2.8 ps); shift: hold +30.4 ps (SS) and +1.0 ps (FF) | `make kce_top-flat-timing`, flat-top-12 (b076545) | open |
 
 ## Power
 
@@ -122,21 +125,30 @@ the 1.5 mW of the IR analysis is shown in the last column.
 
 ## Open items
 
-- **Pipeline setup:** -3.6 ps at SS on 35 `cpl_retire` inputs into the
-  completion registers (signoff-pipe-11). The retire inputs' 720 ps
-  budget leaves 138 ps of SLVT logic into registers that sit at the mean
-  clock arrival, whose early clock at SS comes 47 ps before the late
+- **Latency fault (found in chain 12):** a hit of a bucket that shares its
+  replica row with an invalidated bucket, accepted 5 cycles after the
+  invalidate command, is answered after 27 to 29 cycles instead of 8. The
+  replica macro is read and written on that row at one edge and may
+  return undefined data for the whole row, and the edge rule converts
+  only the written bucket, so the row's other seven buckets are fetched
+  again. Responses stay correct. The bench's neighbour sweep
+  (`test=latency`) shows it on the frozen RTL, so bench, gatesim, mutants
+  and coverage are pending at every level (signoff-pipe-12). The fix is an
+  RTL change after the freeze, written up in the KCE Replica Row
+  Collision Change and reviewed in the KCE Design Review (go with changes: start
+  utilization, write-enable depth, broadcast spacing, bench cases). No
+  RTL was written and nothing of it was simulated.
+- **Pipeline setup:** -0.8 ps at SS on 2 request-data endpoints
+  (`req_domain[6]` into `p1_access[6]_reg`, signoff-pipe-12). The request
+  data fields' 760 ps budget leaves 162 ps, here 61 ps of SLVT logic, and
+  the P1 data registers' early clock at SS comes 57 ps before the late
   clock of the register that the budget counts from, most of it the 5%
-  derates of the two clock paths. Until
-  chain 10 the worst paths were 86 request inputs into tag macro 2
-  (-7.2 ps, pipe-6b to pipe-8; a prune of hold buffers at global route
-  found one removable buffer of 2,590, run chain-7). Tag macro 2, the
-  farthest from the request pins, now takes its clock one tree buffer
-  later: its inputs meet setup by +0.6 ps at SS and hold by +18.5 ps at
-  FF (pipe-11, run record chain-11). On the top's side the paths into
-  the retire pins keep +14.9 ps at SS (top-10), so the retire budget can
-  move part of the top's 720 ps share to the pipeline; the budgets are
-  the top flow's output, and that change rebuilds every level.
+  derates of the two clock paths. The retire inputs, which bound in
+  pipe-11 (-3.6 ps), meet since the top's share of their budget went from
+  720 to 710 ps (commit 4a80068; the top's paths into those pins kept
+  +14.9 ps on top-10). Until chain 10 the worst paths were 86 request
+  inputs into tag macro 2 (-7.2 ps, pipe-6b to pipe-8), which takes its
+  clock one tree buffer later since pipe-11.
 - **Hold and slew after routing:** the home misses hold by 1.8 ps at FF
   on one scan connection with no cell between its registers for the
   ECO's Vt swaps, and has 11 slew and 2 capacitance pins. Most sit behind
@@ -154,59 +166,60 @@ the 1.5 mW of the IR analysis is shown in the last column.
   other long nets and hold -2.9 ps at FF on the flow's extraction). The
   scan connection stands above 20 ps on the tree stage's estimate, where
   1,388 scan inputs stand under 20 ps, so a scan delay cell there would
-  take hundreds of cells (run record chain-11). The top met hold in
-  top-10 (+2.0 ps at TT, +3.1 ps at FF): its global route gave 1,475
-  scan inputs a delay cell, each whose slack was under 15 ps plus 0.4 ps
-  a micron of its net (a rate fitted on top-8's databases, run
-  top-si-1), and the scan input ports the 30 ps hold margin of the other
-  inputs (run record chain-10). Its 3 slew pins (worst 343 ps at
-  `place7222/Y`) drive partition inputs, and stood at 207 to 259 ps on
-  the placement estimate; slew repair after legalisation (top-8), ECO
-  slew buffers (top-9, their route stalled at 760 markers) and last slew
-  rounds at global route (top-10) did not remove them. The top's global
+  take hundreds of cells (run record chain-11). In chain 12 the fetch
+  queues' clocks were read at FF: 8 of their 36 gate groups arrive 25 to
+  40 ps after the others, and the scan miss crosses from an early group
+  to a late one (65 ps on extraction, 38 ps on the estimate), so the
+  next remedy is at the tree stage (run record chain-12). The top meets
+  hold at every corner (signoff-top-12), with 1,571 scan inputs given a
+  delay cell at global route. Its slew pins of top-10 (worst 343 ps at
+  `place7222/Y`, each driving partition inputs) are gone: its global
   route now sizes up every driver of a partition input until its slew on
-  the estimate is under 170 ps, since such nets came out up to 1.79
-  times slower on extraction (trials top-gr-11a to top-gr-11c: 281 size
-  steps, no change of setup or hold, no overflow); the routed effect is
-  known only after the top's next build.
+  the estimate is under 170 ps (263 size steps on top-12), and sign-off's
+  electrical check passes.
 - **Slew at partition input pins (weakness):** on top-10's extraction the
-  slew at the partitions' input pins reaches 485 ps (`bcast_key` pins
+  slew at the partitions' input pins reached 485 ps (`bcast_key` pins
   behind BUFx2 `place7199`). Sign-off's electrical check judges the
   top's driver pins, and the partitions' timing views carry no slew
   limit on their inputs, so these pins are not judged; the first cell
-  inside each partition sees that slew (run record chain-11).
-- **Top setup:** met in top-10 (+3.5 ps at SS) and top-8 (+4.5 ps;
-  top-7: -14.4 ps on 7 endpoints, top-5: -27.1 ps).
-- **Flat timing:** -48.3 ps of setup at SS from a dispatch lane register
-  into a pipeline's tag macro, the request path that the pipeline's
-  600 ps input budget gives to the top, and -2.8 ps of hold at FF from a
-  lane key into a pipeline's input entries (run flat-top-10). A
-  partition's timing view holds one clock-to-output table taken from its
-  late path (specification, section Timing Margins).
-- **Idle power:** met: 11.17% of full-load standard-cell power at idle on chain 10's netlists (checks-power-10b, run alone), against 15%; 11.21% on chain 7 (checks-7) and 19.49% on the frozen RTL (checks-5). The check's gate-level bench build takes about an hour alone, most of it one compile of the bench's main initial block (a coroutine of about 480,000 lines, trial vbench-10); beside other runs it reached its limit (checks-8 and checks-power-8b at 3,000 s, checks-10 at 2 hours).
-- **Surviving mutants of the top's bench run:** signoff-top-10 caught 27
-  of 30 mutants and 17 of 20 control mutants, above the limits; the
-  survivors are `u_pipe0.u_fetch.in_use[4]` inverted
-  (`kce_pipe_fetch.sv` line 94), the replay's `ahead & parked` term
-  stuck at 0 (`kce_pipe_replay.sv` line 92), the idle gate's
-  `lane_enable` stuck at 1 (`kce_clock_gate.sv` line 13), and, among the
-  control mutants, the replay's `wait_index == release_index` stuck at 1,
-  bit 0 of the dispatch's `priority_lane` reset value stuck at 1 and bit
-  0 of the lookup's `victim + 1` stuck at 1. No better test for them was
-  written in chain 10; they stand as listed misses of the bench.
-- **Surviving mutants of the pipeline's bench run:** signoff-pipe-11
-  caught 26 of 30 and 16 of 20 control mutants, as before. The survivors
-  are `u_fetch.space` stuck at 1 (`kce_pipe_fetch.sv` line 125), bit 3 of
-  the broadcast's `previous_bucket` inverted (`kce_pipe_broadcast.sv`
-  line 64), the lookup's forwarding match stuck at 0
-  (`kce_pipe_lookup.sv` line 170) and a completion `pointer_load` stuck
-  at 1 (`kce_pipe_completion.sv` line 101); among the control mutants,
-  the check's bucket compare inverted (`kce_pipe_check.sv` line 92), a
-  completion reset term stuck at 0 (`kce_pipe_completion.sv` line 85),
-  `bcast_valid` stuck at 1 in the broadcast write (`kce_pipe_broadcast.sv`
-  line 65) and the lookup's `p2_fill_write && !hit` stuck at 1
-  (`kce_pipe_lookup.sv` line 268). No better test was written in chain
-  11; they stand as listed misses of the bench.
+  inside each partition sees that slew (run record chain-11). The pins
+  of top-12 were not measured.
+- **Top setup:** -30.7 ps at SS on 11 endpoints, the dispatch's slot
+  counters of all four pipelines, each from a pipeline's `cpl_valid`
+  output (signoff-top-12). The path leaves the pipeline 623.6 ps after
+  its clock pin, crosses the lane strip over two long nets (a BUFx3
+  driving 32.6 fF, then 136.9 ps into a NAND3x1) and 16 SLVT stages,
+  into registers clocked 133 ps before the pipeline's mean register
+  clock. pipe-12's completion outputs came about 14 ps later than
+  pipe-11's (+1.2 ps against +15.6 ps inside the pipeline), and top-10
+  met at +3.5 ps on pipe-8's views; the ECO's 112 Vt swaps took the path
+  from -51.2 ps (run record chain-12).
+- **Flat timing:** -65.4 ps of setup at SS from a dispatch lane register
+  into pipe3's tag macro 2, and -10.8 ps of hold at FF from a home
+  channel register into one of the home's late fetch-queue gate groups
+  (flat-top-12). The setup path enters the pipeline through an input
+  buffer of 137.3 ps and an AOI22x1 of 90.0 ps behind a driver of a long
+  net, where the top's sign-off on the pipeline's view reads those pins
+  with margin. A partition's timing view holds one clock-to-output table
+  taken from its late path (specification, section Timing Margins), and
+  it likely does not carry a slow input slew into the first cells; the
+  view's tables were not read to confirm it.
+- **Idle power:** met on chain 10, not measured on chain 12: 11.17% of full-load standard-cell power at idle on chain 10's netlists (checks-power-10b, run alone), against 15%; 11.21% on chain 7 (checks-7) and 19.49% on the frozen RTL (checks-5). The check's gate-level bench build takes about an hour alone, most of it one compile of the bench's main initial block (a coroutine of about 480,000 lines, trial vbench-10); beside other runs it reached its limit (checks-8 and checks-power-8b at 3,000 s, checks-10 at 2 hours).
+- **Surviving mutants:** the bench of chain 12 adds checks for the
+  survivors of signoff-pipe-11 and signoff-top-10. Run on a trial copy of
+  the bench whose neighbour sweep leaves out the invalidated row's own
+  buckets (the full sweep fails, see the latency fault), the sign-off
+  caught 28 of 30 and 18 of 20 mutants at the pipeline (was 26 and 16)
+  and at the top (was 27 and 17). Still surviving are the replay's
+  `ahead & parked` term stuck at 0 and `wait_index == release_index`
+  stuck at 1 (the new cases park in replay entries 0 and 1 only, the
+  mutants sit in other entries), `u_fetch.space` stuck at 1, a completion
+  `pointer_load` stuck at 1 and its reset term stuck at 0, `bcast_valid`
+  stuck at 1 in the broadcast's bucket write, the idle gate's
+  `lane_enable` stuck at 1 and the dispatch's `priority_lane` reset bit.
+  For the last six the run record chain-12 gives an argument that no
+  output changes; none is a proof. The sign-off's own mutant figures of
+  the landed bench cannot be measured while `test=latency` fails.
 - **Known limits misstatements:** the locked cell counts are twice the
   requirements' estimates, and the locked top limits carry no port driver,
   load or shift budgets, which `signoff/kce_top.toml` adds.
@@ -223,6 +236,10 @@ SIGNOFF FAIL at `kce_pipe` (slack) and `kce_home` (slack, electrical)
 (runs release-pipe-7 and release-home-7). `make handoff` wrote the views
 of the three levels from the chain's final databases and compared each
 file that a sign-off run read with that run (run handoff-7).
+
+Chain 12 is not a release: it is one consistent build, but its bench
+fails on the latency fault, its top and pipeline miss setup, and no
+release run or `make handoff` was made on it.
 
 Chain 11 is not a release: its top was not rebuilt on pipe-11's views,
 and no release run was made on it.
@@ -260,6 +277,9 @@ clock gating change; its idle power was 19.49% of full load.
 | sign-off, partitions | signoff-pipe-7, signoff-home-7 | about 20 min each |
 | partitions, netlist to views, chain 11 | pipe-11, home-11 | pipeline about 2 h 13 min, home about 2 h 8 min, side by side at 7 threads each (routes 6,545 s and 6,078 s) |
 | sign-off, pipeline, chain 11 | signoff-pipe-11 | about 21 min, beside the home's build |
+| pipeline, floorplan to views, chain 12 | pipe-12 | about 1 h 53 min at 7 threads, synthesis up to date (route 5,110 s) |
+| sign-off, pipeline, chain 12 | signoff-pipe-12 | about 34 min, beside the top's build at lower priority |
+| top, views to GDS and flat timing, chain 12 | top-12, flat-top-12 | about 2 h 10 min at 14 threads beside the pipeline's sign-off and CI (global route 2,113 s, route 3,221 s) |
 | top ECO with hold and slew buffers, on chain 8's machine | top-9 | 5,553 s at 14 threads, ending at 760 router markers; not in the flow |
 | sign-off, top | signoff-top-7 | about 45 min (deck most of it) |
 | top, views to GDS and flat timing, chain 10 | top-10, flat-top-10 | about 1 h 45 min at 14 threads (global route 1,643 s, route 2,344 s), the own stages' times summed; its global route ran twice more before (top-10a and a stopped start) |
