@@ -112,7 +112,7 @@ mW; SRAM macros are not counted.
 | engine | 52.749 | 5.890 (11.17%) | 100% | |
 
 On the frozen RTL of release 1.0 the engine drew 11.131 of 57.109 mW at
-idle (19.49%, checks-5); the idle clock gating change (`doc/idle_gating.rst`)
+idle (19.49%, checks-5); the KCE Idle Clock Gating Change
 took each pipeline's idle power from about 1.98 to 0.78 mW. The home's idle
 figure equals its load figure because no access of the workload misses in
 the load window, so the home only clocks and leaks.
@@ -346,5 +346,5 @@ Build output goes to `build/`. The times of each step are given under [Release](
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the hand-off script |
 | `checks/` | the project's own checks (scan shift, four-state reset, layout targets, power and summed IR) |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the locked targets |
-| `doc/` | specification, interface, integration notes, review table and the idle gating change |
+| `doc/` | specification, interface, integration notes, review table, the idle gating change and the proposed replica row change |
 | `runs/` | run table, run records, layout pictures and report excerpts |
