@@ -119,7 +119,7 @@ top: ``priority_lane`` reset bit 0           no test: the Interface Specificatio
                                              leaves the first port after reset free
 ===========================================  ==========================================
 
-The last five are arguments, not proofs. With the neighbour sweep left
+The last five rows (six mutants) are arguments, not proofs. With the neighbour sweep left
 out of the row's own buckets (a trial copy of the bench, sign-off runs
 in ``/var/cache``), the sign-off caught 28 of 30 and 18 of 20 mutants
 of the pipeline and 28 of 30 and 18 of 20 of the top, against 26/16 and
