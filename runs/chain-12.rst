@@ -219,9 +219,11 @@ Flat timing is worse on both sides. Its setup path enters pipe3 through
 an input buffer of 137.3 ps and an AOI22x1 of 90.0 ps behind a BUFx6f
 that drives the partition pin over a long net, where the top's sign-off
 on the pipeline's view reads the same pins with margin (``u_pipe3/req_set[0]``
-+8.6 ps in the script above). The likely cause is that the view does
-not carry the slow input slew into the pipeline's first cells; the
-view's tables were not read to confirm it. The hold miss lands in one
++8.6 ps in the script above). The view cannot see that input buffer's
+delay: its setup and hold constraints are scalars, with no index of the
+input slew (``kce_pipe_SS.lib`` of top-12's views, read for
+``req_set[0]`` and ``req_slot[0..2]``), so the pipeline's first cells
+are timed at the slew that the pipeline's own sign-off assumed. The hold miss lands in one
 of the home's late fetch-queue gate groups of section 1.
 
 5 Own Checks (checks-12)
@@ -303,6 +305,5 @@ PARTIAL, with bench, mutants and coverage open.
   pipeline were not changed. Both depend on how the completion and
   request budgets are shared, which the next build must settle together
   with the RTL change.
-- The partition-pin slews of top-12 and the pipeline view's tables were
-  not read.
+- The partition-pin slews of top-12 were not measured.
 - No release run was made; chain 12 is not a release.

@@ -202,8 +202,10 @@ the 1.5 mW of the IR analysis is shown in the last column.
   net, where the top's sign-off on the pipeline's view reads those pins
   with margin. A partition's timing view holds one clock-to-output table
   taken from its late path (specification, section Timing Margins), and
-  it likely does not carry a slow input slew into the first cells; the
-  view's tables were not read to confirm it.
+  its setup and hold constraints are scalars with no index of the input
+  slew (read in top-12's pipeline view), so the top's sign-off times a
+  partition's first cells at the slew that the partition's own sign-off
+  assumed and flat timing does not.
 - **Idle power:** met on chain 10, not measured on chain 12: 11.17% of full-load standard-cell power at idle on chain 10's netlists (checks-power-10b, run alone), against 15%; 11.21% on chain 7 (checks-7) and 19.49% on the frozen RTL (checks-5). The check's gate-level bench build takes about an hour alone, most of it one compile of the bench's main initial block (a coroutine of about 480,000 lines, trial vbench-10); beside other runs it reached its limit (checks-8 and checks-power-8b at 3,000 s, checks-10 at 2 hours).
 - **Surviving mutants:** the bench of chain 12 adds checks for the
   survivors of signoff-pipe-11 and signoff-top-10. Run on a trial copy of
