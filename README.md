@@ -71,23 +71,23 @@ finish in the session, so the power figures are chain 10's
 | Bench mutants, all / control | 85% / 70% | not measurable while `test=latency` fails; on a trial copy of the bench without the failing part of the sweep pipe 28 of 30 / 18 of 20, top 28 of 30 / 18 of 20; chain 10 (old bench): pipe 26/16, home 28/16, top 27/17 | trial bench-12 (0e9b196); sign-off `mutants`, chain 10 (12be2fc, f200d2b) | open |
 | Coverage, lines / branches | 90% / 90% | not measurable while `test=latency` fails; chain 10 (old bench): pipe 99.5 / 99.5, home 100 / 100, top 99.8 / 99.7 | sign-off `coverage`, chain 10 (12be2fc, f200d2b) | open |
 | Four-state reset, control outputs known | no unknown | none unknown in 514 cycles, ports open 262 cycles after reset | `make checks-reset`, checks-12 (89280a6) | met |
-| Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, signoff-pipe-12, signoff-top-12, signoff-home-12 | met |
+| Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | 9,274.6, 13,588.7, 102,094.1 um2 | sign-off `goals`, signoff-pipe-12 (0084f7a), signoff-top-12 (89280a6), signoff-home-12 (89280a6) | met |
 | Setup at SS, 952 ps, routed and extracted | 0 ps | pipe -0.8 ps (2 endpoints, `req_domain[6]` into `p1_access[6]_reg`; pipe-11 -3.6 ps on 35 retire inputs), home +9.1 ps, top -30.7 ps (11 endpoints, the pipelines' `cpl_valid` into the dispatch's slot counters; top-10 +3.5 ps) | sign-off `slack`, signoff-pipe-12 (0084f7a), signoff-top-12 (89280a6), signoff-home-12 (89280a6) | home met, pipe and top open |
-| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +7.1 / +9.0 / +3.6 ps; home +8.6 / +8.0 / -1.8 ps (1 scan connection in the second fetch queue); top met at every corner | sign-off `slack`, signoff-pipe-12, signoff-top-12, signoff-home-12 | pipe and top met, home open |
-| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, signoff-pipe-12, signoff-top-12, signoff-home-12 | setup met, hold open at the home |
+| Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +7.1 / +9.0 / +3.6 ps; home +8.6 / +8.0 / -1.8 ps (1 scan connection in the second fetch queue); top met at every corner | sign-off `slack`, signoff-pipe-12 (0084f7a), signoff-top-12 (89280a6), signoff-home-12 (89280a6) | pipe and top met, home open |
+| Scan shift, 100 MHz | met in mode `shift` | setup met at every level; hold as in `func` | sign-off `slack`, signoff-pipe-12 (0084f7a), signoff-top-12 (89280a6), signoff-home-12 (89280a6) | setup met, hold open at the home |
 | Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 226 to 242 flops (29,658 flops) shift through the top, all 385 clock gates open | `checks/scan_shift.sh kce_top`, checks-12 (89280a6) | met |
-| DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, signoff-pipe-12, signoff-top-12, signoff-home-12 | met |
-| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.399% worst rail (signoff-pipe-12); home 0.35% / 0.41%; top 0.80% / 1.05% (7.34 mV worst, signoff-top-12; top-10 0.90%) | sign-off `ir`, signoff-pipe-12, signoff-top-12, signoff-home-12 | met |
-| Port-register skew | 47.6 ps | pipe 18.6 ps; home 43.3 ps; top 30.1 ps | sign-off `clocks`, signoff-pipe-12, signoff-top-12, signoff-home-12 | met |
-| Clock pin slew | 60 ps at TT | pipe 35.9 ps; home 28.9 ps; top 52.4 ps | sign-off `clocks`, signoff-pipe-12, signoff-top-12, signoff-home-12 | met |
-| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe and top met (the top's 3 pins of top-10 are gone); home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF) | sign-off `electrical`, signoff-pipe-12, signoff-top-12, signoff-home-12 | home open |
-| Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, signoff-pipe-12, signoff-top-12, signoff-home-12 | met |
+| DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, signoff-pipe-12 (0084f7a), signoff-top-12 (89280a6), signoff-home-12 (89280a6) | met |
+| Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.399% worst rail (signoff-pipe-12); home 0.35% / 0.41%; top 0.80% / 1.05% (7.34 mV worst, signoff-top-12; top-10 0.90%) | sign-off `ir`, signoff-pipe-12 (0084f7a), signoff-top-12 (89280a6), signoff-home-12 (89280a6) | met |
+| Port-register skew | 47.6 ps | pipe 18.6 ps; home 43.3 ps; top 30.1 ps | sign-off `clocks`, signoff-pipe-12 (0084f7a), signoff-top-12 (89280a6), signoff-home-12 (89280a6) | met |
+| Clock pin slew | 60 ps at TT | pipe 35.9 ps; home 28.9 ps; top 52.4 ps | sign-off `clocks`, signoff-pipe-12 (0084f7a), signoff-top-12 (89280a6), signoff-home-12 (89280a6) | met |
+| Slew limit, port buffers | 320 ps, a buffer at each port | every port buffered; pipe and top met (the top's 3 pins of top-10 are gone); home 11 pins over (673 ps behind hold buffer `hold2882`) and 2 capacitance pins (`hold2882/Y` 33.2 fF, `hold2880/Y` 30.6 fF against 23.0 fF) | sign-off `electrical`, signoff-pipe-12 (0084f7a), signoff-top-12 (89280a6), signoff-home-12 (89280a6) | home open |
+| Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, signoff-pipe-12 (0084f7a), signoff-top-12 (89280a6), signoff-home-12 (89280a6) | met |
 | Idle standard-cell power | 15% of full load | 11.17% (5.89 of 52.75 mW), of chain 10's netlists (chain 7: 11.21%; 19.49% on the frozen RTL in checks-5) | `make checks-power` alone, checks-power-10b (cbb0413); in checks-10 the same check reached its gate-level bench build's 2-hour limit beside the release runs | met |
 | Static IR drop summed over the levels | 2% | VDD 1.15% (top 5.62 mV + home 2.43 mV), VSS 1.46% (top 7.34 mV + home 2.87 mV), on the sign-off reports of signoff-top-12, signoff-pipe-12 and signoff-home-12 | `python3 checks/ir_sum.py build/signoff`, ir-sum-12 (89280a6) | met |
 | SLVT share | 28% of cells | pipe 7.49%, home 8.79%, top 8.28% | `make checks-layout`, checks-12 (89280a6) | met |
 | Start utilization | 52% (within 1 point) | pipe 52.79%, home 52.55% | `make checks-layout`, checks-12 (89280a6) | met |
 | Channels between partitions | 12 um | 10.152 to 10.188 um | `make checks-layout`, checks-12 (89280a6) | met |
-| Die aspect | about 2:1 | 225.792 x 452.160 um | top floorplan of top-10 (9c3e0e9) | met |
+| Die aspect | about 2:1 | 225.792 x 452.160 um | top floorplan of top-12 (b076545) | met |
 | Flat timing across the levels | 0 ps | func: setup -65.4 ps at SS (`g_pipe[3].u_dispatch.lane_request[1]_reg` into `u_pipe3`'s tag macro 2; flat-top-10: -48.3 ps), hold +12.2 ps (SS) and -10.8 ps (FF, `home_fetch_key[11]_reg` into `u_home/g_fetch[0].u_queue.entry_key[1][11]_reg`; flat-top-10: -2.8 ps); shift: hold +30.4 ps (SS) and +1.0 ps (FF) | `make kce_top-flat-timing`, flat-top-12 (b076545) | open |
 
 ## Power
