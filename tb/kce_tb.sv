@@ -4015,6 +4015,262 @@ module kce_tb;
   endtask
 
   // ================================================================
+  // Forced replays beside other fills
+  // ================================================================
+
+  localparam int HELD_CYCLES   = 1 << 30;
+  localparam int BESIDE_ROUNDS = 14;
+
+  // Unused key of one key hash, so of one pipeline and pipeline set, in a
+  // bucket that no listed key uses, claimed with a present entry
+  function automatic logic [23:0] hash_key(logic [7:0] hash, logic [23:0] avoid[$]);
+    logic [23:0] key;
+    bit          clash;
+    for (int tries = 0; tries < 10000; tries++) begin
+      key      = 24'(random_below(1 << 24));
+      key[7:0] = hash ^ key[15:8] ^ key[23:16];
+      clash    = key_used.exists(int'(key));
+      foreach (avoid[i])
+        clash |= key_bucket(key) == key_bucket(avoid[i]);
+      if (!clash) begin
+        claim_key(key, fresh_entry(key, 1'b1));
+        return key;
+      end
+    end
+    error($sformatf("no unused key of hash %02h", hash));
+    return 24'd0;
+  endfunction
+
+  // Keys k and x1, x2, ... of one pipeline set, each in a bucket of its own,
+  // with x1 to x4 cached so that every way of the set holds a valid tag. k
+  // misses on tx_req0 and its read is held at the host. Every 64 cycles k is
+  // rewritten and invalidated, the next x misses on rx_req0 with its read
+  // held, and k's data is taken 12 cycles after that read, then x's data
+  // released spacing cycles later. x's fill thus follows k's stale fill into
+  // the full set. k's first stale fill releases its access forced, and a
+  // forced replay takes any tag of its key, so k must be answered within
+  // PROGRESS_READ_CYCLES of that data, however many rounds follow.
+  task automatic replay_beside_fill(int spacing, ref string marks[int]);
+    logic [23:0] keys[$];
+    logic [23:0] key;
+    logic [23:0] other;
+    logic [7:0]  hash;
+    int          probes[4];
+    int          serial;
+    int          last;
+    int          start;
+    int          round_at;
+    int          other_read;
+    int          data_release;
+    int          data_at;
+    int          other_at;
+    int          first_data;
+    int          first_gap;
+    int          late;
+    bit          cached;
+    string       what;
+
+    // Set of k full of valid tags
+    hash = 8'(random_below(256));
+    for (int i = 0; i < 5 + BESIDE_ROUNDS; i++)
+      keys.push_back(hash_key(hash, keys));
+    key    = keys[0];
+    cached = 1'b0;
+    for (int pass = 0; pass < 4 && !cached; pass++) begin
+      access_all(keys[1:4], 2);
+      for (int i = 0; i < 4; i++)
+        probes[i] = send(1, make_request(keys[1 + i], INTENT_OK));
+      wait_idle();
+      cached = 1'b1;
+      foreach (probes[i])
+        cached &= result_latency[probes[i]] == HIT_LATENCY;
+    end
+    if (!cached)
+      error($sformatf("replay beside a fill: keys of set hash %02h not all cached", hash));
+
+    // k's miss, its read held
+    set_host(4, 4, 100, 100);
+    u_host.hold     = 1'b1;
+    u_host.in_order = 1'b1;
+    u_host.release_at[int'(key)] = HELD_CYCLES;
+    serial = send(0, make_request(key, INTENT_OK), cycle + 3);
+    wait_reads(key, 1);
+    first_data = -1;
+    first_gap  = -1;
+    start      = cycle + 4;
+
+    // Rounds
+    for (int round = 0; round < BESIDE_ROUNDS; round++) begin
+      other    = keys[5 + round];
+      round_at = start + 64 * round;
+      wait_cycle(round_at - 2);
+      change_entry(key, fresh_entry(key, 1'b1));
+      send_command(OPCODE_INVALIDATE, key, round_at);
+      u_host.release_at[int'(other)] = HELD_CYCLES;
+      void'(send(2, make_request(other, INTENT_OK), round_at + INVALIDATE_CYCLES + 1));
+      wait_reads(other, 1);
+
+      other_read   = u_host.accepted_at[int'(other)];
+      data_release = other_read + 11;
+      u_host.release_at[int'(key)]   = data_release;
+      u_host.release_at[int'(other)] = data_release + spacing;
+      while (!u_host.answered_at.exists(int'(other)) && cycle < data_release + spacing + 40)
+        tick(1);
+      u_host.release_at[int'(key)] = HELD_CYCLES;
+
+      data_at  = (u_host.answered_at.exists(int'(key)) && u_host.answered_at[int'(key)] > data_release) ?
+                 u_host.answered_at[int'(key)] : -1;
+      other_at = u_host.answered_at.exists(int'(other)) ? u_host.answered_at[int'(other)] : -1;
+      if (data_at >= 0 && first_data < 0) begin
+        first_data = data_at;
+        first_gap  = other_at - data_at;
+        if (data_at - other_read != 12)
+          $display("note: replay beside a fill: key %06h data %0d cycles after the read of %06h, planned 12",
+                   key, data_at - other_read, other);
+      end
+    end
+    u_host.hold     = 1'b0;
+    u_host.in_order = 1'b0;
+    u_host.release_at.delete();
+    wait_idle();
+
+    // Bound from k's first data, and the newest entry after the rounds
+    what = $sformatf("replay beside a fill, x data %0d cycles after k's", first_gap);
+    late = result_accepted[serial] + result_latency[serial] - first_data;
+    if (first_data < 0)
+      error($sformatf("%s: no host data of key %06h taken", what, key));
+    else if (late > PROGRESS_READ_CYCLES)
+      error($sformatf("%s: key %06h answered %0d cycles after its first host data (%0d after acceptance, %0d reads), bound %0d",
+                      what, key, late, result_latency[serial], host_reads_of(key), PROGRESS_READ_CYCLES));
+    last = send(0, make_request(key, INTENT_OK));
+    wait_idle();
+    expect_entry(last, table_h.current(int'(key)), what);
+    $display("replay beside a fill: spacing %0d, gap %0d, key %06h answered %0d cycles after its first data, %0d reads",
+             spacing, first_gap, key, late, host_reads_of(key));
+    if (first_gap >= 0)
+      marks[first_gap] = {marks.exists(first_gap) ? marks[first_gap] : "",
+                          (late <= PROGRESS_READ_CYCLES) ? "A" : "L"};
+  endtask
+
+  // x's data released 1 to 6 cycles after k's. host_rsp_ready is low for
+  // three cycles after each transfer, so the gaps seen are 4 to 6.
+  task automatic replays_beside_fill();
+    string marks[int];
+    for (int spacing = 1; spacing <= 6; spacing++)
+      replay_beside_fill(spacing, marks);
+    sweep_done("replay beside a fill, by gap of the fill's host data after k's (A answered from k's first data, L later)",
+               marks, 4, 6);
+    check_counters();
+  endtask
+
+  // Keys k and m of one bucket and pipeline, in different pipeline sets,
+  // k cached. M of m misses on rx_req0 with its read held. B of k on tx_req0
+  // parks behind M in the bucket, k is rewritten and invalidated (I1), and
+  // C of k on tx_req0 misses on the stale tag and reads the first rewrite.
+  // k is rewritten again and invalidated (I2) offset cycles from m's host
+  // data, which releases B and C back to back. Offsets of -2 to 13 cover the
+  // cycles in which the replica write meets B in P3 and C in P2. The entries
+  // differ only in the host page, so every response is OK and names its
+  // entry. C must come from B's entry or a newer one.
+  task automatic pair_across_invalidates(int offset, ref string marks[int]);
+    logic [23:0] key;
+    logic [23:0] mate;
+    logic [23:0] group[$];
+    entry_t      entries[3];
+    int          rank[2];
+    int          serials[2];
+    int          done_at[2];
+    int          mate_serial;
+    int          start;
+    int          read_at;
+    int          data_release;
+    int          data_at;
+    int          first_at;
+    int          reads;
+    int          gap;
+    string       what;
+
+    key = new_key((offset + 4) % 4, 1);
+    bucket_group(key, 4, group);
+    mate = key;
+    foreach (group[i])
+      if (mate == key && (key_hash(group[i]) >> 2) != (key_hash(key) >> 2))
+        mate = group[i];
+    if (mate == key)
+      error($sformatf("no key of the bucket of %06h in another pipeline set", key));
+    entries[0] = table_h.current(int'(key));
+    entries[1] = entries[0];
+    entries[1].hpage[7:0]  = entries[1].hpage[7:0] ^ 8'(1 + random_below(255));
+    entries[2] = entries[1];
+    entries[2].hpage[15:8] = entries[2].hpage[15:8] ^ 8'(1 + random_below(255));
+    access_all('{key}, 2);
+    reads = host_reads_of(key);
+
+    // M held, B behind it, I1, then C and its read of the first rewrite
+    set_host(4, 4, 100, 100);
+    u_host.hold = 1'b1;
+    u_host.release_at[int'(mate)] = HELD_CYCLES;
+    u_host.release_at[int'(key)]  = 0;
+    start       = cycle + 3;
+    mate_serial = send(2, make_request(mate, INTENT_OK), start);
+    serials[0]  = send(0, make_request(key, INTENT_OK), start + 21);
+    wait_cycle(start + 30);
+    change_entry(key, entries[1]);
+    send_command(OPCODE_INVALIDATE, key, start + 37);
+    serials[1]  = send(0, make_request(key, INTENT_OK), start + 57);
+    wait_reads(key, reads + 1);
+    read_at = u_host.accepted_at[int'(key)];
+    first_at = last_invalidate(key);
+
+    // I2 around m's data
+    data_release = start + 112;
+    wait_cycle((read_at + 2 > start + 100) ? read_at + 2 : start + 100);
+    change_entry(key, entries[2]);
+    u_host.release_at[int'(mate)] = data_release;
+    send_command(OPCODE_INVALIDATE, key, data_release + 1 + offset);
+    wait_idle();
+    u_host.hold = 1'b0;
+    u_host.release_at.delete();
+
+    data_at = u_host.answered_at[int'(mate)];
+    gap     = last_command_cycle - data_at;
+    for (int i = 0; i < 2; i++) begin
+      rank[i] = -1;
+      for (int j = 0; j < 3; j++)
+        if (answered_from(serials[i], entries[j]))
+          rank[i] = j;
+      done_at[i] = result_accepted[serials[i]] + result_latency[serials[i]];
+    end
+    what = $sformatf("two requests of key %06h on tx_req0, second invalidate %0d cycles from the host data of %06h",
+                     key, gap, mate);
+    if (offset == 0)
+      $display("two requests of one key on one port: from M's acceptance, B %0d, I1 %0d, C %0d, read of k %0d, I2 %0d, data of m %0d",
+               result_accepted[serials[0]] - result_accepted[mate_serial], first_at - result_accepted[mate_serial],
+               result_accepted[serials[1]] - result_accepted[mate_serial], read_at - result_accepted[mate_serial],
+               last_command_cycle - result_accepted[mate_serial], data_at - result_accepted[mate_serial]);
+    if (rank[0] < 0 || rank[1] < 0)
+      error($sformatf("%s: responses match no entry of the key", what));
+    else if (rank[1] < rank[0])
+      error($sformatf("%s: the later, accepted at cycle %0d, answered from entry %0d, the earlier, accepted at %0d, from entry %0d (0 before the rewrites)",
+                      what, result_accepted[serials[1]], rank[1], result_accepted[serials[0]], rank[0]));
+    if (done_at[1] < done_at[0])
+      error($sformatf("%s: the later answered at cycle %0d, the earlier at %0d", what, done_at[1], done_at[0]));
+    if (gap == offset)
+      marks[offset] = {marks.exists(offset) ? marks[offset] : "", $sformatf("%0d%0d", rank[0], rank[1])};
+    else
+      $display("note: %s: planned offset %0d", what, offset);
+  endtask
+
+  task automatic pairs_across_invalidates();
+    string marks[int];
+    for (int offset = -2; offset <= 13; offset++)
+      pair_across_invalidates(offset, marks);
+    sweep_done("two requests of one key on one port, second invalidate offsets from m's host data (entries of B and C, 0 before the rewrites)",
+               marks, -2, 13);
+    check_counters();
+  endtask
+
+  // ================================================================
   // Run
   // ================================================================
 
@@ -4116,7 +4372,7 @@ module kce_tb;
       "behind", "replay", "neighbours", "order_park", "quiet", "among", "fetches", "victims",
       "idle", "idle_burst", "idle_clear", "idle_fill", "idle_host", "early_data", "progress",
       "rewrites", "mates", "row_burst", "row_second", "row_reset", "park_every",
-      "entries":
+      "entries", "beside_fill", "pair_entry":
         started = 1'b1;
       default: begin
         error($sformatf("unknown test %s", test_name));
@@ -4143,8 +4399,8 @@ module kce_tb;
   `KCE_TEST("random",     test_random())
   `KCE_TEST("stress",     test_stress())
   `KCE_TEST("latency",    test_latency())
-  `KCE_TEST("invalidate", begin test_invalidate(); test_progress(); second_invalidate_of_stale_fetch(); end)
-  `KCE_TEST("order",      test_order())
+  `KCE_TEST("invalidate", begin test_invalidate(); test_progress(); second_invalidate_of_stale_fetch(); replays_beside_fill(); end)
+  `KCE_TEST("order",      begin test_order(); pairs_across_invalidates(); end)
   `KCE_TEST("status",     begin test_status(); test_early_data(); end)
   `KCE_TEST("registers",  test_registers())
   `KCE_TEST("reset",      test_reset())
@@ -4177,6 +4433,8 @@ module kce_tb;
   `KCE_TEST("row_reset",  row_reset())
   `KCE_TEST("park_every", parked_every_entry())
   `KCE_TEST("entries",    replay_entries())
+  `KCE_TEST("beside_fill", replays_beside_fill())
+  `KCE_TEST("pair_entry", pairs_across_invalidates())
 
   `undef KCE_TEST
 
