@@ -322,7 +322,7 @@ Port                Width  Direction  Use
 ``fill_context``    128    in         key context
 ``fill_version``    8      in         master version of the key's bucket
 ``fill_absent``     1      in         table entry of the key not present
-``bcast_valid``     1      in         version broadcast, at most one an edge
+``bcast_valid``     1      in         version broadcast, at least two cycles apart
 ``bcast_clear``     1      in         tag clear of the key, only against one of the 4 credits that
                                       ``clear_done`` returns
 ``bcast_key``       24     in         invalidated key
@@ -599,9 +599,7 @@ State             Meaning                                         Next state
 ``ENTRY_ISSUE``   read in the request stage or waiting for        ``ENTRY_WAIT`` one cycle after the
                   ``host_req_ready``                              transfer (``host_req_valid &&
                                                                   host_req_ready``)
-``ENTRY_WAIT``    read in flight                                  ``ENTRY_FREE`` when its data issues,
-                                                                  ``ENTRY_SEND`` when its data is dropped
-                                                                  for an invalidate's mark
+``ENTRY_WAIT``    read in flight                                  ``ENTRY_FREE`` when its data issues
 ================  ==============================================  ==========================================
 
 The backing tag macros have no write mask. An install or a clear is therefore
