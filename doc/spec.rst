@@ -369,8 +369,12 @@ say. It was released by a fill that was read after it was accepted, or after
 the last invalidate of its key that completed before it was accepted, so
 every entry that it can find is new enough for it. This bounds its latency by
 one fetch after it parks, however often its key or bucket is invalidated. An
-access keeps the forced mark through parks that wait on no fetch and loses it
-when it waits on a fetch again. The first access to a missing key sends one fetch
+access keeps the forced mark until it completes. When its way is replaced
+before it replays, it misses and waits on a fetch made after the fill that
+released it, and takes that fill whether stale or not. A forced replay behind
+an access of its bucket that the edge rule converts at the same edge parks
+too, without a fetch, so that it completes after that access and from the
+same entry or a newer one. The first access to a missing key sends one fetch
 to the home. P2's park decision is forwarded to P1's bucket match, so a second
 access to a key that has just missed parks behind it and sends no second
 fetch. At most one fetch per key and ``FETCH_LIMIT`` (8) fetches per pipeline
@@ -424,9 +428,11 @@ invalidate only against a clear credit of the owning pipeline. Fills and
 clears enter P0 in the order in which they arrived. A clear does not free its
 way. It sets the stale bit of the tag word, and a stale tag hits only a
 forced replay (section Replay Buffer). A fill takes the way that holds its
-key, stale or not, so a key never holds two ways. Otherwise it takes an invalid
-way, then a stale way, since a forced replay of the stale key may still need
-it, and only then the victim.
+key even when its tag is stale, so a key never holds two ways. A stale way of
+another key is not preferred to the victim, since the
+forced replays of its key may not have reached it yet. The round-robin pointer
+moves on from every way that a fill writes, so a way just written is replaced
+only after the pointer has moved three more times.
 
 The broadcast also marks stale the fetch of the key while it is outstanding or
 its fill waits in the fill queue. The broadcast that makes a fetch stale marks

@@ -154,6 +154,7 @@ module kce_pipe
 
   logic [2:0]                                   later_valid;
   logic [2:0]                                   later_park;
+  logic                                         later_convert;
   logic [3*BUCKET_WIDTH-1:0]                    later_bucket;
   logic [2:0]                                   later_replay;
   logic [3*ENTRY_WIDTH-1:0]                     later_entry;
@@ -305,6 +306,7 @@ module kce_pipe
     .p1_new          (p1_new),
     .buffer_match    (buffer_match),
     .later_park      (later_park),
+    .later_convert   (later_convert),
     .later_bucket    (later_bucket),
     .bcast_valid     (replica_write_valid),
     .bcast_bucket    (replica_write_bucket),
@@ -359,6 +361,7 @@ module kce_pipe
     .bcast_bucket    (replica_write_bucket),
     .tag_write       (p2_tag_op),
     .tag_write_set   (p2_set),
+    .later_convert   (later_convert),
     .later_valid     (later_valid),
     .later_park      (later_park),
     .later_bucket    (later_bucket),

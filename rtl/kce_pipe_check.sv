@@ -30,6 +30,7 @@ module kce_pipe_check
   input  logic [BUCKET_WIDTH-1:0]               bcast_bucket,
   input  logic                                  tag_write,
   input  logic [SET_WIDTH-1:0]                  tag_write_set,
+  output logic                                  later_convert,
 
   // Occupancy and parked accesses in P3 to P5, new accesses in P3 and P4
   output logic [2:0]                            later_valid,
@@ -64,6 +65,8 @@ module kce_pipe_check
   logic [2:0]                                   stage_retry;
   logic [2:0]                                   stage_absent;
   logic [2:0]                                   convert_now;
+  logic [2:0]                                   order_now;
+  logic                                         p2_order_now;
   logic [2:0]                                   written_now;
   logic                                         p2_convert_now;
 
@@ -103,6 +106,20 @@ module kce_pipe_check
   assign p2_convert_now = p2_access_valid && !p2_addr_error && !p2_access.forced
                        && bcast_valid && (p2_access.bucket == bcast_bucket);
 
+  // A forced replay behind an access that the edge rule converts parks too, without a fetch and keeping its
+  // mark, so that it cannot complete from the entry that the invalidate made old while the access ahead of it
+  // is fetched again.
+  for (genvar stage = 0; stage < 2; stage++) begin : g_order
+    assign order_now[stage] = stage_valid[stage] && !stage_addr_error[stage] && stage_access[stage].forced
+                           && bcast_valid && (stage_access[stage].bucket == bcast_bucket)
+                           && (|convert_now[2:stage+1]);
+  end
+
+  assign order_now[2]   = 1'b0;
+  assign p2_order_now   = p2_access_valid && !p2_addr_error && p2_access.forced
+                       && bcast_valid && (p2_access.bucket == bcast_bucket) && (|convert_now);
+  assign later_convert  = p2_convert_now || (|convert_now);
+
   // ================================================================
   // Stage registers
   // ================================================================
@@ -122,7 +139,7 @@ module kce_pipe_check
       stage_replay[0]     <= p2_replay;
       stage_entry[0]      <= p2_entry;
       stage_new[0]        <= p2_new;
-      stage_park[0]       <= p2_park || p2_convert_now;
+      stage_park[0]       <= p2_park || p2_convert_now || p2_order_now;
       stage_need_fetch[0] <= p2_need_fetch || p2_convert_now;
       stage_retry[0]      <= p2_retry;
       stage_absent[0]     <= p2_absent;
@@ -134,7 +151,7 @@ module kce_pipe_check
         stage_replay[stage]     <= stage_replay[stage-1];
         stage_entry[stage]      <= stage_entry[stage-1];
         stage_new[stage]        <= stage_new[stage-1];
-        stage_park[stage]       <= stage_park[stage-1] || convert_now[stage-1];
+        stage_park[stage]       <= stage_park[stage-1] || convert_now[stage-1] || order_now[stage-1];
         stage_need_fetch[stage] <= stage_need_fetch[stage-1] || convert_now[stage-1];
         stage_retry[stage]      <= stage_retry[stage-1] || written_now[stage-1];
         stage_absent[stage]     <= stage_absent[stage-1];

@@ -41,6 +41,7 @@ module kce_pipe_lookup
   // Parked accesses ahead of P1: the buffer's match, and new accesses' bucket match in P3 to P5
   input  logic                                  buffer_match,
   input  logic [2:0]                            later_park,
+  input  logic                                  later_convert,
   input  logic [3*BUCKET_WIDTH-1:0]             later_bucket,
 
   // Replica write from the broadcast, this cycle and the one before
@@ -87,6 +88,7 @@ module kce_pipe_lookup
   logic [VERSION_WIDTH-1:0]                     replica_version;
   logic                                         p1_access_op;
   logic                                         p1_convert;
+  logic                                         p1_order;
   logic                                         p1_force;
   logic                                         forward_match;
   logic                                         write_held;
@@ -109,7 +111,6 @@ module kce_pipe_lookup
 
   logic [WAYS-1:0]                              key_match;
   logic                                         key_stale;
-  logic [WAYS-1:0]                              way_free;
   logic [WAYS-1:0]                              way_invalid;
   logic                                         hit;
   logic [WAY_WIDTH-1:0]                         hit_way;
@@ -242,6 +243,9 @@ module kce_pipe_lookup
   // clear of the key still in the clear queue (the tag may hold the key's old version again after a wrap).
   // A forced replay is exempt, since its entry was filled after it was accepted.
   assign p1_access_op = !p1_fill && !p1_clear && !p1_addr_error && !p1_access.forced;
+  // A forced replay parks in order behind an access ahead of it that the edge rule converts at this edge.
+  assign p1_order     = !p1_fill && !p1_clear && !p1_addr_error && p1_access.forced
+                     && bcast_valid && (bcast_bucket == p1_access.bucket) && later_convert;
   assign p1_convert   = p1_access_op
                      && ((bcast_valid && (bcast_bucket == p1_access.bucket))
                       || (previous_valid && (previous_bucket == p1_access.bucket))
@@ -273,7 +277,7 @@ module kce_pipe_lookup
       p2_fetch_index <= p1_fetch_index;
       p2_addr_error  <= p1_addr_error;
       p2_access      <= p1_access;
-      p2_order_match <= buffer_match || (forward_match && !p1_replay);
+      p2_order_match <= buffer_match || (forward_match && !p1_replay) || p1_order;
       p2_convert     <= p1_convert;
       p2_retry       <= p1_force;
       p2_replica     <= replica_version;
@@ -303,7 +307,6 @@ module kce_pipe_lookup
       key_match[way] = p2_tags[way][TAG_VALID_BIT]
                     && (p2_tags[way][TAG_KEY_LSB +: 16] == p2_access.key[KEY_WIDTH-1:8]);
       way_invalid[way] = !p2_tags[way][TAG_VALID_BIT];
-      way_free[way]    = way_invalid[way] || p2_tags[way][TAG_STALE_BIT];
       if (key_match[way]) begin
         hit_tag = hit_tag | p2_tags[way];
         hit_way = hit_way | WAY_WIDTH'(way);
@@ -323,15 +326,12 @@ module kce_pipe_lookup
   assign p2_need_fetch   = !hit || !version_ok || p2_convert;
   assign p2_park         = p2_access_valid && !p2_addr_error && (p2_order_match || p2_need_fetch || p2_retry);
 
-  // Fill way: the way that holds the key, else an invalid way, else a stale way, else the victim
-  // A stale way is taken last, since a forced replay of its key may still need it.
+  // Fill way: the way that holds the key, else an invalid way, else the victim
+  // A stale way is not preferred to the victim, since the forced replays of its key may not have reached it
+  // yet. The victim moves on from every way that a fill writes, so a way just written is evicted again only
+  // after the victim has moved three more times.
   always_comb begin
     free_way = '0;
-    for (int way = WAYS - 1; way >= 0; way--) begin
-      if (way_free[way]) begin
-        free_way = WAY_WIDTH'(way);
-      end
-    end
     for (int way = WAYS - 1; way >= 0; way--) begin
       if (way_invalid[way]) begin
         free_way = WAY_WIDTH'(way);
@@ -339,12 +339,12 @@ module kce_pipe_lookup
     end
   end
 
-  assign fill_way = (|key_match) ? hit_way : ((|way_free) ? free_way : victim);
+  assign fill_way = (|key_match) ? hit_way : ((|way_invalid) ? free_way : victim);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       victim <= '0;
-    end else if (p2_fill_write && !(|key_match) && !(|way_free)) begin
+    end else if (p2_fill_write && (fill_way == victim)) begin
       victim <= victim + 1'b1;
     end
   end

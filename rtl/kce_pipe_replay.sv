@@ -223,9 +223,9 @@ module kce_pipe_replay
   // Forced replays
   // An entry that waits on a fetch when the broadcast that makes the fetch stale arrives was accepted before
   // that invalidate, so it may take the stale fill (early). Later broadcasts of the key mark nothing, since an
-  // entry that joined a stale fetch may have been accepted after the first invalidate completed. A released entry replays forced when its fill is
-  // current or it is early. It keeps the mark through parks that wait on no fetch, and loses it when it waits
-  // on a fetch again.
+  // entry that joined a stale fetch may have been accepted after the first invalidate completed. A released
+  // entry replays forced when its fill is current or it is early, and keeps the mark from then on. A forced
+  // entry that misses again waits on a fetch made after the fill that released it, so after its acceptance.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       early  <= '0;
@@ -236,7 +236,7 @@ module kce_pipe_replay
           early[entry] <= 1'b1;
         end
         if (release_valid && waiting[entry] && (wait_index[entry] == release_index)) begin
-          forced[entry] <= !release_stale || early[entry];
+          forced[entry] <= forced[entry] || !release_stale || early[entry];
         end
       end
       if (allocate) begin
@@ -244,8 +244,7 @@ module kce_pipe_replay
         forced[allocate_entry] <= 1'b0;
       end
       if (repark && p5_wait) begin
-        early[p5_entry]  <= 1'b0;
-        forced[p5_entry] <= 1'b0;
+        early[p5_entry] <= 1'b0;
       end
     end
   end
