@@ -36,7 +36,8 @@
     "rtl/kce_top_ingress.sv",
     "rtl/kce_top_order.sv",
     "rtl/kce_top_registers.sv",
-    "rtl/kce_top_reset.sv"
+    "rtl/kce_top_reset.sv",
+    "rtl/kce_top_slot_select.sv"
   ],
   "inc": [],
   "clocks": [

@@ -64,6 +64,7 @@ module kce_top_dispatch
   logic [PORTS-1:0][COUNT_WIDTH-1:0]            slot_count;
   logic [PORTS-1:0][COUNT_WIDTH-1:0]            slot_count_next;
   logic [PORTS-1:0]                             slot_ok;
+  logic [PORTS-1:0]                             slot_ok_next;
 
   // Round-robin grant over the lanes
   always_comb begin
@@ -106,9 +107,29 @@ module kce_top_dispatch
   // Completion slots per port
   for (genvar port = 0; port < PORTS; port++) begin : g_port
 
-    assign dispatched[port]      = |lane_grant[port*LANES +: LANES];
-    assign slot_count_next[port] = slot_count[port] + COUNT_WIDTH'(dispatched[port])
-                                 - COUNT_WIDTH'(retired[port][0]) - COUNT_WIDTH'(retired[port][1]);
+    logic [COUNT_WIDTH-1:0]                     count_none;
+    logic [COUNT_WIDTH-1:0]                     count_one;
+    logic [COUNT_WIDTH-1:0]                     count_two;
+
+    assign dispatched[port] = |lane_grant[port*LANES +: LANES];
+
+    // Slot count and its limit after the retires
+    // The retires come from the completion valids of all four pipelines late
+    // in the cycle, so the sums for none, one and two retires are formed
+    // first and the retires only select among them.
+    assign count_none = slot_count[port] + COUNT_WIDTH'(dispatched[port]);
+    assign count_one  = count_none - COUNT_WIDTH'(1);
+    assign count_two  = count_none - COUNT_WIDTH'(2);
+
+    kce_top_slot_select #(
+      .WIDTH (COUNT_WIDTH + 1)
+    ) u_slot_select (
+      .retired    (retired[port]),
+      .count_none ({count_none < COUNT_WIDTH'(SLOTS), count_none}),
+      .count_one  ({count_one < COUNT_WIDTH'(SLOTS), count_one}),
+      .count_two  ({count_two < COUNT_WIDTH'(SLOTS), count_two}),
+      .count_next ({slot_ok_next[port], slot_count_next[port]})
+    );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -118,7 +139,7 @@ module kce_top_dispatch
       end else begin
         slot[port]       <= slot[port] + SLOT_WIDTH'(dispatched[port]);
         slot_count[port] <= slot_count_next[port];
-        slot_ok[port]    <= slot_count_next[port] < COUNT_WIDTH'(SLOTS);
+        slot_ok[port]    <= slot_ok_next[port];
       end
     end
 

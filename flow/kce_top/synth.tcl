@@ -77,8 +77,18 @@ foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
 yosys setundef -zero
+
+# The dispatch's slot select is mapped on its own first, so that the
+# retires, which arrive late from the completion valids of every pipeline,
+# stay on its last gates; mapped with the rest they ran through the count's
+# adder (top-12). On the synthesized netlist with ideal clocks the worst
+# path from a pipeline's completion valid into the slot counts went from
+# 497.9 to 459.5 ps at SS (trial slot-select-1).
+set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 yosys abc {*}$liberty_args {*}$dont_use_args -constr $build/abc.constr -D $period \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+  -script $abc_script a:src=*/kce_top_slot_select.sv:*
+yosys abc {*}$liberty_args {*}$dont_use_args -constr $build/abc.constr -D $period \
+  -script $abc_script
 
 # ==================================================================
 # Clean-up and ties
