@@ -431,8 +431,9 @@ forced replay (section Replay Buffer). A fill takes the way that holds its
 key even when its tag is stale, so a key never holds two ways. A stale way of
 another key is not preferred to the victim, since the
 forced replays of its key may not have reached it yet. The round-robin pointer
-moves on from every way that a fill writes, so a way just written is replaced
-only after the pointer has moved three more times.
+moves on from every way that a fill writes, so a way just written is never the
+next victim. The pointer is shared by all sets, so fills of other sets can
+bring it back to that way after one to three moves.
 
 The broadcast also marks stale the fetch of the key while it is outstanding or
 its fill waits in the fill queue. The broadcast that makes a fetch stale marks

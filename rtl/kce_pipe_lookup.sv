@@ -328,8 +328,8 @@ module kce_pipe_lookup
 
   // Fill way: the way that holds the key, else an invalid way, else the victim
   // A stale way is not preferred to the victim, since the forced replays of its key may not have reached it
-  // yet. The victim moves on from every way that a fill writes, so a way just written is evicted again only
-  // after the victim has moved three more times.
+  // yet. The victim moves on from every way that a fill writes, so a way just written is never the next
+  // victim of its set.
   always_comb begin
     free_way = '0;
     for (int way = WAYS - 1; way >= 0; way--) begin
