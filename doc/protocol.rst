@@ -32,11 +32,17 @@ the fetch stale marks early every access then waiting on it, and later
 broadcasts of the key mark nothing (``MARK_EARLY_ONCE``). A stale fill is
 written with the stale bit set, and the home passes host data of a miss
 entry marked by an invalidate to the pipeline without installing it. A fill
-takes the way that holds its key, else an invalid way, else a stale way,
-else the victim (``FILL_INVALID_FIRST``). When a fill writes its tag, the
-accesses waiting on it are released, forced when the fill is not stale or
-they are early. A forced replay hits any tag of its key and is exempt from
-the version compare, the edge rule and the clear queue compare.
+takes the way that holds its key, stale or not, else an invalid way, else
+the victim, and a stale way of another key is not preferred to the victim
+(``VICTIM_BEFORE_STALE``). The victim pointer moves on whenever a fill
+writes the way that it points at (``VICTIM_MOVES_ON``). When a fill writes
+its tag, the accesses waiting on it are released, forced when the fill is
+not stale, they are early or they were forced before. An access keeps its
+forced mark until it completes (``KEEP_FORCED``). A forced replay hits any
+tag of its key and is exempt from the version compare, the edge rule and
+the clear queue compare. A forced replay behind an access of its bucket that
+the edge rule converts at the same edge parks too, without a fetch and
+keeping its mark (``FORCED_ORDER_PARK``).
 
 Each model carries every design rule it exercises as a named constant. A
 rule that is true in the file is part of the design, and both files hold
@@ -70,7 +76,8 @@ pipelines (2)   two ways of one set (key, version, stale bit, entry),
                 outstanding fetch per key with its stale mark, fill queue
                 (2), tag clear queue (1), replay buffer (2) replayed in
                 rounds after each fill, with the wait, early and forced
-                marks of each parked access
+                marks of each parked access, a fill victim that may be
+                any way
 host            one read per miss entry, answered in any order
 software        rewrites a table entry, then sends its invalidate, with at
                 most two invalidates of one key in flight
@@ -115,12 +122,12 @@ one way                 a key is held in one way of a set at most, stale or
 data                    no access is answered from an entry older than an
                         invalidate of its key that completed before the
                         access was accepted
-order                   an access other than a forced replay is answered only
-                        when every older access of its bucket and port has
-                        been answered
+order                   an access, forced or not, is answered only when every
+                        older access of its bucket and port has been answered
 progress                a parked access waits on at most ``WAIT_BOUND`` (3)
                         fetches, counted from its acceptance or from the last
-                        eviction of its key's way
+                        eviction of its key's way, and on at most one fetch
+                        after its first forced release or that eviction
 fetch accounting        every outstanding fetch has exactly one fetch, host
                         read or fill on its way, and no key has two
 no stuck state          every parked access has a wake-up, that is a replay
@@ -181,12 +188,12 @@ stages P1 to P5     5         operation (access, fill or tag clear), key, way
 replay buffer       3         key, acceptance rank, state (parked, armed for
                               replay, or replayed and in flight), fetch
                               waited on, early and forced marks
-fill queue          2         key, version current
+fill queue          3         key, version current, one fill per key
 tag clear queue     1         key, with one credit held by the home
 fetch table         2 keys    idle or outstanding, stale mark, fill still to
                               come from the home
 tag array           1 set     two ways of valid, key, version current and
-                              stale bit
+                              stale bit, victim pointer
 context array       1 set     key of the entry in each way
 replica             bucket 0  held as the version-current bits
 ==================  ========  ===============================================
@@ -201,8 +208,9 @@ environment may deliver a request, a fill for an outstanding fetch, and a
 replica write of bucket 0 for key 0 or key 1 (owned, with a tag clear and
 a credit) or for a key of another pipeline. Two start states are checked.
 In the first both ways are free. In the second way 1 holds a key of
-another bucket for good, so keys 0 and 1 evict each other from way 0, and
-it is left out with ``START_WITH_HELD_WAY`` off.
+another bucket, which the environment fills again at any edge after it has
+lost its way (``REFILL_HELD_KEY``), so the three keys contend for two ways.
+The second start state is left out with ``START_WITH_HELD_WAY`` off.
 
 Timing Decisions
 ----------------
@@ -218,7 +226,10 @@ fill and clear write   the tag word (and for a fill the context) is written
 first bubble           P0 issues nothing while a fill or clear is in P2
 edge rule              accesses of the bucket in P2 to P5 park at the edge W,
                        oldest first, and the accesses in P1 and entering P1
-                       park from P2, forced replays excepted
+                       park from P2, forced replays excepted. A forced replay
+                       in P1 to P4 behind an access so converted parks too,
+                       from P3 and P4 at W, from P2 and P1 by its order match,
+                       without a fetch.
 replica read at W      the old version, since the RTL holds a write to the
                        row being read for one cycle
 fetch                  sent by an access that parks for its own miss,
@@ -230,15 +241,17 @@ stale mark             a broadcast of an owned key marks its fetch stale
                        P0 at that edge, and the broadcast that makes the
                        fetch stale marks the accesses waiting on it early
 release                at the fill's tag write, the accesses waiting on its
-                       fetch are armed, forced when the fill is not stale or
-                       they are early, and those waiting on no fetch are
-                       armed too
+                       fetch are armed, forced when the fill is not stale,
+                       they are early or they were forced before, and those
+                       waiting on no fetch are armed too. A fill of the key
+                       of another bucket arms nothing.
 P0 priority            replays, fills and tag clears in any order, new
                        requests only when none of them waits
 fill arrival           one fill and one broadcast an edge, a fill received at
                        an edge may enter P0 in the next cycle
 replacement            the way of the key, else the lowest invalid way, else
-                       the lowest stale way, else way 0
+                       the victim, which moves on to the next way whenever a
+                       fill writes the way that it points at
 =====================  ======================================================
 
 The models hold the replica as one bucket. The replica row, the held write
@@ -261,11 +274,12 @@ data                   no access is answered from a context older than a
                        replica write of its key at or before the edge at
                        which its request arrived, and no access is answered
                        from the context of another key
-order                  no access other than a forced replay is answered
-                       while an older access of its bucket is unanswered
+order                  no access, forced or not, is answered while an older
+                       access of its bucket is unanswered
 progress               a parked access waits on at most ``WAIT_BOUND`` (3)
                        fetches, counted from its arrival or from the last
-                       eviction of its key's way
+                       eviction of its key's way, and on at most one fetch
+                       after its first forced release or that eviction
 one way                a key is held in one way at most, stale or not
 no lost access         a park never finds the replay buffer full
 no duplicate fetch     no fetch is sent while a fill of the key is on its
@@ -278,10 +292,9 @@ unexpected message     a fill without an outstanding fetch, a clear without a
                        credit and a full fill queue are errors
 =====================  ======================================================
 
-A forced replay is exempt from the order check, because it can be answered
-before an older access of its bucket that the same broadcast turned into a
-mismatch (section `Open Findings`_). The top retires completions in slot
-order, so the ports do not see it.
+The order check covers forced replays with ``CHECK_FORCED_ORDER`` on, as
+in every run of section `Results`_. Switched off, it exempts them, as it
+did before ``FORCED_ORDER_PARK``.
 
 Omissions
 ---------
@@ -301,9 +314,15 @@ access enter P0 one cycle after a fill or clear and retries it without a
 fetch when the tag write meets its P1 read. The model keeps two bubbles
 after a fill and takes an access behind a clear as a mismatch, so the
 retries, and the delay they add to a forced replay under repeated tag
-clears, are not checked. The drop of the forced mark when an access waits
-on a fetch again is in the model, but it cannot be shown to be needed,
-because the release sets the mark afresh.
+clears, are not checked.
+
+The model holds one set of two ways, with its own victim pointer. The RTL
+has four ways and one pointer for all the sets of a pipeline, so fills of
+other sets also move it. A way just written by a fill is replaced in the
+model after the pointer has moved once more. In the RTL it is replaced
+after three more moves when the fill took the victim, but after one to
+three when the fill took an invalid way or the way of its key, and fills
+of any set make the moves. The message model lets the victim be any way.
 
 The liveness property is in the file behind ``CHECK_LIVENESS`` and was not
 run on these rules. The "no stuck state" invariant and the progress bound
@@ -317,45 +336,43 @@ Both models were run with Rumur 2025.02.02, compiled with
 ``gcc -O2 -mcx16 -pthread`` (GCC 12.4) and four threads, on a shared
 machine. Each run leaves out either the data or the progress check, whose
 ghost state would otherwise multiply the state space, so no run checks both
-at once. The runs of the models with every design rule in place are given
-in the following table. The run with both ways free at the start is the
-base of a mutant and was made by the last ``--quick`` run, and the others
-by the last full run.
+at once. The results below are those of the last ``--quick`` run of the
+script. The full runs of the script, with the data check, the progress check
+counted from the last eviction, every wait counted with the refills of the
+held key, the unordered pipeline and both runs of the message model, have
+not been made on these rules, so neither model is checked to the end on
+them.
 
-======================================  ===========  ======  ==================
-Run                                     States       Time    Result
-======================================  ===========  ======  ==================
-pipeline model, data check              38,053,172   836 s   no error
-pipeline model, progress check          7,569,520    197 s   no error
-pipeline model, every wait counted      5,329,232    128 s   progress fails
-                                                             (section
-                                                             `Open Findings`_)
-pipeline model, every wait counted,     5,584,791    143 s   no error
-both ways free at the start
-pipeline model, unordered               over         300 s   cut off, no
-                                        16,000,000           verdict
-message model, data check               over         600 s   cut off, no
-                                        40,740,000           verdict
-message model, progress check           over         600 s   cut off, no
-                                        43,830,000           verdict
-======================================  ===========  ======  ==================
+The runs of the pipeline model with every design rule in place are given in
+the following table. The run checks both start states, and in the second
+no way is invalid once way 0 has been filled, which is the case of section
+`Stale Way Taken When No Way Is Invalid`_.
 
-The unordered run is the pipeline model without the two rules that only
-keep the order within a bucket and without the order check. It keeps the
-acceptance ranks that the data check needs, so its state space is larger
-than that of the ordered run, and it was cut off by its limit. The message
-model's data and progress runs were cut off in the same way, so the message
-model is not checked to the end on these rules. Neither found an error in
-the states it reached.
+==========================================  ===========  ======  ============
+Run                                         States       Time    Result
+==========================================  ===========  ======  ============
+``kce_pipeline_no_check_data_reset_at_``    12,853,046   424 s   no error
+``eviction_refill_held_key``, every wait
+counted, no refills of the held key
+==========================================  ===========  ======  ============
+
+A run by hand of the pipeline model with every wait counted and the refills
+of the held key, made before the forced progress property and the fill
+queue of 3 were added, failed on progress after 10,934,399 states and 315 s
+(section `Open Findings`_). A run by hand of the data check with the order
+check applied to forced replays, on the rules as now built but with a fill
+queue of 2, found no error in the 13,630,000 states that it reached before
+it was cut off at 300 s.
 
 Each rule switched off alone on the base makes its model fail, as listed
 in the following table, except the survivors named below it. The mutants
 of the data, order and other rules run with the progress check left out,
 and those of the progress rules with the data check left out. The mutant
-of ``FILL_INVALID_FIRST`` runs with every wait counted and both ways free
-at the start, on the base run of the first table. The rules marked as
-added are the fixes of section `Counterexamples and Fixes`_. The results
-are those of the last ``--quick`` run.
+of ``FORCED_ORDER_PARK`` runs with both ways free at the start, and those
+of the fill way rules on the base of the first table. The progress failures
+are the bound of ``WAIT_BOUND`` fetches or the bound of one fetch after a
+forced release, as named. The rules marked as added are the fixes of
+section `Counterexamples and Fixes`_.
 
 ==========================  ========  =====================================
 Rule switched off           Model     First failure
@@ -371,10 +388,15 @@ Rule switched off           Model     First failure
 ``CLEAR_PENDING_MISS``      message   data (added)
 ``REPLAY_EVERY_FILL``       message   no stuck state (added)
 ``MARK_EARLY_ONCE``         message   data (added)
-``STALE_TAG_CLEAR``         message   progress
-``WRITE_STALE_FILL``        message   progress
-``MARK_EARLY``              message   progress
-``FORCED_EXEMPT``           message   progress
+``STALE_TAG_CLEAR``         message   progress, one fetch after a forced
+                                      release
+``WRITE_STALE_FILL``        message   progress, one fetch after a forced
+                                      release
+``MARK_EARLY``              message   progress, ``WAIT_BOUND``
+``FORCED_EXEMPT``           message   progress, one fetch after a forced
+                                      release
+``KEEP_FORCED``             message   progress, one fetch after a forced
+                                      release (added)
 ``EDGE_RULE``               pipeline  none within 300 s (survivor)
 ``EDGE_RULE_ENTERING``      pipeline  none within 300 s (survivor)
 ``ADMIT_P1_TO_P5``          pipeline  no lost access (admission counting P1
@@ -386,29 +408,48 @@ Rule switched off           Model     First failure
 ``FETCH_TO_WRITE``          pipeline  no duplicate fetch (added)
 ``KEEP_ENTRY``              pipeline  order (added)
 ``MATCH_AHEAD``             pipeline  no stuck state (added)
-``PARK_TAKES_OLDER``        pipeline  order (added)
-``BUBBLE_TWO``              pipeline  no stuck state, and data (another
-                                      key's context) with the stuck-state
-                                      check off (added)
+``PARK_TAKES_OLDER``        pipeline  none within 300 s (survivor, added)
+``BUBBLE_TWO``              pipeline  no stuck state, and none within
+                                      300 s with the stuck-state check off
+                                      (survivor, added)
 ``MARK_EARLY_ONCE``         pipeline  data (added)
-``STALE_TAG_CLEAR``         pipeline  progress
-``WRITE_STALE_FILL``        pipeline  progress
-``MARK_EARLY``              pipeline  progress
-``FORCED_EXEMPT``           pipeline  progress
-``FILL_INVALID_FIRST``      pipeline  progress with every wait counted
-                                      (added)
+``FORCED_ORDER_PARK``       pipeline  order, forced replays checked (added)
+``STALE_TAG_CLEAR``         pipeline  progress, one fetch after a forced
+                                      release
+``WRITE_STALE_FILL``        pipeline  progress, ``WAIT_BOUND``
+``MARK_EARLY``              pipeline  fill queue overflow, not progress
+                                      (see below)
+``FORCED_EXEMPT``           pipeline  progress, one fetch after a forced
+                                      release
+``KEEP_FORCED``             pipeline  progress, one fetch after a forced
+                                      release (added)
+``VICTIM_BEFORE_STALE``     pipeline  progress, ``WAIT_BOUND``, with every
+                                      wait counted (added)
+``VICTIM_MOVES_ON``         pipeline  progress, ``WAIT_BOUND``, with every
+                                      wait counted (added)
 ==========================  ========  =====================================
 
+The mutants of ``PARK_TAKES_OLDER`` and of ``BUBBLE_TWO`` with the
+stuck-state check off found no failure within 300 s (12,850,000 and
+14,420,000 states) and are listed as survivors. Both failed before the
+victim pointer and the refills of the held key were added to the pipeline
+model, and why they no longer fail within the limit was not examined. The
+mutant of ``MARK_EARLY`` failed on a fill queue overflow after 2,587,614
+states, when the refill of the held key met a queue of 2 that already held
+fills of keys 0 and 1. The fill queue has held 3 entries since, one for each
+key, so the pipeline mutants of the table from ``EDGE_RULE`` to
+``KEEP_FORCED`` ran on a queue of 2 and are to be run again.
+
 The mutants of ``EDGE_RULE`` and ``EDGE_RULE_ENTERING`` found no failure
-within their 300 s (16,010,000 and 16,800,000 states) and are listed as
+within their 300 s (12,850,000 and 13,250,000 states) and are listed as
 survivors. The edge rule turns into mismatches only accesses accepted
 before the broadcast, which may take the old entry under the data property
 as stated, so no property of the pipeline model, which has no version
 wrap, can need it. The message model, which wraps, does not hold the edge
-rule. ``FILL_INVALID_FIRST`` is switched off only in the pipeline
-model. The message model's other keys evict a way at any time, and its
-progress bound is counted from that eviction, so no property of the message
-model depends on the way that a fill takes.
+rule. ``VICTIM_BEFORE_STALE`` is switched off only in the pipeline
+model. The message model's other keys evict a way at any time, its victim
+may be any way, and its progress bounds are counted from that eviction, so
+no property of the message model depends on the way that a fill takes.
 
 Counterexamples and Fixes
 =========================
@@ -575,68 +616,21 @@ Edge  Event
 31    B misses on the stale tag and waits on its fourth fetch
 ====  ======================================================================
 
-Fix (``FILL_INVALID_FIRST``): a fill that finds no way of its key takes an
-invalid way before a stale one, and a stale way before the victim, since a
-forced replay of the stale key may still need its way. With the fix the
-pipeline model with every wait counted and both ways free at the start
-holds the progress bound (section `Results`_). In its second start state no
-way is invalid, and the bound is still exceeded (section `Open Findings`_).
+Fix: a fill that finds no way of its key takes an invalid way before any
+valid one. The fix first put a stale way ahead of the victim, which left
+the fault of section `Stale Way Taken When No Way Is Invalid`_. Every fill
+now takes an invalid way first, so the rule has no switch of its own.
 
-Replayed Access Parked Behind Younger Ones
-------------------------------------------
-
-A replayed access that parks again goes to the tail, behind younger armed
-accesses of the same key, and the next fill replays them first. Fix
-(``KEEP_ENTRY``): a replayed access keeps its replay entry until it
-completes, and parks again in place. A new access then counts only the
-entries that wait in the buffer, not those whose access is in flight,
-because an in-flight access that completes would otherwise leave the new
-one parked with no wake-up.
-
-Converted Hit Parked Behind a Younger Miss
-------------------------------------------
-
-An access to key 0 hits and is in P3. The next access, to key 1, misses
-and parks. A broadcast then converts the key 0 access, which parks behind
-the younger one and is answered after it. Fix (``PARK_TAKES_OLDER``): an
-access that parks in P2 takes the older accesses of its bucket in P3 to P5
-with it, oldest first. The cost is up to three hits replayed when a miss of
-the same bucket follows them within three cycles.
-
-Open Findings
-=============
-
-The models show the following on the rules as built. The first cannot be
-seen at the ports, and the second lengthens the wait of an access without
-giving a wrong response. Edges are counted from the start state, and every
-step of a trace that is not named is idle.
-
-Forced Replay Ahead of an Older Access
+Stale Way Taken When No Way Is Invalid
 --------------------------------------
 
-Accesses A (key 0), B (key 1) and C (key 0) of one bucket are parked in
-that order, A and C waiting on the fetch of key 0 and B, which hit, behind
-A. The fill of key 0 releases A and C forced and arms B, and the three
-replay in consecutive cycles. A broadcast of key 0 at the edge at which A
-leaves P4, B leaves P3 and C leaves P2 turns B into a mismatch, since B is
-not forced, and B parks and fetches. A and C are forced and go on, and C is
-answered before B. The trace was found by the pipeline model with the
-order check applied to forced replays, a check that the script does not
-make. The order check therefore exempts forced replays, and the order of
-forced replays within a bucket is not checked. The ports keep their order,
-because the top retires completions in slot order.
-
-Stale Way Lost When No Way Is Invalid
--------------------------------------
-
-A fill of a key that holds no way takes a stale way when no way of the set
-is invalid, and a forced replay of the stale key then misses and fetches
-again. With every wait counted (``RESET_AT_EVICTION`` off, run
-``kce_pipeline_no_check_data_reset_at_eviction`` of the last full run,
-5,329,232 states, 128 s), the pipeline model finds an access that waits on
-a fourth fetch in its second start state, in which way 1 holds a key of
-another bucket for good. The trace is given in the following table.
-Broadcasts of keys of other pipelines in the trace play no part.
+With a stale way taken ahead of the victim, a fill of a key that holds no
+way took a stale way when no way of the set was invalid, and a forced
+replay of the stale key then missed and fetched again. With every wait
+counted the pipeline model found an access that waits on a fourth fetch in
+its second start state, in which way 1 then held a key of another bucket
+for good. The trace is given in the following table. Broadcasts of keys of
+other pipelines in the trace play no part.
 
 ====  ======================================================================
 Edge  Event
@@ -674,21 +668,123 @@ Edge  Event
 30    B misses on the stale tag and waits on its fourth fetch
 ====  ======================================================================
 
-The model shows the bound exceeded, not that the waits are unbounded. Its
-only other key of the bucket is key 1, whose fills are bounded by its own
-accesses. In the engine the fills of keys of other buckets of the same set
-are not held back by the bucket order, and fills take P0 ahead of replays,
-so a key whose every fill is made stale by an invalidate can lose its way
-to such a fill before each forced replay. The progress bound of both models
-is therefore counted from the last eviction of the key's way, and the
-number of such evictions is not bounded by any run.
+The same way loss, repeated in every round of invalidates, holds a request
+of the engine for as long as the invalidates go on, since the forced
+access that lost its way also lost its forced mark. Fix
+(``VICTIM_BEFORE_STALE``, ``VICTIM_MOVES_ON`` and ``KEEP_FORCED``): a
+stale way of another key is not preferred to the victim, the victim pointer
+moves on from every way that a fill writes, and an access keeps its forced
+mark until it completes. A forced access whose way is replaced before it
+replays then waits on one more fetch and takes that fill, stale or not.
+The fetch was sent after the fill that released the access, so after its
+acceptance, and the data check covers it. With the fixes the pipeline model
+with every wait counted holds both progress bounds in both start states
+when the key of the other bucket is not filled again (section `Results`_).
+
+Forced Replay Ahead of an Older Access
+--------------------------------------
+
+With forced replays exempt from the edge rule and from the order check, a
+forced replay went on past an older access of its bucket that a broadcast
+turned into a mismatch, and was answered first. When the two accesses are
+of one key on one port, the later request is answered from the entry that
+the invalidate has made old while the earlier one is fetched again, which
+breaks the order of entries that the KCE Interface Specification, section
+Caching and Invalidates, requires. The pipeline model with the order check
+applied to forced replays (``CHECK_FORCED_ORDER``) and both ways free at
+the start finds it (run ``kce_pipeline_no_forced_order_park_start_with_held_way``
+of section `Results`_) as given in the following table.
+
+====  ======================================================================
+Edge  Event
+====  ======================================================================
+1     request X of key 1 accepted. A broadcast of key 0, which is not
+      cached, queues a tag clear.
+2     request A of key 0 accepted
+3     X enters P1
+4     request B of key 1 accepted
+5     X parks for its miss and fetches key 1. A enters P1 at a broadcast of
+      key 0, which turns it into a mismatch.
+6     the fill of key 1 arrives. Request C of key 0 is accepted.
+7     A parks and fetches key 0
+9     the fill of key 1 writes way 0 and releases X forced. X is answered at
+      edge 15.
+16    B enters P1 and hits key 1, and C follows at edge 17. The fill of key
+      0 arrives at edge 17.
+18    B parks behind A without a fetch, and the fill of key 0 enters P0
+19    C parks and waits on the fetch of key 0
+20    the fill of key 0 writes way 1, not stale, releases A and C forced and
+      arms B
+21    A, B and C replay at edges 21, 22 and 23
+25    broadcast of key 0 with A in P4, B in P3 and C in P2. B is turned into
+      a mismatch, parks and fetches key 1. A and C are forced and go on.
+26    A is answered
+28    C is answered while B, which is older, is unanswered
+====  ======================================================================
+
+The top retires completions in slot order, so the ports keep the order of
+responses, but not the order of entries. Fix (``FORCED_ORDER_PARK``): a
+forced replay in P1 to P4 behind an access of its bucket that the edge rule
+converts at the same edge parks too, without a fetch and keeping its
+mark. It replays after that access, from the same entry or a newer one.
+
+Replayed Access Parked Behind Younger Ones
+------------------------------------------
+
+A replayed access that parks again goes to the tail, behind younger armed
+accesses of the same key, and the next fill replays them first. Fix
+(``KEEP_ENTRY``): a replayed access keeps its replay entry until it
+completes, and parks again in place. A new access then counts only the
+entries that wait in the buffer, not those whose access is in flight,
+because an in-flight access that completes would otherwise leave the new
+one parked with no wake-up.
+
+Converted Hit Parked Behind a Younger Miss
+------------------------------------------
+
+An access to key 0 hits and is in P3. The next access, to key 1, misses
+and parks. A broadcast then converts the key 0 access, which parks behind
+the younger one and is answered after it. Fix (``PARK_TAKES_OLDER``): an
+access that parks in P2 takes the older accesses of its bucket in P3 to P5
+with it, oldest first. The cost is up to three hits replayed when a miss of
+the same bucket follows them within three cycles.
+
+Open Findings
+=============
+
+The models show the following on the rules as built. It lengthens the wait
+of an access without giving a wrong response.
+
+Forced Replay Lost in a Thrashed Set
+------------------------------------
+
+With every wait counted (``RESET_AT_EVICTION`` off), a run by hand of the
+pipeline model found an access that waits on a fourth fetch in its second
+start state, where keys 0 and 1 and the refilled key of another bucket
+contend for two ways (section `Results`_). The script's run of this case
+has not been made on the rules as now built. Every fill takes its way as the rules require.
+The fill of one key of the bucket takes the victim, which holds the other
+key, while the forced accesses of that other key wait in the bucket order
+behind a miss. They find no tag when they replay, and each waits on one
+more fetch and takes its fill. The refill of the key of the other bucket
+then evicts the first key in turn, and the rounds repeat.
+
+Each eviction costs a forced access one fetch, which the progress property
+counted from the last eviction holds. The number of evictions is not
+bounded by the rules. In the engine the fills of keys of other buckets of
+the same set are not held back by the bucket order, and fills take P0 ahead
+of replays, so a set whose keys outnumber its ways can evict a parked key
+before each of its replays. The progress bound of both models is therefore
+counted from the last eviction of the key's way.
 
 Bench Tests
 ===========
 
 The counterexamples of section `Counterexamples and Fixes`_ are directed
-tests of the top bench, as listed in the following table, except that of
-``FILL_INVALID_FIRST``, which has no test in the bench. The counterexample
+tests of the top bench, as listed in the following table, except those of
+sections `Stale Way Taken Ahead of an Invalid Way`_, `Stale Way Taken When
+No Way Is Invalid`_ and `Forced Replay Ahead of an Older Access`_, which
+have no test in the bench. The counterexample
 of ``MARK_EARLY_ONCE`` is the second-invalidate phase of
 ``test=invalidate``. The other tests run together as ``test=protocol``,
 which passes. A
@@ -748,15 +844,16 @@ Run                                     Limit
 pipeline model, data check              1,500 s
 pipeline model, unordered               300 s
 other full runs and bases of mutants    600 s
-each mutant                             300 s
+mutants of ``FORCED_ORDER_PARK``,       600 s
+``KEEP_FORCED`` and the fill way rules
+each other mutant                       300 s
 ======================================  =======
 
 A run cut off by its limit gives no verdict, and a mutant cut off by its
 limit survives. The script exits with a non-zero status when a full run
 finds an error or gives no verdict, or when a mutant does not fail with its
 expected property. With ``--quick`` it runs only the mutants and the base
-run of the mutant of ``FILL_INVALID_FIRST``. The last full run was stopped
-by hand after its full runs, as its mutants began, and the mutants were
-then run with ``--quick``. The ``--quick`` run exits with a non-zero status
-because of the two surviving mutants, and a full run fails also on the open
-finding of section `Open Findings`_ and on the runs without a verdict.
+run of the mutants of the fill way rules. The last ``--quick`` run exits with a
+non-zero status because of the four surviving mutants and the mutant of
+``MARK_EARLY``, which failed on the fill queue of 2. No full run has been
+made on these rules.

@@ -16,6 +16,7 @@ const
   CHECK_LIVENESS:     false;
   CHECK_DATA:         true;
   CHECK_PROGRESS:     true;
+  CHECK_FORCED_ORDER: true;
   RESET_AT_EVICTION:  true;
 
   -- Design rules, true as the design has them
@@ -25,13 +26,14 @@ const
   HOME_SET_LOCK:      true;
   STICKY_MISS:        true;
   OWNER_TAG_CLEAR:    true;
+  VICTIM_BEFORE_STALE: true;
+  KEEP_FORCED:        true;
 
   -- Rules added here, false as first written
   STALE_AT_INSTALL:   true;
   CLEAR_PENDING_MISS: true;
   REPLAY_EVERY_FILL:  true;
   MARK_EARLY_ONCE:    true;
-  FILL_INVALID_FIRST: true;
 
   -- Progress under repeated invalidates
   STALE_TAG_CLEAR:    true;
@@ -47,6 +49,10 @@ type
   version_t:  0..VERSIONS-1;
   seq_t:      0..REPLAY_DEPTH-1;
   waits_t:    0..WAIT_BOUND+1;
+
+  -- Fetches waited on since the first forced release or the last eviction
+  -- of the key's way, plus one, and 0 before that release
+  lost_t:     0..2;
 
   -- Age of a copy of a host entry: 0 is older than the last completed
   -- invalidate of its key, 1 is as written before it, 2 and 3 are written
@@ -69,6 +75,7 @@ type
     early:  boolean;
     forced: boolean;
     waits:  waits_t;
+    lost:   lost_t;
   end;
 
   fill_t: record
@@ -179,16 +186,17 @@ begin
   return WAYS;
 end;
 
--- An invalid way, else a stale one
+-- An invalid way, else the victim. Without VICTIM_BEFORE_STALE a stale
+-- way goes before the victim.
 function free_way(p: pipe_t): 0..WAYS;
 begin
-  if FILL_INVALID_FIRST then
-    for w: way_t do
-      if !pipes[p].ways[w].valid then return w; end;
-    end;
-  end;
   for w: way_t do
-    if !pipes[p].ways[w].valid | pipes[p].ways[w].stale then return w; end;
+    if !pipes[p].ways[w].valid then return w; end;
+  end;
+  if !VICTIM_BEFORE_STALE then
+    for w: way_t do
+      if pipes[p].ways[w].stale then return w; end;
+    end;
   end;
   return WAYS;
 end;
@@ -335,7 +343,7 @@ procedure answer(p: pipe_t; a: access_t; w: way_t);
 begin
   assert !CHECK_DATA | !(pipes[p].ways[w].age.age = 0 & a.seq >= pipes[p].ways[w].age.first)
     "access answered from an entry older than a completed invalidate before its acceptance";
-  assert a.seq = 0 | (FORCED_EXEMPT & a.forced) "accesses of one bucket answered out of order on a port";
+  assert a.seq = 0 | (!CHECK_FORCED_ORDER & FORCED_EXEMPT & a.forced) "accesses of one bucket answered out of order on a port";
   for i: 0..REPLAY_DEPTH-1 do
     if i < pipes[p].parked_count then
       if pipes[p].parked[i].port = a.port & pipes[p].parked[i].seq > a.seq then
@@ -349,11 +357,19 @@ begin
 end;
 
 -- Waits are counted from the last eviction of the key's way, or from
--- acceptance without RESET_AT_EVICTION
+-- acceptance without RESET_AT_EVICTION. A forced access waits on one fetch
+-- at most after each eviction.
 procedure count_wait(var n: waits_t);
 begin
   if CHECK_PROGRESS & n <= WAIT_BOUND then n := n + 1; end;
   assert !CHECK_PROGRESS | n <= WAIT_BOUND "parked access waits on more fetches than the bound";
+end;
+
+procedure count_lost(var n: lost_t);
+begin
+  if CHECK_PROGRESS & n = 1 then n := 2;
+  else assert !CHECK_PROGRESS | n = 0 "forced access waits on more than one fetch after losing its way";
+  end;
 end;
 
 -- Look the access up, returns true when it parks. A forced replay hits
@@ -385,8 +401,9 @@ begin
     end;
     b.wait := true;
     b.early := false;
-    b.forced := false;
+    if !KEEP_FORCED then b.forced := false; end;
     count_wait(b.waits);
+    count_lost(b.lost);
   end;
 
   pipes[p].parked[pipes[p].parked_count] := b;
@@ -407,13 +424,16 @@ begin
 end;
 
 -- Fill written: its waiting accesses are released, forced when the fill
--- is not stale or they are early
+-- is not stale, they are early or they were forced before
 procedure release(p: pipe_t; k: key_t; stale_fill: boolean);
 begin
   for i: 0..REPLAY_DEPTH-1 do
     if i < pipes[p].parked_count then
       if pipes[p].parked[i].key = k & pipes[p].parked[i].wait then
-        pipes[p].parked[i].forced := !stale_fill | pipes[p].parked[i].early;
+        pipes[p].parked[i].forced := (KEEP_FORCED & pipes[p].parked[i].forced) | !stale_fill | pipes[p].parked[i].early;
+        if CHECK_PROGRESS & pipes[p].parked[i].forced & pipes[p].parked[i].lost = 0 then
+          pipes[p].parked[i].lost := 1;
+        end;
         pipes[p].parked[i].early := false;
         pipes[p].parked[i].wait := false;
       end;
@@ -428,6 +448,7 @@ begin
     if i < pipes[p].parked_count then
       if pipes[p].parked[i].key = k & pipes[p].parked[i].wait then
         count_wait(pipes[p].parked[i].waits);
+        count_lost(pipes[p].parked[i].lost);
       end;
     end;
   end;
@@ -435,10 +456,13 @@ end;
 
 procedure evicted(p: pipe_t; w: way_t);
 begin
-  if RESET_AT_EVICTION & pipes[p].ways[w].valid then
+  if pipes[p].ways[w].valid then
     for i: 0..REPLAY_DEPTH-1 do
       if i < pipes[p].parked_count then
-        if pipes[p].parked[i].key = pipes[p].ways[w].key then pipes[p].parked[i].waits := 0; end;
+        if pipes[p].parked[i].key = pipes[p].ways[w].key then
+          if RESET_AT_EVICTION then pipes[p].parked[i].waits := 0; end;
+          if pipes[p].parked[i].lost = 2 then pipes[p].parked[i].lost := 1; end;
+        end;
       end;
     end;
   end;
@@ -681,6 +705,7 @@ ruleset p: pipe_t; k: key_t; q: port_t do
     a.early := false;
     a.forced := false;
     a.waits := 0;
+    a.lost := 0;
     parked := lookup(p, a, BUCKET_RULE & pipes[p].parked_count > 0);
   end;
 end;
@@ -751,6 +776,8 @@ ruleset p: pipe_t do
   end;
 end;
 
+-- The victim v may be any way, since the fills of other sets move the
+-- round-robin pointer that the sets of a pipeline share.
 ruleset p: pipe_t; v: way_t do
   rule "fill installs"
     pipes[p].fill_count > 0

@@ -9,16 +9,18 @@ const
   REPLAY_DEPTH:   3;
   INPUT_DEPTH:    2;
   CLEAR_DEPTH:    1;
-  FILL_DEPTH:     2;
+  FILL_DEPTH:     3;
   PENDING:        10;
   WAIT_BOUND:     3;
   CHECK_LIVENESS: false;
   CHECK_WAKE_UP:  true;
   CHECK_ORDER:    true;
+  CHECK_FORCED_ORDER: true;
   CHECK_DATA:     true;
   CHECK_PROGRESS: true;
   RESET_AT_EVICTION: true;
   START_WITH_HELD_WAY: true;
+  REFILL_HELD_KEY: true;
 
   -- Design rules, true as the design has them
   EDGE_RULE:         true;
@@ -27,6 +29,10 @@ const
   PARK_FORWARD:      true;
   FILL_WAY_OF_KEY:   true;
   BUBBLE_AFTER_FILL: true;
+  VICTIM_BEFORE_STALE: true;
+  VICTIM_MOVES_ON:   true;
+  KEEP_FORCED:       true;
+  FORCED_ORDER_PARK: true;
 
   -- Rules added here, false as first written
   ARM_AT_WRITE:      true;
@@ -36,7 +42,6 @@ const
   PARK_TAKES_OLDER:  true;
   BUBBLE_TWO:        true;
   MARK_EARLY_ONCE:   true;
-  FILL_INVALID_FIRST: true;
 
   -- Progress under repeated invalidates
   STALE_TAG_CLEAR:   true;
@@ -50,13 +55,17 @@ const
 
 type
   -- Keys 0 and 1 share bucket 0 and set 0. Key 2 is a key of another
-  -- bucket that holds way 1 in the second start state, so that keys 0
-  -- and 1 evict each other from way 0.
+  -- bucket that holds way 1 in the second start state and is filled again
+  -- whenever it loses its way, so that no way stays invalid for long.
   key_t:     0..ACCESS_KEYS;
   akey_t:    0..ACCESS_KEYS-1;
   way_t:     0..WAYS-1;
   seq_t:     0..PENDING-1;
   waits_t:   0..WAIT_BOUND+1;
+
+  -- Fetches waited on since the first forced release or the last eviction
+  -- of the key's way, plus one, and 0 before that release
+  lost_t:    0..2;
 
   -- Ghost age of a copy of an entry: the rank of the first access that
   -- must not be answered from it, NEWER while no invalidate of its key has
@@ -85,6 +94,7 @@ type
     converted: boolean;
     forced:    boolean;
     waits:     waits_t;
+    lost:      lost_t;
     stale:     boolean;
     age:       rank_t;
     old:       boolean;
@@ -119,10 +129,11 @@ type
     early:  boolean;
     forced: boolean;
     waits:  waits_t;
+    lost:   lost_t;
   end;
 
   fill_t: record
-    key:     akey_t;
+    key:     key_t;
     current: boolean;
     age:     rank_t;
   end;
@@ -145,6 +156,7 @@ var
   clears:      array [0..CLEAR_DEPTH-1] of akey_t;
   clear_count: 0..CLEAR_DEPTH;
   credits:     0..CLEAR_DEPTH;
+  victim:      way_t;
   fetch:       array [akey_t] of fetch_state_t;
   stale:       array [akey_t] of boolean;
   requested:   array [akey_t] of boolean;
@@ -171,18 +183,35 @@ begin
   return WAYS;
 end;
 
--- An invalid way, else a stale one
+-- An invalid way, else the victim. Without VICTIM_BEFORE_STALE a stale
+-- way goes before the victim.
 function free_way(): 0..WAYS;
 begin
-  if FILL_INVALID_FIRST then
+  for w: way_t do
+    if !tags[w].valid then return w; end;
+  end;
+  if !VICTIM_BEFORE_STALE then
     for w: way_t do
-      if !tags[w].valid then return w; end;
+      if tags[w].stale then return w; end;
     end;
   end;
-  for w: way_t do
-    if !tags[w].valid | tags[w].stale then return w; end;
-  end;
   return WAYS;
+end;
+
+function held_key_refilled(): boolean;
+begin
+  if way_of(ACCESS_KEYS) != WAYS then return true; end;
+  for i: 0..FILL_DEPTH-1 do
+    if i < fill_count then
+      if fills[i].key = ACCESS_KEYS then return true; end;
+    end;
+  end;
+  for s: 1..2 do
+    if stage[s].kind = FILL then
+      if stage[s].key = ACCESS_KEYS then return true; end;
+    end;
+  end;
+  return false;
 end;
 
 function accesses_in_flight(): 0..5;
@@ -290,15 +319,23 @@ begin
 end;
 
 -- Waits are counted from the last eviction of the key's way, or from
--- acceptance without RESET_AT_EVICTION
+-- acceptance without RESET_AT_EVICTION. A forced access waits on one fetch
+-- at most after each eviction.
 procedure count_wait(var n: waits_t);
 begin
   if CHECK_PROGRESS & n <= WAIT_BOUND then n := n + 1; end;
   assert !CHECK_PROGRESS | n <= WAIT_BOUND "parked access waits on more fetches than the bound";
 end;
 
--- A park for its own miss waits on the key's fetch, and drops the marks.
--- Any other park keeps the forced mark.
+procedure count_lost(var n: lost_t);
+begin
+  if CHECK_PROGRESS & n = 1 then n := 2;
+  else assert !CHECK_PROGRESS | n = 0 "forced access waits on more than one fetch after losing its way";
+  end;
+end;
+
+-- A park for its own miss waits on the key's fetch and drops the early
+-- mark. The forced mark is kept until the access completes.
 procedure park(o: op_t; own_miss: boolean);
 var n: slot_t;
 begin
@@ -313,6 +350,7 @@ begin
     buffer[n].early := false;
     buffer[n].forced := false;
     buffer[n].waits := o.waits;
+    buffer[n].lost := o.lost;
     parked := parked + 1;
   end;
   buffer[n].state := PARKED;
@@ -321,8 +359,9 @@ begin
     send_fetch(o.key);
     buffer[n].wait := o.key;
     buffer[n].early := false;
-    buffer[n].forced := false;
+    if !KEEP_FORCED then buffer[n].forced := false; end;
     count_wait(buffer[n].waits);
+    count_lost(buffer[n].lost);
   end;
 end;
 
@@ -385,7 +424,7 @@ procedure answer(o: op_t);
 begin
   assert o.ctx_key = o.key "access answered from another key's context";
   assert !o.old "revoked key answered from its old entry to a request accepted after the replica write";
-  if CHECK_ORDER & !(FORCED_EXEMPT & o.forced) then
+  if CHECK_ORDER & (CHECK_FORCED_ORDER | !(FORCED_EXEMPT & o.forced)) then
     assert o.seq = 0 "accesses of one bucket answered out of order";
   end;
   renumber(o);
@@ -505,13 +544,19 @@ end;
 
 procedure evicted(k: key_t);
 begin
-  if RESET_AT_EVICTION & k != ACCESS_KEYS then
+  if k != ACCESS_KEYS then
     for s: stage_t do
-      if stage[s].kind = ACCESS & stage[s].key = k then stage[s].waits := 0; end;
+      if stage[s].kind = ACCESS & stage[s].key = k then
+        if RESET_AT_EVICTION then stage[s].waits := 0; end;
+        if stage[s].lost = 2 then stage[s].lost := 1; end;
+      end;
     end;
     for i: slot_t do
       if i < parked then
-        if buffer[i].key = k then buffer[i].waits := 0; end;
+        if buffer[i].key = k then
+          if RESET_AT_EVICTION then buffer[i].waits := 0; end;
+          if buffer[i].lost = 2 then buffer[i].lost := 1; end;
+        end;
       end;
     end;
   end;
@@ -523,7 +568,8 @@ begin
     if i < parked then
       if buffer[i].state = PARKED then
         if buffer[i].wait = k then
-          buffer[i].forced := !stale_fill | buffer[i].early;
+          buffer[i].forced := (KEEP_FORCED & buffer[i].forced) | !stale_fill | buffer[i].early;
+          if CHECK_PROGRESS & buffer[i].forced & buffer[i].lost = 0 then buffer[i].lost := 1; end;
           buffer[i].early := false;
           buffer[i].wait := ACCESS_KEYS;
           buffer[i].state := ARMED;
@@ -624,6 +670,7 @@ begin
   undefine clears;
   clear_count := 0;
   credits := CLEAR_DEPTH;
+  victim := 0;
   for k: akey_t do
     fetch[k] := IDLE;
     stale[k] := false;
@@ -642,14 +689,16 @@ end;
 -- bcast:      replica write of bucket 0 for key 0 or 1 (owned, with a tag
 --             clear), for a key of another pipeline (2), or none (3)
 -- deliver:    fill received from the home, ACCESS_KEYS for none
--- A fill that finds no free way replaces way 0
+-- refill:     fill of the key of another bucket received instead
 
-ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_KEYS do
+ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_KEYS; refill: boolean do
   rule "clock"
     ready[src]
     & (arrive = ACCESS_KEYS | input_count < INPUT_DEPTH)
     & (bcast >= 2 | credits > 0)
     & (deliver = ACCESS_KEYS | requested[deliver])
+    & (!refill | (REFILL_HELD_KEY & config = 1 & deliver = ACCESS_KEYS
+                  & fill_count < FILL_DEPTH & !held_key_refilled()))
   ==>
   var entering: op_t;
   var next: array [stage_t] of op_t;
@@ -658,11 +707,31 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
   var n: 0..REPLAY_DEPTH;
   var p2_park: boolean;
   var p2_fetch: boolean;
+  var p1_order: boolean;
+  var converting: boolean;
   begin
-    -- Edge rule of a replica write at this edge, not for forced replays
+    -- Edge rule of a replica write at this edge, not for forced replays.
+    -- A forced replay behind an access converted at this edge parks too,
+    -- from P3 and P4 at this edge, from P2 by its order match and from P1
+    -- by the match it takes into P2.
+    p1_order := false;
     if bcast != 3 & EDGE_RULE then
-      for s: stage_t do
-        if stage[s].kind = ACCESS & !(FORCED_EXEMPT & stage[s].forced) then stage[s].converted := true; end;
+      converting := false;
+      for s := 5 to 1 by -1 do
+        if stage[s].kind = ACCESS then
+          if !(FORCED_EXEMPT & stage[s].forced) then
+            stage[s].converted := true;
+            converting := true;
+          elsif FORCED_ORDER_PARK & converting then
+            if s = 1 then
+              p1_order := true;
+            elsif s = 2 then
+              stage[2].match := true;
+            else
+              stage[s].converted := true;
+            end;
+          end;
+        end;
       end;
     end;
 
@@ -670,7 +739,7 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
     p2_park := p2_parks();
     p2_fetch := p2_park & p2_own_miss();
     if stage[1].kind = ACCESS then
-      stage[1].match := bucket_match(stage[1]) | (PARK_FORWARD & p2_park);
+      stage[1].match := bucket_match(stage[1]) | (PARK_FORWARD & p2_park) | p1_order;
     end;
 
     -- A park in P2 takes the older accesses of its bucket in P3 to P5
@@ -703,6 +772,7 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
       entering.replay := false;
       entering.forced := false;
       entering.waits := 0;
+      entering.lost := 0;
       pop_input();
     case REPLAY:
       n := first_armed();
@@ -712,6 +782,7 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
       entering.replay := true;
       entering.forced := buffer[n].forced;
       entering.waits := buffer[n].waits;
+      entering.lost := buffer[n].lost;
       if KEEP_ENTRY then
         entering.slot := n;
         buffer[n].state := FLIGHT;
@@ -721,16 +792,25 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
     case FILL_QUEUE:
       f := fills[0];
       pop_fill();
-      assert fetch[f.key] != IDLE "fill without an outstanding fetch";
-      if stale[f.key] & !WRITE_STALE_FILL then
+      if f.key = ACCESS_KEYS then
+        entering.kind := FILL;
+        entering.key := f.key;
+        entering.current := true;
+        entering.stale := false;
+        entering.age := f.age;
+      elsif stale[f.key] & !WRITE_STALE_FILL then
         fetch[f.key] := IDLE;
         send_fetch(f.key);
         for i: slot_t do
           if i < parked then
-            if buffer[i].state = PARKED & buffer[i].wait = f.key then count_wait(buffer[i].waits); end;
+            if buffer[i].state = PARKED & buffer[i].wait = f.key then
+              count_wait(buffer[i].waits);
+              count_lost(buffer[i].lost);
+            end;
           end;
         end;
       else
+        assert fetch[f.key] != IDLE "fill without an outstanding fetch";
         entering.kind := FILL;
         entering.key := f.key;
         entering.current := f.current;
@@ -788,6 +868,12 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
     end;
 
     if deliver != ACCESS_KEYS then receive_fill(deliver); end;
+    if refill then
+      fills[fill_count].key := ACCESS_KEYS;
+      fills[fill_count].current := true;
+      fills[fill_count].age := NEWER;
+      fill_count := fill_count + 1;
+    end;
 
     -- P2 decision, way choice and SRAM writes
     write_way := WAYS;
@@ -801,7 +887,10 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
       end;
     elsif stage[2].kind = FILL then
       write_way := stage[2].way;
-      if write_way = WAYS then write_way := 0; end;
+      if write_way = WAYS then write_way := victim; end;
+      if write_way = victim & (VICTIM_MOVES_ON | stage[2].way = WAYS) then
+        victim := (victim + 1) % WAYS;
+      end;
       if tags[write_way].valid then
         if tags[write_way].key != stage[2].key then evicted(tags[write_way].key); end;
       end;
@@ -809,8 +898,10 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
       tags[write_way].key := stage[2].key;
       tags[write_way].current := stage[2].current;
       tags[write_way].stale := stage[2].stale;
-      fetch[stage[2].key] := IDLE;
-      stale[stage[2].key] := false;
+      if stage[2].key != ACCESS_KEYS then
+        fetch[stage[2].key] := IDLE;
+        stale[stage[2].key] := false;
+      end;
       contexts[write_way].key := stage[2].key;
       contexts[write_way].age := stage[2].age;
     elsif stage[2].kind = TAG_CLEAR then
@@ -834,11 +925,12 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
 
     -- Replay of the bucket armed once the fill has written. The accesses
     -- waiting on its fetch are released, forced when the fill is not stale
-    -- or they are early, and those waiting on another fetch stay.
+    -- or they are early, and those waiting on another fetch stay. A fill of
+    -- another bucket arms nothing.
     if ARM_AT_WRITE & stage[2].kind = FILL then
-      release(stage[2].key, stage[2].stale);
+      if stage[2].key != ACCESS_KEYS then release(stage[2].key, stage[2].stale); end;
     elsif !ARM_AT_WRITE & stage[3].kind = FILL then
-      release(stage[3].key, stage[3].stale);
+      if stage[3].key != ACCESS_KEYS then release(stage[3].key, stage[3].stale); end;
     end;
 
     -- Advance
@@ -863,7 +955,9 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
     next[2] := stage[1];
     next[1] := entering;
     stage := next;
-    if !FETCH_TO_WRITE & stage[1].kind = FILL then fetch[stage[1].key] := IDLE; end;
+    if !FETCH_TO_WRITE & stage[1].kind = FILL then
+      if stage[1].key != ACCESS_KEYS then fetch[stage[1].key] := IDLE; end;
+    end;
     settle_ages();
 
     -- Request arriving at the input queue

@@ -103,7 +103,7 @@ variant() {
 # Mutant with design rules switched off on top of the model's mutant base,
 # must fail with the given message
 mutant() {
-  local model=$1 rules=$2 expect=$3
+  local model=$1 rules=$2 expect=$3 seconds=${4:-$limit}
   local name=${model}_no_$(echo $rules | tr 'A-Z,' 'a-z_')
   local source=$out/mutants/$name.m
   local base
@@ -114,13 +114,13 @@ mutant() {
     failures=$((failures + 1))
     return
   fi
-  check $name
+  check $name $seconds
   local status=$?
   if [ $status -ne 0 ] && [ $status -ne 124 ] && grep -q "error trace for\|violated" "$out/$name.log" \
      && grep -q "$expect" "$out/$name.log"; then
     printf "PASS %-40s fails: %s (%s states)\n" "$name" "$expect" "$states" | tee -a "$summary"
   elif [ $status -eq 124 ]; then
-    echo "FAIL $name: survives, no failure within $limit s with $(progress $name) states explored" | tee -a "$summary"
+    echo "FAIL $name: survives, no failure within $seconds s with $(progress $name) states explored" | tee -a "$summary"
     failures=$((failures + 1))
   else
     echo "FAIL $name: expected the failure \"$expect\", got status $status" | tee -a "$summary"
@@ -154,10 +154,11 @@ mutant kce_messages CLEAR_PENDING_MISS "older than a completed invalidate"
 mutant kce_messages REPLAY_EVERY_FILL  "no parked access is left without a wake-up"
 mutant kce_messages MARK_EARLY_ONCE    "older than a completed invalidate"
 base_kce_messages=CHECK_DATA
-mutant kce_messages STALE_TAG_CLEAR    "waits on more fetches than the bound"
-mutant kce_messages WRITE_STALE_FILL   "waits on more fetches than the bound"
-mutant kce_messages MARK_EARLY         "waits on more fetches than the bound"
-mutant kce_messages FORCED_EXEMPT      "waits on more fetches than the bound"
+mutant kce_messages STALE_TAG_CLEAR    "waits on more"
+mutant kce_messages WRITE_STALE_FILL   "waits on more"
+mutant kce_messages MARK_EARLY         "waits on more"
+mutant kce_messages FORCED_EXEMPT      "waits on more"
+mutant kce_messages KEEP_FORCED        "more than one fetch after losing its way" 600
 
 # Pipeline model, one rule off at a time
 mutant kce_pipeline EDGE_RULE          "revoked key answered from its old entry"
@@ -174,17 +175,20 @@ mutant kce_pipeline PARK_TAKES_OLDER   "answered out of order"
 mutant kce_pipeline BUBBLE_TWO         "no parked access is left without a wake-up"
 mutant kce_pipeline BUBBLE_TWO,CHECK_WAKE_UP "access answered from another key's context"
 mutant kce_pipeline MARK_EARLY_ONCE    "revoked key answered from its old entry"
+mutant kce_pipeline FORCED_ORDER_PARK,START_WITH_HELD_WAY "answered out of order" 600
 base_kce_pipeline=CHECK_DATA
-mutant kce_pipeline STALE_TAG_CLEAR    "waits on more fetches than the bound"
-mutant kce_pipeline WRITE_STALE_FILL   "waits on more fetches than the bound"
-mutant kce_pipeline MARK_EARLY         "waits on more fetches than the bound"
-mutant kce_pipeline FORCED_EXEMPT      "waits on more fetches than the bound"
+mutant kce_pipeline STALE_TAG_CLEAR    "waits on more"
+mutant kce_pipeline WRITE_STALE_FILL   "waits on more"
+mutant kce_pipeline MARK_EARLY         "waits on more"
+mutant kce_pipeline FORCED_EXEMPT      "waits on more"
+mutant kce_pipeline KEEP_FORCED        "more than one fetch after losing its way" 600
 
-# The fill way choice shows only with every wait counted. With way 1 held
-# a fill finds no invalid way, so the base of its mutant starts with both
-# ways free.
-variant kce_pipeline CHECK_DATA,RESET_AT_EVICTION,START_WITH_HELD_WAY 600
-mutant kce_pipeline FILL_INVALID_FIRST,RESET_AT_EVICTION,START_WITH_HELD_WAY "waits on more fetches than the bound"
+# The fill way choice shows only with every wait counted. The refills of
+# the held key thrash the set whatever the choice, so the base of these
+# mutants leaves them out.
+variant kce_pipeline CHECK_DATA,RESET_AT_EVICTION,REFILL_HELD_KEY 600
+mutant kce_pipeline VICTIM_BEFORE_STALE,RESET_AT_EVICTION,REFILL_HELD_KEY "waits on more" 600
+mutant kce_pipeline VICTIM_MOVES_ON,RESET_AT_EVICTION,REFILL_HELD_KEY     "waits on more" 600
 
 echo "$failures failure(s), summary in $summary"
 [ $failures -eq 0 ]
