@@ -50,6 +50,8 @@ module kce_top_registers
   logic                                         start;
   logic [31:0]                                  read_data;
   logic [31:5]                                  written_low;
+  logic                                         write_low;
+  logic                                         write_high;
   logic [31:5]                                  base_low;
   logic [31:0]                                  base_high;
   logic [LANES-1:0]                             tx_event;
@@ -66,10 +68,14 @@ module kce_top_registers
   logic [31:0]                                  errors;
 
   // Port inputs
+  // They are read only in the cycle after reg_req is high, so they load only
+  // then and their bank gate stays shut in an idle engine.
   always_ff @(posedge clk) begin
-    write      <= reg_write;
-    address    <= reg_addr;
-    write_data <= reg_wdata;
+    if (reg_req) begin
+      write      <= reg_write;
+      address    <= reg_addr;
+      write_data <= reg_wdata;
+    end
   end
 
   // Access, acknowledged in the next cycle
@@ -113,16 +119,21 @@ module kce_top_registers
   // Table base
   // A write of the low half waits in its own register and takes effect with the
   // next write of the high half, so the home never reads from a mixed base.
+  // The reset is written as one more load condition of each bank, since
+  // synthesis gates the clock of a bank whose reset acts only with its load.
+  assign write_low  = start && write && (address == ADDR_TABLE_BASE_LO);
+  assign write_high = start && write && (address == ADDR_TABLE_BASE_HI);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      written_low <= '0;
-      base_low    <= '0;
-      base_high   <= '0;
-    end else if (start && write && address == ADDR_TABLE_BASE_LO) begin
-      written_low <= write_data[31:5];
-    end else if (start && write && address == ADDR_TABLE_BASE_HI) begin
-      base_low    <= written_low;
-      base_high   <= write_data;
+    if (!rst_n || write_low) begin
+      written_low <= rst_n ? write_data[31:5] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_high) begin
+      base_low  <= rst_n ? written_low : '0;
+      base_high <= rst_n ? write_data : '0;
     end
   end
 
@@ -148,21 +159,41 @@ module kce_top_registers
   end
 
   // Counters
+  // Each counter loads only in reset or with an event, so that its bank gate
+  // keeps its clock off in an idle engine.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tx_requests  <= '0;
-      rx_requests  <= '0;
-      invalidates  <= '0;
-      bad_commands <= '0;
-      host_reads   <= '0;
-      errors       <= '0;
-    end else begin
-      tx_requests  <= tx_requests + 32'(tx_event[0]) + 32'(tx_event[1]);
-      rx_requests  <= rx_requests + 32'(rx_event[0]) + 32'(rx_event[1]);
-      invalidates  <= invalidates + 32'(invalidate_event);
-      bad_commands <= bad_commands + 32'(bad_event);
-      host_reads   <= host_reads + 32'(host_read_event);
-      errors       <= errors + 32'(error_event[0]) + 32'(error_event[1]) + 32'(error_event[2]) + 32'(error_event[3]);
+    if (!rst_n || (|tx_event)) begin
+      tx_requests <= rst_n ? tx_requests + 32'(tx_event[0]) + 32'(tx_event[1]) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (|rx_event)) begin
+      rx_requests <= rst_n ? rx_requests + 32'(rx_event[0]) + 32'(rx_event[1]) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || invalidate_event) begin
+      invalidates <= rst_n ? invalidates + 32'd1 : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bad_event) begin
+      bad_commands <= rst_n ? bad_commands + 32'd1 : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || host_read_event) begin
+      host_reads <= rst_n ? host_reads + 32'd1 : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (|error_event)) begin
+      errors <= rst_n ? errors + 32'(error_event[0]) + 32'(error_event[1]) + 32'(error_event[2]) + 32'(error_event[3]) : '0;
     end
   end
 
