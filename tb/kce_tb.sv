@@ -1204,8 +1204,10 @@ module kce_tb;
     // Each bank gate shut, then woken by its own event
     idle_wake();
 
-    row_burst(1'b0);
-    row_burst(1'b1);
+    row_burst(1'b0, 0);
+    row_burst(1'b1, 0);
+    row_burst(1'b0, 1);
+    row_burst(1'b1, 1);
   endtask
 
   // ================================================================
@@ -1290,12 +1292,13 @@ module kce_tb;
   // key. Bursts start at offsets -2 to 7 from the command, so reads of the
   // row meet the replica write at its edge and in the cycle after it. With
   // second set, a key of B ^ 3 on pipeline 0 is rewritten and invalidated
-  // two cycles after the first and requested on lane 3.
-  task automatic row_burst(bit second);
+  // two cycles after the first and requested on lane 3. Rotation adds to
+  // every pipeline number, so rotation 1 puts the hits on pipelines 2 and 0.
+  task automatic row_burst(bit second, int rotation);
     logic [23:0] changed;
     logic [23:0] mate;
-    logic [23:0] pipe1_keys[3];
-    logic [23:0] pipe3_keys[2];
+    logic [23:0] lane0_keys[3];
+    logic [23:0] lane1_keys[2];
     logic [23:0] key;
     logic [10:0] bucket;
     entry_t      rewritten;
@@ -1312,15 +1315,16 @@ module kce_tb;
     bit          exact;
 
     what    = second ? "second write to the row" : "row burst";
-    changed = new_key(2, 1);
+    what    = $sformatf("%s, pipelines rotated by %0d", what, rotation);
+    changed = new_key((2 + rotation) % 4, 1);
     bucket  = key_bucket(changed);
-    pipe1_keys[0] = bucket_key(1, bucket ^ 11'h001);
-    pipe1_keys[1] = bucket_key(1, bucket ^ 11'h006);
-    pipe1_keys[2] = bucket_key(1, bucket ^ 11'h400);
-    pipe3_keys[0]  = bucket_key(3, bucket ^ 11'h400);
-    pipe3_keys[1]  = bucket_key(3, bucket ^ 11'h005);
-    mate    = bucket_key(0, bucket ^ 11'h003);
-    access_all('{changed, mate, pipe1_keys[0], pipe1_keys[1], pipe1_keys[2], pipe3_keys[0], pipe3_keys[1]}, 2);
+    lane0_keys[0] = bucket_key((1 + rotation) % 4, bucket ^ 11'h001);
+    lane0_keys[1] = bucket_key((1 + rotation) % 4, bucket ^ 11'h006);
+    lane0_keys[2] = bucket_key((1 + rotation) % 4, bucket ^ 11'h400);
+    lane1_keys[0] = bucket_key((3 + rotation) % 4, bucket ^ 11'h400);
+    lane1_keys[1] = bucket_key((3 + rotation) % 4, bucket ^ 11'h005);
+    mate    = bucket_key(rotation % 4, bucket ^ 11'h003);
+    access_all('{changed, mate, lane0_keys[0], lane0_keys[1], lane0_keys[2], lane1_keys[0], lane1_keys[1]}, 2);
 
     for (int start = -2; start < 8; start++) begin
       tick(4);
@@ -1336,9 +1340,9 @@ module kce_tb;
       if (second)
         send_command(OPCODE_INVALIDATE, mate, command_at + 2);
       for (int i = 0; i < 8; i++) begin
-        key        = (i % 2 == 1) ? pipe1_keys[2] : pipe1_keys[i % 4 / 2];
+        key        = (i % 2 == 1) ? lane0_keys[2] : lane0_keys[i % 4 / 2];
         hits[0][i] = send(0, make_request(key, INTENT_OK), command_at + start + i);
-        hits[1][i] = send(1, make_request(pipe3_keys[i % 2], INTENT_OK), command_at + start + i);
+        hits[1][i] = send(1, make_request(lane1_keys[i % 2], INTENT_OK), command_at + start + i);
         own[i]     = send(2, make_request(changed, INTENT_OK), command_at + start + i);
         if (second)
           mates[i] = send(3, make_request(mate, INTENT_OK), command_at + start + i);
@@ -1998,22 +2002,30 @@ module kce_tb;
   // Round-robin victims: each pipeline fills one set with four new keys,
   // then misses four more, with hits of the newest keys between the misses.
   // Four fills into a full set replace its four ways once each, so the last
-  // four keys all stay cached and none is read twice.
+  // four keys all stay cached and none is read twice. The 36 keys are in
+  // buckets of their own, so no invalidate below re-checks another of them.
   task automatic round_robin_victims();
-    logic [23:0] set_keys[4][8];
+    logic [23:0] set_keys[4][9];
     logic [23:0] base;
+    logic [23:0] key;
     bit          free;
+    bit          taken[int];
+    int          serial;
     for (int pipe = 0; pipe < 4; pipe++) begin
       for (int tries = 0; tries < 1000; tries++) begin
         base      = 24'(random_below(1 << 24));
         base[1:0] = base[1:0] ^ 2'(key_pipe(base) ^ pipe);
         free      = 1'b1;
-        for (int i = 0; i < 8; i++)
-          free &= !key_used.exists(int'(base ^ (24'(i) * 24'h010100)));
+        for (int i = 0; i < 9; i++) begin
+          key   = base ^ (24'(i) * 24'h010100);
+          free &= !key_used.exists(int'(key)) && !taken.exists(int'(key_bucket(key)));
+        end
         if (free)
           break;
       end
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 9; i++)
+        taken[int'(key_bucket(base ^ (24'(i) * 24'h010100)))] = 1'b1;
+      for (int i = 0; i < 9; i++) begin
         set_keys[pipe][i] = base ^ (24'(i) * 24'h010100);
         claim_key(set_keys[pipe][i], fresh_entry(set_keys[pipe][i], 1'b1));
       end
@@ -2044,6 +2056,31 @@ module kce_tb;
     for (int pipe = 0; pipe < 4; pipe++)
       for (int i = 4; i < 8; i++)
         expect_reads(set_keys[pipe][i], 1, $sformatf("round-robin victims of pipeline %0d, fill %0d of a full set", pipe, i - 3));
+
+    // Refill of a key into its own way
+    // Keys 4 to 7 hold the set's ways in fill order and the victim points at
+    // key 4's way. Key 5 is invalidated and fetched again into its own way,
+    // which is not the victim, so the victim stays, key 8 replaces key 4 and
+    // keys 5 to 7 still hit.
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      change_entry(set_keys[pipe][5], fresh_entry(set_keys[pipe][5], 1'b1));
+      send_command(OPCODE_INVALIDATE, set_keys[pipe][5]);
+    end
+    wait_commands();
+    tick(INVALIDATE_CYCLES + 2);
+    for (int pipe = 0; pipe < 4; pipe++)
+      void'(send(pipe, make_request(set_keys[pipe][5], INTENT_OK)));
+    wait_idle();
+    for (int pipe = 0; pipe < 4; pipe++)
+      void'(send(pipe, make_request(set_keys[pipe][8], INTENT_OK)));
+    wait_idle();
+    for (int i = 5; i < 8; i++)
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        serial = send(0, make_request(set_keys[pipe][i], INTENT_OK));
+        wait_idle();
+        expect_hit(serial, set_keys[pipe][i],
+                   $sformatf("pipeline %0d, key %0d of a full set after a refill into its own way and a new fill", pipe, i - 4));
+      end
   endtask
 
   task automatic test_order();
@@ -3784,6 +3821,71 @@ module kce_tb;
   endtask
 
   // ================================================================
+  // Early waiters of a stale fetch
+  // ================================================================
+
+  // Misses of pipe on rx_req0, held at the host, take fetch and replay
+  // entries 0 to slot - 1, and a miss A of key k on tx_req0 takes entry slot
+  // of both, so A's response waits for no held miss. k is rewritten and
+  // invalidated while its read is held, so A waits on the fetch when its
+  // broadcast arrives and is marked early. The read's data, taken before the
+  // invalidate, is then released. Its fill is stale, and A replays forced
+  // and takes it, so A is answered from the entry read before the
+  // invalidate, with one host read of k.
+  task automatic early_waiter(int pipe, int slot, ref string marks[int]);
+    logic [23:0] misses[$];
+    logic [23:0] key;
+    entry_t      original;
+    int          serial;
+    int          first;
+    string       what;
+
+    key      = new_key(pipe, 1);
+    original = table_h.current(int'(key));
+    for (int i = 0; i < slot; i++)
+      misses.push_back(apart_key(pipe, {key, misses}));
+    what = $sformatf("early waiter of a stale fetch, pipeline %0d, entry %0d", pipe, slot);
+
+    u_host.hold = 1'b1;
+    first = cycle + 3;
+    for (int i = 0; i < slot; i++)
+      void'(send(2, make_request(misses[i], INTENT_OK), first + i));
+    serial = send(0, make_request(key, INTENT_OK), first + slot);
+    foreach (misses[i])
+      wait_reads(misses[i], 1);
+    wait_reads(key, 1);
+    tick(4);
+
+    change_entry(key, fresh_entry(key, 1'b1));
+    send_command(OPCODE_INVALIDATE, key, cycle + 2);
+    wait_commands();
+    tick(INVALIDATE_CYCLES + 2);
+    u_host.release_at[int'(key)] = cycle;
+    wait_response(serial);
+    u_host.hold = 1'b0;
+    u_host.release_at.delete();
+    wait_idle();
+
+    expect_entry(serial, original, what);
+    expect_reads(key, 1, what);
+    foreach (misses[i])
+      expect_reads(misses[i], 1, what);
+    if (result_accepted[serial] == first + slot)
+      marks[slot] = {marks.exists(slot) ? marks[slot] : "", "E"};
+    else
+      $display("note: %s: requests accepted at other cycles than planned", what);
+  endtask
+
+  task automatic early_waiters();
+    string marks[int];
+    for (int pipe = 0; pipe < 4; pipe++)
+      for (int slot = 0; slot < 8; slot++)
+        early_waiter(pipe, slot, marks);
+    sweep_done("early waiter of a stale fetch, by fetch and replay entry (E planned order, one mark a pipeline)",
+               marks, 0, 7);
+  endtask
+
+  // ================================================================
   // Progress under repeated invalidates
   // ================================================================
 
@@ -4372,7 +4474,7 @@ module kce_tb;
       "behind", "replay", "neighbours", "order_park", "quiet", "among", "fetches", "victims",
       "idle", "idle_burst", "idle_clear", "idle_fill", "idle_host", "early_data", "progress",
       "rewrites", "mates", "row_burst", "row_second", "row_reset", "park_every",
-      "entries", "beside_fill", "pair_entry":
+      "entries", "beside_fill", "pair_entry", "early_waiters":
         started = 1'b1;
       default: begin
         error($sformatf("unknown test %s", test_name));
@@ -4399,7 +4501,7 @@ module kce_tb;
   `KCE_TEST("random",     test_random())
   `KCE_TEST("stress",     test_stress())
   `KCE_TEST("latency",    test_latency())
-  `KCE_TEST("invalidate", begin test_invalidate(); test_progress(); second_invalidate_of_stale_fetch(); replays_beside_fill(); end)
+  `KCE_TEST("invalidate", begin test_invalidate(); test_progress(); second_invalidate_of_stale_fetch(); early_waiters(); replays_beside_fill(); end)
   `KCE_TEST("order",      begin test_order(); pairs_across_invalidates(); end)
   `KCE_TEST("status",     begin test_status(); test_early_data(); end)
   `KCE_TEST("registers",  test_registers())
@@ -4428,13 +4530,14 @@ module kce_tb;
   `KCE_TEST("progress",   test_progress())
   `KCE_TEST("rewrites",   progress_read(60))
   `KCE_TEST("mates",      progress_bucket())
-  `KCE_TEST("row_burst",  row_burst(1'b0))
-  `KCE_TEST("row_second", row_burst(1'b1))
+  `KCE_TEST("row_burst",  row_burst(1'b0, 0))
+  `KCE_TEST("row_second", row_burst(1'b1, 0))
   `KCE_TEST("row_reset",  row_reset())
   `KCE_TEST("park_every", parked_every_entry())
   `KCE_TEST("entries",    replay_entries())
   `KCE_TEST("beside_fill", replays_beside_fill())
   `KCE_TEST("pair_entry", pairs_across_invalidates())
+  `KCE_TEST("early_waiters", early_waiters())
 
   `undef KCE_TEST
 
