@@ -3829,10 +3829,11 @@ module kce_tb;
   // of both, so A's response waits for no held miss. k is rewritten and
   // invalidated while its read is held, so A waits on the fetch when its
   // broadcast arrives and is marked early. The read's data, taken before the
-  // invalidate, is then released. Its fill is stale, and A replays forced
-  // and takes it, so A is answered from the entry read before the
-  // invalidate, with one host read of k.
-  task automatic early_waiter(int pipe, int slot, ref string marks[int]);
+  // invalidate, is then released, delay cycles later in a second round, so
+  // that the release meets the mark at both parities. Its fill is stale, and
+  // A replays forced and takes it, so A is answered from the entry read
+  // before the invalidate, with one host read of k.
+  task automatic early_waiter(int pipe, int slot, int delay, ref string marks[int]);
     logic [23:0] misses[$];
     logic [23:0] key;
     entry_t      original;
@@ -3844,7 +3845,7 @@ module kce_tb;
     original = table_h.current(int'(key));
     for (int i = 0; i < slot; i++)
       misses.push_back(apart_key(pipe, {key, misses}));
-    what = $sformatf("early waiter of a stale fetch, pipeline %0d, entry %0d", pipe, slot);
+    what = $sformatf("early waiter of a stale fetch, pipeline %0d, entry %0d, delay %0d", pipe, slot, delay);
 
     u_host.hold = 1'b1;
     first = cycle + 3;
@@ -3859,7 +3860,7 @@ module kce_tb;
     change_entry(key, fresh_entry(key, 1'b1));
     send_command(OPCODE_INVALIDATE, key, cycle + 2);
     wait_commands();
-    tick(INVALIDATE_CYCLES + 2);
+    tick(INVALIDATE_CYCLES + 2 + delay);
     u_host.release_at[int'(key)] = cycle;
     wait_response(serial);
     u_host.hold = 1'b0;
@@ -3880,8 +3881,9 @@ module kce_tb;
     string marks[int];
     for (int pipe = 0; pipe < 4; pipe++)
       for (int slot = 0; slot < 8; slot++)
-        early_waiter(pipe, slot, marks);
-    sweep_done("early waiter of a stale fetch, by fetch and replay entry (E planned order, one mark a pipeline)",
+        for (int delay = 0; delay < 2; delay++)
+          early_waiter(pipe, slot, delay, marks);
+    sweep_done("early waiter of a stale fetch, by fetch and replay entry (E planned order, one mark a pipeline and delay)",
                marks, 0, 7);
   endtask
 
