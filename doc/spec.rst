@@ -705,6 +705,9 @@ P1 data                    157         ``p1_load = req_wake || head_valid || rep
 completion pointers        80 a port   ``pointer_load = !rst_n || (|valid)``
 home host data register    137         ``response_load = host_rsp_valid && host_rsp_ready``
 held replica version       8           ``write_held``
+top event counter          32 each     ``!rst_n`` or an event of the counter
+top register port inputs   49          ``reg_req``
+top table base             27 and 59   ``!rst_n`` or a write of the low or the high half
 =========================  ==========  ==============================================================
 
 ``p0_open`` (``admit && !p2_tag_op && !tag_issue && !replay_valid``) is high
@@ -716,10 +719,7 @@ keep their power-up value until their first load, and every use of them is
 qualified by a valid bit.
 
 An idle engine clocks its valid bits, pointers, credits, handshake and
-receive registers, resets, the sweep row and the gates themselves. The top's
-statistics counters and register port inputs (277 registers) and its
-``table_base`` register (59) are still clocked in idle as well (run
-idle-breakdown-1). The tree is balanced across the gated and free-running
+receive registers, resets, the sweep row and the gates themselves. The tree is balanced across the gated and free-running
 branches, and hold between them is repaired, including the boundaries at
 the P1 data and completion pointer gates.
 
