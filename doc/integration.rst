@@ -38,17 +38,18 @@ scan shift   ``shift``  10 ns        1
 
 The block's constraints assume 30 ps of setup and 8 ps of hold uncertainty on
 ``clk``. The tree starts at the ``clk`` pin. Its insertion delay to the port
-registers, as sign-off measured it on the routed block (run signoff-top-10,
-on top-10), is given in the following table, so the chip can balance its own
+registers, as sign-off measured it on the routed block (run signoff-top-14,
+on top-14), is given in the following table, so the chip can balance its own
 tree against it. The same delay is carried in the block's Liberty views.
+The worst port register lies 28.7 ps from the mean.
 
-=========  ============================  =================================
-Corner     Mean arrival, port registers  Worst port register from the mean
-=========  ============================  =================================
-SS         627.5 ps                      29.0 ps
-TT         467.1 ps                      26.9 ps
-FF         373.7 ps                      25.8 ps
-=========  ============================  =================================
+=========  ============================
+Corner     Mean arrival, port registers
+=========  ============================
+SS         623.7 ps
+TT         462.3 ps
+FF         368.6 ps
+=========  ============================
 
 The port-register skew bound is 47.6 ps. Every port register of the block
 arrives within that bound of the mean, so the chip may treat the block's port
@@ -278,10 +279,10 @@ siblings by repository path (``constraints/...``).
 Open Items
 ==========
 
-No level is signed off. The open items of chain 12 (runs signoff-pipe-12,
-signoff-top-12 and flat-top-12; the home's figures are home-8's, whose
-netlist home-11b repeats) and their effect on integration are given in the
-following table.
+``kce_pipe`` is signed off (signoff-pipe-14b on pipe-14). The home and the
+top are not. The open items of chain 14 (runs signoff-home-14 on home-13,
+signoff-top-14 on top-14 and flat-top-14) and their effect on integration
+are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -290,39 +291,32 @@ following table.
    * - Item
      - Figure
      - Effect on integration
-   * - Latency fault
-     - A hit of another bucket of an invalidated bucket's replica row,
-       accepted 5 cycles after the invalidate command, takes 27 to 29
-       cycles instead of 8. Responses stay correct.
-     - Visible at the ports as latency only. The hit latency of the
-       requirements is met except in this case. The RTL now holds such a
-       replica write for one cycle (KCE Design Specification, section Edge
-       Rule and Completion), and the levels are not yet rebuilt with it.
-   * - Pipeline setup
-     - -0.8 ps at SS on 2 request-data endpoints
-     - Internal. The block would close at about 1.049 GHz at SS until it
-       is mended. Port budgets are unchanged apart from the retire share.
    * - Top setup
-     - -30.7 ps at SS on 11 endpoints, the dispatch's slot counters fed
-       by the pipelines' completion outputs
-     - Internal to the engine. The engine would close at about 1.017 GHz
+     - -3.9 ps at SS on 2 endpoints, the completion loop of one pipeline
+       through the order unit's retire decision
+     - Internal to the engine. The engine would close at about 1.046 GHz
        at SS until it is mended.
-   * - Home hold
-     - -1.8 ps at FF on one scan connection inside a fetch queue
+   * - Top hold
+     - -9.7 ps at FF on 5 endpoints, dispatch slot registers into the
+       pipelines' ``req_slot`` pins, and -2.3 ps at TT on one scan
+       connection of the egress
      - Internal, in both modes. A hold miss does not scale with the clock,
        so it must be mended before tape-out.
-   * - Slew
-     - home 11 pins over 320 ps at SS and 2 capacitance pins, behind hold
-       buffers at the ``fetch_key`` inputs; the top has none
+   * - Home slew
+     - 47 pins over 320 ps at SS on 13 nets inside the home (long input
+       nets, weak drivers of long nets, buffers with 60 to 78 loads)
      - Internal. The top's ports are all buffered and within the limit.
    * - Flat timing
-     - setup -65.4 ps at SS into a pipeline's tag macro, hold -10.8 ps at
-       FF from a home channel register into the home's fetch queue
-       (run flat-top-12)
+     - setup -55.0 ps at SS and hold -19.8 ps at FF, on the same two
+       interfaces as the top's misses (run flat-top-14)
      - Internal. The partition views meet the budgets that the top times
        against, but the flat paths do not.
+   * - Idle power
+     - 16.51% of full load at SS on the databases before the last builds (checks-power-early), against 15%; not yet read on the final databases
+     - The block's idle power at the target corner may exceed the requirement until the pipelines' idle clock and leakage come down.
 
-The top meets hold at every corner in both modes (signoff-top-12), and its
-electrical, clock, IR drop, routing and deck checks pass.
+The top's electrical, clock, IR drop (0.96%), routing and deck checks pass
+(signoff-top-14), and the drop summed over the levels is 1.20% on VDD and
+1.36% on VSS against 2% (ir-sum-14).
 
 Every timing figure rests on the typical-only SRAM models.

@@ -336,12 +336,25 @@ Both models were run with Rumur 2025.02.02, compiled with
 ``gcc -O2 -mcx16 -pthread`` (GCC 12.4) and four threads, on a shared
 machine. Each run leaves out either the data or the progress check, whose
 ghost state would otherwise multiply the state space, so no run checks both
-at once. The results below are those of the last ``--quick`` run of the
-script. The full runs of the script, with the data check, the progress check
-counted from the last eviction, every wait counted with the refills of the
-held key, the unordered pipeline and both runs of the message model, have
-not been made on these rules, so neither model is checked to the end on
-them.
+at once. The script's full run on these rules (run model-14) gave the
+results of the following table. Neither model is checked to the end on
+them: every full run with all the rules in place ran out of time.
+
+==================================================  ===========  ======  ============================
+Run                                                 States       Time    Result
+==================================================  ===========  ======  ============================
+``kce_pipeline_no_check_progress``                  58,110,000   1500 s  no verdict
+``kce_pipeline_no_check_data``                      19,550,000   600 s   no verdict
+``kce_pipeline_no_check_data_reset_at_eviction``    12,311,000   422 s   progress bound exceeded
+``kce_pipeline_no_check_progress_keep_entry_``      11,660,000   300 s   no verdict
+``park_takes_older_check_order`` (unordered)
+``kce_messages_no_check_progress``                  39,550,000   600 s   no verdict
+``kce_messages_no_check_data``                      44,230,000   600 s   no verdict
+==================================================  ===========  ======  ============================
+
+The bound exceeded with every wait counted is the finding of section
+`Forced Replay Lost in a Thrashed Set`_. The rule mutants below are those
+of the same run unless a quick run is named.
 
 The runs of the pipeline model with every design rule in place are given in
 the following table. The run checks both start states, and in the second
@@ -351,7 +364,7 @@ no way is invalid once way 0 has been filled, which is the case of section
 ==========================================  ===========  ======  ============
 Run                                         States       Time    Result
 ==========================================  ===========  ======  ============
-``kce_pipeline_no_check_data_reset_at_``    12,853,046   424 s   no error
+``kce_pipeline_no_check_data_reset_at_``    12,853,046   415 s   no error
 ``eviction_refill_held_key``, every wait
 counted, no refills of the held key
 ==========================================  ===========  ======  ============
@@ -417,16 +430,17 @@ Rule switched off           Model     First failure
 ``STALE_TAG_CLEAR``         pipeline  progress, one fetch after a forced
                                       release
 ``WRITE_STALE_FILL``        pipeline  progress, ``WAIT_BOUND``
-``MARK_EARLY``              pipeline  fill queue overflow, not progress
-                                      (see below)
+``MARK_EARLY``              pipeline  progress, ``WAIT_BOUND``
 ``FORCED_EXEMPT``           pipeline  progress, one fetch after a forced
                                       release
 ``KEEP_FORCED``             pipeline  progress, one fetch after a forced
                                       release (added)
-``VICTIM_BEFORE_STALE``     pipeline  progress, ``WAIT_BOUND``, with every
-                                      wait counted (added)
-``VICTIM_MOVES_ON``         pipeline  progress, ``WAIT_BOUND``, with every
-                                      wait counted (added)
+``VICTIM_BEFORE_STALE``     pipeline  none within 600 s with every wait
+                                      counted and the refills (survivor,
+                                      added)
+``VICTIM_MOVES_ON``         pipeline  none within 600 s with every wait
+                                      counted and the refills (survivor,
+                                      added)
 ==========================  ========  =====================================
 
 The mutants of ``PARK_TAKES_OLDER`` and of ``BUBBLE_TWO`` with the
@@ -434,11 +448,14 @@ stuck-state check off found no failure within 300 s (12,850,000 and
 14,420,000 states) and are listed as survivors. Both failed before the
 victim pointer and the refills of the held key were added to the pipeline
 model, and why they no longer fail within the limit was not examined. The
-mutant of ``MARK_EARLY`` failed on a fill queue overflow after 2,587,614
-states, when the refill of the held key met a queue of 2 that already held
-fills of keys 0 and 1. The fill queue has held 3 entries since, one for each
-key, so the pipeline mutants of the table from ``EDGE_RULE`` to
-``KEEP_FORCED`` ran on a queue of 2 and are to be run again.
+mutant of ``MARK_EARLY`` failed on a fill queue overflow in a quick run on a
+fill queue of 2, when the refill of the held key met a queue that already
+held fills of keys 0 and 1; on the queue of 3 it fails on progress
+(3,385,619 states). The mutants of ``VICTIM_BEFORE_STALE`` and
+``VICTIM_MOVES_ON`` failed on progress in a quick run on the queue of 2
+(8,856,303 and 10,904,324 states) and found no failure within 600 s on the
+queue of 3 (10,920,000 and 5,280,000 states), so they are listed as
+survivors.
 
 The mutants of ``EDGE_RULE`` and ``EDGE_RULE_ENTERING`` found no failure
 within their 300 s (12,850,000 and 13,250,000 states) and are listed as

@@ -153,3 +153,83 @@ so the stage's repair with its 20% margin saw none of them.
 None of these changes stayed in the tree. A further build could not have
 reached the top in the session, so the home stays home-13 and its slew
 miss is listed.
+
+6 Pipeline (pipe-14, signoff-pipe-14b)
+======================================
+
+The pipeline was built by ``make build-kce_pipe`` at 7 threads on the RTL
+of 88364f8, beside the home and top trials. Its first global route broke
+when ``flow/groute.tcl`` was edited while the stage ran (the tool reads the
+script as it goes), and the stage was run again. Stage figures are given in
+the following table, from the stages' own reports.
+
+============  ==========  ===========  ==========  ========  =========
+Stage         Setup WNS   Setup TNS    Hold WNS    Overflow  SLVT
+============  ==========  ===========  ==========  ========  =========
+place         -1.6 ps     -2.6 ps
+clock tree    -7.5 ps     -66.3 ps     +1.0 ps               7.0%
+global route  -8.6 ps     -610.3 ps    +8.6 ps     0         6.9%
+final         +1.2 ps     0.0 ps       +2.4 ps     0         3.7%
+============  ==========  ===========  ==========  ========  =========
+
+Detailed routing ended with no violation in 5,034 s. The ECO's log reads:
+
+.. code-block:: text
+
+   before repair:  setup_SS -6.4  hold_SS 5.3  setup_TT 46.1  hold_TT 7.7  setup_FF 69.2  hold_FF 2.4
+   swap round 1: 199 cells, setup 1.2 ps
+   leakage recovery: 1004 cells to LVT, setup 1.2 ps against 1.2 ps before
+   after repair:  setup_SS 1.2  hold_SS 5.3  setup_TT 44.6  hold_TT 7.7  setup_FF 69.7  hold_FF 2.4
+
+At global route the retire inputs into the completion pointers still
+missed (-7.3 ps), with the pointers' clock 56.6 ps before the register
+that the budgets count from and an LVT capture flop. The ECO's swaps took
+the path's cells and flops to SLVT. signoff-pipe-14 then gave SIGNOFF FAIL
+on one item alone, the pending row ``kce_pipe:slack`` with nothing under
+it. With the row gone, signoff-pipe-14b (about 17 minutes beside the
+top's build) gave SIGNOFF PASS: setup +3.5 ps at SS, hold +2.4 ps at FF,
+IR 0.334%, mutants 96.7% and 90%, coverage 100% and 99.5%.
+
+7 Top (top-14, signoff-top-14, flat-top-14)
+===========================================
+
+The top was built by ``make kce_top`` at 14 threads at 0e4750e, on the
+views of pipe-14 and home-13. Stage figures are given in the following
+table.
+
+============  ==========  ===========  ==========  ========  =========
+Stage         Setup WNS   Setup TNS    Hold WNS    Overflow  SLVT
+============  ==========  ===========  ==========  ========  =========
+clock tree    -10.8 ps    -10.8 ps     +2.5 ps               
+global route  -13.8 ps    -188.8 ps    +6.2 ps     0         7.3%
+final         -3.9 ps     -5.4 ps      -9.7 ps     0         1.3%
+============  ==========  ===========  ==========  ========  =========
+
+Detailed routing ended with no violation in 1,928 s. The ECO's swaps took
+setup from -59.2 to -4.5 ps, and its leakage recovery took 2,116 cells
+back to LVT (-3.9 ps). Its hold round found one cell to swap, and hold
+stayed at -9.7 ps at FF. The slot counters of chain 12 no longer bind: the
+worst path into them is the second of the final report, after the
+completion loop of ``u_pipe3``.
+
+signoff-top-14 (about 38 minutes) gave SIGNOFF OPEN on ``slack`` and
+``levels``; every other check passed, IR (0.96%), bench, gatesim, mutants
+(96.7% and 95%) and coverage (99.9% and 99.5%) among them.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.003854 ns (at least 0), u_pipe3/cpl_valid[0] to u_pipe3/cpl_retire[0]; 2 of 11257 endpoints miss, by 0.005411 ns in all
+   fail hold/func/FF: -0.009686 ns (at least 0), g_pipe[1].u_dispatch.slot[2]_reg/QN to u_pipe1/req_slot[2]; 5 of 11256 endpoints miss, by 0.01831 ns in all
+   fail hold/func/TT: -0.002346 ns (at least 0), g_port[0].u_egress.lane_valid[1]_reg/QN to g_port[0].u_egress.open_reg/SI; 1 of 11256 endpoints miss
+
+The hold miss at FF lies one gate from the register: the pipeline's view
+asks 217.5 ps of hold at ``req_slot``, while the top's slot register is
+clocked 157 ps after the pipeline's clock pin. Only a hold buffer mends
+it. A trial of the top's ECO with hold buffers (top-eco-14, 6 threads)
+put in 12 buffers with 233 nets to route again, and its incremental
+route was at 50% of its first pass with 512 markers after 40 minutes.
+
+Flat timing (flat-top-14, 436 s) gives setup -55.0 ps at SS inside
+``u_pipe3`` (a completion pointer through the top's retire decision into
+a valid bit), hold -19.8 ps at FF from the dispatch slot registers into
+``u_pipe1``'s input queue, and in shift hold +2.2 ps at FF.

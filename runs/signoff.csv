@@ -43,21 +43,23 @@ kce_pipe,timed_endpoints,25130
 kce_pipe,wire_length_um,186030
 kce_top,bench_checks_per_ns,4.2017
 kce_top,bench_cycles,2941
+kce_top,bench_hit_latency_cycles,8
 kce_top,bench_idle_end_ns,2772.7
 kce_top,bench_idle_start_ns,1725.5
+kce_top,bench_invalidate_latency_cycles,6
 kce_top,bench_load_end_ns,1716.93
 kce_top,bench_load_start_ns,623.084
 kce_top,bench_random_checks_per_ns,2.7114
-kce_top,cell_area_um2,4598.47
+kce_top,cell_area_um2,4617.53
 kce_top,core_area_um2,100586
 kce_top,die_area_um2,102094
 kce_top,excepted_endpoints,128
 kce_top,exceptions,5
-kce_top,hold_slack_ns,0.002774
+kce_top,hold_slack_ns,-0.009686
 kce_top,max_delays_ns,0.5
 kce_top,period_ns,0.952
-kce_top,power_mw,170.889
-kce_top,setup_slack_ns,-0.030677
-kce_top,synth_cells,21917
-kce_top,timed_endpoints,23492
-kce_top,wire_length_um,602896
+kce_top,power_mw,186.447
+kce_top,setup_slack_ns,-0.003854
+kce_top,synth_cells,21766
+kce_top,timed_endpoints,23510
+kce_top,wire_length_um,607955
