@@ -312,8 +312,10 @@ are given in the following table.
      - Internal. The partition views meet the budgets that the top times
        against, but the flat paths do not.
    * - Idle power
-     - 16.51% of full load at SS on the databases before the last builds (checks-power-early), against 15%; not yet read on the final databases
-     - The block's idle power at the target corner may exceed the requirement until the pipelines' idle clock and leakage come down.
+     - 15.49% of full load at SS, 0.63 V, 100 C against 15% (run checks-14)
+     - The block's idle standard-cell power at the target corner exceeds
+       the requirement until the pipelines' idle clock and leakage come
+       down.
 
 The top's electrical, clock, IR drop (0.96%), routing and deck checks pass
 (signoff-top-14), and the drop summed over the levels is 1.20% on VDD and

@@ -233,3 +233,36 @@ Flat timing (flat-top-14, 436 s) gives setup -55.0 ps at SS inside
 ``u_pipe3`` (a completion pointer through the top's retire decision into
 a valid bit), hold -19.8 ps at FF from the dispatch slot registers into
 ``u_pipe1``'s input queue, and in shift hold +2.2 ps at FF.
+
+8 Own Checks (checks-14)
+========================
+
+The project's own checks ran on the final databases of pipe-14, home-13
+and top-14. Their results are given in the following table.
+
+==============================  ==============================================
+Check                           Result
+==============================  ==============================================
+idle power                      FAIL: 15.49% of full load at SS, 0.63 V,
+                                100 C (7.081 of 45.728 mW); pipelines 1.173 mW
+                                each in idle, home 0.732 mW, top 1.657 mW
+scan shift                      PASS at every level: 24 chains of 243 to 244
+                                flops (pipeline), 8 of 227 to 228 (home), 124
+                                of 227 to 244 through the top, every clock
+                                gate open (61, 51 and 398)
+summed IR drop                  PASS: VDD 1.20%, VSS 1.36% against 2%
+start utilization               PASS: pipeline 52.44%, home 52.98%
+channels                        PASS: 6 channels of 10.062 to 10.152 um
+SLVT share                      PASS: pipeline 3.65%, home 1.60%, top 1.34%
+hand-off                        PASS: 33 files, each matching what its
+                                sign-off run read (handoff-14)
+==============================  ==============================================
+
+Of a pipeline's 1.173 mW in idle, its free-running clock root (82
+buffers, the tree's delay buffers among them) takes 0.550 mW and leakage
+about 0.54 mW (logic 0.277 mW, gated registers 0.175 mW, gated clock
+buffers 0.085 mW). The top's idle power fell from 2.330 mW on the tree
+stage of trial top-14a to 1.657 mW on top-14, with the register block's
+new bank gates and the leakage recovery; the pipelines' rose from 1.087
+mW (pipe-13b) to 1.173 mW. Mending the rest needs the pipeline's clock
+root and leakage, which were not changed in this chain.

@@ -65,18 +65,18 @@ tb/run_bench.sh at 0e4750e). The State column says what is open.
 | Setup at SS, 952 ps, routed and extracted | 0 ps | pipe +3.5 ps; home +1.3 ps; top -3.9 ps on 2 endpoints (the completion loop of `u_pipe3`, `cpl_valid[0]` back into `cpl_retire[0]`) | sign-off `slack`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | pipe and home met, top open |
 | Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +8.3 / +7.7 / +2.4 ps; home +8.1 / +7.5 / +1.3 ps; top -0.4 / -2.3 / -9.7 ps (dispatch slot registers into `u_pipe1/req_slot`, and one scan connection of the egress) | sign-off `slack`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | pipe and home met, top open |
 | Scan shift, 100 MHz | met in mode `shift` | setup met at every level (top +374.7 ps at SS); hold as in `func` | sign-off `slack`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | setup met; the top's hold misses are those of `func` |
-| Scan chains, shift simulation | 250 flops, balanced, gates transparent | chain 12: all 124 chains of 226 to 242 flops shift through the top | `checks/scan_shift.sh kce_top`, checks-12 (89280a6) | not repeated on chain 13 |
+| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 227 to 244 flops shift through the top, 398 of 398 clock gates open | `checks/scan_shift.sh kce_top`, checks-14 (ede8cd2) | met |
 | DRC, LVS, routing | no error beyond a stock block's | none at any level | sign-off `drc`, `lvs`, `routing`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | met |
 | Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.33%, home 0.43%, top 0.96% | sign-off `ir`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | met |
 | Port-register skew | 47.6 ps | pipe 22.3 ps, home 40.6 ps, top 28.7 ps | sign-off `clocks`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | met |
 | Clock pin slew | 60 ps at TT | pipe 25.0 ps, home 30.5 ps, top 43.0 ps | sign-off `clocks`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | met |
 | Slew limit, port buffers | 320 ps, a buffer at each port | pipe and top met; home 47 pins over at SS on 13 nets (worst `wire1434/A` 384 ps), no capacitance pin | sign-off `electrical`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | home open |
 | Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | met |
-| Idle standard-cell power at SS, 0.63 V, 100 C | 15% of full load | not measured: the check now reads the SS views and needs every level's database, and the top was not rebuilt (the last figure, 11.17% at TT in checks-power-10b, is of another corner) | `make checks-power`, not run on chain 13 | open |
+| Idle standard-cell power at SS, 0.63 V, 100 C | 15% of full load | 15.49% (7.081 of 45.728 mW) | `make checks-power` on pipe-14, home-13 and top-14, checks-14 (ede8cd2) | open |
 | Static IR drop summed over the levels | 2% | VDD 1.20%, VSS 1.36% | `python3 checks/ir_sum.py build/signoff` on signoff-top-14, signoff-pipe-14b and signoff-home-14 (ir-sum-14) | met |
 | SLVT share | 28% of cells | pipe 3.7%, home 1.6%, top 1.3%, after the ECO's leakage recovery (1,004, 525 and 2,116 cells back to LVT) | final reports of pipe-14 (88364f8), home-13 (923b2a0) and top-14 (0e4750e) | met |
-| Start utilization | 52% (within 1 point) | pipe 52.40%, home 52.98% | `checks/utilization.tcl` on the floorplans of pipe-13 (aeed534, the floorplan of pipe-13b is the same) and home-13 (923b2a0) | met |
-| Channels between partitions | 12 um | chain 12: 10.152 to 10.188 um | `make checks-layout`, checks-12 (89280a6) | not repeated |
+| Start utilization | 52% (within 1 point) | pipe 52.44%, home 52.98% | `checks/layout_targets.sh` on pipe-14 and home-13, checks-14 (ede8cd2) | met |
+| Channels between partitions | 12 um at most | 10.062 to 10.152 um | `checks/layout_targets.sh` on top-14, checks-14 (ede8cd2) | met |
 | Die aspect | about 2:1 | 225.792 x 452.160 um | sign-off figures of signoff-top-14 (28a3bbc) | met |
 | Flat timing across the levels | 0 ps | setup -55.0 ps at SS (`u_pipe3`'s completion pointers through the top's retire decision into its valid bits); hold -19.8 ps at FF (dispatch slot registers into `u_pipe1`'s input queue); shift hold +2.2 ps at FF | `make kce_top-flat-timing`, flat-top-14 (0e4750e) | open |
 
@@ -90,19 +90,19 @@ the target corner, SS, 0.63 V, 100 C, with placement-estimated parasitics,
 over the load window 623.1 to 1,716.9 ns and the idle window 1,725.5 to
 2,772.7 ns of the bench's workload run. SRAM macros are not counted.
 
-The check on the final databases of pipe-14, home-13 and top-14
-(checks-power-14) had not finished when this was written. On the
-databases at hand earlier in the chain (pipe-13b, home-13 and the tree
-stage of trial top-14a, run checks-power-early) it read 16.51% at SS,
-7.411 mW idle against 44.882 mW at full load, where 15% is the limit.
-Idle power is clock power and leakage: in that run each pipeline took
-1.087 mW in idle (0.62 mW of it its clock tree, 0.49 mW leakage), the
-home 0.732 mW and the top 2.330 mW, 0.54 mW of the top's in 487
-free-running registers. The top's register block now loads its counters,
-table base and port inputs only when written (run record chain-14), and
-the ECO stage recovers leakage: an SLVT cell with 30 ps of setup slack
-goes back to LVT and stays there when 15 ps remain (1,004 cells on
-pipe-14, 2,116 on top-14).
+On the final databases of pipe-14, home-13 and top-14 (run checks-14)
+idle power is **15.49%** of full load at SS, 7.081 mW against 45.728 mW,
+where 15% is the limit, so the target is missed. Each pipeline takes
+1.173 mW in idle, of which its free-running clock root (82 buffers, the
+tree's delay buffers among them) takes 0.550 mW and leakage about
+0.54 mW; the home takes 0.732 mW and the top 1.657 mW. On the databases
+at hand earlier in the chain (pipe-13b, home-13 and the tree stage of
+trial top-14a, run checks-power-early) the figure was 16.51%, with 2.330 mW
+at the top, 0.54 mW of it in 487 free-running registers. The top's
+register block now loads its counters, table base and port inputs only
+when written (run record chain-14), and the ECO stage recovers leakage:
+an SLVT cell with 30 ps of setup slack goes back to LVT and stays there
+when 15 ps remain (1,004 cells on pipe-14, 2,116 on top-14).
 
 Sign-off's `power_mw` is a different figure: it adds each SRAM macro's
 own Liberty power and takes sign-off's own activity window. It reads
@@ -131,11 +131,10 @@ own Liberty power and takes sign-off's own activity window. It reads
   chain-14). Chain 12 had 11 slew and 2 capacitance pins.
 - **Flat timing:** setup -55.0 ps at SS and hold -19.8 ps at FF
   (flat-top-14), on the same two interfaces as the top's own misses.
-- **Idle power at SS:** not yet read on the final databases (section Power);
-  16.51% against 15% on the databases before (checks-power-early). The
-  pipelines' free-running clock branches and leakage take most of the
-  idle figure, and the pipeline's RTL and tree were not changed for it
-  in this chain.
+- **Idle power at SS:** 15.49% of full load against 15% (checks-14,
+  section Power). The pipelines' free-running clock roots and their
+  leakage take most of the idle figure; the pipeline's RTL and clock tree
+  were not changed for it in this chain.
 - **Slew at partition input pins (weakness):** the partitions' timing
   views carry no slew limit on their inputs, and their setup and hold
   constraints have no index of input slew, so the top's sign-off times a
