@@ -226,8 +226,10 @@ The hold miss at FF lies one gate from the register: the pipeline's view
 asks 217.5 ps of hold at ``req_slot``, while the top's slot register is
 clocked 157 ps after the pipeline's clock pin. Only a hold buffer mends
 it. A trial of the top's ECO with hold buffers (top-eco-14, 6 threads)
-put in 12 buffers with 233 nets to route again, and its incremental
-route was at 50% of its first pass with 512 markers after 40 minutes.
+put in 12 buffers with 233 nets to route again. Its incremental route
+stood at 916 markers after its first pass of about 45 minutes and at 780
+halfway through the second, and it was stopped when the session had to
+land.
 
 Flat timing (flat-top-14, 436 s) gives setup -55.0 ps at SS inside
 ``u_pipe3`` (a completion pointer through the top's retire decision into

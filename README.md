@@ -118,9 +118,11 @@ own Liberty power and takes sign-off's own activity window. It reads
   the pipeline view's 217.5 ps hold requirement, plus -0.4 ps at SS and
   -2.3 ps at TT on one scan connection of the egress (signoff-top-14). The
   top's ECO makes Vt swaps only (164, from -59.2 ps of setup); with hold
-  buffers its incremental route did not converge on top-9 and was still
-  in its first pass after 40 minutes in trial top-eco-14. A hold miss
-  does not scale with the clock, so these must be mended before tape-out.
+  buffers its incremental route did not converge on top-9, and in trial
+  top-eco-14 (12 hold buffers) it stood at 916 markers after its first
+  pass of about 45 minutes and 780 halfway through the second, when it
+  was stopped. A hold miss does not scale with the clock, so these must
+  be mended before tape-out.
 - **Home slew:** 47 pins over the 320 ps limit at SS (worst `wire1434/A`
   384 ps, signoff-home-14) on 13 nets: input pins whose first cell lies
   140 to 176 um away, three INVx1 drivers of 100 um nets, and buffers with
