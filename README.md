@@ -60,7 +60,7 @@ tb/run_bench.sh at 0e4750e). The State column says what is open.
 | Bench runs | every run passes | all 12 runs pass on the RTL and on the netlists of all three levels | sign-off `bench`, `gatesim`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc); tb/run_bench.sh (0e4750e, bench-32) | met |
 | Bench mutants, all / control | 85% / 70% | pipe 96.7% / 90%, home 96.7% / 85%, top 96.7% / 95% | sign-off `mutants`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (0e4750e) | met |
 | Coverage, lines / branches | 90% / 90% | pipe 100 / 99.5, home 99.7 / 99.2, top 99.9 / 99.5 | sign-off `coverage`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (0e4750e) | met |
-| Four-state reset, control outputs known | no unknown | none unknown in 514 cycles, ports open 262 cycles after reset | `checks/x_after_reset.sh` on the RTL of 9c1ec85 | met on RTL |
+| Four-state reset, control outputs known | no unknown | none unknown in 514 cycles, ports open 262 cycles after reset | `checks/x_after_reset.sh` on the RTL of 3d17657 (x-reset-14) | met on RTL |
 | Die area goal | pipe 9,350, home 13,600, top 102,500 um2 | pipe 9,345.1 (93.042 x 100.440 um), home 13,588.7, top 102,094.1 | sign-off `goals`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | met |
 | Setup at SS, 952 ps, routed and extracted | 0 ps | pipe +3.5 ps; home +1.3 ps; top -3.9 ps on 2 endpoints (the completion loop of `u_pipe3`, `cpl_valid[0]` back into `cpl_retire[0]`) | sign-off `slack`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | pipe and home met, top open |
 | Hold at SS, TT and FF, routed and extracted | 0 ps | pipe +8.3 / +7.7 / +2.4 ps; home +8.1 / +7.5 / +1.3 ps; top -0.4 / -2.3 / -9.7 ps (dispatch slot registers into `u_pipe1/req_slot`, and one scan connection of the egress) | sign-off `slack`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | pipe and home met, top open |
@@ -73,7 +73,7 @@ tb/run_bench.sh at 0e4750e). The State column says what is open.
 | Slew limit, port buffers | 320 ps, a buffer at each port | pipe and top met; home 47 pins over at SS on 13 nets (worst `wire1434/A` 384 ps), no capacitance pin | sign-off `electrical`, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | home open |
 | Structure, crossings, parasitics, constraints | no unlisted item | met at every level | sign-off, signoff-pipe-14b (8625c2f), signoff-home-14 (0e4750e), signoff-top-14 (28a3bbc) | met |
 | Idle standard-cell power at SS, 0.63 V, 100 C | 15% of full load | 15.49% (7.081 of 45.728 mW) | `make checks-power` on pipe-14, home-13 and top-14, checks-14 (ede8cd2) | open |
-| Static IR drop summed over the levels | 2% | VDD 1.20%, VSS 1.36% | `python3 checks/ir_sum.py build/signoff` on signoff-top-14, signoff-pipe-14b and signoff-home-14 (ir-sum-14) | met |
+| Static IR drop summed over the levels | 2% | VDD 1.20%, VSS 1.36% | `python3 checks/ir_sum.py build/signoff` on signoff-top-14, signoff-pipe-14b and signoff-home-14, ir-sum-14 (28a3bbc) | met |
 | SLVT share | 28% of cells | pipe 3.7%, home 1.6%, top 1.3%, after the ECO's leakage recovery (1,004, 525 and 2,116 cells back to LVT) | final reports of pipe-14 (88364f8), home-13 (923b2a0) and top-14 (0e4750e) | met |
 | Start utilization | 52% (within 1 point) | pipe 52.44%, home 52.98% | `checks/layout_targets.sh` on pipe-14 and home-13, checks-14 (ede8cd2) | met |
 | Channels between partitions | 12 um at most | 10.062 to 10.152 um | `checks/layout_targets.sh` on top-14, checks-14 (ede8cd2) | met |
