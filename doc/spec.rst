@@ -398,7 +398,17 @@ operations marked to park in P2 to P5. This keeps the per-bucket order and
 needs one buffer write a cycle.
 
 When a fill of a bucket has written its tag at P3, the parked accesses of that
-bucket replay in order through P0, ahead of new requests.
+bucket replay in order through P0, ahead of new requests. Until each access
+that a fill released has read the tags again and has either completed or
+parked for a new fetch, fills of its set wait in the fill queue, so that a
+later fill cannot evict the way that the access is about to hit. A retry or a
+park in bucket order keeps the hold while the access is ready or in the
+pipeline. The hold is registered one cycle after the release, so one fill of
+the set can still enter at the next tag slot, and that fill cannot take the
+released way, since the victim pointer has moved on from it (section Fill and
+Clear Queues). An access that a fill released therefore hits the way that
+the fill wrote, unless it waits in bucket order behind an older access in
+between. Tag clears of its set can still retry it.
 
 Completion Slots
 ----------------
@@ -424,9 +434,10 @@ into the way that already holds the key, else into an invalid way, else into
 a victim chosen by a round-robin pointer.
 
 A broadcast with ``bcast_clear`` set queues a tag clear. The home starts an
-invalidate only against a clear credit of the owning pipeline. Fills and
-clears enter P0 in the order in which they arrived. A clear does not free its
-way. It sets the stale bit of the tag word, and a stale tag hits only a
+invalidate only against a clear credit of the owning pipeline. When both
+wait, fills and clears enter P0 in turn, and of several waiting fills the
+lowest fetch entry enters first unless its set is held for released accesses
+(section Replay Buffer). A clear does not free its way. It sets the stale bit of the tag word, and a stale tag hits only a
 forced replay (section Replay Buffer). A fill takes the way that holds its
 key even when its tag is stale, so a key never holds two ways. A stale way of
 another key is not preferred to the victim, since the

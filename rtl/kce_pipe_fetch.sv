@@ -6,7 +6,9 @@
 module kce_pipe_fetch
   import kce_pkg::*;
   import kce_pipe_pkg::*;
-(
+#(
+  parameter int REPLAY_DEPTH = 8
+) (
   input  logic                                  clk,
   input  logic                                  core_clk,
   input  logic                                  rst_n,
@@ -43,6 +45,10 @@ module kce_pipe_fetch
   output logic [KEY_WIDTH-1:0]                  pick_key,
   output logic [SET_WIDTH-1:0]                  pick_set,
   input  logic                                  pick_issue,
+
+  // Released replay entries that have not read the tags again
+  input  logic [REPLAY_DEPTH-1:0]               reread_valid,
+  input  logic [REPLAY_DEPTH*SET_WIDTH-1:0]     reread_set,
 
   // Fill written in P2
   input  logic                                  write_valid,
@@ -81,6 +87,7 @@ module kce_pipe_fetch
   logic [FETCH_LIMIT-1:0]                       key_match;
   logic [FETCH_LIMIT-1:0]                       to_send;
   logic [FETCH_LIMIT-1:0]                       filled;
+  logic [FETCH_LIMIT-1:0]                       held;
   logic [FETCH_LIMIT-1:0]                       arrive;
   logic [FETCH_LIMIT-1:0]                       stale_match;
   logic [FETCH_LIMIT-1:0]                       stale_mark;
@@ -98,10 +105,29 @@ module kce_pipe_fetch
     assign in_use[entry]      = (state[entry] != FREE);
     assign key_match[entry]   = in_use[entry] && (entry_key[entry] == request_key);
     assign to_send[entry]     = (state[entry] == SEND);
-    assign filled[entry]      = (state[entry] == FILLED);
+    assign filled[entry]      = (state[entry] == FILLED) && !held[entry];
     assign arrive[entry]      = receive_valid && (state[entry] == OUTSTANDING) && (entry_key[entry] == receive_key);
     assign stale_match[entry] = stale_valid && (entry_key[entry] == stale_key);
     assign stale_mark[entry]  = stale_match[entry] && !stale[entry] && ((state[entry] == OUTSTANDING) || (state[entry] == FILLED));
+  end
+
+  // Fills held behind released accesses of their set
+  // The register lets a fill through at the edge after a release. That fill cannot take the released way,
+  // since the victim has moved on from it. A filled entry always has a waiter in the replay buffer, so the gated
+  // clock runs while the hold matters.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      for (int entry = 0; entry < FETCH_LIMIT; entry++) begin
+        held[entry] <= 1'b0;
+        for (int replay = 0; replay < REPLAY_DEPTH; replay++) begin
+          if (reread_valid[replay] && (reread_set[replay*SET_WIDTH +: SET_WIDTH] == entry_set[entry])) begin
+            held[entry] <= 1'b1;
+          end
+        end
+      end
+    end
   end
 
   // Lowest entry of each kind

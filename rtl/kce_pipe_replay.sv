@@ -52,7 +52,11 @@ module kce_pipe_replay
 
   // Broadcast of the key of an outstanding fetch
   input  logic                                  mark_valid,
-  input  logic [FETCH_INDEX_WIDTH-1:0]          mark_index
+  input  logic [FETCH_INDEX_WIDTH-1:0]          mark_index,
+
+  // Released entries that have not read the tags again, with their sets
+  output logic [REPLAY_DEPTH-1:0]               reread_valid,
+  output logic [REPLAY_DEPTH*SET_WIDTH-1:0]     reread_set
 );
 
   // Entry state
@@ -63,6 +67,7 @@ module kce_pipe_replay
   logic [REPLAY_DEPTH-1:0]                      held;
   logic [REPLAY_DEPTH-1:0]                      early;
   logic [REPLAY_DEPTH-1:0]                      forced;
+  logic [REPLAY_DEPTH-1:0]                      reread;
   access_t [REPLAY_DEPTH-1:0]                     entry_access;
 
   // Older entries of the same bucket, fixed when the entry is written
@@ -247,6 +252,33 @@ module kce_pipe_replay
         early[p5_entry] <= 1'b0;
       end
     end
+  end
+
+  // Released entries
+  // An entry released by a fill keeps its mark until a replay has read the tags and either completed or gone
+  // to fetch again. A retry or an order park keeps it. While the entry is ready or in flight, later fills of
+  // its set wait, so that they cannot evict the way that released it.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reread <= '0;
+    end else begin
+      for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
+        if (release_valid && waiting[entry] && (wait_index[entry] == release_index)) begin
+          reread[entry] <= 1'b1;
+        end
+      end
+      if (allocate) begin
+        reread[allocate_entry] <= 1'b0;
+      end
+      if ((repark && p5_wait) || retire) begin
+        reread[p5_entry] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < REPLAY_DEPTH; entry++) begin : g_reread
+    assign reread_valid[entry]                      = reread[entry] && (ready[entry] || in_flight[entry]);
+    assign reread_set[entry*SET_WIDTH +: SET_WIDTH] = entry_access[entry].set;
   end
 
   // An access that found the fetch table full parks held, and replays when an entry is free to fetch again.
