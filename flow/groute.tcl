@@ -121,6 +121,49 @@ if {[info exists buffer_logic_ports] && $buffer_logic_ports} {
   puts "port buffers inserted: $port_buffers"
 }
 
+# Buffers beside inputs with slow long nets
+# The outside driver of an input charges the whole run to its first cell,
+# and global route read such nets well below extraction: table_base[38], 176
+# um from its pin to its first buffer, read 213 ps here and 384 ps at
+# sign-off (home-13). A level may set port_buffer_slew_ps: an input whose
+# loads reach more than that on this estimate gets a buffer beside its pin.
+if {[info exists port_buffer_slew_ps]} {
+  estimate_parasitics -global_routing
+  set core [$block getCoreArea]
+  set slow_ports {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} { error "no timing pin for $name" }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $port_buffer_slew_ps} { lappend slow_ports $bterm $worst }
+  }
+  foreach {bterm worst} $slow_ports {
+    set net [$bterm getNet]
+    set before [lmap iterm [$net getITerms] { [$iterm getInst] getName }]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name slow_port_buffer -net_name slow_port_buffer_net
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getInst] getName] ni $before} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq ""} { error "no buffer found after insertion at [$bterm getName]" }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "slow port buffer on %s, %.1f ps" [$bterm getName] $worst]
+  }
+  puts "slow port buffers inserted: [expr {[llength $slow_ports] / 2}]"
+}
+
 global_route -start_incremental
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement -max_displacement {200 40}

@@ -105,7 +105,13 @@ set layer_adjustments {M2 0.40 M3 0.30 M4 0.20 M5 0.00 M6 0.15}
 # and ports that still meet logic get a buffer there.
 set groute_hold_repair 1
 set groute_hold_margin 15
-set groute_slew_margin 20
+# Global route read the slews of the home's long nets 1.45 to 1.5 times
+# below extraction, and those of long input nets up to 1.8 times (home-13:
+# 47 pins over the 320 ps limit at sign-off, none on this stage's estimate
+# after its 20% margin). The repair keeps 35%, and inputs over half the
+# limit get a buffer beside their pins.
+set groute_slew_margin  35
+set port_buffer_slew_ps 160
 
 # One round of hold repair, as in home-5. With a second round, and with a
 # further margin on the fetch inputs and delay cells on scan inputs, this

@@ -68,13 +68,31 @@ repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
 # stood at +21.7 ps at FF here and -4.2 ps at SS at sign-off (top-8), its
 # 107 um net from the port's buffer 27 ps slower on extraction than on
 # this estimate (run top-si-1).
+#
+# Partition inputs
+# This estimate puts the top's clock tree nets at up to 1.7 times their
+# extracted load, so registers on deep branches are clocked later here than
+# on the routed wires, while the partitions' taps are short. Hold into the
+# partitions then fell from +16.7 ps here to -9.7 ps at sign-off
+# (g_pipe[1].u_dispatch.slot[2]_reg to u_pipe1/req_slot[2] at FF, top-14).
+# The partitions' clock pins get 25 ps more hold uncertainty for the same
+# repairs, and the pins' own uncertainty is removed after them.
 set port_inputs [concat $lane_inputs $host_inputs $command_inputs $register_inputs \
   [get_ports {scan_in[*]}]]
-set_input_delay {*}$outside -min -30 $port_inputs
-set_timing_derate -early -cell_delay 0.90 [get_cells u_home]
-repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
-set_input_delay {*}$outside -min 0 $port_inputs
-set_timing_derate -early -cell_delay 0.95 [get_cells u_home]
+set partition_clock_pins [get_pins {u_pipe*/clk u_home/clk}]
+set partition_hold_extra_ps 25
+proc repair_hold_with_margins {} {
+  global outside port_inputs partition_clock_pins partition_hold_extra_ps
+  set_input_delay {*}$outside -min -30 $port_inputs
+  set_timing_derate -early -cell_delay 0.90 [get_cells u_home]
+  set_clock_uncertainty -setup 30 $partition_clock_pins
+  set_clock_uncertainty -hold [expr {8 + $partition_hold_extra_ps}] $partition_clock_pins
+  repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
+  unset_clock_uncertainty -setup -hold $partition_clock_pins
+  set_input_delay {*}$outside -min 0 $port_inputs
+  set_timing_derate -early -cell_delay 0.95 [get_cells u_home]
+}
+repair_hold_with_margins
 
 global_route -start_incremental
 detailed_placement -max_displacement {200 40}
@@ -97,11 +115,7 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
 # scan inputs between the order queue's gated leaves. Hold is repaired once
 # more on the new routes, with the same port and home margins.
 estimate_parasitics -global_routing
-set_input_delay {*}$outside -min -30 $port_inputs
-set_timing_derate -early -cell_delay 0.90 [get_cells u_home]
-repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
-set_input_delay {*}$outside -min 0 $port_inputs
-set_timing_derate -early -cell_delay 0.95 [get_cells u_home]
+repair_hold_with_margins
 
 # Scan inputs
 # Hold at a scan input fed straight from a register on another leaf fell
@@ -109,12 +123,13 @@ set_timing_derate -early -cell_delay 0.95 [get_cells u_home]
 # covers: top-7 left this stage at +5.0 ps at FF, and its routed database
 # missed by 4.4 ps at TT and 3.5 ps at FF on three scan inputs of
 # g_port[0].u_ingress (room_reg/QN into head_entry[146]_reg/SI). A scan
-# input still under 15 ps here gets a delay cell in front of it alone,
+# input still under 22 ps here gets a delay cell in front of it alone,
 # which only the shift path crosses, and that path has the rest of the
-# period of setup slack.
+# period of setup slack. At 15 ps, top-14 still missed by 2.3 ps at TT on
+# g_port[0].u_egress.open_reg/SI, launched from a deep gated branch.
 # The margin grows with the net's length (see scan_hold.tcl).
 set scan_hold_cell HB4xp67_ASAP7_75t_L
-set scan_hold_margin_ps 15.0
+set scan_hold_margin_ps 22.0
 set scan_hold_ps_per_um 0.4
 global_route -start_incremental
 set scan_hold_in_incremental_route 1
