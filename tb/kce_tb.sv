@@ -4126,8 +4126,8 @@ module kce_tb;
   localparam int BESIDE_ROUNDS = 14;
 
   // Unused key of one key hash, so of one pipeline and pipeline set, in a
-  // bucket that no listed key uses, claimed with a present entry
-  function automatic logic [23:0] hash_key(logic [7:0] hash, logic [23:0] avoid[$]);
+  // bucket that no listed key uses, claimed with a present or absent entry
+  function automatic logic [23:0] hash_key(logic [7:0] hash, logic [23:0] avoid[$], bit present = 1'b1);
     logic [23:0] key;
     bit          clash;
     for (int tries = 0; tries < 10000; tries++) begin
@@ -4137,7 +4137,7 @@ module kce_tb;
       foreach (avoid[i])
         clash |= key_bucket(key) == key_bucket(avoid[i]);
       if (!clash) begin
-        claim_key(key, fresh_entry(key, 1'b1));
+        claim_key(key, fresh_entry(key, present));
         return key;
       end
     end
@@ -4375,6 +4375,147 @@ module kce_tb;
   endtask
 
   // ================================================================
+  // Replays among fills of other keys
+  // ================================================================
+
+  localparam int CROWD_ROUNDS = 6;
+
+  // Keys k, a1 to a4 and y1 to y4 of one key hash, each in a bucket of its
+  // own. k and the a's have absent entries, which the home does not install.
+  // y1 to y4 are requested beforehand, after the a's each time, until a pass
+  // of the y's reads nothing from the host, so the home set holds them. k
+  // misses on tx_req0 with its read held. In each round the a's miss on the
+  // receive lanes and their fills take the pipeline set's four ways, y1 and
+  // y2 are accepted in cycle 0 and y3 and y4 in cycle 1, and k's data is
+  // taken in cycle offset. The y's hit in the home, so their fills follow
+  // k's fill into the set. No invalidate is sent.
+  //
+  // Only k's fill, replay and response lie after its first data, so k must
+  // be answered within PROGRESS_READ_CYCLES of that data with one host read,
+  // however many rounds follow.
+  task automatic replay_among_fills(int offset, ref string marks[int]);
+    logic [23:0] keys[$];
+    logic [23:0] key;
+    logic [7:0]  hash;
+    int          fillers[4];
+    int          crowd[4];
+    int          crowd_latency[4];
+    int          crowd_reads[4];
+    int          serial;
+    int          round_at;
+    int          data_at;
+    int          first_data;
+    int          first_gap;
+    int          reads;
+    int          reread_at;
+    int          rounds_end;
+    int          late;
+    bit          planned;
+    bit          held;
+    string       what;
+
+    // k and the a's absent, y1 to y4 held by the home set
+    hash = {6'(random_below(64)), 2'(offset)};
+    for (int i = 0; i < 9; i++)
+      keys.push_back(hash_key(hash, keys, i >= 5));
+    key  = keys[0];
+    held = 1'b0;
+    for (int pass = 0; pass < 8 && !held; pass++) begin
+      access_all(keys[1:4], 1);
+      for (int i = 0; i < 4; i++)
+        crowd_reads[i] = host_reads_of(keys[5 + i]);
+      access_all(keys[5:8], 1);
+      held = pass > 0;
+      for (int i = 0; i < 4; i++)
+        held &= host_reads_of(keys[5 + i]) == crowd_reads[i];
+    end
+    if (!held)
+      error($sformatf("replay among fills: keys of home set %02h not all held by the home", hash));
+
+    // k's miss, its read held
+    set_host(4, 4, 100, 100);
+    u_host.hold     = 1'b1;
+    u_host.in_order = 1'b1;
+    foreach (keys[i])
+      u_host.release_at[int'(keys[i])] = 0;
+    u_host.release_at[int'(key)] = HELD_CYCLES;
+    serial = send(0, make_request(key, INTENT_OK), cycle + 3);
+    wait_reads(key, 1);
+    first_data = -1;
+    first_gap  = -1;
+    planned    = 1'b1;
+
+    // Rounds
+    for (int round = 0; round < CROWD_ROUNDS; round++) begin
+      for (int i = 0; i < 4; i++)
+        fillers[i] = send(2 + i % 2, make_request(keys[1 + i], INTENT_OK), cycle + 3 + i / 2);
+      wait_response(fillers[3], 300);
+
+      round_at = cycle + 3;
+      for (int i = 0; i < 4; i++)
+        crowd[i] = send(2 + i % 2, make_request(keys[5 + i], INTENT_OK), round_at + i / 2);
+      u_host.release_at[int'(key)] = round_at + offset - 1;
+      wait_cycle(round_at + offset + 2);
+      u_host.release_at[int'(key)] = HELD_CYCLES;
+      wait_response(crowd[3], 300);
+
+      for (int i = 0; i < 4; i++)
+        planned &= result_accepted[crowd[i]] == result_accepted[crowd[0]] + i / 2;
+      data_at = (u_host.answered_at.exists(int'(key)) && u_host.answered_at[int'(key)] > round_at) ?
+                u_host.answered_at[int'(key)] : -1;
+      if (data_at >= 0 && first_data < 0) begin
+        first_data = data_at;
+        first_gap  = data_at - result_accepted[crowd[0]];
+        foreach (crowd[i])
+          crowd_latency[i] = result_latency[crowd[i]];
+      end
+      wait_cycle(round_at + 64);
+    end
+    rounds_end = cycle;
+    reads      = host_reads_of(key);
+    reread_at  = u_host.accepted_at[int'(key)];
+    u_host.hold     = 1'b0;
+    u_host.in_order = 1'b0;
+    u_host.release_at.delete();
+    wait_idle();
+
+    // Bound from k's first data, one read, k's own entry
+    what = $sformatf("replay among fills of its set, k data in cycle %0d of the round", first_gap);
+    if (first_data < 0) begin
+      error($sformatf("%s: no host data of key %06h taken", what, key));
+      return;
+    end
+    late = result_accepted[serial] + result_latency[serial] - first_data;
+    if (late > PROGRESS_READ_CYCLES || reads != 1)
+      error($sformatf("%s: key %06h answered %0d cycles after its first host data, bound %0d, and read %0d times during %0d rounds, the last read %0d cycles after that data (answered %0d after acceptance, rounds ended %0d after that data)",
+                      what, key, late, PROGRESS_READ_CYCLES, reads, CROWD_ROUNDS, reread_at - first_data,
+                      result_latency[serial], rounds_end - first_data));
+    expect_entry(serial, table_h.current(key), what);
+    for (int i = 0; i < 4; i++)
+      planned &= host_reads_of(keys[5 + i]) == crowd_reads[i];
+    $display("replay among fills: offset %0d, key %06h data in cycle %0d, answered %0d cycles after it, %0d reads, y answered %0d %0d %0d %0d cycles after acceptance",
+             offset, key, first_gap, late, reads, crowd_latency[0], crowd_latency[1], crowd_latency[2], crowd_latency[3]);
+    if (planned && first_gap == offset)
+      marks[offset] = (late <= PROGRESS_READ_CYCLES && reads == 1) ? "A" : "L";
+    else
+      $display("note: %s: planned cycle %0d, y's accepted in cycles %0d %0d %0d %0d of the round and read %0d %0d %0d %0d times",
+               what, offset, result_accepted[crowd[0]] - round_at, result_accepted[crowd[1]] - round_at,
+               result_accepted[crowd[2]] - round_at, result_accepted[crowd[3]] - round_at,
+               host_reads_of(keys[5]), host_reads_of(keys[6]), host_reads_of(keys[7]), host_reads_of(keys[8]));
+  endtask
+
+  // k's data in cycles 3 to 10 of the round, counted from the acceptance of
+  // y1 and y2, with the key hash on pipeline offset % 4
+  task automatic replays_among_fills();
+    string marks[int];
+    for (int offset = 3; offset <= 10; offset++)
+      replay_among_fills(offset, marks);
+    sweep_done("replay among fills of its set, by cycle of k's data in the round (A answered from its first data, L later)",
+               marks, 3, 10);
+    check_counters();
+  endtask
+
+  // ================================================================
   // Run
   // ================================================================
 
@@ -4476,7 +4617,7 @@ module kce_tb;
       "behind", "replay", "neighbours", "order_park", "quiet", "among", "fetches", "victims",
       "idle", "idle_burst", "idle_clear", "idle_fill", "idle_host", "early_data", "progress",
       "rewrites", "mates", "row_burst", "row_second", "row_reset", "park_every",
-      "entries", "beside_fill", "pair_entry", "early_waiters":
+      "entries", "beside_fill", "pair_entry", "early_waiters", "among_fills":
         started = 1'b1;
       default: begin
         error($sformatf("unknown test %s", test_name));
@@ -4503,7 +4644,7 @@ module kce_tb;
   `KCE_TEST("random",     test_random())
   `KCE_TEST("stress",     test_stress())
   `KCE_TEST("latency",    test_latency())
-  `KCE_TEST("invalidate", begin test_invalidate(); test_progress(); second_invalidate_of_stale_fetch(); early_waiters(); replays_beside_fill(); end)
+  `KCE_TEST("invalidate", begin test_invalidate(); test_progress(); second_invalidate_of_stale_fetch(); early_waiters(); replays_beside_fill(); replays_among_fills(); end)
   `KCE_TEST("order",      begin test_order(); pairs_across_invalidates(); end)
   `KCE_TEST("status",     begin test_status(); test_early_data(); end)
   `KCE_TEST("registers",  test_registers())
@@ -4540,6 +4681,7 @@ module kce_tb;
   `KCE_TEST("beside_fill", replays_beside_fill())
   `KCE_TEST("pair_entry", pairs_across_invalidates())
   `KCE_TEST("early_waiters", early_waiters())
+  `KCE_TEST("among_fills", replays_among_fills())
 
   `undef KCE_TEST
 
