@@ -369,9 +369,10 @@ say. It was released by a fill that was read after it was accepted, or after
 the last invalidate of its key that completed before it was accepted, so
 every entry that it can find is new enough for it. This bounds its latency by
 one fetch after it parks, however often its key or bucket is invalidated. An
-access keeps the forced mark until it completes. When its way is replaced
-before it replays, it misses and waits on a fetch made after the fill that
-released it, and takes that fill whether stale or not. A forced replay behind
+access keeps the forced mark until it completes. Its way can be replaced
+before it replays only while it waits in bucket order behind an older access
+(see the hold of fills below). It then misses, waits on a fetch made after
+the fill that released it, and takes that fill whether stale or not. A forced replay behind
 an access of its bucket that the edge rule converts at the same edge parks
 too, without a fetch, so that it completes after that access and from the
 same entry or a newer one. The first access to a missing key sends one fetch
