@@ -69,28 +69,34 @@ repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
 # 107 um net from the port's buffer 27 ps slower on extraction than on
 # this estimate (run top-si-1).
 #
-# Partition inputs
+# Pipeline inputs
 # This estimate puts the top's clock tree nets at up to 1.7 times their
 # extracted load, so registers on deep branches are clocked later here than
-# on the routed wires, while the partitions' taps are short. Hold into the
-# partitions then fell from +16.7 ps here to -9.7 ps at sign-off
-# (g_pipe[1].u_dispatch.slot[2]_reg to u_pipe1/req_slot[2] at FF, top-14).
-# The partitions' clock pins get 25 ps more hold uncertainty for the same
-# repairs, and the pins' own uncertainty is removed after them.
+# on the routed wires, while the pipelines' taps are short. Hold from
+# g_pipe[1].u_dispatch.slot[2]_reg into u_pipe1/req_slot[2] fell from
+# +16.7 ps here to -9.7 ps at sign-off (FF, top-14). A second repair gives
+# the pipelines' clock pins 25 ps more hold uncertainty, and the pins' own
+# uncertainty is removed after it. The inputs' minimum delay is raised by
+# the same 25 ps for it, since port paths have no branch of the top's tree
+# and were repaired in the first pass: with both margins on them, 1,628
+# endpoints failed the repair's margin (trial top-15g).
 set port_inputs [concat $lane_inputs $host_inputs $command_inputs $register_inputs \
   [get_ports {scan_in[*]}]]
-set partition_clock_pins [get_pins {u_pipe*/clk u_home/clk}]
-set partition_hold_extra_ps 25
+set pipe_clock_pins [get_pins {u_pipe*/clk}]
+set pipe_hold_extra_ps 25
 proc repair_hold_with_margins {} {
-  global outside port_inputs partition_clock_pins partition_hold_extra_ps
+  global outside port_inputs pipe_clock_pins pipe_hold_extra_ps
   set_input_delay {*}$outside -min -30 $port_inputs
   set_timing_derate -early -cell_delay 0.90 [get_cells u_home]
-  set_clock_uncertainty -setup 30 $partition_clock_pins
-  set_clock_uncertainty -hold [expr {8 + $partition_hold_extra_ps}] $partition_clock_pins
   repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
-  unset_clock_uncertainty -setup -hold $partition_clock_pins
-  set_input_delay {*}$outside -min 0 $port_inputs
   set_timing_derate -early -cell_delay 0.95 [get_cells u_home]
+
+  set_input_delay {*}$outside -min $pipe_hold_extra_ps $port_inputs
+  set_clock_uncertainty -setup 30 $pipe_clock_pins
+  set_clock_uncertainty -hold [expr {8 + $pipe_hold_extra_ps}] $pipe_clock_pins
+  repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
+  unset_clock_uncertainty -setup -hold $pipe_clock_pins
+  set_input_delay {*}$outside -min 0 $port_inputs
 }
 repair_hold_with_margins
 
