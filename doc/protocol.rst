@@ -44,6 +44,17 @@ the clear queue compare. A forced replay behind an access of its bucket that
 the edge rule converts at the same edge parks too, without a fetch and
 keeping its mark (``FORCED_ORDER_PARK``).
 
+An access that a fill releases is marked until a replay of it has read the
+tags and either completed or parked for a new fetch. A retry or a park in
+bucket order keeps the mark. While a marked access is ready to replay or in
+the pipeline, fills of its set wait in the fill queue (``FILL_HOLD``), and
+an access that waits in bucket order behind an older parked access of its
+bucket holds nothing. The hold is registered, so the one fill at the next
+tag slot after the release still enters. That fill cannot take the
+released way, because the victim pointer has moved on from it. Only the
+pipeline model holds this rule, for the reason given in section
+`Message Model`_.
+
 Each model carries every design rule it exercises as a named constant. A
 rule that is true in the file is part of the design, and both files hold
 the rules as the RTL has them. The script ``model/run_models.sh`` runs each
@@ -168,6 +179,11 @@ other buckets are not modelled. The home serves its fetch queues in any
 order, so no fairness is assumed of its round robin, and it passes host
 data of a marked entry at any time, without waiting for the set lock.
 
+The fill hold (``FILL_HOLD``) is left to the pipeline model. A fill is
+installed here in one step with a victim that may be any way, and the
+progress bound is counted from the last eviction, so no property of the
+message model depends on the hold.
+
 Pipeline Model
 ==============
 
@@ -210,7 +226,8 @@ a credit) or for a key of another pipeline. Two start states are checked.
 In the first both ways are free. In the second way 1 holds a key of
 another bucket, which the environment fills again at any edge after it has
 lost its way (``REFILL_HELD_KEY``), so the three keys contend for two ways.
-The second start state is left out with ``START_WITH_HELD_WAY`` off.
+The second start state is left out with ``START_WITH_HELD_WAY`` off, and the
+first with ``START_WITH_FREE_WAYS`` off.
 
 Timing Decisions
 ----------------
@@ -246,7 +263,16 @@ release                at the fill's tag write, the accesses waiting on its
                        waiting on no fetch are armed too. A fill of the key
                        of another bucket arms nothing.
 P0 priority            replays, fills and tag clears in any order, new
-                       requests only when none of them waits
+                       requests only when none of them waits, held fills
+                       not counted
+fill hold              fills wait from the second cycle after a release
+                       while a marked access is ready (armed, with every
+                       older entry in flight) or in flight, and for 5 - s
+                       more cycles after it parks from stage s, since the
+                       RTL writes a park into the buffer as the access
+                       leaves P5
+replay in order        an access parked without a fetch is armed once no
+                       older entry waits on a fetch
 fill arrival           one fill and one broadcast an edge, a fill received at
                        an edge may enter P0 in the next cycle
 replacement            the way of the key, else the lowest invalid way, else
@@ -308,17 +334,20 @@ not modelled. The queues are smaller than in the design (input 2 of 4,
 replay 3 of 8, clear 1 of 4). Only bucket 0 has accesses.
 
 The replay buffer is simpler than the RTL's. An access that parks without
-waiting on a fetch is armed by the next fill write, where the RTL replays
-it as soon as no older entry of its bucket is parked. The RTL also lets an
-access enter P0 one cycle after a fill or clear and retries it without a
-fetch when the tag write meets its P1 read. The model keeps two bubbles
+waiting on a fetch is armed once no older entry waits on a fetch, as in
+the RTL, but only with ``FILL_HOLD`` on, since the hold of a released
+access needs the RTL's moment of replay. With it off, the access is armed
+by the next fill write. The RTL also lets an access enter P0 one cycle
+after a fill or clear and retries it without a fetch when the tag write
+meets its P1 read. The model keeps two bubbles
 after a fill and takes an access behind a clear as a mismatch, so the
 retries, and the delay they add to a forced replay under repeated tag
 clears, are not checked.
 
-The model holds one set of two ways, with its own victim pointer. The RTL
-has four ways and one pointer for all the sets of a pipeline, so fills of
-other sets also move it. A way just written by a fill is replaced in the
+The model holds one set of two ways, with its own victim pointer, so
+every fill of the model is of the set of its accesses and the fill hold
+applies to all of them. The RTL has four ways and one pointer for all the
+sets of a pipeline, so fills of other sets also move it. A way just written by a fill is replaced in the
 model after the pointer has moved once more. In the RTL it is replaced
 after three more moves when the fill took the victim, but after one to
 three when the fill took an invalid way or the way of its key, and fills
@@ -336,9 +365,34 @@ Both models were run with Rumur 2025.02.02, compiled with
 ``gcc -O2 -mcx16 -pthread`` (GCC 12.4) and four threads, on a shared
 machine. Each run leaves out either the data or the progress check, whose
 ghost state would otherwise multiply the state space, so no run checks both
-at once. The script's full run on these rules (run model-14) gave the
-results of the following table. Neither model is checked to the end on
-them: every full run with all the rules in place ran out of time.
+at once.
+
+Run model-15 made the three runs of the pipeline model of the following
+table on the current rules, all with every wait counted. The first two
+check the case of section `Forced Replay Lost in a Thrashed Set`_ in the
+second start state alone, with ``FILL_HOLD`` and without it. The third is
+the base of the mutants of the fill way rules, with both start states and
+no refills of the held key. All three are entries of the script. A first
+run of the second with a limit of 600 s found no failure in the 19,120,000
+states that it reached, so its limit in the script is 1,800 s.
+
+======================================================  ===========  ======  ==============
+Run                                                     States       Time    Result
+======================================================  ===========  ======  ==============
+``kce_pipeline_no_check_data_reset_at_eviction_``       69,740,000   2400 s  no verdict
+``start_with_free_ways``, ``FILL_HOLD`` on
+``kce_pipeline_no_fill_hold_reset_at_eviction_``        30,652,288   890 s   bound exceeded
+``start_with_free_ways``, ``FILL_HOLD`` off
+``kce_pipeline_no_check_data_reset_at_eviction_``       19,300,000   600 s   no verdict
+``refill_held_key``, ``FILL_HOLD`` on
+======================================================  ===========  ======  ==============
+
+No other run of the pipeline model in this section was made with
+``FILL_HOLD``. Every other one was made on the model that ``FILL_HOLD``
+switched off gives, and the message model has no such rule. The script's
+full run of model-14 gave the results of the following table. Neither
+model is checked to the end there: every full run with all the other rules
+in place ran out of time.
 
 ==================================================  ===========  ======  ============================
 Run                                                 States       Time    Result
@@ -353,13 +407,14 @@ Run                                                 States       Time    Result
 ==================================================  ===========  ======  ============================
 
 The bound exceeded with every wait counted is the finding of section
-`Forced Replay Lost in a Thrashed Set`_. The rule mutants below are those
-of the same run unless a quick run is named.
+`Forced Replay Lost in a Thrashed Set`_, in the second start state. The
+rule mutants below are those of model-14 unless a quick run or model-15 is
+named.
 
-The runs of the pipeline model with every design rule in place are given in
-the following table. The run checks both start states, and in the second
-no way is invalid once way 0 has been filled, which is the case of section
-`Stale Way Taken When No Way Is Invalid`_.
+The run of model-14 of the pipeline model with every design rule in place
+but ``FILL_HOLD`` is given in the following table. It checks both start
+states, and in the second no way is invalid once way 0 has been filled,
+which is the case of section `Stale Way Taken When No Way Is Invalid`_.
 
 ==========================================  ===========  ======  ============
 Run                                         States       Time    Result
@@ -369,20 +424,28 @@ Run                                         States       Time    Result
 counted, no refills of the held key
 ==========================================  ===========  ======  ============
 
+The same run with ``FILL_HOLD`` gave no verdict in model-15, so the mutants
+of the fill way rules have no base with a verdict on the current rules, and
+they were not run with ``FILL_HOLD``. A run by hand in model-15 of the same
+case with ``FILL_HOLD`` also switched off found no error in 12,853,046
+states and 365 s, the same count as in model-14.
+
 A run by hand of the pipeline model with every wait counted and the refills
 of the held key, made before the forced progress property and the fill
 queue of 3 were added, failed on progress after 10,934,399 states and 315 s
 (section `Open Findings`_). A run by hand of the data check with the order
-check applied to forced replays, on the rules as now built but with a fill
-queue of 2, found no error in the 13,630,000 states that it reached before
+check applied to forced replays, on the rules without ``FILL_HOLD`` and
+with a fill queue of 2, found no error in the 13,630,000 states that it reached before
 it was cut off at 300 s.
 
 Each rule switched off alone on the base makes its model fail, as listed
 in the following table, except the survivors named below it. The mutants
 of the data, order and other rules run with the progress check left out,
 and those of the progress rules with the data check left out. The mutant
-of ``FORCED_ORDER_PARK`` runs with both ways free at the start, and those
-of the fill way rules on the base of the first table. The progress failures
+of ``FORCED_ORDER_PARK`` runs with both ways free at the start, those of
+the fill way rules on the base of the run of model-14 without refills of
+the held key, and that of ``FILL_HOLD`` with every wait counted in the
+second start state alone. The progress failures
 are the bound of ``WAIT_BOUND`` fetches or the bound of one fetch after a
 forced release, as named. The rules marked as added are the fixes of
 section `Counterexamples and Fixes`_.
@@ -441,6 +504,9 @@ Rule switched off           Model     First failure
 ``VICTIM_MOVES_ON``         pipeline  none within 600 s with every wait
                                       counted and the refills (survivor,
                                       added)
+``FILL_HOLD``               pipeline  progress, ``WAIT_BOUND``, with every
+                                      wait counted in the second start
+                                      state (model-15)
 ==========================  ========  =====================================
 
 The mutants of ``PARK_TAKES_OLDER`` and of ``BUBBLE_TWO`` with the
@@ -775,24 +841,37 @@ of an access without giving a wrong response.
 Forced Replay Lost in a Thrashed Set
 ------------------------------------
 
-With every wait counted (``RESET_AT_EVICTION`` off), a run by hand of the
-pipeline model found an access that waits on a fourth fetch in its second
-start state, where keys 0 and 1 and the refilled key of another bucket
-contend for two ways (section `Results`_). The script's run of this case
-has not been made on the rules as now built. Every fill takes its way as the rules require.
-The fill of one key of the bucket takes the victim, which holds the other
-key, while the forced accesses of that other key wait in the bucket order
-behind a miss. They find no tag when they replay, and each waits on one
-more fetch and takes its fill. The refill of the key of the other bucket
-then evicts the first key in turn, and the rounds repeat.
+With every wait counted (``RESET_AT_EVICTION`` off) and without
+``FILL_HOLD``, the pipeline model finds an access that waits on a fourth
+fetch in its second start state, where keys 0 and 1 and the refilled key
+of another bucket contend for two ways (run
+``kce_pipeline_no_check_data_reset_at_eviction`` of model-14, section
+`Results`_). Every fill takes its way as the rules require. The fill of one
+key of the bucket takes the victim, which holds the other key, while the
+forced accesses of that other key wait to replay. They find no tag when
+they replay, and each waits on one more fetch and takes its fill. The
+refill of the key of the other bucket then evicts the first key in turn,
+and the rounds repeat.
 
-Each eviction costs a forced access one fetch, which the progress property
-counted from the last eviction holds. The number of evictions is not
-bounded by the rules. In the engine the fills of keys of other buckets of
-the same set are not held back by the bucket order, and fills take P0 ahead
-of replays, so a set whose keys outnumber its ways can evict a parked key
-before each of its replays. The progress bound of both models is therefore
-counted from the last eviction of the key's way.
+With ``FILL_HOLD``, no fill of the set enters P0 after the one at the
+next tag slot until the released access has read the tags again, so the
+access hits the way that its fill wrote, unless it waits in bucket order behind an
+older parked access of its bucket. The run of this case with the rule in
+model-15 found no error in the 69,740,000 states that it reached before it
+was cut off at 2,400 s. That is no verdict, so the finding is not closed.
+Without the rule the same run fails on the bound after 30,652,288 states
+and 890 s. In its trace the fill of key 1 releases a forced access of key
+1, and the fill of key 0 at the next tag slot takes the victim, as the
+hold allows. The refill of the key of the other bucket then enters P0
+ahead of the replay and takes the way of key 1, which the hold prevents.
+
+A released access that waits behind an older parked access holds no fill,
+so the fills of the other keys of its set can still evict its way while it
+waits, and each eviction costs a forced access one more fetch. The rules do
+not bound the number of such evictions, and in the RTL the fills of other
+sets also move the victim pointer that the sets of a pipeline share. The
+progress bound of both models is therefore counted from the last eviction
+of the key's way.
 
 Bench Tests
 ===========
@@ -863,6 +942,8 @@ pipeline model, unordered               300 s
 other full runs and bases of mutants    600 s
 mutants of ``FORCED_ORDER_PARK``,       600 s
 ``KEEP_FORCED`` and the fill way rules
+base of the mutant of ``FILL_HOLD``     2,400 s
+mutant of ``FILL_HOLD``                 1,800 s
 each other mutant                       300 s
 ======================================  =======
 
@@ -870,7 +951,9 @@ A run cut off by its limit gives no verdict, and a mutant cut off by its
 limit survives. The script exits with a non-zero status when a full run
 finds an error or gives no verdict, or when a mutant does not fail with its
 expected property. With ``--quick`` it runs only the mutants and the base
-run of the mutants of the fill way rules. The last ``--quick`` run exits with a
-non-zero status because of the four surviving mutants and the mutant of
-``MARK_EARLY``, which failed on the fill queue of 2. No full run has been
-made on these rules.
+runs of the mutants of the fill way rules and of ``FILL_HOLD``. The base of
+the mutant of ``FILL_HOLD`` runs the second start state alone
+(``START_WITH_FREE_WAYS`` off). The last ``--quick`` run, made without
+``FILL_HOLD``, exits with a non-zero status because of the four surviving
+mutants and the mutant of ``MARK_EARLY``, which failed on the fill queue of
+2. No full or ``--quick`` run has been made with ``FILL_HOLD``.

@@ -20,6 +20,7 @@ const
   CHECK_PROGRESS: true;
   RESET_AT_EVICTION: true;
   START_WITH_HELD_WAY: true;
+  START_WITH_FREE_WAYS: true;
   REFILL_HELD_KEY: true;
 
   -- Design rules, true as the design has them
@@ -33,6 +34,7 @@ const
   VICTIM_MOVES_ON:   true;
   KEEP_FORCED:       true;
   FORCED_ORDER_PARK: true;
+  FILL_HOLD:         true;
 
   -- Rules added here, false as first written
   ARM_AT_WRITE:      true;
@@ -121,6 +123,7 @@ type
   entry_state_t: enum { PARKED, ARMED, FLIGHT };
 
   -- wait: key of the fetch waited on, ACCESS_KEYS for none
+  -- reread: released by a fill and not yet through the tags again
   entry_t: record
     key:    akey_t;
     seq:    seq_t;
@@ -130,6 +133,7 @@ type
     forced: boolean;
     waits:  waits_t;
     lost:   lost_t;
+    reread: boolean;
   end;
 
   fill_t: record
@@ -157,6 +161,8 @@ var
   clear_count: 0..CLEAR_DEPTH;
   credits:     0..CLEAR_DEPTH;
   victim:      way_t;
+  fill_held:   boolean;
+  hold_tail:   0..3;
   fetch:       array [akey_t] of fetch_state_t;
   stale:       array [akey_t] of boolean;
   requested:   array [akey_t] of boolean;
@@ -335,13 +341,16 @@ begin
 end;
 
 -- A park for its own miss waits on the key's fetch and drops the early
--- mark. The forced mark is kept until the access completes.
-procedure park(o: op_t; own_miss: boolean);
+-- mark. The forced mark is kept until the access completes. The RTL writes
+-- a park into the buffer as the access leaves P5, so a released access
+-- parking from stage s holds the fills for 5 - s more cycles.
+procedure park(o: op_t; own_miss: boolean; s: stage_t);
 var n: slot_t;
 begin
   if KEEP_ENTRY & o.replay then
     assert buffer[o.slot].state = FLIGHT "replayed access without its entry";
     n := o.slot;
+    if buffer[n].reread & hold_tail < 5 - s then hold_tail := 5 - s; end;
   else
     assert parked < REPLAY_DEPTH "replay buffer overflow, access lost";
     n := parked;
@@ -351,6 +360,7 @@ begin
     buffer[n].forced := false;
     buffer[n].waits := o.waits;
     buffer[n].lost := o.lost;
+    buffer[n].reread := false;
     parked := parked + 1;
   end;
   buffer[n].state := PARKED;
@@ -359,6 +369,7 @@ begin
     send_fetch(o.key);
     buffer[n].wait := o.key;
     buffer[n].early := false;
+    buffer[n].reread := false;
     if !KEEP_FORCED then buffer[n].forced := false; end;
     count_wait(buffer[n].waits);
     count_lost(buffer[n].lost);
@@ -571,6 +582,7 @@ begin
           buffer[i].forced := (KEEP_FORCED & buffer[i].forced) | !stale_fill | buffer[i].early;
           if CHECK_PROGRESS & buffer[i].forced & buffer[i].lost = 0 then buffer[i].lost := 1; end;
           buffer[i].early := false;
+          buffer[i].reread := FILL_HOLD;
           buffer[i].wait := ACCESS_KEYS;
           buffer[i].state := ARMED;
         elsif buffer[i].wait = ACCESS_KEYS then
@@ -605,6 +617,40 @@ begin
   clear_count := clear_count - 1;
 end;
 
+-- Fills of the set wait while an access released by a fill has not read
+-- the tags again and is ready or in the pipeline. An entry is ready, as in
+-- the RTL, when it is armed and every older entry is in flight.
+function fills_held(): boolean;
+var ahead: boolean;
+begin
+  if hold_tail > 0 then return true; end;
+  ahead := false;
+  for i: slot_t do
+    if i < parked then
+      if buffer[i].reread then
+        if buffer[i].state = FLIGHT | (buffer[i].state = ARMED & !ahead) then return true; end;
+      end;
+      if buffer[i].state != FLIGHT then ahead := true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- With the hold, an access parked in bucket order is armed once no older
+-- entry waits, as the RTL replays it, and not at the next fill. A released
+-- access would otherwise hold nothing while it waits for that fill.
+procedure arm_in_order();
+var ahead: boolean;
+begin
+  ahead := false;
+  for i: slot_t do
+    if i < parked then
+      if buffer[i].state = PARKED & buffer[i].wait = ACCESS_KEYS & !ahead then buffer[i].state := ARMED; end;
+      if buffer[i].state = PARKED then ahead := true; end;
+    end;
+  end;
+end;
+
 -- Sources that may take P0 in this cycle
 function p0_ready(src: source_t): boolean;
 begin
@@ -612,11 +658,11 @@ begin
   if BUBBLE_TWO & stage[1].kind = FILL then return false; end;
   switch src
   case REPLAY:      return first_armed() != REPLAY_DEPTH;
-  case FILL_QUEUE:  return fill_count > 0;
+  case FILL_QUEUE:  return fill_count > 0 & !fill_held;
   case CLEAR_QUEUE: return clear_count > 0;
   case NEW:
     if input_count = 0 then return false; end;
-    if first_armed() != REPLAY_DEPTH | fill_count > 0 | clear_count > 0 then return false; end;
+    if first_armed() != REPLAY_DEPTH | (fill_count > 0 & !fill_held) | clear_count > 0 then return false; end;
     if ADMIT_P1_TO_P5 then
       return REPLAY_DEPTH - parked > accesses_in_flight();
     else
@@ -647,6 +693,7 @@ startstate "reset"
 begin
   config := c;
   if !START_WITH_HELD_WAY then config := 0; end;
+  if !START_WITH_FREE_WAYS then config := 1; end;
   for s: stage_t do clear_op(stage[s]); end;
   for w: way_t do
     tags[w].valid := false;
@@ -671,6 +718,8 @@ begin
   clear_count := 0;
   credits := CLEAR_DEPTH;
   victim := 0;
+  fill_held := false;
+  hold_tail := 0;
   for k: akey_t do
     fetch[k] := IDLE;
     stale[k] := false;
@@ -709,7 +758,13 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
   var p2_fetch: boolean;
   var p1_order: boolean;
   var converting: boolean;
+  var holding: boolean;
   begin
+    -- Fill hold of the next cycle, registered from this one, so the one
+    -- fill at the tag slot after a release still enters
+    holding := FILL_HOLD & fills_held();
+    if hold_tail > 0 then hold_tail := hold_tail - 1; end;
+
     -- Edge rule of a replica write at this edge, not for forced replays.
     -- A forced replay behind an access converted at this edge parks too,
     -- from P3 and P4 at this edge, from P2 by its order match and from P1
@@ -754,7 +809,7 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
     -- waits on no fetch.
     for s := 5 to 3 by -1 do
       if stage[s].kind = ACCESS & stage[s].converted then
-        park(stage[s], !(FORCED_EXEMPT & stage[s].forced));
+        park(stage[s], !(FORCED_EXEMPT & stage[s].forced), s);
         clear_op(stage[s]);
       end;
     end;
@@ -879,7 +934,7 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
     write_way := WAYS;
     if stage[2].kind = ACCESS then
       if p2_park then
-        park(stage[2], p2_fetch);
+        park(stage[2], p2_fetch, 2);
         clear_op(stage[2]);
       else
         stage[2].ctx_key := contexts[stage[2].way].key;
@@ -959,6 +1014,8 @@ ruleset src: source_t; arrive: 0..ACCESS_KEYS; bcast: 0..3; deliver: 0..ACCESS_K
       if stage[1].key != ACCESS_KEYS then fetch[stage[1].key] := IDLE; end;
     end;
     settle_ages();
+    if FILL_HOLD then arm_in_order(); end;
+    fill_held := holding;
 
     -- Request arriving at the input queue
     if arrive != ACCESS_KEYS then

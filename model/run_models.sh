@@ -190,5 +190,10 @@ variant kce_pipeline CHECK_DATA,RESET_AT_EVICTION,REFILL_HELD_KEY 600
 mutant kce_pipeline VICTIM_BEFORE_STALE,RESET_AT_EVICTION,REFILL_HELD_KEY "waits on more" 600
 mutant kce_pipeline VICTIM_MOVES_ON,RESET_AT_EVICTION,REFILL_HELD_KEY     "waits on more" 600
 
+# The fill hold shows only with every wait counted and the refills of the
+# held key, so its base runs the second start state alone.
+variant kce_pipeline CHECK_DATA,RESET_AT_EVICTION,START_WITH_FREE_WAYS 2400
+mutant kce_pipeline FILL_HOLD,RESET_AT_EVICTION,START_WITH_FREE_WAYS "waits on more" 1800
+
 echo "$failures failure(s), summary in $summary"
 [ $failures -eq 0 ]
