@@ -534,6 +534,17 @@ model. The message model's other keys evict a way at any time, its victim
 may be any way, and its progress bounds are counted from that eviction, so
 no property of the message model depends on the way that a fill takes.
 
+In model-15 four mutants of the pipeline model were run by hand on the
+current rules, with the progress check left out and the script's limit of
+300 s. The mutants of ``KEEP_ENTRY`` and ``PARK_FORWARD`` fail on order
+(1,254,466 and 2,164,955 states). The mutants of ``ARM_AT_WRITE`` and
+``MATCH_AHEAD`` found no failure within 300 s (13,640,000 and 12,970,000
+states) and are survivors, although both fail on the model without
+``FILL_HOLD`` on an access left without a wake-up. With ``FILL_HOLD`` an
+access parked in bucket order is armed once no older entry waits on a
+fetch, which can wake such an access, but why they survive was not
+examined. No other mutant was run with ``FILL_HOLD``.
+
 Counterexamples and Fixes
 =========================
 
