@@ -4380,6 +4380,24 @@ module kce_tb;
 
   localparam int CROWD_ROUNDS = 6;
 
+  // y1 to y4 (keys 5 to 8) requested after the a's (keys 1 to 4), up to 8
+  // passes, until a pass of the y's reads nothing from the host
+  task automatic crowd_at_home(logic [23:0] keys[$], logic [7:0] hash, output int crowd_reads[4]);
+    bit held;
+    held = 1'b0;
+    for (int pass = 0; pass < 8 && !held; pass++) begin
+      access_all(keys[1:4], 1);
+      for (int i = 0; i < 4; i++)
+        crowd_reads[i] = host_reads_of(keys[5 + i]);
+      access_all(keys[5:8], 1);
+      held = pass > 0;
+      for (int i = 0; i < 4; i++)
+        held &= host_reads_of(keys[5 + i]) == crowd_reads[i];
+    end
+    if (!held)
+      error($sformatf("replay among fills: keys of home set %02h not all held by the home", hash));
+  endtask
+
   // Keys k, a1 to a4 and y1 to y4 of one key hash, each in a bucket of its
   // own. k and the a's have absent entries, which the home does not install.
   // y1 to y4 are requested beforehand, after the a's each time, until a pass
@@ -4411,26 +4429,14 @@ module kce_tb;
     int          rounds_end;
     int          late;
     bit          planned;
-    bit          held;
     string       what;
 
     // k and the a's absent, y1 to y4 held by the home set
     hash = {6'(random_below(64)), 2'(offset)};
     for (int i = 0; i < 9; i++)
       keys.push_back(hash_key(hash, keys, i >= 5));
-    key  = keys[0];
-    held = 1'b0;
-    for (int pass = 0; pass < 8 && !held; pass++) begin
-      access_all(keys[1:4], 1);
-      for (int i = 0; i < 4; i++)
-        crowd_reads[i] = host_reads_of(keys[5 + i]);
-      access_all(keys[5:8], 1);
-      held = pass > 0;
-      for (int i = 0; i < 4; i++)
-        held &= host_reads_of(keys[5 + i]) == crowd_reads[i];
-    end
-    if (!held)
-      error($sformatf("replay among fills: keys of home set %02h not all held by the home", hash));
+    key = keys[0];
+    crowd_at_home(keys, hash, crowd_reads);
 
     // k's miss, its read held
     set_host(4, 4, 100, 100);
@@ -4504,14 +4510,154 @@ module kce_tb;
                host_reads_of(keys[5]), host_reads_of(keys[6]), host_reads_of(keys[7]), host_reads_of(keys[8]));
   endtask
 
+  // Unused key of the first key's bucket and pipeline, claimed present, in
+  // the first key's pipeline set or in another
+  function automatic logic [23:0] bucket_mate(logic [23:0] first, bit other_set);
+    logic [23:0] key;
+    logic [7:0]  hash;
+    for (int step = 1; step < 2048; step++) begin
+      key  = first ^ {2'b00, 11'(step), 11'(step)};
+      hash = key_hash(key) ^ key_hash(first);
+      if (hash[1:0] == 2'd0 && ((hash[7:2] != 6'd0) == other_set) && !key_used.exists(int'(key))) begin
+        claim_key(key, fresh_entry(key, 1'b1));
+        return key;
+      end
+    end
+    error($sformatf("no unused key in the bucket of %06h", first));
+    return first;
+  endfunction
+
+  // k in each replay entry: keys k, a1 to a4 and y1 to y4 of one key hash
+  // as above, the y's sharing one bucket. Misses of other sets and buckets,
+  // held at the host, take the entries below entry on tx_req0, k misses
+  // behind them and takes entry, and the misses ahead are then answered. b,
+  // a miss of the y's bucket in another set, parks on tx_req1 with its read
+  // held until the round has ended. In the round the y's park behind b in
+  // bucket order and still wait behind it after their fills, so only k's
+  // released entry holds back the later fills of the set, through each
+  // retry of k too. k must be answered within PROGRESS_READ_CYCLES of its
+  // data, with one host read and from its own entry.
+  task automatic replay_entry_among_fills(int entry, int offset, ref string marks[int]);
+    logic [23:0] keys[$];
+    logic [23:0] ahead[$];
+    logic [23:0] key;
+    logic [23:0] blocker;
+    logic [7:0]  hash;
+    int          parked[$];
+    int          fillers[4];
+    int          crowd[4];
+    int          crowd_reads[4];
+    int          serial;
+    int          blocked;
+    int          start;
+    int          round_at;
+    int          data_at;
+    int          reads;
+    int          late;
+    bit          planned;
+    string       what;
+
+    // Keys
+    hash = {6'(random_below(64)), 2'(entry % 4)};
+    for (int i = 0; i < 6; i++)
+      keys.push_back(hash_key(hash, keys, i >= 5));
+    for (int i = 0; i < 3; i++)
+      keys.push_back(bucket_mate(keys[5], 1'b0));
+    key     = keys[0];
+    blocker = bucket_mate(keys[5], 1'b1);
+    for (int i = 0; i < entry; i++)
+      ahead.push_back(apart_key(entry % 4, {keys, blocker, ahead}));
+
+    // y1 to y4 held by the home set
+    crowd_at_home(keys, hash, crowd_reads);
+
+    // Misses ahead, k in the entry under test
+    set_host(4, 4, 100, 100);
+    u_host.hold     = 1'b1;
+    u_host.in_order = 1'b1;
+    foreach (keys[i])
+      u_host.release_at[int'(keys[i])] = 0;
+    u_host.release_at[int'(key)] = HELD_CYCLES;
+    start = cycle + 3;
+    foreach (ahead[i])
+      parked.push_back(send(0, make_request(ahead[i], INTENT_OK), start + i));
+    serial = send(0, make_request(key, INTENT_OK), start + entry);
+    foreach (ahead[i])
+      wait_reads(ahead[i], 1);
+    wait_reads(key, 1);
+    foreach (ahead[i])
+      u_host.release_at[int'(ahead[i])] = cycle;
+    foreach (parked[i])
+      wait_response(parked[i]);
+    planned = 1'b1;
+    foreach (parked[i])
+      planned &= result_accepted[parked[i]] < ((i + 1 < entry) ? result_accepted[parked[i + 1]] : result_accepted[serial]);
+
+    // b parked ahead of the y's bucket
+    blocked = send(1, make_request(blocker, INTENT_OK), cycle + 3);
+    wait_reads(blocker, 1);
+
+    // Round
+    for (int i = 0; i < 4; i++)
+      fillers[i] = send(2 + i % 2, make_request(keys[1 + i], INTENT_OK), cycle + 3 + i / 2);
+    wait_response(fillers[3], 300);
+    round_at = cycle + 3;
+    for (int i = 0; i < 4; i++)
+      crowd[i] = send(2 + i % 2, make_request(keys[5 + i], INTENT_OK), round_at + i / 2);
+    u_host.release_at[int'(key)] = round_at + offset - 1;
+    wait_cycle(round_at + offset + 2);
+    u_host.release_at[int'(key)] = HELD_CYCLES;
+    wait_cycle(round_at + 64);
+    reads   = host_reads_of(key);
+    data_at = u_host.answered_at.exists(int'(key)) ? u_host.answered_at[int'(key)] : -1;
+    u_host.hold     = 1'b0;
+    u_host.in_order = 1'b0;
+    u_host.release_at.delete();
+    wait_idle();
+
+    // Bound from k's data, one read, k's own entry
+    what    = $sformatf("replay entry %0d among fills of its set, k data in cycle %0d of the round",
+                        entry, data_at - result_accepted[crowd[0]]);
+    if (data_at < round_at) begin
+      error($sformatf("%s: no host data of key %06h taken in the round", what, key));
+      return;
+    end
+    late = result_accepted[serial] + result_latency[serial] - data_at;
+    if (late > PROGRESS_READ_CYCLES || reads != 1)
+      error($sformatf("%s: key %06h answered %0d cycles after its host data, bound %0d, and read %0d times in the round",
+                      what, key, late, PROGRESS_READ_CYCLES, reads));
+    expect_entry(serial, table_h.current(key), what);
+    foreach (ahead[i])
+      expect_reads(ahead[i], 1, $sformatf("replay entry %0d among fills, miss ahead", entry));
+    expect_reads(blocker, 1, $sformatf("replay entry %0d among fills, miss of the y's bucket", entry));
+    for (int i = 0; i < 4; i++)
+      planned &= host_reads_of(keys[5 + i]) == crowd_reads[i] && result_accepted[crowd[i]] == round_at + i / 2;
+    planned &= result_accepted[blocked] < result_accepted[crowd[0]] && data_at - result_accepted[crowd[0]] == offset;
+    $display("replay entry among fills: entry %0d, offset %0d, key %06h answered %0d cycles after its data, %0d reads, b answered %0d cycles after acceptance",
+             entry, offset, key, late, reads, result_latency[blocked]);
+    if (planned)
+      marks[entry] = {marks.exists(entry) ? marks[entry] : "", (late <= PROGRESS_READ_CYCLES && reads == 1) ? "A" : "L"};
+    else
+      $display("note: %s: planned cycle %0d, y's accepted in cycles %0d %0d %0d %0d of the round",
+               what, offset, result_accepted[crowd[0]] - round_at, result_accepted[crowd[1]] - round_at,
+               result_accepted[crowd[2]] - round_at, result_accepted[crowd[3]] - round_at);
+  endtask
+
   // k's data in cycles 3 to 10 of the round, counted from the acceptance of
-  // y1 and y2, with the key hash on pipeline offset % 4
+  // y1 and y2, with the key hash on pipeline offset % 4, then k in each
+  // replay entry, on pipeline entry % 4, with its data in cycles 5, 7 and 9
   task automatic replays_among_fills();
     string marks[int];
+    string entry_marks[int];
     for (int offset = 3; offset <= 10; offset++)
       replay_among_fills(offset, marks);
     sweep_done("replay among fills of its set, by cycle of k's data in the round (A answered from its first data, L later)",
                marks, 3, 10);
+    for (int entry = 0; entry < PIPE_REPLAY_ENTRIES; entry++)
+      for (int offset = 5; offset <= 9; offset += 2)
+        replay_entry_among_fills(entry, offset, entry_marks);
+    sweep_done("replay among fills, by replay entry of k, y's behind a miss of their bucket (A answered from its data, L later, marks for data in cycles 5, 7, 9)",
+               entry_marks, 0, PIPE_REPLAY_ENTRIES - 1);
     check_counters();
   endtask
 

@@ -42,7 +42,8 @@ package kce_tb_pkg;
   localparam int REG_ACK_MAX        = 4;
 
   // Pipeline tables
-  localparam int PIPE_FETCHES_MAX   = 8;
+  localparam int PIPE_FETCHES_MAX    = 8;
+  localparam int PIPE_REPLAY_ENTRIES = 8;
 
   // Lanes: tx0, tx1, rx0, rx1
   localparam int LANES = 4;
