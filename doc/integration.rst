@@ -38,17 +38,17 @@ scan shift   ``shift``  10 ns        1
 
 The block's constraints assume 30 ps of setup and 8 ps of hold uncertainty on
 ``clk``. The tree starts at the ``clk`` pin. Its insertion delay to the port
-registers, as sign-off measured it on the routed block (run signoff-top-14,
-on top-14), is given in the following table, so the chip can balance its own
+registers, as sign-off measured it on the routed block (run signoff-top-15,
+on top-15), is given in the following table, so the chip can balance its own
 tree against it. The same delay is carried in the block's Liberty views.
-The worst port register lies 28.7 ps from the mean.
+The worst port register lies 26.6 ps from the mean.
 
 =========  ============================
 Corner     Mean arrival, port registers
 =========  ============================
-SS         623.7 ps
-TT         462.3 ps
-FF         368.6 ps
+SS         598.3 ps
+TT         444.7 ps
+FF         355.6 ps
 =========  ============================
 
 The port-register skew bound is 47.6 ps. Every port register of the block
@@ -279,10 +279,10 @@ siblings by repository path (``constraints/...``).
 Open Items
 ==========
 
-``kce_pipe`` is signed off (signoff-pipe-14b on pipe-14). The home and the
-top are not. The open items of chain 14 (runs signoff-home-14 on home-13,
-signoff-top-14 on top-14 and flat-top-14) and their effect on integration
-are given in the following table.
+No level is signed off. The open items of chain 15 (runs
+signoff-pipe-15c on pipe-15, signoff-home-15c on home-15, signoff-top-15
+on top-15, flat-top-15 and checks-15) and their effect on integration are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -291,34 +291,34 @@ are given in the following table.
    * - Item
      - Figure
      - Effect on integration
-   * - Top setup
-     - -3.9 ps at SS on 2 endpoints, the completion loop of one pipeline
-       through the order unit's retire decision
-     - Internal to the engine. The engine would close at about 1.046 GHz
+   * - Pipeline setup
+     - -10.6 ps at SS on 78 endpoints, the retire inputs into the
+       completion pointers
+     - Internal to the engine. The engine would close at about 1.04 GHz
        at SS until it is mended.
-   * - Top hold
-     - -9.7 ps at FF on 5 endpoints, dispatch slot registers into the
-       pipelines' ``req_slot`` pins, and -2.3 ps at TT on one scan
-       connection of the egress
-     - Internal, in both modes. A hold miss does not scale with the clock,
-       so it must be mended before tape-out.
-   * - Home slew
-     - 47 pins over 320 ps at SS on 13 nets inside the home (long input
-       nets, weak drivers of long nets, buffers with 60 to 78 loads)
+   * - Home hold and slew
+     - hold -1.4 ps at FF on one input; 17 pins over 320 ps at SS and one
+       capacitance pin inside the home
      - Internal. The top's ports are all buffered and within the limit.
+   * - Top hold and routing
+     - hold -7.6 ps at FF from the input ``host_req_ready`` into the home;
+       3 shorts of one scan net with a pipeline's abstract obstruction
+     - The hold miss is on a path from a port, so it lies partly in the
+       port's minimum budget. A hold miss does not scale with the clock, so
+       it must be mended before tape-out. The merged GDS passes the deck.
    * - Flat timing
-     - setup -55.0 ps at SS and hold -19.8 ps at FF, on the same two
-       interfaces as the top's misses (run flat-top-14)
+     - setup -55.4 ps at SS and hold -11.4 ps at FF, from the dispatch into
+       the pipelines (run flat-top-15)
      - Internal. The partition views meet the budgets that the top times
        against, but the flat paths do not.
    * - Idle power
-     - 15.49% of full load at SS, 0.63 V, 100 C against 15% (run checks-14)
+     - 15.39% of full load at SS, 0.63 V, 100 C against 15% (run checks-15)
      - The block's idle standard-cell power at the target corner exceeds
        the requirement until the pipelines' idle clock and leakage come
        down.
 
-The top's electrical, clock, IR drop (0.96%), routing and deck checks pass
-(signoff-top-14), and the drop summed over the levels is 1.20% on VDD and
-1.36% on VSS against 2% (ir-sum-14).
+The top's electrical, clock, IR drop (1.01%), deck and LVS checks pass
+(signoff-top-15), and the drop summed over the levels is 1.34% on VDD and
+1.20% on VSS against 2% (checks-15).
 
 Every timing figure rests on the typical-only SRAM models.

@@ -8,18 +8,18 @@ kce_home,bench_invalidate_latency_cycles,6
 kce_home,bench_load_end_ns,1716.93
 kce_home,bench_load_start_ns,623.084
 kce_home,bench_random_checks_per_ns,2.7114
-kce_home,cell_area_um2,1535.36
+kce_home,cell_area_um2,1553.59
 kce_home,core_area_um2,12923.9
 kce_home,die_area_um2,13588.7
 kce_home,excepted_endpoints,0
 kce_home,exceptions,2
-kce_home,hold_slack_ns,0.001288
+kce_home,hold_slack_ns,-0.00138
 kce_home,period_ns,0.952
-kce_home,power_mw,16.2125
-kce_home,setup_slack_ns,0.001349
+kce_home,power_mw,16.2101
+kce_home,setup_slack_ns,0.002754
 kce_home,synth_cells,7589
 kce_home,timed_endpoints,9414
-kce_home,wire_length_um,217377
+kce_home,wire_length_um,221366
 kce_pipe,bench_checks_per_ns,4.2017
 kce_pipe,bench_cycles,2941
 kce_pipe,bench_hit_latency_cycles,8
@@ -29,18 +29,18 @@ kce_pipe,bench_invalidate_latency_cycles,6
 kce_pipe,bench_load_end_ns,1716.93
 kce_pipe,bench_load_start_ns,623.084
 kce_pipe,bench_random_checks_per_ns,2.7114
-kce_pipe,cell_area_um2,4021.6
+kce_pipe,cell_area_um2,4054.54
 kce_pipe,core_area_um2,8931.88
 kce_pipe,die_area_um2,9345.14
 kce_pipe,excepted_endpoints,0
 kce_pipe,exceptions,2
-kce_pipe,hold_slack_ns,0.002355
+kce_pipe,hold_slack_ns,0.006599
 kce_pipe,period_ns,0.952
-kce_pipe,power_mw,40.5537
-kce_pipe,setup_slack_ns,0.003486
-kce_pipe,synth_cells,19619
-kce_pipe,timed_endpoints,25130
-kce_pipe,wire_length_um,186030
+kce_pipe,power_mw,40.6059
+kce_pipe,setup_slack_ns,-0.01057
+kce_pipe,synth_cells,20513
+kce_pipe,timed_endpoints,25194
+kce_pipe,wire_length_um,189698
 kce_top,bench_checks_per_ns,4.2017
 kce_top,bench_cycles,2941
 kce_top,bench_hit_latency_cycles,8
@@ -50,16 +50,16 @@ kce_top,bench_invalidate_latency_cycles,6
 kce_top,bench_load_end_ns,1716.93
 kce_top,bench_load_start_ns,623.084
 kce_top,bench_random_checks_per_ns,2.7114
-kce_top,cell_area_um2,4617.53
+kce_top,cell_area_um2,4911.83
 kce_top,core_area_um2,100586
 kce_top,die_area_um2,102094
 kce_top,excepted_endpoints,128
 kce_top,exceptions,5
-kce_top,hold_slack_ns,-0.009686
+kce_top,hold_slack_ns,-0.00756
 kce_top,max_delays_ns,0.5
 kce_top,period_ns,0.952
-kce_top,power_mw,186.447
-kce_top,setup_slack_ns,-0.003854
+kce_top,power_mw,186.737
+kce_top,setup_slack_ns,0.016039
 kce_top,synth_cells,21766
 kce_top,timed_endpoints,23510
-kce_top,wire_length_um,607955
+kce_top,wire_length_um,607289
