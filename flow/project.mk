@@ -48,7 +48,13 @@ ci-early:
 	$(SIGNOFF) run signoff/kce_home.toml --early build/kce_home/synth.v --out build/ci/kce_home.early
 	$(SIGNOFF) run signoff/kce_top.toml --early build/kce_top/synth.v --out build/ci/kce_top.early
 
-ci: ci-function ci-flow ci-early
+# Every part runs, and the target fails at the end if one of them failed.
+ci:
+	@status=0; \
+	$(MAKE) --no-print-directory ci-function || status=1; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	$(MAKE) --no-print-directory ci-early || status=1; \
+	exit $$status
 
 # ==================================================================
 # Sign-off

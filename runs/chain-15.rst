@@ -127,7 +127,7 @@ inputs into the completion pointers and their four copies, against the
 inputs' 710 ps budget (signoff-pipe-15b). pipe-14 met the same paths by
 3.5 ps on the RTL before this chain's mend, which does not touch them:
 global route read -10.9 ps (pipe-14 -8.6), and detailed routing left
--17.9 ps where pipe-14's had gained 12 ps. The ECO's 1,254 Vt swaps took it
+-17.9 ps where pipe-14's had gained 2 ps. The ECO's 1,254 Vt swaps took it
 to -8.3 ps on the flow's extraction. The path runs from the input's buffer
 through the retire terms (one gate each, driving all 80 pointer bits of a
 port) and a fan-out buffer into the pointers' AO221 next state.
@@ -244,6 +244,8 @@ the flow.
   every net again, and it was stopped after three minutes.
 - A completion block in which each pointer copy advances from its own
   flops with its own retire terms (branch ``pipe-retire``, synthesized
-  with 384 more cells, all 12 bench runs passing), built at low priority
-  beside this chain's runs (trial pipe-retire). Its result is not part of
-  this record.
+  with 384 more cells, all 12 bench runs passing), built at 4 threads and
+  low priority beside this chain's runs (trial pipe-retire). Its global
+  route read -33.0 ps at SS on ``req_valid``, a path the change does not
+  touch, so the thread count's other placement says nothing of the
+  retire paths; the trial was stopped in detailed routing.

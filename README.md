@@ -118,7 +118,7 @@ own Liberty power and takes sign-off's own activity window. It reads
   pointer bit of its port, and a fan-out buffer into the pointers' next
   state. pipe-14 met it by 3.5 ps on the same RTL of these paths; global
   route read -10.9 ps here (pipe-14 -8.6) and detailed routing lost 7 ps
-  more where pipe-14's gained 12. The ECO's Vt swaps took it from -17.9 to
+  more where pipe-14's gained 2. The ECO's Vt swaps took it from -17.9 to
   -8.3 ps on the flow's extraction.
 - **Pipeline start utilization:** 54.22% of the rows at the floorplan
   against 52% within a point (checks-15). The fill hold adds 894 cells and
@@ -236,7 +236,11 @@ OpenROAD-flow-scripts ASAP7 platform in `$FLOW_HOME`. `make model` also needs
 This is what `.ci/run` calls. It runs, for each level, `signoff run --only
 lock,design,bench,mutants,coverage`; the flow of `kce_pipe` through global placement
 with the design and floorplan checks and their failing cases; and
-`signoff run --early` on every level.
+`signoff run --early` on every level. Every part runs, and the command
+fails at the end if one of them failed. On this chain's RTL it fails: the
+pipeline's floorplan check finds 54.2% of its rows used at the floorplan
+against 52% within 2 points, the start utilization miss of Open items
+(ci-20, ci-21).
 
 ## Building
 
