@@ -31,9 +31,11 @@ ci-function:
 	done
 
 ci-flow:
-	$(MAKE) ci-place
-	$(MAKE) LEVEL=kce_pipe check-design-cases CHECK_DB=build/kce_pipe/placed.odb
-	$(MAKE) LEVEL=kce_pipe check-floorplan-cases CHECK_DB=build/kce_pipe/global.odb CHECK_LEGAL=0
+	@status=0; \
+	$(MAKE) ci-place || status=1; \
+	$(MAKE) LEVEL=kce_pipe check-design-cases CHECK_DB=build/kce_pipe/placed.odb || status=1; \
+	$(MAKE) LEVEL=kce_pipe check-floorplan-cases CHECK_DB=build/kce_pipe/global.odb CHECK_LEGAL=0 || status=1; \
+	exit $$status
 
 # The pipeline is judged on its placed database, the other levels on
 # their synthesized netlists, since CI places only the pipeline.
