@@ -136,13 +136,22 @@ check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) flow/check_floorplan.tcl
 
 # Each case spoils a copy of the checkpoint, and the check must reject it.
+# A case counts only when it adds a failure that the unmodified database
+# does not already give.
 check-floorplan-cases:
-	@for case in tests/cases/check_floorplan_*.tcl; do \
-	  if CHECK_DB=$(CHECK_DB) CHECK_CASE=$$case $(OPENROAD_RUN) flow/check_floorplan.tcl > $(OUT)/$$(basename $$case .tcl).log 2>&1; then \
+	@base=$(OUT)/check_floorplan_base; \
+	CHECK_DB=$(CHECK_DB) CHECK_CASE= $(OPENROAD_RUN) flow/check_floorplan.tcl > $$base.log 2>&1; \
+	grep '^FAIL' $$base.log > $$base.fail || true; \
+	for case in tests/cases/check_floorplan_*.tcl; do \
+	  log=$(OUT)/$$(basename $$case .tcl).log; \
+	  if CHECK_DB=$(CHECK_DB) CHECK_CASE=$$case $(OPENROAD_RUN) flow/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "$$case: accepted, expected a rejection"; exit 1; \
-	  else \
-	    echo "$$case: rejected as expected ($$(grep -m1 'FAIL' $(OUT)/$$(basename $$case .tcl).log))"; \
 	  fi; \
+	  added=$$(grep '^FAIL' $$log | grep -v -x -F -f $$base.fail | head -1); \
+	  if [ -z "$$added" ]; then \
+	    echo "$$case: rejected only for the unmodified database's own failures"; exit 1; \
+	  fi; \
+	  echo "$$case: rejected as expected ($$added)"; \
 	done
 
 # The supply check needs legal cells on the rails, so it reads the
