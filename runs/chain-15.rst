@@ -67,6 +67,18 @@ show that the window is still reached. The home's victim pointer is shared
 by all sets, so the phase repeats its passes over the home's four keys
 (up to 8) until one pass reads nothing from the host.
 
+The pipeline's sign-off first left two mutants of the hold alive (entry
+4's ready term, entry 6's mark; signoff-pipe-15). The phase now also puts
+k's access in each of the 8 replay entries, with k's data in cycles 5, 7
+and 9 and the other keys' waiters parked behind a miss of their bucket,
+so that k's own retries leave it ready but not in flight (e0d4649). Each
+mutant, applied by hand to a copy of the RTL outside the repository,
+fails it (``replay entry 4 ... answered 85 cycles after its host data,
+bound 40``; entry 6, 80 cycles), the RTL of 59cc77f fails it from entry 0,
+and all 12 runs pass on this chain's RTL (bench-33c). Both mutants are
+caught at sign-off since (signoff-pipe-15c). Each entry is tried on one
+pipeline, and neither mutant fails with k's data in cycles 3, 4 or 10.
+
 2 Protocol Models
 =================
 

@@ -212,7 +212,7 @@ The times of the steps on this machine are given in the following table.
 | sign-off, a partition | signoff-pipe-15, signoff-home-15 | about 12 and 7 min beside the top's build |
 | top, views to GDS and flat timing | top-15, flat-top-15 | about 1 h 30 min at 14 threads beside the partitions' sign-offs (global route 1,475 s, route 1,553 s) |
 | sign-off, top | signoff-top-15 | about 31 min |
-| CI, `.ci/run` on a fresh clone | ci-17, ci-18 | 23 minutes alone (ci-17 at 8abca02); 50 minutes at lower priority beside the top's build (ci-18 at 28a3bbc) |
+| CI, `.ci/run` on a fresh clone | ci-23 | about 15 minutes alone, ending in the floorplan check's failure |
 
 A stage runs again when the content of its inputs changes, so a clean
 checkout's `make signoff` rebuilds every level from the same files. The
@@ -240,7 +240,8 @@ with the design and floorplan checks and their failing cases; and
 fails at the end if one of them failed. On this chain's RTL it fails: the
 pipeline's floorplan check finds 54.2% of its rows used at the floorplan
 against 52% within 2 points, the start utilization miss of Open items
-(ci-20, ci-21).
+(ci-23). A failing case of the floorplan check counts only
+when it adds a failure that the unmodified database does not give.
 
 ## Building
 
