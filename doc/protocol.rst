@@ -47,7 +47,8 @@ keeping its mark (``FORCED_ORDER_PARK``).
 An access that a fill releases is marked until a replay of it has read the
 tags and either completed or parked for a new fetch. A retry or a park in
 bucket order keeps the mark. While a marked access is ready to replay or in
-the pipeline, fills of its set wait in the fill queue (``FILL_HOLD``), and
+the pipeline, fills of its set wait in the fill queue (``FILL_HOLD``; the
+RTL holds every set that shares the set's low three bits), and
 an access that waits in bucket order behind an older parked access of its
 bucket holds nothing. The hold is registered, so the one fill at the next
 tag slot after the release still enters. That fill cannot take the

@@ -402,8 +402,11 @@ When a fill of a bucket has written its tag at P3, the parked accesses of that
 bucket replay in order through P0, ahead of new requests. Until each access
 that a fill released has read the tags again and has either completed or
 parked for a new fetch, fills of its set wait in the fill queue, so that a
-later fill cannot evict the way that the access is about to hit. A retry or a
-park in bucket order keeps the hold while the access is ready or in the
+later fill cannot evict the way that the access is about to hit. The hold is
+kept for the class of the set's low three bits (``HOLD_SET_BITS``), so fills
+of the seven other sets of that class wait as well: each replay entry
+decodes its class, and each fetch entry reads one bit of the OR of those
+decodes. A retry or a park in bucket order keeps the hold while the access is ready or in the
 pipeline. The hold is registered one cycle after the release, so one fill of
 the set can still enter at the next tag slot, and that fill cannot take the
 released way, since the victim pointer has moved on from it (section Fill and
@@ -437,7 +440,7 @@ a victim chosen by a round-robin pointer.
 A broadcast with ``bcast_clear`` set queues a tag clear. The home starts an
 invalidate only against a clear credit of the owning pipeline. When both
 wait, fills and clears enter P0 in turn, and of several waiting fills the
-lowest fetch entry enters first unless its set is held for released accesses
+lowest fetch entry enters first unless its set's class is held for released accesses
 (section Replay Buffer). A clear does not free its way. It sets the stale bit of the tag word, and a stale tag hits only a
 forced replay (section Replay Buffer). A fill takes the way that holds its
 key even when its tag is stale, so a key never holds two ways. A stale way of

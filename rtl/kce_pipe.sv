@@ -91,8 +91,7 @@ module kce_pipe
   logic [FETCH_INDEX_WIDTH-1:0]                 fill_pick_index;
   logic [KEY_WIDTH-1:0]                         fill_pick_key;
   logic [SET_WIDTH-1:0]                         fill_pick_set;
-  logic [REPLAY_DEPTH-1:0]                      reread_valid;
-  logic [REPLAY_DEPTH*SET_WIDTH-1:0]            reread_set;
+  logic [HOLD_CLASSES-1:0]                      reread_class;
   logic                                         fill_issue;
   logic                                         fetch_space;
   logic                                         fetch_wait;
@@ -418,13 +417,10 @@ module kce_pipe
     .fetch_space   (fetch_space),
     .mark_valid    (stale_mark_valid),
     .mark_index    (stale_mark_index),
-    .reread_valid  (reread_valid),
-    .reread_set    (reread_set)
+    .reread_class  (reread_class)
   );
 
-  kce_pipe_fetch #(
-    .REPLAY_DEPTH  (REPLAY_DEPTH)
-  ) u_fetch (
+  kce_pipe_fetch u_fetch (
     .clk           (clk),
     .core_clk      (core_clk),
     .rst_n         (rst_n),
@@ -451,8 +447,7 @@ module kce_pipe
     .pick_key      (fill_pick_key),
     .pick_set      (fill_pick_set),
     .pick_issue    (fill_issue),
-    .reread_valid  (reread_valid),
-    .reread_set    (reread_set),
+    .reread_class  (reread_class),
     .write_valid   (p2_fill_write),
     .write_index   (p2_fetch_index),
     .write_context (write_context),

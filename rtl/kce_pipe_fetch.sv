@@ -6,9 +6,7 @@
 module kce_pipe_fetch
   import kce_pkg::*;
   import kce_pipe_pkg::*;
-#(
-  parameter int REPLAY_DEPTH = 8
-) (
+(
   input  logic                                  clk,
   input  logic                                  core_clk,
   input  logic                                  rst_n,
@@ -46,9 +44,8 @@ module kce_pipe_fetch
   output logic [SET_WIDTH-1:0]                  pick_set,
   input  logic                                  pick_issue,
 
-  // Released replay entries that have not read the tags again
-  input  logic [REPLAY_DEPTH-1:0]               reread_valid,
-  input  logic [REPLAY_DEPTH*SET_WIDTH-1:0]     reread_set,
+  // Set classes of released replay entries that have not read the tags again
+  input  logic [HOLD_CLASSES-1:0]               reread_class,
 
   // Fill written in P2
   input  logic                                  write_valid,
@@ -111,7 +108,7 @@ module kce_pipe_fetch
     assign stale_mark[entry]  = stale_match[entry] && !stale[entry] && ((state[entry] == OUTSTANDING) || (state[entry] == FILLED));
   end
 
-  // Fills held behind released accesses of their set
+  // Fills held behind released accesses of their set class
   // The register lets a fill through at the edge after a release. That fill cannot take the released way,
   // since the victim has moved on from it. A filled entry always has a waiter in the replay buffer, so the gated
   // clock runs while the hold matters.
@@ -120,12 +117,7 @@ module kce_pipe_fetch
       held <= '0;
     end else begin
       for (int entry = 0; entry < FETCH_LIMIT; entry++) begin
-        held[entry] <= 1'b0;
-        for (int replay = 0; replay < REPLAY_DEPTH; replay++) begin
-          if (reread_valid[replay] && (reread_set[replay*SET_WIDTH +: SET_WIDTH] == entry_set[entry])) begin
-            held[entry] <= 1'b1;
-          end
-        end
+        held[entry] <= reread_class[entry_set[entry][HOLD_SET_BITS-1:0]];
       end
     end
   end

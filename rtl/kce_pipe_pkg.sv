@@ -27,6 +27,10 @@ package kce_pipe_pkg;
   localparam int CLEAR_INDEX_WIDTH = index_width(CLEAR_DEPTH);
   localparam int INPUT_INDEX_WIDTH = index_width(INPUT_DEPTH);
 
+  // Fill hold: fills wait behind released accesses whose set agrees with theirs in the low HOLD_SET_BITS bits
+  localparam int HOLD_SET_BITS     = 3;
+  localparam int HOLD_CLASSES      = 1 << HOLD_SET_BITS;
+
   // Access fields kept through the stages and the replay buffer
   typedef struct packed {
     logic                    port;

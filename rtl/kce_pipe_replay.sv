@@ -54,9 +54,8 @@ module kce_pipe_replay
   input  logic                                  mark_valid,
   input  logic [FETCH_INDEX_WIDTH-1:0]          mark_index,
 
-  // Released entries that have not read the tags again, with their sets
-  output logic [REPLAY_DEPTH-1:0]               reread_valid,
-  output logic [REPLAY_DEPTH*SET_WIDTH-1:0]     reread_set
+  // Set classes of released entries that have not read the tags again
+  output logic [HOLD_CLASSES-1:0]               reread_class
 );
 
   // Entry state
@@ -257,7 +256,9 @@ module kce_pipe_replay
   // Released entries
   // An entry released by a fill keeps its mark until a replay has read the tags and either completed or gone
   // to fetch again. A retry or an order park keeps it. While the entry is ready or in flight, later fills of
-  // its set wait, so that they cannot evict the way that released it.
+  // its set wait, so that they cannot evict the way that released it. The hold is kept per class of the low
+  // HOLD_SET_BITS set bits, so fills of a set that shares them wait too. Each entry decodes its class, and the
+  // OR of the decodes goes to the fetch table.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       reread <= '0;
@@ -276,9 +277,13 @@ module kce_pipe_replay
     end
   end
 
-  for (genvar entry = 0; entry < REPLAY_DEPTH; entry++) begin : g_reread
-    assign reread_valid[entry]                      = reread[entry] && (ready[entry] || in_flight[entry]);
-    assign reread_set[entry*SET_WIDTH +: SET_WIDTH] = entry_access[entry].set;
+  always_comb begin
+    reread_class = '0;
+    for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
+      if (reread[entry] && (ready[entry] || in_flight[entry])) begin
+        reread_class[entry_access[entry].set[HOLD_SET_BITS-1:0]] = 1'b1;
+      end
+    end
   end
 
   // An access that found the fetch table full parks held, and replays when an entry is free to fetch again.
