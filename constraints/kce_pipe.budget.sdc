@@ -46,9 +46,9 @@ set_output_delay {*}$outside -min 0 [get_ports {{cpl_valid[*]}}]
 set_output_delay {*}$outside -max 560 [get_ports {{cpl_status[*]} {cpl_haddr[*]}}]
 set_output_delay {*}$outside -min 0 [get_ports {{cpl_status[*]} {cpl_haddr[*]}}]
 
-# The E1 retire decision returns from the lane strip and must clear slots and advance the head. It leaves the order registers through that decision, so its hold floor is that of the requests. The top's paths into these pins kept 14.9 ps at SS on the pipeline's real views (signoff-top-10), while the pipeline missed its share by 3.6 ps (signoff-pipe-11), so 10 ps of the top's share moved to the pipeline.
-# Inside the partition: 212 ps.
-set_input_delay {*}$outside -max 710 [get_ports {{cpl_retire[*]}}]
+# The E1 retire decision returns from the lane strip and must clear slots and advance the head. It leaves the order registers through that decision, so its hold floor is that of the requests. The top's paths into these pins kept 14.9 ps at SS on the pipeline's real views (signoff-top-10), while the pipeline missed its share by 3.6 ps (signoff-pipe-11), so 10 ps of the top's share moved to the pipeline. They kept 23.0 ps on top-15's extraction, while the pipeline missed its share by 10.6 ps (signoff-pipe-15c), so 10 ps more moved.
+# Inside the partition: 222 ps.
+set_input_delay {*}$outside -max 700 [get_ports {{cpl_retire[*]}}]
 set_input_delay {*}$outside -min 60 [get_ports {{cpl_retire[*]}}]
 
 # Captured by a home channel register next to the east edge, half way to the home.

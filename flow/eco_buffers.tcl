@@ -43,8 +43,8 @@ if {$hold_before >= $hold_margin_ps && $slew_before == 0 && $cap_before == 0} {
 }
 
 # Buffers are left out while eco_insert_buffers is 0, and the misses are
-# only reported; the partitions set it so, since their incremental route
-# did not converge.
+# only reported. The pipeline and the top set it so, since their
+# incremental route did not converge; the home sets it to 1.
 # With the neighbours' wires destroyed it stood at 8,434 and 10,404 markers
 # after 20 minutes (run eco-route-1). Without them, both routes stopped on
 # DRT-1231 at a scan enable pin, and the retry with that cell's nets stood

@@ -28,7 +28,10 @@ read_constraints
 set eco_report     $out/eco_route.rpt
 set eco_drc        $out/eco_route_drc.rpt
 set eco_congestion $out/eco_route_congestion.rpt
-set eco_insert_buffers 0
+# The home's slew misses are on long nets that only buffers mend; its
+# incremental route converged with no marker (trial home-eco-15, on the
+# layout of home-15). The pipeline's did not (eco-route-1, eco-route-2).
+set eco_insert_buffers [expr {$::env(LEVEL) eq "kce_home"}]
 set eco_route_iterations 64
 source $::env(FLOW_DIR)/eco_buffers.tcl
 global_connect

@@ -140,6 +140,14 @@ set scan_hold_ps_per_um 0.4
 global_route -start_incremental
 set scan_hold_in_incremental_route 1
 source [file join [file dirname [info script]] .. scan_hold.tcl]
+
+# Partition inputs driven by a top port
+# A port path into a partition pin that hold repair left gets a buffer in
+# front of the pin alone (see port_hold.tcl).
+set port_hold_cell BUFx2_ASAP7_75t_L
+set port_hold_margin_ps 30.0
+set port_hold_setup_min_ps 5.0
+source [file join [file dirname [info script]] port_hold.tcl]
 detailed_placement -max_displacement {200 40}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/groute_congestion_repair.rpt
@@ -195,7 +203,7 @@ report_checks {*}$path_report -path_delay max -group_path_count 5 > $build/grout
 report_checks {*}$path_report -path_delay min -group_path_count 5 > $build/groute_paths_hold.rpt
 source [file join [file dirname [info script]] figures.tcl]
 write_figures $build/groute.rpt [list overflow $overflow antenna_violations $antenna_violations \
-  scan_hold_cells [llength $scan_hold_pins] slew_violations $slew_left cap_violations $cap_left]
+  scan_hold_cells [llength $scan_hold_pins] port_hold_cells [llength $port_hold_pins] slew_violations $slew_left cap_violations $cap_left]
 
 write_db $build/groute.odb
 if {$overflow} {

@@ -304,8 +304,8 @@ set budget(kce_pipe) {
    "Completion valid starts the E1 retire decision in the top, which returns on cpl_retire in the same cycle."}
   {{cpl_status cpl_haddr} output 560 0
    "Completion data reaches the egress registers through the E1 select."}
-  {{cpl_retire} input 710 60
-   "The E1 retire decision returns from the lane strip and must clear slots and advance the head. It leaves the order registers through that decision, so its hold floor is that of the requests. The top's paths into these pins kept 14.9 ps at SS on the pipeline's real views (signoff-top-10), while the pipeline missed its share by 3.6 ps (signoff-pipe-11), so 10 ps of the top's share moved to the pipeline."}
+  {{cpl_retire} input 700 60
+   "The E1 retire decision returns from the lane strip and must clear slots and advance the head. It leaves the order registers through that decision, so its hold floor is that of the requests. The top's paths into these pins kept 14.9 ps at SS on the pipeline's real views (signoff-top-10), while the pipeline missed its share by 3.6 ps (signoff-pipe-11), so 10 ps of the top's share moved to the pipeline. They kept 23.0 ps on top-15's extraction, while the pipeline missed its share by 10.6 ps (signoff-pipe-15c), so 10 ps more moved."}
   {{fetch_valid fetch_key clear_done} output 300 0
    "Captured by a home channel register next to the east edge, half way to the home."}
   {{fill_valid fill_key fill_context fill_version fill_absent bcast_valid
