@@ -35,6 +35,10 @@ set block [ord::get_db_block]
 # when it overflows, so old ones go first: a report left by an earlier run
 # failed this stage once with the route itself clean.
 file delete -force $build/groute_congestion.rpt $build/groute_congestion_repair.rpt
+# Blockages above the partitions' pins below M6 (see pin_blockages.tcl),
+# before pin access, so that the access points keep to the pins' layer
+source [file join [file dirname [info script]] pin_blockages.tcl]
+make_pin_blockages
 pin_access
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $build/groute_congestion.rpt

@@ -34,4 +34,8 @@ puts $handle [format "%-20s %d" antenna_violations $antenna_violations]
 close $handle
 puts "router markers: $drc, antenna violations: $antenna_violations"
 
+# The blockages above the partitions' pins served the router alone
+source [file join [file dirname [info script]] pin_blockages.tcl]
+remove_pin_blockages
+
 write_db $build/routed.odb

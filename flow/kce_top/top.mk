@@ -185,11 +185,11 @@ kce_top-cts: kce_top-place $(TOP_LIBS_FF)
 	  $(TOP_BUILD)/cts.odb,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
 
 kce_top-groute: kce_top-cts
-	$(call top_stage,groute,$(TOP_FLOW)/groute.tcl $(TOP_FLOW)/partition_drivers.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/figures.tcl flow/scan_hold.tcl flow/groute_slew.tcl $(TOP_COMMON),$(TOP_BUILD)/cts.stamp,\
+	$(call top_stage,groute,$(TOP_FLOW)/groute.tcl $(TOP_FLOW)/partition_drivers.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/pin_blockages.tcl $(TOP_FLOW)/figures.tcl flow/scan_hold.tcl flow/groute_slew.tcl $(TOP_COMMON),$(TOP_BUILD)/cts.stamp,\
 	  $(TOP_BUILD)/groute.odb,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/groute.tcl)
 
 kce_top-route: kce_top-groute
-	$(call top_stage,route,$(TOP_FLOW)/route.tcl $(TOP_COMMON),$(TOP_BUILD)/groute.stamp,\
+	$(call top_stage,route,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/pin_blockages.tcl $(TOP_COMMON),$(TOP_BUILD)/groute.stamp,\
 	  $(TOP_BUILD)/routed.odb,$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
 
 # Vt swaps on the extracted routed design, then hold and slew buffers
