@@ -8,18 +8,18 @@ kce_home,bench_invalidate_latency_cycles,6
 kce_home,bench_load_end_ns,1716.93
 kce_home,bench_load_start_ns,623.084
 kce_home,bench_random_checks_per_ns,2.7114
-kce_home,cell_area_um2,1553.59
+kce_home,cell_area_um2,1554.8
 kce_home,core_area_um2,12923.9
 kce_home,die_area_um2,13588.7
 kce_home,excepted_endpoints,0
 kce_home,exceptions,2
-kce_home,hold_slack_ns,-0.00138
+kce_home,hold_slack_ns,0.007011
 kce_home,period_ns,0.952
-kce_home,power_mw,16.2101
-kce_home,setup_slack_ns,0.002754
+kce_home,power_mw,16.2107
+kce_home,setup_slack_ns,0.003493
 kce_home,synth_cells,7589
 kce_home,timed_endpoints,9414
-kce_home,wire_length_um,221366
+kce_home,wire_length_um,221551
 kce_pipe,bench_checks_per_ns,4.2017
 kce_pipe,bench_cycles,2941
 kce_pipe,bench_hit_latency_cycles,8
