@@ -79,15 +79,20 @@ repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 30
 # on the routed wires, while the pipelines' taps are short. Hold from
 # g_pipe[1].u_dispatch.slot[2]_reg into u_pipe1/req_slot[2] fell from
 # +16.7 ps here to -9.7 ps at sign-off (FF, top-14). A second repair gives
-# the pipelines' clock pins 25 ps more hold uncertainty, and the pins' own
-# uncertainty is removed after it. The inputs' minimum delay is raised by
-# the same 25 ps for it, since port paths have no branch of the top's tree
+# the pipelines' clock pins more hold uncertainty (pipe_hold_extra_ps), and
+# the pins' own uncertainty is removed after it. The inputs' minimum delay
+# is raised by the same amount for it, since port paths have no branch of the top's tree
 # and were repaired in the first pass: with both margins on them, 1,628
-# endpoints failed the repair's margin (trial top-15g).
+# endpoints failed the repair's margin (trial top-15g). With 25 ps, the
+# pipelines' inputs met hold in the top's own timing (+1.7 ps at FF,
+# signoff-top-15) while flat timing, which sees the pipelines' own clock
+# arrivals and paths behind the pins, read -11.4 ps at FF from
+# g_pipe[1].u_dispatch.slot[0]_reg into u_pipe1's input queue and 7 more
+# endpoints under 0 (flat-top-15), so the margin is 38 ps.
 set port_inputs [concat $lane_inputs $host_inputs $command_inputs $register_inputs \
   [get_ports {scan_in[*]}]]
 set pipe_clock_pins [get_pins {u_pipe*/clk}]
-set pipe_hold_extra_ps 25
+set pipe_hold_extra_ps 38
 proc repair_hold_with_margins {} {
   global outside port_inputs pipe_clock_pins pipe_hold_extra_ps
   set_input_delay {*}$outside -min -30 $port_inputs
