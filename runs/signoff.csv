@@ -29,18 +29,18 @@ kce_pipe,bench_invalidate_latency_cycles,6
 kce_pipe,bench_load_end_ns,1716.93
 kce_pipe,bench_load_start_ns,623.084
 kce_pipe,bench_random_checks_per_ns,2.7114
-kce_pipe,cell_area_um2,4054.54
+kce_pipe,cell_area_um2,3992.62
 kce_pipe,core_area_um2,8931.88
 kce_pipe,die_area_um2,9345.14
 kce_pipe,excepted_endpoints,0
 kce_pipe,exceptions,2
-kce_pipe,hold_slack_ns,0.006599
+kce_pipe,hold_slack_ns,-0.002174
 kce_pipe,period_ns,0.952
-kce_pipe,power_mw,40.6059
-kce_pipe,setup_slack_ns,-0.01057
-kce_pipe,synth_cells,20513
+kce_pipe,power_mw,40.5284
+kce_pipe,setup_slack_ns,0.004593
+kce_pipe,synth_cells,20001
 kce_pipe,timed_endpoints,25194
-kce_pipe,wire_length_um,189698
+kce_pipe,wire_length_um,185500
 kce_top,bench_checks_per_ns,4.2017
 kce_top,bench_cycles,2941
 kce_top,bench_hit_latency_cycles,8
