@@ -119,3 +119,57 @@ port buffer alone into ``replica_write_bucket[7]_reg``, against the
 input's 20 ps minimum budget. The ECO's Vt swaps add no delay there, and
 its buffer step stays off for the pipeline, whose incremental route did not
 converge (eco-route-1, eco-route-2).
+
+4 Top Layout
+============
+
+Three changes went into the top's flow before top-16.
+
+- Port hold (``port_hold.tcl``, 6afe0d4): a partition input whose worst
+  hold path starts at a top input port gets a ``BUFx2`` in front of the
+  pin when its hold on the global-route estimate is under 30 ps and its
+  setup there at least 5 ps. On top-15's global-route database with the
+  placement estimate it picked ``u_home/host_req_ready`` alone (hold +16.1,
+  setup +16.1 ps). On top-16 it picked nothing: the pin read hold +21.0 ps
+  but setup +2.4 ps on the estimate, under the floor.
+- Pin blockages (``pin_blockages.tcl``, 647d8b8): a blockage above every
+  partition pin below M6, on each routing layer up to M7, from before pin
+  access to the end of detailed routing, 9,893 of them. top-15's router
+  had reached ``u_pipe0/scan_in[12]`` (M4) with a via stack from M7 inside
+  the partition's outline; on top-16 it reaches the pin on M4 from outside
+  the outline, and the route left no marker.
+- The pipelines' hold margin at global route went from 25 to 38 ps
+  (c2c8331), since flat timing had read -11.4 ps at FF behind the
+  pipelines' pins while the top's own timing read +1.7 ps there.
+
+top-16 was built on the views of pipe-16 and home-16 (``make kce_top`` at
+14 threads, c2c8331). Its sign-off (signoff-top-16, ``--record``) met
+setup (+10.9 ps at SS), hold (+3.1 ps at FF), routing and the deck, and
+left one pin over the slew limit at SS: ``_25617_/Y`` at 340 ps, an
+``OAI21x1`` (the largest of its kind) driving ``u_pipe0/req_slot[0]``,
+which global route's partition driver sizing had left at its largest size.
+``host_req_ready`` met hold without the port hold buffer: the new
+layout's home view and clock tree gave it more room.
+
+The top's ECO now also swaps the LVT driver of a net over the slew limit
+to its SLVT twin when every path through it keeps the 7 ps hold margin
+(9dcd804). Run on a copy of top-16 (trial eco16b) it made that one swap
+with the worst slacks unchanged; top-16's ECO stage was then run again in
+the flow, with finish and flat timing (top-16b, about 15 minutes).
+
+=======================  ============================  ============================
+Figure                   top-15                        top-16b
+=======================  ============================  ============================
+setup at SS              +16.0 ps                      +10.9 ps
+hold at FF               -8.2 ps (``host_req_ready``)  +2.3 ps
+route markers            3                             0
+slew pins at SS          0                             0 (1 on top-16)
+flat setup at SS         -55.4 ps                      -47.8 ps
+flat hold at FF          -11.4 ps                      +2.5 ps
+flat shift hold at FF    -0.3 ps                       +4.5 ps
+=======================  ============================  ============================
+
+The figures are the flow's extraction (finish) and flat timing
+(flat-top-15, flat-top-16; the flat run of top-16b gave the same). Flat
+setup is on the completion loop, from ``u_pipe0``'s completion head
+through the top's retire decision into ``u_pipe3``'s head copies.
