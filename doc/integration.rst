@@ -38,17 +38,17 @@ scan shift   ``shift``  10 ns        1
 
 The block's constraints assume 30 ps of setup and 8 ps of hold uncertainty on
 ``clk``. The tree starts at the ``clk`` pin. Its insertion delay to the port
-registers, as sign-off measured it on the routed block (run signoff-top-15,
-on top-15), is given in the following table, so the chip can balance its own
+registers, as sign-off measured it on the routed block (run signoff-top-16b,
+on top-16b), is given in the following table, so the chip can balance its own
 tree against it. The same delay is carried in the block's Liberty views.
-The worst port register lies 26.6 ps from the mean.
+The worst port register lies 32.3 ps from the mean.
 
 =========  ============================
 Corner     Mean arrival, port registers
 =========  ============================
-SS         598.3 ps
-TT         444.7 ps
-FF         355.6 ps
+SS         606.9 ps
+TT         452.9 ps
+FF         363.0 ps
 =========  ============================
 
 The port-register skew bound is 47.6 ps. Every port register of the block
@@ -279,9 +279,9 @@ siblings by repository path (``constraints/...``).
 Open Items
 ==========
 
-No level is signed off. The open items of chain 15 (runs
-signoff-pipe-15c on pipe-15, signoff-home-15c on home-15, signoff-top-15
-on top-15, flat-top-15 and checks-15) and their effect on integration are
+No level is signed off. The open items of chain 16 (runs
+signoff-pipe-16r on pipe-16, signoff-home-16r on home-16, signoff-top-16b
+on top-16b, flat-top-16b and checks-16) and their effect on integration are
 given in the following table.
 
 .. list-table::
@@ -291,34 +291,28 @@ given in the following table.
    * - Item
      - Figure
      - Effect on integration
-   * - Pipeline setup
-     - -10.6 ps at SS on 78 endpoints, the retire inputs into the
-       completion pointers
-     - Internal to the engine. The engine would close at about 1.04 GHz
-       at SS until it is mended.
-   * - Home hold and slew
-     - hold -1.4 ps at FF on one input; 17 pins over 320 ps at SS and one
-       capacitance pin inside the home
+   * - Pipeline hold
+     - -2.2 ps at SS on one input of the pipeline, the broadcast bucket
+       into the replica write register, against the input's minimum budget
+     - Internal to the engine. At the top the path meets hold on the
+       pipeline's view (signoff-top-16b), but the pipeline is not signed off
+       against its budget. A hold miss does not scale with the clock.
+   * - Home slew
+     - 2 pins over 320 ps at SS inside the home
      - Internal. The top's ports are all buffered and within the limit.
-   * - Top hold and routing
-     - hold -7.6 ps at FF from the input ``host_req_ready`` into the home;
-       3 shorts of one scan net with a pipeline's abstract obstruction
-     - The hold miss is on a path from a port, so it lies partly in the
-       port's minimum budget. A hold miss does not scale with the clock, so
-       it must be mended before tape-out. The merged GDS passes the deck.
    * - Flat timing
-     - setup -55.4 ps at SS and hold -11.4 ps at FF, from the dispatch into
-       the pipelines (run flat-top-15)
+     - setup -47.8 ps at SS, from a pipeline's completion head through
+       the top's retire decision into another pipeline; flat hold meets
      - Internal. The partition views meet the budgets that the top times
-       against, but the flat paths do not.
+       against, but the flat path does not.
    * - Idle power
-     - 15.39% of full load at SS, 0.63 V, 100 C against 15% (run checks-15)
+     - 15.31% of full load at SS, 0.63 V, 100 C against 15% (run checks-16)
      - The block's idle standard-cell power at the target corner exceeds
        the requirement until the pipelines' idle clock and leakage come
        down.
 
-The top's electrical, clock, IR drop (1.01%), deck and LVS checks pass
-(signoff-top-15), and the drop summed over the levels is 1.34% on VDD and
-1.20% on VSS against 2% (checks-15).
+The top's timing, electrical, clock, IR drop (0.91%), routing, deck and
+LVS checks pass (signoff-top-16b), and the drop summed over the levels is
+1.10% on VDD and 1.26% on VSS against 2% (checks-16).
 
 Every timing figure rests on the typical-only SRAM models.

@@ -1005,7 +1005,7 @@ in          500 ps       60 ps       ``req_wake``
 out         772 ps       0 ps        ``req_credit``
 out         672 ps       0 ps        ``cpl_valid``
 out         560 ps       0 ps        ``cpl_status``, ``cpl_haddr``
-in          710 ps       60 ps       ``cpl_retire``
+in          700 ps       60 ps       ``cpl_retire``
 out         300 ps       0 ps        fetch, ``clear_done``
 in          300 ps       20 ps       fill and broadcast
 in          80 ps        20 ps       ``rst_n``

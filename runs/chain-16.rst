@@ -173,3 +173,81 @@ The figures are the flow's extraction (finish) and flat timing
 (flat-top-15, flat-top-16; the flat run of top-16b gave the same). Flat
 setup is on the completion loop, from ``u_pipe0``'s completion head
 through the top's retire decision into ``u_pipe3``'s head copies.
+
+The top's global-route demand map of top-16b reads a worst bin of 112% of
+its tracks and 12 bins over 100%, in the channel between the lane strip
+and the pipelines' west edges (top-15: 105%, 4 bins); detailed routing
+left no marker there.
+
+5 Sign-off
+==========
+
+Each level was signed off with ``--record`` after the rows of
+``signoff/pending`` named its misses. The first runs of the home and the
+pipeline (signoff-home-16, signoff-pipe-16) and an ``--only`` run of the
+top (check-top-16) found slack rows with nothing under them, which were
+removed; top-16's recorded run (signoff-top-16) was followed by the slew
+swap and signoff-top-16b.
+
+================  ================================  =================================================
+Level             Run, verdict                      Open or failed checks
+================  ================================  =================================================
+``kce_pipe``      signoff-pipe-16r, SIGNOFF OPEN    slack (hold -2.2 ps at SS, ``bcast_bucket[7]``)
+``kce_home``      signoff-home-16r, SIGNOFF OPEN    electrical (2 slew pins at SS)
+``kce_top``       signoff-top-16,  SIGNOFF OPEN     electrical (1 slew pin at SS), levels
+``kce_top``       signoff-top-16b, SIGNOFF OPEN     levels
+================  ================================  =================================================
+
+Setup is +4.6, +3.5 and +10.9 ps at SS, hold -2.2 ps at SS, +7.0 and
++3.1 ps at FF. IR drop is 0.33%, 0.34% and 0.91%; mutants are 96.7% / 85%,
+96.7% / 85% and 96.7% / 95%.
+
+6 Own Checks
+============
+
+The project's checks on the final databases of pipe-16, home-16 and
+top-16b (run checks-16; scan shift of the partitions and the reset check
+on pipe-16 and home-16 before the top was built):
+
+=====================  ======  ====================================================================
+Check                  Result  Figure
+=====================  ======  ====================================================================
+scan shift             PASS    the pipeline's 24 chains, the home's 8 and the top's 124 chains of
+                               227 to 244 flops, 398 of 398 clock gates open
+four-state reset       PASS    no unknown control sample in 514 cycles, ports open 262 cycles after
+                               reset (RTL)
+start utilization      FAIL    pipe 53.23%, home 52.98%, against 52% within a point
+channels               PASS    10.062 to 10.152 um
+SLVT share             PASS    pipe 2.46%, home 1.33%, top 0.79%
+idle power             FAIL    15.31% of full load at SS (6.966 of 45.499 mW)
+summed IR drop         PASS    VDD 1.10%, VSS 1.26%
+=====================  ======  ====================================================================
+
+Idle power is 1.13 mW a pipeline, 0.735 mW at the home and 1.709 mW at
+the top. ``make handoff`` wrote 33 files from the three sign-off runs
+(handoff-16, PASS), and ``make pictures`` the layout pictures, the top's
+static drop map (worst 5.33 mV) and its demand map (pictures-16).
+
+7 CI
+====
+
+``.ci/run`` on a fresh clone with ``CI=true`` and an empty HOME passes
+(ci-25, at 2b6bd75, exit 0 after about 17 minutes beside the top's
+sign-off and the power check): the pipeline's floorplan check reads 53.2%
+of its rows at the floorplan against 52 within 2, the design and
+floorplan cases are each rejected for a defect of their own, and the
+function runs and early sign-off pass every item they run. ci-24, at
+647d8b8, gave the same, but its exit status was not captured.
+
+8 Left Open
+===========
+
+- The pipeline's hold at SS on ``bcast_bucket[7]`` (-2.2 ps), a miss that
+  this chain's layout brought; pipe-15 met hold.
+- The home's 2 slew pins.
+- The pipeline's start utilization against the own check's one point
+  (53.23%).
+- Idle power (15.31%) and flat setup (-47.8 ps).
+- The port hold rule of the top's global route picked no pin on top-16,
+  whose ``host_req_ready`` met hold without it; the rule's setup floor
+  rests on one pin of top-15.
