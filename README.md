@@ -64,7 +64,7 @@ open.
 | Setup at SS, 952 ps, routed and extracted | 0 ps | pipe +4.6 ps; home +3.5 ps; top +10.9 ps | sign-off `slack`, signoff-pipe-16r (c2c8331), signoff-home-16r (647d8b8), signoff-top-16b (2b6bd75) | met |
 | Hold at SS, TT and FF, routed and extracted | 0 ps | pipe -2.2 / +1.2 / +2.5 ps (the input `bcast_bucket[7]` at SS); home +8.9 / +10.0 / +7.0 ps; top +17.2 / +9.7 / +3.1 ps | sign-off `slack`, signoff-pipe-16r (c2c8331), signoff-home-16r (647d8b8), signoff-top-16b (2b6bd75) | pipe open, home and top met |
 | Scan shift, 100 MHz | met in mode `shift` | setup met at every level (top +370.9 ps at SS); hold as in `func` | sign-off `slack`, signoff-pipe-16r (c2c8331), signoff-home-16r (647d8b8), signoff-top-16b (2b6bd75) | setup met; the hold miss is that of `func` |
-| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 227 to 244 flops shift through the top, 398 of 398 clock gates open; the pipeline's 24 chains and the home's 8 alone as well | `checks/scan_shift.sh`, checks-16 | met |
+| Scan chains, shift simulation | 250 flops, balanced, gates transparent | all 124 chains of 227 to 244 flops shift through the top, 398 of 398 clock gates open; the pipeline's 24 chains and the home's 8 alone as well | `checks/scan_shift.sh`, checks-16 (partitions at 4baa433, top at 2b6bd75) | met |
 | DRC, LVS, routing | no error beyond a stock block's | deck, LVS and routing clean at every level | sign-off `drc`, `lvs`, `routing`, signoff-pipe-16r (c2c8331), signoff-home-16r (647d8b8), signoff-top-16b (2b6bd75) | met |
 | Static IR drop per rail | 0.5% a partition, 1.5% at the top | pipe 0.33%, home 0.34%, top 0.91% | sign-off `ir`, signoff-pipe-16r (c2c8331), signoff-home-16r (647d8b8), signoff-top-16b (2b6bd75) | met |
 | Port-register skew | 47.6 ps | pipe 24.3 ps, home 43.7 ps, top 32.3 ps | sign-off `clocks`, signoff-pipe-16r (c2c8331), signoff-home-16r (647d8b8), signoff-top-16b (2b6bd75) | met |
