@@ -8,7 +8,8 @@
 # parasitics of every corner in flow_corners and the constraints, set the
 # routing layers, and set block, hold_margin_ps, hold_delay_cells (patterns
 # of cells freed for hold alone), eco_report, eco_drc, eco_congestion,
-# eco_route_iterations and eco_insert_buffers. Every placed cell is locked
+# eco_route_iterations, eco_insert_buffers and, where buffers are left out,
+# eco_hold_swaps (0 when unset). Every placed cell is locked
 # while the new buffers are legalised, and only nets whose pins changed, and those of the cells
 # beside them, lose their wires, so the router's work is confined to them.
 # The caller saves the database.
@@ -42,19 +43,246 @@ if {$hold_before >= $hold_margin_ps && $slew_before == 0 && $cap_before == 0} {
   return
 }
 
-# Buffers are left out while eco_insert_buffers is 0, and the misses are
-# only reported. The pipeline and the top set it so, since their
-# incremental route did not converge; the home sets it to 1.
-# With the neighbours' wires destroyed it stood at 8,434 and 10,404 markers
-# after 20 minutes (run eco-route-1). Without them, both routes stopped on
-# DRT-1231 at a scan enable pin, and the retry with that cell's nets stood
-# at over 4,000 markers in its first pass after 18 minutes (eco-route-2).
-if {!$eco_insert_buffers} {
+# Buffers are left out while eco_insert_buffers is 0. The pipeline and the
+# top set it so, since their incremental route did not converge: with the
+# neighbours' wires destroyed it stood at 8,434 and 10,404 markers after 20
+# minutes (run eco-route-1). Without them, both routes stopped on DRT-1231
+# at a scan enable pin, and the retry with that cell's nets stood at over
+# 4,000 markers in its first pass after 18 minutes (eco-route-2). The home
+# sets it to 1. A level without buffers may set eco_hold_swaps: hold misses
+# are then mended by hold swaps in place (below); otherwise the misses are
+# only reported.
+if {![info exists eco_hold_swaps]} { set eco_hold_swaps 0 }
+if {!$eco_insert_buffers && !$eco_hold_swaps} {
   puts "buffers not inserted (eco_insert_buffers 0): the database is unchanged"
   puts $report [format "%-20s %d" buffers_added 0]
   puts $report "buffers             not inserted"
   close $report
   return
+}
+
+# Pins over the slew limit less slew_margin_pct, read on the wires as they
+# are timed now (the extracted parasitics before any change). The limit is
+# the libraries' 320 ps; the design's limit is lowered by the margin for the
+# search and restored after it.
+set slew_limit_ps 320.0
+proc slew_pins {margin_pct} {
+  set_max_transition [expr {$::slew_limit_ps * (1.0 - $margin_pct / 100.0)}] [current_design]
+  tee -variable text -quiet report_slew_violators
+  set_max_transition $::slew_limit_ps [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    } elseif {[string match *VIOLATED* $line]} {
+      error "slew report line not parsed: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc report_slew_violators {} { report_check_types -max_slew -violators }
+
+# Worst max slew (ps) over the pins of a net, at every corner; ports are
+# found by their database names
+set sta_ports {}
+foreach port [get_ports *] {
+  dict set sta_ports [[sta::sta_to_db_port $port] getName] $port
+}
+proc net_slew {odb_net} {
+  set worst 0.0
+  foreach iterm [$odb_net getITerms] {
+    set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+  }
+  foreach bterm [$odb_net getBTerms] {
+    set worst [expr {max($worst, [get_property [dict get $::sta_ports [$bterm getName]] slew_max])}]
+  }
+  return $worst
+}
+
+# Slew from the extracted wires
+# The resizer's repair_design times nets on its own estimate of their wires,
+# which does not see a detour of the detailed route: on home-16 the net of
+# fill_context[75]_reg/QN, 58 um between its pins, was routed over about
+# 250 um (45 fF), and repair_design sized its flop up once where a buffer
+# was needed, leaving 478 ps at _11125_/A; an INVx1 driving the port
+# fill_context[16] stayed at 332 ps (signoff-home-16r). Each net with a pin
+# over the limit less the margin on the extracted wires is therefore
+# mended first, still on those wires: a combinational driver is sized up
+# within its own function and Vt to the smallest size that brings the net
+# under that figure; a register, a macro or a driver that no size mends
+# gets a BUFx4 beside it that drives the loads more than 10 um away (all
+# of them when none is nearer). A net driven by a port is left alone.
+proc slew_from_wires {margin_pct} {
+  set target [expr {$::slew_limit_ps * (1.0 - $margin_pct / 100.0)}]
+  set dbu [ord::microns_to_dbu 1.0]
+  set nets {}
+  foreach name [slew_pins $margin_pct] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set term [sta::sta_to_db_pin $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set term [sta::sta_to_db_port [get_ports $name]]
+    } else {
+      error "slew from wires: no pin or port $name"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL"} { dict set nets [$net getName] $net }
+  }
+  set resized 0
+  set buffered 0
+  dict for {net_name odb_net} $nets {
+    set before [net_slew $odb_net]
+    set driver ""
+    foreach iterm [$odb_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      puts [format "slew from wires: %s (%.0f ps) has no cell driver, left alone" $net_name $before]
+      continue
+    }
+    set inst   [$driver getInst]
+    set cell   [get_cells [$inst getName]]
+    set master [[$inst getMaster] getName]
+    set done 0
+    # Sizes of the driver's own function and Vt, smallest area first
+    if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]
+        && [regexp {^(.*?)x[0-9]+[a-z0-9]*_ASAP7_75t_(\S+)$} $master -> base vt]} {
+      set sizes {}
+      foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+        set name [get_name $lib_cell]
+        if {$name eq $master || ![regexp "^${base}x\[0-9\]" $name]} continue
+        set barred 0
+        foreach pattern $::dont_use_cells {
+          if {[string match $pattern $name]} { set barred 1 }
+        }
+        if {$barred || [get_property $lib_cell area] <= [get_property [lindex [get_lib_cells */$master] 0] area]} continue
+        dict set sizes $name [get_property $lib_cell area]
+      }
+      foreach {name area} [lsort -real -index 1 -stride 2 $sizes] {
+        replace_cell $cell [lindex [get_lib_cells */$name] 0]
+        if {[net_slew $odb_net] <= $target} {
+          puts [format "slew from wires: %s %s to %s, %.0f to %.0f ps" $net_name [$inst getName] $name $before [net_slew $odb_net]]
+          incr resized
+          set done 1
+          break
+        }
+      }
+      if {!$done} { replace_cell $cell [lindex [get_lib_cells */$master] 0] }
+    }
+    if {$done} continue
+    # A buffer beside the driver for its far loads
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    set all {}
+    foreach iterm [$odb_net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      set load [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      lappend all $load
+      lassign [$iterm getAvgXY] found lx ly
+      if {abs($lx - $dx) + abs($ly - $dy) > 10 * $dbu} { lappend far $load }
+    }
+    if {![llength $far]} { set far $all }
+    if {![llength $far] || [llength [$odb_net getBTerms]]} {
+      puts [format "slew from wires: %s (%.0f ps) drives a port or no cell, left to repair_design" $net_name $before]
+      continue
+    }
+    # Names are given, since the command stopped in making one of its own
+    # (a segmentation fault in a trial on home-16's final database).
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name -load_pins $far \
+      -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+      -buffer_name slew_wire_buffer_$buffered -net_name slew_wire_net_$buffered
+    puts [format "slew from wires: %s (%.0f ps) buffered after %s for %d of its loads" $net_name $before [$inst getName] [llength $far]]
+    incr buffered
+  }
+  return [list $resized $buffered]
+}
+
+# Hold swaps in place
+# A buffer on the data path of a hold miss is swapped to the kit's hold
+# buffer (HB1xp67 to HB4xp67, LVT) of no greater width, at its place, so
+# nothing else moves and only the nets of the swapped cells are routed
+# again. The smallest delay that brings the endpoint to the margin at every
+# corner is taken, provided setup through the cell keeps setup_floor_ps at
+# every corner and no slew limit is crossed; where none reaches the margin,
+# the largest that keeps those is taken if it betters the endpoint. On
+# pipe-16 the one miss, bcast_bucket[7] into replica_write_bucket[7]_reg at
+# -2.4 ps (SS), runs through a BUFx4 port buffer; HB1xp67 there read
+# +13.1 ps at SS, +11.8 at TT and +9.4 at FF with setup at 456.8 ps (a
+# trial on pipe-16's final database).
+proc endpoint_hold {pin} {
+  set worst 1e9
+  foreach corner $::flow_corners {
+    foreach path [find_timing_paths -scenes $corner -path_delay min -to $pin] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+proc through_setup {pin} {
+  set worst 1e9
+  foreach corner $::flow_corners {
+    foreach path [find_timing_paths -scenes $corner -path_delay max -through $pin] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+proc hold_swaps {margin setup_floor_ps} {
+  set db [ord::get_db]
+  # Endpoints under the margin and the buffers on their paths, collected
+  # before any swap, since each search frees the paths of the one before.
+  set ends {}
+  foreach corner $::flow_corners {
+    foreach path [find_timing_paths -scenes $corner -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {[dict exists $ends $end]} continue
+      set buffers {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        lappend buffers $inst
+      }
+      dict set ends $end $buffers
+    }
+  }
+  set slew_misses [sta::max_slew_violation_count]
+  set swapped 0
+  dict for {end buffers} $ends {
+    set hold [endpoint_hold [get_pins $end]]
+    if {$hold >= $margin} continue
+    set best ""
+    set best_hold $hold
+    foreach inst [lreverse $buffers] {
+      set master [$inst getMaster]
+      set cell   [get_cells [$inst getName]]
+      set out    [get_pins [$inst getName]/Y]
+      foreach hb {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+        set candidate [$db findMaster ${hb}_ASAP7_75t_L]
+        if {[$candidate getWidth] > [$master getWidth]} continue
+        replace_cell $cell [lindex [get_lib_cells */[$candidate getName]] 0]
+        set now [endpoint_hold [get_pins $end]]
+        set ok [expr {[through_setup $out] >= $setup_floor_ps && [sta::max_slew_violation_count] <= $slew_misses}]
+        replace_cell $cell [lindex [get_lib_cells */[$master getName]] 0]
+        if {$ok && $now > $best_hold} {
+          set best [list $inst [$candidate getName] [$master getName]]
+          set best_hold $now
+          if {$now >= $margin} break
+        }
+      }
+      if {$best_hold >= $margin} break
+    }
+    if {$best eq ""} {
+      puts [format "hold swap: %s at %.1f ps, no buffer on its path mends it" $end $hold]
+      continue
+    }
+    lassign $best inst to from
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$to] 0]
+    puts [format "hold swap: %s %s to %s, %s from %.1f to %.1f ps" [$inst getName] $from $to $end $hold $best_hold]
+    incr swapped
+  }
+  return $swapped
 }
 
 # Cells before the repair, with their masters and places
@@ -64,46 +292,64 @@ foreach inst [$block getInsts] {
   set place_before([$inst getName]) [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
 }
 
-# Only new cells may move: every placed cell is locked around the
-# legalisation and placed again after it.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {$eco_insert_buffers} {
+  # Only new cells may move: every placed cell is locked around the
+  # legalisation and placed again after it.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  global_route -start_incremental
+
+  # Slew first: the misses that the extracted wires show, then those of the
+  # resizer's estimate, with the margin of the earlier stages; then hold at
+  # every corner, with the delay cells that a level frees for hold alone. A
+  # hold buffer may take setup down to 1.5 ps, the most by which sign-off's
+  # own extraction has read setup worse than the flow's (1.4 ps); at the
+  # 3 ps margin of the swaps, repair left the pipeline's completion
+  # registers at -0.4 ps of hold (trial on pipe-v2). scan_en stays as the
+  # caller's constraints left it.
+  lassign [slew_from_wires 10] slew_resized slew_buffered
+  puts $report [format "%-20s %d" slew_wire_resized $slew_resized]
+  puts $report [format "%-20s %d" slew_wire_buffers $slew_buffered]
+  repair_design -slew_margin 10 -cap_margin 10
+  if {![info exists hold_delay_cells]} { set hold_delay_cells {} }
+  foreach pattern $hold_delay_cells {
+    unset_dont_use [get_lib_cells $pattern]
+  }
+  repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 1.5 -max_buffer_percent 2
+  foreach pattern $hold_delay_cells {
+    set_dont_use [get_lib_cells $pattern]
+  }
+
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement -max_displacement {200 40}
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  # A locked cell can be left overlapping a new one: on top-8 a slew buffer
+  # (BUFx24) came out over the locked place7353 and the placement check
+  # failed (DPL-0033, trial top-eco-1). The cells are legalised once more,
+  # every one of them free but within 20 um and 4 rows; a cell moved here
+  # counts as changed below, so its nets are routed again.
+  detailed_placement -max_displacement {20 4}
+} else {
+  # Hold swaps alone, at the flow's hold margin and the swaps' setup margin
+  global_route -start_incremental
+  set hold_swapped [hold_swaps $hold_margin_ps 3.0]
+  puts $report [format "%-20s %d" hold_swaps $hold_swapped]
+  if {!$hold_swapped} {
+    global_route -end_incremental
+    puts "no hold swap found: the database is unchanged"
+    puts $report [format "%-20s %d" buffers_added 0]
+    close $report
+    return
   }
 }
-
-global_route -start_incremental
-
-# Slew first, with the margin of the earlier stages; then hold at every
-# corner, with the delay cells that a level frees for hold alone. A hold
-# buffer may take setup down to 1.5 ps, the most by which sign-off's own
-# extraction has read setup worse than the flow's (1.4 ps); at the 3 ps
-# margin of the swaps, repair left the pipeline's completion registers at
-# -0.4 ps of hold (trial on pipe-v2). scan_en stays as the caller's
-# constraints left it.
-repair_design -slew_margin 10 -cap_margin 10
-if {![info exists hold_delay_cells]} { set hold_delay_cells {} }
-foreach pattern $hold_delay_cells {
-  unset_dont_use [get_lib_cells $pattern]
-}
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 1.5 -max_buffer_percent 2
-foreach pattern $hold_delay_cells {
-  set_dont_use [get_lib_cells $pattern]
-}
-
-set_placement_padding -global -left 0 -right 0
-detailed_placement -max_displacement {200 40}
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-# A locked cell can be left overlapping a new one: on top-8 a slew buffer
-# (BUFx24) came out over the locked place7353 and the placement check
-# failed (DPL-0033, trial top-eco-1). The cells are legalised once more,
-# every one of them free but within 20 um and 4 rows; a cell moved here
-# counts as changed below, so its nets are routed again.
-detailed_placement -max_displacement {20 4}
 check_placement -verbose
 
 # Nets whose pins changed: every net of a new, resized or moved cell

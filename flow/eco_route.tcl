@@ -32,6 +32,10 @@ set eco_congestion $out/eco_route_congestion.rpt
 # incremental route converged with no marker (trial home-eco-15, on the
 # layout of home-15). The pipeline's did not (eco-route-1, eco-route-2).
 set eco_insert_buffers [expr {$::env(LEVEL) eq "kce_home"}]
+# The pipeline's hold misses are mended by hold swaps in place, which move
+# no cell (pipe-16 missed hold by 2.2 ps at SS on one port input,
+# signoff-pipe-16r).
+set eco_hold_swaps [expr {!$eco_insert_buffers}]
 set eco_route_iterations 64
 source $::env(FLOW_DIR)/eco_buffers.tcl
 global_connect
