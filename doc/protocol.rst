@@ -918,7 +918,8 @@ invalidate                 10 cycles after its host data. Exactly one more
                            host read of K is seen, and every later response
                            returns the new entry.
 duplicate fetch            three accesses to a missing key in consecutive
-                           cycles and one more while its fill is entering.
+                           cycles and one more while its fill is entering,
+                           with the key's entry present and then absent.
                            One host read is seen.
 access behind a fill       fill one set with keys A and B, access A in every
                            cycle while misses on C and D fill the set. No

@@ -3164,15 +3164,20 @@ module kce_tb;
   endtask
 
   // Duplicate fetch: three accesses to a missing key in consecutive cycles,
-  // a fourth one around its host data and fill
-  task automatic duplicate_fetch();
+  // a fourth one around its host data and fill, and one host read for all
+  // four (KCE Interface Specification, section Caching and Invalidates).
+  // The home keeps no entry that is not present, so with present low a
+  // second fetch of the key is also a second host read.
+  task automatic duplicate_fetch(bit present);
     logic [23:0] key;
     string       marks[int];
+    string       what;
     int          data_release;
     int          fourth;
     int          offset;
+    what = present ? "duplicate fetch" : "duplicate fetch of an absent key";
     for (int planned = -2; planned <= 14; planned++) begin
-      key = new_key((planned + 4) % 4, 1);
+      key = new_key((planned + 4) % 4, int'(present));
       u_host.hold = 1'b1;
       void'(send(0, make_request(key, INTENT_OK), cycle + 3));
       void'(send(2, make_request(key, INTENT_OK), cycle + 4));
@@ -3188,12 +3193,12 @@ module kce_tb;
       wait_idle();
       offset = result_accepted[fourth] - u_host.answered_at[int'(key)];
       if (offset != planned)
-        $display("note: duplicate fetch: fourth access at offset %0d, planned %0d", offset, planned);
+        $display("note: %s: fourth access at offset %0d, planned %0d", what, offset, planned);
       else
         marks[offset] = $sformatf("%0d", host_reads_of(key));
-      expect_reads(key, 1, $sformatf("duplicate fetch, fourth access at offset %0d", offset));
+      expect_reads(key, 1, $sformatf("%s, fourth access at offset %0d", what, offset));
     end
-    sweep_done("duplicate fetch, host reads by offset of the fourth access from the host data", marks, -2, 14);
+    sweep_done($sformatf("%s, host reads by offset of the fourth access from the host data", what), marks, -2, 14);
   endtask
 
   // Replay of a reparked access: three parked accesses on one port, the
@@ -3646,7 +3651,8 @@ module kce_tb;
     wrap_queued_clear(1'b0);
     sticky_entries();
     fills_overtaken();
-    duplicate_fetch();
+    duplicate_fetch(1'b1);
+    duplicate_fetch(1'b0);
     replay_reparked();
     converted_hit();
     access_behind_fill();
@@ -4799,7 +4805,7 @@ module kce_tb;
   `KCE_TEST("wrap",       wrap_queued_clear(1'b1))
   `KCE_TEST("sticky",     sticky_entries())
   `KCE_TEST("overtaken",  fills_overtaken())
-  `KCE_TEST("duplicate",  duplicate_fetch())
+  `KCE_TEST("duplicate",  begin duplicate_fetch(1'b1); duplicate_fetch(1'b0); end)
   `KCE_TEST("reparked",   replay_reparked())
   `KCE_TEST("converted",  converted_hit())
   `KCE_TEST("behind",     access_behind_fill())
