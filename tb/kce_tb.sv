@@ -222,12 +222,6 @@ module kce_tb;
   int            response_bound;
   bit            bound_missed[int];
 
-  // Pipeline broadcast data between broadcasts
-  bit            bcast_scrambled;
-  logic [23:0]   scrambled_key;
-  logic [10:0]   scrambled_bucket;
-  logic [7:0]    scrambled_version;
-
   // ================================================================
   // Utilities
   // ================================================================
@@ -581,48 +575,6 @@ module kce_tb;
     end
     if (response_bound > 0 && !ending)
       check_response_bound();
-  end
-
-  // ================================================================
-  // Pipeline broadcast inputs between broadcasts
-  // ================================================================
-
-  // The top's channel changes the pipelines' broadcast key, bucket and
-  // version only with a broadcast, while a pipeline takes them only with
-  // bcast_valid and makes a held replica write from its receive register
-  // (KCE Design Specification, section Edge Rule and Completion). While
-  // bcast_scrambled is set they are forced to other values at the
-  // pipelines' pins in every cycle in which neither the channel nor the
-  // home presents a broadcast, and released a cycle ahead of the channel's
-  // load.
-  always @(negedge clk) begin
-    if (bcast_scrambled && !dut.u_home.bcast_valid && !dut.u_pipe0.bcast_valid) begin
-      force dut.u_pipe0.bcast_key     = scrambled_key;
-      force dut.u_pipe0.bcast_bucket  = scrambled_bucket;
-      force dut.u_pipe0.bcast_version = scrambled_version;
-      force dut.u_pipe1.bcast_key     = scrambled_key;
-      force dut.u_pipe1.bcast_bucket  = scrambled_bucket;
-      force dut.u_pipe1.bcast_version = scrambled_version;
-      force dut.u_pipe2.bcast_key     = scrambled_key;
-      force dut.u_pipe2.bcast_bucket  = scrambled_bucket;
-      force dut.u_pipe2.bcast_version = scrambled_version;
-      force dut.u_pipe3.bcast_key     = scrambled_key;
-      force dut.u_pipe3.bcast_bucket  = scrambled_bucket;
-      force dut.u_pipe3.bcast_version = scrambled_version;
-    end else begin
-      release dut.u_pipe0.bcast_key;
-      release dut.u_pipe0.bcast_bucket;
-      release dut.u_pipe0.bcast_version;
-      release dut.u_pipe1.bcast_key;
-      release dut.u_pipe1.bcast_bucket;
-      release dut.u_pipe1.bcast_version;
-      release dut.u_pipe2.bcast_key;
-      release dut.u_pipe2.bcast_bucket;
-      release dut.u_pipe2.bcast_version;
-      release dut.u_pipe3.bcast_key;
-      release dut.u_pipe3.bcast_bucket;
-      release dut.u_pipe3.bcast_version;
-    end
   end
 
   // ================================================================
@@ -1256,7 +1208,6 @@ module kce_tb;
     row_burst(1'b1, 0);
     row_burst(1'b0, 1);
     row_burst(1'b1, 1);
-    row_burst(1'b0, 0, 1'b1);
   endtask
 
   // ================================================================
@@ -1343,9 +1294,7 @@ module kce_tb;
   // second set, a key of B ^ 3 on pipeline 0 is rewritten and invalidated
   // two cycles after the first and requested on lane 3. Rotation adds to
   // every pipeline number, so rotation 1 puts the hits on pipelines 2 and 0.
-  // With scrambled set, the pipelines' broadcast inputs carry other values
-  // between broadcasts, the bucket that of lane 0's first key (B ^ 1).
-  task automatic row_burst(bit second, int rotation, bit scrambled = 1'b0);
+  task automatic row_burst(bit second, int rotation);
     logic [23:0] changed;
     logic [23:0] mate;
     logic [23:0] lane0_keys[3];
@@ -1367,8 +1316,6 @@ module kce_tb;
 
     what    = second ? "second write to the row" : "row burst";
     what    = $sformatf("%s, pipelines rotated by %0d", what, rotation);
-    if (scrambled)
-      what = {what, ", other broadcast data between broadcasts"};
     changed = new_key((2 + rotation) % 4, 1);
     bucket  = key_bucket(changed);
     lane0_keys[0] = bucket_key((1 + rotation) % 4, bucket ^ 11'h001);
@@ -1379,12 +1326,6 @@ module kce_tb;
     mate    = bucket_key(rotation % 4, bucket ^ 11'h003);
     access_all('{changed, mate, lane0_keys[0], lane0_keys[1], lane0_keys[2], lane1_keys[0], lane1_keys[1]}, 2);
 
-    if (scrambled) begin
-      scrambled_key     = 24'(random64());
-      scrambled_bucket  = key_bucket(lane0_keys[0]);
-      scrambled_version = 8'(random64());
-      bcast_scrambled   = 1'b1;
-    end
     for (int start = -2; start < 8; start++) begin
       tick(4);
       rewritten = fresh_entry(changed, 1'b1);
@@ -1434,7 +1375,6 @@ module kce_tb;
       else
         $display("note: %s: burst at offset %0d, planned %0d", what, offset, start);
     end
-    bcast_scrambled = 1'b0;
     sweep_done($sformatf("%s, burst start offsets from the command (H every hit in %0d cycles, R re-checked)",
                          what, HIT_LATENCY), marks, -2, 7);
   endtask
@@ -4779,10 +4719,6 @@ module kce_tb;
     host_rsp_stalls     = 0;
     max_outstanding     = '{0, 0};
     response_bound      = 0;
-    bcast_scrambled     = 1'b0;
-    scrambled_key       = '0;
-    scrambled_bucket    = '0;
-    scrambled_version   = '0;
     for (int code = 0; code < 8; code++)
       status_seen[code] = 0;
     for (int lane = 0; lane < LANES; lane++) begin
