@@ -9,7 +9,7 @@
 # routing layers, and set block, hold_margin_ps, hold_delay_cells (patterns
 # of cells freed for hold alone), eco_report, eco_drc, eco_congestion,
 # eco_route_iterations, eco_insert_buffers and, where buffers are left out,
-# eco_hold_swaps (0 when unset). Every placed cell is locked
+# eco_hold_swaps and eco_setup_sizes (0 when unset). Every placed cell is locked
 # while the new buffers are legalised, and only nets whose pins changed, and those of the cells
 # beside them, lose their wires, so the router's work is confined to them.
 # The caller saves the database.
@@ -100,8 +100,9 @@ proc net_slew {odb_net} {
 }
 
 # Slew from the extracted wires
-# The resizer's repair_design times nets on its own estimate of their wires,
-# which does not see a detour of the detailed route: on home-16 the net of
+# The resizer's repair_design finds its misses on the extracted wires but
+# judges its repairs on wire-load models, since the routed database has no
+# estimated parasitics (EST-0027): on home-16 the net of
 # fill_context[75]_reg/QN, 58 um between its pins, was routed over about
 # 250 um (45 fF), and repair_design sized its flop up once where a buffer
 # was needed, leaving 478 ps at _11125_/A; an INVx1 driving the port
@@ -195,6 +196,134 @@ proc slew_from_wires {margin_pct} {
     incr buffered
   }
   return [list $resized $buffered]
+}
+
+# Setup sizing in place
+# Where Vt swaps leave a setup miss on a path of SLVT cells, a cell on the
+# path takes another size of its function and Vt that fits at the same
+# origin without covering another cell, so nothing moves. The size that
+# betters the endpoint most is taken, provided the worst setup of the
+# design does not drop, hold through the cell keeps the margin (or its
+# figure before, if lower) and no slew limit is crossed. On top-17 the
+# top's ECO left -2.1 ps at SS on u_pipe3/cpl_retire[0], every cell of the
+# path SLVT; no larger buffer fitted beside the BUFx5 that drives the
+# pin's 22 fF, and a BUFx4f in its place read +3.0 ps (a trial on top-17's
+# final database).
+proc fits_in_place {inst master} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [expr {$x0 + [$master getWidth]}]
+  set y1 [$box yMax]
+  set inside 0
+  foreach row [$::block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= $y0 && [$row_box yMax] >= $y1 && [$row_box xMin] <= $x0 && [$row_box xMax] >= $x1} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} { return 0 }
+  foreach other $::row_cells([list $y0 $y1]) {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] > $x0 && [$other_box xMin] < $x1} { return 0 }
+  }
+  return 1
+}
+proc endpoint_setup {pin} {
+  set worst 1e9
+  foreach corner $::flow_corners {
+    foreach path [find_timing_paths -scenes $corner -path_delay max -to $pin] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+proc through_hold {pin} {
+  set worst 1e9
+  foreach corner $::flow_corners {
+    foreach path [find_timing_paths -scenes $corner -path_delay min -through $pin] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+proc setup_sizes {margin hold_margin} {
+  set db [ord::get_db]
+  array unset ::row_cells
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    lappend ::row_cells([list [$box yMin] [$box yMax]]) $inst
+  }
+  # Endpoints under the margin and the cells on their paths
+  set ends {}
+  foreach corner $::flow_corners {
+    foreach path [find_timing_paths -scenes $corner -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {[dict exists $ends $end]} continue
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+        lappend cells [list $inst [get_full_name $pin]]
+      }
+      dict set ends $end $cells
+    }
+  }
+  set slew_misses [sta::max_slew_violation_count]
+  set sized 0
+  dict for {end cells} $ends {
+    set before [endpoint_setup [get_pins $end]]
+    if {$before >= $margin} continue
+    set design_before [worst max]
+    set best ""
+    set best_setup $before
+    foreach entry [lreverse $cells] {
+      lassign $entry inst out_name
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {![regexp {^(.*?)x[0-9]+[a-z0-9]*_ASAP7_75t_(\S+)$} $name -> base vt]} continue
+      set out  [get_pins $out_name]
+      set cell [get_cells [$inst getName]]
+      set hold_floor [expr {min($hold_margin, [through_hold $out])}]
+      set sizes {}
+      foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+        set size [get_name $lib_cell]
+        if {$size eq $name || ![regexp "^${base}x\[0-9\]" $size]} continue
+        set barred 0
+        foreach pattern $::dont_use_cells {
+          if {[string match $pattern $size]} { set barred 1 }
+        }
+        if {!$barred} { dict set sizes $size [get_property $lib_cell area] }
+      }
+      foreach {size size_area} [lsort -real -index 1 -stride 2 $sizes] {
+        set candidate [$db findMaster $size]
+        if {$candidate eq "NULL" || ![fits_in_place $inst $candidate]} continue
+        replace_cell $cell [lindex [get_lib_cells */$size] 0]
+        set now [endpoint_setup [get_pins $end]]
+        set ok [expr {$now > $best_setup && [worst max] >= min($design_before, $now)
+                      && [through_hold $out] >= $hold_floor && [sta::max_slew_violation_count] <= $slew_misses}]
+        replace_cell $cell [lindex [get_lib_cells */$name] 0]
+        if {$ok} {
+          set best [list $inst $size $name]
+          set best_setup $now
+        }
+      }
+      if {$best_setup >= $margin} break
+    }
+    if {$best eq ""} {
+      puts [format "setup sizing: %s at %.1f ps, no cell on its path sized in place" $end $before]
+      continue
+    }
+    lassign $best inst to from
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$to] 0]
+    puts [format "setup sizing: %s %s to %s, %s from %.1f to %.1f ps" [$inst getName] $from $to $end $before $best_setup]
+    incr sized
+  }
+  return $sized
 }
 
 # Hold swaps in place
@@ -338,13 +467,20 @@ if {$eco_insert_buffers} {
   # counts as changed below, so its nets are routed again.
   detailed_placement -max_displacement {20 4}
 } else {
-  # Hold swaps alone, at the flow's hold margin and the swaps' setup margin
+  # Setup sizing where a level asks for it, then hold swaps, at the flow's
+  # hold margin and the swaps' setup margin
   global_route -start_incremental
+  if {![info exists eco_setup_sizes]} { set eco_setup_sizes 0 }
+  set setup_sized 0
+  if {$eco_setup_sizes} {
+    set setup_sized [setup_sizes 3.0 $hold_margin_ps]
+    puts $report [format "%-20s %d" setup_sizes $setup_sized]
+  }
   set hold_swapped [hold_swaps $hold_margin_ps 3.0]
   puts $report [format "%-20s %d" hold_swaps $hold_swapped]
-  if {!$hold_swapped} {
+  if {!$hold_swapped && !$setup_sized} {
     global_route -end_incremental
-    puts "no hold swap found: the database is unchanged"
+    puts "no setup sizing or hold swap found: the database is unchanged"
     puts $report [format "%-20s %d" buffers_added 0]
     close $report
     return

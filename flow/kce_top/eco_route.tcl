@@ -58,6 +58,12 @@ set eco_congestion $build/eco_route_congestion.rpt
 # that state stayed at 760 markers from its seventh pass to its last, most
 # of them spacing to the supply rails in the lane strip.
 set eco_insert_buffers 0
+# Cells change in place instead: setup sizing where Vt swaps leave a miss,
+# and hold swaps (top-17: -2.1 ps of setup at SS on u_pipe3/cpl_retire[0],
+# -6.3 ps of hold at FF on u_home/host_req_ready after the swaps).
+set eco_setup_sizes 1
+set eco_hold_swaps  1
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* ICG* DHL* DLL*}
 set eco_route_iterations 12
 source [file join [file dirname [info script]] .. eco_buffers.tcl]
 global_connect
