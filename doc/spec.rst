@@ -1037,12 +1037,19 @@ is not yet confirmed on the top's placed timing to ``u_pipe3``.
 Timing Margins
 --------------
 
-Hold is repaired at global route, where buffers can still be placed. The
-routed database takes Vt swaps alone, because the incremental routes of
-hold buffers on a routed partition did not converge (runs eco-route-1 and
-eco-route-2). Legalising the hold buffers moves registers and their clock
-wires and undoes part of the repair, so every level repairs hold a second
-time on the new routes. The margins are given in the following table.
+Hold is repaired at global route, where buffers can still be placed.
+Legalising the hold buffers moves registers and their clock wires and
+undoes part of the repair, so every level repairs hold a second time on the
+new routes. On the routed database every level takes Vt swaps. The
+incremental route of inserted hold buffers did not converge on the routed
+pipeline (runs eco-route-1 and eco-route-2), so the pipeline changes a
+buffer on a path still under the hold margin to a hold buffer of no greater
+width at its place (8 cells on pipe-17). The home takes slew and hold
+buffers, and a driver whose net is over the slew limit less 10% on the
+extracted wires is first sized up or given a buffer for its far loads,
+since the resizer judges its own repairs there on wire-load models
+(home-17).
+The margins are given in the following table.
 
 ==========  ===========  ============================================  ==============
 Level       Hold margin  Further hold margin                           Setup margin

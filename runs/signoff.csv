@@ -8,18 +8,18 @@ kce_home,bench_invalidate_latency_cycles,6
 kce_home,bench_load_end_ns,1716.93
 kce_home,bench_load_start_ns,623.084
 kce_home,bench_random_checks_per_ns,2.7114
-kce_home,cell_area_um2,1554.8
+kce_home,cell_area_um2,1554.32
 kce_home,core_area_um2,12923.9
 kce_home,die_area_um2,13588.7
 kce_home,excepted_endpoints,0
 kce_home,exceptions,2
-kce_home,hold_slack_ns,0.007011
+kce_home,hold_slack_ns,0.007096
 kce_home,period_ns,0.952
-kce_home,power_mw,16.2107
-kce_home,setup_slack_ns,0.003493
+kce_home,power_mw,16.2102
+kce_home,setup_slack_ns,0.0018
 kce_home,synth_cells,7589
 kce_home,timed_endpoints,9414
-kce_home,wire_length_um,221551
+kce_home,wire_length_um,221318
 kce_pipe,bench_checks_per_ns,4.2017
 kce_pipe,bench_cycles,2941
 kce_pipe,bench_hit_latency_cycles,8
@@ -29,18 +29,18 @@ kce_pipe,bench_invalidate_latency_cycles,6
 kce_pipe,bench_load_end_ns,1716.93
 kce_pipe,bench_load_start_ns,623.084
 kce_pipe,bench_random_checks_per_ns,2.7114
-kce_pipe,cell_area_um2,3992.62
+kce_pipe,cell_area_um2,3992.38
 kce_pipe,core_area_um2,8931.88
 kce_pipe,die_area_um2,9345.14
 kce_pipe,excepted_endpoints,0
 kce_pipe,exceptions,2
-kce_pipe,hold_slack_ns,-0.002174
+kce_pipe,hold_slack_ns,0.0064
 kce_pipe,period_ns,0.952
-kce_pipe,power_mw,40.5284
-kce_pipe,setup_slack_ns,0.004593
+kce_pipe,power_mw,40.5247
+kce_pipe,setup_slack_ns,0.001335
 kce_pipe,synth_cells,20001
 kce_pipe,timed_endpoints,25194
-kce_pipe,wire_length_um,185500
+kce_pipe,wire_length_um,185202
 kce_top,bench_checks_per_ns,4.2017
 kce_top,bench_cycles,2941
 kce_top,bench_hit_latency_cycles,8
