@@ -38,17 +38,17 @@ scan shift   ``shift``  10 ns        1
 
 The block's constraints assume 30 ps of setup and 8 ps of hold uncertainty on
 ``clk``. The tree starts at the ``clk`` pin. Its insertion delay to the port
-registers, as sign-off measured it on the routed block (run signoff-top-16b,
-on top-16b), is given in the following table, so the chip can balance its own
+registers, as sign-off measured it on the routed block (run signoff-top-17b,
+on top-17b), is given in the following table, so the chip can balance its own
 tree against it. The same delay is carried in the block's Liberty views.
-The worst port register lies 32.3 ps from the mean.
+The worst port register lies 30.0 ps from the mean.
 
 =========  ============================
 Corner     Mean arrival, port registers
 =========  ============================
-SS         606.9 ps
-TT         452.9 ps
-FF         363.0 ps
+SS         606.2 ps
+TT         451.3 ps
+FF         361.2 ps
 =========  ============================
 
 The port-register skew bound is 47.6 ps. Every port register of the block
@@ -279,10 +279,10 @@ siblings by repository path (``constraints/...``).
 Open Items
 ==========
 
-No level is signed off. The open items of chain 16 (runs
-signoff-pipe-16r on pipe-16, signoff-home-16r on home-16, signoff-top-16b
-on top-16b, flat-top-16b and checks-16) and their effect on integration are
-given in the following table.
+Every level is signed off (SIGNOFF PASS). The open items of chain 17
+(runs signoff-pipe-17 on pipe-17, signoff-home-17b on home-17,
+signoff-top-17b on top-17b, flat-top-17b and checks-17) and their effect
+on integration are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -291,28 +291,19 @@ given in the following table.
    * - Item
      - Figure
      - Effect on integration
-   * - Pipeline hold
-     - -2.2 ps at SS on one input of the pipeline, the broadcast bucket
-       into the replica write register, against the input's minimum budget
-     - Internal to the engine. At the top the path meets hold on the
-       pipeline's view (signoff-top-16b), but the pipeline is not signed off
-       against its budget. A hold miss does not scale with the clock.
-   * - Home slew
-     - 2 pins over 320 ps at SS inside the home
-     - Internal. The top's ports are all buffered and within the limit.
    * - Flat timing
-     - setup -47.8 ps at SS, from a pipeline's completion head through
-       the top's retire decision into another pipeline; flat hold meets
+     - setup -49.7 ps at SS, from the top's dispatch into a tag macro
+       address of a pipeline, where the pipeline's input buffer takes the
+       slow slew of the top's wire; flat hold meets
      - Internal. The partition views meet the budgets that the top times
        against, but the flat path does not.
    * - Idle power
-     - 15.31% of full load at SS, 0.63 V, 100 C against 15% (run checks-16)
+     - 15.24% of full load at SS, 0.63 V, 100 C against 15% (run checks-17)
      - The block's idle standard-cell power at the target corner exceeds
        the requirement until the pipelines' idle clock and leakage come
        down.
 
-The top's timing, electrical, clock, IR drop (0.91%), routing, deck and
-LVS checks pass (signoff-top-16b), and the drop summed over the levels is
-1.10% on VDD and 1.26% on VSS against 2% (checks-16).
+The top's IR drop is 0.91% (signoff-top-17b), and the drop summed over
+the levels is 1.17% on VDD and 1.25% on VSS against 2% (checks-17).
 
 Every timing figure rests on the typical-only SRAM models.

@@ -50,16 +50,16 @@ kce_top,bench_invalidate_latency_cycles,6
 kce_top,bench_load_end_ns,1716.93
 kce_top,bench_load_start_ns,623.084
 kce_top,bench_random_checks_per_ns,2.7114
-kce_top,cell_area_um2,4960.82
+kce_top,cell_area_um2,4910.11
 kce_top,core_area_um2,100586
 kce_top,die_area_um2,102094
 kce_top,excepted_endpoints,128
 kce_top,exceptions,5
-kce_top,hold_slack_ns,0.00312
+kce_top,hold_slack_ns,0.00488
 kce_top,max_delays_ns,0.5
 kce_top,period_ns,0.952
-kce_top,power_mw,186.485
-kce_top,setup_slack_ns,0.010892
+kce_top,power_mw,186.3
+kce_top,setup_slack_ns,0.005069
 kce_top,synth_cells,21766
 kce_top,timed_endpoints,23510
-kce_top,wire_length_um,608934
+kce_top,wire_length_um,608608
