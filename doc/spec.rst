@@ -1042,9 +1042,11 @@ Legalising the hold buffers moves registers and their clock wires and
 undoes part of the repair, so every level repairs hold a second time on the
 new routes. On the routed database every level takes Vt swaps. The
 incremental route of inserted hold buffers did not converge on the routed
-pipeline (runs eco-route-1 and eco-route-2), so the pipeline changes a
-buffer on a path still under the hold margin to a hold buffer of no greater
-width at its place (8 cells on pipe-17). The home takes slew and hold
+pipeline and top (runs eco-route-1, eco-route-2 and top-9), so both change
+a buffer on a path still under the hold margin to a hold buffer of no
+greater width at its place (8 cells on pipe-17, 3 on top-17b). Where a
+setup miss is left on a path of SLVT cells, the top gives one of its cells
+another size that fits at the same origin (1 cell on top-17b). The home takes slew and hold
 buffers, and a driver whose net is over the slew limit less 10% on the
 extracted wires is first sized up or given a buffer for its far loads,
 since the resizer judges its own repairs there on wire-load models
