@@ -208,7 +208,11 @@ summed IR drop         PASS    VDD 1.17%, VSS 1.25%
 Idle power is 1.13 mW a pipeline, 0.734 mW at the home and 1.648 mW at the
 top. The power check first read the summed drop against the top's run of
 chain 16 and failed it, since the sign-off run had not yet been moved into
-``build/signoff``; the sum was run again after the move. HANDOFF
+``build/signoff``; the sum was run again after the move. ``make handoff`` wrote 33
+files from the three sign-off runs (handoff-17, PASS), and ``make
+pictures`` the layout pictures, the top's static drop map (worst 5.79 mV)
+and its global-route demand map, whose worst bin reads 103% of its tracks
+with 4 bins over (top-16b: 112%, 12 bins) (pictures-17).
 
 7 ``.ci/run`` on a fresh clone with ``CI=true`` and an empty HOME passes
 (ci-27, at f9dc58d, exit 0 after about 23 minutes beside the top's ECO

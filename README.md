@@ -19,16 +19,17 @@ and the pipeline's start utilization, and flat setup misses.
 - `kce_pipe`, pipe-17 (`make build-kce_pipe` at 7 threads, commit
   d78a8f1), signoff-pipe-17 (`--record`): SIGNOFF PASS. Setup +1.3 ps at
   SS, hold +6.4 ps at FF, IR 0.33%, mutants 96.7% / 90%.
-- `kce_home`, home-17 (home-16's stages to routing, the ECO stage of
+- `kce_home`, home-17 (home-15's stages to routing, the ECO stage of
   d78a8f1 at 7 threads), signoff-home-17b (`--record`): SIGNOFF PASS. No
   pin over the slew limit (worst 286.8 ps at SS), setup +1.8 ps, hold
   +7.1 ps.
 - `kce_top`, top-17b (`make kce_top` at 14 threads: top-17 built at
   fa03042 on the views of pipe-17 and home-17, its ECO stage run again at
-  c229257), signoff-top-17b (`--record`): SIGNOFF PASS. Setup +5.1 ps at SS, hold
-  +4.9 ps at FF, routing clean, no slew pin, IR 0.91%.
+  c229257), signoff-top-17b (`--record`): SIGNOFF PASS. Setup +5.1 ps at
+  SS, hold +4.9 ps at FF, routing clean, no slew pin, IR 0.91%.
 
-The open rows are listed below and in `signoff/pending`. The last release
+The open items are listed below; `signoff/pending` holds the rows of
+the project's own checks that miss. The last release
 is 1.1 (tag `v1.1`, chain 7); chain 17 is not a release. See
 [Release](#release).
 
