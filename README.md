@@ -219,7 +219,8 @@ with the design and floorplan checks and their failing cases; and
 `signoff run --early` on every level. Every part runs, and the command
 fails at the end if one of them failed. On a fresh clone with `CI=true` and an empty HOME it passes
 (ci-27, at f9dc58d, exit 0 after about 23 minutes beside the top's ECO
-stage); the pipeline's floorplan check reads 53.2% of its
+stage; ci-28, at 86271a4, the same after about 22 minutes); the
+pipeline's floorplan check reads 53.2% of its
 rows against 52% within 2 points. A failing case of the
 floorplan check counts only when it adds a failure that the unmodified
 database does not give.
